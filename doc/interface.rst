@@ -1,0 +1,330 @@
+Ameland-AGE interface
+=====================
+
+Ameland-AGE takes chunks from the RDMA transport of four ports, forwards each one to the next rank of
+the ring on the same port and lands it in host memory over two AXI4 write ports. This document gives
+every port and register of the top (``age_top``) and of the channel partition (``age_channel``), the
+formats that cross them and the outcome wherever two requests meet on one address or resource. A
+figure or rule that a testbench needs is stated here once.
+
+All ports are synchronous to ``clk`` (1.0625 GHz). Valid/ready pairs follow the AXI rule: a transfer
+takes place in a cycle in which both are high, and a valid, once high, stays high with its data stable
+until the transfer.
+
+Top ports
+---------
+
+``c`` is the channel (0 to 3) and ``p`` the landing port (0 or 1).
+
+=========================  =====  ===========================================================
+Port                       Dir    Function
+=========================  =====  ===========================================================
+clk                        in     Clock
+rst_n                      in     Synchronous reset, active low
+scan_en                    in     Scan shift enable, also the clock gates' test enable
+scan_in[7:0]               in     Scan chain inputs
+scan_out[7:0]              out    Scan chain outputs (tied low until the chains are stitched)
+rx{c}_valid                in     Data beat valid
+rx{c}_ready                out    Data beat accepted
+rx{c}_data[255:0]          in     Data beat
+rx{c}_hdr[31:0]            in     Beat header (see Beat header)
+rx{c}_ctl_valid            in     Control-lane packet valid
+rx{c}_ctl_ready            out    Control-lane packet accepted
+rx{c}_ctl_data[63:0]       in     Control-lane packet (see Control lane)
+tx{c}_valid                out    Forwarded beat valid
+tx{c}_ready                in     Forwarded beat accepted
+tx{c}_data[255:0]          out    Forwarded beat
+tx{c}_hdr[31:0]            out    Forwarded beat header
+lnd{p}_awvalid             out    AXI4 write address valid
+lnd{p}_awready             in     AXI4 write address ready
+lnd{p}_awaddr[47:0]        out    Byte address, 64-byte aligned
+lnd{p}_awid[1:0]           out    Channel that issued the write
+lnd{p}_awlen[7:0]          out    Always 0 (one beat)
+lnd{p}_awsize[2:0]         out    Always 6 (64 bytes)
+lnd{p}_awburst[1:0]        out    Always 1 (INCR)
+lnd{p}_wvalid              out    Write data valid
+lnd{p}_wready              in     Write data ready
+lnd{p}_wdata[511:0]        out    Two landed beats, the even beat in bits 255:0
+lnd{p}_wstrb[63:0]         out    Byte strobes, all ones except for bad beats (see Errors)
+lnd{p}_wlast               out    Always 1
+lnd{p}_bvalid              in     Write response valid
+lnd{p}_bready              out    Write response ready, high whenever out of reset
+lnd{p}_bid[1:0]            in     Channel of the response
+lnd{p}_bresp[1:0]          in     Response; anything but OKAY (0) is an error
+cq_valid                   out    Completion record valid
+cq_ready                   in     Completion record accepted
+cq_data[63:0]              out    Completion record (see Completion record)
+=========================  =====  ===========================================================
+
+Partition ports
+---------------
+
+The partition has the transport ports of one channel without the number, and these:
+
+=========================  =====  ===========================================================
+Port                       Dir    Function
+=========================  =====  ===========================================================
+clk, rst_n                 in     Clock and the partition's copy of the reset
+scan_en, scan_in[7:0]      in     Scan
+scan_out[7:0]              out    Scan
+lnd_valid                  out    Landing beat valid
+lnd_ready                  in     Landing beat accepted by the top
+lnd_data[255:0]            out    Landing beat
+lnd_tag[25:0]              out    Context (25:18), step (17:10), chunk (9:4), beat (3:0)
+lnd_bad                    out    The beat is bad and is written with zero strobes
+lnd_done                   in     One pulse for each landing write of this channel that completed
+lnd_error                  in     With lnd_done: that write had an error response
+sb_in[39:0]                in     Sideband ring, from the previous node
+sb_out[39:0]               out    Sideband ring, to the next node
+=========================  =====  ===========================================================
+
+Every partition output comes from a register, and every input goes into a register through at
+most the logic of its first stage. The top registers its side of ``lnd_*``, ``lnd_done``,
+``lnd_error`` and the reset copy. The transport ports pass the top through buffers only.
+
+Beat header
+-----------
+
+Every beat carries a 32-bit header. Bit 31 is the start bit, set on the first beat of a chunk only.
+
+===========  ==========================================================================
+Bits         First beat (start = 1)
+===========  ==========================================================================
+31           Start, 1
+30:29        Length code: 0, 1, 2, 3 for 2, 4, 8, 16 beats
+28:23        Step slot
+22:17        Chunk index within the step
+16           Forward flag
+15:0         Reserved, ignored on rx, zero on tx
+===========  ==========================================================================
+
+===========  ==========================================================================
+Bits         Other beats (start = 0)
+===========  ==========================================================================
+31           Start, 0
+30           Poison: this beat is bad
+29:0         Ignored on rx, zero on tx
+===========  ==========================================================================
+
+On tx the first beat's header is rewritten: the slot field becomes the slot's next slot and the
+forward flag the slot's next forward flag, both given when the slot was opened. The length code and
+chunk index are passed unchanged. The next rank numbers its own slots, and the last step of the
+ring has the forward flag clear, so a forwarded chunk must carry the flag that the next rank expects.
+
+Control lane
+------------
+
+Each port's control lane (``rx{c}_ctl_*``) carries 64-bit packets. Data never holds it up: its
+ready depends only on the sideband ring, the slot table and the bitmap write port. Bits 63:60 give
+the kind. A packet of any other kind is accepted and ignored.
+
+Credit return, kind 1:
+
+===========  ====================================================
+Bits         Field
+===========  ====================================================
+57:56        Channel the credit is for
+53:48        Step slot
+43:40        Low four bits of the step
+7:0          Count of credits (chunks)
+===========  ====================================================
+
+A credit for the channel that received it is applied there at once. A credit for another channel
+becomes a sideband token. Credits waiting to be sent for the same channel, slot and step are merged
+into one count. The lane stalls while a merge would pass 255.
+
+Slot open, kind 2, always for the channel that receives it:
+
+===========  ====================================================
+Bits         Field
+===========  ====================================================
+53:48        Step slot
+47:40        Context (index into the context table)
+39:32        Step number
+29:24        Expected chunk count minus one (1 to 64 chunks)
+23           Forward flag
+22:15        Initial credit
+14:9         Next rank's slot, written into forwarded headers
+8            Next rank's forward flag, written into forwarded headers
+===========  ====================================================
+
+A slot open for a slot at or above ``STEP_SLOTS`` is ignored. Opening a slot clears its three
+bitmap rows, its counts and its status, and replaces any earlier contents of the slot. Chunks of
+the slot are accepted from the cycle after the open completes.
+
+Top configuration part, kind 3. A configuration write of the top is 87 bits,
+``{op[2:0], index[7:0], data[63:0], 12'b0}``, sent as three parts of 29 bits, part 0 first:
+
+===========  ====================================================
+Bits         Field
+===========  ====================================================
+59:58        Part number, 0 to 2
+28:0         Part k holds write bits 86-29k down to 58-29k
+===========  ====================================================
+
+Each part becomes one configuration token to the top. The top keeps one assembly register per
+source node, so parts from different ports never mix. A part whose number is not the one expected
+from that source discards the assembly, and a part 0 always starts a new one. Part 2 executes the
+write. The operations are:
+
+====  ====================================  =========================================
+op    Write                                 data
+====  ====================================  =========================================
+1     Context table entry ``index``         the entry (see Context entry)
+2     Landing port map                      bit c (3:0) is the landing port of channel c
+else  ignored
+====  ====================================  =========================================
+
+Sideband ring
+-------------
+
+A token is 40 bits:
+
+===========  ====================================================
+Bits         Field
+===========  ====================================================
+39           Valid
+38:36        Destination: channel 0 to 3, or 4 for the top
+35:33        Source, coded alike
+32:31        Kind: 1 credit, 2 configuration, 3 completion
+30:0         Payload
+===========  ====================================================
+
+=====================  ==============  ============================================================
+Kind                   Direction       Payload
+=====================  ==============  ============================================================
+Credit                 channel to      slot (21:16), step low bits (11:8), count (7:0)
+                       channel
+Configuration          channel to top  part number (30:29), part data (28:0)
+Completion             channel to top  see Completion record
+Completion reservation top to channel  count of returned reservations (5:0)
+=====================  ==============  ============================================================
+
+The ring runs top, ch0, ch1, ch2, ch3 and back to the top, with one register in each node, so a
+token makes the round in five cycles. A node removes every token addressed to it, and it can
+always sink one. A node injects only into an empty slot, and at most one token in any five
+consecutive cycles, so every node sees an empty slot at least once in five cycles whatever the
+others do. The top removes a token of kind 0 or with a destination above 4.
+
+Step slots and credit
+---------------------
+
+A channel has ``STEP_SLOTS`` slots (64; 32 to 64 accepted). A slot holds its context, step number,
+expected count, forward flag, next slot, next forward flag, an 8-bit credit counter, counts of
+landed and forwarded chunks and its status.
+
+Every chunk of a slot whose forward flag is set takes one credit at its first beat. With the
+counter at zero the chunk waits at the head of the pipeline, and rx stalls behind it. A credit
+return applies only to an open slot whose step has the same low four bits; otherwise it is dropped.
+The counter saturates at 255. Credits from the own lane and from the ring can both arrive in one
+cycle, for one slot or two, and both are added. A credit check and a refill of the same slot in one
+cycle give ``counter - 1 + refill``; the refill is seen by the check in the next cycle. A ring credit
+that arrives in the cycle of a slot open is compared with the new step and, where it matches, added
+to the initial credit.
+
+A slot closes when its landed count reaches the expected count and, for a forwarding slot, its
+forwarded count does too. It then posts a completion record. Chunks that arrive after that, and
+before the slot is opened again, are dropped as closed-slot errors.
+
+Chunks that are dropped at decode (a header that does not fit, a closed slot, a duplicate) take
+no credit and never wait: their beats are accepted at full rate and discarded.
+
+Landing
+-------
+
+A channel lands the beats of each chunk in order on ``lnd_*``, tagged with the slot's context and
+step and the chunk and beat numbers. The top pairs beats 2k and 2k+1 of one chunk into one
+64-byte write at
+
+    ``base + (step << step_shift) + (chunk << 9) + ((beat >> 1) << 6)``
+
+from the channel's context entry, modulo 2^48. Each write is a single-beat INCR burst, with the
+channel in AWID, so one port can serve its two channels on alternate cycles. The write response
+returns as one ``lnd_done`` pulse to the channel in BID. A chunk is landed when all its writes have
+completed.
+
+Context entry, 64 bits:
+
+===========  ====================================================
+Bits         Field
+===========  ====================================================
+62:58        step_shift, log2 of the step stride in bytes
+47:6         base address, 64-byte aligned
+other        reserved, stored and ignored
+===========  ====================================================
+
+The table (256 entries) has one copy for each landing port, and a configuration write goes to
+both. The top holds each channel's current entry in a register and reads the table again when the
+tag's context or step changes. A write to an entry invalidates every channel's held copy of that
+entry, and a read of it that is in flight, so that the next beat of such a channel reads the table
+again. The table is not reset: write an entry before a slot that uses it is opened.
+
+The port map (reset value ``4'b1100``: ch0 and ch1 on port 0, ch2 and ch3 on port 1) takes effect
+for a channel only when it has no write outstanding (no beat in its pair buffer, no write without
+its response).
+
+Completion record
+-----------------
+
+Records leave on ``cq_*`` in the order in which they reach the top.
+
+===========  ====================================================
+Bits         Field
+===========  ====================================================
+63:62        Type: 1 slot closed, 2 error
+61:60        Channel
+59           An earlier error record of this channel was lost
+58           Closed: a write of the slot had an error response
+58:56        Error: error code
+53:48        Slot
+47:40        Closed: context
+39:32        Closed: step
+37:32        Error: chunk index (where the code has one)
+21:16        Closed: expected chunk count minus one
+other        zero
+===========  ====================================================
+
+The completion token's payload is ``{type (30: 0 closed, 1 error), lost (29), status or code
+(28 or 28:26), context (27:20), step (19:12), slot (11:6), count minus one or chunk (5:0)}``;
+an error token carries no context or step.
+
+The completion queue holds 128 records, 32 reserved for each channel. A channel sends a completion
+token only while it holds a free reservation, and keeps the closed slot pending until then. The top
+returns the reservation by a completion-reservation token when the record leaves on ``cq``. An error
+record that finds no free reservation is dropped, and the channel sets the lost bit in its next
+record.
+
+Errors
+------
+
+====  ==============================  ===========================================================
+Code  Case                            Outcome
+====  ==============================  ===========================================================
+1     Header does not fit             Slot at or above STEP_SLOTS, chunk index not below the
+                                      expected count, or forward flag unlike the slot's. The chunk
+                                      is dropped.
+2     Closed slot                     Slot not open, or closed and not yet opened again. Dropped.
+3     Duplicate                       Arrival bit already set. Dropped.
+4     Misframed or bad chunk          See below.
+5     Write error response            The chunk counts as landed and the slot closes with the
+                                      error status bit; no error record.
+====  ==============================  ===========================================================
+
+Framing follows the start bit. A beat without the start bit when no chunk is in progress is
+dropped with error code 4. A start beat that arrives before the chunk in progress has all its
+beats truncates that chunk: the channel completes it to its declared length with bad beats,
+holding rx meanwhile, and then takes the start beat as a new chunk. A beat with the poison bit
+makes its chunk bad too. From the fault on, every beat of a bad chunk is forwarded with the poison
+bit and landed with zero strobes. A bad chunk's arrival bit is cleared, it counts neither as landed
+nor as forwarded, and error code 4 is reported, so the chunk can be sent again.
+
+Reset
+-----
+
+``rst_n`` is synchronous and already timed to ``clk`` at the top port. The top passes it through a
+two-stage pipeline, and each partition registers its copy once more. While the logic behind a port
+is in reset, its ready and valid outputs are low. The transport and the landing NoC stop are reset
+together with the engine, as AXI's ARESETn resets both ends, so no beat, address or response
+crosses a reset. After a reset every slot is closed, all credits and reservations are at their
+reset values (0 credits, 32 reservations a channel), the port map is ``4'b1100`` and the
+completion queue is empty.
