@@ -1,0 +1,38 @@
+# Channel partition sign-off
+include = "signoff/age_channel.limits.toml"
+design = "designs/age_channel.json"
+
+[files]
+synth = "build/synth/age_channel/age_channel.v"
+def = "build/pnr/age_channel/final.def"
+gds = "build/pnr/age_channel/final.gds"
+
+# Functional mode at 1.0625 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/age_channel.sdc"]
+
+# Scan shift at 200 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/age_channel_shift.sdc"]
+
+# Kit memories with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"

@@ -1,0 +1,50 @@
+# Top level sign-off
+include = "signoff/age_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/age_top/age_top.v"
+def = "build/pnr/age_top/final.def"
+gds = "build/pnr/age_top/final.gds"
+
+# Functional mode at 1.0625 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/age_top.sdc"]
+
+# Scan shift at 200 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/age_top_shift.sdc"]
+
+# Kit memories with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# The hardened channel partition
+[[macro]]
+name = "age_channel"
+lef = "build/pnr/age_channel/age_channel.lef"
+gds = "build/pnr/age_channel/final.gds"
+lib = { slow = "build/pnr/age_channel/age_channel_slow.lib", typical = "build/pnr/age_channel/age_channel_typical.lib", fast = "build/pnr/age_channel/age_channel_fast.lib" }
+report = "build/signoff/age_channel/report.json"
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
