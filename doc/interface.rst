@@ -190,15 +190,14 @@ Bits         Field
 30:0         Payload
 ===========  ====================================================
 
-=====================  ==============  ============================================================
-Kind                   Direction       Payload
-=====================  ==============  ============================================================
-Credit                 channel to      slot (21:16), step low bits (11:8), count (7:0)
-                       channel
-Configuration          channel to top  part number (30:29), part data (28:0)
-Completion             channel to top  see Completion record
-Completion reservation top to channel  count of returned reservations (5:0)
-=====================  ==============  ============================================================
+======================  ==================  ========================================================
+Kind                    Direction           Payload
+======================  ==================  ========================================================
+Credit                  channel to channel  slot (21:16), step low bits (11:8), count (7:0)
+Configuration           channel to top      part number (30:29), part data (28:0)
+Completion              channel to top      see Completion record
+Completion reservation  top to channel      count of returned reservations (5:0)
+======================  ==================  ========================================================
 
 The ring runs top, ch0, ch1, ch2, ch3 and back to the top, with one register in each node, so a
 token makes the round in five cycles. A node removes every token addressed to it, and it can
@@ -328,3 +327,130 @@ together with the engine, as AXI's ARESETn resets both ends, so no beat, address
 crosses a reset. After a reset every slot is closed, all credits and reservations are at their
 reset values (0 credits, 32 reservations a channel), the port map is ``4'b1100`` and the
 completion queue is empty.
+
+There is one clock and one reset, so no part of the engine is reset alone.
+
+Requests that meet
+------------------
+
+The tables below give the outcome wherever two requests can meet on one slot, row, entry or port.
+Where a row says that the order is free, your testbench must accept either order.
+
+Credit counter of one slot, requests in one cycle:
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Check, counter above zero, no refill               The counter drops by one and the chunk goes on.
+Check, counter at zero, refill of r                The chunk waits. The counter becomes r, and the
+                                                   check passes in the next cycle.
+Check, counter above zero, refill of r             The counter becomes counter - 1 + r.
+Credit from the own lane and from the ring         Both are added.
+Refill whose step low bits differ from the slot's  The refill is dropped. A check in the same cycle
+                                                   is not affected.
+Waiting credits for one channel, slot and step     The two counts merge into one. The control lane
+                                                   stalls while the merge would pass 255.
+=================================================  ==================================================
+
+The counter saturates at 255.
+
+Slot open against credits and chunks of the same slot:
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Ring credit in the cycle of the open               Compared with the new step. Where the low four bits
+                                                   match it is added to the initial credit, otherwise
+                                                   it is dropped.
+Credit that arrives before the open                Dropped, because the slot is not open or its step
+                                                   differs.
+Late credit of the previous step, after the open   Dropped where the low four bits of the two steps
+                                                   differ. Where they match (steps 16 apart) it is
+                                                   added to the new step's credit.
+Chunk decoded before the open completes            Not accepted under the new open. Where the slot was
+                                                   closed the chunk is dropped with code 2.
+Open of a slot that is open                        The new open replaces the slot's contents.
+Open while the ring, the slot table or the bitmap  The control lane stalls until the open can
+write port is busy                                 complete.
+=================================================  ==================================================
+
+Staging buffer. A channel sends a beat straight to tx or to lnd only when that path has no
+descriptor waiting, no chunk being read, no read in flight and a free output. Otherwise the beat is
+written into the 128-beat staging buffer, and the chunk's descriptor is queued for each path that
+did not take it. tx and lnd therefore each carry chunks in the order in which their first beats were
+accepted on rx. The buffer's single read port is shared as follows:
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Both paths wait for the same beat                  One read serves both.
+The paths wait for different beats                 The path with the older beat gets every read until
+                                                   it reaches the other, and one read then serves
+                                                   both.
+A path with staged beats and a new beat on rx      The new beat is staged behind them.
+Buffer full                                        rx is held until the slower path frees an entry.
+=================================================  ==================================================
+
+Bitmap rows of one slot:
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Slot open and a chunk of the slot                  The open clears the three rows. Chunks are accepted
+                                                   from the cycle after the open completes.
+A chunk whose arrival bit is set                   Dropped with code 3.
+A bad chunk ends, and a copy of it arrives later   The bad chunk's arrival bit is cleared, so the copy
+                                                   is accepted.
+=================================================  ==================================================
+
+Context table. Configuration writes execute one at a time, in the order in which their part 2
+reaches the top.
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Write to an entry that a channel holds             The held copy is invalidated. The channel's next
+                                                   beat reads the entry again and lands with the new
+                                                   contents.
+Write to an entry while a read of it is in flight  The read's result is discarded and the entry is
+                                                   read again.
+Two writes to one entry                            The later write stays.
+Write to an entry that no channel holds            Landing is not affected.
+Lookup of an entry that was never written          The address is undefined, because the table is not
+                                                   reset.
+=================================================  ==================================================
+
+Port map. Each channel applies the map on its own.
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Map write, channel with no write outstanding       The channel's next write goes to its new port.
+Map write, channel with writes outstanding         The channel keeps its old port, and the responses
+                                                   of its writes return there. It changes port when
+                                                   its pair buffer is empty and every write has its
+                                                   response.
+A second map write before a channel changes port   The channel takes the map that is current when it
+                                                   changes, so the later write replaces the earlier.
+=================================================  ==================================================
+
+Reset during a transfer. The transport and the landing NoC stop are reset with the engine, so every
+transfer in progress ends with the reset.
+
+=================================================  ==================================================
+In progress when reset is asserted                 Outcome
+=================================================  ==================================================
+Chunk partly received on rx                        Its beats are lost. rx_ready and rx_ctl_ready stay
+                                                   low in reset, so nothing offered is accepted.
+Beat on tx not yet accepted                        tx_valid goes low and the beat is lost.
+AW or W issued, response outstanding               Lost. No response for it returns after the reset.
+Beats between a partition and the top, landing-    Cleared.
+done pulses, ring tokens, configuration
+assemblies, waiting credits
+Completion records in the queue                    Cleared. cq_valid goes low.
+Context table                                      Keeps its contents.
+Slots, credits, reservations, port map             Reset values, as given in Reset.
+Access in the first cycle after rst_n rises        The ready of the port stays low until the logic
+                                                   behind it has left reset through the reset
+                                                   pipeline. The transfer waits and is then accepted.
+=================================================  ==================================================
