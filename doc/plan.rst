@@ -283,7 +283,7 @@ to the partitions' internal insertion delay.
 ============================  ========  ==================
 Figure                        Limit     Estimate
 ============================  ========  ==================
-Arrival spread across taps    20 ps     matched by design
+Arrival spread across taps    20 ps     not yet measured
 Insertion delay               600 ps    350 to 400 ps
 Skew, flat                    100 ps    not yet estimated
 ============================  ========  ==================

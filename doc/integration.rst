@@ -1,0 +1,102 @@
+Ameland-AGE integration notes
+=============================
+
+Ameland-AGE is delivered as one hard macro, the top level ``age_top``, shaped as an L of
+359 x 326 um around the transport's retransmit buffer in its north-east notch of 246 x 206 um. It
+contains four placed instances of the hardened channel partition ``age_channel``. These notes give
+what you need to place it on the chip. Ports, formats and rules are in *Ameland-AGE interface*,
+and the floorplan, clock and power plans in *Ameland-AGE plan*.
+
+Status
+------
+
+None of the hand-off views exists yet. The design has reached a trial netlist and placement, and
+nothing is routed or signed off. The table lists what will be delivered.
+
+======================================================  ===========  ==============================
+View                                                    Level        Status
+======================================================  ===========  ==============================
+GDS                                                     partition    not yet
+GDS                                                     top          not yet
+Flat GDS, the top with the four partitions merged       both         not yet
+LEF                                                     partition    not yet
+Liberty, slow, typical and fast corners                 partition    not yet
+Netlist                                                 both         not yet
+SPEF                                                    both         not yet
+SDC of the functional and the scan shift mode           both         not yet
+H-tree script and its per-tap arrival report            top          not yet
+SRAM power assumptions                                  both         below (estimates)
+Port budgets                                            both         below, and in the plan
+======================================================  ===========  ==============================
+
+Ports and budgets
+-----------------
+
+The transport ports of ch0 and ch1 are on the notch's south edge and those of ch2 and ch3 on its
+west edge, so the retransmit buffer sees all four. The landing ports (``lnd0``, ``lnd1``) and the
+completion port (``cq``) are on the south edge, where the landing NoC stop is expected. The reset
+and scan ports are on the west edge of the corner.
+
+=================================  ==========  ===========  ===================  ==========
+Ports                              Input (ps)  Output (ps)  Driver               Load (fF)
+=================================  ==========  ===========  ===================  ==========
+rx{c}_*, rx{c}_ctl_*, tx{c}_*      420         470          BUFx2_ASAP7_75t_R    5
+lnd{p}_*                           515         515          BUFx2_ASAP7_75t_R    10
+cq_*                               515         515          BUFx2_ASAP7_75t_R    10
+clk, rst_n, scan ports             none        none         BUFx2_ASAP7_75t_R    5
+=================================  ==========  ===========  ===================  ==========
+
+The delays apply in the functional mode and count from the mean clock arrival at the engine's
+registers. Your clock spine must therefore deliver the clock of the transport and of the landing
+NoC stop balanced to that arrival. The scan ports are timed in the shift mode only.
+
+Clock
+-----
+
+``clk`` runs at 1.0625 GHz in the functional mode and at 200 MHz for scan shift. It enters at the
+notch's inner corner (113, 120) from the chip spine. Inside, an H-tree on M6 and M7 takes it to a
+tap in each partition and one for the top logic, and its script reports the arrival at every tap.
+
+==============================  ============  ===================
+Figure                          Limit         Estimate
+==============================  ============  ===================
+Insertion delay                 600 ps        350 to 400 ps
+Skew, flat                      100 ps        not yet estimated
+Arrival spread across taps      20 ps         not yet measured
+==============================  ============  ===================
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be timed to ``clk`` at the port. It passes a
+two-stage pipeline in the top and one more register in each partition. No port accepts a transfer
+while the logic behind it is in reset. You must reset the transport and the landing NoC stop
+together with the engine, as AXI's ARESETn resets both ends of a link, because the engine keeps no
+transfer across a reset. The context table is not reset, so the NIC must write each entry again
+before it opens a slot that uses it.
+
+Power
+-----
+
+The top routes signals up to M7. M8 and M9 carry only the power mesh, which you feed from
+flip-chip bumps over the whole L, on a 40 um staggered grid for each rail. The static IR drop of
+2.5 % per rail is shared as 0.8 % inside each partition and 1.7 % at the top. The analysis takes
+these SRAM powers, which are estimates because the kit's SRAM views are abstract:
+
+=====================  =======  =====================
+Macro                  mW each  Count in the design
+=====================  =======  =====================
+fakeregfile_128x64     1.2      17
+fakeram_256x64         1.2      2
+fakeregfile_64x64      0.8      12
+fakeram7_64x28         0.5      8
+=====================  =======  =====================
+
+That is 36.4 mW for the macros of the whole design.
+
+Scan
+----
+
+There are eight scan chains. Chain i runs from ``scan_in[i]`` through the top's own segment and
+then through ch0 to ch3 to ``scan_out[i]``. ``scan_en`` selects shift and also enables every clock
+gate.
