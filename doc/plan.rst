@@ -14,12 +14,12 @@ SRAM views.
 Levels
 ------
 
-=============  ===========  =========  ================  ==================================================
+=============  ===========  =========  ================  ========================
 Level          Instances    Cells      SRAM macros       Macro area
-=============  ===========  =========  ================  ==================================================
+=============  ===========  =========  ================  ========================
 age_channel    u_ch0..3     22,000     9 a partition     2,001 um2 a partition
 age_top        top          15,000     3                 1,685 um2
-=============  ===========  =========  ================  ==================================================
+=============  ===========  =========  ================  ========================
 
 The cell counts are estimates. The macros are the kit's:
 
@@ -81,8 +81,8 @@ Cycle  Stage                Work
 
 The first beat of an uncontended chunk is on tx at cycle 3 or 4, inside the bound of 8 cycles. The
 credit check is the longest path of the partition, estimated at about 525 ps with the 5 % derate.
-It holds the counters in flops, selects the slot one-hot and merges the refill as a signed delta,
-so back-to-back chunks forward at full rate.
+The counters are flops, the slot is selected one-hot and a refill is merged as a signed delta, so
+the check fits one cycle and back-to-back chunks forward at full rate.
 
 Beats that find their path busy are written into the staging buffer, and their chunk's descriptor
 is pushed onto the queue of each path that did not take them. The buffer has one read port for
@@ -112,8 +112,9 @@ Floorplan
           0         105 113                                              359
      326  +----------+--+ . . . . . . . . . . . . . . . . . . . . . . . . . +
           |   ch3    |  |                                                  .
-     226  +---g23----+  |     notch: the transport's retransmit buffer     .
-     220  +----------+  |     (not part of this design)                    .
+     226  +----------+  |     notch: the transport's retransmit buffer     .
+          |   g23    |  |     (not part of this design)                    .
+     220  +----------+  |                                                  .
           |   ch2    |  |                                                  .
      120  +----------+--+-------------------- north strip ----------------+
           |             |       ch0       | g01 |       ch1      | east   |
@@ -174,9 +175,9 @@ Channels
 Every plain channel, that is g23 and the gaps between macros, is 12 um wide or less. g01 and the
 east strip are 18 um wide and hold port buffers, so they are not plain channels. The transport
 wires of ch0 and ch1 run north through them on M3 and M5, which give 875 vertical tracks in 18 um,
-so their 646 wires take 74 % of those tracks. ch3's landing, ring and scan wires cross g23 and run south
-on M7 over ch2, where their 385 wires take about 25 um of its 105 um width. ch2's landing pins face the
-corner directly.
+so their 646 wires take 74 % of those tracks. ch3's landing, ring and scan wires cross g23 and run
+south on M7 over ch2, where their 385 wires take about 25 um of its 105 um width. ch2's landing
+pins face the corner directly.
 
 The south strip carries ch1's landing, ring and scan wires west under ch0, and ch0's own join them
 before the corner, so about 700 wires cross the corner's east edge inside the strip. M4 and M6 give
@@ -193,7 +194,8 @@ Partition pins:
 Pins                                          Count  Place                            Layers
 ============================================  =====  ===============================  ==========
 rx, rx_ctl, tx                                646    east edge, about 55 um long      M4, M6
-lnd_*, lnd_done, lnd_error                    287    south edge, west end             M3, M5
+lnd_valid, lnd_ready, lnd_data, lnd_tag,      287    south edge, west end             M3, M5
+lnd_bad, lnd_done, lnd_error
 sb_in, sb_out                                 80     south edge, west end             M3, M5
 rst_n, scan_en, scan_in, scan_out             18     south edge, west end             M3, M5
 clk                                           1      centre of the partition          M6
@@ -224,16 +226,16 @@ landing, landing-done, ring and reset signals, so no combinational path crosses 
 A budget counts from the mean clock arrival at the registers, so the partition's own tree delay
 cancels and only skew remains. The budgets in the partition's functional SDC are:
 
-=================================================  ===  ==========  ==========================================
-Ports                                              Dir  Delay (ps)  Source
-=================================================  ===  ==========  ==========================================
-rx_valid, rx_data, rx_hdr, rx_ctl_valid,           in   480         the top's 420 plus 60 of port buffers and
-rx_ctl_data, tx_ready                                               wire
-rx_ready, rx_ctl_ready, tx_valid, tx_data, tx_hdr  out  530         the top's 470 plus 60 of port buffers and
-                                                                    wire
-lnd_ready, lnd_done, lnd_error, sb_in, rst_n       in   400         registered on both sides
-lnd_valid, lnd_data, lnd_tag, lnd_bad, sb_out      out  700         registered on both sides
-=================================================  ===  ==========  ==========================================
+==================================================  ===  ==========  ===============================
+Ports                                               Dir  Delay (ps)  Source
+==================================================  ===  ==========  ===============================
+rx_valid, rx_data, rx_hdr, rx_ctl_valid,            in   480         the top's 420 plus 60 of port
+rx_ctl_data, tx_ready                                                buffers and wire
+rx_ready, rx_ctl_ready, tx_valid, tx_data, tx_hdr   out  530         the top's 470 plus 60 of port
+                                                                     buffers and wire
+lnd_ready, lnd_done, lnd_error, sb_in, rst_n        in   400         registered on both sides
+lnd_valid, lnd_data, lnd_tag, lnd_bad, sb_out       out  700         registered on both sides
+==================================================  ===  ==========  ===============================
 
 A transport input at 480 ps leaves the partition 941 - 480 - 30 = 431 ps, or about 410 ps before
 the 5 % late derate, to reach its first register. A transport output at 530 ps leaves 941 - 530 -
@@ -311,15 +313,15 @@ estimates from the typical-only macro views.
 Power
 -----
 
-============  =========================================  ==============================================
-Layers        Where                                      Use
-============  =========================================  ==============================================
-M1, M2        every cell row                             rails
-M5, M6        partitions and the top's own regions       straps; M5 crosses the macros' M4 supply pins
-M6            partition edge                             the partition's supply pins
-M7            over the partitions and the top            straps that land on the partitions' M6 straps
-M8, M9        the whole L                                mesh fed by the bumps
-============  =========================================  ==============================================
+======  ====================================  ==============================================
+Layers  Where                                 Use
+======  ====================================  ==============================================
+M1, M2  every cell row                        rails
+M5, M6  partitions and the top's own regions  straps; M5 crosses the macros' M4 supply pins,
+                                              and a partition's M6 straps are its supply pins
+M7      over the partitions and the top       straps that land on the partitions' M6 straps
+M8, M9  the whole L                           mesh fed by the bumps
+======  ====================================  ==============================================
 
 Supply enters at a flip-chip bump array over the top. Each rail has bumps on a 40 um staggered
 grid, about 40 a rail over the L, and each bump feeds the M9 straps under its pad. The static IR
