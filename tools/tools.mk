@@ -1,0 +1,67 @@
+# Synthesis and equivalence targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STEP_SLOTS ?= 64
+SYNTH_THREADS := 4
+
+# Sources, packages first; the memory models stay out
+RTL_SOURCES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Slow corner as synthesis reads it
+SYNTH_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(foreach flavour,RVT LVT SLVT,\
+  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz))) \
+  $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach memory,fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_256x64,$(NLDM)/$(memory).lib)
+
+CHANNEL_SYNTH_DIR ?= build/synth/age_channel
+TOP_SYNTH_DIR ?= build/synth/age_top
+
+.PHONY: synth synth-channel synth-top eq-channel
+
+synth: synth-channel synth-top
+
+synth-channel: $(CHANNEL_SYNTH_DIR)/age_channel.v
+synth-top: $(TOP_SYNTH_DIR)/age_top.v
+
+# Synthesize the partition with its memories as black boxes
+$(CHANNEL_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc $(RTL_SOURCES)
+	@mkdir -p $(@D)
+	@echo "synthesis: age_channel, STEP_SLOTS=$(STEP_SLOTS), into $(@D)"
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl age_channel $(@D) constraints/age_channel.sdc \
+	  $(STEP_SLOTS) $(RTL_SOURCES) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
+
+# Synthesize the top with the partition as a black box
+$(TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc $(RTL_SOURCES)
+	@mkdir -p $(@D)
+	@echo "synthesis: age_top, into $(@D)"
+	FLOW_HOME=$(FLOW_HOME) CHANNEL_LIB=$(CHANNEL_LIB) gatesyn tools/synth.tcl age_top $(@D) constraints/age_top.sdc \
+	  $(STEP_SLOTS) $(RTL_SOURCES) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
+
+# Equivalence of a partition netlist, synthesized or placed, with its source
+EQ_NETLIST ?= $(CHANNEL_SYNTH_DIR)/age_channel.v
+EQ_HINTS ?= $(CHANNEL_SYNTH_DIR)/stages
+EQ_DIR ?= build/fe/eq/age_channel
+EQ_WALL ?= 3600
+EQ_GOLDEN_X ?= free
+EQ_IGNORED ?=
+comma := ,
+space := $(subst ,, )
+
+eq-channel: $(EQ_NETLIST)
+	@echo "equivalence: $(EQ_NETLIST) against the source, in $(EQ_DIR)"
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top age_channel $(SYNTH_LIBS:%=--lib %) -G STEP_SLOTS=$(STEP_SLOTS) --remove-port scan_out \
+	  --threads $(SYNTH_THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_SOURCES) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/drop_scan_out.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v age_channel
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS:%='%')))|" \
+	  -e "s|@GOLDEN_X@|$(EQ_GOLDEN_X)|" -e "s|@WALL@|$(EQ_WALL)|" \
+	  -e "s|@IGNORED@|$(if $(strip $(EQ_IGNORED)),ignored_cells: [$(subst $(space),$(comma) ,$(strip $(EQ_IGNORED)))],)|" \
+	  tools/eq_channel.yaml.in > $(EQ_DIR)/job.yaml
+	@awk '{print $$1}' $(EQ_DIR)/in/findings.txt | sort | uniq -c | sed 's/^/findings: /'
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml; status=$$?; \
+	  echo "equivalence: eqcheck exit $$status (only 0 passes)"; exit $$status
