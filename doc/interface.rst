@@ -370,6 +370,9 @@ Late credit of the previous step, after the open   Dropped where the low four bi
 Chunk decoded before the open completes            Not accepted under the new open. Where the slot was
                                                    closed the chunk is dropped with code 2.
 Open of a slot that is open                        The new open replaces the slot's contents.
+                                                   Chunks and responses of the old step still in the
+                                                   channel may then count toward the new step, so
+                                                   open a slot again only after its record.
 Open while the ring, the slot table or the bitmap  The control lane stalls until the open can
 write port is busy                                 complete.
 =================================================  ==================================================
@@ -432,6 +435,10 @@ Map write, channel with writes outstanding         The channel keeps its old por
                                                    response.
 A second map write before a channel changes port   The channel takes the map that is current when it
                                                    changes, so the later write replaces the earlier.
+Map change pending under continuous landing        The top stops taking the channel's beats
+                                                   (lnd_ready low) after the last complete pair, so
+                                                   the channel drains within the response latency
+                                                   and then changes port.
 =================================================  ==================================================
 
 Reset during a transfer. The transport and the landing NoC stop are reset with the engine, so every
