@@ -1,0 +1,206 @@
+// Completion queue
+
+module age_completion (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // Tokens taken off the ring
+  input  logic        take_valid,
+  input  logic [39:0] take_token,
+
+  // Completion port
+  output logic        cq_valid,
+  input  logic        cq_ready,
+  output logic [63:0] cq_data,
+
+  // Reservation returns into the ring
+  output logic        inject_valid,
+  input  logic        inject_ready,
+  output logic [39:0] inject_token
+);
+
+  import age_pkg::*;
+
+  token_t               taken;
+  closed_payload_t      closed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  error_payload_t       failed;
+  /* verilator lint_on UNUSEDSIGNAL */
+  token_t               returning;
+  reservation_payload_t returning_count;
+  logic                 record_valid;
+  logic [63:0]          record;
+  logic [6:0]       write_pointer;
+  logic [6:0]       read_pointer;
+  logic [7:0]       stored;
+  logic             read_issue;
+  logic             read_pending;
+  logic [63:0]      read_data;
+  logic [1:0][63:0] buffer;
+  logic [1:0]       buffer_count;
+  logic             pop;
+  logic [2:0]       fill_count;
+  logic [3:0][5:0]  returned;
+  logic [1:0]       return_turn;
+  logic [1:0]       return_channel;
+  logic             return_found;
+  logic [1:0]       inject_channel;
+  logic [5:0]       inject_count;
+
+  // Register completion tokens from a channel
+  assign taken = token_t'(take_token);
+  assign closed = closed_payload_t'(taken.payload);
+  assign failed = error_payload_t'(taken.payload);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= take_valid && taken.valid && taken.destination == NODE_TOP
+                      && taken.source < NODE_TOP && taken.kind == TOKEN_COMPLETION;
+    end
+  end
+
+  // Format the record
+  always_ff @(posedge clk) begin
+    record <= '0;
+    record[61:60] <= taken.source[1:0];
+    record[59] <= closed.lost;
+    record[53:48] <= closed.slot;
+    if (closed.error) begin
+      record[63:62] <= RECORD_ERROR;
+      record[58:56] <= failed.code;
+      record[37:32] <= failed.chunk;
+    end else begin
+      record[63:62] <= RECORD_CLOSED;
+      record[58] <= closed.status;
+      record[47:40] <= closed.context_index;
+      record[39:32] <= closed.step;
+      record[21:16] <= closed.count_minus_one;
+    end
+  end
+
+  // Queue memory
+  age_ram_regfile_128x64 u_queue (
+    .clk           (clk),
+    .write_enable  (record_valid),
+    .write_address (write_pointer),
+    .write_data    (record),
+    .write_mask    ({64{1'b1}}),
+    .read_enable   (read_issue),
+    .read_address  (read_pointer),
+    .read_data     (read_data)
+  );
+
+  // Pointers and fill
+  // Reads count the output buffer without this cycle's pop, so cq_ready stays out of this logic.
+  assign fill_count = 3'(buffer_count) + 3'(cq_valid) + 3'(read_pending);
+  assign read_issue = stored != 8'd0 && fill_count < 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 7'd0;
+      read_pointer <= 7'd0;
+      stored <= 8'd0;
+      read_pending <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 7'(record_valid);
+      read_pointer <= read_pointer + 7'(read_issue);
+      stored <= stored + 8'(record_valid) - 8'(read_issue);
+      read_pending <= read_issue;
+    end
+  end
+
+  // Output register and two spare entries
+  assign pop = cq_valid && cq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cq_valid <= 1'b0;
+      buffer_count <= 2'd0;
+    end else if (!cq_valid || pop) begin
+      cq_valid <= buffer_count != 2'd0 || read_pending;
+      if (buffer_count != 2'd0) begin
+        buffer_count <= buffer_count - 2'd1 + 2'(read_pending);
+      end
+    end else begin
+      buffer_count <= buffer_count + 2'(read_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cq_valid || pop) begin
+      cq_data <= buffer_count != 2'd0 ? buffer[0] : read_data;
+      buffer[0] <= buffer_count == 2'd2 ? buffer[1] : read_data;
+      buffer[1] <= read_data;
+    end else begin
+      if (buffer_count == 2'd0) begin
+        buffer[0] <= read_data;
+      end
+      if (buffer_count == 2'd1) begin
+        buffer[1] <= read_data;
+      end
+    end
+  end
+
+  // Merge returned reservations per channel
+  always_comb begin
+    return_channel = return_turn;
+    return_found = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      if (!return_found && returned[2'(return_turn + 2'(step))] != 6'd0) begin
+        return_channel = 2'(return_turn + 2'(step));
+        return_found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!reset_n) begin
+        returned[c] <= 6'd0;
+      end else if (!inject_valid && return_found && return_channel == 2'(c)) begin
+        returned[c] <= 6'(pop && cq_data[61:60] == 2'(c));
+      end else begin
+        returned[c] <= returned[c] + 6'(pop && cq_data[61:60] == 2'(c));
+      end
+    end
+  end
+
+  // Reservation token
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      inject_valid <= 1'b0;
+      return_turn <= 2'd0;
+    end else if (!inject_valid) begin
+      inject_valid <= return_found;
+      if (return_found) begin
+        return_turn <= return_channel + 2'd1;
+      end
+    end else if (inject_ready) begin
+      inject_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!inject_valid) begin
+      inject_channel <= return_channel;
+      inject_count <= returned[return_channel];
+    end
+  end
+
+  // The source field is filled in by the ring node
+  always_comb begin
+    returning_count = '0;
+    returning_count.count = inject_count;
+    returning = '0;
+    returning.valid = 1'b1;
+    returning.destination = {1'b0, inject_channel};
+    returning.source = NODE_TOP;
+    returning.kind = TOKEN_COMPLETION;
+    returning.payload = returning_count;
+  end
+
+  assign inject_token = returning;
+
+endmodule

@@ -1,0 +1,226 @@
+// Landing lane of one channel
+
+module age_lane #(
+  parameter logic PORT_AT_RESET = 1'b0
+) (
+  input  logic         clk,
+  input  logic         reset_n,
+
+  // Partition landing stream
+  input  logic         lnd_valid,
+  output logic         lnd_ready,
+  input  logic [255:0] lnd_data,
+  input  logic [25:0]  lnd_tag,
+  input  logic         lnd_bad,
+
+  // Context lookup
+  output logic [7:0]   probe_context,
+  output logic [7:0]   probe_step,
+  input  logic         probe_hit,
+  output logic         claim,
+  output logic         read_request,
+  output logic [1:0]   read_level,
+  input  logic         read_grant,
+  input  logic [41:0]  entry_base,
+  input  logic [38:0]  entry_shifted,
+
+  // Landing port
+  input  logic         port_select,
+  output logic         active_port,
+  output logic         pair_valid,
+  input  logic         pair_grant,
+  output logic [47:0]  pair_address,
+  output logic [511:0] pair_data,
+  output logic [63:0]  pair_strobe,
+  input  logic [1:0]   response_count
+);
+
+  // Head and spare registers (input skid)
+  logic         head_valid;
+  logic [255:0] head_data;
+  logic [25:0]  head_tag;
+  logic         head_bad;
+  logic         spare_valid;
+  logic [255:0] spare_data;
+  logic [25:0]  spare_tag;
+  logic         spare_bad;
+
+  // Two beat stages, then the even beat's holding register
+  logic         first_valid;
+  logic [255:0] first_data;
+  logic [9:0]   first_tag;
+  logic         first_bad;
+  logic         first_pending;
+  logic         second_valid;
+  logic [255:0] second_data;
+  logic [9:0]   second_tag;
+  logic         second_bad;
+  logic         second_pending;
+  logic         hold_valid;
+  logic [255:0] hold_data;
+  logic [5:0]   hold_chunk;
+  logic [2:0]   hold_pair;
+  logic         hold_bad;
+  logic [41:0]  hold_base;
+  logic [38:0]  hold_shifted;
+
+  logic [7:0]   outstanding;
+
+  logic         accept;
+  logic         head_even;
+  logic         first_even;
+  logic         second_even;
+  logic         second_odd;
+  logic         second_to_hold;
+  logic         second_free;
+  logic         first_to_second;
+  logic         first_free;
+  logic         head_to_first;
+  logic         head_read_allowed;
+  logic         head_read;
+  logic         first_read;
+  logic         second_read;
+
+  // Beat parity
+  assign head_even = head_valid && !head_tag[0];
+  assign first_even = first_valid && !first_tag[0];
+  assign second_even = second_valid && !second_tag[0];
+  assign second_odd = second_valid && second_tag[0];
+
+  // Pair request
+  assign pair_valid = hold_valid && second_odd && outstanding != 8'hff;
+  assign pair_data = {second_data, hold_data};
+  assign pair_strobe = {{32{!second_bad}}, {32{!hold_bad}}};
+  assign pair_address = {hold_base, 6'b0} + {9'b0, hold_shifted} + {33'b0, hold_chunk, hold_pair, 6'b0};
+
+  // Stage movement
+  // An even beat enters the holding register only once its entry is known.
+  assign second_to_hold = second_even && !second_pending && !hold_valid;
+  assign second_free = !second_valid || second_to_hold || pair_grant;
+  assign first_to_second = first_valid && second_free;
+  assign first_free = !first_valid || first_to_second;
+  assign head_to_first = head_valid && first_free;
+  assign accept = lnd_valid && lnd_ready;
+
+  // Table read requests, oldest beat first
+  // The head may read only when no older even beat still waits for the held entry.
+  assign head_read_allowed = !first_even && (!second_even || second_to_hold);
+  assign probe_context = head_tag[25:18];
+  assign probe_step = head_tag[17:10];
+  assign claim = head_to_first && head_even;
+
+  always_comb begin
+    if (second_even && second_pending) begin
+      read_request = 1'b1;
+      read_level = 2'd2;
+    end else if (first_even && first_pending) begin
+      read_request = 1'b1;
+      read_level = 2'd1;
+    end else begin
+      read_request = head_even && !probe_hit && head_read_allowed;
+      read_level = 2'd0;
+    end
+  end
+
+  assign head_read = read_grant && read_level == 2'd0;
+  assign first_read = read_grant && read_level == 2'd1;
+  assign second_read = read_grant && read_level == 2'd2;
+
+  // Input skid
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      lnd_ready <= 1'b0;
+    end else if (!head_valid || head_to_first) begin
+      head_valid <= spare_valid || accept;
+      spare_valid <= 1'b0;
+      lnd_ready <= 1'b1;
+    end else if (accept) begin
+      spare_valid <= 1'b1;
+      lnd_ready <= 1'b0;
+    end else begin
+      lnd_ready <= !spare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || head_to_first) begin
+      head_data <= spare_valid ? spare_data : lnd_data;
+      head_tag <= spare_valid ? spare_tag : lnd_tag;
+      head_bad <= spare_valid ? spare_bad : lnd_bad;
+    end
+    if (head_valid && !head_to_first && accept) begin
+      spare_data <= lnd_data;
+      spare_tag <= lnd_tag;
+      spare_bad <= lnd_bad;
+    end
+  end
+
+  // Beat stages
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      if (first_free) begin
+        first_valid <= head_valid;
+      end
+      if (second_free) begin
+        second_valid <= first_valid;
+      end
+      if (second_to_hold) begin
+        hold_valid <= 1'b1;
+      end else if (pair_grant) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_to_first) begin
+      first_data <= head_data;
+      first_tag <= head_tag[9:0];
+      first_bad <= head_bad;
+      first_pending <= head_even && !probe_hit && !head_read;
+    end else if (first_read) begin
+      first_pending <= 1'b0;
+    end
+    if (first_to_second) begin
+      second_data <= first_data;
+      second_tag <= first_tag;
+      second_bad <= first_bad;
+      second_pending <= first_pending && !first_read;
+    end else if (second_read) begin
+      second_pending <= 1'b0;
+    end
+    if (second_to_hold) begin
+      hold_data <= second_data;
+      hold_chunk <= second_tag[9:4];
+      hold_pair <= second_tag[3:1];
+      hold_bad <= second_bad;
+      hold_base <= entry_base;
+      hold_shifted <= entry_shifted;
+    end
+  end
+
+  // Writes without their response
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding <= 8'd0;
+    end else begin
+      outstanding <= outstanding + {7'd0, pair_grant} - {6'd0, response_count};
+    end
+  end
+
+  // Port map change, only with nothing outstanding
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active_port <= PORT_AT_RESET;
+    end else if (!hold_valid && outstanding == 8'd0) begin
+      active_port <= port_select;
+    end
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+// Skid buffer
+
+module age_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             out_free;
+  logic             accept;
+
+  // Ready from a register only
+  assign in_ready = !spare_valid;
+  assign accept = in_valid && !spare_valid;
+  assign out_free = !out_valid || out_ready;
+
+  // Valid flags
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= spare_valid || accept;
+      spare_valid <= 1'b0;
+    end else if (accept) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  // Data
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+    if (!out_free && accept) begin
+      spare_data <= in_data;
+    end
+  end
+
+endmodule
