@@ -140,6 +140,16 @@ package age_pkg;
     logic [3:0] beat;
   } landing_tag_t;
 
+  // Staged chunk descriptor
+  typedef struct packed {
+    logic [7:0] address;
+    logic [3:0] first_index;
+    logic [1:0] length;
+    logic [5:0] slot;
+    logic [5:0] chunk;
+    logic [1:0] unused_1;
+  } descriptor_t;
+
   // Completion record on cq
   localparam logic [1:0] RECORD_CLOSED = 2'd1;
   localparam logic [1:0] RECORD_ERROR = 2'd2;

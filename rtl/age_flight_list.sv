@@ -1,0 +1,112 @@
+// Landing chunks in flight
+module age_flight_list #(
+  parameter int DEPTH = 32
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic       room,
+
+  // New chunk at its first beat
+  input  logic       push,
+  input  logic [5:0] push_slot,
+  input  logic [5:0] push_chunk,
+  input  logic [1:0] push_length,
+
+  // Bad beat of the newest chunk
+  input  logic       mark_bad,
+
+  // Completed landing write
+  input  logic       done,
+  input  logic       done_error,
+
+  // Landed chunk
+  output logic       landed,
+  output logic       landed_good,
+  output logic       landed_error,
+  output logic [5:0] landed_slot,
+  output logic [5:0] landed_chunk
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [5:0]            slot_list [DEPTH];
+  logic [5:0]            chunk_list [DEPTH];
+  logic [1:0]            length_list [DEPTH];
+  logic [DEPTH-1:0]      bad_list;
+  logic [INDEX_BITS:0]   write_pointer;
+  logic [INDEX_BITS:0]   read_pointer;
+  logic [INDEX_BITS-1:0] newest;
+  logic [INDEX_BITS-1:0] oldest;
+  logic [2:0]            writes_done;
+  logic [2:0]            writes_last;
+  logic                  error_seen;
+  logic                  retire;
+
+  assign newest = INDEX_BITS'(write_pointer - 1'b1);
+  assign oldest = read_pointer[INDEX_BITS-1:0];
+  assign room = (write_pointer - read_pointer) != (INDEX_BITS+1)'(DEPTH);
+
+  // Writes of the oldest chunk, one done pulse each
+  // Write responses of one channel return in order, so every pulse belongs to the oldest chunk.
+  assign writes_last = 3'((4'd1 << length_list[oldest]) - 4'd1);
+  assign retire = done && writes_done == writes_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      writes_done <= 3'd0;
+      error_seen <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (retire) begin
+        read_pointer <= read_pointer + 1'b1;
+        writes_done <= 3'd0;
+        error_seen <= 1'b0;
+      end else if (done) begin
+        writes_done <= writes_done + 3'd1;
+        error_seen <= error_seen || done_error;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_list[write_pointer[INDEX_BITS-1:0]] <= push_slot;
+      chunk_list[write_pointer[INDEX_BITS-1:0]] <= push_chunk;
+      length_list[write_pointer[INDEX_BITS-1:0]] <= push_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bad_list <= '0;
+    end else begin
+      if (mark_bad) begin
+        bad_list[newest] <= 1'b1;
+      end
+      if (push) begin
+        bad_list[write_pointer[INDEX_BITS-1:0]] <= 1'b0;
+      end
+    end
+  end
+
+  // Landed report
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed <= 1'b0;
+    end else begin
+      landed <= retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_good <= !bad_list[oldest];
+    landed_error <= error_seen || done_error;
+    landed_slot <= slot_list[oldest];
+    landed_chunk <= chunk_list[oldest];
+  end
+
+endmodule
