@@ -41,6 +41,7 @@ set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDFH* SDFL* DHLx* DLLx*}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs rst_n
 
 # Read the source
 if {$top eq "age_channel"} {
@@ -60,6 +61,10 @@ if {[llength $gates]} {
 # Read the constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the registers' own clock arrival, as the sign-off helper sets them once
+# the tree is built, so the clock tree's depth must not be charged to the ports here
+set_clock_latency 0 [get_clocks clk]
+
 # Build
 synthesize -stages $out/stages
 
@@ -70,4 +75,5 @@ report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 report_check_types > $out/design_rules.txt
+report_estimate -path_count 4 > $out/estimate.txt
 report_results
