@@ -1,0 +1,33 @@
+# Top level layout settings
+
+# Partition views, written from the partition's database one corner a session
+age_top.CHANNEL_ODB = build/pnr/age_channel/3_place.odb
+age_top.CHANNEL_SDC = constraints/age_channel.sdc
+age_top.ABSTRACT_DIR = build/pnr/age_top/abstract
+
+# Corners for the views
+corner_libs = $(foreach flavour,$(FLAVOURS),\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_$(1)_nldm_2[12]*.lib*)) \
+  $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+age_top.SLOW_LIBS = $(call corner_libs,SS)
+age_top.TYPICAL_LIBS = $(call corner_libs,TT)
+age_top.FAST_LIBS = $(call corner_libs,FF)
+
+# Floorplan: strips and channels around the partitions, in um
+age_top.SOUTH_STRIP = 12
+age_top.NORTH_STRIP = 8
+age_top.NOTCH_STRIP = 8
+age_top.GAP_CH01 = 18
+age_top.EAST_STRIP = 18
+age_top.GAP_CH23 = 6
+age_top.TAPCELL_DISTANCE = 25
+
+# Power grid: bumps of each rail on a staggered 40 um grid, 16 um pads
+age_top.BUMP_PITCH = 40
+age_top.BUMP_OFFSET = 10
+age_top.BUMP_PAD = 16
+
+# Placement
+age_top.PLACE_DENSITY = 0.45
+age_top.DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* SDFL*
+age_top.LOCKUP_CELL = DLLx1_ASAP7_75t_R

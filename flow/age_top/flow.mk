@@ -1,0 +1,70 @@
+# Top level layout
+
+include flow/config.mk
+include flow/age_top/config.mk
+
+TOP_DIR = build/pnr/age_top
+TOP_NETLIST ?= build/synth/age_top/age_top.v
+TOP_SDC = constraints/age_top.sdc
+TOP_FLOW = flow/age_top
+TOP_ABSTRACT = $(age_top.ABSTRACT_DIR)
+TOP_COMMON = flow/config.mk $(TOP_FLOW)/config.mk $(TOP_FLOW)/flow.mk
+
+# Hand the level's settings to the stage scripts under their plain names
+$(TOP_DIR)/%: export DESIGN_NAME = age_top
+$(TOP_DIR)/%: export NETLIST = $(TOP_NETLIST)
+$(TOP_DIR)/%: export SDC_FILE = $(TOP_SDC)
+$(TOP_DIR)/%: export RESULTS_DIR = $(TOP_DIR)
+$(TOP_DIR)/%: export FLOW_DIR = $(TOP_FLOW)
+$(TOP_DIR)/%: export SCAN_DIR = flow/scan
+$(TOP_DIR)/%: export CHANNEL_LEF = $(TOP_ABSTRACT)/age_channel.lef
+$(TOP_DIR)/%: export CHANNEL_LIB = $(TOP_ABSTRACT)/age_channel_slow.lib
+$(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
+  $(eval $(TOP_DIR)/%: export $(setting:age_top.%=%) = $$($(setting))))
+
+# Run one stage; the log keeps what the tool printed
+define run_top_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
+	mkdir -p $(TOP_DIR)/reports
+	set -o pipefail; $(PNR) -exit $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_DIR)/$(1).log
+endef
+
+# Partition views, one corner a session
+$(TOP_ABSTRACT)/age_channel_%.lib: $(age_top.CHANNEL_ODB) $(age_top.CHANNEL_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_COMMON)
+	@test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
+	mkdir -p $(TOP_ABSTRACT)
+	set -o pipefail; CORNER=$* $(PNR) -exit $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/abstract_$*.log
+$(TOP_ABSTRACT)/age_channel.lef: $(TOP_ABSTRACT)/age_channel_slow.lib
+	test -f $@
+$(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
+  $(eval $(TOP_ABSTRACT)/%: export $(setting:age_top.%=%) = $$($(setting))))
+
+# Floorplan: outline, partitions, memories, notch, taps, pins
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ABSTRACT)/age_channel.lef $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+	$(call run_top_stage,floorplan)
+
+# Power grid and bump list
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+	$(call run_top_stage,pdn)
+
+# Scan flops, placement, scan chains and placed timing
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_ABSTRACT)/age_channel_slow.lib \
+    $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl flow/scan/swap.tcl $(TOP_COMMON)
+	$(call run_top_stage,place)
+
+# Bump list for the sign-off's power sources
+$(TOP_FLOW)/bumps.toml: $(TOP_DIR)/2_pdn.odb
+	cp $(TOP_DIR)/bumps.toml $@
+
+# Picture of the placed top, drawn from the DEF
+runs/age_top_placed.png: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/image.tcl
+	set -o pipefail; DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ CHANNEL_LEF=$(TOP_ABSTRACT)/age_channel.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/image.log
+
+.PHONY: age_top_abstract age_top_floorplan age_top_pdn age_top_place age_top_bumps age_top_picture
+age_top_abstract: $(TOP_ABSTRACT)/age_channel.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/age_channel_$(corner).lib)
+age_top_floorplan: $(TOP_DIR)/1_floorplan.odb
+age_top_pdn: $(TOP_DIR)/2_pdn.odb
+age_top_place: $(TOP_DIR)/3_place.odb
+age_top_bumps: $(TOP_FLOW)/bumps.toml
+age_top_picture: runs/age_top_placed.png

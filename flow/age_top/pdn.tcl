@@ -1,0 +1,124 @@
+# Top power grid
+
+set_thread_count $::env(NUM_CORES)
+read_db $::env(RESULTS_DIR)/1_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps in the top's own area
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+
+# M7 straps over everything, so that they cross the partitions' M6 straps
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+
+# M8 under the bump rows: VDD pads at y = 10 + 40 j and VSS pads 20 um further north
+set bump_pitch $::env(BUMP_PITCH)
+set bump_offset $::env(BUMP_OFFSET)
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
+    -offset [expr {$bump_offset - $core_y}] -starts_with POWER
+
+# M9 pairs under the bump columns: VDD pads at x = 10 + 40 i and VSS pads 20 um further east
+set pair 4.0
+foreach shift [list -$pair $pair] {
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
+        -offset [expr {$bump_offset + $shift - $core_x}] -starts_with POWER
+}
+
+# Vias; the cut pitches above M6 keep the via spacing rules
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells age_channel -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Memories: M5 straps across their M4 supply pins
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
+    -halo {2 2 2 2}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# Check the grid
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+# List the bumps whose pads lie wholly inside the L, as feed points on the M9 straps under each pad
+set tech [[ord::get_db] getTech]
+set m9 [$tech findLayer M9]
+set die [$block getDieArea]
+set die_w [expr {[$die xMax] / double($dbu)}]
+set die_h [expr {[$die yMax] / double($dbu)}]
+set notch_x $die_w
+set notch_y $die_h
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M1"} continue
+    set notch_x [expr {[$box xMin] / double($dbu)}]
+    set notch_y [expr {[$box yMin] / double($dbu)}]
+}
+set half [expr {$::env(BUMP_PAD) / 2.0}]
+set points [dict create VDD {} VSS {}]
+set bumps [dict create VDD 0 VSS 0]
+foreach {net first} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch / 2}]] {
+    set wires {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getTechLayer] ne $m9} continue
+            lappend wires [list [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] \
+                [expr {[$shape yMin] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+        }
+    }
+    for {set y $first} {$y + $half <= $die_h} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $first} {$x + $half <= $die_w} {set x [expr {$x + $bump_pitch}]} {
+            if {$x - $half < 0 || $y - $half < 0} continue
+            if {$x + $half > $notch_x && $y + $half > $notch_y} continue
+            set fed 0
+            foreach wire $wires {
+                lassign $wire strap_x low high
+                if {abs($strap_x - $x) > $half} continue
+                foreach step {-6 0 6} {
+                    set point [expr {$y + $step}]
+                    if {$point < $low || $point > $high} continue
+                    dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point]
+                    set fed 1
+                }
+            }
+            if {!$fed} {
+                error "bump $net at ($x, $y) has no M9 strap under its pad"
+            }
+            dict incr bumps $net
+        }
+    }
+}
+set out [open $::env(RESULTS_DIR)/bumps.toml w]
+puts $out "# Flip-chip bumps of the top: feed points on the M9 straps under each pad"
+puts $out "\[power\]"
+foreach net {VDD VSS} {
+    puts $out "sources.$net = \[\n  [join [dict get $points $net] ",\n  "],\n\]"
+}
+close $out
+puts "Bumps: [dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS, on a $bump_pitch um grid for each rail"
+
+# Save the stage
+write_db $::env(RESULTS_DIR)/2_pdn.odb
+write_def $::env(RESULTS_DIR)/2_pdn.def
