@@ -36,12 +36,14 @@ module age_bitmap #(
   // Slot state
   input  logic                        open_commit,
   input  logic [5:0]                  open_slot,
+  input  logic [6:0]                  open_expected,
+  input  logic                        open_forward,
   input  logic [STEP_SLOTS-1:0]       slot_open,
-  input  logic [STEP_SLOTS-1:0][6:0]  slot_expected,
-  input  logic [STEP_SLOTS-1:0]       slot_forward,
   output logic [STEP_SLOTS-1:0]       slot_status,
   output logic [STEP_SLOTS-1:0]       close
 );
+
+  localparam int SLOT_BITS = $clog2(STEP_SLOTS);
 
   logic [2:0]  clear_pending;
   logic [5:0]  clear_row;
@@ -137,34 +139,50 @@ module age_bitmap #(
     .read_data     ()
   );
 
-  // Counts, status and close
+  // Chunks still to land and to forward
+  // Each slot counts down from its expected count, so the close test is a zero test per slot
+  // and the decrement is formed once for the one event of each kind in a cycle.
+  logic [STEP_SLOTS-1:0][6:0] landed_remaining;
+  logic [STEP_SLOTS-1:0][6:0] forwarded_remaining;
+  logic                       landed_count;
+  logic                       forwarded_count;
+  logic [6:0]                 landed_value;
+  logic [6:0]                 forwarded_value;
+
+  assign landed_value = landed_remaining[landed_slot[SLOT_BITS-1:0]];
+  assign forwarded_value = forwarded_remaining[forwarded_slot[SLOT_BITS-1:0]];
+  assign landed_count = landed && landed_good && 32'(landed_slot) < STEP_SLOTS && landed_value != 7'd0;
+  assign forwarded_count = forwarded && 32'(forwarded_slot) < STEP_SLOTS && forwarded_value != 7'd0;
+
   for (genvar i = 0; i < STEP_SLOTS; i++) begin : g_slot
-    logic [6:0] landed_count;
-    logic [6:0] forwarded_count;
-    logic       reset_slot;
+    logic reset_slot;
 
     assign reset_slot = open_commit && open_slot == 6'(i);
 
     always_ff @(posedge clk) begin
-      if (!rst_n || reset_slot) begin
-        landed_count <= 7'd0;
-        forwarded_count <= 7'd0;
-        slot_status[i] <= 1'b0;
+      if (reset_slot) begin
+        landed_remaining[i] <= open_expected;
+        forwarded_remaining[i] <= open_forward ? open_expected : 7'd0;
       end else begin
-        if (landed && landed_good && landed_slot == 6'(i)) begin
-          landed_count <= landed_count + 7'd1;
+        if (landed_count && landed_slot == 6'(i)) begin
+          landed_remaining[i] <= landed_value - 7'd1;
         end
-        if (forwarded && forwarded_slot == 6'(i)) begin
-          forwarded_count <= forwarded_count + 7'd1;
-        end
-        if (landed && landed_error && landed_slot == 6'(i)) begin
-          slot_status[i] <= 1'b1;
+        if (forwarded_count && forwarded_slot == 6'(i)) begin
+          forwarded_remaining[i] <= forwarded_value - 7'd1;
         end
       end
     end
 
-    assign close[i] = slot_open[i] && !reset_slot && landed_count == slot_expected[i]
-                      && (!slot_forward[i] || forwarded_count == slot_expected[i]);
+    always_ff @(posedge clk) begin
+      if (!rst_n || reset_slot) begin
+        slot_status[i] <= 1'b0;
+      end else if (landed && landed_error && landed_slot == 6'(i)) begin
+        slot_status[i] <= 1'b1;
+      end
+    end
+
+    assign close[i] = slot_open[i] && !reset_slot && landed_remaining[i] == 7'd0
+                      && forwarded_remaining[i] == 7'd0;
   end
 
 endmodule

@@ -178,6 +178,7 @@ module age_channel #(
   ) u_ingest (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .rx_valid            (rx_valid),
     .rx_ready            (rx_ready),
     .rx_data             (rx_data),
@@ -232,6 +233,7 @@ module age_channel #(
     .ring_step_low     (take_token[11:8]),
     .ring_count        (take_token[7:0]),
     .check_select      (beat_select),
+    .check_slot        (beat_slot),
     .take              (take),
     .credit_available  (credit_available),
     .slot_open         (slot_open),
@@ -339,6 +341,7 @@ module age_channel #(
   ) u_forward (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .cut_ok              (forward_cut_ok),
     .cut                 (forward_cut),
     .beat_data           (beat_data),
@@ -375,6 +378,7 @@ module age_channel #(
   ) u_landing (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .cut_ok              (landing_cut_ok),
     .cut                 (landing_cut),
     .beat_data           (beat_data),
@@ -438,9 +442,9 @@ module age_channel #(
     .clear_busy          (clear_busy),
     .open_commit         (open_commit),
     .open_slot           (open_slot),
+    .open_expected       (open_expected),
+    .open_forward        (open_forward),
     .slot_open           (slot_open),
-    .slot_expected       (slot_expected),
-    .slot_forward        (slot_forward),
     .slot_status         (slot_status),
     .close               (close)
   );
@@ -451,6 +455,7 @@ module age_channel #(
   ) u_control (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .rx_ctl_valid       (rx_ctl_valid),
     .rx_ctl_ready       (rx_ctl_ready),
     .rx_ctl_data        (rx_ctl_data),

@@ -4,6 +4,7 @@ module age_control #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Control lane
   input  logic                   rx_ctl_valid,
@@ -107,6 +108,7 @@ module age_control #(
   ) u_lane (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (node_known),
     .in_valid  (rx_ctl_valid),
     .in_ready  (rx_ctl_ready),

@@ -34,6 +34,7 @@ module age_credit #(
 
   // Head-of-line check
   input  logic [STEP_SLOTS-1:0]       check_select,
+  input  logic [5:0]                  check_slot,
   input  logic                        take,
   output logic                        credit_available,
 
@@ -47,35 +48,101 @@ module age_credit #(
   output logic [STEP_SLOTS-1:0]       slot_next_forward
 );
 
+  localparam int SLOT_BITS = $clog2(STEP_SLOTS);
+
   logic [STEP_SLOTS-1:0][7:0] counter;
   logic [STEP_SLOTS-1:0]      nonzero;
   logic [STEP_SLOTS-1:0]      open_write;
   logic [STEP_SLOTS-1:0]      slot_clk;
 
+  // Refill lanes, first stage
+  logic       own_in_range;
+  logic       ring_in_range;
+  logic       own_hit;
+  logic       ring_hit;
+  logic       ring_opening;
+  logic       own_hit_q;
+  logic [5:0] own_slot_q;
+  logic [7:0] own_count_q;
+  logic       ring_hit_q;
+  logic [5:0] ring_slot_q;
+  logic [7:0] ring_count_q;
+  logic       open_q;
+  logic [5:0] open_slot_q;
+  logic [7:0] open_credit_q;
+
+  // Refill lanes, second stage
+  logic       same_slot;
+  logic [8:0] own_refill;
+  logic [8:0] ring_refill;
+  logic [8:0] check_refill;
+  logic [7:0] own_value;
+  logic [7:0] ring_value;
+  logic [7:0] open_value;
+  logic [7:0] take_value;
+  logic [7:0] selected;
+
   // Head-of-line check
   assign credit_available = |(nonzero & check_select);
 
+  // Refills that match an open slot's step
+  // A ring credit in the cycle of an open is compared with the new step, so it is not lost
+  // between the old and the new contents of the slot.
+  assign own_in_range = 32'(own_slot) < STEP_SLOTS;
+  assign ring_in_range = 32'(ring_slot) < STEP_SLOTS;
+  assign ring_opening = open_valid && open_slot == ring_slot;
+  assign own_hit = own_valid && own_in_range && !(open_valid && open_slot == own_slot)
+                   && slot_open[own_slot[SLOT_BITS-1:0]]
+                   && slot_step[own_slot[SLOT_BITS-1:0]][3:0] == own_step_low;
+  assign ring_hit = ring_valid && ring_in_range
+                    && (ring_opening ? open_step[3:0] == ring_step_low
+                                     : slot_open[ring_slot[SLOT_BITS-1:0]]
+                                       && slot_step[ring_slot[SLOT_BITS-1:0]][3:0] == ring_step_low);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_hit_q <= 1'b0;
+      ring_hit_q <= 1'b0;
+      open_q <= 1'b0;
+    end else begin
+      own_hit_q <= own_hit;
+      ring_hit_q <= ring_hit;
+      open_q <= open_valid && 32'(open_slot) < STEP_SLOTS;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_slot_q <= own_slot;
+    own_count_q <= own_count;
+    ring_slot_q <= ring_slot;
+    ring_count_q <= ring_count;
+    open_slot_q <= open_slot;
+    open_credit_q <= open_credit;
+  end
+
+  // Lane sums
+  // Credits from the own lane and the ring for one slot in one cycle are both added, and a take
+  // of the same slot gives counter - 1 + refill.
+  assign same_slot = own_hit_q && ring_hit_q && own_slot_q == ring_slot_q;
+  assign own_refill = {1'b0, own_count_q} + (same_slot ? {1'b0, ring_count_q} : 9'd0);
+  assign ring_refill = {1'b0, ring_count_q} + (same_slot ? {1'b0, own_count_q} : 9'd0);
+  assign check_refill = (own_hit_q && own_slot_q == check_slot ? {1'b0, own_count_q} : 9'd0)
+                        + (ring_hit_q && ring_slot_q == check_slot ? {1'b0, ring_count_q} : 9'd0);
+
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < STEP_SLOTS; i++) begin
+      selected = selected | (check_select[i] ? counter[i] : 8'd0);
+    end
+  end
+
+  assign own_value = saturate({2'b00, counter[own_slot_q[SLOT_BITS-1:0]]} + {1'b0, own_refill});
+  assign ring_value = saturate({2'b00, counter[ring_slot_q[SLOT_BITS-1:0]]} + {1'b0, ring_refill});
+  assign open_value = saturate({2'b00, open_credit_q}
+                               + (ring_hit_q && ring_slot_q == open_slot_q ? {2'b00, ring_count_q} : 10'd0));
+  assign take_value = saturate({2'b00, selected} + {1'b0, check_refill} - 10'd1);
+
   for (genvar i = 0; i < STEP_SLOTS; i++) begin : g_slot
-    logic       own_hit;
-    logic       ring_hit;
-    logic [8:0] refill;
-    logic [7:0] base;
-    logic [9:0] sum_keep;
-    logic [9:0] sum_take;
-    logic [7:0] next_keep;
-    logic [7:0] next_take;
-    logic       take_here;
-
-    assign open_write[i] = open_valid && open_slot == 6'(i);
-
-    // Slot fields, written only when the slot opens
-    age_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (open_write[i] || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk[i])
-    );
-
     logic [7:0] context_field;
     logic [7:0] step_field;
     logic [6:0] expected_field;
@@ -83,22 +150,23 @@ module age_credit #(
     logic [5:0] next_slot_field;
     logic       next_forward_field;
 
+    assign open_write[i] = open_valid && open_slot == 6'(i);
+
+    // Slot fields, written only when the slot opens and read only while it is open
+    age_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (open_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[i])
+    );
+
     always_ff @(posedge slot_clk[i]) begin
-      if (!rst_n) begin
-        context_field <= '0;
-        step_field <= '0;
-        expected_field <= '0;
-        forward_field <= 1'b0;
-        next_slot_field <= '0;
-        next_forward_field <= 1'b0;
-      end else begin
-        context_field <= open_context;
-        step_field <= open_step;
-        expected_field <= open_expected;
-        forward_field <= open_forward;
-        next_slot_field <= open_next_slot;
-        next_forward_field <= open_next_forward;
-      end
+      context_field <= open_context;
+      step_field <= open_step;
+      expected_field <= open_expected;
+      forward_field <= open_forward;
+      next_slot_field <= open_next_slot;
+      next_forward_field <= open_next_forward;
     end
 
     assign slot_context[i] = context_field;
@@ -119,37 +187,32 @@ module age_credit #(
       end
     end
 
-    // Refills that match the slot's step
-    // A ring credit in the cycle of an open is compared with the new step, so it is not lost
-    // between the old and the new contents of the slot.
-    assign own_hit = own_valid && own_slot == 6'(i) && slot_open[i] && !open_write[i]
-                     && slot_step[i][3:0] == own_step_low;
-    assign ring_hit = ring_valid && ring_slot == 6'(i)
-                      && (open_write[i] ? open_step[3:0] == ring_step_low
-                                        : slot_open[i] && slot_step[i][3:0] == ring_step_low);
-    assign refill = (own_hit ? {1'b0, own_count} : 9'd0) + (ring_hit ? {1'b0, ring_count} : 9'd0);
-    assign base = open_write[i] ? open_credit : counter[i];
-
-    // Sum with and without this cycle's take
-    // The take comes late in the cycle, so both sums are formed early and the take only selects.
-    assign sum_keep = {2'b00, base} + {1'b0, refill};
-    assign sum_take = sum_keep - 10'd1;
-    assign next_keep = sum_keep > 10'd255 ? 8'd255 : sum_keep[7:0];
-    assign next_take = sum_take > 10'd255 ? 8'd255 : sum_take[7:0];
-    assign take_here = take && check_select[i] && !open_write[i];
-
+    // Counter
+    // The open's initial credit lands one cycle after the slot opens, together with refills,
+    // and wins over a take of the old contents.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counter[i] <= 8'd0;
         nonzero[i] <= 1'b0;
-      end else if (take_here) begin
-        counter[i] <= next_take;
-        nonzero[i] <= next_take != 8'd0;
-      end else begin
-        counter[i] <= next_keep;
-        nonzero[i] <= next_keep != 8'd0;
+      end else if (open_q && open_slot_q == 6'(i)) begin
+        counter[i] <= open_value;
+        nonzero[i] <= open_value != 8'd0;
+      end else if (take && check_select[i]) begin
+        counter[i] <= take_value;
+        nonzero[i] <= take_value != 8'd0;
+      end else if (own_hit_q && own_slot_q == 6'(i)) begin
+        counter[i] <= own_value;
+        nonzero[i] <= own_value != 8'd0;
+      end else if (ring_hit_q && ring_slot_q == 6'(i)) begin
+        counter[i] <= ring_value;
+        nonzero[i] <= ring_value != 8'd0;
       end
     end
   end
+
+  // Counter saturates at 255
+  function automatic logic [7:0] saturate(input logic [9:0] sum);
+    saturate = sum > 10'd255 ? 8'd255 : sum[7:0];
+  endfunction
 
 endmodule

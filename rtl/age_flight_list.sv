@@ -4,6 +4,7 @@ module age_flight_list #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   output logic       room,
 
   // New chunk at its first beat
@@ -72,12 +73,29 @@ module age_flight_list #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_list[write_pointer[INDEX_BITS-1:0]] <= push_slot;
-      chunk_list[write_pointer[INDEX_BITS-1:0]] <= push_chunk;
-      length_list[write_pointer[INDEX_BITS-1:0]] <= push_length;
+  // Entries, each behind its own clock gate
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic       entry_clk;
+    logic [5:0] slot_entry;
+    logic [5:0] chunk_entry;
+    logic [1:0] length_entry;
+
+    age_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot_entry <= push_slot;
+      chunk_entry <= push_chunk;
+      length_entry <= push_length;
     end
+
+    assign slot_list[k] = slot_entry;
+    assign chunk_list[k] = chunk_entry;
+    assign length_list[k] = length_entry;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module age_forward #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Cut-through beat from the fork
   output logic                        cut_ok,
@@ -161,6 +162,7 @@ module age_forward #(
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data (push_entry),
     .count     (count),

@@ -4,6 +4,7 @@ module age_ingest #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Transport receive
   input  logic                        rx_valid,
@@ -68,6 +69,7 @@ module age_ingest #(
   ) u_receive (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (1'b1),
     .in_valid  (rx_valid),
     .in_ready  (rx_ready),

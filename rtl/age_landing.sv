@@ -4,6 +4,7 @@ module age_landing #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Cut-through beat from the fork
   output logic                        cut_ok,
@@ -154,6 +155,7 @@ module age_landing #(
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data (push_entry),
     .count     (count),
@@ -183,6 +185,7 @@ module age_landing #(
   ) u_flight (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .room         (flight_room),
     .push         (flight_push),
     .push_slot    (flight_push_slot),

@@ -4,6 +4,7 @@ module age_output_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic [1:0]       count,
@@ -50,9 +51,25 @@ module age_output_buffer #(
     if (main_load && (skid_count != 2'd0 || push)) begin
       out_data <= skid_count != 2'd0 ? skid[skid_head] : push_data;
     end
-    if (skid_push) begin
-      skid[skid_tail] <= push_data;
+  end
+
+  // Skid entries fill only while the port stalls, so each has its own clock gate
+  for (genvar k = 0; k < 2; k++) begin : g_skid
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    age_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (skid_push && skid_tail == 1'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign skid[k] = entry;
   end
 
 endmodule

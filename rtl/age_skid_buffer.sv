@@ -4,6 +4,7 @@ module age_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
   output logic             in_ready,
@@ -16,6 +17,7 @@ module age_skid_buffer #(
   logic             hold_valid;
   logic [WIDTH-1:0] hold_data;
   logic             accept;
+  logic             hold_clk;
   logic             out_free;
 
   // Ready comes from a register, so a beat sent after ready falls lands in the skid entry
@@ -43,9 +45,18 @@ module age_skid_buffer #(
     if (out_free && (hold_valid || accept)) begin
       out_data <= hold_valid ? hold_data : in_data;
     end
-    if (accept && !out_free) begin
-      hold_data <= in_data;
-    end
+  end
+
+  // Skid entry, filled only on a stall
+  age_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (accept && !out_free),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= in_data;
   end
 
 endmodule
