@@ -1,12 +1,18 @@
 # Synthesis and equivalence targets
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# Programs that the flow's stages call
+PNR ?= laypnr
+SIM ?= poppy
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STEP_SLOTS ?= 64
 SYNTH_THREADS := 4
 
-# Sources, packages first; the memory models stay out
-RTL_SOURCES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Sources as the design files list them; the memory models stay out
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+CHANNEL_RTL ?= $(call design_files,designs/age_channel.json)
+TOP_RTL ?= $(call design_files,design.json)
 
 # Slow corner as synthesis reads it
 SYNTH_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(foreach flavour,RVT LVT SLVT,\
@@ -25,19 +31,19 @@ synth-channel: $(CHANNEL_SYNTH_DIR)/age_channel.v
 synth-top: $(TOP_SYNTH_DIR)/age_top.v
 
 # Synthesize the partition with its memories as black boxes
-$(CHANNEL_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc $(RTL_SOURCES)
+$(CHANNEL_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc $(CHANNEL_RTL)
 	@mkdir -p $(@D)
 	@echo "synthesis: age_channel, STEP_SLOTS=$(STEP_SLOTS), into $(@D)"
 	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl age_channel $(@D) constraints/age_channel.sdc \
-	  $(STEP_SLOTS) $(RTL_SOURCES) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	  $(STEP_SLOTS) $(CHANNEL_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
 
 # Synthesize the top with the partition as a black box
-$(TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc $(RTL_SOURCES)
+$(TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc $(TOP_RTL) $(CHANNEL_LIB)
 	@mkdir -p $(@D)
 	@echo "synthesis: age_top, into $(@D)"
 	FLOW_HOME=$(FLOW_HOME) CHANNEL_LIB=$(CHANNEL_LIB) gatesyn tools/synth.tcl age_top $(@D) constraints/age_top.sdc \
-	  $(STEP_SLOTS) $(RTL_SOURCES) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	  $(STEP_SLOTS) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
 
 # Equivalence of a partition netlist, synthesized or placed, with its source
@@ -54,7 +60,7 @@ eq-channel: $(EQ_NETLIST)
 	@echo "equivalence: $(EQ_NETLIST) against the source, in $(EQ_DIR)"
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top age_channel $(SYNTH_LIBS:%=--lib %) -G STEP_SLOTS=$(STEP_SLOTS) --remove-port scan_out \
-	  --threads $(SYNTH_THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_SOURCES) \
+	  --threads $(SYNTH_THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(CHANNEL_RTL) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/drop_scan_out.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v age_channel
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
