@@ -1,0 +1,68 @@
+# Flow settings
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLAVOURS = R L SL
+MACRO_CELLS = fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_256x64
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(MACRO_CELLS:%=$(PLATFORM_DIR)/lef/%.lef)
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# Slow corner, SS 0.63 V 100 C, with the memories' only view
+SLOW_LIB_FILES = $(foreach flavour,$(FLAVOURS),\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*))
+export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+
+# Run
+export NUM_CORES ?= 4
+
+# Scan, both levels
+export SCAN_FLOPS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_CHAINS = 8
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export CLOCK_GATE_CELLS = ICG*
+
+# ---------------------------------------------------------------------------------------------
+# age_channel
+# ---------------------------------------------------------------------------------------------
+
+# Floorplan
+# The outline is sized so that cells, taps and macros fill CORE_UTILIZATION percent of the core
+# once the clock tree, hold and repair buffers (CELL_GROWTH percent of the placed cells) are in.
+age_channel.CORE_UTILIZATION = 52
+age_channel.CELL_GROWTH = 12
+age_channel.CORE_ASPECT_RATIO = 0.952
+age_channel.CORE_MARGIN = 1.08
+age_channel.MACRO_HALO_PIN = 2.0
+age_channel.MACRO_HALO = 1.0
+age_channel.MACRO_CHANNEL = 12.0
+age_channel.TAPCELL_DISTANCE = 25
+age_channel.TRANSPORT_PIN_SPAN = 55
+age_channel.SOUTH_PIN_SPAN = 42
+age_channel.STAGING_MACROS = *g_macro?0?* *g_macro?1?* *g_macro?2?* *g_macro?3?*
+age_channel.BITMAP_MACROS = *u_landed* *u_forwarded* *u_arrival*
+age_channel.QUEUE_MACROS = *u_landing_queue* *u_forward_queue*
+age_channel.MIN_ROUTING_LAYER = M2
+age_channel.MAX_ROUTING_LAYER = M6
+
+# Power grid
+age_channel.PDN_M5_PITCH = 5.4
+age_channel.PDN_M6_PITCH = 5.4
+age_channel.PDN_MACRO_M5_PITCH = 2.16
+
+# Placement
+age_channel.PLACE_DENSITY = 0.62
+age_channel.SETUP_GOAL = -47
+
+# ---------------------------------------------------------------------------------------------
+# age_top
+# ---------------------------------------------------------------------------------------------
+
+# (settings of the top level)
