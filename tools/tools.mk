@@ -52,9 +52,12 @@ EQ_HINTS ?= $(CHANNEL_SYNTH_DIR)/stages
 EQ_DIR ?= build/fe/eq/age_channel
 EQ_WALL ?= 3600
 EQ_GOLDEN_X ?= free
-EQ_IGNORED ?=
+EQ_IGNORED ?= TAPCELL_ASAP7_75t_R
 comma := ,
 space := $(subst ,, )
+
+# The layout may swap flops to other flavours, and taps have no function
+EQ_LIBS := $(SYNTH_LIBS) $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 eq-channel: $(EQ_NETLIST)
 	@echo "equivalence: $(EQ_NETLIST) against the source, in $(EQ_DIR)"
@@ -64,7 +67,7 @@ eq-channel: $(EQ_NETLIST)
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/drop_scan_out.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v age_channel
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS:%='%')))|" \
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS:%='%')))|" \
 	  -e "s|@GOLDEN_X@|$(EQ_GOLDEN_X)|" -e "s|@WALL@|$(EQ_WALL)|" \
 	  -e "s|@IGNORED@|$(if $(strip $(EQ_IGNORED)),ignored_cells: [$(subst $(space),$(comma) ,$(strip $(EQ_IGNORED)))],)|" \
 	  tools/eq_channel.yaml.in > $(EQ_DIR)/job.yaml
