@@ -33,17 +33,21 @@ module age_completion (
   logic [6:0]       write_pointer;
   logic [6:0]       read_pointer;
   logic [7:0]       stored;
+  logic             available;
   logic             read_issue;
   logic             read_pending;
   logic [63:0]      read_data;
   logic [1:0][63:0] buffer;
   logic [1:0]       buffer_count;
   logic             pop;
-  logic [2:0]       fill_count;
+  logic [1:0]       fill;
   logic [3:0][5:0]  returned;
   logic [1:0]       return_turn;
-  logic [1:0]       return_channel;
-  logic             return_found;
+  logic             popped;
+  logic [1:0]       popped_channel;
+  logic             load;
+  logic             candidate_valid;
+  logic [1:0]       candidate;
   logic [1:0]       inject_channel;
   logic [5:0]       inject_count;
 
@@ -93,9 +97,8 @@ module age_completion (
   );
 
   // Pointers and fill
-  // Reads count the output buffer without this cycle's pop, so cq_ready stays out of this logic.
-  assign fill_count = 3'(buffer_count) + 3'(cq_valid) + 3'(read_pending);
-  assign read_issue = stored != 8'd0 && fill_count < 3'd3;
+  // Reads look at the registered fill of the output buffer, so cq_ready stays out of this logic.
+  assign read_issue = available && fill != 2'd3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -103,11 +106,23 @@ module age_completion (
       read_pointer <= 7'd0;
       stored <= 8'd0;
       read_pending <= 1'b0;
+      fill <= 2'd0;
+      available <= 1'b0;
     end else begin
+      fill <= fill + 2'(read_issue) - 2'(pop);
       write_pointer <= write_pointer + 7'(record_valid);
-      read_pointer <= read_pointer + 7'(read_issue);
-      stored <= stored + 8'(record_valid) - 8'(read_issue);
       read_pending <= read_issue;
+      if (read_issue) begin
+        read_pointer <= read_pointer + 7'd1;
+      end
+      if (record_valid && !read_issue) begin
+        stored <= stored + 8'd1;
+        available <= 1'b1;
+      end
+      if (!record_valid && read_issue) begin
+        stored <= stored - 8'd1;
+        available <= stored != 8'd1;
+      end
     end
   end
 
@@ -144,48 +159,55 @@ module age_completion (
   end
 
   // Merge returned reservations per channel
-  always_comb begin
-    return_channel = return_turn;
-    return_found = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      if (!return_found && returned[2'(return_turn + 2'(step))] != 6'd0) begin
-        return_channel = 2'(return_turn + 2'(step));
-        return_found = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= pop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_channel <= cq_data[61:60];
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (!reset_n) begin
         returned[c] <= 6'd0;
-      end else if (!inject_valid && return_found && return_channel == 2'(c)) begin
-        returned[c] <= 6'(pop && cq_data[61:60] == 2'(c));
+      end else if (load && candidate == 2'(c)) begin
+        returned[c] <= 6'(popped && popped_channel == 2'(c));
       end else begin
-        returned[c] <= returned[c] + 6'(pop && cq_data[61:60] == 2'(c));
+        returned[c] <= returned[c] + 6'(popped && popped_channel == 2'(c));
       end
     end
   end
 
-  // Reservation token
+  // Reservation token, one channel in turn
+  // The turn moves every cycle, so a candidate is never the channel loaded in the cycle before.
+  assign load = !inject_valid && candidate_valid;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       inject_valid <= 1'b0;
       return_turn <= 2'd0;
-    end else if (!inject_valid) begin
-      inject_valid <= return_found;
-      if (return_found) begin
-        return_turn <= return_channel + 2'd1;
+      candidate_valid <= 1'b0;
+    end else begin
+      return_turn <= return_turn + 2'd1;
+      candidate_valid <= returned[return_turn] != 6'd0;
+      if (load) begin
+        inject_valid <= 1'b1;
+      end else if (inject_ready) begin
+        inject_valid <= 1'b0;
       end
-    end else if (inject_ready) begin
-      inject_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!inject_valid) begin
-      inject_channel <= return_channel;
-      inject_count <= returned[return_channel];
+    candidate <= return_turn;
+    if (load) begin
+      inject_channel <= candidate;
+      inject_count <= returned[candidate];
     end
   end
 

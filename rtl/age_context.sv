@@ -10,10 +10,10 @@ module age_context (
   input  logic [63:0]      write_data,
 
   // Head beat of each lane
+  input  logic [3:0]       probe_valid,
   input  logic [3:0][7:0]  probe_context,
   input  logic [3:0][7:0]  probe_step,
   output logic [3:0]       probe_hit,
-  input  logic [3:0]       claim,
 
   // Table reads, level 0 head, 1 and 2 later stages
   input  logic [3:0]       read_request,
@@ -127,12 +127,12 @@ module age_context (
   end
 
   // Track the entry last asked for, and drop it on a write to it
-  // A miss that is not read at once is read after any write of this cycle, so it stays valid.
+  // A miss is read after any write of its own cycle, because writes go first, so it stays valid.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (!reset_n) begin
         last_valid[c] <= 1'b0;
-      end else if ((read_grant[c] && read_level[c] == 2'd0) || (claim[c] && !probe_hit[c])) begin
+      end else if (probe_valid[c] && !probe_hit[c]) begin
         last_valid[c] <= 1'b1;
       end else if (write_valid && write_index == last_context[c]) begin
         last_valid[c] <= 1'b0;
@@ -142,7 +142,7 @@ module age_context (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if ((read_grant[c] && read_level[c] == 2'd0) || (claim[c] && !probe_hit[c])) begin
+      if (probe_valid[c] && !probe_hit[c]) begin
         last_context[c] <= probe_context[c];
         last_step[c] <= probe_step[c];
       end

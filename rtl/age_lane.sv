@@ -14,10 +14,10 @@ module age_lane #(
   input  logic         lnd_bad,
 
   // Context lookup
+  output logic         probe_valid,
   output logic [7:0]   probe_context,
   output logic [7:0]   probe_step,
   input  logic         probe_hit,
-  output logic         claim,
   output logic         read_request,
   output logic [1:0]   read_level,
   input  logic         read_grant,
@@ -58,13 +58,14 @@ module age_lane #(
   logic         second_pending;
   logic         hold_valid;
   logic [255:0] hold_data;
-  logic [5:0]   hold_chunk;
-  logic [2:0]   hold_pair;
   logic         hold_bad;
-  logic [41:0]  hold_base;
-  logic [38:0]  hold_shifted;
+  logic [47:0]  hold_sum;
+  logic [47:0]  hold_carry;
+  logic         head_pending;
 
   logic [7:0]   outstanding;
+  logic [7:0]   outstanding_idle;
+  logic [7:0]   outstanding_granted;
 
   logic         accept;
   logic         head_even;
@@ -77,6 +78,8 @@ module age_lane #(
   logic         first_free;
   logic         head_to_first;
   logic         head_read_allowed;
+  logic         head_needs_read;
+  logic [47:0]  offset;
   logic         head_read;
   logic         first_read;
   logic         second_read;
@@ -87,11 +90,12 @@ module age_lane #(
   assign second_even = second_valid && !second_tag[0];
   assign second_odd = second_valid && second_tag[0];
 
-  // Pair request
-  assign pair_valid = hold_valid && second_odd && outstanding != 8'hff;
+  // Pair request, at most 128 writes outstanding, address kept as sum and carry
+  assign offset = {33'b0, second_tag[9:1], 6'b0};
+  assign pair_valid = hold_valid && second_odd && !outstanding[7];
   assign pair_data = {second_data, hold_data};
   assign pair_strobe = {{32{!second_bad}}, {32{!hold_bad}}};
-  assign pair_address = {hold_base, 6'b0} + {9'b0, hold_shifted} + {33'b0, hold_chunk, hold_pair, 6'b0};
+  assign pair_address = hold_sum + hold_carry;
 
   // Stage movement
   // An even beat enters the holding register only once its entry is known.
@@ -103,11 +107,12 @@ module age_lane #(
   assign accept = lnd_valid && lnd_ready;
 
   // Table read requests, oldest beat first
-  // The head may read only when no older even beat still waits for the held entry.
+  // The head takes the table only when no older even beat still waits for the held entry.
   assign head_read_allowed = !first_even && (!second_even || second_to_hold);
+  assign probe_valid = head_even && head_read_allowed;
   assign probe_context = head_tag[25:18];
   assign probe_step = head_tag[17:10];
-  assign claim = head_to_first && head_even;
+  assign head_needs_read = head_even && (!probe_hit || head_pending);
 
   always_comb begin
     if (second_even && second_pending) begin
@@ -117,7 +122,7 @@ module age_lane #(
       read_request = 1'b1;
       read_level = 2'd1;
     end else begin
-      read_request = head_even && !probe_hit && head_read_allowed;
+      read_request = head_needs_read && head_read_allowed;
       read_level = 2'd0;
     end
   end
@@ -179,11 +184,19 @@ module age_lane #(
   end
 
   always_ff @(posedge clk) begin
+    if (!reset_n || head_to_first) begin
+      head_pending <= 1'b0;
+    end else begin
+      head_pending <= head_needs_read && !head_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (head_to_first) begin
       first_data <= head_data;
       first_tag <= head_tag[9:0];
       first_bad <= head_bad;
-      first_pending <= head_even && !probe_hit && !head_read;
+      first_pending <= head_needs_read && !head_read;
     end else if (first_read) begin
       first_pending <= 1'b0;
     end
@@ -197,20 +210,24 @@ module age_lane #(
     end
     if (second_to_hold) begin
       hold_data <= second_data;
-      hold_chunk <= second_tag[9:4];
-      hold_pair <= second_tag[3:1];
       hold_bad <= second_bad;
-      hold_base <= entry_base;
-      hold_shifted <= entry_shifted;
+      hold_sum <= {entry_base, 6'b0} ^ {9'b0, entry_shifted} ^ offset;
+      hold_carry <= (({entry_base, 6'b0} & {9'b0, entry_shifted}) | ({entry_base, 6'b0} & offset)
+                    | ({9'b0, entry_shifted} & offset)) << 1;
     end
   end
 
-  // Writes without their response
+  // Writes without their response, both sums ready before the grant
+  assign outstanding_idle = outstanding - {6'd0, response_count};
+  assign outstanding_granted = outstanding + 8'd1 - {6'd0, response_count};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding <= 8'd0;
+    end else if (pair_grant) begin
+      outstanding <= outstanding_granted;
     end else begin
-      outstanding <= outstanding + {7'd0, pair_grant} - {6'd0, response_count};
+      outstanding <= outstanding_idle;
     end
   end
 

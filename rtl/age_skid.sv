@@ -38,12 +38,12 @@ module age_skid #(
     end
   end
 
-  // Data
+  // Data, the spare loads while empty to keep out_ready off its enable
   always_ff @(posedge clk) begin
     if (out_free) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (!out_free && accept) begin
+    if (!spare_valid) begin
       spare_data <= in_data;
     end
   end

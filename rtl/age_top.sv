@@ -137,10 +137,10 @@ module age_top (
   logic              map_write_valid;
   logic [3:0]        map_write_data;
 
+  logic [3:0]        probe_valid;
   logic [3:0][7:0]   probe_context;
   logic [3:0][7:0]   probe_step;
   logic [3:0]        probe_hit;
-  logic [3:0]        claim;
   logic [3:0]        read_request;
   logic [3:0][1:0]   read_level;
   logic [3:0]        read_grant;
@@ -307,10 +307,10 @@ module age_top (
     .write_valid   (context_write_valid),
     .write_index   (context_write_index),
     .write_data    (context_write_data),
+    .probe_valid   (probe_valid),
     .probe_context (probe_context),
     .probe_step    (probe_step),
     .probe_hit     (probe_hit),
-    .claim         (claim),
     .read_request  (read_request),
     .read_level    (read_level),
     .read_grant    (read_grant),
@@ -329,10 +329,10 @@ module age_top (
     .lnd_bad         (lnd_bad),
     .lnd_done        (lnd_done),
     .lnd_error       (lnd_error),
+    .probe_valid     (probe_valid),
     .probe_context   (probe_context),
     .probe_step      (probe_step),
     .probe_hit       (probe_hit),
-    .claim           (claim),
     .read_request    (read_request),
     .read_level      (read_level),
     .read_grant      (read_grant),

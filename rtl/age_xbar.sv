@@ -14,10 +14,10 @@ module age_xbar (
   output logic [3:0]        lnd_error,
 
   // Context lookup
+  output logic [3:0]        probe_valid,
   output logic [3:0][7:0]   probe_context,
   output logic [3:0][7:0]   probe_step,
   input  logic [3:0]        probe_hit,
-  output logic [3:0]        claim,
   output logic [3:0]        read_request,
   output logic [3:0][1:0]   read_level,
   input  logic [3:0]        read_grant,
@@ -84,10 +84,10 @@ module age_xbar (
       .lnd_data       (lnd_data[c]),
       .lnd_tag        (lnd_tag[c]),
       .lnd_bad        (lnd_bad[c]),
+      .probe_valid    (probe_valid[c]),
       .probe_context  (probe_context[c]),
       .probe_step     (probe_step[c]),
       .probe_hit      (probe_hit[c]),
-      .claim          (claim[c]),
       .read_request   (read_request[c]),
       .read_level     (read_level[c]),
       .read_grant     (read_grant[c]),
