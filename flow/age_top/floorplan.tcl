@@ -87,14 +87,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep the notch free of rows, cells and wires
+# Keep the notch free of rows, cells and wires; a row whose rail would touch the notch is cut too
 set site [[lindex [$block getRows] 0] getSite]
 set site_w [$site getWidth]
 set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
     [expr {round($die_w * $dbu)}] [expr {round($die_h * $dbu)}]]
+set row_h [$site getHeight]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [lindex $notch 1]} continue
+    if {[$box yMax] + $row_h / 2 <= [lindex $notch 1]} continue
     set name [$row getName]
     set x [$box xMin]
     set y [$box yMin]
@@ -142,12 +143,15 @@ proc line_up {ports layers x0 y0 x1 y1 side} {
     }
 }
 
-# Find the partition pin behind each transport port
+# Find the partition pin behind each transport port: its layer and centre in um
 proc channel_pin {port} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "age_channel"} {
-            return [$iterm getBBox]
-        }
+        if {[[[$iterm getInst] getMaster] getName] ne "age_channel"} continue
+        set box [$iterm getBBox]
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        return [list [[$shape getTechLayer] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
     error "port $port reaches no partition pin"
 }
@@ -158,10 +162,9 @@ proc transport_ports {index} {
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
         if {![regexp "^(rx|tx)${index}_" $name]} continue
-        set box [channel_pin $name]
-        lappend ports [list $name [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend ports [list $name [lindex [channel_pin $name] 2]]
     }
-    lmap entry [lsort -integer -decreasing -index 1 $ports] { lindex $entry 0 }
+    lmap entry [lsort -real -decreasing -index 1 $ports] { lindex $entry 0 }
 }
 
 # Transport of ch0 and ch1 on the notch's south edge, over g01 and the east strip.
@@ -173,13 +176,13 @@ line_up [transport_ports 0] {M3 M5 M7} [expr {$g01_x - $span}] $south_edge $g01_
 set east_x [expr {$die_w - 0.5}]
 line_up [transport_ports 1] {M3 M5 M7} [expr {$east_x - $span}] $south_edge $east_x $south_edge 1
 
-# Transport of ch2 and ch3 on the notch's west edge, each level with its partition pin
+# Transport of ch2 and ch3 on the notch's west edge, each on the layer and level of its partition pin
 set west_edge [expr {$notch_x - 0.2}]
 foreach index {2 3} {
-    set box [[dict get $channels $index] getBBox]
-    set ports [transport_ports $index]
-    line_up $ports {M4 M6} $west_edge [expr {[$box yMax] / double($dbu) - 0.5}] \
-        $west_edge [expr {[$box yMin] / double($dbu) + 0.5}] 1
+    foreach port [transport_ports $index] {
+        lassign [channel_pin $port] layer x y
+        line_up [list $port] [list $layer] $west_edge $y $west_edge $y 1
+    }
 }
 
 # Landing and completion ports on the south edge of the corner

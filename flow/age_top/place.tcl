@@ -39,6 +39,53 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout inpu
     > $reports/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/3_place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
+check_setup -verbose > $reports/3_place_check_setup.rpt
+
+# List the worst endpoints with their logic levels, repair buffers, wire delay and span
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $reports/3_place_paths.tsv w]
+puts $out "slack_ps\tstart\tend\tlevels\trepair_buffers\twire_ps\tdistance_um"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set points [get_property $path_end points]
+    set levels 0
+    set buffers 0
+    set wire 0.0
+    set previous ""
+    foreach point $points {
+        set pin [get_property $point pin]
+        set time [get_property $point arrival]
+        if {[get_property $pin is_port]} {
+            set previous $time
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            if {[string match "*BUF*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+                incr buffers
+            } else {
+                incr levels
+            }
+        } elseif {$previous ne ""} {
+            set wire [expr {$wire + $time - $previous}]
+        }
+        set previous $time
+    }
+    set first [get_property [lindex $points 0] pin]
+    set last [get_property [lindex $points end] pin]
+    set places {}
+    foreach pin [list $first $last] {
+        if {[get_property $pin is_port]} {
+            set box [[$block findBTerm [get_full_name $pin]] getBBox]
+        } else {
+            set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        }
+        lappend places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    lassign $places x0 y0 x1 y1
+    puts $out [format "%.1f\t%s\t%s\t%d\t%d\t%.1f\t%.1f" [get_property $path_end slack] [get_full_name $first] \
+        [get_full_name $last] [expr {max($levels - 1, 0)}] $buffers $wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+close $out
 
 # Save the stage
 write_db $::env(RESULTS_DIR)/3_place.odb
