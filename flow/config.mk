@@ -35,9 +35,11 @@ export CLOCK_GATE_CELLS = ICG*
 
 # Floorplan
 # The outline is sized so that cells, taps and macros fill CORE_UTILIZATION percent of the core
-# once the clock tree, hold and repair buffers (CELL_GROWTH percent of the placed cells) are in.
+# once placement has grown the scan netlist by PLACE_GROWTH percent and the clock tree, hold and
+# later repairs have grown the placed cells by CELL_GROWTH percent.
 age_channel.CORE_UTILIZATION = 52
-age_channel.CELL_GROWTH = 12
+age_channel.PLACE_GROWTH = 5
+age_channel.CELL_GROWTH = 7
 age_channel.CORE_ASPECT_RATIO = 0.952
 age_channel.CORE_MARGIN = 1.08
 age_channel.MACRO_HALO_PIN = 2.0

@@ -1,0 +1,60 @@
+# Channel partition layout
+
+include flow/config.mk
+
+CHANNEL_DIR = build/pnr/age_channel
+CHANNEL_NETLIST ?= build/synth/age_channel/age_channel.v
+CHANNEL_SDC = constraints/age_channel.sdc
+CHANNEL_FLOW = flow/age_channel
+CHANNEL_COMMON = flow/config.mk $(CHANNEL_FLOW)/flow.mk $(CHANNEL_FLOW)/load.tcl
+
+# Hand the level's settings to the stage scripts under their plain names
+$(CHANNEL_DIR)/%: export DESIGN_NAME = age_channel
+$(CHANNEL_DIR)/%: export NETLIST = $(CHANNEL_NETLIST)
+$(CHANNEL_DIR)/%: export SDC_FILE = $(CHANNEL_SDC)
+$(CHANNEL_DIR)/%: export RESULTS_DIR = $(CHANNEL_DIR)
+$(CHANNEL_DIR)/%: export FLOW_DIR = $(CHANNEL_FLOW)
+$(CHANNEL_DIR)/%: export SCAN_DIR = flow/scan
+$(foreach setting,$(filter age_channel.%,$(.VARIABLES)),\
+  $(eval $(CHANNEL_DIR)/%: export $(setting:age_channel.%=%) = $$($(setting))))
+
+# Run one stage; the log keeps what the router printed
+define run_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
+	mkdir -p $(CHANNEL_DIR)
+	set -o pipefail; $(PNR) -exit $(CHANNEL_FLOW)/$(1).tcl 2>&1 | tee $(CHANNEL_DIR)/$(1).log
+endef
+
+# Floorplan: outline, macros, taps, pins, scan flops
+$(CHANNEL_DIR)/1_floorplan.odb: $(CHANNEL_NETLIST) $(CHANNEL_SDC) $(CHANNEL_FLOW)/floorplan.tcl \
+    flow/scan/swap.tcl $(CHANNEL_COMMON)
+	$(call run_stage,floorplan)
+
+# Power grid
+$(CHANNEL_DIR)/2_pdn.odb: $(CHANNEL_DIR)/1_floorplan.odb $(CHANNEL_FLOW)/pdn.tcl $(CHANNEL_COMMON)
+	$(call run_stage,pdn)
+
+# Placement, scan chains and placed timing
+$(CHANNEL_DIR)/3_place.odb: $(CHANNEL_DIR)/2_pdn.odb $(CHANNEL_SDC) $(CHANNEL_FLOW)/place.tcl \
+    flow/scan/stitch.tcl $(CHANNEL_COMMON)
+	$(call run_stage,place)
+
+# Floorplan and scan targets of the placed design
+$(CHANNEL_DIR)/check_floorplan.log: $(CHANNEL_DIR)/3_place.odb scripts/check_floorplan.tcl
+	set -o pipefail; openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+# Picture of the placed partition
+runs/age_channel_placed.png: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CHANNEL_FLOW)/picture.tcl
+
+$(CHANNEL_DIR)/check_floorplan.log runs/age_channel_placed.png: export DEF_FILE = $(CHANNEL_DIR)/3_place.def
+$(CHANNEL_DIR)/check_floorplan.log runs/age_channel_placed.png: export IMAGE_FILE = runs/age_channel_placed.png
+$(CHANNEL_DIR)/check_floorplan.log: export FLOW_DIR = $(CHANNEL_FLOW)
+
+.PHONY: age_channel_floorplan age_channel_pdn age_channel_place age_channel_check age_channel_picture
+age_channel_floorplan: $(CHANNEL_DIR)/1_floorplan.odb
+age_channel_pdn: $(CHANNEL_DIR)/2_pdn.odb
+age_channel_place: $(CHANNEL_DIR)/3_place.odb
+age_channel_check: $(CHANNEL_DIR)/check_floorplan.log
+age_channel_picture: runs/age_channel_placed.png
