@@ -110,6 +110,20 @@ foreach layer [$tech getLayers] {
     odb::dbObstruction_create $block $layer {*}$notch
 }
 
+# Swap the flops for scan flops
+source $::env(SCAN_DIR)/swap.tcl
+
+# Hold the top's own logic in the corner; port buffers, repeaters and lockups added later may go anywhere
+set corner [odb::dbRegion_create $block corner]
+odb::dbBox_create $corner 0 0 [lindex $notch 0] [lindex $notch 1]
+$corner setRegionType INCLUSIVE
+set group [odb::dbGroup_create $corner corner]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+    }
+}
+
 # Insert taps and cut rows around the blocks
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x 2 -halo_width_y 2
@@ -203,9 +217,6 @@ line_up $others {M4 M6} 0 60.0 0 100.0 -1
 
 # Clock at the notch's inner corner
 line_up [list clk] {M7} [expr {$notch_x - 0.2}] $south_edge [expr {$notch_x - 0.2}] $south_edge 1
-
-# Swap the flops for scan flops
-source $::env(SCAN_DIR)/swap.tcl
 
 # Report the outline
 puts [format "Outline: die %.3f x %.3f um, notch x %.3f..%.3f y %.3f..%.3f" \

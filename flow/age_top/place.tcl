@@ -24,6 +24,20 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Let new cells that stand in the corner join its group, since the legalizer keeps other cells out of it
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $group addInst $inst
+        }
+    }
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring
@@ -42,7 +56,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 check_setup -verbose > $reports/3_place_check_setup.rpt
 
 # List the worst endpoints with their logic levels, repair buffers, wire delay and span
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $reports/3_place_paths.tsv w]
 puts $out "slack_ps\tstart\tend\tlevels\trepair_buffers\twire_ps\tdistance_um"
