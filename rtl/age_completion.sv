@@ -40,6 +40,9 @@ module age_completion (
   logic [1:0][63:0] buffer;
   logic [1:0]       buffer_count;
   logic             pop;
+  logic             output_load;
+  logic             buffer_write;
+  logic             buffer_read;
   logic [1:0]       fill;
   logic [3:0][5:0]  returned;
   logic [1:0]       return_turn;
@@ -126,35 +129,33 @@ module age_completion (
     end
   end
 
-  // Output register and two spare entries
+  // Two-entry buffer ahead of the output register
+  // Records always pass the buffer, so cq_ready reaches only the output register and the buffer's read side.
   assign pop = cq_valid && cq_ready;
+  assign output_load = (!cq_valid || pop) && buffer_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cq_valid <= 1'b0;
       buffer_count <= 2'd0;
-    end else if (!cq_valid || pop) begin
-      cq_valid <= buffer_count != 2'd0 || read_pending;
-      if (buffer_count != 2'd0) begin
-        buffer_count <= buffer_count - 2'd1 + 2'(read_pending);
-      end
+      buffer_write <= 1'b0;
+      buffer_read <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(read_pending);
+      if (!cq_valid || pop) begin
+        cq_valid <= buffer_count != 2'd0;
+      end
+      buffer_count <= buffer_count + 2'(read_pending) - 2'(output_load);
+      buffer_write <= buffer_write ^ read_pending;
+      buffer_read <= buffer_read ^ output_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!cq_valid || pop) begin
-      cq_data <= buffer_count != 2'd0 ? buffer[0] : read_data;
-      buffer[0] <= buffer_count == 2'd2 ? buffer[1] : read_data;
-      buffer[1] <= read_data;
-    end else begin
-      if (buffer_count == 2'd0) begin
-        buffer[0] <= read_data;
-      end
-      if (buffer_count == 2'd1) begin
-        buffer[1] <= read_data;
-      end
+    if (read_pending) begin
+      buffer[buffer_write] <= read_data;
+    end
+    if (output_load) begin
+      cq_data <= buffer[buffer_read];
     end
   end
 

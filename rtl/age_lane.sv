@@ -26,8 +26,8 @@ module age_lane #(
 
   // Landing port
   input  logic         port_select,
-  output logic         active_port,
-  output logic         pair_valid,
+  output logic         port_next,
+  output logic         pair_valid_next,
   input  logic         pair_grant,
   output logic [47:0]  pair_address,
   output logic [511:0] pair_data,
@@ -66,6 +66,10 @@ module age_lane #(
   logic [7:0]   outstanding;
   logic [7:0]   outstanding_idle;
   logic [7:0]   outstanding_granted;
+  logic [7:0]   outstanding_next;
+  logic         active_port;
+  logic         hold_valid_next;
+  logic         second_odd_next;
 
   logic         accept;
   logic         head_even;
@@ -90,9 +94,14 @@ module age_lane #(
   assign second_even = second_valid && !second_tag[0];
   assign second_odd = second_valid && second_tag[0];
 
-  // Pair request, at most 128 writes outstanding, address kept as sum and carry
+  // Pair request for the next cycle, at most 128 writes outstanding
+  // The port arbitrates a cycle ahead, so its grant reaches the stage movement from a register.
+  assign hold_valid_next = second_to_hold || (hold_valid && !pair_grant);
+  assign second_odd_next = second_free ? first_valid && first_tag[0] : second_odd;
+  assign pair_valid_next = hold_valid_next && second_odd_next && !outstanding_next[7];
+
+  // Pair address, kept as sum and carry
   assign offset = {33'b0, second_tag[9:1], 6'b0};
-  assign pair_valid = hold_valid && second_odd && !outstanding[7];
   assign pair_data = {second_data, hold_data};
   assign pair_strobe = {{32{!second_bad}}, {32{!hold_bad}}};
   assign pair_address = hold_sum + hold_carry;
@@ -221,22 +230,24 @@ module age_lane #(
   assign outstanding_idle = outstanding - {6'd0, response_count};
   assign outstanding_granted = outstanding + 8'd1 - {6'd0, response_count};
 
+  assign outstanding_next = pair_grant ? outstanding_granted : outstanding_idle;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding <= 8'd0;
-    end else if (pair_grant) begin
-      outstanding <= outstanding_granted;
     end else begin
-      outstanding <= outstanding_idle;
+      outstanding <= outstanding_next;
     end
   end
 
   // Port map change, only with nothing outstanding
+  assign port_next = !hold_valid && outstanding == 8'd0 ? port_select : active_port;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active_port <= PORT_AT_RESET;
-    end else if (!hold_valid && outstanding == 8'd0) begin
-      active_port <= port_select;
+    end else begin
+      active_port <= port_next;
     end
   end
 

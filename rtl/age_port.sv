@@ -4,7 +4,7 @@ module age_port (
   input  logic              clk,
   input  logic              reset_n,
 
-  // Pair requests of the channels mapped to this port
+  // Pair requests for the next cycle, and this cycle's grants
   input  logic [3:0]        request,
   output logic [3:0]        grant,
   input  logic [3:0][47:0]  address,
@@ -35,12 +35,17 @@ module age_port (
   output logic              response_error
 );
 
-  logic [1:0] last_grant;
-  logic [1:0] winner;
-  logic       found;
-  logic       address_ready;
-  logic       data_ready;
-  logic       push;
+  logic [3:0]   after_last;
+  logic [3:0]   masked;
+  logic [3:0]   pick;
+  logic [3:0]   granted;
+  logic         address_ready;
+  logic         data_ready;
+  logic         push;
+  logic [1:0]   winner;
+  logic [47:0]  picked_address;
+  logic [511:0] picked_data;
+  logic [63:0]  picked_strobe;
 
   // Fixed burst fields
   assign awlen = 8'd0;
@@ -48,31 +53,45 @@ module age_port (
   assign awburst = 2'd1;
   assign wlast = 1'b1;
 
-  // Round robin from the channel after the last grant
-  always_comb begin
-    winner = last_grant;
-    found = 1'b0;
-    for (int step = 1; step <= 4; step++) begin
-      if (!found && request[2'(last_grant + 2'(step))]) begin
-        winner = 2'(last_grant + 2'(step));
-        found = 1'b1;
-      end
-    end
-  end
-
-  assign push = found && address_ready && data_ready;
+  // Round robin a cycle ahead, channels after the last pick first
+  // A pick is a grant only if both skids can take the pair in its cycle, else the channel asks again.
+  assign masked = request & after_last;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      grant[c] = push && winner == 2'(c);
+      if (masked != 4'd0) begin
+        pick[c] = masked[c] && (masked & ((4'd1 << c) - 4'd1)) == 4'd0;
+      end else begin
+        pick[c] = request[c] && (request & ((4'd1 << c) - 4'd1)) == 4'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_grant <= 2'd3;
-    end else if (push) begin
-      last_grant <= winner;
+      granted <= 4'd0;
+      after_last <= 4'b1111;
+    end else begin
+      granted <= pick;
+      if (request != 4'd0) begin
+        after_last <= {pick[2] || pick[1] || pick[0], pick[1] || pick[0], pick[0], 1'b0};
+      end
+    end
+  end
+
+  assign push = granted != 4'd0 && address_ready && data_ready;
+  assign grant = push ? granted : 4'd0;
+  assign winner = {granted[3] || granted[2], granted[3] || granted[1]};
+
+  // Select the granted pair
+  always_comb begin
+    picked_address = '0;
+    picked_data = '0;
+    picked_strobe = '0;
+    for (int c = 0; c < 4; c++) begin
+      picked_address = picked_address | (address[c] & {48{granted[c]}});
+      picked_data = picked_data | (data[c] & {512{granted[c]}});
+      picked_strobe = picked_strobe | (strobe[c] & {64{granted[c]}});
     end
   end
 
@@ -82,7 +101,7 @@ module age_port (
     .reset_n   (reset_n),
     .in_valid  (push),
     .in_ready  (address_ready),
-    .in_data   ({winner, address[winner]}),
+    .in_data   ({winner, picked_address}),
     .out_valid (awvalid),
     .out_ready (awready),
     .out_data  ({awid, awaddr})
@@ -93,7 +112,7 @@ module age_port (
     .reset_n   (reset_n),
     .in_valid  (push),
     .in_ready  (data_ready),
-    .in_data   ({strobe[winner], data[winner]}),
+    .in_data   ({picked_strobe, picked_data}),
     .out_valid (wvalid),
     .out_ready (wready),
     .out_data  ({wstrb, wdata})

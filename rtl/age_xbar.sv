@@ -50,8 +50,8 @@ module age_xbar (
   localparam logic [3:0] MAP_AT_RESET = 4'b1100;
 
   logic [3:0]        port_map;
-  logic [3:0]        active_port;
-  logic [3:0]        pair_valid;
+  logic [3:0]        port_next;
+  logic [3:0]        pair_valid_next;
   logic [3:0]        pair_grant;
   logic [3:0][47:0]  pair_address;
   logic [3:0][511:0] pair_data;
@@ -94,8 +94,8 @@ module age_xbar (
       .entry_base     (entry_base[c]),
       .entry_shifted  (entry_shifted[c]),
       .port_select    (port_map[c]),
-      .active_port    (active_port[c]),
-      .pair_valid     (pair_valid[c]),
+      .port_next       (port_next[c]),
+      .pair_valid_next (pair_valid_next[c]),
       .pair_grant     (pair_grant[c]),
       .pair_address   (pair_address[c]),
       .pair_data      (pair_data[c]),
@@ -104,11 +104,11 @@ module age_xbar (
     );
   end
 
-  // Route requests to each channel's port
+  // Route next cycle's requests to each channel's port
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      port_request[0][c] = pair_valid[c] && !active_port[c];
-      port_request[1][c] = pair_valid[c] && active_port[c];
+      port_request[0][c] = pair_valid_next[c] && !port_next[c];
+      port_request[1][c] = pair_valid_next[c] && port_next[c];
       pair_grant[c] = port_grant[0][c] || port_grant[1][c];
     end
   end
