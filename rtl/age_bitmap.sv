@@ -144,15 +144,29 @@ module age_bitmap #(
   // and the decrement is formed once for the one event of each kind in a cycle.
   logic [STEP_SLOTS-1:0][6:0] landed_remaining;
   logic [STEP_SLOTS-1:0][6:0] forwarded_remaining;
-  logic                       landed_count;
-  logic                       forwarded_count;
+  logic [STEP_SLOTS-1:0]      landed_select;
+  logic [STEP_SLOTS-1:0]      forwarded_select;
   logic [6:0]                 landed_value;
   logic [6:0]                 forwarded_value;
 
-  assign landed_value = landed_remaining[landed_slot[SLOT_BITS-1:0]];
-  assign forwarded_value = forwarded_remaining[forwarded_slot[SLOT_BITS-1:0]];
-  assign landed_count = landed && landed_good && 32'(landed_slot) < STEP_SLOTS && landed_value != 7'd0;
-  assign forwarded_count = forwarded && 32'(forwarded_slot) < STEP_SLOTS && forwarded_value != 7'd0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed_select <= '0;
+      forwarded_select <= '0;
+    end else begin
+      landed_select <= landed && landed_good ? STEP_SLOTS'(1) << landed_slot : '0;
+      forwarded_select <= forwarded ? STEP_SLOTS'(1) << forwarded_slot : '0;
+    end
+  end
+
+  always_comb begin
+    landed_value = '0;
+    forwarded_value = '0;
+    for (int i = 0; i < STEP_SLOTS; i++) begin
+      landed_value = landed_value | (landed_select[i] ? landed_remaining[i] : 7'd0);
+      forwarded_value = forwarded_value | (forwarded_select[i] ? forwarded_remaining[i] : 7'd0);
+    end
+  end
 
   for (genvar i = 0; i < STEP_SLOTS; i++) begin : g_slot
     logic reset_slot;
@@ -164,10 +178,10 @@ module age_bitmap #(
         landed_remaining[i] <= open_expected;
         forwarded_remaining[i] <= open_forward ? open_expected : 7'd0;
       end else begin
-        if (landed_count && landed_slot == 6'(i)) begin
+        if (landed_select[i] && landed_value != 7'd0) begin
           landed_remaining[i] <= landed_value - 7'd1;
         end
-        if (forwarded_count && forwarded_slot == 6'(i)) begin
+        if (forwarded_select[i] && forwarded_value != 7'd0) begin
           forwarded_remaining[i] <= forwarded_value - 7'd1;
         end
       end

@@ -67,7 +67,6 @@ module age_credit #(
   logic       ring_hit_q;
   logic [5:0] ring_slot_q;
   logic [7:0] ring_count_q;
-  logic       open_q;
   logic [5:0] open_slot_q;
   logic [7:0] open_credit_q;
 
@@ -80,7 +79,14 @@ module age_credit #(
   logic [7:0] ring_value;
   logic [7:0] open_value;
   logic [7:0] take_value;
-  logic [7:0] selected;
+  logic [5:0] take_slot_q;
+  logic [STEP_SLOTS-1:0] own_select;
+  logic [STEP_SLOTS-1:0] ring_select;
+  logic [STEP_SLOTS-1:0] open_select;
+  logic [STEP_SLOTS-1:0] take_select;
+  logic [7:0] own_counter;
+  logic [7:0] ring_counter;
+  logic [7:0] take_counter;
 
   // Head-of-line check
   assign credit_available = |(nonzero & check_select);
@@ -103,11 +109,24 @@ module age_credit #(
     if (!rst_n) begin
       own_hit_q <= 1'b0;
       ring_hit_q <= 1'b0;
-      open_q <= 1'b0;
     end else begin
       own_hit_q <= own_hit;
       ring_hit_q <= ring_hit;
-      open_q <= open_valid && 32'(open_slot) < STEP_SLOTS;
+    end
+  end
+
+  // Lane selects, one-hot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_select <= '0;
+      ring_select <= '0;
+      open_select <= '0;
+      take_select <= '0;
+    end else begin
+      own_select <= own_hit ? STEP_SLOTS'(1) << own_slot : '0;
+      ring_select <= ring_hit ? STEP_SLOTS'(1) << ring_slot : '0;
+      open_select <= open_valid ? STEP_SLOTS'(1) << open_slot : '0;
+      take_select <= take ? check_select : '0;
     end
   end
 
@@ -118,29 +137,35 @@ module age_credit #(
     ring_count_q <= ring_count;
     open_slot_q <= open_slot;
     open_credit_q <= open_credit;
+    take_slot_q <= check_slot;
   end
 
   // Lane sums
   // Credits from the own lane and the ring for one slot in one cycle are both added, and a take
-  // of the same slot gives counter - 1 + refill.
+  // of the same slot gives counter - 1 + refill. The take is applied a cycle after the check,
+  // which no check can see, because first beats of chunks are at least two cycles apart.
   assign same_slot = own_hit_q && ring_hit_q && own_slot_q == ring_slot_q;
   assign own_refill = {1'b0, own_count_q} + (same_slot ? {1'b0, ring_count_q} : 9'd0);
   assign ring_refill = {1'b0, ring_count_q} + (same_slot ? {1'b0, own_count_q} : 9'd0);
-  assign check_refill = (own_hit_q && own_slot_q == check_slot ? {1'b0, own_count_q} : 9'd0)
-                        + (ring_hit_q && ring_slot_q == check_slot ? {1'b0, ring_count_q} : 9'd0);
+  assign check_refill = (own_hit_q && own_slot_q == take_slot_q ? {1'b0, own_count_q} : 9'd0)
+                        + (ring_hit_q && ring_slot_q == take_slot_q ? {1'b0, ring_count_q} : 9'd0);
 
   always_comb begin
-    selected = '0;
+    own_counter = '0;
+    ring_counter = '0;
+    take_counter = '0;
     for (int i = 0; i < STEP_SLOTS; i++) begin
-      selected = selected | (check_select[i] ? counter[i] : 8'd0);
+      own_counter = own_counter | (own_select[i] ? counter[i] : 8'd0);
+      ring_counter = ring_counter | (ring_select[i] ? counter[i] : 8'd0);
+      take_counter = take_counter | (take_select[i] ? counter[i] : 8'd0);
     end
   end
 
-  assign own_value = saturate({2'b00, counter[own_slot_q[SLOT_BITS-1:0]]} + {1'b0, own_refill});
-  assign ring_value = saturate({2'b00, counter[ring_slot_q[SLOT_BITS-1:0]]} + {1'b0, ring_refill});
+  assign own_value = saturate({2'b00, own_counter} + {1'b0, own_refill});
+  assign ring_value = saturate({2'b00, ring_counter} + {1'b0, ring_refill});
   assign open_value = saturate({2'b00, open_credit_q}
                                + (ring_hit_q && ring_slot_q == open_slot_q ? {2'b00, ring_count_q} : 10'd0));
-  assign take_value = saturate({2'b00, selected} + {1'b0, check_refill} - 10'd1);
+  assign take_value = saturate({2'b00, take_counter} + {1'b0, check_refill} - 10'd1);
 
   for (genvar i = 0; i < STEP_SLOTS; i++) begin : g_slot
     logic [7:0] context_field;
@@ -194,16 +219,16 @@ module age_credit #(
       if (!rst_n) begin
         counter[i] <= 8'd0;
         nonzero[i] <= 1'b0;
-      end else if (open_q && open_slot_q == 6'(i)) begin
+      end else if (open_select[i]) begin
         counter[i] <= open_value;
         nonzero[i] <= open_value != 8'd0;
-      end else if (take && check_select[i]) begin
+      end else if (take_select[i]) begin
         counter[i] <= take_value;
         nonzero[i] <= take_value != 8'd0;
-      end else if (own_hit_q && own_slot_q == 6'(i)) begin
+      end else if (own_select[i]) begin
         counter[i] <= own_value;
         nonzero[i] <= own_value != 8'd0;
-      end else if (ring_hit_q && ring_slot_q == 6'(i)) begin
+      end else if (ring_select[i]) begin
         counter[i] <= ring_value;
         nonzero[i] <= ring_value != 8'd0;
       end

@@ -60,6 +60,8 @@ module age_forward #(
   logic [1:0]         length;
   logic [5:0]         slot;
   logic [5:0]         chunk;
+  logic [5:0]         next_slot;
+  logic               next_forward;
   logic               chunk_end;
   logic               pending;
   logic               pending_first;
@@ -67,6 +69,8 @@ module age_forward #(
   logic [1:0]         pending_length;
   logic [5:0]         pending_slot;
   logic [5:0]         pending_chunk;
+  logic [5:0]         pending_next_slot;
+  logic               pending_next_forward;
   logic [1:0]         count;
   logic               push;
   logic               entry_first;
@@ -119,6 +123,8 @@ module age_forward #(
       length <= head.length;
       slot <= head.slot;
       chunk <= head.chunk;
+      next_slot <= slot_next_slot[head.slot[SLOT_BITS-1:0]];
+      next_forward <= slot_next_forward[head.slot[SLOT_BITS-1:0]];
     end else if (read_grant) begin
       read_pointer <= read_pointer + 8'd1;
       index <= index + 4'd1;
@@ -129,6 +135,8 @@ module age_forward #(
       pending_length <= length;
       pending_slot <= slot;
       pending_chunk <= chunk;
+      pending_next_slot <= next_slot;
+      pending_next_forward <= next_forward;
     end
   end
 
@@ -147,9 +155,9 @@ module age_forward #(
     first_header = '0;
     first_header.start = 1'b1;
     first_header.length = entry_length;
-    first_header.slot = slot_next_slot[entry_slot[SLOT_BITS-1:0]];
+    first_header.slot = pending ? pending_next_slot : slot_next_slot[beat_slot[SLOT_BITS-1:0]];
     first_header.chunk = entry_chunk;
-    first_header.forward = slot_next_forward[entry_slot[SLOT_BITS-1:0]];
+    first_header.forward = pending ? pending_next_forward : slot_next_forward[beat_slot[SLOT_BITS-1:0]];
     next_header = '0;
     next_header.poison = entry_bad;
   end

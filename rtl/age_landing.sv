@@ -66,16 +66,18 @@ module age_landing #(
   logic [1:0]         length;
   logic [5:0]         slot;
   logic [5:0]         chunk;
+  logic [7:0]         context_index;
+  logic [7:0]         step;
   logic               chunk_end;
   logic               pending;
   logic [3:0]         pending_index;
-  logic [5:0]         pending_slot;
   logic [5:0]         pending_chunk;
+  logic [7:0]         pending_context;
+  logic [7:0]         pending_step;
   logic [1:0]         count;
   logic               push;
   logic               entry_bad;
   logic [3:0]         entry_index;
-  logic [5:0]         entry_slot;
   logic [5:0]         entry_chunk;
   logic [255:0]       entry_data;
   landing_tag_t       entry_tag;
@@ -122,14 +124,17 @@ module age_landing #(
       length <= head.length;
       slot <= head.slot;
       chunk <= head.chunk;
+      context_index <= slot_context[head.slot[SLOT_BITS-1:0]];
+      step <= slot_step[head.slot[SLOT_BITS-1:0]];
     end else if (read_grant) begin
       read_pointer <= read_pointer + 8'd1;
       index <= index + 4'd1;
     end
     if (read_grant) begin
       pending_index <= index;
-      pending_slot <= slot;
       pending_chunk <= chunk;
+      pending_context <= context_index;
+      pending_step <= step;
     end
   end
 
@@ -137,13 +142,12 @@ module age_landing #(
   assign push = cut || pending;
   assign entry_bad = pending ? read_bad : beat_bad;
   assign entry_index = pending ? pending_index : beat_index;
-  assign entry_slot = pending ? pending_slot : beat_slot;
   assign entry_chunk = pending ? pending_chunk : beat_chunk;
   assign entry_data = pending ? read_data : beat_data;
 
   always_comb begin
-    entry_tag.context_index = slot_context[entry_slot[SLOT_BITS-1:0]];
-    entry_tag.step = slot_step[entry_slot[SLOT_BITS-1:0]];
+    entry_tag.context_index = pending ? pending_context : slot_context[beat_slot[SLOT_BITS-1:0]];
+    entry_tag.step = pending ? pending_step : slot_step[beat_slot[SLOT_BITS-1:0]];
     entry_tag.chunk = entry_chunk;
     entry_tag.beat = entry_index;
   end

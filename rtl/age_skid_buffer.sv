@@ -48,9 +48,11 @@ module age_skid_buffer #(
   end
 
   // Skid entry, filled only on a stall
+  // The gate opens whenever a transfer meets an occupied register, popped or not, to keep the
+  // pop logic off the gate's enable.
   age_clock_gate u_gate (
     .clk       (clk),
-    .enable    (accept && !out_free),
+    .enable    (accept && out_valid),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );

@@ -31,6 +31,8 @@ module age_stage (
   logic [127:0] bad;
   logic [7:0]   occupancy;
   logic         release_entry;
+  logic         head_done;
+  logic         next_done;
   logic [7:0]   forward_distance;
   logic [7:0]   landing_distance;
   logic         same_beat;
@@ -39,9 +41,21 @@ module age_stage (
   logic [6:0]   read_address;
 
   // Space frees in order once neither reader needs the oldest entry
+  // The test runs a cycle ahead on the oldest entry and the one behind it, because an entry that
+  // no reader needs stays so until it is written again, so a release may lag but is never wrong.
   assign occupancy = write_pointer - free_pointer;
-  assign release_entry = occupancy != 8'd0 && !needed_forward[free_pointer[6:0]]
-                         && !needed_landing[free_pointer[6:0]];
+  assign head_done = occupancy >= 8'd1 && !needed_forward[free_pointer[6:0]]
+                     && !needed_landing[free_pointer[6:0]];
+  assign next_done = occupancy >= 8'd2 && !needed_forward[7'(free_pointer[6:0] + 7'd1)]
+                     && !needed_landing[7'(free_pointer[6:0] + 7'd1)];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_entry <= 1'b0;
+    end else begin
+      release_entry <= release_entry ? next_done : head_done;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,9 +113,10 @@ module age_stage (
     end
   end
 
+  // Bad flag of both candidates, chosen by the grant
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_bad <= bad[read_address];
+      read_bad <= forward_grant ? bad[forward_address[6:0]] : bad[landing_address[6:0]];
     end
   end
 
