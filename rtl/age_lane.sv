@@ -27,7 +27,7 @@ module age_lane #(
   // Landing port
   input  logic         port_select,
   output logic         port_next,
-  output logic         pair_valid_next,
+  output logic         pair_offer,
   input  logic         pair_grant,
   output logic [47:0]  pair_address,
   output logic [511:0] pair_data,
@@ -68,8 +68,8 @@ module age_lane #(
   logic [7:0]   outstanding_granted;
   logic [7:0]   outstanding_next;
   logic         active_port;
-  logic         hold_valid_next;
-  logic         second_odd_next;
+  logic         hold_waiting;
+  logic         second_odd_waiting;
 
   logic         accept;
   logic         head_even;
@@ -94,11 +94,12 @@ module age_lane #(
   assign second_even = second_valid && !second_tag[0];
   assign second_odd = second_valid && second_tag[0];
 
-  // Pair request for the next cycle, at most 128 writes outstanding
-  // The port arbitrates a cycle ahead, so its grant reaches the stage movement from a register.
-  assign hold_valid_next = second_to_hold || (hold_valid && !pair_grant);
-  assign second_odd_next = second_free ? first_valid && first_tag[0] : second_odd;
-  assign pair_valid_next = hold_valid_next && second_odd_next && !outstanding_next[7];
+  // Pair offered for the next cycle, at most 128 writes outstanding
+  // The offer assumes no grant in this cycle, because a granted lane never holds a pair in the next.
+  // It comes from this lane's registers alone, and the port arbitrates a cycle ahead.
+  assign hold_waiting = second_to_hold || hold_valid;
+  assign second_odd_waiting = (!second_valid || second_to_hold) ? first_valid && first_tag[0] : second_odd;
+  assign pair_offer = hold_waiting && second_odd_waiting && !outstanding_idle[7];
 
   // Pair address, kept as sum and carry
   assign offset = {33'b0, second_tag[9:1], 6'b0};

@@ -51,7 +51,7 @@ module age_xbar (
 
   logic [3:0]        port_map;
   logic [3:0]        port_next;
-  logic [3:0]        pair_valid_next;
+  logic [3:0]        pair_offer;
   logic [3:0]        pair_grant;
   logic [3:0][47:0]  pair_address;
   logic [3:0][511:0] pair_data;
@@ -95,7 +95,7 @@ module age_xbar (
       .entry_shifted  (entry_shifted[c]),
       .port_select    (port_map[c]),
       .port_next       (port_next[c]),
-      .pair_valid_next (pair_valid_next[c]),
+      .pair_offer      (pair_offer[c]),
       .pair_grant     (pair_grant[c]),
       .pair_address   (pair_address[c]),
       .pair_data      (pair_data[c]),
@@ -107,9 +107,9 @@ module age_xbar (
   // Route next cycle's requests to each channel's port
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      port_request[0][c] = pair_valid_next[c] && !port_next[c];
-      port_request[1][c] = pair_valid_next[c] && port_next[c];
       pair_grant[c] = port_grant[0][c] || port_grant[1][c];
+      port_request[0][c] = pair_offer[c] && !pair_grant[c] && !port_next[c];
+      port_request[1][c] = pair_offer[c] && !pair_grant[c] && port_next[c];
     end
   end
 
