@@ -26,6 +26,11 @@ age_top.TAPCELL_DISTANCE = 25
 age_top.BUMP_PITCH = 40
 age_top.BUMP_OFFSET = 10
 age_top.BUMP_PAD = 16
+age_top.PDN_M5_PITCH = 5.4
+age_top.PDN_M6_PITCH = 5.4
+age_top.PDN_M7_PITCH = 5.4
+age_top.PDN_M8_PITCH = 20
+age_top.PDN_MACRO_M5_PITCH = 2.16
 
 # Placement
 age_top.PLACE_DENSITY = 0.45

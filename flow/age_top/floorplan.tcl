@@ -218,6 +218,15 @@ line_up $others {M4 M6} 0 60.0 0 100.0 -1
 # Clock at the notch's inner corner
 line_up [list clk] {M7} [expr {$notch_x - 0.2}] $south_edge [expr {$notch_x - 0.2}] $south_edge 1
 
+# Stop on a port without a pin
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} {
+    error "floorplan: [llength $unplaced] ports have no pin, first [lindex $unplaced 0]"
+}
+
 # Report the outline
 puts [format "Outline: die %.3f x %.3f um, notch x %.3f..%.3f y %.3f..%.3f" \
     $die_w $die_h $notch_x $die_w $notch_y $die_h]

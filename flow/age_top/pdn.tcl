@@ -18,16 +18,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 1.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 1.0
 
 # M7 straps over everything, so that they cross the partitions' M6 straps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 1.0
 
-# M8 under the bump rows: VDD pads at y = 10 + 40 j and VSS pads 20 um further north
+# M8 mesh, with a VDD strap under each VDD bump row (y = 10 + 40 j)
 set bump_pitch $::env(BUMP_PITCH)
 set bump_offset $::env(BUMP_OFFSET)
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
+set m8_pitch $::env(PDN_M8_PITCH)
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch \
     -offset [expr {$bump_offset - $core_y}] -starts_with POWER
 
 # M9 pairs under the bump columns: VDD pads at x = 10 + 40 i and VSS pads 20 um further east
@@ -52,7 +53,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # Memories: M5 straps across their M4 supply pins
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
     -halo {2 2 2 2}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
