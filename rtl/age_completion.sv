@@ -144,7 +144,11 @@ module age_completion (
       if (!cq_valid || pop) begin
         cq_valid <= buffer_count != 2'd0;
       end
-      buffer_count <= buffer_count + 2'(read_pending) - 2'(output_load);
+      if (output_load) begin
+        buffer_count <= buffer_count + 2'(read_pending) - 2'd1;
+      end else begin
+        buffer_count <= buffer_count + 2'(read_pending);
+      end
       buffer_write <= buffer_write ^ read_pending;
       buffer_read <= buffer_read ^ output_load;
     end
@@ -154,7 +158,7 @@ module age_completion (
     if (read_pending) begin
       buffer[buffer_write] <= read_data;
     end
-    if (output_load) begin
+    if (!cq_valid || cq_ready) begin
       cq_data <= buffer[buffer_read];
     end
   end

@@ -9,15 +9,11 @@ module age_context (
   input  logic [7:0]       write_index,
   input  logic [63:0]      write_data,
 
-  // Head beat of each lane
-  input  logic [3:0]       probe_valid,
-  input  logic [3:0][7:0]  probe_context,
-  input  logic [3:0][7:0]  probe_step,
-  output logic [3:0]       probe_hit,
-
-  // Table reads, level 0 head, 1 and 2 later stages
+  // Table reads, urgent for a beat past the head
   input  logic [3:0]       read_request,
-  input  logic [3:0][1:0]  read_level,
+  input  logic [3:0]       read_urgent,
+  input  logic [3:0][7:0]  read_context,
+  input  logic [3:0][7:0]  read_step,
   output logic [3:0]       read_grant,
 
   // Entry for the beat entering each pair buffer
@@ -25,13 +21,8 @@ module age_context (
   output logic [3:0][38:0] entry_shifted
 );
 
-  logic [3:0][7:0]  last_context;
-  logic [3:0][7:0]  last_step;
-  logic [3:0]       last_valid;
   logic [3:0][41:0] held_base;
   logic [3:0][38:0] held_shifted;
-  logic [3:0][7:0]  read_context;
-  logic [3:0][7:0]  read_step;
   logic [3:0]       returned;
 
   logic [1:0]       turn;
@@ -46,25 +37,16 @@ module age_context (
   logic [1:0][41:0] copy_base;
   logic [1:0][38:0] copy_shifted;
 
-  // Compare with the entry last asked for
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      probe_hit[c] = last_valid[c] && last_context[c] == probe_context[c] && last_step[c] == probe_step[c];
-      read_context[c] = read_level[c] == 2'd0 ? probe_context[c] : last_context[c];
-      read_step[c] = read_level[c] == 2'd0 ? probe_step[c] : last_step[c];
-    end
-  end
-
   // Arbitrate each copy between its two channels
-  // A write takes both copies for its cycle. Among reads, the oldest waiting beat wins.
+  // A write takes both copies for its cycle. Among reads, a beat past the head wins.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       first_wins[k] = read_request[2*k] && (!read_request[2*k+1]
-                      || read_level[2*k] > read_level[2*k+1]
-                      || (read_level[2*k] == read_level[2*k+1] && !turn[k]));
+                      || (read_urgent[2*k] && !read_urgent[2*k+1])
+                      || (read_urgent[2*k] == read_urgent[2*k+1] && !turn[k]));
       read_grant[2*k] = !write_valid && first_wins[k];
       read_grant[2*k+1] = !write_valid && read_request[2*k+1] && !first_wins[k];
-      copy_read[k] = read_grant[2*k] || read_grant[2*k+1];
+      copy_read[k] = !write_valid && (read_request[2*k] || read_request[2*k+1]);
       copy_address[k] = write_valid ? write_index : (first_wins[k] ? read_context[2*k] : read_context[2*k+1]);
       copy_step[k] = first_wins[k] ? read_step[2*k] : read_step[2*k+1];
     end
@@ -74,7 +56,7 @@ module age_context (
   for (genvar k = 0; k < 2; k++) begin : g_copy
     age_ram_256x64 u_table (
       .clk          (clk),
-      .enable       (write_valid || copy_read[k]),
+      .enable       (write_valid || read_request[2*k] || read_request[2*k+1]),
       .write_enable (write_valid),
       .address      (copy_address[k]),
       .write_data   (write_data),
@@ -122,29 +104,6 @@ module age_context (
       if (returned[c]) begin
         held_base[c] <= copy_base[c/2];
         held_shifted[c] <= copy_shifted[c/2];
-      end
-    end
-  end
-
-  // Track the entry last asked for, and drop it on a write to it
-  // A miss is read after any write of its own cycle, because writes go first, so it stays valid.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (!reset_n) begin
-        last_valid[c] <= 1'b0;
-      end else if (probe_valid[c] && !probe_hit[c]) begin
-        last_valid[c] <= 1'b1;
-      end else if (write_valid && write_index == last_context[c]) begin
-        last_valid[c] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (probe_valid[c] && !probe_hit[c]) begin
-        last_context[c] <= probe_context[c];
-        last_step[c] <= probe_step[c];
       end
     end
   end

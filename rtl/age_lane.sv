@@ -14,12 +14,12 @@ module age_lane #(
   input  logic         lnd_bad,
 
   // Context lookup
-  output logic         probe_valid,
-  output logic [7:0]   probe_context,
-  output logic [7:0]   probe_step,
-  input  logic         probe_hit,
+  input  logic         write_valid,
+  input  logic [7:0]   write_index,
   output logic         read_request,
-  output logic [1:0]   read_level,
+  output logic         read_urgent,
+  output logic [7:0]   read_context,
+  output logic [7:0]   read_step,
   input  logic         read_grant,
   input  logic [41:0]  entry_base,
   input  logic [38:0]  entry_shifted,
@@ -29,7 +29,8 @@ module age_lane #(
   output logic         port_next,
   output logic         pair_offer,
   input  logic         pair_grant,
-  output logic [47:0]  pair_address,
+  output logic [47:0]  pair_sum,
+  output logic [47:0]  pair_carry,
   output logic [511:0] pair_data,
   output logic [63:0]  pair_strobe,
   input  logic [1:0]   response_count
@@ -82,6 +83,12 @@ module age_lane #(
   logic         first_free;
   logic         head_to_first;
   logic         head_read_allowed;
+  logic         probe_valid;
+  logic         probe_hit;
+  logic [7:0]   last_context;
+  logic [7:0]   last_step;
+  logic         last_valid;
+  logic [1:0]   read_level;
   logic         head_needs_read;
   logic [47:0]  offset;
   logic         head_read;
@@ -99,13 +106,14 @@ module age_lane #(
   // It comes from this lane's registers alone, and the port arbitrates a cycle ahead.
   assign hold_waiting = second_to_hold || hold_valid;
   assign second_odd_waiting = (!second_valid || second_to_hold) ? first_valid && first_tag[0] : second_odd;
-  assign pair_offer = hold_waiting && second_odd_waiting && !outstanding_idle[7];
+  assign pair_offer = hold_waiting && second_odd_waiting && !outstanding[7];
 
   // Pair address, kept as sum and carry
   assign offset = {33'b0, second_tag[9:1], 6'b0};
   assign pair_data = {second_data, hold_data};
   assign pair_strobe = {{32{!second_bad}}, {32{!hold_bad}}};
-  assign pair_address = hold_sum + hold_carry;
+  assign pair_sum = hold_sum;
+  assign pair_carry = hold_carry;
 
   // Stage movement
   // An even beat enters the holding register only once its entry is known.
@@ -120,8 +128,7 @@ module age_lane #(
   // The head takes the table only when no older even beat still waits for the held entry.
   assign head_read_allowed = !first_even && (!second_even || second_to_hold);
   assign probe_valid = head_even && head_read_allowed;
-  assign probe_context = head_tag[25:18];
-  assign probe_step = head_tag[17:10];
+  assign probe_hit = last_valid && last_context == head_tag[25:18] && last_step == head_tag[17:10];
   assign head_needs_read = head_even && (!probe_hit || head_pending);
 
   always_comb begin
@@ -137,9 +144,31 @@ module age_lane #(
     end
   end
 
+  assign read_urgent = read_level != 2'd0;
+  assign read_context = read_level == 2'd0 ? head_tag[25:18] : last_context;
+  assign read_step = read_level == 2'd0 ? head_tag[17:10] : last_step;
   assign head_read = read_grant && read_level == 2'd0;
   assign first_read = read_grant && read_level == 2'd1;
   assign second_read = read_grant && read_level == 2'd2;
+
+  // Entry last asked for, dropped on a write to it
+  // A miss is read after any write of its own cycle, because writes go first, so it stays valid.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_valid <= 1'b0;
+    end else if (probe_valid && !probe_hit) begin
+      last_valid <= 1'b1;
+    end else if (write_valid && write_index == last_context) begin
+      last_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_valid && !probe_hit) begin
+      last_context <= head_tag[25:18];
+      last_step <= head_tag[17:10];
+    end
+  end
 
   // Input skid
   always_ff @(posedge clk) begin

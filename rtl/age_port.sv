@@ -7,7 +7,8 @@ module age_port (
   // Pair requests for the next cycle, and this cycle's grants
   input  logic [3:0]        request,
   output logic [3:0]        grant,
-  input  logic [3:0][47:0]  address,
+  input  logic [3:0][47:0]  address_sum,
+  input  logic [3:0][47:0]  address_carry,
   input  logic [3:0][511:0] data,
   input  logic [3:0][63:0]  strobe,
 
@@ -43,7 +44,12 @@ module age_port (
   logic         data_ready;
   logic         push;
   logic [1:0]   winner;
-  logic [47:0]  picked_address;
+  logic [47:0]  picked_sum;
+  logic [47:0]  picked_carry;
+  logic         stage_valid;
+  logic [1:0]   stage_id;
+  logic [47:0]  stage_sum;
+  logic [47:0]  stage_carry;
   logic [511:0] picked_data;
   logic [63:0]  picked_strobe;
 
@@ -79,19 +85,41 @@ module age_port (
     end
   end
 
-  assign push = granted != 4'd0 && address_ready && data_ready;
+  assign push = granted != 4'd0 && data_ready && (!stage_valid || address_ready);
   assign grant = push ? granted : 4'd0;
   assign winner = {granted[3] || granted[2], granted[3] || granted[1]};
 
   // Select the granted pair
   always_comb begin
-    picked_address = '0;
+    picked_sum = '0;
+    picked_carry = '0;
     picked_data = '0;
     picked_strobe = '0;
     for (int c = 0; c < 4; c++) begin
-      picked_address = picked_address | (address[c] & {48{granted[c]}});
+      picked_sum = picked_sum | (address_sum[c] & {48{granted[c]}});
+      picked_carry = picked_carry | (address_carry[c] & {48{granted[c]}});
       picked_data = picked_data | (data[c] & {512{granted[c]}});
       picked_strobe = picked_strobe | (strobe[c] & {64{granted[c]}});
+    end
+  end
+
+  // Address stage
+  // The address is summed a cycle after the data leaves, so AW follows its W by a cycle or more.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+    end else if (push) begin
+      stage_valid <= 1'b1;
+    end else if (address_ready) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      stage_id <= winner;
+      stage_sum <= picked_sum;
+      stage_carry <= picked_carry;
     end
   end
 
@@ -99,9 +127,9 @@ module age_port (
   age_skid #(.WIDTH(50)) u_address (
     .clk       (clk),
     .reset_n   (reset_n),
-    .in_valid  (push),
+    .in_valid  (stage_valid),
     .in_ready  (address_ready),
-    .in_data   ({winner, picked_address}),
+    .in_data   ({stage_id, stage_sum + stage_carry}),
     .out_valid (awvalid),
     .out_ready (awready),
     .out_data  ({awid, awaddr})

@@ -137,12 +137,10 @@ module age_top (
   logic              map_write_valid;
   logic [3:0]        map_write_data;
 
-  logic [3:0]        probe_valid;
-  logic [3:0][7:0]   probe_context;
-  logic [3:0][7:0]   probe_step;
-  logic [3:0]        probe_hit;
   logic [3:0]        read_request;
-  logic [3:0][1:0]   read_level;
+  logic [3:0]        read_urgent;
+  logic [3:0][7:0]   read_context;
+  logic [3:0][7:0]   read_step;
   logic [3:0]        read_grant;
   logic [3:0][41:0]  entry_base;
   logic [3:0][38:0]  entry_shifted;
@@ -307,12 +305,10 @@ module age_top (
     .write_valid   (context_write_valid),
     .write_index   (context_write_index),
     .write_data    (context_write_data),
-    .probe_valid   (probe_valid),
-    .probe_context (probe_context),
-    .probe_step    (probe_step),
-    .probe_hit     (probe_hit),
     .read_request  (read_request),
-    .read_level    (read_level),
+    .read_urgent   (read_urgent),
+    .read_context  (read_context),
+    .read_step     (read_step),
     .read_grant    (read_grant),
     .entry_base    (entry_base),
     .entry_shifted (entry_shifted)
@@ -329,12 +325,12 @@ module age_top (
     .lnd_bad         (lnd_bad),
     .lnd_done        (lnd_done),
     .lnd_error       (lnd_error),
-    .probe_valid     (probe_valid),
-    .probe_context   (probe_context),
-    .probe_step      (probe_step),
-    .probe_hit       (probe_hit),
+    .write_valid     (context_write_valid),
+    .write_index     (context_write_index),
     .read_request    (read_request),
-    .read_level      (read_level),
+    .read_urgent     (read_urgent),
+    .read_context    (read_context),
+    .read_step       (read_step),
     .read_grant      (read_grant),
     .entry_base      (entry_base),
     .entry_shifted   (entry_shifted),

@@ -14,12 +14,12 @@ module age_xbar (
   output logic [3:0]        lnd_error,
 
   // Context lookup
-  output logic [3:0]        probe_valid,
-  output logic [3:0][7:0]   probe_context,
-  output logic [3:0][7:0]   probe_step,
-  input  logic [3:0]        probe_hit,
+  input  logic              write_valid,
+  input  logic [7:0]        write_index,
   output logic [3:0]        read_request,
-  output logic [3:0][1:0]   read_level,
+  output logic [3:0]        read_urgent,
+  output logic [3:0][7:0]   read_context,
+  output logic [3:0][7:0]   read_step,
   input  logic [3:0]        read_grant,
   input  logic [3:0][41:0]  entry_base,
   input  logic [3:0][38:0]  entry_shifted,
@@ -53,7 +53,8 @@ module age_xbar (
   logic [3:0]        port_next;
   logic [3:0]        pair_offer;
   logic [3:0]        pair_grant;
-  logic [3:0][47:0]  pair_address;
+  logic [3:0][47:0]  pair_sum;
+  logic [3:0][47:0]  pair_carry;
   logic [3:0][511:0] pair_data;
   logic [3:0][63:0]  pair_strobe;
   logic [1:0][3:0]   port_request;
@@ -84,12 +85,12 @@ module age_xbar (
       .lnd_data       (lnd_data[c]),
       .lnd_tag        (lnd_tag[c]),
       .lnd_bad        (lnd_bad[c]),
-      .probe_valid    (probe_valid[c]),
-      .probe_context  (probe_context[c]),
-      .probe_step     (probe_step[c]),
-      .probe_hit      (probe_hit[c]),
+      .write_valid    (write_valid),
+      .write_index    (write_index),
       .read_request   (read_request[c]),
-      .read_level     (read_level[c]),
+      .read_urgent    (read_urgent[c]),
+      .read_context   (read_context[c]),
+      .read_step      (read_step[c]),
       .read_grant     (read_grant[c]),
       .entry_base     (entry_base[c]),
       .entry_shifted  (entry_shifted[c]),
@@ -97,7 +98,8 @@ module age_xbar (
       .port_next       (port_next[c]),
       .pair_offer      (pair_offer[c]),
       .pair_grant     (pair_grant[c]),
-      .pair_address   (pair_address[c]),
+      .pair_sum       (pair_sum[c]),
+      .pair_carry     (pair_carry[c]),
       .pair_data      (pair_data[c]),
       .pair_strobe    (pair_strobe[c]),
       .response_count (response_count[c])
@@ -120,7 +122,8 @@ module age_xbar (
       .reset_n          (reset_n),
       .request          (port_request[p]),
       .grant            (port_grant[p]),
-      .address          (pair_address),
+      .address_sum      (pair_sum),
+      .address_carry    (pair_carry),
       .data             (pair_data),
       .strobe           (pair_strobe),
       .awvalid          (awvalid[p]),
