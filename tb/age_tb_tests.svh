@@ -1,0 +1,541 @@
+// Ameland-AGE testbench runs
+
+  // Sustained load on every channel
+  task automatic test_workload();
+    int lowest;
+    int closed_before;
+    cycle_limit = 14000;
+    setup_contexts();
+    engine_credit = 12;
+    start_engine(5);
+    cycles(400);
+    latency_max = 0;
+    latency_samples = 0;
+    closed_before = records_closed;
+    measure(8192, "rate_permille", lowest);
+    $display("  %0d steps closed and %0d chunk latencies sampled in the window",
+             records_closed - closed_before, latency_samples);
+    $display("FIGURE fwd_latency_cycles %0d", latency_max);
+    if (lowest < 1000) fail($sformatf("rate %0d per mille, below 1000", lowest));
+    if (latency_samples == 0) fail("no uncontended chunk measured");
+    if (latency_max > 8) fail($sformatf("forward latency %0d cycles, above 8", latency_max));
+    if (records_closed == closed_before) fail("no step completed in the window");
+    drain(3000);
+  endtask
+
+  // Forward and landing stalls at different times, released one cycle apart
+  task automatic test_stalls();
+    int lowest;
+    cycle_limit = 9000;
+    setup_contexts();
+    start_engine(4);
+    cycles(300);
+
+    // Stall tx before landing, release landing first
+    $display("stall tx0 then lnd0");
+    tx_hold[0] = 1;
+    cycles(100);
+    landing_hold[0] = 1;
+    cycles(100);
+    landing_hold[0] = 0;
+    cycles(1);
+    tx_hold[0] = 0;
+    cycles(200);
+
+    // Stall landing before tx, release tx first
+    $display("stall lnd1 then tx3");
+    landing_hold[1] = 1;
+    cycles(100);
+    tx_hold[3] = 1;
+    cycles(100);
+    tx_hold[3] = 0;
+    cycles(1);
+    landing_hold[1] = 0;
+    cycles(400);
+
+    measure(2048, "recovered_rate_permille", lowest);
+    if (lowest < 1000) fail($sformatf("rate after the stalls %0d per mille, below 1000", lowest));
+    drain(4000);
+  endtask
+
+  // Context writes during full-rate landing, then an entry rewritten between two collectives
+  task automatic test_config();
+    int lowest;
+    logic [7:0] step;
+    cycle_limit = 9000;
+    setup_contexts();
+    start_engine(4);
+    cycles(300);
+    $display("context writes during full-rate landing");
+    fork
+      measure(4096, "config_rate_permille", lowest);
+      for (int i = 0; i < 100; i++) begin
+        if (i % 3 == 0) write_context(i % 4, 16 * (i % 4) + i % 4, model.context_table[16 * (i % 4) + i % 4]);
+        else write_context(i % 4, 128 + i % 64, random_entry());
+        cycles(40);
+      end
+    join
+    if (lowest < 1000) fail($sformatf("rate with configuration writes %0d per mille", lowest));
+    drain(3000);
+
+    $display("entry rewritten between two collectives of one context and step");
+    step = 8'(random32());
+    write_context(1, 200, random_entry());
+    wait_control(200);
+    cycles(60);
+    for (int round = 0; round < 2; round++) begin
+      open_slot(1, 5, 8'd200, step, 2, 1'b1, 4, 9, 1'b0);
+      open_slot(0, 6, 8'd200, step, 2, 1'b0, 0, 0, 1'b0);
+      for (int k = 0; k < 2; k++) begin
+        push_chunk(1, 5, k, 2, 1'b1, -1, 0);
+        push_chunk(0, 6, k, 1, 1'b0, -1, 0);
+      end
+      wait_closed(1, 5, 2000);
+      wait_closed(0, 6, 2000);
+      if (round == 0) begin
+        write_context(2, 200, random_entry());
+        wait_control(200);
+        cycles(100);
+      end
+    end
+    drain(1000);
+  endtask
+
+  // Multi-part configuration on all four lanes at once, each entry checked by landing through it
+  task automatic test_multipart();
+    logic [63:0] entry;
+    logic [7:0] step;
+    int index;
+    cycle_limit = 9000;
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int j = 0; j < 4; j++) begin
+          index = 64 + 16 * lane + 4 * round + j;
+          entry = random_entry();
+          ctl_queue[lane].push_back(config_part(3'd1, 8'(index), entry, 0));
+          if (j == 1) ctl_queue[lane].push_back(credit_packet(lane, 40, 8'd0, 1));
+          ctl_queue[lane].push_back(config_part(3'd1, 8'(index), entry, 1));
+          ctl_queue[lane].push_back(config_part(3'd1, 8'(index), entry, 2));
+        end
+      end
+      if (round == 1) begin
+        $display("broken part sequences on lane 0");
+        entry = random_entry();
+        ctl_queue[0].push_back(config_part(3'd1, 8'd64, entry, 0));
+        ctl_queue[0].push_back(config_part(3'd1, 8'd64, entry, 2));
+        ctl_queue[0].push_back(config_part(3'd1, 8'd65, entry, 1));
+        ctl_queue[0].push_back(config_part(3'd1, 8'd65, entry, 2));
+        ctl_queue[0].push_back(config_part(3'd1, 8'd66, entry, 0));
+        ctl_queue[0].push_back(config_part(3'd1, 8'd66, entry, 1));
+        ctl_queue[0].push_back(config_part(3'd7, 8'd66, entry, 2));
+        entry = random_entry();
+        ctl_queue[1].push_back(config_part(3'd1, 8'd67, entry, 0));
+        ctl_queue[1].push_back(config_part(3'd1, 8'd67, entry, 1));
+        ctl_queue[1].push_back(config_part(3'd1, 8'd67, random_entry(), 0));
+        ctl_queue[1].push_back(config_part(3'd1, 8'd67, entry, 1));
+        ctl_queue[1].push_back(config_part(3'd1, 8'd67, entry, 2));
+      end
+    end
+    wait_control(2000);
+    cycles(100);
+
+    $display("landing through every written entry");
+    for (int lane = 0; lane < 4; lane++) begin
+      step = 8'(random32());
+      for (int k = 0; k < 16; k++)
+        ctl_queue[(lane + 1) % 4].push_back(open_packet(k, 8'(64 + 16 * lane + k), step + 8'(k), 1,
+                                                        1'(k % 2), 2, k, 1'b0));
+    end
+    wait_control(500);
+    cycles(10);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 16; k++)
+        push_chunk((lane + 1) % 4, k, 0, random_range(0, 3), 1'(k % 2), -1, 0);
+    drain(3000);
+  endtask
+
+  // Late and early credit returns around the reuse of a slot
+  task automatic test_credit();
+    logic [7:0] step;
+    int count;
+    cycle_limit = 9000;
+    setup_contexts();
+    return_on[0] = 0;
+
+    $display("slot 5 of ch0: step 1, then reused for step 2");
+    open_slot(0, 5, engine_contexts[0][0], 8'd1, 4, 1'b1, 4, 17, 1'b1);
+    for (int k = 0; k < 4; k++) push_chunk(0, 5, k, 0, 1'b1, -1, 0);
+    wait_closed(0, 5, 1000);
+    return_credit(0, 0, 5, 8'd2, 3);
+    wait_control(100);
+    cycles(20);
+    open_slot(0, 5, engine_contexts[0][1], 8'd2, 4, 1'b1, 2, 17, 1'b1);
+    return_credit(0, 0, 5, 8'd1, 4);
+    return_credit(2, 0, 5, 8'd1, 4);
+    for (int k = 0; k < 4; k++) push_chunk(0, 5, k, 0, 1'b1, -1, 0);
+    cycles(150);
+    if (forwarded_chunks(0, 5) != 2)
+      fail($sformatf("ch0 slot 5 forwarded %0d chunks on a grant of 2", forwarded_chunks(0, 5)));
+    return_credit(0, 0, 5, 8'd3, 2);
+    return_credit(1, 0, 5, 8'd18, 2);
+    cycles(100);
+    if (forwarded_chunks(0, 5) != 2)
+      fail($sformatf("ch0 slot 5 took a credit of another step (%0d chunks)", forwarded_chunks(0, 5)));
+    return_credit(0, 0, 5, 8'd2, 1);
+    cycles(100);
+    if (forwarded_chunks(0, 5) != 3)
+      fail($sformatf("ch0 slot 5 forwarded %0d chunks on a grant of 3", forwarded_chunks(0, 5)));
+    return_credit(1, 0, 5, 8'd2, 1);
+    wait_closed(0, 5, 1000);
+
+    $display("ring credits around the open of ch2 slots 10 to 21");
+    for (int k = 0; k < 12; k++) begin
+      step = 8'(k + 3);
+      if (k < 6) begin
+        return_credit(3, 2, 10 + k, step, 1);
+        cycles(6 - k);
+        ctl_queue[2].push_back(open_packet(10 + k, engine_contexts[2][0], step, 3, 1'b1, 1, 0, 1'b0));
+      end else begin
+        ctl_queue[2].push_back(open_packet(10 + k, engine_contexts[2][0], step, 3, 1'b1, 1, 0, 1'b0));
+        cycles(k - 6);
+        return_credit(3, 2, 10 + k, step, 1);
+      end
+      wait_control(100);
+      cycles(open_settle);
+      for (int j = 0; j < 3; j++) push_chunk(2, 10 + k, j, 0, 1'b1, -1, 0);
+      cycles(100);
+      count = forwarded_chunks(2, 10 + k);
+      $display("  offset %0d: %0d chunks forwarded", k - 6, count);
+      if (count < 1 || count > 2) fail($sformatf("ch2 slot %0d forwarded %0d chunks", 10 + k, count));
+      return_credit(2, 2, 10 + k, step, 2);
+      wait_closed(2, 10 + k, 500);
+    end
+
+    $display("own and ring credits in one cycle, counter saturation");
+    open_slot(1, 30, engine_contexts[1][0], 8'd9, 8, 1'b1, 250, 0, 1'b0);
+    open_slot(1, 31, engine_contexts[1][0], 8'd9, 8, 1'b1, 0, 0, 1'b0);
+    return_credit(1, 1, 30, 8'd9, 200);
+    return_credit(3, 1, 31, 8'd9, 4);
+    return_credit(1, 1, 31, 8'd9, 4);
+    for (int k = 0; k < 8; k++) begin
+      push_chunk(1, 30, k, 1, 1'b1, -1, 0);
+      push_chunk(1, 31, k, 0, 1'b1, -1, 0);
+    end
+    wait_closed(1, 30, 1000);
+    wait_closed(1, 31, 1000);
+    drain(2000);
+  endtask
+
+  // Out of credit with credits crossing ports, then dropped chunks
+  task automatic test_drops();
+    logic [7:0] step[4];
+    int base;
+    longint start;
+    cycle_limit = 9000;
+    setup_contexts();
+
+    $display("every channel out of credit, credits on the next port's lane");
+    for (int c = 0; c < 4; c++) begin
+      step[c] = 8'(random32());
+      ctl_queue[c].push_back(open_packet(1, engine_contexts[c][0], step[c], 8, 1'b1, 0, 3, 1'b1));
+    end
+    wait_control(100);
+    cycles(open_settle);
+    for (int c = 0; c < 4; c++) for (int k = 0; k < 8; k++) push_chunk(c, 1, k, 3, 1'b1, -1, 0);
+    cycles(300);
+    for (int c = 0; c < 4; c++)
+      if (forwarded_chunks(c, 1) != 0) fail($sformatf("ch%0d forwarded without credit", c));
+    for (int c = 0; c < 4; c++) return_credit((c + 1) % 4, c, 1, step[c], 8);
+    for (int c = 0; c < 4; c++) wait_closed(c, 1, 3000);
+
+    $display("chunks for a bad index, a wrong flag, closed slots and a duplicate");
+    for (int c = 0; c < 4; c++)
+      ctl_queue[c].push_back(open_packet(2, engine_contexts[c][1], step[c] + 1, 4, 1'b1, 8, 3, 1'b0));
+    wait_control(100);
+    cycles(open_settle);
+    for (int c = 0; c < 4; c++) begin
+      push_chunk(c, 2, 5, 3, 1'b1, -1, 0);
+      push_chunk(c, 2, 0, 1, 1'b0, -1, 0);
+      push_chunk(c, 3, 0, 3, 1'b1, -1, 0);
+      push_chunk(c, 1, 0, 0, 1'b1, -1, 0);
+      push_chunk(c, 2, 0, 0, 1'b1, -1, 0);
+      push_chunk(c, 2, 0, 2, 1'b1, -1, 0);
+    end
+    for (int c = 0; c < 4; c++) wait_rx_idle(c);
+    cycles(20);
+
+    $display("dropped chunks accepted at full rate");
+    for (int c = 0; c < 4; c++) begin
+      base = rx_total[c];
+      for (int k = 0; k < 4; k++) push_chunk(c, 20 + k, k, 3, 1'b1, -1, 0);
+      start = cycle;
+      while (rx_total[c] < base + 64 && cycle < start + 400) @(posedge clk);
+      $display("  ch%0d: 64 dropped beats in %0d cycles", c, cycle - start);
+      if (cycle - start > 70) fail($sformatf("ch%0d took %0d cycles for 64 dropped beats", c, cycle - start));
+    end
+    for (int c = 0; c < 4; c++) for (int k = 1; k < 4; k++) push_chunk(c, 2, k, 1, 1'b1, -1, 0);
+    for (int c = 0; c < 4; c++) wait_closed(c, 2, 2000);
+    drain(2000);
+  endtask
+
+  // Reset in mid-traffic on every interface, and traffic in the first cycle after it
+  task automatic test_reset();
+    int outstanding;
+    logic [7:0] step;
+    cycle_limit = 9000;
+    setup_contexts();
+    for (int c = 0; c < 4; c++) begin
+      tx_stall_percent[c] = 20;
+      return_cross_percent[c] = 50;
+    end
+    for (int p = 0; p < 2; p++) begin
+      aw_stall_percent[p] = 20;
+      w_stall_percent[p] = 20;
+    end
+    cq_stall_percent = 30;
+    b_latency_min = 20;
+    b_latency_max = 60;
+
+    for (int round = 0; round < 2; round++) begin
+      start_engine(4);
+      write_context(1, 220, random_entry());
+      cycles(500 + 37 * round);
+      cq_hold = 1;
+      tx_hold[1] = 1;
+      cycles(40);
+      outstanding = b_fifo[0].size() + b_fifo[1].size();
+      $display("reset %0d: rx_valid %b, ctl_valid %b, tx_valid %b, %0d writes without response, cq_valid %b",
+               round, rx_valid, ctl_valid, tx_valid, outstanding, cq_valid);
+      if (!cq_valid || !tx_valid[1] || outstanding == 0)
+        fail("reset did not find traffic on every interface");
+      // Reset with the link models
+      @(negedge clk);
+      hold_reset = 1;
+      reset_links();
+      cq_hold = 0;
+      tx_hold[1] = 0;
+      cycles(10);
+
+      // Offer on every lane in the first cycle after reset
+      step = 8'(random32());
+      push_chunk(0, 9, 3, 1, 1'b1, -1, 0);
+      push_stray(1);
+      push_chunk(2, 3, 0, 0, 1'b1, -1, 0);
+      ctl_queue[0].push_back(open_packet(3, engine_contexts[0][1], step, 2, 1'b1, 2, 5, 1'b0));
+      ctl_queue[1].push_back(open_packet(3, engine_contexts[1][1], step, 2, 1'b0, 0, 5, 1'b0));
+      ctl_queue[2].push_back(credit_packet(2, 3, step, 1));
+      write_context(3, 221, random_entry());
+      @(negedge clk);
+      hold_reset = 0;
+      while (open_seen[1][3] < 0) @(posedge clk);
+      wait_control(100);
+      cycles(60);
+      ctl_queue[3].push_back(open_packet(3, 8'd221, step, 2, 1'b1, 0, 5, 1'b1));
+      return_credit(3, 3, 3, step, 2);
+      wait_control(100);
+      cycles(open_settle);
+      for (int k = 0; k < 2; k++) begin
+        push_chunk(0, 3, k, 2, 1'b1, -1, 0);
+        push_chunk(1, 3, k, 1, 1'b0, -1, 0);
+        push_chunk(3, 3, k, 3, 1'b1, -1, 0);
+      end
+      for (int c = 0; c < 4; c++) if (c != 2) wait_closed(c, 3, 1000);
+    end
+    drain(3000);
+  endtask
+
+
+  // Misframed, truncated and poisoned chunks, resent until their slots close
+  task automatic test_framing();
+    logic [7:0] step;
+    bit fwd;
+    cycle_limit = 9000;
+    setup_contexts();
+    for (int c = 0; c < 4; c++) begin
+      fwd = c != 3;
+      step = 8'(random32());
+      ctl_queue[c].push_back(open_packet(4, engine_contexts[c][c], step, 6, fwd, 16, 33, 1'b1));
+      ctl_queue[c].push_back(open_packet(6, engine_contexts[c][0], step + 8'd1, 4, fwd, 16, 34, 1'b0));
+    end
+    wait_control(100);
+    cycles(open_settle);
+    for (int c = 0; c < 4; c++) begin
+      fwd = c != 3;
+      push_stray(c);
+      push_chunk(c, 4, 0, 3, fwd, -1, 5 + c);
+      push_chunk(c, 4, 1, 2, fwd, -1, 0);
+      push_chunk(c, 4, 2, 2, fwd, 3 + c, 0);
+      push_chunk(c, 4, 3, 0, fwd, -1, 1);
+      push_chunk(c, 4, 4, 1, fwd, -1, 0);
+      push_stray(c);
+      push_stray(c);
+      push_chunk(c, 6, 0, 3, fwd, 15, 0);
+      push_chunk(c, 4, 0, 3, fwd, -1, 0);
+      push_chunk(c, 4, 2, 2, fwd, -1, 0);
+      push_chunk(c, 4, 3, 0, fwd, -1, 0);
+      push_chunk(c, 4, 5, 1, fwd, -1, 0);
+      push_chunk(c, 6, 0, 3, fwd, -1, 0);
+      push_chunk(c, 6, 1, 1, fwd, -1, 0);
+      push_chunk(c, 6, 2, 0, fwd, 1, 0);
+      push_chunk(c, 6, 2, 2, fwd, -1, 0);
+      push_chunk(c, 6, 3, 3, fwd, -1, 0);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_closed(c, 4, 2000);
+      wait_closed(c, 6, 2000);
+    end
+    drain(2000);
+  endtask
+
+  // Backlog drain with rx active, then port map changes under traffic
+  task automatic test_backlog();
+    int chosen;
+    int hold_start[4];
+    int hold_end[4];
+    cycle_limit = 12000;
+    setup_contexts();
+    for (int c = 0; c < 4; c++) return_cross_percent[c] = 10;
+    start_engine(4);
+    cycles(200);
+
+    $display("backlogs on every channel with rx active");
+    for (int c = 0; c < 4; c++) begin
+      hold_start[c] = random_range(0, 100);
+      hold_end[c] = hold_start[c] + random_range(40, 160);
+    end
+    for (int t = 0; t < 340; t++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (t == hold_start[c]) tx_hold[c] = 1;
+        if (t == hold_end[c]) tx_hold[c] = 0;
+      end
+      if (t == 150) landing_hold[0] = 1;
+      if (t == 210) landing_hold[0] = 0;
+      if (t == 240) landing_hold[1] = 1;
+      if (t == 330) landing_hold[1] = 0;
+      cycles(1);
+    end
+    cycles(400);
+
+    $display("port map changes under traffic");
+    write_port_map(2, 4'b0011);
+    cycles(300);
+    write_port_map(0, 4'b0101);
+    cycles(300);
+    chosen = -1;
+    for (int s = 0; s < 64; s++) if (engine_state[1][s] == 2 && chosen < 0) chosen = s;
+    if (chosen >= 0) begin
+      b_error_epoch = engine_epoch[1][chosen];
+      $display("error response for ch1 slot %0d", chosen);
+    end
+    write_port_map(3, 4'b1110);
+    cycles(200);
+    write_port_map(1, 4'b1100);
+    cycles(300);
+    drain(4000);
+    if (b_error_epoch >= 0) fail("no write took the error response");
+  endtask
+
+  // Three ranks: ch0 forwards into ch1, ch1 into ch2, which only lands
+  task automatic test_ring();
+    logic [7:0] step;
+    cycle_limit = 9000;
+    setup_contexts();
+    loop_to[0] = 1;
+    loop_to[1] = 2;
+    return_on[0] = 1;
+    return_on[1] = 1;
+    return_cross_percent[0] = 0;
+    return_cross_percent[1] = 0;
+    step = 8'(random32());
+    ctl_queue[2].push_back(open_packet(20, engine_contexts[2][1], step + 8'd2, 12, 1'b0, 0, 0, 1'b0));
+    ctl_queue[1].push_back(open_packet(12, engine_contexts[1][2], step + 8'd1, 12, 1'b1, 2, 20, 1'b0));
+    ctl_queue[0].push_back(open_packet(7, engine_contexts[0][3], step, 12, 1'b1, 2, 12, 1'b1));
+    wait_control(100);
+    cycles(open_settle);
+    for (int k = 0; k < 12; k++) push_chunk(0, 7, k, k % 4, 1'b1, k == 5 ? 1 : -1, 0);
+    while (rx_queue[0].size() != 0) @(posedge clk);
+    cycles(200);
+    $display("resending the poisoned chunk");
+    push_chunk(0, 7, 5, 1, 1'b1, -1, 0);
+    wait_closed(0, 7, 2000);
+    wait_closed(1, 12, 2000);
+    wait_closed(2, 20, 2000);
+    drain(2000);
+  endtask
+
+  // Completion port held while many slots close; credits and configuration keep moving
+  task automatic test_cq_hold();
+    logic [7:0] step;
+    int closed_before;
+    cycle_limit = 9000;
+    setup_contexts();
+    cq_hold = 1;
+    step = 8'(random32());
+    $display("40 slots close on every channel with cq held");
+    for (int c = 0; c < 4; c++)
+      for (int s = 0; s < 40; s++)
+        ctl_queue[c].push_back(open_packet(s, engine_contexts[c][s % 4], step + 8'(s), 1, 1'b1, 1,
+                                           s, 1'b0));
+    wait_control(500);
+    cycles(open_settle);
+    for (int c = 0; c < 4; c++) for (int s = 0; s < 40; s++) push_chunk(c, s, 0, 0, 1'b1, -1, 0);
+    cycles(600);
+
+    $display("configuration and crossing credits with cq held");
+    for (int c = 0; c < 4; c++) write_context((c + 2) % 4, 150 + c, random_entry());
+    wait_control(300);
+    cycles(60);
+    for (int c = 0; c < 4; c++)
+      ctl_queue[c].push_back(open_packet(50, 8'(150 + c), step, 4, 1'b1, 0, 1, 1'b1));
+    wait_control(100);
+    cycles(open_settle);
+    for (int c = 0; c < 4; c++) for (int k = 0; k < 4; k++) push_chunk(c, 50, k, 1, 1'b1, -1, 0);
+    cycles(50);
+    for (int c = 0; c < 4; c++) return_credit((c + 1) % 4, c, 50, step, 4);
+    cycles(300);
+    for (int c = 0; c < 4; c++)
+      if (forwarded_chunks(c, 50) != 4)
+        fail($sformatf("ch%0d forwarded %0d of 4 chunks while cq was held", c, forwarded_chunks(c, 50)));
+    if (records_closed != 0) fail("records left while cq_ready was low");
+    for (int c = 0; c < 4; c++)
+      if (model.lnd_queue[c].size() != 0) fail($sformatf("ch%0d landing stopped while cq was held", c));
+    closed_before = records_closed;
+    cq_hold = 0;
+    drain(3000);
+    $display("  %0d records after cq was released", records_closed - closed_before);
+  endtask
+
+  // Two-beat chunks at full rate with every credit on another port's lane
+  task automatic test_crossing();
+    int lowest;
+    cycle_limit = 9000;
+    setup_contexts();
+    engine_length_weight = '{100, 0, 0, 0};
+    engine_credit = 12;
+    engine_chunks_min = 16;
+    engine_chunks_max = 32;
+    for (int c = 0; c < 4; c++) return_cross_percent[c] = 100;
+    start_engine(4);
+    cycles(400);
+    measure(2048, "crossing_rate_permille", lowest);
+    if (lowest < 1000) fail($sformatf("rate with crossing credits %0d per mille", lowest));
+    drain(3000);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "config": test_config();
+      "multipart": test_multipart();
+      "credit": test_credit();
+      "drops": test_drops();
+      "reset": test_reset();
+      "framing": test_framing();
+      "backlog": test_backlog();
+      "ring": test_ring();
+      "cq_hold": test_cq_hold();
+      "crossing": test_crossing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
