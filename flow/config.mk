@@ -57,7 +57,7 @@ age_channel.MAX_ROUTING_LAYER = M6
 # Power grid
 age_channel.PDN_M5_PITCH = 5.4
 age_channel.PDN_M6_PITCH = 5.4
-age_channel.PDN_MACRO_M5_PITCH = 2.16
+age_channel.PDN_OFFSET = 1.0
 
 # Placement
 age_channel.PLACE_DENSITY = 0.62

@@ -47,6 +47,7 @@ $(CHANNEL_DIR)/check_floorplan.log: $(CHANNEL_DIR)/3_place.odb scripts/check_flo
 # Picture of the placed partition
 runs/age_channel_placed.png: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CHANNEL_FLOW)/picture.tcl
+	convert $@ -resize 480x -colors 16 $@
 
 $(CHANNEL_DIR)/check_floorplan.log runs/age_channel_placed.png: export DEF_FILE = $(CHANNEL_DIR)/3_place.def
 $(CHANNEL_DIR)/check_floorplan.log runs/age_channel_placed.png: export IMAGE_FILE = runs/age_channel_placed.png

@@ -11,7 +11,7 @@ proc read_constraints {} {
   set sdc $::env(SDC_FILE)
   tee -quiet -variable messages "read_sdc $sdc"
   puts $messages
-  set warnings [regexp -all -line -inline {^.*(WARNING|ERROR).*$} $messages]
+  set warnings [regexp -all -line -inline {^.*(?:WARNING|ERROR).*$} $messages]
   if {[llength $warnings]} {
     error "constraints: [llength $warnings] warnings or errors in $::env(SDC_FILE)"
   }
