@@ -162,7 +162,8 @@ module age_control #(
   // The commit also waits while the slot's completion is still to be sent, because the record
   // is built from the slot's fields.
   assign open_ready = opening && !clear_start && !clear_busy
-                      && !completion_pending[open.slot[SLOT_BITS-1:0]] && !close[open.slot[SLOT_BITS-1:0]];
+                      && !completion_pending[open.slot[SLOT_BITS-1:0]]
+                      && !close[open.slot[SLOT_BITS-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,7 +171,8 @@ module age_control #(
       clear_start <= 1'b0;
       open_commit <= 1'b0;
     end else begin
-      clear_start <= node_known && head_valid && is_open && open_in_range && !opening && !clear_start;
+      clear_start <= node_known && head_valid && is_open && open_in_range
+                     && !opening && !clear_start;
       if (clear_start) begin
         opening <= 1'b1;
       end else if (open_ready) begin
@@ -197,7 +199,8 @@ module age_control #(
 
   // Remote credit merge table
   assign send_index = credit_token_select(entry_valid);
-  assign entry_sending = (credit_token_valid && credit_token_ready) ? TABLE_ENTRIES'(1) << send_index : '0;
+  assign entry_sending = (credit_token_valid && credit_token_ready)
+                         ? TABLE_ENTRIES'(1) << send_index : '0;
 
   always_comb begin
     entry_match = '0;

@@ -75,6 +75,7 @@ module age_credit #(
   logic [8:0] own_refill;
   logic [8:0] ring_refill;
   logic [8:0] check_refill;
+  logic [8:0] open_refill;
   logic [7:0] own_value;
   logic [7:0] ring_value;
   logic [7:0] open_value;
@@ -101,9 +102,10 @@ module age_credit #(
                    && slot_open[own_slot[SLOT_BITS-1:0]]
                    && slot_step[own_slot[SLOT_BITS-1:0]][3:0] == own_step_low;
   assign ring_hit = ring_valid && ring_in_range
-                    && (ring_opening ? open_step[3:0] == ring_step_low
-                                     : slot_open[ring_slot[SLOT_BITS-1:0]]
-                                       && slot_step[ring_slot[SLOT_BITS-1:0]][3:0] == ring_step_low);
+                    && (ring_opening
+                        ? open_step[3:0] == ring_step_low
+                        : slot_open[ring_slot[SLOT_BITS-1:0]]
+                          && slot_step[ring_slot[SLOT_BITS-1:0]][3:0] == ring_step_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,8 +165,8 @@ module age_credit #(
 
   assign own_value = saturate({2'b00, own_counter} + {1'b0, own_refill});
   assign ring_value = saturate({2'b00, ring_counter} + {1'b0, ring_refill});
-  assign open_value = saturate({2'b00, open_credit_q}
-                               + (ring_hit_q && ring_slot_q == open_slot_q ? {2'b00, ring_count_q} : 10'd0));
+  assign open_refill = (ring_hit_q && ring_slot_q == open_slot_q) ? {1'b0, ring_count_q} : 9'd0;
+  assign open_value = saturate({2'b00, open_credit_q} + {1'b0, open_refill});
   assign take_value = saturate({2'b00, take_counter} + {1'b0, check_refill} - 10'd1);
 
   for (genvar i = 0; i < STEP_SLOTS; i++) begin : g_slot

@@ -80,6 +80,7 @@ module age_forward #(
   logic [5:0]         entry_slot;
   logic [5:0]         entry_chunk;
   logic [255:0]       entry_data;
+  logic [SLOT_BITS-1:0] beat_index_slot;
   first_header_t      first_header;
   next_header_t       next_header;
   logic [31:0]        entry_header;
@@ -151,13 +152,15 @@ module age_forward #(
   assign entry_data = pending ? read_data : beat_data;
 
   // Header rewrite
+  assign beat_index_slot = beat_slot[SLOT_BITS-1:0];
+
   always_comb begin
     first_header = '0;
     first_header.start = 1'b1;
     first_header.length = entry_length;
-    first_header.slot = pending ? pending_next_slot : slot_next_slot[beat_slot[SLOT_BITS-1:0]];
+    first_header.slot = pending ? pending_next_slot : slot_next_slot[beat_index_slot];
     first_header.chunk = entry_chunk;
-    first_header.forward = pending ? pending_next_forward : slot_next_forward[beat_slot[SLOT_BITS-1:0]];
+    first_header.forward = pending ? pending_next_forward : slot_next_forward[beat_index_slot];
     next_header = '0;
     next_header.poison = entry_bad;
   end

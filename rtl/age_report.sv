@@ -165,11 +165,35 @@ module age_report #(
 
   always_comb begin
     grant = '0;
-    for (int k = 1; k <= 3; k++) begin
-      if (grant == '0 && request[(int'(last_grant) + k) % 3]) begin
-        grant[(int'(last_grant) + k) % 3] = 1'b1;
+    case (last_grant)
+      2'd0: begin
+        if (request[1]) begin
+          grant[1] = 1'b1;
+        end else if (request[2]) begin
+          grant[2] = 1'b1;
+        end else if (request[0]) begin
+          grant[0] = 1'b1;
+        end
       end
-    end
+      2'd1: begin
+        if (request[2]) begin
+          grant[2] = 1'b1;
+        end else if (request[0]) begin
+          grant[0] = 1'b1;
+        end else if (request[1]) begin
+          grant[1] = 1'b1;
+        end
+      end
+      default: begin
+        if (request[0]) begin
+          grant[0] = 1'b1;
+        end else if (request[1]) begin
+          grant[1] = 1'b1;
+        end else if (request[2]) begin
+          grant[2] = 1'b1;
+        end
+      end
+    endcase
   end
 
   assign inject_valid = request != '0;

@@ -34,6 +34,7 @@ module age_sideband #(
   logic [2:0] numbering_wait;
   logic [2:0] holdoff;
   logic insert;
+  logic numbering_due;
 
   assign incoming = token_t'(sb_in);
 
@@ -100,7 +101,7 @@ module age_sideband #(
       if (numbering_wait != 3'd0) begin
         numbering_wait <= numbering_wait - 3'd1;
       end
-      if (insert && numbering_wait == 3'd0) begin
+      if (insert && numbering_due) begin
         numbering_pending <= 1'b0;
       end
     end
@@ -128,8 +129,9 @@ module age_sideband #(
   end
 
   // Inject at most once in five cycles
+  assign numbering_due = numbering_pending && numbering_wait == 3'd0;
   assign insert = slot_free && holdoff == 3'd0
-                  && ((numbering_pending && numbering_wait == 3'd0) || (pending_valid && !numbering_pending));
+                  && (numbering_due || (pending_valid && !numbering_pending));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
