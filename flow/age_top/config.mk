@@ -1,7 +1,9 @@
 # Top level layout settings
 
-# Partition views, written from the partition's database one corner a session
+# Partition views, written from the partition's database one corner a session.
+# For sign-off, point these at the routed partition and its SPEF, with the views in build/pnr/age_channel.
 age_top.CHANNEL_ODB = build/pnr/age_channel/3_place.odb
+age_top.CHANNEL_SPEF =
 age_top.CHANNEL_SDC = constraints/age_channel.sdc
 age_top.ABSTRACT_DIR = build/pnr/age_top/abstract
 
