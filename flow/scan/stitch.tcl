@@ -42,6 +42,31 @@ proc output_net {inst} {
   return $net
 }
 
+# End each chain on the free flop nearest its scan output pin, so that the port's path stays short
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+  if {$port eq "NULL"} {
+    error "scan: no port $::env(SCAN_OUT)\[$chain\]"
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest 0
+  set best ""
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    lassign [lindex $flops $index] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  lappend tails [lindex $flops $nearest 2]
+  set flops [lreplace $flops $nearest $nearest]
+}
+set count [llength $flops]
+
 # Cut the die into equal vertical stripes, one chain each, west to east
 set flops [lsort -integer -index 0 $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -59,6 +84,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend order [lindex $flop 2]
     }
   }
+  lappend order [lindex $tails $chain]
 
   # Link scan_in, each flop's output to the next flop's scan input, and the last output to scan_out
   set previous [port_net "$::env(SCAN_IN)\[$chain\]"]
@@ -67,9 +93,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $inst]
   }
   set out_port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
-  if {$out_port eq "NULL"} {
-    error "scan: no port $::env(SCAN_OUT)\[$chain\]"
-  }
 
   # Drop the tie that held scan_out until now
   set old [$out_port getNet]
