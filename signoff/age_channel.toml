@@ -7,6 +7,36 @@ synth = "build/synth/age_channel/age_channel.v"
 def = "build/pnr/age_channel/final.def"
 gds = "build/pnr/age_channel/final.gds"
 
+# Partition port budgets, derived in the plan
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.530]
+
+# Transport inputs: the top's 420 ps plus 60 ps of port buffers and wire
+[[timing.port]]
+name = "rx*"
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "tx*"
+input_ns = [0.0, 0.480]
+
+# Ports registered on both sides: the driver reaches its pin 241 ps after the clock
+[[timing.port]]
+name = "lnd*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "sb*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "scan*"
+output_ns = [0.0, 0.700]
+
 # Functional mode at 1.0625 GHz
 [[mode]]
 name = "func"

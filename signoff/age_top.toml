@@ -7,6 +7,25 @@ synth = "build/synth/age_top/age_top.v"
 def = "build/pnr/age_top/final.def"
 gds = "build/pnr/age_top/final.gds"
 
+# Reset from the chip, timed like the transport
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.420]
+
+# Scan ports in functional mode, timed like the transport
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.470]
+
+# Every port in shift mode: a fifth of the 5 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # Functional mode at 1.0625 GHz
 [[mode]]
 name = "func"
