@@ -34,7 +34,9 @@ age_top.PDN_M7_PITCH = 5.4
 age_top.PDN_M8_PITCH = 20
 age_top.PDN_MACRO_M5_PITCH = 2.16
 
-# Placement
+# Placement; signals route up to M7, and M8 and M9 carry only power
+age_top.MIN_ROUTING_LAYER = M2
+age_top.MAX_ROUTING_LAYER = M7
 age_top.PLACE_DENSITY = 0.45
 age_top.DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* SDFL*
 age_top.LOCKUP_CELL = DLLx1_ASAP7_75t_R

@@ -8,6 +8,7 @@ read_db $::env(RESULTS_DIR)/2_pdn.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(RESULTS_DIR)/reports
 
 # Place globally with the partitions and memories fixed
