@@ -14,31 +14,32 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps in the top's own area
+# Lay rails and straps in the top's own area
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 1.0
 
-# M7 straps over everything, so that they cross the partitions' M6 straps
+# Lay M7 straps over everything, across the partitions' M6 straps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 1.0
 
-# M8 mesh, with a VDD strap under each VDD bump row (y = 10 + 40 j)
+# Lay the M8 mesh with a VDD strap under each VDD bump row (y = 10 + 40 j)
 set bump_pitch $::env(BUMP_PITCH)
 set bump_offset $::env(BUMP_OFFSET)
 set m8_pitch $::env(PDN_M8_PITCH)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch \
     -offset [expr {$bump_offset - $core_y}] -starts_with POWER
 
-# M9 pairs under the bump columns: VDD pads at x = 10 + 40 i and VSS pads 20 um further east
+# Lay M9 pairs under the bump columns, VDD pads at x = 10 + 40 i and VSS pads 20 um further east
 set pair 4.0
 foreach shift [list -$pair $pair] {
     add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
         -offset [expr {$bump_offset + $shift - $core_x}] -starts_with POWER
 }
 
-# Vias; the cut pitches above M6 keep the via spacing rules
+# Connect the layers
+# The cut pitches above M6 keep the deck's via spacing, which the default arrays break.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -46,20 +47,20 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 supply pins meet the M7 straps
+# Land the M7 straps on the partitions' M6 supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells age_channel -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Memories: M5 straps across their M4 supply pins
+# Cross the memories' M4 supply pins with M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
     -halo {2 2 2 2}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# Build and check the grid
 pdngen
 
-# Check the grid
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
@@ -112,7 +113,10 @@ foreach {net first} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch
     }
 }
 set out [open $::env(RESULTS_DIR)/bumps.toml w]
-puts $out "# Flip-chip bumps of the top: feed points on the M9 straps under each pad"
+puts $out "# Flip-chip bumps of the top as feed points on the M9 straps under each pad"
+puts $out [format "# %d VDD bumps at (%g + %g i, %g + %g j) and %d VSS bumps %g um further east and north, %g um pads" \
+    [dict get $bumps VDD] $bump_offset $bump_pitch $bump_offset $bump_pitch [dict get $bumps VSS] \
+    [expr {$bump_pitch / 2}] $::env(BUMP_PAD)]
 puts $out "\[power\]"
 foreach net {VDD VSS} {
     puts $out "sources.$net = \[\n  [join [dict get $points $net] ",\n  "],\n\]"
