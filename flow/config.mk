@@ -61,10 +61,9 @@ age_channel.PDN_OFFSET = 1.0
 
 # Placement
 age_channel.PLACE_DENSITY = 0.62
-age_channel.SETUP_GOAL = -47
 
 # ---------------------------------------------------------------------------------------------
 # age_top
 # ---------------------------------------------------------------------------------------------
 
-# (settings of the top level)
+# The top's settings stand in flow/age_top/config.mk, under names that begin with age_top.
