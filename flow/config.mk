@@ -41,6 +41,9 @@ age_channel.CORE_UTILIZATION = 52
 age_channel.PLACE_GROWTH = 5
 age_channel.CELL_GROWTH = 7
 age_channel.CORE_ASPECT_RATIO = 0.952
+# Rows and sites of a frozen core; left empty, the outline follows the netlist
+age_channel.CORE_ROWS =
+age_channel.CORE_SITES =
 age_channel.CORE_MARGIN = 1.08
 age_channel.MACRO_HALO_PIN = 2.0
 age_channel.MACRO_HALO = 1.0

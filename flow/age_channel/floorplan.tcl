@@ -52,6 +52,13 @@ set taps [expr {int($rows * (2 + ceil($width / $::env(TAPCELL_DISTANCE))))}]
 set core_area [expr {$core_area + $taps * $tap_area / $utilization}]
 set sites [expr {int(ceil(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width))}]
 set rows [expr {int(ceil($sites * $site_width * $::env(CORE_ASPECT_RATIO) / $row_height))}]
+puts [format "floorplan: sized core %d rows of %d sites" $rows $sites]
+
+# Keep a frozen outline where the settings give one, so that the top's floorplan stays put
+if {$::env(CORE_ROWS) ne "" && $::env(CORE_SITES) ne ""} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+}
 
 # Make the die and the rows
 set margin $::env(CORE_MARGIN)
