@@ -18,7 +18,11 @@ module age_context (
 
   // Entry for the beat entering each pair buffer
   output logic [3:0][41:0] entry_base,
-  output logic [3:0][38:0] entry_shifted
+  output logic [3:0][38:0] entry_shifted,
+
+  // Write as done to the table
+  output logic             table_write,
+  output logic [7:0]       table_index
 );
 
   logic [3:0][41:0] held_base;
@@ -36,6 +40,34 @@ module age_context (
   logic [1:0][63:0] copy_data;
   logic [1:0][41:0] copy_base;
   logic [1:0][38:0] copy_shifted;
+  logic             pending_valid;
+  logic [63:0]      pending_data;
+  logic [2:0]       pending_wait;
+
+  // Hold a write until both copies are free of reads
+  // A write goes first only after eight cycles, or when the next write arrives, because each
+  // read it displaces can cost its channel a beat.
+  assign table_write = pending_valid && (read_request == 4'd0 || pending_wait == 3'd7 || write_valid);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+    end else if (write_valid) begin
+      pending_valid <= 1'b1;
+    end else if (table_write) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      table_index <= write_index;
+      pending_data <= write_data;
+      pending_wait <= 3'd0;
+    end else if (pending_valid) begin
+      pending_wait <= pending_wait + 3'd1;
+    end
+  end
 
   // Arbitrate each copy between its two channels
   // A write takes both copies for its cycle. Among reads, a beat past the head wins.
@@ -44,10 +76,10 @@ module age_context (
       first_wins[k] = read_request[2*k] && (!read_request[2*k+1]
                       || (read_urgent[2*k] && !read_urgent[2*k+1])
                       || (read_urgent[2*k] == read_urgent[2*k+1] && !turn[k]));
-      read_grant[2*k] = !write_valid && first_wins[k];
-      read_grant[2*k+1] = !write_valid && read_request[2*k+1] && !first_wins[k];
-      copy_read[k] = !write_valid && (read_request[2*k] || read_request[2*k+1]);
-      copy_address[k] = write_valid ? write_index : (first_wins[k] ? read_context[2*k] : read_context[2*k+1]);
+      read_grant[2*k] = !table_write && first_wins[k];
+      read_grant[2*k+1] = !table_write && read_request[2*k+1] && !first_wins[k];
+      copy_read[k] = !table_write && (read_request[2*k] || read_request[2*k+1]);
+      copy_address[k] = table_write ? table_index : (first_wins[k] ? read_context[2*k] : read_context[2*k+1]);
       copy_step[k] = first_wins[k] ? read_step[2*k] : read_step[2*k+1];
     end
   end
@@ -56,10 +88,10 @@ module age_context (
   for (genvar k = 0; k < 2; k++) begin : g_copy
     age_ram_256x64 u_table (
       .clk          (clk),
-      .enable       (write_valid || read_request[2*k] || read_request[2*k+1]),
-      .write_enable (write_valid),
+      .enable       (pending_valid || read_request[2*k] || read_request[2*k+1]),
+      .write_enable (table_write),
       .address      (copy_address[k]),
-      .write_data   (write_data),
+      .write_data   (pending_data),
       .read_data    (copy_data[k])
     );
 

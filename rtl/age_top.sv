@@ -137,6 +137,8 @@ module age_top (
   logic              map_write_valid;
   logic [3:0]        map_write_data;
 
+  logic              table_write;
+  logic [7:0]        table_index;
   logic [3:0]        read_request;
   logic [3:0]        read_urgent;
   logic [3:0][7:0]   read_context;
@@ -311,7 +313,9 @@ module age_top (
     .read_step     (read_step),
     .read_grant    (read_grant),
     .entry_base    (entry_base),
-    .entry_shifted (entry_shifted)
+    .entry_shifted (entry_shifted),
+    .table_write   (table_write),
+    .table_index   (table_index)
   );
 
   // Landing crossbar
@@ -325,8 +329,8 @@ module age_top (
     .lnd_bad         (lnd_bad),
     .lnd_done        (lnd_done),
     .lnd_error       (lnd_error),
-    .write_valid     (context_write_valid),
-    .write_index     (context_write_index),
+    .write_valid     (table_write),
+    .write_index     (table_index),
     .read_request    (read_request),
     .read_urgent     (read_urgent),
     .read_context    (read_context),
