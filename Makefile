@@ -1,0 +1,40 @@
+# Ameland-AGE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/age_channel/flow.mk
+include flow/age_top/flow.mk
+
+LEVELS := age_channel age_top
+CI_DIR := build/ci
+
+.PHONY: help ci bench mutants early signoff
+
+help:
+	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
+	@echo "make bench     sign-off bench of both levels"
+	@echo "make synth     synthesis of both levels"
+	@echo "make age_channel_place age_top_place    layout to placement"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   both levels from a clean checkout through sign-off"
+
+# Run the bench of each level where it stands
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_DIR)/bench-$$level || exit 1; \
+	done
+
+# Run the mutants of each level
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants --out $(CI_DIR)/mutants-$$level || exit 1; \
+	done
+
+# Hold each level's constraints to its limits before routing
+early: age_channel_place synth-top
+	signoff run signoff/age_channel.toml --early $(CHANNEL_DIR)/3_place.def --out $(CI_DIR)/early-age_channel
+	signoff run signoff/age_top.toml --early $(TOP_SYNTH_DIR)/age_top.v --out $(CI_DIR)/early-age_top
+
+ci: bench age_channel_place age_channel_check eq-channel early
