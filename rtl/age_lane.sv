@@ -170,7 +170,7 @@ module age_lane #(
     end
   end
 
-  // Input skid
+  // Input skid, the spare loading while empty to keep the stage movement off its enable
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
@@ -194,7 +194,7 @@ module age_lane #(
       head_tag <= spare_valid ? spare_tag : lnd_tag;
       head_bad <= spare_valid ? spare_bad : lnd_bad;
     end
-    if (head_valid && !head_to_first && accept) begin
+    if (!spare_valid) begin
       spare_data <= lnd_data;
       spare_tag <= lnd_tag;
       spare_bad <= lnd_bad;
