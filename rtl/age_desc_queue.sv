@@ -29,12 +29,30 @@ module age_desc_queue (
   logic [27:0] incoming;
   logic [1:0]  kept;
   logic [27:0] memory_data;
+  logic        entry_valid;
+  logic [27:0] entry;
+  logic [6:0]  total_next;
+
+  // Push register
+  // A push is taken into a register first, so that the fork's late decision reaches flops
+  // and not the macro's pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry <= push_data;
+  end
 
   // Route the push
   // The memory has one port, so a push into it takes the cycle and the fetch waits.
   assign stored = write_pointer - read_pointer;
-  assign direct = push && stored == 7'd0 && !fetch_pending && out_count != 2'd2;
-  assign to_memory = push && !direct;
+  assign direct = entry_valid && stored == 7'd0 && !fetch_pending && out_count != 2'd2;
+  assign to_memory = entry_valid && !direct;
   assign fetch = !to_memory && stored != 7'd0 && (2'(out_count) + 2'(fetch_pending)) < 2'd2;
 
   age_ram_64x28 u_ram (
@@ -42,7 +60,7 @@ module age_desc_queue (
     .enable       (to_memory || fetch),
     .write_enable (to_memory),
     .address      (to_memory ? write_pointer[5:0] : read_pointer[5:0]),
-    .write_data   (push_data),
+    .write_data   (entry),
     .read_data    (memory_data)
   );
 
@@ -64,7 +82,7 @@ module age_desc_queue (
 
   // Output register
   assign incoming_valid = direct || fetch_pending;
-  assign incoming = direct ? push_data : memory_data;
+  assign incoming = direct ? entry : memory_data;
   assign kept = out_count - 2'(pop);
   assign head_valid = out_count != 2'd0;
   assign head_data = out_data[0];
@@ -89,16 +107,18 @@ module age_desc_queue (
     end
   end
 
-  // Occupancy
+  // Occupancy, with the push still in the register counted as filled
+  assign total_next = total + 7'(entry_valid) - 7'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total <= 7'd0;
       full <= 1'b0;
       filled <= 1'b0;
     end else begin
-      total <= total + 7'(push) - 7'(pop);
-      full <= total >= 7'd63;
-      filled <= (total + 7'(push) - 7'(pop)) != 7'd0;
+      total <= total_next;
+      full <= total >= 7'd61;
+      filled <= total_next != 7'd0 || push;
     end
   end
 

@@ -71,7 +71,8 @@ module age_forward #(
   logic [5:0]         pending_chunk;
   logic [5:0]         pending_next_slot;
   logic               pending_next_forward;
-  logic [1:0]         count;
+  logic               room_for_one;
+  logic               room_for_two;
   logic               push;
   logic               entry_first;
   logic               entry_last;
@@ -92,13 +93,13 @@ module age_forward #(
   logic [5:0]         out_chunk;
 
   // Cut-through only with nothing staged outstanding
-  assign cut_ok = !active && !queue_filled && !pending && count != 2'd3;
+  assign cut_ok = !active && !queue_filled && !pending && room_for_one;
 
   // Staged reader
   assign head = descriptor_t'(queue_data);
   assign read_address = read_pointer;
   assign read_request = active && read_address != stage_write_pointer
-                        && (3'(count) + 3'(pending)) < 3'd3;
+                        && (pending ? room_for_two : room_for_one);
   assign chunk_end = read_grant && index == last_index;
   assign queue_pop = queue_valid && (!active || chunk_end);
 
@@ -171,15 +172,16 @@ module age_forward #(
   age_output_buffer #(
     .WIDTH (ENTRY_BITS)
   ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_data (push_entry),
-    .count     (count),
-    .out_valid (tx_valid),
-    .out_data  (out_entry),
-    .out_ready (tx_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (push),
+    .push_data    (push_entry),
+    .room_for_one (room_for_one),
+    .room_for_two (room_for_two),
+    .out_valid    (tx_valid),
+    .out_data     (out_entry),
+    .out_ready    (tx_ready)
   );
 
   assign {tx_data, tx_hdr, out_last, out_bad, out_slot, out_chunk} = out_entry;

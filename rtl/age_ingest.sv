@@ -40,11 +40,11 @@ module age_ingest #(
 );
   import age_pkg::*;
 
-  localparam int SLOT_BITS = $clog2(STEP_SLOTS);
-
   logic           head_valid;
   logic [255:0]   head_data;
   logic [31:0]    head_hdr;
+  logic [STEP_SLOTS-1:0] head_select;
+  logic [STEP_SLOTS-1:0] rx_select;
   logic           head_pop;
   logic           decode_load;
   logic           in_chunk;
@@ -63,9 +63,11 @@ module age_ingest #(
   logic           forward;
   logic [2:0]     code;
 
-  // Receive skid buffer
+  // Receive skid buffer, with the slot decoded on the way in
+  assign rx_select = STEP_SLOTS'(1) << rx_hdr[28:23];
+
   age_skid_buffer #(
-    .WIDTH (256 + 32)
+    .WIDTH (256 + 32 + STEP_SLOTS)
   ) u_receive (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -73,9 +75,9 @@ module age_ingest #(
     .enable    (1'b1),
     .in_valid  (rx_valid),
     .in_ready  (rx_ready),
-    .in_data   ({rx_data, rx_hdr}),
+    .in_data   ({rx_data, rx_hdr, rx_select}),
     .out_valid (head_valid),
-    .out_data  ({head_data, head_hdr}),
+    .out_data  ({head_data, head_hdr, head_select}),
     .out_pop   (head_pop)
   );
 
@@ -114,9 +116,15 @@ module age_ingest #(
   // Header checks
   assign slot = header.slot;
   assign in_range = 32'(slot) < STEP_SLOTS;
-  assign open = in_range && slot_open[slot[SLOT_BITS-1:0]];
-  assign expected = slot_expected[slot[SLOT_BITS-1:0]];
-  assign forward = slot_forward[slot[SLOT_BITS-1:0]];
+  assign open = |(head_select & slot_open);
+  assign forward = |(head_select & slot_forward);
+
+  always_comb begin
+    expected = '0;
+    for (int i = 0; i < STEP_SLOTS; i++) begin
+      expected = expected | (head_select[i] ? slot_expected[i] : 7'd0);
+    end
+  end
 
   always_comb begin
     if (!in_range) begin
@@ -160,7 +168,7 @@ module age_ingest #(
         beat_bad <= 1'b0;
         beat_length <= header.length;
         beat_slot <= slot;
-        beat_select <= STEP_SLOTS'(1) << slot;
+        beat_select <= head_select;
         beat_chunk <= header.chunk;
         beat_forward <= header.forward;
         beat_code <= code;

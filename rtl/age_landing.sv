@@ -74,7 +74,8 @@ module age_landing #(
   logic [5:0]         pending_chunk;
   logic [7:0]         pending_context;
   logic [7:0]         pending_step;
-  logic [1:0]         count;
+  logic               room_for_one;
+  logic               room_for_two;
   logic               push;
   logic               entry_bad;
   logic [3:0]         entry_index;
@@ -91,13 +92,13 @@ module age_landing #(
   logic               done_error;
 
   // Cut-through only with nothing staged outstanding
-  assign cut_ok = !active && !queue_filled && !pending && count != 2'd3 && flight_room;
+  assign cut_ok = !active && !queue_filled && !pending && room_for_one && flight_room;
 
   // Staged reader
   assign head = descriptor_t'(queue_data);
   assign read_address = read_pointer;
   assign read_request = active && read_pointer != stage_write_pointer
-                        && (3'(count) + 3'(pending)) < 3'd3
+                        && (pending ? room_for_two : room_for_one)
                         && (index != 4'd0 || flight_room);
   assign chunk_end = read_grant && index == last_index;
   assign queue_pop = queue_valid && (!active || chunk_end);
@@ -157,15 +158,16 @@ module age_landing #(
   age_output_buffer #(
     .WIDTH (ENTRY_BITS)
   ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_data (push_entry),
-    .count     (count),
-    .out_valid (lnd_valid),
-    .out_data  ({lnd_data, lnd_tag, lnd_bad}),
-    .out_ready (lnd_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (push),
+    .push_data    (push_entry),
+    .room_for_one (room_for_one),
+    .room_for_two (room_for_two),
+    .out_valid    (lnd_valid),
+    .out_data     ({lnd_data, lnd_tag, lnd_bad}),
+    .out_ready    (lnd_ready)
   );
 
   // In-flight chunks, entered when their first beat is sent toward the output

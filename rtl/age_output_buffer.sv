@@ -7,7 +7,8 @@ module age_output_buffer #(
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
-  output logic [1:0]       count,
+  output logic             room_for_one,
+  output logic             room_for_two,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready
@@ -25,7 +26,8 @@ module age_output_buffer #(
   assign main_load = !out_valid || out_ready;
   assign skid_pop = main_load && skid_count != 2'd0;
   assign skid_push = push && !(main_load && skid_count == 2'd0);
-  assign count = 2'(out_valid) + skid_count;
+  assign room_for_one = !(out_valid && skid_count == 2'd2);
+  assign room_for_two = skid_count == 2'd0 || (skid_count == 2'd1 && !out_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,13 +56,15 @@ module age_output_buffer #(
   end
 
   // Skid entries fill only while the port stalls, so each has its own clock gate
+  // The gate of the free tail entry opens whenever a push could not go to the port register,
+  // pushed or not, to keep the fork's late decision off the gate's enable.
   for (genvar k = 0; k < 2; k++) begin : g_skid
     logic             entry_clk;
     logic [WIDTH-1:0] entry;
 
     age_clock_gate u_gate (
       .clk       (clk),
-      .enable    (skid_push && skid_tail == 1'(k)),
+      .enable    (!(main_load && skid_count == 2'd0) && skid_count != 2'd2 && skid_tail == 1'(k)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -50,6 +50,8 @@ module age_report #(
   logic [5:0]           held_chunk;
   logic                 lost;
   logic                 picked_valid;
+  logic                 picked_ready;
+  closed_payload_t      picked_payload;
   logic [5:0]           picked_slot;
   logic [5:0]           first_pending;
   logic                 record_valid;
@@ -111,6 +113,7 @@ module age_report #(
     if (!rst_n) begin
       completion_pending <= '0;
       picked_valid <= 1'b0;
+      picked_ready <= 1'b0;
     end else begin
       for (int i = 0; i < STEP_SLOTS; i++) begin
         if (close[i]) begin
@@ -124,6 +127,7 @@ module age_report #(
       end else if (!picked_valid && completion_pending != '0) begin
         picked_valid <= 1'b1;
       end
+      picked_ready <= picked_valid && !completion_sent;
     end
   end
 
@@ -133,15 +137,20 @@ module age_report #(
     end
   end
 
+  // Closed record, read from the slot a cycle after the pick
+  always_ff @(posedge clk) begin
+    picked_payload <= '0;
+    picked_payload.status <= slot_status[picked_slot[SLOT_BITS-1:0]];
+    picked_payload.context_index <= slot_context[picked_slot[SLOT_BITS-1:0]];
+    picked_payload.step <= slot_step[picked_slot[SLOT_BITS-1:0]];
+    picked_payload.slot <= picked_slot;
+    picked_payload.count_minus_one <= 6'(slot_expected[picked_slot[SLOT_BITS-1:0]] - 7'd1);
+  end
+
   // Record token
   always_comb begin
-    closed_payload = '0;
+    closed_payload = picked_payload;
     closed_payload.lost = lost;
-    closed_payload.status = slot_status[picked_slot[SLOT_BITS-1:0]];
-    closed_payload.context_index = slot_context[picked_slot[SLOT_BITS-1:0]];
-    closed_payload.step = slot_step[picked_slot[SLOT_BITS-1:0]];
-    closed_payload.slot = picked_slot;
-    closed_payload.count_minus_one = 6'(slot_expected[picked_slot[SLOT_BITS-1:0]] - 7'd1);
     error_payload = '0;
     error_payload.error = 1'b1;
     error_payload.lost = lost;
@@ -158,7 +167,7 @@ module age_report #(
 
   // A completion needs a reservation that the error record of this cycle does not take
   assign record_is_error = error_held;
-  assign record_valid = error_held || (picked_valid && reservations > 6'(error_take));
+  assign record_valid = error_held || (picked_ready && reservations > 6'(error_take));
 
   // Ring inject, round robin over records, credits and configuration parts
   assign request = {config_token_valid, credit_token_valid, record_valid};
