@@ -53,7 +53,7 @@ module age_bitmap #(
   logic        forwarded_write;
   logic        landed_write;
 
-  // Arrival row with writes not yet in the macro
+  // Merge pending arrival writes into the row
   // A chunk's arrival bit is written after its last beat, so a start beat read in that window
   // would miss it. The pending and the current write are merged into the row here.
   always_comb begin
@@ -74,7 +74,7 @@ module age_bitmap #(
 
   assign arrival_row = arrival_data | bypass;
 
-  // Row clears wait for an idle write port
+  // Clear rows on idle write ports
   assign forwarded_write = forwarded;
   assign landed_write = landed && landed_good;
   assign clear_busy = clear_pending != 3'd0;
@@ -103,7 +103,7 @@ module age_bitmap #(
     end
   end
 
-  // Arrival bitmap
+  // Set arrival bits
   age_ram_regfile_64x64 u_arrival (
     .clk           (clk),
     .write_enable  (arrival_set || clear_pending[0]),
@@ -115,7 +115,7 @@ module age_bitmap #(
     .read_data     (arrival_data)
   );
 
-  // Forwarded bitmap
+  // Set forwarded bits
   age_ram_regfile_64x64 u_forwarded (
     .clk           (clk),
     .write_enable  (forwarded_write || clear_pending[1]),
@@ -127,7 +127,7 @@ module age_bitmap #(
     .read_data     ()
   );
 
-  // Landed bitmap
+  // Set landed bits
   age_ram_regfile_64x64 u_landed (
     .clk           (clk),
     .write_enable  (landed_write || clear_pending[2]),
@@ -139,7 +139,7 @@ module age_bitmap #(
     .read_data     ()
   );
 
-  // Chunks still to land and to forward
+  // Count chunks still to land and forward
   // Each slot counts down from its expected count, so the close test is a zero test per slot
   // and the decrement is formed once for the one event of each kind in a cycle.
   logic [STEP_SLOTS-1:0][6:0] landed_remaining;

@@ -40,14 +40,14 @@ module age_channel #(
 );
   import age_pkg::*;
 
-  // Reset copy
+  // Register the reset copy
   logic reset_n;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
 
-  // Scan chains are stitched after placement
+  // Tie scan outputs low until the chains are stitched
   assign scan_out = 8'd0;
 
   logic                        unused_scan;
@@ -172,7 +172,7 @@ module age_channel #(
   logic [39:0]                 inject_token;
   logic                        ring_credit;
 
-  // Ingest
+  // Decode the receive stream
   age_ingest #(
     .STEP_SLOTS (STEP_SLOTS)
   ) u_ingest (
@@ -205,7 +205,7 @@ module age_channel #(
     .beat_advance        (beat_advance)
   );
 
-  // Credit counters and slot table
+  // Keep the slot table and credit
   assign ring_credit = take_valid && take_token[32:31] == TOKEN_CREDIT;
 
   age_credit #(
@@ -245,7 +245,7 @@ module age_channel #(
     .slot_next_forward (slot_next_forward)
   );
 
-  // Fork
+  // Check credit and fork
   age_fork u_fork (
     .clk                 (clk),
     .rst_n               (reset_n),
@@ -289,7 +289,7 @@ module age_channel #(
     .error_chunk         (error_chunk)
   );
 
-  // Staging buffer
+  // Stage stalled beats
   age_stage u_stage (
     .clk             (clk),
     .rst_n           (reset_n),
@@ -310,7 +310,7 @@ module age_channel #(
     .read_bad        (stage_read_bad)
   );
 
-  // Descriptor queues
+  // Queue staged chunks per path
   age_desc_queue u_forward_queue (
     .clk        (clk),
     .rst_n      (reset_n),
@@ -335,7 +335,7 @@ module age_channel #(
     .pop        (landing_queue_pop)
   );
 
-  // Forward path
+  // Forward to the next rank
   age_forward #(
     .STEP_SLOTS (STEP_SLOTS)
   ) u_forward (
@@ -372,7 +372,7 @@ module age_channel #(
     .forwarded_chunk     (forwarded_chunk)
   );
 
-  // Landing path
+  // Land in host memory
   age_landing #(
     .STEP_SLOTS (STEP_SLOTS)
   ) u_landing (
@@ -414,7 +414,7 @@ module age_channel #(
     .landed_chunk        (landed_chunk)
   );
 
-  // Bitmaps and completion detect
+  // Track chunks and detect completion
   age_bitmap #(
     .STEP_SLOTS (STEP_SLOTS)
   ) u_bitmap (
@@ -449,7 +449,7 @@ module age_channel #(
     .close               (close)
   );
 
-  // Control lane
+  // Take in the control lane
   age_control #(
     .STEP_SLOTS (STEP_SLOTS)
   ) u_control (
@@ -488,7 +488,7 @@ module age_channel #(
     .config_token       (config_token)
   );
 
-  // Completion and error records
+  // Send completion and error records
   age_report #(
     .STEP_SLOTS (STEP_SLOTS)
   ) u_report (
@@ -518,7 +518,7 @@ module age_channel #(
     .inject_token       (inject_token)
   );
 
-  // Sideband hop
+  // Hop on the sideband ring
   age_sideband #(
     .NODE (0)
   ) u_sideband (

@@ -91,7 +91,7 @@ module age_control #(
   logic            any_free;
   logic [8:0]      merged_count;
 
-  // Channel number
+  // Learn the channel number
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_known <= 1'b0;
@@ -102,7 +102,7 @@ module age_control #(
     end
   end
 
-  // Lane register, held off until the channel has its number
+  // Register the lane, held off until numbered
   age_skid_buffer #(
     .WIDTH (64)
   ) u_lane (
@@ -118,7 +118,7 @@ module age_control #(
     .out_pop   (head_pop)
   );
 
-  // Packet decode
+  // Decode the packet
   assign credit = credit_packet_t'(head_data);
   assign open = open_packet_t'(head_data);
   assign configuration = config_packet_t'(head_data);
@@ -143,7 +143,7 @@ module age_control #(
     end
   end
 
-  // Credit for the own channel
+  // Apply credit for the own channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_valid <= 1'b0;
@@ -158,7 +158,7 @@ module age_control #(
     own_count <= credit.count;
   end
 
-  // Slot open: clear the rows, then commit
+  // Clear the rows, then commit the open
   // The commit also waits while the slot's completion is still to be sent, because the record
   // is built from the slot's fields.
   assign open_ready = opening && !clear_start && !clear_busy
@@ -197,7 +197,7 @@ module age_control #(
     end
   end
 
-  // Remote credit merge table
+  // Merge remote credits
   assign send_index = credit_token_select(entry_valid);
   assign entry_sending = (credit_token_valid && credit_token_ready)
                          ? TABLE_ENTRIES'(1) << send_index : '0;
@@ -257,7 +257,7 @@ module age_control #(
   assign credit_token_valid = entry_valid != '0;
   assign credit_token = credit_out;
 
-  // Configuration part
+  // Pass on configuration parts
   assign config_done = !config_held || config_token_ready;
 
   always_ff @(posedge clk) begin
@@ -289,7 +289,7 @@ module age_control #(
   assign config_token_valid = config_held;
   assign config_token = config_out;
 
-  // Lowest set entry
+  // Find the lowest set entry
   function automatic logic [$clog2(TABLE_ENTRIES)-1:0] credit_token_select(
     input logic [TABLE_ENTRIES-1:0] entries
   );

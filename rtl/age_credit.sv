@@ -89,10 +89,10 @@ module age_credit #(
   logic [7:0] ring_counter;
   logic [7:0] take_counter;
 
-  // Head-of-line check
+  // Check head-of-line credit
   assign credit_available = |(nonzero & check_select);
 
-  // Refills that match an open slot's step
+  // Match refills to open slots
   // A ring credit in the cycle of an open is compared with the new step, so it is not lost
   // between the old and the new contents of the slot.
   assign own_in_range = 32'(own_slot) < STEP_SLOTS;
@@ -117,7 +117,7 @@ module age_credit #(
     end
   end
 
-  // Lane selects, one-hot
+  // Register one-hot lane selects
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_select <= '0;
@@ -142,7 +142,7 @@ module age_credit #(
     take_slot_q <= check_slot;
   end
 
-  // Lane sums
+  // Add refills per lane
   // Credits from the own lane and the ring for one slot in one cycle are both added, and a take
   // of the same slot gives counter - 1 + refill. The take is applied a cycle after the check,
   // which no check can see, because first beats of chunks are at least two cycles apart.
@@ -179,7 +179,7 @@ module age_credit #(
 
     assign open_write[i] = open_valid && open_slot == 6'(i);
 
-    // Slot fields, written only when the slot opens and read only while it is open
+    // Gate the slot fields, written only on open
     age_clock_gate u_gate (
       .clk       (clk),
       .enable    (open_write[i]),
@@ -203,7 +203,7 @@ module age_credit #(
     assign slot_next_slot[i] = next_slot_field;
     assign slot_next_forward[i] = next_forward_field;
 
-    // Open and close
+    // Open and close the slot
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_open[i] <= 1'b0;
@@ -214,7 +214,7 @@ module age_credit #(
       end
     end
 
-    // Counter
+    // Update the counter
     // The open's initial credit lands one cycle after the slot opens, together with refills,
     // and wins over a take of the old contents.
     always_ff @(posedge clk) begin
@@ -237,7 +237,7 @@ module age_credit #(
     end
   end
 
-  // Counter saturates at 255
+  // Saturate at 255
   function automatic logic [7:0] saturate(input logic [9:0] sum);
     saturate = sum > 10'd255 ? 8'd255 : sum[7:0];
   endfunction

@@ -33,7 +33,7 @@ module age_desc_queue (
   logic [27:0] entry;
   logic [6:0]  total_next;
 
-  // Push register
+  // Register the push
   // A push is taken into a register first, so that the fork's late decision reaches flops
   // and not the macro's pins.
   always_ff @(posedge clk) begin
@@ -80,7 +80,7 @@ module age_desc_queue (
     end
   end
 
-  // Output register
+  // Fill the output register
   assign incoming_valid = direct || fetch_pending;
   assign incoming = direct ? entry : memory_data;
   assign kept = out_count - 2'(pop);
@@ -107,7 +107,7 @@ module age_desc_queue (
     end
   end
 
-  // Occupancy, with the push still in the register counted as filled
+  // Count entries, the registered push included
   assign total_next = total + 7'(entry_valid) - 7'(pop);
 
   always_ff @(posedge clk) begin

@@ -47,7 +47,7 @@ module age_flight_list #(
   assign oldest = read_pointer[INDEX_BITS-1:0];
   assign room = (write_pointer - read_pointer) != (INDEX_BITS+1)'(DEPTH);
 
-  // Writes of the oldest chunk, one done pulse each
+  // Count writes of the oldest chunk
   // Write responses of one channel return in order, so every pulse belongs to the oldest chunk.
   assign writes_last = 3'((4'd1 << length_list[oldest]) - 4'd1);
   assign retire = done && writes_done == writes_last;
@@ -73,7 +73,7 @@ module age_flight_list #(
     end
   end
 
-  // Entries, each behind its own clock gate
+  // Gate each entry's clock
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic       entry_clk;
     logic [5:0] slot_entry;
@@ -111,7 +111,7 @@ module age_flight_list #(
     end
   end
 
-  // Landed report
+  // Report the landed chunk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landed <= 1'b0;

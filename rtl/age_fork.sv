@@ -71,7 +71,7 @@ module age_fork (
   logic        accept;
   descriptor_t entry;
 
-  // Duplicate check
+  // Check for a duplicate
   // The arrival row is read while the first beat is decoded, so it is valid only in the first
   // cycle here and is held for the cycles that the beat waits.
   assign duplicate = beat_fresh ? arrival_row[beat_chunk] : duplicate_held;
@@ -80,17 +80,17 @@ module age_fork (
     duplicate_held <= duplicate;
   end
 
-  // Drop decision
+  // Decide the drop
   assign drop_first = beat_code != 3'd0 || duplicate;
   assign discard = beat_stray || (beat_first ? drop_first : chunk_dropped);
 
-  // Fork
+  // Choose cut-through or staging
   assign stage_forward = beat_forward && !forward_cut_ok;
   assign stage_landing = !landing_cut_ok;
   assign forward_push_wanted = stage_forward && (beat_first || !forward_staged);
   assign landing_push_wanted = stage_landing && (beat_first || !landing_staged);
 
-  // Head-of-line credit check
+  // Check credit and room
   assign credit_ok = !(beat_first && beat_forward) || credit_available;
   assign room = (!(stage_forward || stage_landing) || !stage_full)
                 && (!forward_push_wanted || !forward_queue_full)
@@ -99,7 +99,7 @@ module age_fork (
   assign beat_advance = beat_valid && (discard || (credit_ok && room));
   assign take = accept && beat_first && beat_forward;
 
-  // Staging write
+  // Stage, push and cut through
   assign stage_write = accept && (stage_forward || stage_landing);
   assign stage_need_forward = stage_forward;
   assign stage_need_landing = stage_landing;
@@ -119,7 +119,7 @@ module age_fork (
 
   assign descriptor = entry;
 
-  // Chunk state
+  // Track the chunk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chunk_dropped <= 1'b0;
@@ -134,10 +134,10 @@ module age_fork (
     end
   end
 
-  // Arrival bit due next cycle, for the bypass of the duplicate check
+  // Flag the arrival bit due next cycle
   assign arrival_next = beat_valid && beat_last && !beat_bad && !beat_stray && !chunk_dropped;
 
-  // Arrival and error reports
+  // Report arrivals and errors
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_set <= 1'b0;

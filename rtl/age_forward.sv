@@ -92,10 +92,10 @@ module age_forward #(
   logic [5:0]         out_slot;
   logic [5:0]         out_chunk;
 
-  // Cut-through only with nothing staged outstanding
+  // Allow cut-through with nothing staged outstanding
   assign cut_ok = !active && !queue_filled && !pending && room_for_one;
 
-  // Staged reader
+  // Read staged chunks in order
   assign head = descriptor_t'(queue_data);
   assign read_address = read_pointer;
   assign read_request = active && read_address != stage_write_pointer
@@ -142,7 +142,7 @@ module age_forward #(
     end
   end
 
-  // Beat for the output
+  // Select the beat for the output
   assign push = cut || pending;
   assign entry_first = pending ? pending_first : beat_first;
   assign entry_last = pending ? pending_last : beat_last;
@@ -152,7 +152,7 @@ module age_forward #(
   assign entry_chunk = pending ? pending_chunk : beat_chunk;
   assign entry_data = pending ? read_data : beat_data;
 
-  // Header rewrite
+  // Rewrite the first header
   assign beat_index_slot = beat_slot[SLOT_BITS-1:0];
 
   always_comb begin
@@ -186,7 +186,7 @@ module age_forward #(
 
   assign {tx_data, tx_hdr, out_last, out_bad, out_slot, out_chunk} = out_entry;
 
-  // Forwarded count at the last good beat
+  // Count the chunk at its last good beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forwarded <= 1'b0;

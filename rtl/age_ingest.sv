@@ -63,7 +63,7 @@ module age_ingest #(
   logic           forward;
   logic [2:0]     code;
 
-  // Receive skid buffer, with the slot decoded on the way in
+  // Buffer rx and decode its slot
   assign rx_select = STEP_SLOTS'(1) << rx_hdr[28:23];
 
   age_skid_buffer #(
@@ -81,7 +81,7 @@ module age_ingest #(
     .out_pop   (head_pop)
   );
 
-  // Framing
+  // Track chunk framing
   // A start beat that arrives before the chunk in progress is complete stays here while filler
   // beats complete that chunk.
   assign header = first_header_t'(head_hdr);
@@ -113,7 +113,7 @@ module age_ingest #(
     end
   end
 
-  // Header checks
+  // Check the header
   assign slot = header.slot;
   assign in_range = 32'(slot) < STEP_SLOTS;
   assign open = |(head_select & slot_open);
@@ -138,11 +138,11 @@ module age_ingest #(
     end
   end
 
-  // Arrival row for the duplicate check
+  // Read the arrival row
   assign arrival_read_enable = head_valid && start && !in_chunk;
   assign arrival_read_slot = slot;
 
-  // Decode register
+  // Load the decode register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;

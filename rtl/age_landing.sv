@@ -91,10 +91,10 @@ module age_landing #(
   logic               done;
   logic               done_error;
 
-  // Cut-through only with nothing staged outstanding
+  // Allow cut-through with nothing staged outstanding
   assign cut_ok = !active && !queue_filled && !pending && room_for_one && flight_room;
 
-  // Staged reader
+  // Read staged chunks in order
   assign head = descriptor_t'(queue_data);
   assign read_address = read_pointer;
   assign read_request = active && read_pointer != stage_write_pointer
@@ -139,7 +139,7 @@ module age_landing #(
     end
   end
 
-  // Beat for the output
+  // Select the beat for the output
   assign push = cut || pending;
   assign entry_bad = pending ? read_bad : beat_bad;
   assign entry_index = pending ? pending_index : beat_index;
@@ -170,7 +170,7 @@ module age_landing #(
     .out_ready    (lnd_ready)
   );
 
-  // In-flight chunks, entered when their first beat is sent toward the output
+  // Track chunks in flight from their first beat
   assign flight_push = (cut && beat_first) || (read_grant && index == 4'd0);
   assign flight_push_slot = cut ? beat_slot : slot;
   assign flight_push_chunk = cut ? beat_chunk : chunk;

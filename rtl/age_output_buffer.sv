@@ -22,7 +22,7 @@ module age_output_buffer #(
   logic             skid_pop;
   logic             skid_push;
 
-  // Port register loads when empty or sent
+  // Load the port register when empty or sent
   assign main_load = !out_valid || out_ready;
   assign skid_pop = main_load && skid_count != 2'd0;
   assign skid_push = push && !(main_load && skid_count == 2'd0);
@@ -55,7 +55,7 @@ module age_output_buffer #(
     end
   end
 
-  // Skid entries fill only while the port stalls, so each has its own clock gate
+  // Gate each skid entry, filled only on a stall
   // The gate of the free tail entry opens whenever a push could not go to the port register,
   // pushed or not, to keep the fork's late decision off the gate's enable.
   for (genvar k = 0; k < 2; k++) begin : g_skid

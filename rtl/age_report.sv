@@ -65,10 +65,10 @@ module age_report #(
   logic [2:0]           grant;
   logic [1:0]           last_grant;
 
-  // Reservation returns
+  // Take returned reservations
   assign returned = (take_valid && take_token[32:31] == TOKEN_COMPLETION) ? take_token[5:0] : 6'd0;
 
-  // Error record, dropped without a free reservation
+  // Hold an error record, or drop it without a reservation
   assign error_take = error_valid && !error_held && reservations != 6'd0;
 
   always_ff @(posedge clk) begin
@@ -99,7 +99,7 @@ module age_report #(
     end
   end
 
-  // Closed slots wait for a reservation
+  // Queue closed slots for a reservation
   always_comb begin
     first_pending = '0;
     for (int i = STEP_SLOTS - 1; i >= 0; i--) begin
@@ -137,7 +137,7 @@ module age_report #(
     end
   end
 
-  // Closed record, read from the slot a cycle after the pick
+  // Read the closed record a cycle after the pick
   always_ff @(posedge clk) begin
     picked_payload <= '0;
     picked_payload.status <= slot_status[picked_slot[SLOT_BITS-1:0]];
@@ -147,7 +147,7 @@ module age_report #(
     picked_payload.count_minus_one <= 6'(slot_expected[picked_slot[SLOT_BITS-1:0]] - 7'd1);
   end
 
-  // Record token
+  // Build the record token
   always_comb begin
     closed_payload = picked_payload;
     closed_payload.lost = lost;
@@ -169,7 +169,7 @@ module age_report #(
   assign record_is_error = error_held;
   assign record_valid = error_held || (picked_ready && reservations > 6'(error_take));
 
-  // Ring inject, round robin over records, credits and configuration parts
+  // Share the inject port round robin
   assign request = {config_token_valid, credit_token_valid, record_valid};
 
   always_comb begin
@@ -220,7 +220,7 @@ module age_report #(
     end
   end
 
-  // Reservation count
+  // Count reservations
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reservations <= 6'(RESERVATIONS);

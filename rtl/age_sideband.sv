@@ -16,7 +16,7 @@ module age_sideband #(
 
   localparam bit IS_TOP = (NODE == 4);
 
-  // Numbering token sent by the top after reset
+  // Delay of the top's numbering token
   localparam int NUMBERING_DELAY = 7;
 
   token_t incoming;
@@ -38,7 +38,7 @@ module age_sideband #(
 
   assign incoming = token_t'(sb_in);
 
-  // Node number
+  // Learn the node number
   // A channel learns its number from the numbering token, which the top sends once after reset
   // and each channel passes on with the payload one higher, because the four channels are one
   // hardened block without a number of their own.
@@ -84,7 +84,7 @@ module age_sideband #(
     take_token <= sb_in;
   end
 
-  // Numbering token
+  // Build the numbering token
   always_comb begin
     numbering_token = '0;
     numbering_token.valid = 1'b1;
@@ -107,7 +107,7 @@ module age_sideband #(
     end
   end
 
-  // Inject buffer
+  // Hold one token to inject
   assign inject_ready = node_known && !pending_valid;
 
   always_ff @(posedge clk) begin
@@ -143,7 +143,7 @@ module age_sideband #(
     end
   end
 
-  // Ring register
+  // Register the ring
   assign inserted = numbering_pending ? numbering_token : pending_token;
 
   always_ff @(posedge clk) begin

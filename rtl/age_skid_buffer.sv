@@ -47,7 +47,7 @@ module age_skid_buffer #(
     end
   end
 
-  // Skid entry, filled only on a stall
+  // Fill the skid entry only on a stall
   // The gate opens whenever a transfer meets an occupied register, popped or not, to keep the
   // pop logic off the gate's enable.
   age_clock_gate u_gate (

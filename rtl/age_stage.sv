@@ -40,7 +40,7 @@ module age_stage (
   logic         read_enable;
   logic [6:0]   read_address;
 
-  // Space frees in order once neither reader needs the oldest entry
+  // Free space in order behind both readers
   // The test runs a cycle ahead on the oldest entry and the one behind it, because an entry that
   // no reader needs stays so until it is written again, so a release may lag but is never wrong.
   assign occupancy = write_pointer - free_pointer;
@@ -73,7 +73,7 @@ module age_stage (
     end
   end
 
-  // Read port arbitration
+  // Arbitrate the read port
   // One read serves both readers on the same beat. Otherwise the reader with the older beat wins,
   // because it frees space, so that two readers never settle on alternate reads.
   assign forward_distance = forward_address - free_pointer;
@@ -85,7 +85,7 @@ module age_stage (
   assign read_enable = forward_grant || landing_grant;
   assign read_address = forward_grant ? forward_address[6:0] : landing_address[6:0];
 
-  // Entry flags
+  // Track the readers each entry waits for
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       needed_forward <= '0;
@@ -113,14 +113,14 @@ module age_stage (
     end
   end
 
-  // Bad flag of both candidates, chosen by the grant
+  // Read the bad flag of both candidates
   always_ff @(posedge clk) begin
     if (read_enable) begin
       read_bad <= forward_grant ? bad[forward_address[6:0]] : bad[landing_address[6:0]];
     end
   end
 
-  // Macros, 64 bits each
+  // Store 64 bits in each macro
   for (genvar m = 0; m < 4; m++) begin : g_macro
     age_ram_regfile_128x64 u_ram (
       .clk           (clk),
