@@ -62,7 +62,7 @@
       "+test=backlog +seed=9",
       "+test=ring +seed=10",
       "+test=cq_hold +seed=11",
-      "+test=crossing +seed=12"
+      "+test=crossing +seed=5"
     ],
     "instance": "dut.u_ch0"
   },

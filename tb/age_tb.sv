@@ -209,7 +209,7 @@ module automatic age_tb;
   logic [3:0] tx_stall_prev;
   logic [287:0] tx_prev[4];
   logic [1:0] aw_stall_prev;
-  logic [52:0] aw_prev[2];
+  logic [62:0] aw_prev[2];
   logic [1:0] w_stall_prev;
   logic [576:0] w_prev[2];
   logic cq_stall_prev;
@@ -219,12 +219,12 @@ module automatic age_tb;
   // Traffic engine
   bit engine_on[4];
   bit engine_stop[4];
-  int engine_active = 4;
+  int engine_active = 5;
   int engine_slot_low = 0;
   int engine_slot_high = 63;
   int engine_chunks_min = 8;
   int engine_chunks_max = 16;
-  int engine_credit = 8;
+  int engine_credit = 12;
   int engine_forward_percent = 100;
   int engine_length_weight[4] = '{35, 10, 10, 45};
   logic [7:0] engine_contexts[4][4];
@@ -438,11 +438,12 @@ module automatic age_tb;
     end
     for (int p = 0; p < 2; p++) begin
       if (aw_stall_prev[p] && (!awvalid[p] || {awaddr[p], awid[p], awlen[p], awsize[p], awburst[p]} !== aw_prev[p]))
-        fail($sformatf("lnd%0d AW changed before ready", p));
+        fail($sformatf("lnd%0d AW changed before ready: valid %b, %h was %h", p, awvalid[p],
+                       {awaddr[p], awid[p], awlen[p], awsize[p], awburst[p]}, aw_prev[p]));
       aw_stall_prev[p] = awvalid[p] && !awready[p];
       aw_prev[p] = {awaddr[p], awid[p], awlen[p], awsize[p], awburst[p]};
       if (w_stall_prev[p] && (!wvalid[p] || {wdata[p], wstrb[p], wlast[p]} !== w_prev[p]))
-        fail($sformatf("lnd%0d W changed before ready", p));
+        fail($sformatf("lnd%0d W changed before ready: valid %b", p, wvalid[p]));
       w_stall_prev[p] = wvalid[p] && !wready[p];
       w_prev[p] = {wdata[p], wstrb[p], wlast[p]};
     end
