@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/age_channel/flow.mk
 include flow/age_top/flow.mk
+include model/murphi/model.mk
 
 LEVELS := age_channel age_top
 CI_DIR := build/ci
