@@ -16,7 +16,9 @@ age_top.TYPICAL_LIBS = $(call corner_libs,TT)
 age_top.FAST_LIBS = $(call corner_libs,FF)
 
 # Floorplan: strips and channels around the partitions, in um
-age_top.SOUTH_STRIP = 12
+# The south strip carries ch0's and ch1's landing and ring wires to the corner. At 12 um the placed top's
+# first global route overflowed by 6,939 tracks, 5,602 of them in this strip; at 20 um by 2.
+age_top.SOUTH_STRIP = 20
 age_top.NORTH_STRIP = 8
 age_top.NOTCH_STRIP = 8
 age_top.GAP_CH01 = 18
