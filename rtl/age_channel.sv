@@ -494,6 +494,7 @@ module age_channel #(
   ) u_report (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .node_id            (node_id),
     .close              (close),
     .completion_pending (completion_pending),

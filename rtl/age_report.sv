@@ -4,6 +4,7 @@ module age_report #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [2:0]                  node_id,
 
   // Closed slots
@@ -45,6 +46,10 @@ module age_report #(
   logic [5:0]           returned;
   logic                 error_take;
   logic                 error_held;
+  logic [5:0]           error_write;
+  logic [5:0]           error_read;
+  logic [5:0]           error_read_next;
+  logic [RESERVATIONS-1:0][14:0] error_list;
   logic [2:0]           held_code;
   logic [5:0]           held_slot;
   logic [5:0]           held_chunk;
@@ -68,24 +73,53 @@ module age_report #(
   // Take returned reservations
   assign returned = (take_valid && take_token[32:31] == TOKEN_COMPLETION) ? take_token[5:0] : 6'd0;
 
-  // Hold an error record, or drop it without a reservation
-  assign error_take = error_valid && !error_held && reservations != 6'd0;
+  // Queue error records, or drop one without a reservation
+  // Every queued record holds a reservation, so the queue never holds more than the channel's
+  // reservations.
+  assign error_take = error_valid && reservations != 6'd0;
+  assign error_held = error_write != error_read;
+  assign error_read_next = error_read + 6'(record_sent && record_is_error);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_held <= 1'b0;
-    end else if (error_take) begin
-      error_held <= 1'b1;
-    end else if (record_sent && record_is_error) begin
-      error_held <= 1'b0;
+      error_write <= 6'd0;
+      error_read <= 6'd0;
+    end else begin
+      if (error_take) begin
+        error_write <= error_write + 6'd1;
+      end
+      error_read <= error_read_next;
     end
   end
 
+  for (genvar k = 0; k < RESERVATIONS; k++) begin : g_error
+    logic       entry_clk;
+    logic [2:0] code_entry;
+    logic [5:0] slot_entry;
+    logic [5:0] chunk_entry;
+
+    age_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (error_take && error_write[4:0] == 5'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      code_entry <= error_code;
+      slot_entry <= error_slot;
+      chunk_entry <= error_chunk;
+    end
+
+    assign error_list[k] = {code_entry, slot_entry, chunk_entry};
+  end
+
+  // Register the oldest error record
   always_ff @(posedge clk) begin
-    if (error_take) begin
-      held_code <= error_code;
-      held_slot <= error_slot;
-      held_chunk <= error_chunk;
+    if (error_take && error_write == error_read_next) begin
+      {held_code, held_slot, held_chunk} <= {error_code, error_slot, error_chunk};
+    end else begin
+      {held_code, held_slot, held_chunk} <= error_list[error_read_next[4:0]];
     end
   end
 
