@@ -280,6 +280,7 @@
   // Reset in mid-traffic on every interface, and traffic in the first cycle after it
   task automatic test_reset();
     int outstanding;
+    logic [63:0] held_entry;
     logic [7:0] step;
     cycle_limit = 9000;
     setup_contexts();
@@ -292,9 +293,13 @@
       w_stall_percent[p] = 20;
     end
     cq_stall_percent = 30;
+    engine_chunks_min = 2;
+    engine_chunks_max = 6;
     b_latency_min = 20;
     b_latency_max = 60;
 
+    write_context(2, 222, random_entry());
+    wait_control(100);
     for (int round = 0; round < 2; round++) begin
       start_engine(5);
       write_context(1, 220, random_entry());
@@ -302,7 +307,13 @@
       cq_hold = 1;
       cycles(100);
       tx_hold[1] = 1;
-      cycles(20);
+      held_entry = random_entry();
+      ctl_queue[2].push_back(config_part(3'd1, 8'd222, held_entry, 0));
+      ctl_queue[2].push_back(config_part(3'd1, 8'd222, held_entry, 1));
+      cycles(18);
+      for (int lane = 0; lane < 4; lane++)
+        for (int k = 0; k < 4; k++) return_credit(lane, lane, 60 + k, 8'd0, 1);
+      cycles(2);
       outstanding = b_fifo[0].size() + b_fifo[1].size();
       $display("reset %0d: rx_valid %b, ctl_valid %b, tx_valid %b, %0d writes without response, cq_valid %b",
                round, rx_valid, ctl_valid, tx_valid, outstanding, cq_valid);
@@ -321,16 +332,24 @@
       push_chunk(0, 9, 3, 1, 1'b1, -1, 0);
       push_stray(1);
       push_chunk(2, 3, 0, 0, 1'b1, -1, 0);
+      push_chunk(3, 9, 1, 0, 1'b1, -1, 0);
       ctl_queue[0].push_back(open_packet(3, engine_contexts[0][1], step, 2, 1'b1, 2, 5, 1'b0));
       ctl_queue[1].push_back(open_packet(3, engine_contexts[1][1], step, 2, 1'b0, 0, 5, 1'b0));
       ctl_queue[2].push_back(credit_packet(2, 3, step, 1));
+      ctl_queue[2].push_back(config_part(3'd1, 8'd222, held_entry, 2));
       write_context(3, 221, random_entry());
       @(negedge clk);
       hold_reset = 0;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      $display("first cycle after reset: rst_n %b, rx_valid %b, ctl_valid %b, rx_ready %b, ctl_ready %b",
+               rst_n, rx_valid, ctl_valid, rx_ready, ctl_ready);
+      if (rx_valid != 4'b1111 || ctl_valid != 4'b1111) fail("traffic not offered in the first cycle after reset");
       while (open_seen[1][3] < 0) @(posedge clk);
       wait_control(100);
       cycles(60);
       ctl_queue[3].push_back(open_packet(3, 8'd221, step, 2, 1'b1, 0, 5, 1'b1));
+      ctl_queue[2].push_back(open_packet(4, 8'd222, step, 2, 1'b1, 2, 5, 1'b1));
       return_credit(3, 3, 3, step, 2);
       wait_control(100);
       cycles(open_settle);
@@ -338,8 +357,10 @@
         push_chunk(0, 3, k, 2, 1'b1, -1, 0);
         push_chunk(1, 3, k, 1, 1'b0, -1, 0);
         push_chunk(3, 3, k, 3, 1'b1, -1, 0);
+        push_chunk(2, 4, k, 0, 1'b1, -1, 0);
       end
       for (int c = 0; c < 4; c++) if (c != 2) wait_closed(c, 3, 1000);
+      wait_closed(2, 4, 1000);
     end
     drain(3000);
   endtask
