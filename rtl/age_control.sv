@@ -85,6 +85,8 @@ module age_control #(
   logic [TABLE_ENTRIES-1:0]      entry_match;
   logic [TABLE_ENTRIES-1:0]      entry_sending;
   logic [$clog2(TABLE_ENTRIES)-1:0] send_index;
+  logic [$clog2(TABLE_ENTRIES)-1:0] take_pointer;
+  logic [$clog2(TABLE_ENTRIES)-1:0] send_pointer;
   logic [$clog2(TABLE_ENTRIES)-1:0] match_index;
   logic [$clog2(TABLE_ENTRIES)-1:0] free_index;
   logic            any_match;
@@ -198,7 +200,9 @@ module age_control #(
   end
 
   // Merge remote credits
-  assign send_index = credit_token_select(entry_valid);
+  // Entries are sent in the order they were taken, so that a busy destination cannot keep an
+  // older credit for another one waiting.
+  assign send_index = send_pointer;
   assign entry_sending = (credit_token_valid && credit_token_ready)
                          ? TABLE_ENTRIES'(1) << send_index : '0;
 
@@ -211,9 +215,9 @@ module age_control #(
   end
 
   assign any_match = entry_match != '0;
-  assign any_free = (~entry_valid | entry_sending) != '0;
+  assign any_free = !entry_valid[take_pointer] || entry_sending[take_pointer];
   assign match_index = credit_token_select(entry_match);
-  assign free_index = credit_token_select(~entry_valid | entry_sending);
+  assign free_index = take_pointer;
   assign merged_count = {1'b0, entry_count[match_index]} + {1'b0, credit.count};
   assign merged = any_match && !merged_count[8];
   assign allocated = !any_match && any_free;
@@ -222,10 +226,16 @@ module age_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      take_pointer <= '0;
+      send_pointer <= '0;
     end else begin
       entry_valid <= entry_valid & ~entry_sending;
       if (head_pop && is_credit && !local_credit && allocated) begin
         entry_valid[free_index] <= 1'b1;
+        take_pointer <= take_pointer + 1'b1;
+      end
+      if (entry_sending != '0) begin
+        send_pointer <= send_pointer + 1'b1;
       end
     end
   end
@@ -254,7 +264,7 @@ module age_control #(
     credit_out.payload[7:0] = entry_count[send_index];
   end
 
-  assign credit_token_valid = entry_valid != '0;
+  assign credit_token_valid = entry_valid[send_pointer];
   assign credit_token = credit_out;
 
   // Pass on configuration parts
