@@ -68,6 +68,7 @@
   "spec": "doc/interface.rst",
   "model": "model/age_model_pkg.sv",
   "macros": [
+    "age_channel",
     "fakeregfile_128x64",
     "fakeregfile_64x64",
     "fakeram7_64x28",

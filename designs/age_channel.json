@@ -40,6 +40,7 @@
       "rtl/age_reset.sv",
       "rtl/age_xbar.sv",
       "rtl/age_top.sv",
+      "rtl/macros/fakeram_256x64.sv",
       "model/age_model_pkg.sv",
       "tb/age_tb_pkg.sv",
       "tb/age_tb.sv"
