@@ -50,6 +50,7 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
+puts "Setup violations: [sta::endpoint_violation_count max] endpoints"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 \
     > $reports/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/3_place_ends.rpt
