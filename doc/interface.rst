@@ -186,7 +186,7 @@ Bits         Field
 39           Valid
 38:36        Destination: channel 0 to 3, or 4 for the top
 35:33        Source, coded alike
-32:31        Kind: 1 credit, 2 configuration, 3 completion
+32:31        Kind: 0 numbering, 1 credit, 2 configuration, 3 completion
 30:0         Payload
 ===========  ====================================================
 
@@ -197,13 +197,21 @@ Credit                  channel to channel  slot (21:16), step low bits (11:8), 
 Configuration           channel to top      part number (30:29), part data (28:0)
 Completion              channel to top      see Completion record
 Completion reservation  top to channel      count of returned reservations (5:0)
+Numbering               top to every        number of the next channel (1:0)
+                        channel
 ======================  ==================  ========================================================
 
 The ring runs top, ch0, ch1, ch2, ch3 and back to the top, with one register in each node, so a
 token makes the round in five cycles. A node removes every token addressed to it, and it can
 always sink one. A node injects only into an empty slot, and at most one token in any five
 consecutive cycles, so every node sees an empty slot at least once in five cycles whatever the
-others do. The top removes a token of kind 0 or with a destination above 4.
+others do. The top removes a token with a destination above 4.
+
+The four partitions are copies of one hardened block, so a channel learns its number from the
+ring. Seven cycles after its reset the top sends one numbering token with payload 0. Each channel
+takes the payload as its number, passes the token on with the payload one higher, and the top
+removes it when it returns. A channel keeps ``rx_ctl_ready`` low and injects nothing until it has
+its number, about ten cycles after ``rst_n`` rises at the top.
 
 Step slots and credit
 ---------------------
@@ -237,10 +245,11 @@ step and the chunk and beat numbers. The top pairs beats 2k and 2k+1 of one chun
 
     ``base + (step << step_shift) + (chunk << 9) + ((beat >> 1) << 6)``
 
-from the channel's context entry, modulo 2^48. Each write is a single-beat INCR burst, with the
+from the channel's context entry, modulo 2^48, with the low six bits forced to zero. Use a
+step_shift of 15 or more, the 32 KB that 64 chunks of 512 bytes take, or steps overlap. Each write is a single-beat INCR burst, with the
 channel in AWID, so one port can serve its two channels on alternate cycles. The write response
 returns as one ``lnd_done`` pulse to the channel in BID. A chunk is landed when all its writes have
-completed.
+completed. AW and W are independent, as AXI4 allows, and W usually leads its AW by one cycle.
 
 Context entry, 64 bits:
 
@@ -252,8 +261,9 @@ Bits         Field
 other        reserved, stored and ignored
 ===========  ====================================================
 
-The table (256 entries) has one copy for each landing port, and a configuration write goes to
-both. The top holds each channel's current entry in a register and reads the table again when the
+The table (256 entries) has two copies: copy 0 serves ch0 and ch1, copy 1 serves ch2 and ch3,
+whatever the port map. A configuration write goes to both, and waits until neither copy has a read
+to serve, for at most eight cycles. The top holds each channel's current entry in a register and reads the table again when the
 tag's context or step changes. A write to an entry invalidates every channel's held copy of that
 entry, and a read of it that is in flight, so that the next beat of such a channel reads the table
 again. The table is not reset: write an entry before a slot that uses it is opened.
@@ -265,7 +275,9 @@ its response).
 Completion record
 -----------------
 
-Records leave on ``cq_*`` in the order in which they reach the top.
+Records leave on ``cq_*`` in the order in which they reach the top, at most two in three cycles.
+A channel sends its error records ahead of its pending completions, and its pending completions
+oldest first.
 
 ===========  ====================================================
 Bits         Field
@@ -289,8 +301,9 @@ an error token carries no context or step.
 
 The completion queue holds 128 records, 32 reserved for each channel. A channel sends a completion
 token only while it holds a free reservation, and keeps the closed slot pending until then. The top
-returns the reservation by a completion-reservation token when the record leaves on ``cq``. An error
-record that finds no free reservation is dropped, and the channel sets the lost bit in its next
+returns the reservation by a completion-reservation token when the record leaves on ``cq``, merging
+the counts of each channel and serving the lowest channel first. Error records wait in the channel
+for a reservation, up to 32. An error record that finds that queue full is dropped, and the channel sets the lost bit in its next
 record.
 
 Errors
@@ -326,7 +339,8 @@ is in reset, its ready and valid outputs are low. The transport and the landing 
 together with the engine, as AXI's ARESETn resets both ends, so no beat, address or response
 crosses a reset. After a reset every slot is closed, all credits and reservations are at their
 reset values (0 credits, 32 reservations a channel), the port map is ``4'b1100`` and the
-completion queue is empty.
+completion queue is empty. A forwarding slot needs an initial credit of at least one, because a
+credit that arrives before its slot is opened is dropped.
 
 There is one clock and one reset, so no part of the engine is reset alone.
 
