@@ -1,0 +1,28 @@
+# Testbench runs in the four-state simulator
+
+FLOW_HOME ?= /opt/orfs/flow
+SIM ?= poppy
+SIM_DIR ?= build/tb/sim
+SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
+
+# Print design.json's bench runs, one a line
+bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# List the sources: RTL, memory models, kit cells, then the bench
+$(SIM_DIR)/files.f: design.json $(SIM_MODELS)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); b = d["bench"]; \
+	  print("\n".join(["-Itb", "--timescale", "1ns/1ps"] + d["files"] + sys.argv[1:] + b["files"]))' \
+	  $(SIM_MODELS) $(SIM_CELLS) > $@
+
+# Run every bench run with the simulator's seed 1 and the functional clock
+.PHONY: sim-bench
+sim-bench: $(SIM_DIR)/files.f
+	@$(bench_runs) | while read args; do \
+	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  $(SIM) sim -f $< --top age_tb --seed 1 --cache $(SIM_DIR)/cache --build-threads 4 \
+	    $$args +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
+	  echo "$$name: $$(tail -n 1 $(SIM_DIR)/$$name.log)"; \
+	  tail -n 1 $(SIM_DIR)/$$name.log | grep -q '^BENCH PASS' || exit 1; \
+	done
