@@ -157,6 +157,10 @@ package age_model_pkg;
     cq_expect_t cq_expected[CHANNELS][$];
     int errors_posted;
 
+    // Error records that find no free reservation
+    bit drop_errors[CHANNELS];
+    int lost_expected[CHANNELS];
+
     function new();
       foreach (context_table[i]) context_table[i] = 'x;
       epoch_count = 0;
@@ -171,6 +175,8 @@ package age_model_pkg;
           slots[c][s] = '{default: '0};
         end
         next_part[c] = 0;
+        drop_errors[c] = 0;
+        lost_expected[c] = 0;
         in_chunk[c] = 0;
         dropping[c] = 0;
         bad[c] = 0;
@@ -249,6 +255,10 @@ package age_model_pkg;
     // Post an error record
     function void post_error(int channel, int code, int slot, int chunk, logic [63:0] mask);
       cq_expect_t expect_record;
+      if (drop_errors[channel]) begin
+        lost_expected[channel] = 1;
+        return;
+      end
       expect_record.rec = '0;
       expect_record.rec[63:62] = 2'd2;
       expect_record.rec[61:60] = 2'(channel);
@@ -437,10 +447,16 @@ package age_model_pkg;
       int channel;
       logic [63:0] wanted;
       channel = int'(record[61:60]);
+      if (record[59]) begin
+        if (lost_expected[channel] == 0)
+          return $sformatf("cq record %016h has the lost bit, no record was lost", record);
+        lost_expected[channel] = 0;
+      end
       foreach (cq_expected[channel][i]) begin
         wanted = cq_expected[channel][i].rec;
         if (cq_expected[channel][i].closed)
           wanted[58] = epochs[cq_expected[channel][i].epoch].write_error;
+        wanted[59] = record[59];
         if (((record ^ wanted) & cq_expected[channel][i].mask) == 0) begin
           if (cq_expected[channel][i].closed) begin
             if (slots[channel][record[53:48]].epoch == cq_expected[channel][i].epoch)
@@ -457,7 +473,7 @@ package age_model_pkg;
       int total;
       total = 0;
       for (int c = 0; c < CHANNELS; c++)
-        total += tx_queue[c].size() + lnd_queue[c].size() + cq_expected[c].size();
+        total += tx_queue[c].size() + lnd_queue[c].size() + cq_expected[c].size() + lost_expected[c];
       return total;
     endfunction
 
@@ -475,6 +491,7 @@ package age_model_pkg;
                    lnd_queue[c].size(), lnd_queue[c][0].addr, lnd_queue[c][0].slot);
         foreach (cq_expected[c][i])
           $display("  cq ch%0d: missing record %016h", c, cq_expected[c][i].rec);
+        if (lost_expected[c] != 0) $display("  cq ch%0d: no record with the lost bit", c);
       end
     endfunction
   endclass

@@ -215,6 +215,7 @@ module automatic age_tb;
   logic cq_stall_prev;
   logic [63:0] cq_prev;
   int reset_cycles = 0;
+  int run_cycles = 0;
 
   // Traffic engine
   bit engine_on[4];
@@ -419,6 +420,7 @@ module automatic age_tb;
   function void check_protocol();
     if (!rst_n) begin
       reset_cycles++;
+      run_cycles = 0;
       if (reset_cycles >= 5 && (rx_ready != 0 || ctl_ready != 0 || tx_valid != 0 || awvalid != 0 ||
                                 wvalid != 0 || bready != 0 || cq_valid != 0))
         fail($sformatf("outputs active in reset: rx_ready %b ctl_ready %b tx_valid %b aw %b w %b b %b cq %b",
@@ -430,6 +432,8 @@ module automatic age_tb;
       return;
     end
     reset_cycles = 0;
+    run_cycles++;
+    if (run_cycles > 8 && bready !== 2'b11) fail($sformatf("bready %b out of reset", bready));
     for (int c = 0; c < 4; c++) begin
       if (tx_stall_prev[c] && (!tx_valid[c] || {tx_hdr[c], tx_data[c]} !== tx_prev[c]))
         fail($sformatf("tx%0d valid or data changed before ready", c));

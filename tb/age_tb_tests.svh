@@ -502,6 +502,13 @@
     for (int c = 0; c < 4; c++) for (int s = 0; s < 40; s++) push_chunk(c, s, 0, 0, 1'b1, -1, 0);
     cycles(600);
 
+    $display("error on ch0 with every reservation in use");
+    model.drop_errors[0] = 1;
+    push_chunk(0, 45, 0, 0, 1'b1, -1, 0);
+    wait_rx_idle(0);
+    cycles(20);
+    model.drop_errors[0] = 0;
+
     $display("configuration and crossing credits with cq held");
     for (int c = 0; c < 4; c++) write_context((c + 2) % 4, 150 + c, random_entry());
     wait_control(300);
