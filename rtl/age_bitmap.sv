@@ -1,4 +1,4 @@
-// Chunk bitmaps, counts and completion detect
+// Chunk bitmaps and completion detect
 module age_bitmap #(
   parameter int STEP_SLOTS = 64
 ) (
@@ -39,11 +39,10 @@ module age_bitmap #(
   input  logic [6:0]                  open_expected,
   input  logic                        open_forward,
   input  logic [STEP_SLOTS-1:0]       slot_open,
+  input  logic [STEP_SLOTS-1:0][6:0]  slot_expected,
   output logic [STEP_SLOTS-1:0]       slot_status,
   output logic [STEP_SLOTS-1:0]       close
 );
-
-  localparam int SLOT_BITS = $clog2(STEP_SLOTS);
 
   logic [2:0]  clear_pending;
   logic [5:0]  clear_row;
@@ -52,6 +51,26 @@ module age_bitmap #(
   logic [63:0] bypass_next;
   logic        forwarded_write;
   logic        landed_write;
+  logic [63:0] forwarded_data;
+  logic [63:0] landed_data;
+  logic [6:0]  forwarded_expected;
+  logic [6:0]  landed_expected;
+  logic        forwarded_check;
+  logic        landed_check;
+  logic [5:0]  forwarded_check_slot;
+  logic [5:0]  landed_check_slot;
+  logic [5:0]  forwarded_check_chunk;
+  logic [5:0]  landed_check_chunk;
+  logic [6:0]  forwarded_check_expected;
+  logic [6:0]  landed_check_expected;
+  logic        forwarded_covered;
+  logic        landed_covered;
+  logic        forwarded_match;
+  logic        landed_match;
+  logic [5:0]  forwarded_match_slot;
+  logic [5:0]  landed_match_slot;
+  logic [STEP_SLOTS-1:0] all_forwarded;
+  logic [STEP_SLOTS-1:0] all_landed;
 
   // Merge pending arrival writes into the row
   // A chunk's arrival bit is written after its last beat, so a start beat read in that window
@@ -115,59 +134,110 @@ module age_bitmap #(
     .read_data     (arrival_data)
   );
 
-  // Set forwarded bits
+  // Set forwarded bits and read the row
+  // The bit is written on the edge that reads the row, so the read returns the row without it
+  // and every earlier write, and the chunk's own bit is the only one to merge.
   age_ram_regfile_64x64 u_forwarded (
     .clk           (clk),
     .write_enable  (forwarded_write || clear_pending[1]),
     .write_address (forwarded_write ? forwarded_slot : clear_row),
     .write_data    (forwarded_write ? {64{1'b1}} : 64'd0),
     .write_mask    (forwarded_write ? 64'd1 << forwarded_chunk : {64{1'b1}}),
-    .read_enable   (1'b0),
-    .read_address  (6'd0),
-    .read_data     ()
+    .read_enable   (forwarded_write),
+    .read_address  (forwarded_slot),
+    .read_data     (forwarded_data)
   );
 
-  // Set landed bits
+  // Set landed bits and read the row
   age_ram_regfile_64x64 u_landed (
     .clk           (clk),
     .write_enable  (landed_write || clear_pending[2]),
     .write_address (landed_write ? landed_slot : clear_row),
     .write_data    (landed_write ? {64{1'b1}} : 64'd0),
     .write_mask    (landed_write ? 64'd1 << landed_chunk : {64{1'b1}}),
-    .read_enable   (1'b0),
-    .read_address  (6'd0),
-    .read_data     ()
+    .read_enable   (landed_write),
+    .read_address  (landed_slot),
+    .read_data     (landed_data)
   );
 
-  // Count chunks still to land and forward
-  // Each slot counts down from its expected count, so the close test is a zero test per slot
-  // and the decrement is formed once for the one event of each kind in a cycle.
-  logic [STEP_SLOTS-1:0][6:0] landed_remaining;
-  logic [STEP_SLOTS-1:0][6:0] forwarded_remaining;
-  logic [STEP_SLOTS-1:0]      landed_select;
-  logic [STEP_SLOTS-1:0]      forwarded_select;
-  logic [6:0]                 landed_value;
-  logic [6:0]                 forwarded_value;
+  // Look up the expected count beside the read
+  // An open committed in this cycle takes effect at the next edge, so its count is taken
+  // directly for an event of the same slot.
+  always_comb begin
+    forwarded_expected = '0;
+    landed_expected = '0;
+    for (int i = 0; i < STEP_SLOTS; i++) begin
+      if (forwarded_slot == 6'(i)) begin
+        forwarded_expected = slot_expected[i];
+      end
+      if (landed_slot == 6'(i)) begin
+        landed_expected = slot_expected[i];
+      end
+    end
+    if (open_commit && open_slot == forwarded_slot) begin
+      forwarded_expected = open_expected;
+    end
+    if (open_commit && open_slot == landed_slot) begin
+      landed_expected = open_expected;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landed_select <= '0;
-      forwarded_select <= '0;
+      forwarded_check <= 1'b0;
+      landed_check <= 1'b0;
     end else begin
-      landed_select <= landed && landed_good ? STEP_SLOTS'(1) << landed_slot : '0;
-      forwarded_select <= forwarded ? STEP_SLOTS'(1) << forwarded_slot : '0;
+      forwarded_check <= forwarded_write;
+      landed_check <= landed_write;
     end
   end
 
+  always_ff @(posedge clk) begin
+    forwarded_check_slot <= forwarded_slot;
+    forwarded_check_chunk <= forwarded_chunk;
+    forwarded_check_expected <= forwarded_expected;
+    landed_check_slot <= landed_slot;
+    landed_check_chunk <= landed_chunk;
+    landed_check_expected <= landed_expected;
+  end
+
+  // Compare the merged rows with the expected chunks
+  // Bits at or above the expected count are ignored. Only an open of an open slot leaves such
+  // bits, and they must not keep the slot from closing.
   always_comb begin
-    landed_value = '0;
-    forwarded_value = '0;
-    for (int i = 0; i < STEP_SLOTS; i++) begin
-      landed_value = landed_value | (landed_select[i] ? landed_remaining[i] : 7'd0);
-      forwarded_value = forwarded_value | (forwarded_select[i] ? forwarded_remaining[i] : 7'd0);
+    forwarded_covered = 1'b1;
+    landed_covered = 1'b1;
+    for (int k = 0; k < 64; k++) begin
+      if (7'(k) < forwarded_check_expected && !forwarded_data[k]
+          && forwarded_check_chunk != 6'(k)) begin
+        forwarded_covered = 1'b0;
+      end
+      if (7'(k) < landed_check_expected && !landed_data[k] && landed_check_chunk != 6'(k)) begin
+        landed_covered = 1'b0;
+      end
     end
   end
 
+  // Register the result before it fans out to the slots
+  // A result read against the old count is dropped when the slot is opened again under it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forwarded_match <= 1'b0;
+      landed_match <= 1'b0;
+    end else begin
+      forwarded_match <= forwarded_check && forwarded_covered
+                         && !(open_commit && open_slot == forwarded_check_slot);
+      landed_match <= landed_check && landed_covered
+                      && !(open_commit && open_slot == landed_check_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forwarded_match_slot <= forwarded_check_slot;
+    landed_match_slot <= landed_check_slot;
+  end
+
+  // Hold each slot's flags and status
   for (genvar i = 0; i < STEP_SLOTS; i++) begin : g_slot
     logic reset_slot;
 
@@ -175,14 +245,14 @@ module age_bitmap #(
 
     always_ff @(posedge clk) begin
       if (reset_slot) begin
-        landed_remaining[i] <= open_expected;
-        forwarded_remaining[i] <= open_forward ? open_expected : 7'd0;
+        all_landed[i] <= 1'b0;
+        all_forwarded[i] <= !open_forward;
       end else begin
-        if (landed_select[i] && landed_value != 7'd0) begin
-          landed_remaining[i] <= landed_value - 7'd1;
+        if (landed_match && landed_match_slot == 6'(i)) begin
+          all_landed[i] <= 1'b1;
         end
-        if (forwarded_select[i] && forwarded_value != 7'd0) begin
-          forwarded_remaining[i] <= forwarded_value - 7'd1;
+        if (forwarded_match && forwarded_match_slot == 6'(i)) begin
+          all_forwarded[i] <= 1'b1;
         end
       end
     end
@@ -195,8 +265,7 @@ module age_bitmap #(
       end
     end
 
-    assign close[i] = slot_open[i] && !reset_slot && landed_remaining[i] == 7'd0
-                      && forwarded_remaining[i] == 7'd0;
+    assign close[i] = slot_open[i] && !reset_slot && all_landed[i] && all_forwarded[i];
   end
 
 endmodule

@@ -445,6 +445,7 @@ module age_channel #(
     .open_expected       (open_expected),
     .open_forward        (open_forward),
     .slot_open           (slot_open),
+    .slot_expected       (slot_expected),
     .slot_status         (slot_status),
     .close               (close)
   );
