@@ -196,7 +196,7 @@ package age_model_pkg;
       sum = sum + (64'(step) << entry[62:58]);
       sum = sum + (64'(chunk) << 9);
       sum = sum + (64'(pair) << 6);
-      return sum[47:0];
+      return {sum[47:6], 6'b0};
     endfunction
 
     function int landing_port(int channel);

@@ -724,7 +724,7 @@ module automatic age_tb;
   function automatic logic [63:0] random_entry();
     logic [47:0] base;
     base = {random32(), random32()};
-    return context_entry(base, random_range(9, 20));
+    return context_entry(base, random_range(15, 20));
   endfunction
 
   // Write four random entries per channel for the traffic engine

@@ -502,9 +502,13 @@
     for (int c = 0; c < 4; c++) for (int s = 0; s < 40; s++) push_chunk(c, s, 0, 0, 1'b1, -1, 0);
     cycles(600);
 
-    $display("error on ch0 with every reservation in use");
+    // Error records wait for a reservation, 32 of them, and the next one is lost
+    $display("33 errors on ch0 with every reservation in use");
+    for (int k = 0; k < 32; k++) push_chunk(0, 45, k, 0, 1'b1, -1, 0);
+    wait_rx_idle(0);
+    cycles(20);
     model.drop_errors[0] = 1;
-    push_chunk(0, 45, 0, 0, 1'b1, -1, 0);
+    push_chunk(0, 45, 32, 0, 1'b1, -1, 0);
     wait_rx_idle(0);
     cycles(20);
     model.drop_errors[0] = 0;
