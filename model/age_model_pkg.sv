@@ -65,6 +65,8 @@ package age_model_pkg;
   } epoch_t;
 
   // Build control-lane packets
+  // The pragmas keep these builders out of line, because inlining them at every call of the
+  // bench's runs made Verilator's build many times longer.
   function automatic logic [63:0] credit_packet(int channel, int slot, logic [7:0] step, int count);
     /* verilator no_inline_task */
     logic [63:0] packet;
