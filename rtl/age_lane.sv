@@ -69,6 +69,9 @@ module age_lane #(
   logic [7:0]   outstanding_granted;
   logic [7:0]   outstanding_next;
   logic         active_port;
+  logic         pair_open;
+  logic         pair_open_next;
+  logic         drain_hold;
   logic         hold_waiting;
   logic         second_odd_waiting;
 
@@ -170,6 +173,22 @@ module age_lane #(
     end
   end
 
+  // Track an even beat taken without its odd partner
+  assign pair_open_next = accept ? !lnd_tag[0] : pair_open;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_open <= 1'b0;
+    end else begin
+      pair_open <= pair_open_next;
+    end
+  end
+
+  // Drain for a pending port change
+  // Beats stop at a pair boundary while the new map waits, because a channel under continuous
+  // landing would otherwise never reach zero writes outstanding.
+  assign drain_hold = port_select != port_next && !pair_open_next;
+
   // Input skid, the spare loading while empty to keep the stage movement off its enable
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -179,12 +198,12 @@ module age_lane #(
     end else if (!head_valid || head_to_first) begin
       head_valid <= spare_valid || accept;
       spare_valid <= 1'b0;
-      lnd_ready <= 1'b1;
+      lnd_ready <= !drain_hold;
     end else if (accept) begin
       spare_valid <= 1'b1;
       lnd_ready <= 1'b0;
     end else begin
-      lnd_ready <= !spare_valid;
+      lnd_ready <= !spare_valid && !drain_hold;
     end
   end
 
