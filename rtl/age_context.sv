@@ -96,8 +96,9 @@ module age_context (
     );
 
     // Shift the step as the entry arrives
+    // The low six bits are cut, so a step_shift below 6 still gives a 64-byte aligned address.
     assign copy_base[k] = copy_data[k][47:6];
-    assign copy_shifted[k] = 39'(return_step[k]) << copy_data[k][62:58];
+    assign copy_shifted[k] = (39'(return_step[k]) << copy_data[k][62:58]) & ~39'h3f;
   end
 
   // Read tracking
