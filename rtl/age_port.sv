@@ -3,7 +3,6 @@
 module age_port (
   input  logic              clk,
   input  logic              reset_n,
-  input  logic              scan_en,
 
   // Pair requests for the next cycle, and this cycle's grants
   input  logic [3:0]        request,
@@ -125,30 +124,26 @@ module age_port (
   end
 
   // Address and data skids
-  age_skid_buffer #(.WIDTH(50)) u_address (
+  age_skid #(.WIDTH(50)) u_address (
     .clk       (clk),
-    .rst_n     (reset_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
+    .reset_n   (reset_n),
     .in_valid  (stage_valid),
     .in_ready  (address_ready),
     .in_data   ({stage_id, stage_sum + stage_carry}),
     .out_valid (awvalid),
-    .out_data  ({awid, awaddr}),
-    .out_pop   (awready)
+    .out_ready (awready),
+    .out_data  ({awid, awaddr})
   );
 
-  age_skid_buffer #(.WIDTH(576)) u_data (
+  age_skid #(.WIDTH(576)) u_data (
     .clk       (clk),
-    .rst_n     (reset_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
+    .reset_n   (reset_n),
     .in_valid  (push),
     .in_ready  (data_ready),
     .in_data   ({picked_strobe, picked_data}),
     .out_valid (wvalid),
-    .out_data  ({wstrb, wdata}),
-    .out_pop   (wready)
+    .out_ready (wready),
+    .out_data  ({wstrb, wdata})
   );
 
   // Write responses

@@ -322,7 +322,6 @@ module age_top (
   age_xbar u_xbar (
     .clk             (clk),
     .reset_n         (top_reset_n),
-    .scan_en         (scan_en),
     .lnd_valid       (lnd_valid),
     .lnd_ready       (lnd_ready),
     .lnd_data        (lnd_data),

@@ -3,7 +3,6 @@
 module age_xbar (
   input  logic              clk,
   input  logic              reset_n,
-  input  logic              scan_en,
 
   // Partition landing streams
   input  logic [3:0]        lnd_valid,
@@ -96,8 +95,8 @@ module age_xbar (
       .entry_base     (entry_base[c]),
       .entry_shifted  (entry_shifted[c]),
       .port_select    (port_map[c]),
-      .port_next      (port_next[c]),
-      .pair_offer     (pair_offer[c]),
+      .port_next       (port_next[c]),
+      .pair_offer      (pair_offer[c]),
       .pair_grant     (pair_grant[c]),
       .pair_sum       (pair_sum[c]),
       .pair_carry     (pair_carry[c]),
@@ -121,7 +120,6 @@ module age_xbar (
     age_port u_port (
       .clk              (clk),
       .reset_n          (reset_n),
-      .scan_en          (scan_en),
       .request          (port_request[p]),
       .grant            (port_grant[p]),
       .address_sum      (pair_sum),
