@@ -9,7 +9,7 @@ read_db $::env(CHANNEL_ODB)
 
 # Drop the driving cells, because a view counts the clock port's driver into every arc
 set source [open $::env(CHANNEL_SDC)]
-set sdc [file join $::env(ABSTRACT_DIR) age_channel_$corner.sdc]
+set sdc [file join $::env(ABSTRACT_DIR) abstract_$corner.sdc]
 set copy [open $sdc w]
 foreach line [split [read $source] \n] {
     if {![string match "set_driving_cell*" [string trim $line]]} {

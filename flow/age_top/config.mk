@@ -1,11 +1,12 @@
 # Top level layout settings
 
-# Partition views, written from the partition's database one corner a session.
-# For sign-off, point these at the routed partition and its SPEF, with the views in build/pnr/age_channel.
+# Partition views, written from the partition's database one corner a session, where the sign-off
+# configuration reads them, so that the top is laid out and signed off with one LEF.
+# For sign-off, point these at the routed partition and its SPEF.
 age_top.CHANNEL_ODB = build/pnr/age_channel/3_place.odb
 age_top.CHANNEL_SPEF =
 age_top.CHANNEL_SDC = constraints/age_channel.sdc
-age_top.ABSTRACT_DIR = build/pnr/age_top/abstract
+age_top.ABSTRACT_DIR = build/pnr/age_channel
 
 # Corners for the views
 corner_libs = $(foreach flavour,$(FLAVOURS),\

@@ -36,8 +36,13 @@ $(TOP_ABSTRACT)/age_channel_%.lib: $(age_top.CHANNEL_ODB) $(age_top.CHANNEL_SDC)
 	set -o pipefail; CORNER=$* $(PNR) -exit $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/abstract_$*.log
 $(TOP_ABSTRACT)/age_channel.lef: $(TOP_ABSTRACT)/age_channel_slow.lib
 	test -f $@
-$(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
-  $(eval $(TOP_ABSTRACT)/%: export $(setting:age_top.%=%) = $$($(setting))))
+$(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_ODB = $(age_top.CHANNEL_ODB)
+$(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_SPEF = $(age_top.CHANNEL_SPEF)
+$(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_SDC = $(age_top.CHANNEL_SDC)
+$(TOP_ABSTRACT)/age_channel_%.lib: export ABSTRACT_DIR = $(TOP_ABSTRACT)
+$(TOP_ABSTRACT)/age_channel_%.lib: export SLOW_LIBS = $(age_top.SLOW_LIBS)
+$(TOP_ABSTRACT)/age_channel_%.lib: export TYPICAL_LIBS = $(age_top.TYPICAL_LIBS)
+$(TOP_ABSTRACT)/age_channel_%.lib: export FAST_LIBS = $(age_top.FAST_LIBS)
 
 # Floorplan: outline, partitions, memories, notch, taps, pins
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ABSTRACT)/age_channel.lef $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
