@@ -36,7 +36,6 @@ module age_bitmap #(
   // Slot state
   input  logic                        open_commit,
   input  logic [5:0]                  open_slot,
-  input  logic [6:0]                  open_expected,
   input  logic                        open_forward,
   input  logic [STEP_SLOTS-1:0]       slot_open,
   input  logic [STEP_SLOTS-1:0][6:0]  slot_expected,
@@ -161,8 +160,8 @@ module age_bitmap #(
   );
 
   // Look up the expected count beside the read
-  // An open committed in this cycle takes effect at the next edge, so its count is taken
-  // directly for an event of the same slot.
+  // An event in the cycle that opens its slot again is not checked, because the count that it
+  // would be checked against is the old one. Its bit still counts for the next event.
   always_comb begin
     forwarded_expected = '0;
     landed_expected = '0;
@@ -174,12 +173,6 @@ module age_bitmap #(
         landed_expected = slot_expected[i];
       end
     end
-    if (open_commit && open_slot == forwarded_slot) begin
-      forwarded_expected = open_expected;
-    end
-    if (open_commit && open_slot == landed_slot) begin
-      landed_expected = open_expected;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -187,8 +180,8 @@ module age_bitmap #(
       forwarded_check <= 1'b0;
       landed_check <= 1'b0;
     end else begin
-      forwarded_check <= forwarded_write;
-      landed_check <= landed_write;
+      forwarded_check <= forwarded_write && !(open_commit && open_slot == forwarded_slot);
+      landed_check <= landed_write && !(open_commit && open_slot == landed_slot);
     end
   end
 
@@ -219,7 +212,7 @@ module age_bitmap #(
   end
 
   // Register the result before it fans out to the slots
-  // A result read against the old count is dropped when the slot is opened again under it.
+  // A result checked against the old count is dropped when the slot opens again meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forwarded_match <= 1'b0;

@@ -442,7 +442,6 @@ module age_channel #(
     .clear_busy          (clear_busy),
     .open_commit         (open_commit),
     .open_slot           (open_slot),
-    .open_expected       (open_expected),
     .open_forward        (open_forward),
     .slot_open           (slot_open),
     .slot_expected       (slot_expected),
