@@ -73,10 +73,8 @@ module age_report #(
   // Take returned reservations
   assign returned = (take_valid && take_token[32:31] == TOKEN_COMPLETION) ? take_token[5:0] : 6'd0;
 
-  // Queue error records, or drop one without a reservation
-  // Every queued record holds a reservation, so the queue never holds more than the channel's
-  // reservations.
-  assign error_take = error_valid && reservations != 6'd0;
+  // Queue error records, or drop one that finds the queue full
+  assign error_take = error_valid && error_write - error_read != 6'(RESERVATIONS);
   assign error_held = error_write != error_read;
   assign error_read_next = error_read + 6'(record_sent && record_is_error);
 
@@ -199,9 +197,9 @@ module age_report #(
     record.payload = error_held ? error_payload : closed_payload;
   end
 
-  // A completion needs a reservation that the error record of this cycle does not take
+  // Send a record only with a free reservation
   assign record_is_error = error_held;
-  assign record_valid = error_held || (picked_ready && reservations > 6'(error_take));
+  assign record_valid = (error_held || picked_ready) && reservations != 6'd0;
 
   // Share the inject port round robin
   assign request = {config_token_valid, credit_token_valid, record_valid};
@@ -259,7 +257,7 @@ module age_report #(
     if (!rst_n) begin
       reservations <= 6'(RESERVATIONS);
     end else begin
-      reservations <= reservations - 6'(error_take) - 6'(completion_sent) + returned;
+      reservations <= reservations - 6'(record_sent) + returned;
     end
   end
 
