@@ -161,11 +161,12 @@ module automatic age_tb;
   bit landing_hold[2];
   int b_latency_min = 4;
   int b_latency_max = 20;
-  int b_error_epoch = -1;
+  int b_error_epochs[$];
   aw_item_t aw_fifo[2][$];
   w_item_t w_fifo[2][$];
   b_item_t b_fifo[2][$];
   int port_seen[4];
+  longint map_written = 0;
 
   int cq_stall_percent = 0;
   bit cq_hold = 0;
@@ -293,10 +294,13 @@ module automatic age_tb;
 
   // Control-lane handshake
   function void on_control(int lane, logic [63:0] packet);
+    logic [3:0] map_before;
     int channel;
     int slot;
     int epoch;
+    map_before = model.port_map;
     model.control(lane, packet);
+    if (model.port_map != map_before) map_written = cycle;
     if (trace) $display("%0d ctl%0d %016h", cycle, lane, packet);
     if (packet[63:60] == KIND_CREDIT) begin
       channel = int'(packet[57:56]);
@@ -390,6 +394,9 @@ module automatic age_tb;
       if (port != model.landing_port(channel) && port != port_seen[channel])
         fail($sformatf("lnd%0d write of ch%0d, mapped to port %0d", port, channel,
                        model.landing_port(channel)));
+      if (port != model.landing_port(channel) && cycle > map_written + 300)
+        fail($sformatf("ch%0d still lands on port %0d %0d cycles after the map changed", channel,
+                       port, cycle - map_written));
       port_seen[channel] = port;
       message = model.check_write(channel, address.addr, data.data, data.strb, expected);
       if (message != "") fail(message);
@@ -398,12 +405,30 @@ module automatic age_tb;
       response.id = address.id;
       response.resp = 2'd0;
       response.epoch = expected.epoch;
-      if (message == "" && expected.epoch == b_error_epoch) begin
+      foreach (b_error_epochs[i]) begin
+        if (message != "" || expected.epoch != b_error_epochs[i]) continue;
         response.resp = 2'd2;
-        b_error_epoch = -1;
+        b_error_epochs.delete(i);
+        break;
       end
       b_fifo[port].push_back(response);
     end
+  endfunction
+
+  // A slot closes only after its chunks are forwarded and every write has its response
+  function void check_closed(int channel, int slot);
+    int epoch;
+    epoch = model.slots[channel][slot].epoch;
+    foreach (model.tx_queue[channel][i])
+      if (model.tx_queue[channel][i].epoch == epoch)
+        fail($sformatf("ch%0d slot %0d closed before its last forwarded beat", channel, slot));
+    foreach (model.lnd_queue[channel][i])
+      if (model.lnd_queue[channel][i].epoch == epoch)
+        fail($sformatf("ch%0d slot %0d closed before its last landing write", channel, slot));
+    for (int p = 0; p < 2; p++)
+      foreach (b_fifo[p][i])
+        if (b_fifo[p][i].epoch == epoch)
+          fail($sformatf("ch%0d slot %0d closed before a write response", channel, slot));
   endfunction
 
   // Completion handshake
@@ -412,6 +437,7 @@ module automatic age_tb;
     message = model.check_record(record);
     if (trace) $display("%0d cq %016h", cycle, record);
     if (message != "") fail(message);
+    if (record[63:62] == 2'd1 && message == "") check_closed(int'(record[61:60]), int'(record[53:48]));
     if (record[63:62] == 2'd1) records_closed++;
     if (record[63:62] == 2'd2) records_error++;
   endfunction

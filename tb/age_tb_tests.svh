@@ -30,27 +30,27 @@
     start_engine(5);
     cycles(300);
 
-    // Stall tx before landing, release landing first
-    $display("stall tx0 then lnd0");
-    tx_hold[0] = 1;
-    cycles(100);
-    landing_hold[0] = 1;
-    cycles(100);
-    landing_hold[0] = 0;
-    cycles(1);
-    tx_hold[0] = 0;
-    cycles(200);
-
-    // Stall landing before tx, release tx first
-    $display("stall lnd1 then tx3");
-    landing_hold[1] = 1;
-    cycles(100);
-    tx_hold[3] = 1;
-    cycles(100);
-    tx_hold[3] = 0;
-    cycles(1);
-    landing_hold[1] = 0;
-    cycles(400);
+    // Stall tx before landing on one port and landing before tx on the other, then swap
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("stall phase %0d: tx first on port %0d, landing first on port %0d", phase, phase,
+               1 - phase);
+      tx_hold[2 * phase] = 1;
+      tx_hold[2 * phase + 1] = 1;
+      landing_hold[1 - phase] = 1;
+      cycles(100);
+      landing_hold[phase] = 1;
+      tx_hold[2 * (1 - phase)] = 1;
+      tx_hold[2 * (1 - phase) + 1] = 1;
+      cycles(100);
+      landing_hold[phase] = 0;
+      tx_hold[2 * (1 - phase)] = 0;
+      tx_hold[2 * (1 - phase) + 1] = 0;
+      cycles(1);
+      tx_hold[2 * phase] = 0;
+      tx_hold[2 * phase + 1] = 0;
+      landing_hold[1 - phase] = 0;
+      cycles(300);
+    end
 
     measure(2048, "recovered_rate_permille", lowest);
     if (lowest < 1000) fail($sformatf("rate after the stalls %0d per mille, below 1000", lowest));
@@ -157,7 +157,7 @@
   task automatic test_credit();
     logic [7:0] step;
     int count;
-    cycle_limit = 9000;
+    cycle_limit = 16000;
     setup_contexts();
     return_on[0] = 0;
 
@@ -210,6 +210,25 @@
       wait_closed(2, 10 + k, 500);
     end
 
+    $display("one credit on every slot of every channel");
+    step = 8'(random32());
+    for (int s = 0; s < 64; s++) begin
+      for (int c = 0; c < 4; c++)
+        ctl_queue[c].push_back(open_packet(s, engine_contexts[c][s % 4], step, 2, 1'b1, 1, s, 1'b0));
+      wait_control(100);
+      cycles(open_settle);
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 2; k++) push_chunk(c, s, k, 0, 1'b1, -1, 0);
+      cycles(24);
+      for (int c = 0; c < 4; c++)
+        if (forwarded_chunks(c, s) != 1)
+          fail($sformatf("ch%0d slot %0d forwarded %0d chunks on one credit", c, s, forwarded_chunks(c, s)));
+
+      // Free the head of the pipeline for the next slot
+      for (int c = 0; c < 4; c++) return_credit(c, c, s, step, 1);
+      for (int c = 0; c < 4; c++) wait_closed(c, s, 500);
+    end
+
     $display("own and ring credits in one cycle, counter saturation");
     open_slot(1, 30, engine_contexts[1][0], 8'd9, 8, 1'b1, 250, 0, 1'b0);
     open_slot(1, 31, engine_contexts[1][0], 8'd9, 8, 1'b1, 0, 0, 1'b0);
@@ -233,19 +252,41 @@
     cycle_limit = 9000;
     setup_contexts();
 
-    $display("every channel out of credit, credits on the next port's lane");
+    $display("every channel out of credit, credits on the other ports' lanes");
     for (int c = 0; c < 4; c++) begin
       step[c] = 8'(random32());
-      ctl_queue[c].push_back(open_packet(1, engine_contexts[c][0], step[c], 8, 1'b1, 0, 3, 1'b1));
+      ctl_queue[c].push_back(open_packet(1, engine_contexts[c][0], step[c], 10, 1'b1, 0, 3, 1'b1));
+      ctl_queue[c].push_back(open_packet(8, engine_contexts[c][1], step[c], 10, 1'b1, 0, 3, 1'b1));
     end
     wait_control(100);
     cycles(open_settle);
-    for (int c = 0; c < 4; c++) for (int k = 0; k < 8; k++) push_chunk(c, 1, k, 3, 1'b1, -1, 0);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 10; k++) begin
+        push_chunk(c, 1, k, 2, 1'b1, -1, 0);
+        push_chunk(c, 8, k, 0, 1'b1, -1, 0);
+      end
     cycles(300);
     for (int c = 0; c < 4; c++)
-      if (forwarded_chunks(c, 1) != 0) fail($sformatf("ch%0d forwarded without credit", c));
-    for (int c = 0; c < 4; c++) return_credit((c + 1) % 4, c, 1, step[c], 8);
-    for (int c = 0; c < 4; c++) wait_closed(c, 1, 3000);
+      if (forwarded_chunks(c, 1) + forwarded_chunks(c, 8) != 0)
+        fail($sformatf("ch%0d forwarded without credit", c));
+    for (int k = 0; k < 8; k++)
+      for (int c = 0; c < 4; c++) begin
+        return_credit((c + 1 + k % 3) % 4, c, 1, step[c], 1);
+        return_credit((c + 1 + (k + 1) % 3) % 4, c, 8, step[c], 1);
+      end
+    cycles(400);
+    for (int c = 0; c < 4; c++)
+      if (forwarded_chunks(c, 1) != 8 || forwarded_chunks(c, 8) != 8)
+        fail($sformatf("ch%0d forwarded %0d and %0d chunks on 8 ring credits each", c,
+                       forwarded_chunks(c, 1), forwarded_chunks(c, 8)));
+    for (int c = 0; c < 4; c++) begin
+      return_credit((c + 2) % 4, c, 1, step[c], 2);
+      return_credit((c + 3) % 4, c, 8, step[c], 2);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_closed(c, 1, 3000);
+      wait_closed(c, 8, 3000);
+    end
 
     $display("chunks for a bad index, a wrong flag, closed slots and a duplicate");
     for (int c = 0; c < 4; c++)
@@ -274,6 +315,10 @@
     end
     for (int c = 0; c < 4; c++) for (int k = 1; k < 4; k++) push_chunk(c, 2, k, 1, 1'b1, -1, 0);
     for (int c = 0; c < 4; c++) wait_closed(c, 2, 2000);
+
+    $display("40 dropped chunks in a row on every channel, faster than records leave");
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 40; k++) push_chunk(c, 20 + (7 * k + 5 * c) % 44, (3 * k + c) % 64, 0, 1'b1, -1, 0);
     drain(2000);
   endtask
 
@@ -303,6 +348,7 @@
     for (int round = 0; round < 2; round++) begin
       start_engine(5);
       write_context(1, 220, random_entry());
+      if (round == 1) write_port_map(0, 4'b0011);
       cycles(500 + 37 * round);
       cq_hold = 1;
       cycles(100);
@@ -442,18 +488,19 @@
     cycles(300);
     write_port_map(0, 4'b0101);
     cycles(300);
-    chosen = -1;
-    for (int s = 0; s < 64; s++) if (engine_state[1][s] == 2 && chosen < 0) chosen = s;
-    if (chosen >= 0) begin
-      b_error_epoch = engine_epoch[1][chosen];
-      $display("error response for ch1 slot %0d", chosen);
+    for (int c = 0; c < 4; c++) begin
+      chosen = -1;
+      for (int s = 0; s < 64; s++) if (engine_state[c][s] == 2 && chosen < 0) chosen = s;
+      if (chosen < 0) continue;
+      b_error_epochs.push_back(engine_epoch[c][chosen]);
+      $display("error response for ch%0d slot %0d", c, chosen);
     end
     write_port_map(3, 4'b1110);
     cycles(200);
     write_port_map(1, 4'b1100);
     cycles(300);
     drain(4000);
-    if (b_error_epoch >= 0) fail("no write took the error response");
+    if (b_error_epochs.size() != 0) fail("a slot chosen for an error response had no write");
   endtask
 
   // Three ranks: ch0 forwards into ch1, ch1 into ch2, which only lands
