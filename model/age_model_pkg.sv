@@ -2,6 +2,7 @@
 package age_model_pkg;
 
   localparam int CHANNELS = 4;
+  // Keep equal to the channel's STEP_SLOTS, which the bench cannot read from the design
   localparam int STEP_SLOTS = 64;
 
   // Control-lane kinds

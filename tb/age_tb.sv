@@ -223,7 +223,7 @@ module automatic age_tb;
   bit engine_stop[4];
   int engine_active = 5;
   int engine_slot_low = 0;
-  int engine_slot_high = 63;
+  int engine_slot_high = STEP_SLOTS - 1;
   int engine_chunks_min = 8;
   int engine_chunks_max = 16;
   int engine_credit = 12;

@@ -212,7 +212,7 @@
 
     $display("one credit on every slot of every channel");
     step = 8'(random32());
-    for (int s = 0; s < 64; s++) begin
+    for (int s = 0; s < STEP_SLOTS; s++) begin
       for (int c = 0; c < 4; c++)
         ctl_queue[c].push_back(open_packet(s, engine_contexts[c][s % 4], step, 2, 1'b1, 1, s, 1'b0));
       wait_control(100);
@@ -318,8 +318,20 @@
 
     $display("40 dropped chunks in a row on every channel, faster than records leave");
     for (int c = 0; c < 4; c++)
-      for (int k = 0; k < 40; k++) push_chunk(c, 20 + (7 * k + 5 * c) % 44, (3 * k + c) % 64, 0, 1'b1, -1, 0);
+      for (int k = 0; k < 40; k++)
+        push_chunk(c, 20 + (7 * k + 5 * c) % (64 - 20), (3 * k + c) % 64, 0, 1'b1, -1, 0);
     drain(2000);
+
+    // Slots above the table exist only where STEP_SLOTS is below 64
+    if (STEP_SLOTS < 64) begin
+      $display("open and chunks of slots at or above STEP_SLOTS");
+      for (int c = 0; c < 4; c++) ctl_queue[c].push_back(open_packet(63, engine_contexts[c][0], 8'd1, 1, 1'b1, 1, 0, 1'b0));
+      wait_control(100);
+      cycles(open_settle);
+      for (int c = 0; c < 4; c++) for (int k = 0; k < 3; k++) push_chunk(c, STEP_SLOTS + k, k, 1, 1'b1, -1, 0);
+      for (int c = 0; c < 4; c++) push_chunk(c, 63, 0, 0, 1'b1, -1, 0);
+      drain(1000);
+    end
   endtask
 
   // Reset in mid-traffic on every interface, and traffic in the first cycle after it
@@ -535,46 +547,52 @@
   task automatic test_cq_hold();
     logic [7:0] step;
     int closed_before;
+    int closes;
+    int spare;
     cycle_limit = 9000;
     setup_contexts();
     cq_hold = 1;
     step = 8'(random32());
-    $display("40 slots close on every channel with cq held");
+    closes = STEP_SLOTS >= 42 ? 40 : STEP_SLOTS - 2;
+    spare = closes + 1;
+    $display("%0d slots close on every channel with cq held", closes);
     for (int c = 0; c < 4; c++)
-      for (int s = 0; s < 40; s++)
+      for (int s = 0; s < closes; s++)
         ctl_queue[c].push_back(open_packet(s, engine_contexts[c][s % 4], step + 8'(s), 1, 1'b1, 1,
                                            s, 1'b0));
     wait_control(500);
     cycles(open_settle);
-    for (int c = 0; c < 4; c++) for (int s = 0; s < 40; s++) push_chunk(c, s, 0, 0, 1'b1, -1, 0);
+    for (int c = 0; c < 4; c++) for (int s = 0; s < closes; s++) push_chunk(c, s, 0, 0, 1'b1, -1, 0);
     cycles(600);
 
     // Error records wait for a reservation, 32 of them, and the next one is lost
-    $display("33 errors on ch0 with every reservation in use");
-    for (int k = 0; k < 32; k++) push_chunk(0, 45, k, 0, 1'b1, -1, 0);
-    wait_rx_idle(0);
-    cycles(20);
-    model.drop_errors[0] = 1;
-    push_chunk(0, 45, 32, 0, 1'b1, -1, 0);
-    wait_rx_idle(0);
-    cycles(20);
-    model.drop_errors[0] = 0;
+    if (closes >= 32) begin
+      $display("33 errors on ch0 with every reservation in use");
+      for (int k = 0; k < 32; k++) push_chunk(0, closes, k, 0, 1'b1, -1, 0);
+      wait_rx_idle(0);
+      cycles(20);
+      model.drop_errors[0] = 1;
+      push_chunk(0, closes, 32, 0, 1'b1, -1, 0);
+      wait_rx_idle(0);
+      cycles(20);
+      model.drop_errors[0] = 0;
+    end
 
     $display("configuration and crossing credits with cq held");
     for (int c = 0; c < 4; c++) write_context((c + 2) % 4, 150 + c, random_entry());
     wait_control(300);
     cycles(60);
     for (int c = 0; c < 4; c++)
-      ctl_queue[c].push_back(open_packet(50, 8'(150 + c), step, 4, 1'b1, 0, 1, 1'b1));
+      ctl_queue[c].push_back(open_packet(spare, 8'(150 + c), step, 4, 1'b1, 0, 1, 1'b1));
     wait_control(100);
     cycles(open_settle);
-    for (int c = 0; c < 4; c++) for (int k = 0; k < 4; k++) push_chunk(c, 50, k, 1, 1'b1, -1, 0);
+    for (int c = 0; c < 4; c++) for (int k = 0; k < 4; k++) push_chunk(c, spare, k, 1, 1'b1, -1, 0);
     cycles(50);
-    for (int c = 0; c < 4; c++) return_credit((c + 1) % 4, c, 50, step, 4);
+    for (int c = 0; c < 4; c++) return_credit((c + 1) % 4, c, spare, step, 4);
     cycles(300);
     for (int c = 0; c < 4; c++)
-      if (forwarded_chunks(c, 50) != 4)
-        fail($sformatf("ch%0d forwarded %0d of 4 chunks while cq was held", c, forwarded_chunks(c, 50)));
+      if (forwarded_chunks(c, spare) != 4)
+        fail($sformatf("ch%0d forwarded %0d of 4 chunks while cq was held", c, forwarded_chunks(c, spare)));
     if (records_closed != 0) fail("records left while cq_ready was low");
     for (int c = 0; c < 4; c++)
       if (model.lnd_queue[c].size() != 0) fail($sformatf("ch%0d landing stopped while cq was held", c));
