@@ -455,7 +455,7 @@ package age_model_pkg;
           return $sformatf("cq record %016h has the lost bit, no record was lost", record);
         lost_expected[channel] = 0;
       end
-      foreach (cq_expected[channel][i]) begin
+      for (int i = 0; i < cq_expected[channel].size(); i++) begin
         wanted = cq_expected[channel][i].rec;
         if (cq_expected[channel][i].closed)
           wanted[58] = epochs[cq_expected[channel][i].epoch].write_error;
@@ -492,7 +492,7 @@ package age_model_pkg;
         if (lnd_queue[c].size() != 0)
           $display("  lnd ch%0d: %0d writes missing, next at %012h slot %0d", c,
                    lnd_queue[c].size(), lnd_queue[c][0].addr, lnd_queue[c][0].slot);
-        foreach (cq_expected[c][i])
+        for (int i = 0; i < cq_expected[c].size(); i++)
           $display("  cq ch%0d: missing record %016h", c, cq_expected[c][i].rec);
         if (lost_expected[c] != 0) $display("  cq ch%0d: no record with the lost bit", c);
       end

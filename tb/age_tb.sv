@@ -279,8 +279,10 @@ module automatic age_tb;
     longint cycles_of[$];
     int counts_of[$];
     total = model.epochs[epoch].initial_credit;
-    cycles_of = return_cycle[epoch];
-    counts_of = return_count[epoch];
+    if (return_cycle.exists(epoch)) begin
+      cycles_of = return_cycle[epoch];
+      counts_of = return_count[epoch];
+    end
     foreach (cycles_of[i]) if (cycles_of[i] + 30 <= at) total += counts_of[i];
     return total > taken[epoch];
   endfunction
@@ -419,14 +421,14 @@ module automatic age_tb;
   function void check_closed(int channel, int slot);
     int epoch;
     epoch = model.slots[channel][slot].epoch;
-    foreach (model.tx_queue[channel][i])
+    for (int i = 0; i < model.tx_queue[channel].size(); i++)
       if (model.tx_queue[channel][i].epoch == epoch)
         fail($sformatf("ch%0d slot %0d closed before its last forwarded beat", channel, slot));
-    foreach (model.lnd_queue[channel][i])
+    for (int i = 0; i < model.lnd_queue[channel].size(); i++)
       if (model.lnd_queue[channel][i].epoch == epoch)
         fail($sformatf("ch%0d slot %0d closed before its last landing write", channel, slot));
     for (int p = 0; p < 2; p++)
-      foreach (b_fifo[p][i])
+      for (int i = 0; i < b_fifo[p].size(); i++)
         if (b_fifo[p][i].epoch == epoch)
           fail($sformatf("ch%0d slot %0d closed before a write response", channel, slot));
   endfunction
