@@ -23,6 +23,7 @@ sim-bench: $(SIM_DIR)/files.f
 	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  $(SIM) sim -f $< --top age_tb --seed 1 --cache $(SIM_DIR)/cache --build-threads 4 \
 	    $$args +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
-	  echo "$$name: $$(tail -n 1 $(SIM_DIR)/$$name.log)"; \
-	  tail -n 1 $(SIM_DIR)/$$name.log | grep -q '^BENCH PASS' || exit 1; \
+	  verdict=$$(grep '^BENCH ' $(SIM_DIR)/$$name.log | tail -n 1); \
+	  echo "$$name: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || exit 1; \
 	done
