@@ -1,6 +1,6 @@
 // Chunk bitmaps and completion detect
 module age_bitmap #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

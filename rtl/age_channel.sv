@@ -1,6 +1,6 @@
 // Ameland-AGE channel partition
 module age_channel #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Control-lane intake
 module age_control #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Step slot table and credit counters
 module age_credit #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -1,6 +1,6 @@
 // Forward path to the next rank
 module age_forward #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -1,6 +1,6 @@
 // Receive ingest and header decode
 module age_ingest #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

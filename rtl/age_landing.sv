@@ -1,6 +1,6 @@
 // Landing path to host memory
 module age_landing #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -1,6 +1,6 @@
 // Completion and error records
 module age_report #(
-  parameter int STEP_SLOTS = 64
+  parameter int STEP_SLOTS = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
