@@ -3,7 +3,7 @@ package age_model_pkg;
 
   localparam int CHANNELS = 4;
   // Keep equal to the channel's STEP_SLOTS, which the bench cannot read from the design
-  localparam int STEP_SLOTS = 64;
+  localparam int STEP_SLOTS = 32;
 
   // Control-lane kinds
   localparam logic [3:0] KIND_CREDIT = 4'd1;
