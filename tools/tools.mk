@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PNR ?= laypnr
 SIM ?= poppy
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-STEP_SLOTS ?= 64
+STEP_SLOTS ?= 32
 SYNTH_THREADS := 4
 
 # Sources as the design files list them; the memory models stay out
