@@ -41,9 +41,10 @@ age_channel.CORE_UTILIZATION = 52
 age_channel.PLACE_GROWTH = 5
 age_channel.CELL_GROWTH = 7
 age_channel.CORE_ASPECT_RATIO = 0.952
-# Rows and sites of a frozen core; left empty, the outline follows the netlist
-age_channel.CORE_ROWS =
-age_channel.CORE_SITES =
+# Rows and sites of the frozen core, sized from the 32-slot netlist at 52 %; left empty, the
+# outline follows the netlist
+age_channel.CORE_ROWS = 399
+age_channel.CORE_SITES = 2094
 age_channel.CORE_MARGIN = 1.08
 age_channel.MACRO_HALO_PIN = 2.0
 age_channel.MACRO_HALO = 1.0
