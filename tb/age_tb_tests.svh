@@ -549,6 +549,7 @@
     int closed_before;
     int closes;
     int spare;
+    int kept;
     cycle_limit = 9000;
     setup_contexts();
     cq_hold = 1;
@@ -565,18 +566,17 @@
     for (int c = 0; c < 4; c++) for (int s = 0; s < closes; s++) push_chunk(c, s, 0, 0, 1'b1, -1, 0);
     cycles(600);
 
-    // Error records wait for a reservation, 32 of them, and the next one is lost
-    if (closes >= 32) begin
-      $display("33 errors on ch0 with every reservation in use");
-      for (int k = 0; k < 32; k++) push_chunk(0, closes, k, 0, 1'b1, -1, 0);
-      wait_rx_idle(0);
-      cycles(20);
-      model.drop_errors[0] = 1;
-      push_chunk(0, closes, 32, 0, 1'b1, -1, 0);
-      wait_rx_idle(0);
-      cycles(20);
-      model.drop_errors[0] = 0;
-    end
+    // Errors take the reservations that closes left, then 32 wait, and the next one is lost
+    kept = 64 - (closes < 32 ? closes : 32);
+    $display("%0d errors on ch0, the last with every reservation in use and the queue full", kept + 1);
+    for (int k = 0; k < kept; k++) push_chunk(0, closes, k % 64, 0, 1'b1, -1, 0);
+    wait_rx_idle(0);
+    cycles(20);
+    model.drop_errors[0] = 1;
+    push_chunk(0, closes, 63, 0, 1'b1, -1, 0);
+    wait_rx_idle(0);
+    cycles(20);
+    model.drop_errors[0] = 0;
 
     $display("configuration and crossing credits with cq held");
     for (int c = 0; c < 4; c++) write_context((c + 2) % 4, 150 + c, random_entry());
