@@ -7,5 +7,5 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS) [list $::env(CHANNEL_
 read_def $::env(DEF_FILE)
 
 # Show the placement density over the blocks, without the supply mesh
-save_image -width 1600 -display_option {{Heat Maps/Placement Density} true} \
+save_image -width 1100 -display_option {{Heat Maps/Placement Density} true} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
