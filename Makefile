@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/age_channel/flow.mk
 include flow/age_top/flow.mk
 include model/murphi/model.mk
+include tools/sim.mk
 
 LEVELS := age_channel age_top
 CI_DIR := build/ci

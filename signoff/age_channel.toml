@@ -60,6 +60,11 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
+# The top's context table, present in the bench that tests the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
