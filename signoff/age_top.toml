@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/age_top.limits.toml"
+include = ["signoff/age_top.limits.toml", "flow/age_top/bumps.toml"]
 design = "design.json"
 
 [files]
