@@ -216,9 +216,9 @@ its number, about ten cycles after ``rst_n`` rises at the top.
 Step slots and credit
 ---------------------
 
-A channel has ``STEP_SLOTS`` slots (64; 32 to 64 accepted). A slot holds its context, step number,
-expected count, forward flag, next slot, next forward flag, an 8-bit credit counter, counts of
-landed and forwarded chunks and its status.
+A channel has ``STEP_SLOTS`` slots (32; the parameter accepts 32 to 64). A slot holds its context,
+step number, expected count, forward flag, next slot, next forward flag, an 8-bit credit counter,
+its status and two flags, all landed and all forwarded.
 
 Every chunk of a slot whose forward flag is set takes one credit at its first beat. With the
 counter at zero the chunk waits at the head of the pipeline, and rx stalls behind it. A credit
@@ -229,12 +229,22 @@ cycle give ``counter - 1 + refill``; the refill is seen by the check in the next
 that arrives in the cycle of a slot open is compared with the new step and, where it matches, added
 to the initial credit.
 
-A slot closes when its landed count reaches the expected count and, for a forwarding slot, its
-forwarded count does too. It then posts a completion record. Chunks that arrive after that, and
+Each landed or forwarded chunk sets its bit in the slot's landed or forwarded bitmap row, and the
+row is compared with the expected chunks (bits at or above the expected count are ignored). A slot
+closes when its landed row covers the expected chunks and, for a forwarding slot, its forwarded row
+does too. It then posts a completion record. Chunks that arrive after that, and
 before the slot is opened again, are dropped as closed-slot errors.
 
 Chunks that are dropped at decode (a header that does not fit, a closed slot, a duplicate) take
 no credit and never wait: their beats are accepted at full rate and discarded.
+
+rx is also held while the staging buffer or a descriptor queue of a path that must stage is full.
+A queue can hold a one-beat descriptor (the tail of a chunk whose path filled in its middle), so
+the queue's own full flag, not the buffer's, protects it.
+
+A slot open takes effect within 32 cycles of its handshake on ``rx_ctl``, a top configuration
+write within 100 cycles of the handshake of its part 2, and a port-map change within the landing
+response latency plus 16 cycles.
 
 Landing
 -------
@@ -317,17 +327,21 @@ Code  Case                            Outcome
                                       is dropped.
 2     Closed slot                     Slot not open, or closed and not yet opened again. Dropped.
 3     Duplicate                       Arrival bit already set. Dropped.
-4     Misframed or bad chunk          See below.
+4     Misframed or bad chunk          See below. A stray beat gives one record of its own, with
+                                      slot and chunk zero.
 5     Write error response            The chunk counts as landed and the slot closes with the
                                       error status bit; no error record.
 ====  ==============================  ===========================================================
+
+Where several codes apply, the first of these is reported: slot at or above STEP_SLOTS (1),
+closed slot (2), chunk index or forward flag (1), duplicate (3).
 
 Framing follows the start bit. A beat without the start bit when no chunk is in progress is
 dropped with error code 4. A start beat that arrives before the chunk in progress has all its
 beats truncates that chunk: the channel completes it to its declared length with bad beats,
 holding rx meanwhile, and then takes the start beat as a new chunk. A beat with the poison bit
 makes its chunk bad too. From the fault on, every beat of a bad chunk is forwarded with the poison
-bit and landed with zero strobes. A bad chunk's arrival bit is cleared, it counts neither as landed
+bit and landed with zero strobes, and the data of filler beats is undefined. A bad chunk's arrival bit is cleared, it counts neither as landed
 nor as forwarded, and error code 4 is reported, so the chunk can be sent again.
 
 Reset
