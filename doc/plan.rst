@@ -17,11 +17,15 @@ Levels
 =============  ===========  =========  ================  ========================
 Level          Instances    Cells      SRAM macros       Macro area
 =============  ===========  =========  ================  ========================
-age_channel    u_ch0..3     22,000     9 a partition     2,001 um2 a partition
-age_top        top          15,000     3                 1,685 um2
+age_channel    u_ch0..3     23,100     9 a partition     2,001 um2 a partition
+age_top        top          30,000     3                 1,685 um2
 =============  ===========  =========  ================  ========================
 
-The cell counts are estimates. The macros are the kit's:
+The cell counts are those of synthesis at the slow corner, rounded up. The partition's 23,131 cells
+at 32 step slots are given below. The top has 29,720 cells, 9,946 of them registers, when it is
+synthesized with the partition as a black box (commit 11194e0). That is twice the requirements'
+estimate of 15,000, because most of the top is landing data held in registers: the lane stages and
+pair buffers of every channel and the two-entry skids of both ports. The macros are the kit's:
 
 =====================  =========  ====================  =====  ============  ===============
 Kit cell               Level      Use                   Count  Size (um)     Area (um2)
@@ -39,31 +43,31 @@ Step slots
 ~~~~~~~~~~
 
 ``STEP_SLOTS`` sets the number of step slots in each channel, and with them the slot registers and
-credit counters that dominate the partition's flops. A slot holds about 55 bits (context 8, step 8,
-expected count 6, forward flag 1, next slot 6, next forward flag 1, credit 8, landed and forwarded
-counts 7 each, and its status), so 64 slots take about 3,500 flops before the 64-way select of the
-credit check. The accepted range is 32 to 64 and the plan is 64. The bitmap macros keep 64 rows
-whatever the value.
+credit counters that dominate the partition's flops. A slot holds its context, step, expected count,
+forward flag, next slot, next forward flag, an 8-bit credit counter, its status and two flags (all
+landed, all forwarded). A slot is complete when its landed and forwarded bitmap rows cover the
+expected chunks (*Ameland-AGE interface*, section Step slots and credit), so no slot holds a chunk
+count. The accepted range is 32 to 64, and the bitmap macros keep 64 rows whatever the value.
 
-The first synthesis at 64 decides. You keep 64 when the partition's cells fit the outline below
-(3,459 um2 after scan, tree and hold buffers) and the credit check meets the period. Otherwise the
-value drops toward 32, which only limits how many ring steps can overlap.
+The first synthesis at the planned 64 slots (commit a7c428c) gave 34,884 cells. At that commit each
+slot still counted its landed and forwarded chunks, and synthesis removed two of the three bitmap
+macros because their rows were written but never read. Completion detection by bitmap rows keeps
+all nine macros and replaces those counters. Synthesis at the slow corner then gave these sizes
+(record *Synthesis: choosing STEP_SLOTS*):
 
-.. list-table:: Measured size against STEP_SLOTS (not yet measured)
-   :header-rows: 1
+==========  ===============  ==========  ===========================
+STEP_SLOTS  Partition cells  Registers   Area with macros (um2)
+==========  ===============  ==========  ===========================
+64          29,938           8,405       6,142.7
+48          26,502           7,573       5,675.2
+40          24,967           7,157       5,452.6
+32          23,131           6,741       5,224.6
+==========  ===============  ==========  ===========================
 
-   * - STEP_SLOTS
-     - Partition cells
-     - Cell area (um2)
-     - Synthesis run
-   * - 64
-     - not yet measured
-     - not yet measured
-     - to be named when the first synthesis run exists
-   * - 32
-     - not yet measured
-     - not yet measured
-     - to be named when it is run
+Each slot costs about 213 cells, 52 of them registers. ``STEP_SLOTS`` is therefore 32 (commit
+45ceb54), the value nearest the requirements' estimate of 22,000 cells. With the fewest slots allowed
+the partition stays 5 % above that estimate, so the plan's size is corrected to 23,100 cells and
+nothing is padded or cut. With 32 slots a channel can hold at most 32 ring steps at once.
 
 Pipelines
 ---------
@@ -109,81 +113,92 @@ Floorplan
 
 ::
 
-          0         105 113                                              359
-     326  +----------+--+ . . . . . . . . . . . . . . . . . . . . . . . . . +
-          |   ch3    |  |                                                  .
-     226  +----------+  |     notch: the transport's retransmit buffer     .
-          |   g23    |  |     (not part of this design)                    .
-     220  +----------+  |                                                  .
-          |   ch2    |  |                                                  .
-     120  +----------+--+-------------------- north strip ----------------+
-          |             |       ch0       | g01 |       ch1      | east   |
-          |   corner    |                 |     |                | strip  |
-          |             |                 |     |                |        |
-      12  |             +------------------ south strip ------------------+
-       0  +-------------+-------------------------------------------------+
-          0            113               218   236              341      359
+          0        115 123                                              390
+     364  +----------+--+ . . . . . . . . . . . . . . . . . . . . . . . +
+          |   ch3    |  |                                                .
+     254  +----------+  |     notch: the transport's retransmit buffer   .
+          |   g23    |  |     (not part of this design)                  .
+     248  +----------+  |                                                .
+          |   ch2    |  |                                                .
+     138  +----------+--+------------------ north strip ----------------+
+          |             |       ch0       | g01 |      ch1      | east  |
+          |   corner    |                 |     |               | strip |
+          |             |                 |     |               |       |
+      20  |             +----------------- south strip -----------------+
+       0  +-------------+-----------------------------------------------+
+          0            123               239   257             372     390
 
-The column from x = 105 to 113 beside ch2 and ch3 is the notch strip. The landing and completion
-ports are on the south edge, the clock enters at (113, 120), and the partitions' transport ports
-face the notch.
+The column from x = 115 to 123 beside ch2 and ch3 is the notch strip. The landing and completion
+ports are on the corner's south edge, the clock enters at the notch's inner corner, and the
+partitions' transport ports face the notch.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-A partition is 105 x 100 um (10,500 um2). Its 2,001 um2 of macros and about 3,400 um2 of cells after
-scan, tree and hold buffers (an estimate) fill 51.4 % of it, and the planned 52 % is reached at
-3,459 um2 of cells. Inside, the four staging macros stand in two columns of two (8.36 x 67.2 um a
-column), the left column mirrored, with the fork and both output registers between them, so every
-macro's pin edge faces the datapath. The three bitmap macros sit next to the credit and control
-logic, and the two queue macros next to the forward and landing units. Every macro has its signal
-pins on one edge on M4, and its halo is 2 um on that side. All four partitions are placed R0,
+The partition's core is 399 rows of 2,094 sites (113.076 x 107.730 um, 12,182 um2) inside a
+1.08 um margin, so its outline is 115.236 x 109.890 um. The core was sized from the 32-slot netlist
+and then frozen (commit 384ed90), so that the top's floorplan keeps its place whatever the
+partition's later netlists hold. The placed partition (record *Partition placement at 32 step
+slots*) reported 6,056 um2 of design area, which is the 2,001 um2 of macros and about 4,050 um2 of
+cells after scan. That fills 49.8 % of the core, and the allowance of 7 % of cell area for clock
+tree and hold buffers brings it to the planned 52 %. Setup met with +72.1 ps of slack with ideal
+clocks.
+
+Inside, the four staging macros stand in two columns of two against the north-west corner, the left
+column mirrored, with the fork and both output registers between them, so every macro's pin edge
+faces the datapath. The three bitmap macros line up along the north edge east of them, next to the
+credit and control logic. The two queue macros stand back to back on the south edge, east of the
+landing pins, with the landing queue facing west and the forward queue east. Every macro has its
+signal pins on one edge on M4, and its halo is 2 um on that side. All four partitions are placed R0,
 because ASAP7's fixed fin and layer directions forbid a 90-degree turn.
 
 The top's outline
 ~~~~~~~~~~~~~~~~~
 
-The L is 359 x 326 um with a 246 x 206 um notch in the north-east, 66,358 um2 in all, of which the
-partitions take 42,000 and the top's own regions 24,358. Heights are counted from the south edge
+The L is 389.952 x 364.224 um with a 266.688 x 225.984 um notch in the north-east, 81,763 um2 in
+all, of which the partitions take 50,653 um2 and the top's own regions 31,110 um2 (commit 45e5d0e).
+Each strip is set in the top's layout settings and then rounded up so that the partitions' pins stay
+on their routing tracks, to 0.144 um across and 0.192 um up. Heights are counted from the south edge
 and widths from the west edge:
 
-=============  ==================  ===========  ======================================================
-Region         x (um)              y (um)       Contents
-=============  ==================  ===========  ======================================================
-Corner         0 to 113            0 to 120     top logic, its three macros, the clock entry
-South strip    113 to 359          0 to 12      repeater rows, landing and ring wires of ch0 and ch1
-ch0            113 to 218          12 to 112    partition
-g01            218 to 236          12 to 112    ch0's transport wires and port buffers
-ch1            236 to 341          12 to 112    partition
-East strip     341 to 359          12 to 112    ch1's transport wires and port buffers
-North strip    113 to 359          112 to 120   clock arms on M6, transport wires of ch0 and ch1
-ch2            0 to 105            120 to 220   partition
-g23            0 to 105            220 to 226   plain channel
-ch3            0 to 105            226 to 326   partition
-Notch strip    105 to 113          120 to 326   port buffers and transport ports of ch2 and ch3
-=============  ==================  ===========  ======================================================
+===========  ==================  ==================  ==========  ====================================
+Region       x (um)              y (um)              Width (um)  Contents
+===========  ==================  ==================  ==========  ====================================
+Corner       0 to 123.264        0 to 138.240                    top logic, three macros, clock entry
+South strip  123.264 to 389.952  0 to 20.160         20.16       repeaters, wires of ch0 and ch1
+ch0          123.264 to 238.500  20.160 to 130.050               partition
+g01          238.500 to 256.608  20.160 to 130.050   18.1        ch0's transport wires and buffers
+ch1          256.608 to 371.844  20.160 to 130.050               partition
+East strip   371.844 to 389.952  20.160 to 130.050   18.1        ch1's transport wires and buffers
+North strip  123.264 to 389.952  130.050 to 138.240  8.19        clock arms, transport wires
+ch2          0 to 115.236        138.240 to 248.130              partition
+g23          0 to 115.236        248.130 to 254.208  6.08        plain channel
+ch3          0 to 115.236        254.208 to 364.098              partition
+Notch strip  115.236 to 123.264  138.240 to 364.224  8.03        transport ports of ch2 and ch3
+===========  ==================  ==================  ==========  ====================================
 
-The widths add up as 113 + 105 + 18 + 105 + 18 = 359 um and the heights as 12 + 100 + 8 + 100 + 6
-+ 100 = 326 um. The corner (113 x 120 um, 13,560 um2) is kept at about 35 % utilization because the
-crossbar brings about 1,150 landing wires in and 1,366 landing and completion ports out there. At
-35 % it holds its 1,685 um2 of macros and about 3,060 um2 of cells, the top's logic less the port
-buffers and repeaters in the strips (an estimate).
+The corner holds the top's logic, which a placement region keeps there. The two copies of the context
+table stand one above the other against ch0, with their pins facing west into the logic, and the
+completion queue stands at the west edge. The crossbar brings about 1,150 landing wires into the
+corner and 1,366 landing and completion ports out of it, so the corner was planned at about 35 %
+utilization. The placed top filled it to 42 % (commit 45e5d0e), because the top is twice the size
+first estimated.
 
 Channels
 ~~~~~~~~
 
 Every plain channel, that is g23 and the gaps between macros, is 12 um wide or less. g01 and the
-east strip are 18 um wide and hold port buffers, so they are not plain channels. The transport
-wires of ch0 and ch1 run north through them on M3 and M5, which give 875 vertical tracks in 18 um,
-so their 646 wires take 74 % of those tracks. ch3's landing, ring and scan wires cross g23 and run
-south on M7 over ch2, where their 385 wires take about 25 um of its 105 um width. ch2's landing
-pins face the corner directly.
+east strip hold port buffers, so they are not plain channels. The transport wires of ch0 and ch1 run
+north through them on M3 and M5, which give 875 vertical tracks in 18 um, so their 646 wires take
+74 % of those tracks. ch3's landing, ring and scan wires cross g23 and run south on M7 over ch2,
+where their 385 wires take about 25 um of its 115 um width. ch2's landing pins face the corner
+directly.
 
 The south strip carries ch1's landing, ring and scan wires west under ch0, and ch0's own join them
-before the corner, so about 700 wires cross the corner's east edge inside the strip. M4 and M6 give
-437 horizontal tracks in 12 um, and M2 gives the rest of the strip's 770 tracks only between the
-repeater rows. The strip is therefore the floorplan's tightest point, and the first global route of
-the top decides whether it must grow. At 70 % of M4 and M6 alone it would need about 27 um.
+before the corner, so about 700 wires cross the corner's east edge inside the strip. It was planned
+12 um wide, where M4 and M6 give 437 horizontal tracks. At that width the top's first global route
+overflowed by 6,939 tracks, 5,602 of them in the south strip. At 20.16 um the overflow fell to 2
+tracks (commit d16800b), which settles the strip's width.
 
 Pins
 ~~~~
@@ -193,11 +208,11 @@ Partition pins:
 ============================================  =====  ===============================  ==========
 Pins                                          Count  Place                            Layers
 ============================================  =====  ===============================  ==========
-rx, rx_ctl, tx                                646    east edge, about 55 um long      M4, M6
-lnd_valid, lnd_ready, lnd_data, lnd_tag,      287    south edge, west end             M3, M5
+rx, rx_ctl, tx                                646    east edge, northern 55 um        M4, M6
+lnd_valid, lnd_ready, lnd_data, lnd_tag,      287    south edge, western 42 um        M3, M5
 lnd_bad, lnd_done, lnd_error
-sb_in, sb_out                                 80     south edge, west end             M3, M5
-rst_n, scan_en, scan_in, scan_out             18     south edge, west end             M3, M5
+sb_in, sb_out                                 80     south edge, western 42 um        M3, M5
+rst_n, scan_en, scan_in, scan_out             18     south edge, western 42 um        M3, M5
 clk                                           1      centre of the partition          M6
 ============================================  =====  ===============================  ==========
 
@@ -207,16 +222,18 @@ notch's south edge. The partition's clock pin is reached from M7.
 
 Top ports:
 
-==================================  =====  ====================================
-Ports                               Count  Edge
-==================================  =====  ====================================
-Transport of ch0 and ch1            1,292  notch's south edge (y = 120)
-Transport of ch2 and ch3            1,292  notch's west edge (x = 113)
-lnd0, lnd1                          1,300  south edge
-cq                                  66     south edge, beside the landing ports
-clk                                 1      notch's inner corner (113, 120)
-rst_n, scan_en, scan_in, scan_out   18     corner's west edge
-==================================  =====  ====================================
+==================================  =====  ==========================================================
+Ports                               Count  Place
+==================================  =====  ==========================================================
+Transport of ch0 and ch1            1,292  notch's south edge (y = 138.240), above g01 and the east
+                                           strip, on M3, M5 and M7
+Transport of ch2 and ch3            1,292  notch's west edge (x = 123.264), level with the partition
+                                           pins, on M4 and M6
+lnd0, lnd1                          1,300  corner's south edge, on M3, M5 and M7
+cq                                  66     corner's south edge, west of the landing ports
+clk                                 1      notch's inner corner (123.264, 138.240), on M7
+rst_n, scan_en, scan_in, scan_out   18     corner's west edge, on M4 and M6
+==================================  =====  ==========================================================
 
 Port budgets
 ------------
@@ -255,32 +272,35 @@ Receiving pin to the capture register            541         941 - 400
 Each level's SDC also takes the 30 ps uncertainty, so the driving side must reach its pin within
 211 ps (about 200 ps before derate), and the receiving side has 511 ps (about 487 ps before derate)
 for its first stage, the setup time and the skew between the two taps. The flat path keeps the
-second 30 ps as margin. The longest hop, from ch1 to ch2, is about 340 um of wire with repeaters
-and is estimated at 100 to 150 ps, against 159 ps less 5 %, which is 151 ps.
+second 30 ps as margin. The longest hop, from ch1 to ch2, runs west in the south strip and north
+through the corner, about 370 um of wire with repeaters on the frozen outline. It is estimated at
+110 to 165 ps against 159 ps less 5 %, which is 151 ps, so it is the first boundary path to check
+when the top is timed with its tree.
 
 Clock
 -----
 
-The clock enters from the chip spine at the notch's inner corner (113, 120). A scripted H-tree on
-M6 and M7 takes it to five taps: the clock pin at the centre of each partition and one tap for the
-top logic. M6 runs only in the top's own regions (corner, north strip, g23) and M7 runs over the
-partitions.
+The clock enters from the chip spine at the notch's inner corner (123.264, 138.240). A scripted
+H-tree on M6 and M7 takes it to five taps: the clock pin at the centre of each partition and one tap
+for the top logic. M6 runs only in the top's own regions (corner, north strip, g23) and M7 runs over
+the partitions.
 
-=====  ===============  ============================================  ==========
-Tap    Position (um)    Route from the entry                          Length (um)
-=====  ===============  ============================================  ==========
-ch0    (165.5, 62)      M6 east in the north strip, M7 south          110.5
-ch2    (52.5, 170)      M6 west in the corner, M7 north               110.5
-top    (56.5, 60)       M6 in the corner                              116.5
-ch3    (52.5, 276)      M6 west in the corner, M7 north over ch2      216.5
-ch1    (288.5, 62)      M6 east in the north strip, M7 south          233.5
-=====  ===============  ============================================  ==========
+=====  ================  ============================================  ==========
+Tap    Position (um)     Route from the entry                          Length (um)
+=====  ================  ============================================  ==========
+ch2    (57.6, 193.2)     M6 west in the corner, M7 north               121
+ch0    (180.9, 75.1)     M6 east in the north strip, M7 south          121
+top    (61.6, 69.1)      M6 in the corner                              131
+ch3    (57.6, 309.2)     M6 west in the corner, M7 north over ch2      237
+ch1    (314.2, 75.1)     M6 east in the north strip, M7 south          254
+=====  ================  ============================================  ==========
 
-The near arms (about 110 um) get wire detours in the top's own regions that match them to the far
-arms (about 220 um), and every arm has the same number of buffer stages. The script reports the
-arrival at each tap, and the spread across taps must be 20 ps or less. Below each tap the clock tree
-builder makes the local tree, bounded by its maximum skew setting. The top logic's tree is balanced
-to the partitions' internal insertion delay.
+The lengths are taken from the frozen outline, and the tree is not built yet. The near arms (about
+120 um) get wire detours in the top's own regions that match them to the far arms (about 245 um),
+and every arm has the same number of buffer stages. The script reports the arrival at each tap, and
+the spread across taps must be 20 ps or less. Below each tap the clock tree builder makes the local
+tree, bounded by its maximum skew setting. The top logic's tree is balanced to the partitions'
+internal insertion delay.
 
 ============================  ========  ==================
 Figure                        Limit     Estimate
@@ -297,7 +317,7 @@ Ring hops, landing paths and scan between partitions launch and capture on diffe
 Over an unshared clock path of about 375 ps the 5 % derate takes up to about 38 ps, which comes on
 top of the 8 ps hold uncertainty and the tap spread. Boundary registers on both sides give such
 paths at least a clock-to-output delay and a wire, and hold buffers on the short ones stay within
-the limit of 8 % of cell area (about 270 um2 a partition).
+the limit of 8 % of cell area (about 320 um2 of the 4,050 um2 of cells in a partition).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -306,7 +326,7 @@ The macros' clock pins are taken off the register tree early, by about 60 ps at 
 and about 33 ps at the fast corner. The macros need 50 ps of hold at every corner, or 55 ps with
 the 10 % derate on their typical-only views. The early clock covers that at the slow corner
 without hold buffers on the partition's 1,074 macro inputs. At the fast corner only about 7 ps
-remain before the derate, so the fallback is a delay cell on each macro input (about 63 um2, 1.8 %
+remain before the derate, so the fallback is a delay cell on each macro input (about 63 um2, 1.6 %
 of the partition's cell area). Setup into the macros keeps more than 600 ps. These figures are
 estimates from the typical-only macro views.
 
@@ -323,8 +343,9 @@ M7      over the partitions and the top       straps that land on the partitions
 M8, M9  the whole L                           mesh fed by the bumps
 ======  ====================================  ==============================================
 
-Supply enters at a flip-chip bump array over the top. Each rail has bumps on a 40 um staggered
-grid, about 40 a rail over the L, and each bump feeds the M9 straps under its pad. The static IR
+Supply enters at a flip-chip bump array over the top: 55 VDD bumps on a 40 um grid and 45 VSS bumps
+on the same grid shifted 20 um east and north, with 16 um pads, all inside the L. Each bump feeds the
+M9 straps under its pad. The top's bump list in the layout settings gives every bump. The static IR
 drop limit of 2.5 % per rail is shared between the levels, because their drops add: 0.8 % inside a
 partition and 1.7 % at the top, which carries the whole L's current from the bumps.
 
@@ -354,6 +375,7 @@ at each partition boundary, because the segments are clocked from different bran
 Estimates and open points
 -------------------------
 
-The cell counts and cell areas, the insertion delay, the hold figures at the fast corner, the ring
-hop delay and the SRAM powers are estimates. The south strip's width is open until the first global
-route of the top. Nothing here has yet been measured on a netlist or a layout.
+The partition has been synthesized and placed at 32 step slots, and the top synthesized and placed
+around four copies of the placed partition. Clock trees, routing, extraction and sign-off have not
+been run at either level. The insertion delay, the hold figures at the fast corner, the ring hop
+delay and the SRAM powers are therefore still estimates.
