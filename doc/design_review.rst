@@ -5,10 +5,13 @@ Before any design work the plan was reviewed by reviewers who had no part in it 
 the requirements and the plan. They worked concrete cases through it (ordinary operation, limits
 and errors, budgets), recomputed its figures and reported only faults that they could show with a
 failing case. Rows DR1 to DR12 are that review's findings, and rows R2-1 to R2-5 come from a second
-review of the plan. Every fix is in *Ameland-AGE plan* or *Ameland-AGE interface*.
+review of the plan. Rows L1 and L2 are later changes to the architecture, found while the design
+was built and entered here in the same form. Every fix is in *Ameland-AGE plan* or *Ameland-AGE
+interface*.
 
-The last column names the run or check that covers each case. The testbench is still being
-written, so a run marked *planned* does not exist yet and is described instead of named.
+The last column names what covers each case: a run of the testbench by its test and seed, as the
+bench's run list gives them (``+test=stalls +seed=2`` is the stalls run, seed 2), or a layout run or
+check. A case marked *not run yet* is covered only by the whole sign-off, which has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,7 @@ written, so a run marked *planned* does not exist yet and is described instead o
      - serious
      - The reader with the older beat gets every read until it reaches the other, and one read
        then serves both. The other path loses the gap once.
-     - planned: stall tx and lnd at different times, release them one cycle apart and check that
-       all three streams return to one beat a cycle
+     - stalls, seed 2
    * - DR2
      - The landing ports have no spare cycles (four channels of 256 bits fill two ports of 512).
        Completion records written through them found no idle W cycle and cut the landed rate, and
@@ -36,24 +38,21 @@ written, so a run marked *planned* does not exist yet and is described instead o
      - serious
      - Completion records leave on their own port (cq). Each channel's context entry is held in a
        register and read again only on a change of context or step.
-     - planned: full-rate workload with steps completing inside the measuring window, and a run
-       that writes context entries during full-rate landing and checks every landed address
+     - workload, seed 1; config, seed 3
    * - DR3
      - Configuration writes that take several tokens interleaved on the ring when two channels
        sent at once, and the top wrote an entry made of parts of both.
      - serious
      - Every token carries its source, configuration parts carry a part number, and the top keeps
        one assembly register per source.
-     - planned: configuration packets on all four control lanes at once, checking every context
-       entry
+     - multipart, seed 4
    * - DR4
      - A late credit return for a slot that had closed and opened again was added to the new step,
        and the channel forwarded more chunks than the next rank had granted.
      - serious
      - A credit return carries the low four bits of its step and applies only where they match the
        open slot's step. A ring credit in the cycle of an open is compared with the new step.
-     - planned: late and early credit returns around a slot reuse, checking that forwarded chunks
-       never exceed the credit granted
+     - credit, seed 5
    * - DR5
      - Credits and configuration carried in-band on rx deadlocked two channels whose credits
        arrived behind each other's stalled data. A chunk for a slot at or above STEP_SLOTS, or for
@@ -62,8 +61,7 @@ written, so a run marked *planned* does not exist yet and is described instead o
      - Credits and configuration use a control lane per port that data never holds up. Decode
        drops and reports chunks for bad or closed slots and duplicates, and such chunks take no
        credit.
-     - planned: every channel out of credit with credits crossing ports, and runs with bad-slot,
-       closed-slot and duplicate chunks
+     - drops, seed 6
    * - DR6
      - A reset in mid-traffic left the link partners out of step. A cut chunk's next beat was read
        as a header, an accepted AW paired with write data from after the reset, and stale write
@@ -71,75 +69,90 @@ written, so a run marked *planned* does not exist yet and is described instead o
      - serious
      - Every beat carries a start bit and framing recovers on it. The transport and the landing
        NoC stop are reset with the engine, so nothing crosses a reset.
-     - planned: reset in mid-traffic on every interface with the bench's link models reset
-       alongside, an access in the first cycle after reset ends, and a misframed-beat run
+     - reset, seed 7; framing, seed 8
    * - DR7
      - Cut-through let a new chunk overtake staged beats, because the queue was empty as soon as
        the last staged descriptor was taken.
      - minor
      - A path cuts through only when it has no descriptor, no chunk being read and no read in
        flight.
-     - planned: drain a backlog while rx stays active and check the order on tx and lnd
+     - backlog, seed 9
    * - DR8
      - Changing the port map with writes outstanding lost or misordered landing-done pulses.
      - minor
      - A new map takes effect for a channel only when it has no write outstanding.
-     - planned: remap a channel under traffic and check every landing-done pulse
+     - backlog, seed 9
    * - DR9
      - Four staging macros side by side could not all face the datapath, and two faced a
        neighbour's body inside the pin-side halo.
      - minor
      - Two columns of two stacked macros, the left column mirrored, with the datapath between them.
-     - planned: the floorplan check in CI (macro orientation and halos)
+     - the floorplan check in CI (``make age_channel_check``) on the placed partition
    * - DR10
      - g01 and the east strip at 14 um carried the transport wires on about 90 % of their vertical
        tracks.
      - minor
      - Both are 18 um wide, which makes the outline 359 x 326 um.
-     - planned: overflow and congestion of the top's first global route
+     - the top's first global route (commit d16800b)
    * - DR11
      - Early SRAM clocks left only about 7 ps of hold at the fast corner before the derate.
      - minor
      - A delay cell on each macro input is the fallback, at about 2 % of cell area.
-     - planned: hold at the fast corner in sign-off, and the hold-buffer share check
+     - not run yet
    * - DR12
      - An IR split of 1.0 % partition and 1.5 % top left the top little margin with bumps on a
        40 um grid.
      - minor
      - The split is 0.8 % partition and 1.7 % top.
-     - planned: static IR drop in sign-off at both levels
+     - not run yet
    * - R2-1
      - A forwarded chunk kept this rank's slot and forward flag in its header, so the next rank
        filed it under the wrong slot, and rings of three or more ranks failed.
      - serious
      - The slot open carries the next rank's slot and forward flag, and the forward unit rewrites
        the first beat's header with them.
-     - planned: a ring of three or more ranks modelled by the bench, checking the headers on tx
+     - ring, seed 10
    * - R2-2
      - A channel that held a copy of a context entry kept landing at the old address after a
        configuration write changed the entry.
      - serious
      - A write to an entry invalidates every held copy of it and every read of it in flight.
-     - planned: rewrite a held entry during landing and check the addresses before and after
+     - config, seed 3
    * - R2-3
      - A truncated chunk shifted the pairing of later landing beats by one and left its slot open
        for ever.
      - serious
      - The channel completes a truncated chunk to its length with bad beats, clears its arrival
        bit and keeps it out of the landed and forwarded counts.
-     - planned: truncated and poisoned chunks followed by a resend, checking pairing, strobes and
-       slot close
+     - framing, seed 8; ring, seed 10
    * - R2-4
      - A stalled completion port lost completion records, or filled the ring with completion
        tokens that the top could not take.
      - serious
      - The completion queue reserves 32 records for each channel, and a reservation returns to its
        channel when the record leaves on cq.
-     - planned: hold cq_ready low while slots close on every channel, then release it
+     - cq_hold, seed 11
    * - R2-5
      - The ring carried too few credit tokens for a stream of 2-beat chunks, and one node could be
        starved of empty ring slots.
      - serious
      - Credits for the own channel are applied locally, waiting credits for one slot and step are
        merged, and a node injects at most one token in five cycles.
-     - planned: 2-beat chunks at full rate with credits returned on other ports, measuring the rate
+     - crossing, seed 5
+   * - L1
+     - The south strip, planned 12 um wide, could not carry the landing, ring and scan wires of ch0
+       and ch1 to the corner. The top's first global route overflowed by 6,939 tracks, 5,602 of
+       them in that strip.
+     - serious
+     - The strip is 20.16 um wide, and the overflow fell to 2 tracks.
+     - the top's first global route (commit d16800b)
+   * - L2
+     - The four partitions are copies of one hardened block, so a channel has no number of its own.
+       It could not tell a credit token for itself from one for another channel, nor give its
+       number as a token's source or a record's channel.
+     - serious
+     - After reset the top sends a numbering token round the ring, and each channel takes the
+       payload as its number and passes it on one higher. A channel keeps ``rx_ctl_ready`` low and
+       injects nothing until it has its number.
+     - every run; crossing, seed 5 and drops, seed 6 for credits between channels, reset, seed 7
+       for traffic in the first cycle after reset
