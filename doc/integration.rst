@@ -2,16 +2,31 @@ Ameland-AGE integration notes
 =============================
 
 Ameland-AGE is delivered as one hard macro, the top level ``age_top``, shaped as an L of
-359 x 326 um around the transport's retransmit buffer in its north-east notch of 246 x 206 um. It
-contains four placed instances of the hardened channel partition ``age_channel``. These notes give
-what you need to place it on the chip. Ports, formats and rules are in *Ameland-AGE interface*,
-and the floorplan, clock and power plans in *Ameland-AGE plan*.
+389.952 x 364.224 um around the transport's retransmit buffer in its north-east notch of
+266.688 x 225.984 um. The notch spans x = 123.264 to 389.952 um and y = 138.240 to 364.224 um from
+the macro's south-west corner. The macro contains four placed instances of the hardened channel
+partition ``age_channel``, each 115.236 x 109.890 um and placed R0. These notes give what you need
+to place it on the chip. Ports, formats and rules are in *Ameland-AGE interface*, and the floorplan,
+clock and power plans in *Ameland-AGE plan*.
 
 Status
 ------
 
-None of the hand-off views exists yet. The design has reached a trial netlist and placement, and
-nothing is routed or signed off. The table lists what will be delivered.
+None of the hand-off views exists yet. A trial netlist has been placed at both levels: the
+partition at 32 step slots, and the top around four copies of it. The partition's clock tree and
+routing are in progress, the top has no clock tree yet, and nothing is signed off. Synthesis at the
+slow corner gave these sizes:
+
+=============  ======  =========  ==================  ==============================
+Level          Cells   Registers  SRAM macros         Synthesis run
+=============  ======  =========  ==================  ==============================
+age_channel    23,131  6,741      9                   commit 45ceb54
+age_top        29,720  9,946      3                   commit 11194e0, partition as a
+                                                      black box
+=============  ======  =========  ==================  ==============================
+
+With four partitions the design holds about 122,000 cells and 39 macros. The table below lists what
+will be delivered.
 
 ======================================================  ===========  ==============================
 View                                                    Level        Status
@@ -34,8 +49,8 @@ Ports and budgets
 
 The transport ports of ch0 and ch1 are on the notch's south edge and those of ch2 and ch3 on its
 west edge, so the retransmit buffer sees all four. The landing ports (``lnd0``, ``lnd1``) and the
-completion port (``cq``) are on the south edge, where the landing NoC stop is expected. The reset
-and scan ports are on the west edge of the corner.
+completion port (``cq``) are on the south edge of the inner corner (x = 0 to 123.264 um), where the
+landing NoC stop is expected. The reset and scan ports are on the west edge of the corner.
 
 =================================  ==========  ===========  ===================  ==========
 Ports                              Input (ps)  Output (ps)  Driver               Load (fF)
@@ -54,8 +69,9 @@ Clock
 -----
 
 ``clk`` runs at 1.0625 GHz in the functional mode and at 200 MHz for scan shift. It enters at the
-notch's inner corner (113, 120) from the chip spine. Inside, an H-tree on M6 and M7 takes it to a
-tap in each partition and one for the top logic, and its script reports the arrival at every tap.
+notch's inner corner (123.264, 138.240) from the chip spine. Inside, an H-tree on M6 and M7 takes
+it to a tap in each partition and one for the top logic, and its script reports the arrival at every
+tap.
 
 ==============================  ============  ===================
 Figure                          Limit         Estimate
@@ -72,16 +88,19 @@ Reset
 two-stage pipeline in the top and one more register in each partition. No port accepts a transfer
 while the logic behind it is in reset. You must reset the transport and the landing NoC stop
 together with the engine, as AXI's ARESETn resets both ends of a link, because the engine keeps no
-transfer across a reset. The context table is not reset, so the NIC must write each entry again
-before it opens a slot that uses it.
+transfer across a reset. The control lanes keep their ready low for a few cycles after ``rst_n``
+rises, while the top numbers the channels on the ring (*Ameland-AGE interface*, section Sideband
+ring). The context table is not reset, so the NIC must write each entry again before it opens a
+slot that uses it.
 
 Power
 -----
 
 The top routes signals up to M7. M8 and M9 carry only the power mesh, which you feed from
-flip-chip bumps over the whole L, on a 40 um staggered grid for each rail. The static IR drop of
-2.5 % per rail is shared as 0.8 % inside each partition and 1.7 % at the top. The analysis takes
-these SRAM powers, which are estimates because the kit's SRAM views are abstract:
+flip-chip bumps over the L: 55 VDD and 45 VSS bumps with 16 um pads on a 40 um grid, the VSS bumps
+offset by 20 um east and north. The top's bump list in the layout settings gives every bump. The
+static IR drop of 2.5 % per rail is shared as 0.8 % inside each partition and 1.7 % at the top. The
+analysis takes these SRAM powers, which are estimates because the kit's SRAM views are abstract:
 
 =====================  =======  =====================
 Macro                  mW each  Count in the design
