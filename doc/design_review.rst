@@ -92,7 +92,7 @@ check. A case marked *not run yet* is covered only by the whole sign-off, which 
      - g01 and the east strip at 14 um carried the transport wires on about 90 % of their vertical
        tracks.
      - minor
-     - Both are 18 um wide, which makes the outline 359 x 326 um.
+     - Both are 18 um wide, as the top's outline in *Ameland-AGE plan* gives them.
      - the top's first global route (commit d16800b)
    * - DR11
      - Early SRAM clocks left only about 7 ps of hold at the fast corner before the derate.
