@@ -41,5 +41,8 @@ age_top.PDN_MACRO_M5_PITCH = 2.16
 age_top.MIN_ROUTING_LAYER = M2
 age_top.MAX_ROUTING_LAYER = M7
 age_top.PLACE_DENSITY = 0.45
+# Repeaters on the hops between partitions, which run 300 to 400 um through the strips
+age_top.MAX_WIRE_LENGTH = 100
+age_top.SETUP_MARGIN = 10
 age_top.DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* SDFL*
 age_top.LOCKUP_CELL = DLLx1_ASAP7_75t_R

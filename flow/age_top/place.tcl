@@ -21,23 +21,31 @@ global_connect
 # Buffer the ports
 buffer_ports -inputs -outputs
 
-# Repair slew, capacitance and fanout
-estimate_parasitics -placement
-repair_design
-
 # Let new cells that stand in the corner join its group, since the legalizer keeps other cells out of it
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $group addInst $inst
+proc join_corner {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+            }
         }
     }
 }
+
+# Repair slew, capacitance and fanout, and cut the hops between partitions into repeater chains
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+join_corner
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+join_corner
 
 # Legalize
 detailed_placement
@@ -46,11 +54,25 @@ check_placement -verbose
 global_connect
 
 # Report placement timing at the slow corner
+set block [ord::get_db_block]
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 puts "Setup violations: [sta::endpoint_violation_count max] endpoints"
+
+# Count the SLVT share of the standard cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "SLVT cells: %d of %d (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 \
     > $reports/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/3_place_ends.rpt
@@ -60,7 +82,7 @@ check_setup -verbose > $reports/3_place_check_setup.rpt
 # List the worst endpoints with their logic levels, repair buffers, wire delay and span
 set dbu [$block getDbUnitsPerMicron]
 set out [open $reports/3_place_paths.tsv w]
-puts $out "slack_ps\tstart\tend\tlevels\trepair_buffers\twire_ps\tdistance_um"
+puts $out "slack_ps\tunit\tstart\tend\tlevels\trepair_buffers\twire_ps\tdistance_um"
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set points [get_property $path_end points]
     set levels 0
@@ -97,7 +119,13 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
         lappend places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
     lassign $places x0 y0 x1 y1
-    puts $out [format "%.1f\t%s\t%s\t%d\t%d\t%.1f\t%.1f" [get_property $path_end slack] [get_full_name $first] \
+    set units [lmap pin [list $first $last] {
+        regexp -inline {^[^./$]+(?:\.g_[^.]+)?(?:\.u_[^./$]+)?} [get_full_name $pin]
+    }]
+    if {[lindex $units 0] eq [lindex $units 1]} {
+        set units [lrange $units 0 0]
+    }
+    puts $out [format "%.1f\t%s\t%s\t%s\t%d\t%d\t%.1f\t%.1f" [get_property $path_end slack] [join $units >] [get_full_name $first] \
         [get_full_name $last] [expr {max($levels - 1, 0)}] $buffers $wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
 }
 close $out
@@ -105,3 +133,6 @@ close $out
 # Save the stage
 write_db $::env(RESULTS_DIR)/3_place.odb
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# Route globally to judge the strips, keeping the placed database without guides
+global_route -verbose -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
