@@ -57,6 +57,11 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_ABSTRACT)/age_chan
     $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl flow/scan/swap.tcl $(TOP_COMMON)
 	$(call run_top_stage,place)
 
+# Static IR estimate of the placed grid from the stage's bump list
+$(TOP_DIR)/reports/3_place_ir.rpt: export BUMPS_FILE = $(TOP_DIR)/bumps.toml
+$(TOP_DIR)/reports/3_place_ir.rpt: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/ir.tcl
+	$(call run_top_stage,ir)
+
 # Bump list for the sign-off's power sources
 $(TOP_FLOW)/bumps.toml: $(TOP_DIR)/2_pdn.odb
 	cp $(TOP_DIR)/bumps.toml $@
@@ -66,10 +71,11 @@ runs/age_top_placed.png: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/image.tcl
 	set -o pipefail; DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ CHANNEL_LEF=$(TOP_ABSTRACT)/age_channel.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/image.log
 
-.PHONY: age_top_abstract age_top_floorplan age_top_pdn age_top_place age_top_bumps age_top_picture
+.PHONY: age_top_abstract age_top_floorplan age_top_pdn age_top_place age_top_ir age_top_bumps age_top_picture
 age_top_abstract: $(TOP_ABSTRACT)/age_channel.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/age_channel_$(corner).lib)
 age_top_floorplan: $(TOP_DIR)/1_floorplan.odb
 age_top_pdn: $(TOP_DIR)/2_pdn.odb
 age_top_place: $(TOP_DIR)/3_place.odb
+age_top_ir: $(TOP_DIR)/reports/3_place_ir.rpt
 age_top_bumps: $(TOP_FLOW)/bumps.toml
 age_top_picture: runs/age_top_placed.png
