@@ -31,10 +31,13 @@ age_top.TAPCELL_DISTANCE = 25
 age_top.BUMP_PITCH = 40
 age_top.BUMP_OFFSET = 10
 age_top.BUMP_PAD = 16
-age_top.PDN_M5_PITCH = 5.4
+# The landing and completion port buffers fill the bottom rows of the corner. With M5 at 5.4 um, M8 pairs
+# every 20 um and no VSS bump row along the south edge, their rails dropped 2.3 % on VDD and 3.9 % on VSS.
+age_top.PDN_M5_PITCH = 2.7
 age_top.PDN_M6_PITCH = 5.4
 age_top.PDN_M7_PITCH = 5.4
-age_top.PDN_M8_PITCH = 20
+age_top.PDN_M8_PITCH = 8
+age_top.PDN_M8_WIDTH = 2.0
 age_top.PDN_MACRO_M5_PITCH = 2.16
 
 # Placement; signals route up to M7, and M8 and M9 carry only power

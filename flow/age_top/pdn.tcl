@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
-set core_y [expr {[$core yMin] / double($dbu)}]
 
 # Connect supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -24,12 +23,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN
 # Lay M7 straps over everything, across the partitions' M6 straps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 1.0
 
-# Lay the M8 mesh with a VDD strap under each VDD bump row (y = 10 + 40 j)
+# Lay the M8 mesh, ground first along the south edge, where the port buffers stand in one row
 set bump_pitch $::env(BUMP_PITCH)
 set bump_offset $::env(BUMP_OFFSET)
 set m8_pitch $::env(PDN_M8_PITCH)
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch \
-    -offset [expr {$bump_offset - $core_y}] -starts_with POWER
+set m8_width $::env(PDN_M8_WIDTH)
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
+    -offset [expr {$m8_width / 2}] -starts_with GROUND
 
 # Lay M9 pairs under the bump columns, VDD pads at x = 10 + 40 i and VSS pads 20 um further east
 set pair 4.0
@@ -81,7 +81,10 @@ foreach obstruction [$block getObstructions] {
 set half [expr {$::env(BUMP_PAD) / 2.0}]
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
-foreach {net first} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch / 2}]] {
+
+# Stagger the rails so that VSS has the row along the south edge and VDD the column along the west edge
+set far [expr {$bump_offset + $bump_pitch / 2}]
+foreach {net first_x first_y} [list VDD $bump_offset $far VSS $far $bump_offset] {
     set wires {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach shape [$swire getWires] {
@@ -90,8 +93,8 @@ foreach {net first} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch
                 [expr {[$shape yMin] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
         }
     }
-    for {set y $first} {$y + $half <= $die_h} {set y [expr {$y + $bump_pitch}]} {
-        for {set x $first} {$x + $half <= $die_w} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first_y} {$y + $half <= $die_h} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $first_x} {$x + $half <= $die_w} {set x [expr {$x + $bump_pitch}]} {
             if {$x - $half < 0 || $y - $half < 0} continue
             if {$x + $half > $notch_x && $y + $half > $notch_y} continue
             set fed 0
@@ -114,9 +117,9 @@ foreach {net first} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch
 }
 set out [open $::env(RESULTS_DIR)/bumps.toml w]
 puts $out "# Flip-chip bumps of the top as feed points on the M9 straps under each pad"
-puts $out [format "# %d VDD bumps at (%g + %g i, %g + %g j) and %d VSS bumps %g um further east and north, %g um pads" \
-    [dict get $bumps VDD] $bump_offset $bump_pitch $bump_offset $bump_pitch [dict get $bumps VSS] \
-    [expr {$bump_pitch / 2}] $::env(BUMP_PAD)]
+puts $out [format "# %d VDD bumps at (%g + %g i, %g + %g j) and %d VSS bumps at (%g + %g i, %g + %g j), %g um pads" \
+    [dict get $bumps VDD] $bump_offset $bump_pitch $far $bump_pitch \
+    [dict get $bumps VSS] $far $bump_pitch $bump_offset $bump_pitch $::env(BUMP_PAD)]
 puts $out "\[power\]"
 foreach net {VDD VSS} {
     puts $out "sources.$net = \[\n  [join [dict get $points $net] ",\n  "],\n\]"
