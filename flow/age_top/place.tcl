@@ -136,3 +136,10 @@ write_def $::env(RESULTS_DIR)/3_place.def
 
 # Route globally to judge the strips, keeping the placed database without guides
 global_route -verbose -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
+
+# Report setup on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+puts "Setup violations on global routes: [sta::endpoint_violation_count max] endpoints"
+report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/3_place_grt_setup.rpt
