@@ -66,6 +66,27 @@ age_channel.PDN_OFFSET = 1.0
 # Placement
 age_channel.PLACE_DENSITY = 0.62
 
+# Clock tree
+# Fast corner, FF 0.77 V 0 C, for hold repair; the memories keep their one view
+age_channel.FAST_LIB_FILES = $(foreach flavour,$(FLAVOURS),\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_FF_nldm_2[12]*.lib*)) \
+  $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+age_channel.DONT_USE = *x1p*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* SDFL*
+age_channel.CTS_WIRE_LAYER = M5
+age_channel.CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+age_channel.CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+age_channel.CTS_MAX_SKEW = 40
+# Tree levels between a memory's clock pin and the leaf net of its nearest register
+age_channel.MEMORY_CLOCK_LEVELS = 3
+age_channel.MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+age_channel.SETUP_MARGIN = 15
+age_channel.HOLD_MARGIN = 10
+age_channel.HOLD_BUFFER_PERCENT = 10
+
+# Routing
+age_channel.ROUTE_CORES = 8
+age_channel.RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # ---------------------------------------------------------------------------------------------
 # age_top
 # ---------------------------------------------------------------------------------------------

@@ -59,3 +59,17 @@ age_channel_pdn: $(CHANNEL_DIR)/2_pdn.odb
 age_channel_place: $(CHANNEL_DIR)/3_place.odb
 age_channel_check: $(CHANNEL_DIR)/check_floorplan.log
 age_channel_picture: runs/age_channel_placed.png
+
+# Clock tree, memory clocks, repair at both corners
+$(CHANNEL_DIR)/4_cts.odb: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_SDC) $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_COMMON)
+	$(call run_stage,cts)
+
+.PHONY: age_channel_cts
+age_channel_cts: $(CHANNEL_DIR)/4_cts.odb
+
+# Global route, repair, detailed route
+$(CHANNEL_DIR)/5_route.odb: $(CHANNEL_DIR)/4_cts.odb $(CHANNEL_SDC) $(CHANNEL_FLOW)/route.tcl $(CHANNEL_COMMON)
+	$(call run_stage,route)
+
+.PHONY: age_channel_route
+age_channel_route: $(CHANNEL_DIR)/5_route.odb
