@@ -12,7 +12,7 @@ include tools/sim.mk
 LEVELS := age_channel age_top
 CI_DIR := build/ci
 
-.PHONY: help ci bench mutants early signoff
+.PHONY: help ci bench mutants early eq-placed signoff
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
@@ -39,4 +39,8 @@ early: age_channel_place synth-top
 	signoff run signoff/age_channel.toml --early $(CHANNEL_DIR)/3_place.def --out $(CI_DIR)/early-age_channel
 	signoff run signoff/age_top.toml --early $(TOP_SYNTH_DIR)/age_top.v --out $(CI_DIR)/early-age_top
 
-ci: bench age_channel_place age_channel_check eq-channel early
+# Prove the placed partition, scan stitched, equal to its RTL
+eq-placed: age_channel_place
+	$(MAKE) eq-channel EQ_NETLIST=$(CHANNEL_DIR)/3_place.v
+
+ci: bench mutants age_channel_place age_channel_check eq-placed early
