@@ -18,7 +18,8 @@ module age_context (
 
   // Entry for the beat entering each pair buffer
   output logic [3:0][41:0] entry_base,
-  output logic [3:0][38:0] entry_shifted,
+  output logic [3:0][4:0]  entry_shift,
+  output logic [3:0][7:0]  entry_step,
 
   // Write as done to the table
   output logic             table_write,
@@ -26,7 +27,8 @@ module age_context (
 );
 
   logic [3:0][41:0] held_base;
-  logic [3:0][38:0] held_shifted;
+  logic [3:0][4:0]  held_shift;
+  logic [3:0][7:0]  held_step;
   logic [3:0]       returned;
 
   logic [1:0]       turn;
@@ -39,7 +41,7 @@ module age_context (
   logic [1:0][7:0]  return_step;
   logic [1:0][63:0] copy_data;
   logic [1:0][41:0] copy_base;
-  logic [1:0][38:0] copy_shifted;
+  logic [1:0][4:0]  copy_shift;
   logic             pending_valid;
   logic [63:0]      pending_data;
   logic [2:0]       pending_wait;
@@ -95,10 +97,9 @@ module age_context (
       .read_data    (copy_data[k])
     );
 
-    // Shift the step as the entry arrives
-    // The low six bits are cut, so a step_shift below 6 still gives a 64-byte aligned address.
+    // Entry fields, the step shifted only at the landing port
     assign copy_base[k] = copy_data[k][47:6];
-    assign copy_shifted[k] = (39'(return_step[k]) << copy_data[k][62:58]) & ~39'h3f;
+    assign copy_shift[k] = copy_data[k][62:58];
   end
 
   // Read tracking
@@ -128,7 +129,8 @@ module age_context (
     for (int c = 0; c < 4; c++) begin
       returned[c] = return_valid[c/2] && return_second[c/2] == c[0];
       entry_base[c] = returned[c] ? copy_base[c/2] : held_base[c];
-      entry_shifted[c] = returned[c] ? copy_shifted[c/2] : held_shifted[c];
+      entry_shift[c] = returned[c] ? copy_shift[c/2] : held_shift[c];
+      entry_step[c] = returned[c] ? return_step[c/2] : held_step[c];
     end
   end
 
@@ -136,7 +138,8 @@ module age_context (
     for (int c = 0; c < 4; c++) begin
       if (returned[c]) begin
         held_base[c] <= copy_base[c/2];
-        held_shifted[c] <= copy_shifted[c/2];
+        held_shift[c] <= copy_shift[c/2];
+        held_step[c] <= return_step[c/2];
       end
     end
   end

@@ -22,15 +22,18 @@ module age_lane #(
   output logic [7:0]   read_step,
   input  logic         read_grant,
   input  logic [41:0]  entry_base,
-  input  logic [38:0]  entry_shifted,
+  input  logic [4:0]   entry_shift,
+  input  logic [7:0]   entry_step,
 
   // Landing port
   input  logic         port_select,
   output logic         port_next,
   output logic         pair_offer,
   input  logic         pair_grant,
-  output logic [47:0]  pair_sum,
-  output logic [47:0]  pair_carry,
+  output logic [41:0]  pair_base,
+  output logic [4:0]   pair_shift,
+  output logic [7:0]   pair_step,
+  output logic [8:0]   pair_offset,
   output logic [511:0] pair_data,
   output logic [63:0]  pair_strobe,
   input  logic [1:0]   response_count
@@ -60,8 +63,10 @@ module age_lane #(
   logic         hold_valid;
   logic [255:0] hold_data;
   logic         hold_bad;
-  logic [47:0]  hold_sum;
-  logic [47:0]  hold_carry;
+  logic [41:0]  hold_base;
+  logic [4:0]   hold_shift;
+  logic [7:0]   hold_step;
+  logic [8:0]   hold_offset;
   logic         head_pending;
 
   logic [7:0]   outstanding;
@@ -93,7 +98,6 @@ module age_lane #(
   logic         last_valid;
   logic [1:0]   read_level;
   logic         head_needs_read;
-  logic [47:0]  offset;
   logic         head_read;
   logic         first_read;
   logic         second_read;
@@ -111,12 +115,13 @@ module age_lane #(
   assign second_odd_waiting = (!second_valid || second_to_hold) ? first_valid && first_tag[0] : second_odd;
   assign pair_offer = hold_waiting && second_odd_waiting && !outstanding[7];
 
-  // Pair address, kept as sum and carry
-  assign offset = {33'b0, second_tag[9:1], 6'b0};
+  // Pair data and the fields of its address
   assign pair_data = {second_data, hold_data};
   assign pair_strobe = {{32{!second_bad}}, {32{!hold_bad}}};
-  assign pair_sum = hold_sum;
-  assign pair_carry = hold_carry;
+  assign pair_base = hold_base;
+  assign pair_shift = hold_shift;
+  assign pair_step = hold_step;
+  assign pair_offset = hold_offset;
 
   // Stage movement
   // An even beat enters the holding register only once its entry is known.
@@ -269,9 +274,10 @@ module age_lane #(
     if (second_to_hold) begin
       hold_data <= second_data;
       hold_bad <= second_bad;
-      hold_sum <= {entry_base, 6'b0} ^ {9'b0, entry_shifted} ^ offset;
-      hold_carry <= (({entry_base, 6'b0} & {9'b0, entry_shifted}) | ({entry_base, 6'b0} & offset)
-                    | ({9'b0, entry_shifted} & offset)) << 1;
+      hold_base <= entry_base;
+      hold_shift <= entry_shift;
+      hold_step <= entry_step;
+      hold_offset <= second_tag[9:1];
     end
   end
 

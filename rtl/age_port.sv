@@ -7,8 +7,10 @@ module age_port (
   // Pair requests for the next cycle, and this cycle's grants
   input  logic [3:0]        request,
   output logic [3:0]        grant,
-  input  logic [3:0][47:0]  address_sum,
-  input  logic [3:0][47:0]  address_carry,
+  input  logic [3:0][41:0]  address_base,
+  input  logic [3:0][4:0]   address_shift,
+  input  logic [3:0][7:0]   address_step,
+  input  logic [3:0][8:0]   address_offset,
   input  logic [3:0][511:0] data,
   input  logic [3:0][63:0]  strobe,
 
@@ -44,12 +46,35 @@ module age_port (
   logic         data_ready;
   logic         push;
   logic [1:0]   winner;
-  logic [47:0]  picked_sum;
-  logic [47:0]  picked_carry;
-  logic         stage_valid;
-  logic [1:0]   stage_id;
-  logic [47:0]  stage_sum;
-  logic [47:0]  stage_carry;
+  logic [41:0]  picked_base;
+  logic [4:0]   picked_shift;
+  logic [7:0]   picked_step;
+  logic [8:0]   picked_offset;
+  logic         address_advance;
+  logic         entry_valid;
+  logic [1:0]   entry_id;
+  logic [41:0]  entry_base;
+  logic [4:0]   entry_shift;
+  logic [7:0]   entry_step;
+  logic [8:0]   entry_offset;
+  logic         shift_valid;
+  logic [1:0]   shift_id;
+  logic [41:0]  shift_base;
+  logic [41:0]  shift_units;
+  logic [41:0]  shift_offset;
+  logic         save_valid;
+  logic [1:0]   save_id;
+  logic [41:0]  save_sum;
+  logic [41:0]  save_carry;
+  logic         low_valid;
+  logic [1:0]   low_id;
+  logic [20:0]  low_units;
+  logic         low_carry;
+  logic [20:0]  low_high_sum;
+  logic [20:0]  low_high_carry;
+  logic         sum_valid;
+  logic [1:0]   sum_id;
+  logic [41:0]  sum_units;
   logic [511:0] picked_data;
   logic [63:0]  picked_strobe;
 
@@ -85,41 +110,115 @@ module age_port (
     end
   end
 
-  assign push = granted != 4'd0 && data_ready && (!stage_valid || address_ready);
+  assign push = granted != 4'd0 && data_ready && address_ready;
   assign grant = push ? granted : 4'd0;
   assign winner = {granted[3] || granted[2], granted[3] || granted[1]};
 
   // Select the granted pair
   always_comb begin
-    picked_sum = '0;
-    picked_carry = '0;
+    picked_base = '0;
+    picked_shift = '0;
+    picked_step = '0;
+    picked_offset = '0;
     picked_data = '0;
     picked_strobe = '0;
     for (int c = 0; c < 4; c++) begin
-      picked_sum = picked_sum | (address_sum[c] & {48{granted[c]}});
-      picked_carry = picked_carry | (address_carry[c] & {48{granted[c]}});
+      picked_base = picked_base | (address_base[c] & {42{granted[c]}});
+      picked_shift = picked_shift | (address_shift[c] & {5{granted[c]}});
+      picked_step = picked_step | (address_step[c] & {8{granted[c]}});
+      picked_offset = picked_offset | (address_offset[c] & {9{granted[c]}});
       picked_data = picked_data | (data[c] & {512{granted[c]}});
       picked_strobe = picked_strobe | (strobe[c] & {64{granted[c]}});
     end
   end
 
-  // Address stage
-  // The address is summed a cycle after the data leaves, so AW follows its W by a cycle or more.
+  // Sum of two half words and a carry by a parallel prefix, five levels of carry logic
+  function automatic logic [21:0] prefix_add(logic [20:0] left, logic [20:0] right, logic carry);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    logic [20:0] half_sum;
+    half_sum = left ^ right;
+    generate_bits = {left & right, carry};
+    propagate_bits = {left ^ right, 1'b0};
+    for (int span = 1; span < 22; span = span * 2) begin
+      for (int i = 21; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return {generate_bits[21], half_sum ^ generate_bits[20:0]};
+  endfunction
+
+  // Address pipeline, in 64-byte units
+  // Five stages stand between the grant and the address skid, so AW follows its W by five
+  // cycles or more. The stages move together, and only while the skid can take a word.
+  assign address_advance = address_ready;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stage_valid <= 1'b0;
-    end else if (push) begin
-      stage_valid <= 1'b1;
-    end else if (address_ready) begin
-      stage_valid <= 1'b0;
+      entry_valid <= 1'b0;
+      shift_valid <= 1'b0;
+      save_valid <= 1'b0;
+      low_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else if (address_advance) begin
+      entry_valid <= push;
+      shift_valid <= entry_valid;
+      save_valid <= shift_valid;
+      low_valid <= save_valid;
+      sum_valid <= low_valid;
     end
   end
 
+  // Entry fields of the granted pair
   always_ff @(posedge clk) begin
     if (push) begin
-      stage_id <= winner;
-      stage_sum <= picked_sum;
-      stage_carry <= picked_carry;
+      entry_id <= winner;
+      entry_base <= picked_base;
+      entry_shift <= picked_shift;
+      entry_step <= picked_step;
+      entry_offset <= picked_offset;
+    end
+  end
+
+  // Shift the step
+  // The low six bits of the shifted step are cut, so a step_shift below 6 still gives an
+  // aligned address.
+  always_ff @(posedge clk) begin
+    if (address_advance) begin
+      shift_id <= entry_id;
+      shift_base <= entry_base;
+      shift_units <= (42'(entry_step) << entry_shift) >> 6;
+      shift_offset <= 42'(entry_offset);
+    end
+  end
+
+  // Save base, step and offset as sum and carry
+  always_ff @(posedge clk) begin
+    if (address_advance) begin
+      save_id <= shift_id;
+      save_sum <= shift_base ^ shift_units ^ shift_offset;
+      save_carry <= ((shift_base & shift_units) | (shift_base & shift_offset)
+                    | (shift_units & shift_offset)) << 1;
+    end
+  end
+
+  // Add the low half, keep its carry
+  always_ff @(posedge clk) begin
+    if (address_advance) begin
+      low_id <= save_id;
+      {low_carry, low_units} <= prefix_add(save_sum[20:0], save_carry[20:0], 1'b0);
+      low_high_sum <= save_sum[41:21];
+      low_high_carry <= save_carry[41:21];
+    end
+  end
+
+  // Add the high half with the carry
+  always_ff @(posedge clk) begin
+    if (address_advance) begin
+      sum_id <= low_id;
+      sum_units[20:0] <= low_units;
+      sum_units[41:21] <= 21'(prefix_add(low_high_sum, low_high_carry, low_carry));
     end
   end
 
@@ -127,9 +226,9 @@ module age_port (
   age_skid #(.WIDTH(50)) u_address (
     .clk       (clk),
     .reset_n   (reset_n),
-    .in_valid  (stage_valid),
+    .in_valid  (sum_valid),
     .in_ready  (address_ready),
-    .in_data   ({stage_id, stage_sum + stage_carry}),
+    .in_data   ({sum_id, sum_units, 6'd0}),
     .out_valid (awvalid),
     .out_ready (awready),
     .out_data  ({awid, awaddr})

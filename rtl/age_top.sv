@@ -145,7 +145,8 @@ module age_top (
   logic [3:0][7:0]   read_step;
   logic [3:0]        read_grant;
   logic [3:0][41:0]  entry_base;
-  logic [3:0][38:0]  entry_shifted;
+  logic [3:0][4:0]   entry_shift;
+  logic [3:0][7:0]   entry_step;
 
   // Scan outputs until the chains are stitched
   assign scan_out = 8'd0;
@@ -313,7 +314,8 @@ module age_top (
     .read_step     (read_step),
     .read_grant    (read_grant),
     .entry_base    (entry_base),
-    .entry_shifted (entry_shifted),
+    .entry_shift   (entry_shift),
+    .entry_step    (entry_step),
     .table_write   (table_write),
     .table_index   (table_index)
   );
@@ -337,7 +339,8 @@ module age_top (
     .read_step       (read_step),
     .read_grant      (read_grant),
     .entry_base      (entry_base),
-    .entry_shifted   (entry_shifted),
+    .entry_shift     (entry_shift),
+    .entry_step      (entry_step),
     .map_write_valid (map_write_valid),
     .map_write_data  (map_write_data),
     .awvalid         ({lnd1_awvalid, lnd0_awvalid}),

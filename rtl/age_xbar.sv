@@ -22,7 +22,8 @@ module age_xbar (
   output logic [3:0][7:0]   read_step,
   input  logic [3:0]        read_grant,
   input  logic [3:0][41:0]  entry_base,
-  input  logic [3:0][38:0]  entry_shifted,
+  input  logic [3:0][4:0]   entry_shift,
+  input  logic [3:0][7:0]   entry_step,
 
   // Port map write
   input  logic              map_write_valid,
@@ -53,8 +54,10 @@ module age_xbar (
   logic [3:0]        port_next;
   logic [3:0]        pair_offer;
   logic [3:0]        pair_grant;
-  logic [3:0][47:0]  pair_sum;
-  logic [3:0][47:0]  pair_carry;
+  logic [3:0][41:0]  pair_base;
+  logic [3:0][4:0]   pair_shift;
+  logic [3:0][7:0]   pair_step;
+  logic [3:0][8:0]   pair_offset;
   logic [3:0][511:0] pair_data;
   logic [3:0][63:0]  pair_strobe;
   logic [1:0][3:0]   port_request;
@@ -93,13 +96,16 @@ module age_xbar (
       .read_step      (read_step[c]),
       .read_grant     (read_grant[c]),
       .entry_base     (entry_base[c]),
-      .entry_shifted  (entry_shifted[c]),
+      .entry_shift    (entry_shift[c]),
+      .entry_step     (entry_step[c]),
       .port_select    (port_map[c]),
       .port_next       (port_next[c]),
       .pair_offer      (pair_offer[c]),
       .pair_grant     (pair_grant[c]),
-      .pair_sum       (pair_sum[c]),
-      .pair_carry     (pair_carry[c]),
+      .pair_base      (pair_base[c]),
+      .pair_shift     (pair_shift[c]),
+      .pair_step      (pair_step[c]),
+      .pair_offset    (pair_offset[c]),
       .pair_data      (pair_data[c]),
       .pair_strobe    (pair_strobe[c]),
       .response_count (response_count[c])
@@ -122,8 +128,10 @@ module age_xbar (
       .reset_n          (reset_n),
       .request          (port_request[p]),
       .grant            (port_grant[p]),
-      .address_sum      (pair_sum),
-      .address_carry    (pair_carry),
+      .address_base     (pair_base),
+      .address_shift    (pair_shift),
+      .address_step     (pair_step),
+      .address_offset   (pair_offset),
       .data             (pair_data),
       .strobe           (pair_strobe),
       .awvalid          (awvalid[p]),
