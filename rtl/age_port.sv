@@ -42,8 +42,9 @@ module age_port (
   logic [3:0]   masked;
   logic [3:0]   pick;
   logic [3:0]   granted;
-  logic         address_ready;
-  logic         data_ready;
+  logic         address_next_ready;
+  logic         data_next_ready;
+  logic         room;
   logic         push;
   logic [1:0]   winner;
   logic [41:0]  picked_base;
@@ -85,15 +86,17 @@ module age_port (
   assign wlast = 1'b1;
 
   // Round robin a cycle ahead, channels after the last pick first
-  // A pick is a grant only if both skids can take the pair in its cycle, else the channel asks again.
+  // A channel is picked only when both skids will have room in the next cycle, so every pick is
+  // a grant and the lanes see their grant straight from a register.
   assign masked = request & after_last;
+  assign room = data_next_ready && address_next_ready;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       if (masked != 4'd0) begin
-        pick[c] = masked[c] && (masked & ((4'd1 << c) - 4'd1)) == 4'd0;
+        pick[c] = room && masked[c] && (masked & ((4'd1 << c) - 4'd1)) == 4'd0;
       end else begin
-        pick[c] = request[c] && (request & ((4'd1 << c) - 4'd1)) == 4'd0;
+        pick[c] = room && request[c] && (request & ((4'd1 << c) - 4'd1)) == 4'd0;
       end
     end
   end
@@ -104,14 +107,14 @@ module age_port (
       after_last <= 4'b1111;
     end else begin
       granted <= pick;
-      if (request != 4'd0) begin
+      if (request != 4'd0 && room) begin
         after_last <= {pick[2] || pick[1] || pick[0], pick[1] || pick[0], pick[0], 1'b0};
       end
     end
   end
 
-  assign push = granted != 4'd0 && data_ready && address_ready;
-  assign grant = push ? granted : 4'd0;
+  assign push = granted != 4'd0;
+  assign grant = granted;
   assign winner = {granted[3] || granted[2], granted[3] || granted[1]};
 
   // Select the granted pair
@@ -152,7 +155,14 @@ module age_port (
   // Address pipeline, in 64-byte units
   // Five stages stand between the grant and the address skid, so AW follows its W by five
   // cycles or more. The stages move together, and only while the skid can take a word.
-  assign address_advance = address_ready;
+  // A copy of the skid's ready drives the stage enables.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      address_advance <= 1'b1;
+    end else begin
+      address_advance <= address_next_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -227,7 +237,8 @@ module age_port (
     .clk       (clk),
     .reset_n   (reset_n),
     .in_valid  (sum_valid),
-    .in_ready  (address_ready),
+    .in_ready  (),
+    .next_ready (address_next_ready),
     .in_data   ({sum_id, sum_units, 6'd0}),
     .out_valid (awvalid),
     .out_ready (awready),
@@ -238,7 +249,8 @@ module age_port (
     .clk       (clk),
     .reset_n   (reset_n),
     .in_valid  (push),
-    .in_ready  (data_ready),
+    .in_ready  (),
+    .next_ready (data_next_ready),
     .in_data   ({picked_strobe, picked_data}),
     .out_valid (wvalid),
     .out_ready (wready),

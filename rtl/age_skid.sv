@@ -8,6 +8,7 @@ module age_skid #(
 
   input  logic             in_valid,
   output logic             in_ready,
+  output logic             next_ready,
   input  logic [WIDTH-1:0] in_data,
 
   output logic             out_valid,
@@ -20,8 +21,9 @@ module age_skid #(
   logic             out_free;
   logic             accept;
 
-  // Ready from a register only
+  // Ready from a register only, and as it will be in the next cycle
   assign in_ready = !spare_valid;
+  assign next_ready = out_free || (!spare_valid && !in_valid);
   assign accept = in_valid && !spare_valid;
   assign out_free = !out_valid || out_ready;
 

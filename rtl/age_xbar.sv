@@ -66,6 +66,7 @@ module age_xbar (
   logic [1:0][1:0]   response_channel;
   logic [1:0]        response_error;
   logic [3:0][1:0]   response_count;
+  logic [3:0][1:0]   returned_count;
   logic [3:0]        response_done;
   logic [3:0]        response_failed;
 
@@ -108,7 +109,7 @@ module age_xbar (
       .pair_offset    (pair_offset[c]),
       .pair_data      (pair_data[c]),
       .pair_strobe    (pair_strobe[c]),
-      .response_count (response_count[c])
+      .response_count (returned_count[c])
     );
   end
 
@@ -167,14 +168,16 @@ module age_xbar (
     end
   end
 
-  // Landing-done pulses
+  // Landing-done pulses, and the counts that the lanes take off their writes outstanding
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lnd_done <= 4'd0;
       lnd_error <= 4'd0;
+      returned_count <= '0;
     end else begin
       lnd_done <= response_done;
       lnd_error <= response_failed;
+      returned_count <= response_count;
     end
   end
 
