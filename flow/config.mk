@@ -72,6 +72,7 @@ age_channel.FAST_LIB_FILES = $(foreach flavour,$(FLAVOURS),\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_FF_nldm_2[12]*.lib*)) \
   $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 age_channel.DONT_USE = *x1p*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* SDFL*
+age_channel.PORT_BUFFER = BUFx2_ASAP7_75t_R
 age_channel.CTS_WIRE_LAYER = M5
 age_channel.CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 age_channel.CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -86,6 +87,19 @@ age_channel.HOLD_BUFFER_PERCENT = 10
 # Routing
 age_channel.ROUTE_CORES = 8
 age_channel.RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Timing ECO on the routed partition
+age_channel.ECO_SETUP_MARGIN = 15
+age_channel.ECO_HOLD_MARGIN = 10
+age_channel.ECO_SLEW_MARGIN = 10
+age_channel.ECO_CAP_MARGIN = 10
+
+# Finish
+age_channel.FILL_CELLS = $(foreach flavour,$(FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+age_channel.GDS_FILES = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The kit's memories come without layout
+age_channel.GDS_ALLOW_EMPTY = fake.*
+age_channel.HOLD_BUFFER_NAMES = hold*
 
 # ---------------------------------------------------------------------------------------------
 # age_top

@@ -15,6 +15,10 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 read_constraints
 set_dont_use $::env(DONT_USE)
 
+# Put a buffer between each switching port and its logic
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+detailed_placement
+
 # Estimate clock wires on M5, whose resistance is a third of the platform's clock value
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 

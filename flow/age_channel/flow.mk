@@ -73,3 +73,45 @@ $(CHANNEL_DIR)/5_route.odb: $(CHANNEL_DIR)/4_cts.odb $(CHANNEL_SDC) $(CHANNEL_FL
 
 .PHONY: age_channel_route
 age_channel_route: $(CHANNEL_DIR)/5_route.odb
+
+# Timing ECO on the routed database
+$(CHANNEL_DIR)/6_eco.odb: $(CHANNEL_DIR)/5_route.odb $(CHANNEL_SDC) $(CHANNEL_FLOW)/eco.tcl $(CHANNEL_COMMON)
+	$(call run_stage,eco)
+
+.PHONY: age_channel_eco
+age_channel_eco: $(CHANNEL_DIR)/6_eco.odb
+
+# Fill, final database, DEF and netlist
+$(CHANNEL_DIR)/final.odb: $(CHANNEL_DIR)/6_eco.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
+	$(call run_stage,finish)
+$(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.v: $(CHANNEL_DIR)/final.odb
+	test -f $@
+
+# Merge the kit's cell layouts into the final DEF; the layer file's LEF paths count from the DEF's folder
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(CHANNEL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(CHANNEL_DIR)
+	set -o pipefail; GDS_ALLOW_EMPTY='$(age_channel.GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=age_channel \
+	  -rd in_def=$(CHANNEL_DIR)/final.def -rd in_files="$(age_channel.GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(CHANNEL_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHANNEL_DIR)/gds.log
+	mv $(@:.gds=.partial.gds) $@
+
+# Picture of the routed partition
+runs/age_channel_routed.png: $(CHANNEL_DIR)/final.def $(CHANNEL_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -gui -no_splash $(CHANNEL_FLOW)/picture.tcl
+	convert $@ -resize 480x -colors 16 $@
+
+# Targets that sign-off doesn't measure: insertion delay and skew, hold buffer area, SLVT share
+CHANNEL_TARGETS = clock_tree hold_buffers slvt
+$(CHANNEL_TARGETS:%=$(CHANNEL_DIR)/check_%.log): $(CHANNEL_DIR)/check_%.log: $(CHANNEL_DIR)/final.def scripts/check_%.tcl
+	set -o pipefail; openroad -exit -no_splash scripts/check_$*.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+$(CHANNEL_TARGETS:%=$(CHANNEL_DIR)/check_%.log): export DEF_FILE = $(CHANNEL_DIR)/final.def
+$(CHANNEL_TARGETS:%=$(CHANNEL_DIR)/check_%.log): export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+
+.PHONY: age_channel_finish age_channel_gds age_channel_targets
+age_channel_finish: $(CHANNEL_DIR)/final.odb
+age_channel_gds: $(CHANNEL_DIR)/final.gds runs/age_channel_routed.png
+age_channel_targets: $(CHANNEL_TARGETS:%=$(CHANNEL_DIR)/check_%.log)

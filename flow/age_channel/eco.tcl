@@ -1,0 +1,64 @@
+# Channel partition timing ECO
+
+source $::env(FLOW_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+
+# Read both corners and the routed partition
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+
+# Estimate once before the constraints, whose port delays time the tree as they are read
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Time the extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set_dont_use $::env(DONT_USE)
+
+# Report what is left: setup, hold, slew and load
+proc report_left {stage} {
+  puts "eco: $stage"
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_left "before"
+
+# Repair slew, load, setup and hold inside an incremental route
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
+
+# Route the changed nets in detail
+set_thread_count $::env(ROUTE_CORES)
+detailed_route -output_drc $::env(RESULTS_DIR)/6_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set_thread_count $::env(NUM_CORES)
+check_antennas -report_file $::env(RESULTS_DIR)/6_eco_antenna.rpt
+
+# Save before extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/6_eco.odb
+write_def $::env(RESULTS_DIR)/6_eco.def
+
+# Report the repaired partition on new extraction
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_left "after"
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_design_area
