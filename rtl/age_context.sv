@@ -26,6 +26,14 @@ module age_context (
   output logic [7:0]       table_index
 );
 
+  logic             write_go;
+  logic [7:0]       pending_index;
+  logic [1:0]       issue_read;
+  logic [1:0][7:0]  issue_address;
+  logic [1:0]       issue_second;
+  logic [1:0][7:0]  issue_step;
+  logic [63:0]      issue_data;
+
   logic [3:0][41:0] held_base;
   logic [3:0][4:0]  held_shift;
   logic [3:0][7:0]  held_step;
@@ -49,21 +57,21 @@ module age_context (
   // Hold a write until both copies are free of reads
   // A write goes first only after eight cycles, or when the next write arrives, because each
   // read it displaces can cost its channel a beat.
-  assign table_write = pending_valid && (read_request == 4'd0 || pending_wait == 3'd7 || write_valid);
+  assign write_go = pending_valid && (read_request == 4'd0 || pending_wait == 3'd7 || write_valid);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
     end else if (write_valid) begin
       pending_valid <= 1'b1;
-    end else if (table_write) begin
+    end else if (write_go) begin
       pending_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      table_index <= write_index;
+      pending_index <= write_index;
       pending_data <= write_data;
       pending_wait <= 3'd0;
     end else if (pending_valid) begin
@@ -78,11 +86,34 @@ module age_context (
       first_wins[k] = read_request[2*k] && (!read_request[2*k+1]
                       || (read_urgent[2*k] && !read_urgent[2*k+1])
                       || (read_urgent[2*k] == read_urgent[2*k+1] && !turn[k]));
-      read_grant[2*k] = !table_write && first_wins[k];
-      read_grant[2*k+1] = !table_write && read_request[2*k+1] && !first_wins[k];
-      copy_read[k] = !table_write && (read_request[2*k] || read_request[2*k+1]);
-      copy_address[k] = table_write ? table_index : (first_wins[k] ? read_context[2*k] : read_context[2*k+1]);
+      read_grant[2*k] = !write_go && first_wins[k];
+      read_grant[2*k+1] = !write_go && read_request[2*k+1] && !first_wins[k];
+      copy_read[k] = !write_go && (read_request[2*k] || read_request[2*k+1]);
+      copy_address[k] = write_go ? pending_index : (first_wins[k] ? read_context[2*k] : read_context[2*k+1]);
       copy_step[k] = first_wins[k] ? read_step[2*k] : read_step[2*k+1];
+    end
+  end
+
+  // Register the decision, so the copies see it from flops a cycle later
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      table_write <= 1'b0;
+      issue_read <= 2'b00;
+    end else begin
+      table_write <= write_go;
+      issue_read <= copy_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_go) begin
+      table_index <= pending_index;
+      issue_data <= pending_data;
+    end
+    for (int k = 0; k < 2; k++) begin
+      issue_address[k] <= copy_address[k];
+      issue_second[k] <= !first_wins[k];
+      issue_step[k] <= copy_step[k];
     end
   end
 
@@ -90,10 +121,10 @@ module age_context (
   for (genvar k = 0; k < 2; k++) begin : g_copy
     age_ram_256x64 u_table (
       .clk          (clk),
-      .enable       (pending_valid || read_request[2*k] || read_request[2*k+1]),
+      .enable       (table_write || issue_read[k]),
       .write_enable (table_write),
-      .address      (copy_address[k]),
-      .write_data   (pending_data),
+      .address      (issue_address[k]),
+      .write_data   (issue_data),
       .read_data    (copy_data[k])
     );
 
@@ -109,7 +140,7 @@ module age_context (
       return_valid <= 2'b00;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        return_valid[k] <= copy_read[k];
+        return_valid[k] <= issue_read[k];
         if (copy_read[k]) begin
           turn[k] <= first_wins[k];
         end
@@ -119,8 +150,8 @@ module age_context (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      return_second[k] <= !first_wins[k];
-      return_step[k] <= copy_step[k];
+      return_second[k] <= issue_second[k];
+      return_step[k] <= issue_step[k];
     end
   end
 

@@ -93,6 +93,13 @@ module age_lane #(
   logic         head_read_allowed;
   logic         probe_valid;
   logic         probe_hit;
+  logic         probe_miss;
+  logic         head_match;
+  logic         head_match_next;
+  logic         head_load;
+  logic [15:0]  incoming_tag;
+  logic         last_valid_next;
+  logic         second_wait;
   logic [7:0]   last_context;
   logic [7:0]   last_step;
   logic         last_valid;
@@ -124,8 +131,9 @@ module age_lane #(
   assign pair_offset = hold_offset;
 
   // Stage movement
-  // An even beat enters the holding register only once its entry is known.
-  assign second_to_hold = second_even && !second_pending && !hold_valid;
+  // An even beat enters the holding register only once its entry is known, which is two cycles
+  // after its read was granted.
+  assign second_to_hold = second_even && !second_pending && !second_wait && !hold_valid;
   assign second_free = !second_valid || second_to_hold || pair_grant;
   assign first_to_second = first_valid && second_free;
   assign first_free = !first_valid || first_to_second;
@@ -136,7 +144,8 @@ module age_lane #(
   // The head takes the table only when no older even beat still waits for the held entry.
   assign head_read_allowed = !first_even && (!second_even || second_to_hold);
   assign probe_valid = head_even && head_read_allowed;
-  assign probe_hit = last_valid && last_context == head_tag[25:18] && last_step == head_tag[17:10];
+  assign probe_hit = last_valid && head_match;
+  assign probe_miss = probe_valid && !probe_hit;
   assign head_needs_read = head_even && (!probe_hit || head_pending);
 
   always_comb begin
@@ -161,20 +170,56 @@ module age_lane #(
 
   // Entry last asked for, dropped on a write to it
   // A miss is read after any write of its own cycle, because writes go first, so it stays valid.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      last_valid <= 1'b0;
-    end else if (probe_valid && !probe_hit) begin
-      last_valid <= 1'b1;
+  always_comb begin
+    if (probe_miss) begin
+      last_valid_next = 1'b1;
     end else if (write_valid && write_index == last_context) begin
-      last_valid <= 1'b0;
+      last_valid_next = 1'b0;
+    end else begin
+      last_valid_next = last_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (probe_valid && !probe_hit) begin
+    if (!reset_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= last_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_miss) begin
       last_context <= head_tag[25:18];
       last_step <= head_tag[17:10];
+    end
+  end
+
+  // Compare the next head's context and step with the next entry asked for
+  // The probe is done a cycle early, so the table request of the head comes from registers.
+  assign head_load = !head_valid || head_to_first;
+  assign incoming_tag = spare_valid ? spare_tag[25:10] : lnd_tag[25:10];
+
+  always_comb begin
+    if (head_load && probe_miss) begin
+      head_match_next = incoming_tag == head_tag[25:10];
+    end else if (head_load) begin
+      head_match_next = incoming_tag == {last_context, last_step};
+    end else begin
+      head_match_next = probe_miss || head_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_match <= head_match_next;
+  end
+
+  // Hold an even beat for two cycles after its read
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_wait <= 1'b0;
+    end else begin
+      second_wait <= second_read || (first_read && first_to_second);
     end
   end
 
