@@ -19,6 +19,7 @@ module age_sideband #(
   // Delay of the top's numbering token
   localparam int NUMBERING_DELAY = 7;
 
+  token_t received;
   token_t incoming;
   token_t passing;
   token_t pending_token;
@@ -36,7 +37,25 @@ module age_sideband #(
   logic insert;
   logic numbering_due;
 
-  assign incoming = token_t'(sb_in);
+  // Input register
+  // Every node registers sb_in before any decode, so the wire from the previous node has
+  // almost a whole cycle and a token takes two cycles per node.
+  assign received = token_t'(sb_in);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      incoming.valid <= 1'b0;
+    end else begin
+      incoming.valid <= received.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    incoming.destination <= received.destination;
+    incoming.source <= received.source;
+    incoming.kind <= received.kind;
+    incoming.payload <= received.payload;
+  end
 
   // Learn the node number
   // A channel learns its number from the numbering token, which the top sends once after reset
@@ -81,7 +100,7 @@ module age_sideband #(
   end
 
   always_ff @(posedge clk) begin
-    take_token <= sb_in;
+    take_token <= incoming;
   end
 
   // Build the numbering token
@@ -129,6 +148,8 @@ module age_sideband #(
   end
 
   // Inject at most once in five cycles
+  // With ten ring registers the full slots reaching a node come from the four others at most,
+  // at four in any five cycles, so every node still finds an empty slot in five.
   assign numbering_due = numbering_pending && numbering_wait == 3'd0;
   assign insert = slot_free && holdoff == 3'd0
                   && (numbering_due || (pending_valid && !numbering_pending));
