@@ -97,7 +97,8 @@ module age_lane #(
   logic         head_match;
   logic         head_match_next;
   logic         head_load;
-  logic [15:0]  incoming_tag;
+  logic         incoming_on_head;
+  logic         incoming_on_last;
   logic         last_valid_next;
   logic         second_wait;
   logic [7:0]   last_context;
@@ -198,13 +199,16 @@ module age_lane #(
   // Compare the next head's context and step with the next entry asked for
   // The probe is done a cycle early, so the table request of the head comes from registers.
   assign head_load = !head_valid || head_to_first;
-  assign incoming_tag = spare_valid ? spare_tag[25:10] : lnd_tag[25:10];
+  assign incoming_on_head = spare_valid ? spare_tag[25:10] == head_tag[25:10]
+                                         : lnd_tag[25:10] == head_tag[25:10];
+  assign incoming_on_last = spare_valid ? spare_tag[25:10] == {last_context, last_step}
+                                         : lnd_tag[25:10] == {last_context, last_step};
 
   always_comb begin
     if (head_load && probe_miss) begin
-      head_match_next = incoming_tag == head_tag[25:10];
+      head_match_next = incoming_on_head;
     end else if (head_load) begin
-      head_match_next = incoming_tag == {last_context, last_step};
+      head_match_next = incoming_on_last;
     end else begin
       head_match_next = probe_miss || head_match;
     end

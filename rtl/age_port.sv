@@ -51,7 +51,7 @@ module age_port (
   logic [4:0]   picked_shift;
   logic [7:0]   picked_step;
   logic [8:0]   picked_offset;
-  logic         address_advance;
+  logic [4:0]   address_advance;
   logic         entry_valid;
   logic [1:0]   entry_id;
   logic [41:0]  entry_base;
@@ -155,12 +155,12 @@ module age_port (
   // Address pipeline, in 64-byte units
   // Five stages stand between the grant and the address skid, so AW follows its W by five
   // cycles or more. The stages move together, and only while the skid can take a word.
-  // A copy of the skid's ready drives the stage enables.
+  // Copies of the skid's ready drive the stage enables, one for each stage.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      address_advance <= 1'b1;
+      address_advance <= '1;
     end else begin
-      address_advance <= address_next_ready;
+      address_advance <= {5{address_next_ready}};
     end
   end
 
@@ -171,7 +171,7 @@ module age_port (
       save_valid <= 1'b0;
       low_valid <= 1'b0;
       sum_valid <= 1'b0;
-    end else if (address_advance) begin
+    end else if (address_advance[0]) begin
       entry_valid <= push;
       shift_valid <= entry_valid;
       save_valid <= shift_valid;
@@ -195,7 +195,7 @@ module age_port (
   // The low six bits of the shifted step are cut, so a step_shift below 6 still gives an
   // aligned address.
   always_ff @(posedge clk) begin
-    if (address_advance) begin
+    if (address_advance[1]) begin
       shift_id <= entry_id;
       shift_base <= entry_base;
       shift_units <= (42'(entry_step) << entry_shift) >> 6;
@@ -205,7 +205,7 @@ module age_port (
 
   // Save base, step and offset as sum and carry
   always_ff @(posedge clk) begin
-    if (address_advance) begin
+    if (address_advance[2]) begin
       save_id <= shift_id;
       save_sum <= shift_base ^ shift_units ^ shift_offset;
       save_carry <= ((shift_base & shift_units) | (shift_base & shift_offset)
@@ -215,7 +215,7 @@ module age_port (
 
   // Add the low half, keep its carry
   always_ff @(posedge clk) begin
-    if (address_advance) begin
+    if (address_advance[3]) begin
       low_id <= save_id;
       {low_carry, low_units} <= prefix_add(save_sum[20:0], save_carry[20:0], 1'b0);
       low_high_sum <= save_sum[41:21];
@@ -225,7 +225,7 @@ module age_port (
 
   // Add the high half with the carry
   always_ff @(posedge clk) begin
-    if (address_advance) begin
+    if (address_advance[4]) begin
       sum_id <= low_id;
       sum_units[20:0] <= low_units;
       sum_units[41:21] <= 21'(prefix_add(low_high_sum, low_high_carry, low_carry));
