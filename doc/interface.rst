@@ -79,7 +79,7 @@ sb_out[39:0]               out    Sideband ring, to the next node
 =========================  =====  ===========================================================
 
 Every partition output comes from a register, and every input goes into a register through at
-most the logic of its first stage. The top registers its side of ``lnd_*``, ``lnd_done``,
+most the logic of its first stage (``sb_in`` straight into a flop). The top registers its side of ``lnd_*``, ``lnd_done``,
 ``lnd_error`` and the reset copy. The transport ports pass the top through buffers only.
 
 Beat header
@@ -201,17 +201,19 @@ Numbering               top to every        number of the next channel (1:0)
                         channel
 ======================  ==================  ========================================================
 
-The ring runs top, ch0, ch1, ch2, ch3 and back to the top, with one register in each node, so a
-token makes the round in five cycles. A node removes every token addressed to it, and it can
-always sink one. A node injects only into an empty slot, and at most one token in any five
-consecutive cycles, so every node sees an empty slot at least once in five cycles whatever the
+The ring runs top, ch0, ch1, ch2, ch3 and back to the top. Every node registers ``sb_in`` before
+any decode and drives ``sb_out`` from a register, so a token takes two cycles a node and ten for the
+round, and the wire between two nodes has almost a whole cycle. A node removes every token
+addressed to it, and it can always sink one. A node injects only into an empty slot, and at most
+one token in any five consecutive cycles. The other four nodes then fill at most four of any five
+slots that reach a node, so every node sees an empty slot at least once in five cycles whatever the
 others do. The top removes a token with a destination above 4.
 
 The four partitions are copies of one hardened block, so a channel learns its number from the
 ring. Seven cycles after its reset the top sends one numbering token with payload 0. Each channel
 takes the payload as its number, passes the token on with the payload one higher, and the top
 removes it when it returns. A channel keeps ``rx_ctl_ready`` low and injects nothing until it has
-its number, about ten cycles after ``rst_n`` rises at the top.
+its number, about fourteen cycles after ``rst_n`` rises at the top.
 
 Step slots and credit
 ---------------------
@@ -259,7 +261,7 @@ from the channel's context entry, modulo 2^48, with the low six bits forced to z
 step_shift of 15 or more, the 32 KB that 64 chunks of 512 bytes take, or steps overlap. Each write is a single-beat INCR burst, with the
 channel in AWID, so one port can serve its two channels on alternate cycles. The write response
 returns as one ``lnd_done`` pulse to the channel in BID. A chunk is landed when all its writes have
-completed. AW and W are independent, as AXI4 allows, and W usually leads its AW by one cycle.
+completed. AW and W are independent, as AXI4 allows, and AW follows its W by five cycles or more.
 
 Context entry, 64 bits:
 
