@@ -21,17 +21,22 @@ global_connect
 # Buffer the ports
 buffer_ports -inputs -outputs
 
-# Let new cells that stand in the corner join its group, since the legalizer keeps other cells out of it
-proc join_corner {} {
+# Match the corner's group to the cells that stand in the corner. The legalizer pulls every member into the
+# corner and keeps other cells out, and repair gives a new buffer the group of its load wherever it stands.
+proc match_corner {} {
     set block [ord::get_db_block]
     foreach region [$block getRegions] {
         set box [lindex [$region getBoundaries] 0]
         set group [lindex [$region getGroups] 0]
         foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
             lassign [$inst getLocation] x y
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set inside [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+            set member [expr {[$inst getGroup] ne "NULL"}]
+            if {$inside && !$member} {
                 $group addInst $inst
+            } elseif {!$inside && $member} {
+                $group removeInst $inst
             }
         }
     }
@@ -40,12 +45,12 @@ proc join_corner {} {
 # Repair slew, capacitance and fanout, and cut the hops between partitions into repeater chains
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-join_corner
+match_corner
 
 # Repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-join_corner
+match_corner
 
 # Legalize
 detailed_placement
