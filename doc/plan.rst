@@ -343,9 +343,13 @@ M7      over the partitions and the top       straps that land on the partitions
 M8, M9  the whole L                           mesh fed by the bumps
 ======  ====================================  ==============================================
 
-Supply enters at a flip-chip bump array over the top: 55 VDD bumps on a 40 um grid and 45 VSS bumps
-on the same grid shifted 20 um east and north, with 16 um pads, all inside the L. Each bump feeds the
-M9 straps under its pad. The top's bump list in the layout settings gives every bump. The static IR
+Supply enters at a flip-chip bump array over the top: 48 VDD bumps at (10 + 40 i, 30 + 40 j) and 51
+VSS bumps at (30 + 40 i, 10 + 40 j) um, with 16 um pads, all inside the L, so that VSS has the row
+along the south edge and VDD the column along the west edge. Each bump feeds the M9 straps under
+its pad. In the top's own area M5 has straps every 2.7 um, and M8 is a mesh of 2 um straps every
+8 um with VSS first at the south edge, because the port buffers of the second landing port and the
+completion port stand in the corner's bottom rows (the record of the top's placement gives the
+drop before and after). The top's bump list in the layout settings gives every bump. The static IR
 drop limit of 2.5 % per rail is shared between the levels, because their drops add: 0.8 % inside a
 partition and 1.7 % at the top, which carries the whole L's current from the bumps.
 
