@@ -8,6 +8,7 @@ include flow/age_channel/flow.mk
 include flow/age_top/flow.mk
 include model/murphi/model.mk
 include tools/sim.mk
+include tools/checks.mk
 
 LEVELS := age_channel age_top
 CI_DIR := build/ci
@@ -20,6 +21,7 @@ help:
 	@echo "make synth     synthesis of both levels"
 	@echo "make age_channel_place age_top_place    layout to placement"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
 	@echo "make signoff   both levels from a clean checkout through sign-off"
 
 # Run the bench of each level where it stands
