@@ -148,6 +148,8 @@ module automatic age_tb;
 
   rx_item_t rx_queue[4][$];
   int rx_total[4];
+  int landed_beats[4];
+  int sent_beats[4];
   logic [63:0] ctl_queue[4][$];
   int rx_gap_percent[4];
   bit rx_pause[4];
@@ -356,6 +358,7 @@ module automatic age_tb;
     message = model.check_tx(channel, tx_hdr[channel], tx_data[channel], expected);
     if (message != "") fail(message);
     count_stream(channel, 1, cycle, 1);
+    sent_beats[channel]++;
     if (loop_to[channel] >= 0)
       rx_queue[loop_to[channel]].push_back('{hdr: tx_hdr[channel], data: tx_data[channel]});
     if (!expected.first || message != "") return;
@@ -400,6 +403,7 @@ module automatic age_tb;
         fail($sformatf("ch%0d still lands on port %0d %0d cycles after the map changed", channel,
                        port, cycle - map_written));
       port_seen[channel] = port;
+      landed_beats[channel] += 2;
       message = model.check_write(channel, address.addr, data.data, data.strb, expected);
       if (message != "") fail(message);
       count_stream(channel, 2, data.cycle, 2);

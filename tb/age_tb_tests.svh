@@ -22,10 +22,158 @@
     drain(3000);
   endtask
 
+  // Open one slot on every channel
+  task automatic open_everywhere(int slot, logic [7:0] step, int expected, bit fwd, int credit);
+    for (int c = 0; c < 4; c++)
+      ctl_queue[c].push_back(open_packet(slot, engine_contexts[c][slot % 4], step, expected, fwd,
+                                         credit, slot, 1'b0));
+    wait_control(100);
+    cycles(open_settle);
+  endtask
+
+  // Wait until no rx beat has been accepted for some cycles
+  task automatic wait_rx_settled(int quiet, int timeout);
+    int previous;
+    int total;
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    previous = -1;
+    while (still < quiet && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+      total = rx_total[0] + rx_total[1] + rx_total[2] + rx_total[3];
+      still = total == previous ? still + 1 : 0;
+      previous = total;
+    end
+  endtask
+
+  task automatic wait_all_rx_idle(int timeout);
+    int waited;
+    waited = 0;
+    while (waited < timeout && (rx_valid != 0 || rx_queue[0].size() + rx_queue[1].size() +
+                                rx_queue[2].size() + rx_queue[3].size() != 0)) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Release a held path for one cycle at a time, so that it stops after every entry of the buffer
+  task automatic pulse_path(bit landing, int pulses);
+    for (int i = 0; i < pulses; i++) begin
+      if (landing) landing_hold = '{0, 0};
+      else tx_hold = '{0, 0, 0, 0};
+      @(posedge clk);
+      if (landing) landing_hold = '{1, 1};
+      else tx_hold = '{1, 1, 1, 1};
+      cycles(6);
+    end
+  endtask
+
+  // Fill the buffer with one path held, step that path through it, then check the other path's rate
+  task automatic fill_and_step(bit landing, int slot, logic [7:0] step, int pulses);
+    int base[4];
+    int mark[4];
+    string held;
+    held = landing ? "landing" : "tx";
+    open_everywhere(slot, step, 32, 1'b1, 32);
+    if (landing) landing_hold = '{1, 1};
+    else tx_hold = '{1, 1, 1, 1};
+    for (int c = 0; c < 4; c++) begin
+      base[c] = rx_total[c];
+      for (int k = 0; k < 32; k++) push_chunk(c, slot, k, 3, 1'b1, -1, 0);
+    end
+    wait_rx_settled(24, 600);
+    for (int c = 0; c < 4; c++) begin
+      $display("  ch%0d: %0d beats accepted with %0s held", c, rx_total[c] - base[c], held);
+      if (rx_total[c] - base[c] < 128)
+        fail($sformatf("ch%0d staged only %0d beats with %s held", c, rx_total[c] - base[c], held));
+      if (!rx_valid[c] || rx_ready[c]) fail($sformatf("ch%0d rx not held with the buffer full", c));
+    end
+    pulse_path(landing, pulses);
+    if (landing) landing_hold = '{0, 0};
+    else tx_hold = '{0, 0, 0, 0};
+    cycles(20);
+    for (int c = 0; c < 4; c++) mark[c] = landing ? sent_beats[c] : landed_beats[c];
+    cycles(100);
+    for (int c = 0; c < 4; c++) begin
+      mark[c] = (landing ? sent_beats[c] : landed_beats[c]) - mark[c];
+      $display("  ch%0d: %0d beats %0s in 100 cycles after %0s resumed", c, mark[c],
+               landing ? "forwarded" : "landed", held);
+      if (mark[c] < 80)
+        fail($sformatf("ch%0d: %0d beats on the other path in 100 cycles while %s drained the buffer",
+                       c, mark[c], held));
+    end
+    for (int c = 0; c < 4; c++) wait_closed(c, slot, 1000);
+  endtask
+
+  // Fill the staging buffer from either side and release it, every beat checked on both paths
+  task automatic test_staging();
+    logic [7:0] step;
+    int base[4];
+    int waited;
+    step = 8'(random32());
+
+    // The forwarded row completes a slot only where its last forward follows the last landing
+    for (int round = 0; round < 2; round++) begin
+      $display("every slot forwards its chunk %0d to %0d last, after the slot has landed",
+               32 * round, 32 * round + 31);
+      for (int s = 0; s < STEP_SLOTS; s++)
+        for (int c = 0; c < 4; c++)
+          ctl_queue[c].push_back(open_packet(s, engine_contexts[c][s % 4], step + 8'(s),
+                                             32 * round + s + 1, 1'b1, 32 * round + s + 1, s, 1'b0));
+      wait_control(2000);
+      cycles(open_settle);
+      for (int s = 0; s < STEP_SLOTS; s++)
+        for (int c = 0; c < 4; c++)
+          for (int k = 0; k < 32 * round + s; k++) push_chunk(c, s, k, 0, 1'b1, -1, 0);
+      wait_all_rx_idle(5000);
+      waited = 0;
+      while (waited < 600 && model.outstanding() - model.cq_expected[0].size() -
+             model.cq_expected[1].size() - model.cq_expected[2].size() - model.cq_expected[3].size() != 0) begin
+        @(posedge clk);
+        waited++;
+      end
+      tx_hold = '{1, 1, 1, 1};
+      for (int c = 0; c < 4; c++) begin
+        base[c] = rx_total[c];
+        for (int s = 0; s < STEP_SLOTS; s++) push_chunk(c, s, 32 * round + s, 0, 1'b1, -1, 0);
+      end
+      wait_all_rx_idle(400);
+      for (int c = 0; c < 4; c++)
+        if (rx_total[c] - base[c] != 2 * STEP_SLOTS)
+          fail($sformatf("ch%0d accepted %0d of %0d beats with tx held", c, rx_total[c] - base[c],
+                         2 * STEP_SLOTS));
+      waited = 0;
+      while (waited < 400 && (model.lnd_queue[0].size() + model.lnd_queue[1].size() +
+                              model.lnd_queue[2].size() + model.lnd_queue[3].size() +
+                              b_fifo[0].size() + b_fifo[1].size() != 0)) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(60);
+      for (int c = 0; c < 4; c++) begin
+        if (model.lnd_queue[c].size() != 0) fail($sformatf("ch%0d did not land with tx held", c));
+        for (int s = 0; s < STEP_SLOTS; s++)
+          if (!model.slot_open(c, s)) fail($sformatf("ch%0d slot %0d closed before it was forwarded", c, s));
+      end
+      tx_hold = '{0, 0, 0, 0};
+      for (int c = 0; c < 4; c++) for (int s = 0; s < STEP_SLOTS; s++) wait_closed(c, s, 1000);
+    end
+
+    $display("tx held until rx is held, stepped one beat at a time, then released");
+    fill_and_step(1'b0, 21, step + 8'd40, 132);
+    $display("landing held until rx is held, stepped one write at a time, then released");
+    fill_and_step(1'b1, 22, step + 8'd41, 68);
+    $display("the same from a buffer that starts one entry further on");
+    fill_and_step(1'b1, 23, step + 8'd42, 68);
+  endtask
+
   // Forward and landing stalls at different times, released one cycle apart
   task automatic test_stalls();
     int lowest;
-    cycle_limit = 9000;
+    cycle_limit = 24000;
     setup_contexts();
     start_engine(5);
     cycles(300);
@@ -55,6 +203,8 @@
     measure(2048, "recovered_rate_permille", lowest);
     if (lowest < 1000) fail($sformatf("rate after the stalls %0d per mille, below 1000", lowest));
     drain(4000);
+    test_staging();
+    drain(2000);
   endtask
 
   // Context writes during full-rate landing, then an entry rewritten between two collectives
@@ -157,6 +307,8 @@
   task automatic test_credit();
     logic [7:0] step;
     int count;
+    int first;
+    int waited;
     cycle_limit = 16000;
     setup_contexts();
     return_on[0] = 0;
@@ -220,9 +372,17 @@
       for (int c = 0; c < 4; c++)
         for (int k = 0; k < 2; k++) push_chunk(c, s, k, 0, 1'b1, -1, 0);
       cycles(24);
+
+      // Credits of zero leave the second chunk waiting
+      for (int c = 0; c < 4; c++) begin
+        return_credit(c, c, s, step, 0);
+        return_credit((c + 1) % 4, c, s, step, 0);
+      end
+      cycles(30);
       for (int c = 0; c < 4; c++)
         if (forwarded_chunks(c, s) != 1)
-          fail($sformatf("ch%0d slot %0d forwarded %0d chunks on one credit", c, s, forwarded_chunks(c, s)));
+          fail($sformatf("ch%0d slot %0d forwarded %0d chunks on one credit and two of zero", c, s,
+                         forwarded_chunks(c, s)));
 
       // Free the head of the pipeline for the next slot
       for (int c = 0; c < 4; c++) return_credit(c, c, s, step, 1);
@@ -241,7 +401,47 @@
     end
     wait_closed(1, 30, 1000);
     wait_closed(1, 31, 1000);
+
+    // Every slot's counter reaches exactly 4 from the own lane and from the ring
+    $display("credits of 4, 4, 1 and 1 on every slot from the own lane and the ring, each spent exactly");
+    step = 8'(random32());
+    for (int s = 0; s < STEP_SLOTS; s++)
+      for (int c = 0; c < 4; c++)
+        ctl_queue[c].push_back(open_packet(s, engine_contexts[c][s % 4], step, 10, 1'b1, 0, s, 1'b0));
+    wait_control(1000);
+    cycles(open_settle);
+    for (int round = 0; round < 4; round++) begin
+      first = round < 2 ? 4 * round : round + 6;
+      count = round < 2 ? 4 : 1;
+      for (int s = 0; s < STEP_SLOTS; s++)
+        for (int c = 0; c < 4; c++)
+          return_credit(round % 2 == 1 ? (c + 1 + s % 3) % 4 : c, c, s, step, count);
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < STEP_SLOTS; s++)
+          for (int k = 0; k < count; k++)
+            if (s != STEP_SLOTS - 1 || round == 0 || k != 0) push_chunk(c, s, first + k, 0, 1'b1, -1, 0);
+        // One chunk more than the credit, left waiting at the head
+        if (round < 3) push_chunk(c, STEP_SLOTS - 1, first + count, 0, 1'b1, -1, 0);
+      end
+      waited = 0;
+      while (waited < 2000 && rx_queue[0].size() + rx_queue[1].size() + rx_queue[2].size() +
+                              rx_queue[3].size() > (round < 3 ? 4 : 0)) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(60);
+      expect_forwarded(first + count, $sformatf("credits of %0d", count));
+    end
+    for (int c = 0; c < 4; c++) for (int s = 0; s < STEP_SLOTS; s++) wait_closed(c, s, 500);
     drain(2000);
+  endtask
+
+  task automatic expect_forwarded(int count, string after);
+    for (int c = 0; c < 4; c++)
+      for (int s = 0; s < STEP_SLOTS; s++)
+        if (forwarded_chunks(c, s) != count)
+          fail($sformatf("ch%0d slot %0d forwarded %0d chunks after %s, expected %0d", c, s,
+                         forwarded_chunks(c, s), after, count));
   endtask
 
   // Out of credit with credits crossing ports, then dropped chunks
@@ -295,6 +495,7 @@
     cycles(open_settle);
     for (int c = 0; c < 4; c++) begin
       push_chunk(c, 2, 5, 3, 1'b1, -1, 0);
+      push_chunk(c, 2, 4, 0, 1'b1, -1, 0);
       push_chunk(c, 2, 0, 1, 1'b0, -1, 0);
       push_chunk(c, 3, 0, 3, 1'b1, -1, 0);
       push_chunk(c, 1, 0, 0, 1'b1, -1, 0);
@@ -454,6 +655,7 @@
       push_chunk(c, 4, 3, 0, fwd, -1, 0);
       push_chunk(c, 4, 5, 1, fwd, -1, 0);
       push_chunk(c, 6, 0, 3, fwd, -1, 0);
+      push_chunk(c, 6, 1, 2, fwd, -1, 3);
       push_chunk(c, 6, 1, 1, fwd, -1, 0);
       push_chunk(c, 6, 2, 0, fwd, 1, 0);
       push_chunk(c, 6, 2, 2, fwd, -1, 0);
