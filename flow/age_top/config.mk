@@ -1,10 +1,10 @@
 # Top level layout settings
 
 # Partition views, written from the partition's database one corner a session, where the sign-off
-# configuration reads them, so that the top is laid out and signed off with one LEF.
-# For sign-off, point these at the routed partition and its SPEF.
-age_top.CHANNEL_ODB = build/pnr/age_channel/3_place.odb
-age_top.CHANNEL_SPEF =
+# configuration reads them, so that the top is laid out and signed off with one LEF. They come from the
+# routed partition and its extracted wires, so that the clock pin carries the partition's own tree.
+age_top.CHANNEL_ODB = build/pnr/age_channel/final.odb
+age_top.CHANNEL_SPEF = build/pnr/age_channel/final_clock.spef
 age_top.CHANNEL_SDC = constraints/age_channel.sdc
 age_top.ABSTRACT_DIR = build/pnr/age_channel
 
@@ -49,3 +49,23 @@ age_top.MAX_WIRE_LENGTH = 100
 age_top.SETUP_MARGIN = 10
 age_top.DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* SDFL*
 age_top.LOCKUP_CELL = DLLx1_ASAP7_75t_R
+
+# Clock H-tree: trunk layers and cells, longest detour that matches a faster arm, in um
+age_top.HTREE_LAYERS = M6-M7
+age_top.HTREE_BUFFER = BUFx12f_ASAP7_75t_L
+age_top.HTREE_MAX_DETOUR = 100
+
+# Clock tree below the top tap, balanced to the mean register arrival below a partition's clock pin
+# at the slow corner (routed partition, extracted)
+age_top.CTS_WIRE_LAYER = M5
+age_top.CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+age_top.CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+age_top.CTS_MAX_SKEW = 40
+age_top.CHANNEL_INSERTION = 176
+age_top.TOP_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+age_top.TOP_BALANCE_LIMIT = 12
+# Tree levels between a memory's clock pin and the leaf net of its nearest register
+age_top.MEMORY_CLOCK_LEVELS = 3
+age_top.MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+age_top.HOLD_MARGIN = 10
+age_top.HOLD_BUFFER_PERCENT = 8
