@@ -79,3 +79,20 @@ age_top_place: $(TOP_DIR)/3_place.odb
 age_top_ir: $(TOP_DIR)/reports/3_place_ir.rpt
 age_top_bumps: $(TOP_FLOW)/bumps.toml
 age_top_picture: runs/age_top_placed.png
+
+# Fast corner of the partition, for hold
+$(TOP_DIR)/%: export CHANNEL_FAST_LIB = $(TOP_ABSTRACT)/age_channel_fast.lib
+
+# Clock H-tree from the entry to the partitions' taps and the top's own tap
+$(TOP_DIR)/4_1_htree.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_COMMON)
+	$(call run_top_stage,htree)
+
+.PHONY: age_top_htree
+age_top_htree: $(TOP_DIR)/4_1_htree.odb
+
+# Tree below the top tap, balanced to the partitions, top arm matched, repair at both corners
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_htree.odb $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corner.tcl $(TOP_COMMON)
+	$(call run_top_stage,cts)
+
+.PHONY: age_top_cts
+age_top_cts: $(TOP_DIR)/4_cts.odb
