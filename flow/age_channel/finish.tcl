@@ -21,3 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
+
+# Extract the routed wires for the partition's timing views; one set of rules serves every corner
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/final.spef
