@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of synthesis or layout at the slow corner (SS, 0.63 V, 100 C) with the 5 %
+derate and 30 ps of setup uncertainty. WNS, TNS and hold are in ps. Placement rows are timed with
+ideal clocks. Area is cell area with macros, in um2, and the share of the core where it was
+reported. A dash is a figure that the stage does not give. The records beside this table tell the
+runs that decided something.
+
+=======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
+Commit   Level        Stage                WNS     TNS     Hold   Overflow  DRC    Area            Record
+=======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
+a7c428c  age_channel  synthesis, 64 slots  +4      -       -      -         -      5,992           synth-step-slots.rst
+a4de808  age_channel  synthesis, 32 to 64  +3..11  -       -      -         -      5,225..6,143    synth-step-slots.rst
+11194e0  age_top      synthesis            +2      -       -      -         -      6,150           synth-step-slots.rst
+384ed90  age_channel  placement            +72.1   0       -0.1   -         -      6,056 (50 %)    channel-placed.rst
+e36573a  age_top      placement, 12 um     -       -       -      6,939     -      -               top-placed.rst
+                      south strip
+d16800b  age_top      placement, 20 um     -       -       -      2         -      -               top-placed.rst
+                      south strip
+45e5d0e  age_top      placement            -212.6  -9,708  -      -         -      58,290 (41 %)   top-placed.rst
+6958782  age_top      placement, repair    0.0     0       -      1         -      58,850 (42 %)   top-placed.rst
+=======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
+
+Synthesis slack is the synthesis tool's own layout estimate. The top's 0.0 ps after repair is
+time that the scan lockup latches from ch1's chains into ch2 borrow; every flop endpoint has
+31.8 ps or more on global-route parasitics.
