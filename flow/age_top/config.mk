@@ -69,3 +69,24 @@ age_top.MEMORY_CLOCK_LEVELS = 3
 age_top.MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 age_top.HOLD_MARGIN = 10
 age_top.HOLD_BUFFER_PERCENT = 8
+
+# Routing
+age_top.ROUTE_CORES = 8
+age_top.RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Opening of a top M7 strap over a partition's clock pin: past the pin, and past the partition's edge, in um
+age_top.CLOCK_PIN_CLEARANCE = 0.6
+age_top.CLOCK_STRAP_OVERHANG = 2.0
+# M5 keep-out on each side of a mirrored memory's pin edge, in um
+age_top.MEMORY_PIN_KEEPOUT = 0.06
+
+# Timing ECO on the routed top
+age_top.ECO_SETUP_MARGIN = 10
+age_top.ECO_HOLD_MARGIN = 10
+age_top.ECO_SLEW_MARGIN = 10
+age_top.ECO_CAP_MARGIN = 10
+
+# Finish
+age_top.FILL_CELLS = $(foreach flavour,$(FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+age_top.GDS_FILES = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The kit's memories come without layout
+age_top.GDS_ALLOW_EMPTY = fake.*

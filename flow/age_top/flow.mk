@@ -96,3 +96,63 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_htree.odb $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(
 
 .PHONY: age_top_cts
 age_top_cts: $(TOP_DIR)/4_cts.odb
+
+# Global route, repair, detailed route
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corner.tcl $(TOP_COMMON)
+	$(call run_top_stage,route)
+
+.PHONY: age_top_route
+age_top_route: $(TOP_DIR)/5_route.odb
+
+# Timing ECO on the routed database
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corner.tcl $(TOP_COMMON)
+	$(call run_top_stage,eco)
+
+# Fill, final database, DEF and netlist
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
+	$(call run_top_stage,finish)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+	test -f $@
+
+# Merge the kit's cells and the partitions' layout into the final DEF; the layer file's LEF paths count
+# from the DEF's folder
+CHANNEL_GDS = build/pnr/age_channel/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_GDS) scripts/merge_flat_gds.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(TOP_ABSTRACT)/age_channel.lef \
+	  --reference-dir $(TOP_DIR)
+	set -o pipefail; python3 scripts/merge_flat_gds.py --top age_top --def $(TOP_DIR)/final.def \
+	  --tech $(TOP_DIR)/klayout.lyt --cells $(age_top.GDS_FILES) --block age_channel=$(CHANNEL_GDS) \
+	  --allow-empty '$(age_top.GDS_ALLOW_EMPTY)' --out $(@:.gds=.partial.gds) 2>&1 | tee $(TOP_DIR)/gds.log
+	mv $(@:.gds=.partial.gds) $@
+
+# Flat layout: the partitions' instances dissolved into the top
+FLAT_DIR = build/pnr/flat
+$(FLAT_DIR)/age_flat.gds: $(TOP_DIR)/final.gds $(CHANNEL_GDS) scripts/merge_flat_gds.py
+	mkdir -p $(FLAT_DIR)
+	set -o pipefail; python3 scripts/merge_flat_gds.py --top age_top --gds $(TOP_DIR)/final.gds \
+	  --block age_channel=$(CHANNEL_GDS) --flatten --allow-empty '$(age_top.GDS_ALLOW_EMPTY)' \
+	  --out $(@:.gds=.partial.gds) 2>&1 | tee $(FLAT_DIR)/merge.log
+	mv $(@:.gds=.partial.gds) $@
+
+# Arrival at each clock tap on the extracted routed top, one corner a session
+$(TOP_DIR)/reports/htree_%.rpt: $(TOP_DIR)/final.def scripts/htree_report.tcl
+	mkdir -p $(TOP_DIR)/reports
+	set -o pipefail; CORNER=$* LIBS="$(if $(filter slow,$*),$(LIB_FILES) $(TOP_ABSTRACT)/age_channel_slow.lib,$(age_top.FAST_LIBS) $(TOP_ABSTRACT)/age_channel_fast.lib)" \
+	  DEF_FILE=$< SDC_FILE=$(TOP_SDC) CHANNEL_LEF=$(TOP_ABSTRACT)/age_channel.lef REPORT_DIR=$(TOP_DIR)/reports \
+	  RCX_RULES=$(age_top.RCX_RULES) openroad -exit -no_splash scripts/htree_report.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+# Picture of the routed top
+runs/age_top_routed.png: $(TOP_DIR)/final.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ CHANNEL_LEF=$(TOP_ABSTRACT)/age_channel.lef \
+	  openroad -exit -no_splash $(TOP_FLOW)/picture.tcl 2>&1 | tee $(TOP_DIR)/picture.log
+	convert $@ -resize 700x -colors 32 $@
+
+.PHONY: age_top_eco age_top_finish age_top_gds age_top_flat age_top_taps age_top_routed_picture
+age_top_eco: $(TOP_DIR)/6_eco.odb
+age_top_finish: $(TOP_DIR)/final.odb
+age_top_gds: $(TOP_DIR)/final.gds
+age_top_flat: $(FLAT_DIR)/age_flat.gds
+age_top_taps: $(TOP_DIR)/reports/htree_slow.rpt $(TOP_DIR)/reports/htree_fast.rpt
+age_top_routed_picture: runs/age_top_routed.png
