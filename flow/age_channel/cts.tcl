@@ -37,8 +37,7 @@ foreach term $memory_pins {
 puts "cts: [llength $memory_pins] memory clock pins held off the tree"
 
 # Build the register tree with bounded skew
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_ARGS)
 
 # Hang each memory on the tree by a buffer of its own, fed some levels above the leaf net of its
 # nearest register, so that the memory is clocked early and its 50 ps of hold needs few buffers

@@ -15,13 +15,16 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 
 # Estimate once before the constraints, whose port delays time the tree as they are read
 source $::env(SET_RC_TCL)
+define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# Time the wires that the routing stage extracted
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
 set_dont_use $::env(DONT_USE)
 
 # Report what is left: setup, hold, slew and load
@@ -57,7 +60,11 @@ write_db $::env(RESULTS_DIR)/6_eco.odb
 write_def $::env(RESULTS_DIR)/6_eco.def
 
 # Report the repaired partition on new extraction
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
 report_left "after"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

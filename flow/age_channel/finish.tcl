@@ -23,5 +23,6 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
 
 # Extract the routed wires for the partition's timing views; one set of rules serves every corner
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/final.spef

@@ -15,6 +15,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 
 # Estimate once before the constraints, whose port delays time the tree as they are read
 source $::env(SET_RC_TCL)
+define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
@@ -61,7 +62,11 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
 # Report timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
 report_tns
 report_wns
 report_worst_slack -max
