@@ -5,6 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # Programs that the flow's stages call
 PNR ?= laypnr
 SIM ?= poppy
+
+# The router's tree builder spends skew on timing unless this option bounds it
+age_channel.CTS_ARGS = -max_skew $(age_channel.CTS_MAX_SKEW)
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STEP_SLOTS ?= 32
 SYNTH_THREADS := 4
