@@ -24,10 +24,10 @@ help:
 	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
 	@echo "make signoff   both levels from a clean checkout through sign-off"
 
-# Run the bench of each level where it stands
+# Run the bench of each level where it stands, with coverage
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_DIR)/bench-$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage --out $(CI_DIR)/bench-$$level || exit 1; \
 	done
 
 # Run the mutants of each level
