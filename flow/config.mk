@@ -88,6 +88,8 @@ age_channel.HOLD_BUFFER_PERCENT = 10
 
 # Routing
 age_channel.ROUTE_CORES = 8
+# Worst setup miss on the global routes, in ps, that detailed routing still starts from
+age_channel.ROUTE_SETUP_GATE = 20
 age_channel.RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Timing ECO on the routed partition

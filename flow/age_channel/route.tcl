@@ -47,6 +47,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
+# Route in detail only with setup nearly met
+set setup_slack [worst_slack -max]
+if {$setup_slack < -$::env(ROUTE_SETUP_GATE)} {
+  error "route: setup misses by $setup_slack ps on the global routes"
+}
+
 # Repair antennas on the global routes; the kit has no rules, so this should add nothing
 repair_antennas -ratio_margin 10
 
