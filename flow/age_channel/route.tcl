@@ -50,7 +50,7 @@ report_tns -min
 # Route in detail only with setup nearly met
 set setup_slack [worst_slack -max]
 if {$setup_slack < -$::env(ROUTE_SETUP_GATE)} {
-  error "route: setup misses by $setup_slack ps on the global routes"
+  error "route: worst setup slack $setup_slack ps on the global routes, under -$::env(ROUTE_SETUP_GATE) ps"
 }
 
 # Repair antennas on the global routes; the kit has no rules, so this should add nothing
