@@ -65,6 +65,12 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# Reserved bits of the beat header and of every control-lane packet
+[[allow]]
+what = "unread_input"
+names = ["rx_hdr[0]", "rx_hdr[1]", "rx_hdr[2]", "rx_hdr[3]", "rx_hdr[4]", "rx_hdr[5]", "rx_hdr[6]", "rx_hdr[7]", "rx_hdr[8]", "rx_hdr[9]", "rx_hdr[10]", "rx_hdr[11]", "rx_hdr[12]", "rx_hdr[13]", "rx_hdr[14]", "rx_hdr[15]", "rx_ctl_data[30]", "rx_ctl_data[31]", "rx_ctl_data[54]", "rx_ctl_data[55]"]
+reason = "reserved: the specification has the receiver ignore header bits 15:0 of a first beat and bits 31:30 and 55:54 of every control-lane packet"
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
