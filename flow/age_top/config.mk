@@ -80,10 +80,9 @@ age_top.CLOCK_STRAP_OVERHANG = 2.0
 age_top.MEMORY_PIN_KEEPOUT = 0.06
 
 # Timing ECO on the routed top
-age_top.ECO_SETUP_MARGIN = 10
-age_top.ECO_HOLD_MARGIN = 10
-age_top.ECO_SLEW_MARGIN = 10
-age_top.ECO_CAP_MARGIN = 10
+age_top.ECO_SETUP_MARGIN = 0
+age_top.ECO_HOLD_MARGIN = 0
+age_top.ECO_BUFFER = BUFx8_ASAP7_75t_R
 
 # Finish
 age_top.FILL_CELLS = $(foreach flavour,$(FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))

@@ -1,0 +1,100 @@
+# Top timing ECO
+
+source $::env(FLOW_DIR)/corner.tcl
+set_thread_count $::env(NUM_CORES)
+read_corners
+read_db $::env(RESULTS_DIR)/5_route.odb
+set reports $::env(RESULTS_DIR)/reports
+
+# Estimate once before the constraints, whose port delays time the tree as they are read
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(HTREE_LAYERS)
+
+# Time the extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# Report what is left: setup, hold, slew and load
+proc report_left {stage} {
+    puts "eco: $stage"
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_left "before"
+
+# Give each net that breaks a slew or load limit a strong buffer at its driver, inside an incremental
+# route. The resizer's own design repair buffers a thousand nets into the partitions against crosstalk,
+# which no limit asks for, crowds the clock entry and costs setup.
+global_route -start_incremental
+with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+set nets {}
+foreach line [split $violations \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]]} {
+        lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+    }
+}
+
+# Step a place out of any partition that holds it, across its nearest edge
+proc outside_partitions {x y} {
+    set step [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "age_channel"} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+}
+
+foreach name [lsort -unique $nets] {
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    lassign [outside_partitions $x $y] x y
+    insert_buffer -net $name -buffer_cell $::env(ECO_BUFFER) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
+    puts "eco: $name buffered at its driver [[$driver getInst] getName]"
+}
+
+# Repair setup and hold ends that miss, with few cells changed
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_cell_moves
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+match_corner
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# Route the changed nets in detail
+set_thread_count $::env(ROUTE_CORES)
+detailed_route -output_drc $reports/6_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set_thread_count $::env(NUM_CORES)
+check_antennas -report_file $reports/6_eco_antenna.rpt
+
+# Save before extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/6_eco.odb
+write_def $::env(RESULTS_DIR)/6_eco.def
+
+# Report the repaired top on new extraction
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_left "after"
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/6_eco_hold.rpt
+report_design_area

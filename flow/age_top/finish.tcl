@@ -1,0 +1,23 @@
+# Top finish
+
+set_thread_count $::env(NUM_CORES)
+read_db $::env(RESULTS_DIR)/6_eco.odb
+
+# Fill the rows after routing; fillers carry only the rails, so the wires stay clean
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Stop on a supply pin left off its net
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            error "finish: supply pin [$inst getName]/[[$term getMTerm] getName] is not connected"
+        }
+    }
+}
+
+# Save the final database, DEF and netlist; the netlist leaves out the fillers
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
