@@ -14,6 +14,10 @@ a7c428c  age_channel  synthesis, 64 slots  +4      -       -      -         -   
 a4de808  age_channel  synthesis, 32 to 64  +3..11  -       -      -         -      5,225..6,143    synth-step-slots.rst
 11194e0  age_top      synthesis            +2      -       -      -         -      6,150           synth-step-slots.rst
 384ed90  age_channel  placement            +72.1   0       -0.1   -         -      6,056 (50 %)    channel-placed.rst
+148a93f  age_channel  clock tree           +43.0   0       +10.0  -         -      6,236           channel-routed.rst
+148a93f  age_channel  route, extracted     +41.8   0       +8.1   0         0      6,283           channel-routed.rst
+d565a08  age_channel  ECO, extracted       +41.8   0       +12.2  -         0      6,321           channel-routed.rst
+d565a08  age_channel  sign-off, final.def  +58.9   0       +12.0  -         0      6,336           channel-routed.rst
 e36573a  age_top      placement, 12 um     -       -       -      6,939     -      -               top-placed.rst
                       south strip
 d16800b  age_top      placement, 20 um     -       -       -      2         -      -               top-placed.rst
