@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Date every source by its last change in content, so that make redoes a stage only for a real change
+ifeq ($(filter help,$(MAKECMDGOALS)),)
+$(info $(shell python3 scripts/content_times.py build/content_times.json))
+endif
+
 include tools/tools.mk
 include flow/age_channel/flow.mk
 include flow/age_top/flow.mk
