@@ -9,25 +9,31 @@ around the transport's retransmit buffer, three SRAM macros).
 
 ![Placed top level](runs/age_top_placed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at the 0.941 ns clock, and the
-partition has a first clock tree and route. No whole sign-off run has been made yet; the open
-items stand in `signoff/pending`.
+**Status: not signed off.** The channel partition gives SIGNOFF PASS in a whole sign-off run
+(runs/channel-routed.rst). The top is placed, clocked and routed, and its first whole sign-off run
+and the flat timing across both levels are the open work; every open item stands in
+`signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench, test=workload | 3a18402 |
-| Receive to forward, first beat | <= 8 cycles | 3 | bench, test=workload | 3a18402 |
-| Partition placed setup, SS, ideal clocks | WNS >= -47 ps | +72.1 ps | runs/channel-placed.rst | 384ed90 |
-| Top placed setup, SS, ideal clocks | WNS >= -47 ps | 0.0 ps | runs/top-placed.rst | cd12515 |
+| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench, test=workload | 817975d |
+| Receive to forward, first beat | <= 8 cycles | 3 | bench, test=workload | 817975d |
+| Partition: setup, SS, extracted, 5 % OCV, func and shift | >= 0 | +58.9 ps | partition sign-off, runs/channel-routed.rst | 817975d |
+| Partition: hold, SS and FF | >= 0 | +12.0 ps (FF) | partition sign-off | 817975d |
+| Partition: insertion delay, skew | <= 600 ps, <= 100 ps | 188.5 ps, 24.8 ps | make age_channel_targets | 817975d |
+| Partition: hold buffers, SLVT share | <= 8 %, <= 35 % | 3.02 %, 5.32 % | make age_channel_targets | 817975d |
+| Partition: static IR drop (estimate, typical-only memory views) | <= 0.8 % | 0.75 % VDD, 0.74 % VSS | partition sign-off | 817975d |
 | Partition utilization | 52 % | 49.8 % placed, 52 % with tree and hold allowance | runs/channel-placed.rst | 384ed90 |
-| Plain channels | <= 12 um | 11.998 um (partition) | make age_channel_check | 384ed90 |
-| Mutants caught, all / control | >= 85 % / 70 % | see runs/ | signoff --only mutants | |
-| Setup and hold, SS and FF, extracted, flat | >= 0 | not run | | |
-| Insertion delay, skew, tap spread | 600 / 100 / 20 ps | not run | | |
-| Hold buffers, SLVT share | 8 % / 35 % | not run | | |
-| Static IR drop, partition / top | 0.8 % / 1.7 % | not run by sign-off | | |
+| Plain channels | <= 12 um | 11.998 um in the partition, g23 6.08 um | make age_channel_check | 384ed90 |
+| Partition: mutants caught, all / control | >= 26 of 30 / 14 of 20 | 29 / 19 | partition sign-off | 817975d |
+| Coverage, lines / branches | >= 90 % | 99.7 / 99.7 % partition, 99.4 / 99.5 % top | sign-off coverage of both levels | 4be333a |
+| Top placed setup, SS, ideal clocks | WNS >= -47 ps | 0.0 ps (lockup latch), flops +31.8 ps | runs/top-placed.rst | 6958782 |
+| Top: setup and hold, extracted, SS and FF | >= 0 | not yet measured | | |
+| Flat timing across both levels | >= 0 | not yet measured | | |
+| Tap arrival spread | <= 20 ps | not yet measured on the routed top | | |
+| Top static IR drop | <= 1.7 % | 1.37 % VDD, 1.48 % VSS (own estimate, placed) | runs/top-placed.rst | 6958782 |
 
 ## Test and build
 
@@ -41,8 +47,11 @@ an SDC line that matches nothing, an illegal macro or an unconnected supply pin)
 partition against its floorplan and scan targets, proves it equal to the RTL, and runs the early
 sign-off on both levels.
 
-Other targets: `make synth`, `make age_channel_place`, `make age_top_place`, `make model` (the
-protocol models, outside CI), `make sim-bench` (the bench in the four-state simulator).
+Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
+`make model` (the protocol models, outside CI), `make sim-bench` (the bench in the four-state
+simulator), `make scan-check` and `make reset-check` (scan shift through every chain, four-state
+reset check). Make takes each source's date from its last change in content
+(`scripts/content_times.py`), so a checkout or a touch alone redoes no stage.
 
 ## What you need
 
