@@ -99,6 +99,17 @@ set top_detour [stage $own_sinks $top_tap top_detour]
 set tap_driver(top) [stage $own_sinks $top_tap top_tap]
 set top_tap_net [[[$block findInst [get_full_name $tap_driver(top)]] findITerm Y] getNet]
 
+# Route the trunk at twice the width and spacing, which halves its resistance and keeps the coupling to
+# its neighbours low; the arms otherwise differ by what runs beside them
+create_ndr -name htree_trunk -width *2 -spacing *2
+set trunk_nets [list [$clock_net getName]]
+foreach inst [lrange $trunk 0 end-1] {
+    lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]
+}
+foreach name $trunk_nets {
+    assign_ndr -ndr htree_trunk -net $name
+}
+
 # Move one buffer of an arm along its detour by the given length in um
 proc detour {arm length} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -198,10 +209,9 @@ for {set round 0} {$round < 12} {incr round} {
 foreach inst $trunk {
     set_dont_touch $inst
 }
-foreach inst [lrange $trunk 0 end-1] {
-    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+foreach name $trunk_nets {
+    set_dont_touch [get_nets $name]
 }
-set_dont_touch [get_nets -of_objects [get_pins [get_full_name $root]/A]]
 
 # Check the legal trunk
 check_placement -verbose
