@@ -89,3 +89,9 @@ age_top.FILL_CELLS = $(foreach flavour,$(FLAVOURS),FILLER_ASAP7_75t_$(flavour) F
 age_top.GDS_FILES = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 # The kit's memories come without layout
 age_top.GDS_ALLOW_EMPTY = fake.*
+# Tap balance on extracted wires: rounds, aimed spread in ps, first guess of ps per um of detour
+age_top.TAP_ROUNDS = 3
+age_top.TAP_SPREAD_AIM = 5
+age_top.TAP_SLOPE = 0.4
+# Share of the estimated detour taken in each round, since routing the moved nets again shifts the others
+age_top.TAP_DAMPING = 0.7

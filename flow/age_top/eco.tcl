@@ -87,6 +87,80 @@ detailed_route -output_drc $reports/6_eco_drc.rpt \
 set_thread_count $::env(NUM_CORES)
 check_antennas -report_file $reports/6_eco_antenna.rpt
 
+# Balance the clock taps on extracted wires. The estimates that matched the arms at the tree stage miss
+# the coupling of long M7 runs beside the supply straps (the west arm read 26 ps late once routed), so
+# each arm ahead of the latest takes more detour, moved and routed again, round by round.
+set block [ord::get_db_block]
+proc trunk_inst {name} {
+    [ord::get_db_block] findInst [get_full_name [get_cells htree_${name}*]]
+}
+set arms [dict create \
+    south [list [trunk_inst south_arm] -1 0 [list u_ch0/clk u_ch1/clk]] \
+    west [list [trunk_inst west_branch] 0 1 [list u_ch2/clk u_ch3/clk]] \
+    top [list [trunk_inst top_detour] -1 0 {}]]
+proc arm_arrival {arm} {
+    lassign [dict get $::arms $arm] inst dx dy pins
+    if {![llength $pins]} {
+        set net [[[trunk_inst top_tap] findITerm Y] getNet]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+            }
+        }
+    }
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    return $latest
+}
+set slope [dict create south $::env(TAP_SLOPE) west $::env(TAP_SLOPE) top $::env(TAP_SLOPE)]
+for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    set arrivals [dict map {arm entry} $arms {arm_arrival $arm}]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+    puts [format "eco: round %d taps %s, spread %.1f ps" $round \
+        [join [dict values [dict map {arm value} $arrivals {format "%s %.1f" $arm $value}]] ", "] $spread]
+    if {[info exists moved]} {
+        dict for {arm length} $moved {
+            set gain [expr {[dict get $arrivals $arm] - [dict get $previous $arm]}]
+            if {$length != 0 && $gain / $length > 0.05} {
+                dict set slope $arm [expr {$gain / $length}]
+            }
+        }
+    }
+    if {$spread <= $::env(TAP_SPREAD_AIM) || $round == $::env(TAP_ROUNDS)} break
+
+    # Slide each early arm's detour buffer along its row or column, then route its nets again
+    global_route -start_incremental
+    set moved {}
+    dict for {arm entry} $arms {
+        lassign $entry inst dx dy
+        set length [expr {$::env(TAP_DAMPING) * ([dict get $arrivals $arm] - $latest) / [dict get $slope $arm]}]
+        if {$length > -1.0} continue
+        set length [expr {-$length}]
+        lassign [$inst getLocation] x y
+        set step [expr {round($length * [$block getDbUnitsPerMicron])}]
+        $inst setLocation [expr {max($x + $dx * $step, 1000)}] [expr {max($y + $dy * $step, 1000)}]
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL" && ![[$term getNet] isSpecial]} {
+                odb::dbWire_destroy [[$term getNet] getWire]
+            }
+        }
+        dict set moved $arm $length
+        puts [format "eco: %s arm detour %.1f um longer" $arm $length]
+    }
+    set previous $arrivals
+    match_corner
+    detailed_placement
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_CORES)
+    detailed_route -output_drc $reports/6_eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set_thread_count $::env(NUM_CORES)
+}
+
 # Save before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_eco.odb
 write_def $::env(RESULTS_DIR)/6_eco.def
