@@ -17,6 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Rename each net that shares its name with an instance (the scan lockup latches' outputs), since a
+# netlist holds both in one name space and synthesis stops on it
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_q
+        puts "finish: net $name renamed ${name}_q"
+    }
+}
+
 # Save the final database, DEF and netlist; the netlist leaves out the fillers
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
