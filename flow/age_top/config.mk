@@ -81,7 +81,8 @@ age_top.MEMORY_PIN_KEEPOUT = 0.06
 
 # Timing ECO on the routed top
 age_top.ECO_SETUP_MARGIN = 0
-age_top.ECO_HOLD_MARGIN = 0
+# Just under zero, so that ends which meet hold are not padded again on the routed top
+age_top.ECO_HOLD_MARGIN = -0.1
 age_top.ECO_BUFFER = BUFx8_ASAP7_75t_R
 
 # Finish

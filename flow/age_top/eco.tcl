@@ -17,7 +17,13 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(HTREE_LAYERS)
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+proc extract_wires {} {
+    set spef $::env(RESULTS_DIR)/reports/6_eco.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+extract_wires
 
 # Report what is left: setup, hold, slew and load
 proc report_left {stage} {
@@ -69,10 +75,9 @@ foreach name [lsort -unique $nets] {
     puts "eco: $name buffered at its driver [[$driver getInst] getName]"
 }
 
-# Repair setup and hold ends that miss, with few cells changed
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_cell_moves
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only \
-        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+# Repair setup and hold ends that miss
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
     puts "eco: hold repair stopped: $message"
 }
 match_corner
@@ -116,7 +121,7 @@ proc arm_arrival {arm} {
 }
 set slope [dict create south $::env(TAP_SLOPE) west $::env(TAP_SLOPE) top $::env(TAP_SLOPE)]
 for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_wires
     set arrivals [dict map {arm entry} $arms {arm_arrival $arm}]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
@@ -166,7 +171,7 @@ write_db $::env(RESULTS_DIR)/6_eco.odb
 write_def $::env(RESULTS_DIR)/6_eco.def
 
 # Report the repaired top on new extraction
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_wires
 report_left "after"
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/6_eco_setup.rpt

@@ -139,7 +139,9 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
 # Report timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/5_route.spef
+read_spef $reports/5_route.spef
 report_stage "extracted"
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/5_route_setup.rpt
