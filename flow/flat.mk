@@ -32,7 +32,8 @@ FLAT_TIMING_CHANNEL_SPEF_FF ?= $(call flat_timing_spef,age_channel,CHANNEL,FF)
 
 .PHONY: flat-timing flat-inputs $(FLAT_TIMING_SESSIONS:%=flat-%)
 
-# Copy the inputs first, because either level may be rebuilt while the sessions run
+# Copy the inputs first, because either level may be rebuilt while the sessions run, and the script,
+# which the timer reads as it goes
 flat-inputs:
 	rm -rf $(FLAT_TIMING_INPUTS) $(FLAT_TIMING_DIR)/reports $(FLAT_TIMING_SESSIONS:%=$(FLAT_TIMING_DIR)/%.*)
 	mkdir -p $(FLAT_TIMING_INPUTS)
@@ -40,7 +41,7 @@ flat-inputs:
 	@set -e; for pair in age_top.v=$(FLAT_TIMING_TOP_NETLIST) age_channel.v=$(FLAT_TIMING_CHANNEL_NETLIST) \
 	    age_top_SS.spef=$(FLAT_TIMING_TOP_SPEF_SS) age_top_FF.spef=$(FLAT_TIMING_TOP_SPEF_FF) \
 	    age_channel_SS.spef=$(FLAT_TIMING_CHANNEL_SPEF_SS) age_channel_FF.spef=$(FLAT_TIMING_CHANNEL_SPEF_FF) \
-	    func.sdc=$(FLAT_TIMING_SDC_func) shift.sdc=$(FLAT_TIMING_SDC_shift); do \
+	    func.sdc=$(FLAT_TIMING_SDC_func) shift.sdc=$(FLAT_TIMING_SDC_shift) flat_timing.tcl=scripts/flat_timing.tcl; do \
 	  source=$${pair#*=}; \
 	  test -s $$source || { echo "flat: missing input $$source"; exit 1; }; \
 	  cp $$source $(FLAT_TIMING_INPUTS)/$${pair%%=*}; \
@@ -58,7 +59,7 @@ $(FLAT_TIMING_SESSIONS:%=flat-%): flat-%: flat-inputs
 	  TOP_SPEF=$(FLAT_TIMING_INPUTS)/age_top_$(lastword $(subst _, ,$*)).spef \
 	  CHANNEL_SPEF=$(FLAT_TIMING_INPUTS)/age_channel_$(lastword $(subst _, ,$*)).spef \
 	  SDC_FILE=$(FLAT_TIMING_INPUTS)/$(firstword $(subst _, ,$*)).sdc REPORT_DIR=$(FLAT_TIMING_DIR)/reports \
-	  sta -no_splash -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
+	  sta -no_splash -threads $(FLAT_TIMING_THREADS) -exit $(FLAT_TIMING_INPUTS)/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_TIMING_DIR)/$*.log | grep --line-buffered -E '^(flat:|Error)'; \
 	  echo $${PIPESTATUS[0]} > $(FLAT_TIMING_DIR)/$*.rc
 

@@ -110,12 +110,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Time shift with scan_en as a slow input instead of a constant. A clock gate whose test enable is held
-# at 1 passes no clock edge in this timer, which left the shift paths of every gated register untimed.
+# Time shift with scan_en released from its constant. A clock gate whose test enable is held at 1 passes
+# no clock edge in this timer, which left the shift paths of every gated register untimed. scan_en itself
+# stays high through the whole shift, so no path from it is timed.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk] -max 1000 [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 }
 
 # Derate the partition's memories as its own constraints do, because the top's name only the top's memories
@@ -123,14 +124,25 @@ set partition_memories [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram7_64x
 set_timing_derate -early -cell_delay 0.90 $partition_memories
 set_timing_derate -late -cell_delay 1.10 $partition_memories
 
-# Stop on unconstrained endpoints
-with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
-if {[string trim $unconstrained] ne ""} {
+# Stop on unconstrained endpoints; in shift the scan enable pins are left out, because no path from
+# scan_en is timed there
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+set untimed {}
+foreach line [split $unconstrained \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        if {!($mode eq "shift" && [string match */SE $name])} {
+            lappend untimed $name
+        }
+    } elseif {![regexp {^(Warning: There are \d+ unconstrained endpoints\.)?\s*$} $line]} {
+        error "flat: unparsed line '$line' from check_setup"
+    }
+}
+if {[llength $untimed]} {
     set setup_file [file join $report_dir check_setup_$tag.rpt]
     set stream [open $setup_file w]
-    puts $stream $unconstrained
+    puts $stream [join $untimed \n]
     close $stream
-    lappend failures "unconstrained endpoints, see $setup_file"
+    lappend failures "[llength $untimed] unconstrained endpoints, see $setup_file"
 }
 
 # Group start and end points by level
