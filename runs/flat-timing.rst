@@ -1,0 +1,118 @@
+Flat timing across both levels
+==============================
+
+The routed top was timed flat with the gates of the routed partition in all four copies, so that
+every path from a register in one level to a register in the other is seen with both clock trees
+and both sets of extracted wires. ``make flat-timing`` (``-j4`` runs the sessions side by side, one
+thread each, in about ten minutes) copies the inputs into ``build/flat/inputs`` and runs
+``scripts/flat_timing.tcl`` in the static timer, one mode and one corner a session:
+
+=========  ======  ======================  ================================
+Session    Corner  Constraints             Checks
+=========  ======  ======================  ================================
+func_SS    SS      age_top.sdc             setup, hold
+func_FF    FF      age_top.sdc             hold
+shift_SS   SS      age_top_shift.sdc       setup, hold
+shift_FF   FF      age_top_shift.sdc       hold
+=========  ======  ======================  ================================
+
+Each session reads the kit's NLDM Liberty of its corner for the R, L and SL flavours with the
+memories' typical views, links ``age_top`` from both final netlists, reads the top's SPEF and the
+partition's SPEF once for each of ``u_ch0`` to ``u_ch3`` with ``-path``, and reads the SDC with the
+tree built and clocks propagated. The top's SDC derates only the top's memories, so the script adds
+the partition's own 10 % derate on ``fakeregfile_64x64`` and ``fakeram7_64x28``. The target fails
+on a missing input, a session that stops, an unparsed annotation or endpoint report, a driver that
+no SPEF annotates (outputs that drive nothing are left out), an unconstrained endpoint and any
+negative slack.
+
+Inputs
+------
+
+The netlists and wires were those of the last sign-off run of each level, which the target prefers
+when that run is newer than the routed layout (else it takes the flow's ``final.v`` and
+``final.spef``):
+
+==================  =============================================  ========
+Input               Source                                         Written
+==================  =============================================  ========
+Top netlist         sign-off layout of age_top, ``final.v``        09:43
+Top SPEF            sign-off extraction of age_top, SS and FF      09:44
+Partition netlist   sign-off layout of age_channel, ``final.v``    09:18
+Partition SPEF      sign-off extraction of age_channel, SS and FF  09:19
+==================  =============================================  ========
+
+Every driver with a load was annotated in all four sessions. 55 drivers have no wire at all: unused
+read data outputs of the memories and one tie cell in each level.
+
+Results
+-------
+
+Worst slack in ps. A partition's internal paths start and end in it. Outbound paths start in it and
+end in the top, at a port or in another partition. Inbound paths end in it and start elsewhere.
+
+=====================  ========  =======  =======  ========  =======  =======
+Paths                  func SS   func SS  func FF  shift SS  shift    shift
+                       setup     hold     hold     setup     SS hold  FF hold
+=====================  ========  =======  =======  ========  =======  =======
+u_ch0 internal         58.9      33.6     12.0     4117.9    33.6     12.0
+u_ch0 outbound         90.1      87.8     32.8     2182.1    87.8     32.8
+u_ch0 inbound          52.0      62.1     33.3     2124.2    62.5     33.3
+u_ch1 internal         58.9      33.6     12.0     4117.9    33.6     12.0
+u_ch1 outbound         16.3      180.4    82.6     2045.8    180.1    82.6
+u_ch1 inbound          50.9      66.3     36.0     2126.6    66.6     35.9
+u_ch2 internal         58.9      33.6     12.0     4117.9    33.6     12.0
+u_ch2 outbound         156.2     70.1     29.8     2209.7    70.1     29.8
+u_ch2 inbound          71.7      32.2     10.8     2144.0    32.5     10.8
+u_ch3 internal         58.9      33.6     12.0     4117.9    33.6     12.0
+u_ch3 outbound         140.3     114.6    65.6     3685.6    114.6    65.6
+u_ch3 inbound          71.8      32.5     11.2     2160.7    32.9     11.1
+top internal           53.7      34.0     7.0      2240.4    34.0     6.9
+all paths              16.3      32.2     7.0      2045.8    32.5     6.9
+=====================  ========  =======  =======  ========  =======  =======
+
+Every session passed. The partitions' internal paths give the partition's own sign-off figures
+(setup +58.9 ps from ``u_credit.own_slot_q[4]`` to ``u_credit.nonzero[15]``, hold +12.0 ps at FF
+from ``u_landing.read_pointer[0]`` to ``u_stage.needed_landing[41]/SI``), so the top's wires and
+tree take nothing from them. The worst paths are:
+
+- Setup at SS, +16.3 ps: ``u_ch1/u_landing.u_output.out_data[270]`` to the lockup latch
+  ``scan_lockup_0_u_ch2``, the scan hop from ch1's chain into ch2's.
+- Hold at SS, +32.2 ps: port ``rx2_hdr[25]`` to ``u_ch2/u_ingest.u_receive.out_data[57]``.
+- Hold at FF, +7.0 ps: port ``scan_in[0]`` to ``u_completion.cq_data[0]/SI`` in the top, through
+  two hold buffers. The worst boundary path at FF is ``rx2_hdr[25]`` into ch2 at +10.8 ps.
+
+Every path that leaves a partition keeps at least 29.8 ps of hold at FF. The least inbound hold,
+10.8 ps, starts at a transport port.
+
+Shift mode
+~~~~~~~~~~
+
+With ``scan_en`` held at 1 by case analysis, the timer passes no clock edge through a clock gate
+whose test enable is the constant, so the registers behind every gate lost their clock and 13,816
+scan inputs were unconstrained endpoints. The shift sessions therefore release the case analysis on
+``scan_en`` and declare no path from it as timed, because it stays high through the whole shift.
+Its 38,013 scan enable pins are the only endpoints that are left untimed, and the functional D
+inputs are timed at the shift clock as well, which only adds paths.
+
+Checks seen to fail
+-------------------
+
+- A missing SPEF. Before the top's sign-off run was repeated on its new layout, the sign-off
+  extraction was older than the routed top, whose flow writes no SPEF, so the target stopped in
+  the copy step with ``flat: missing input build/pnr/age_top/final.spef``.
+- An earlier top layout named each scan lockup latch and its output net alike
+  (``scan_lockup_5_u_ch2``). The timer then read that net's internal nodes as pins of the latch,
+  and every session failed with 31 partially annotated drivers, one for each latch from
+  ``scan_lockup_0_u_ch0/Q``. The layout now in use names the net ``scan_lockup_5_u_ch2_q``.
+- A run-time copy of the functional SDC with an 800 ps clock failed func_SS with exit status 2 and
+  ``flat: func_SS FAIL, setup of all at -92.5 ps`` (``u_ch1/u_forward.u_output.out_data[117]`` to
+  ``tx1_data[71]``), with every internal path of a partition at -82.1 ps.
+
+Not run
+-------
+
+The typical corner and setup at FF were not timed. Delays are the timer's own from the SPEF, with
+no crosstalk and no SDF. In this timer the memories' clock pins count in the mean clock arrival that
+sets the port budgets' reference register, where sign-off leaves them out, so port paths can differ
+from sign-off's by a few ps. The memories' figures rest on their typical-only views and are
+estimates.
