@@ -8,6 +8,7 @@ SIM ?= poppy
 
 # The router's tree builder spends skew on timing unless this option bounds it
 age_channel.CTS_ARGS = -max_skew $(age_channel.CTS_MAX_SKEW)
+age_top.CTS_ARGS = -max_skew $(age_top.CTS_MAX_SKEW)
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STEP_SLOTS ?= 32
 SYNTH_THREADS := 4
