@@ -44,7 +44,7 @@ puts "cts: [llength $memory_pins] memory clock pins held off the tree"
 # Build the register tree below the top tap with bounded skew
 lift_corner
 clock_tree_synthesis -clk_nets [$clock_net getName] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    {*}$::env(CTS_ARGS)
 
 # Hang each memory on the tree by a buffer of its own, fed some levels above the leaf net of its
 # nearest register, so that the memory is clocked early and its 50 ps of hold needs few buffers
