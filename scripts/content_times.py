@@ -43,9 +43,10 @@ def main():
         changed += 1
 
     os.makedirs(os.path.dirname(record_path) or ".", exist_ok=True)
-    with open(record_path + ".partial", "w") as handle:
+    partial = f"{record_path}.{os.getpid()}.partial"
+    with open(partial, "w") as handle:
         json.dump(record, handle, indent=0, sort_keys=True)
-    os.replace(record_path + ".partial", record_path)
+    os.replace(partial, record_path)
     print(f"content dates: {changed} files new or changed, {restored} set back to their content's date")
 
 
