@@ -61,9 +61,21 @@ gds = "build/pnr/age_channel/final.gds"
 lib = { slow = "build/pnr/age_channel/age_channel_slow.lib", typical = "build/pnr/age_channel/age_channel_typical.lib", fast = "build/pnr/age_channel/age_channel_fast.lib" }
 report = "build/signoff/age_channel/report.json"
 
+# AXI fields that the specification fixes: single-beat INCR writes of 64 bytes
+[[allow]]
+what = "constant_output"
+names = ["lnd0_awburst", "lnd0_awlen", "lnd0_awsize", "lnd0_wlast", "lnd1_awburst", "lnd1_awlen", "lnd1_awsize", "lnd1_wlast"]
+reason = "every landing write is one 64-byte beat: AWLEN 0, AWSIZE 6, AWBURST INCR and WLAST 1 by the specification"
+
+# Lockup latches where a scan chain enters a partition
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout flow puts a lockup latch at each partition boundary of a scan chain, so that shift holds across the clock taps"
+
 # Scan chains are stitched after global placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_ch*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains by the layout flow"
+reason = "scan flops are swapped in and stitched into chains by the layout flow, which also feeds each partition's scan inputs from a lockup latch; they act only in shift"
