@@ -24,8 +24,13 @@ d16800b  age_top      placement, 20 um     -       -       -      2         -   
                       south strip
 45e5d0e  age_top      placement            -212.6  -9,708  -      -         -      58,290 (41 %)   top-placed.rst
 6958782  age_top      placement, repair    0.0     0       -      1         -      58,850 (42 %)   top-placed.rst
+13ee3a6  age_top      tree, repaired       0.0     0       +10.0  -         -      58,894          top-routed.rst
+13ee3a6  age_top      route, extracted     0.0     0       +10.7  0         0      58,952          top-routed.rst
+13ee3a6  age_top      sign-off             0.0     -       +7.9   -         0      -               top-routed.rst
+5a0c297  both         flat timing          +16.3   -       +7.0   -         -      -               flat-timing.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
-Synthesis slack is the synthesis tool's own layout estimate. The top's 0.0 ps after repair is
+Synthesis slack is the synthesis tool's own layout estimate. Hold in the sign-off and flat rows is
+the fast corner's. The top's 0.0 ps after repair is
 time that the scan lockup latches from ch1's chains into ch2 borrow; every flop endpoint has
 31.8 ps or more on global-route parasitics.
