@@ -379,7 +379,19 @@ at each partition boundary, because the segments are clocked from different bran
 Estimates and open points
 -------------------------
 
-The partition has been synthesized and placed at 32 step slots, and the top synthesized and placed
-around four copies of the placed partition. Clock trees, routing, extraction and sign-off have not
-been run at either level. The insertion delay, the hold figures at the fast corner, the ring hop
-delay and the SRAM powers are therefore still estimates.
+Both levels have been taken to GDS. The partition signs off (whole run, record Partition to GDS
+and its first whole sign-off), and the top's whole run fails only on its static drop, which the
+record Top to GDS and its first whole sign-off gives with its cause. Flat timing across both levels
+passes at SS and FF. Paths into and out of the memories, their power and the drops rest on the
+memories' typical-only views and are estimates. The memories draw about 5.7 mW each by their
+Liberty views, against the 0.5 to 1.2 mW assumed above, which is why the partition's M5 straps were
+halved to 2.7 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 98b5b5c, the RTL of both routed levels. From there on an RTL change
+needs a reason from a report, a review or a failing test, and its commit names that reason. The
+outlines that go with it are the partition's die of 115.236 x 109.890 um (12,663 um2) and the
+top's L, a 389.952 x 364.224 um rectangle (142,030 um2) less the 266.688 x 225.984 um notch, which
+leaves 81,763 um2.
