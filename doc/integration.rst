@@ -12,10 +12,10 @@ clock and power plans in *Ameland-AGE plan*.
 Status
 ------
 
-None of the hand-off views exists yet. A trial netlist has been placed at both levels: the
-partition at 32 step slots, and the top around four copies of it. The partition's clock tree and
-routing are in progress, the top has no clock tree yet, and nothing is signed off. Synthesis at the
-slow corner gave these sizes:
+Both levels are routed and have GDS, and the views below are built by the Makefile; none is
+committed. The partition signs off. The top's whole sign-off fails on its static drop alone (2.49 %
+on VDD and 2.60 % on VSS against its 1.7 %), so the design as a whole is not signed off. Synthesis at
+the slow corner gave these sizes:
 
 =============  ======  =========  ==================  ==============================
 Level          Cells   Registers  SRAM macros         Synthesis run
@@ -25,21 +25,23 @@ age_top        29,720  9,946      3                   commit 11194e0, partition 
                                                       black box
 =============  ======  =========  ==================  ==============================
 
-With four partitions the design holds about 122,000 cells and 39 macros. The table below lists what
-will be delivered.
+With four partitions the design holds 123,480 cells after layout (the top's sign-off run) and 39
+macros. The table below lists the views and the make targets that build them.
 
 ======================================================  ===========  ==============================
 View                                                    Level        Status
 ======================================================  ===========  ==============================
-GDS                                                     partition    not yet
-GDS                                                     top          not yet
-Flat GDS, the top with the four partitions merged       both         not yet
-LEF                                                     partition    not yet
-Liberty, slow, typical and fast corners                 partition    not yet
-Netlist                                                 both         not yet
-SPEF                                                    both         not yet
-SDC of the functional and the scan shift mode           both         not yet
-H-tree script and its per-tap arrival report            top          not yet
+GDS                                                     partition    make age_channel_gds
+GDS                                                     top          make age_top_gds
+Flat GDS, the top with the four partitions merged       both         make age_top_flat
+LEF                                                     partition    make age_top_abstract
+Liberty, slow, typical and fast corners                 partition    make age_top_abstract
+Netlist                                                 both         make age_channel_finish,
+                                                                     age_top_finish
+SPEF                                                    both         written by the sign-off run
+SDC of the functional and the scan shift mode           both         constraints/
+H-tree script and its per-tap arrival report            top          flow/age_top/htree.tcl,
+                                                                     make age_top_taps
 SRAM power assumptions                                  both         below (estimates)
 Port budgets                                            both         below, and in the plan
 ======================================================  ===========  ==============================
@@ -74,11 +76,11 @@ it to a tap in each partition and one for the top logic, and its script reports 
 tap.
 
 ==============================  ============  ===================
-Figure                          Limit         Estimate
+Figure                          Limit         Routed top
 ==============================  ============  ===================
-Insertion delay                 600 ps        350 to 400 ps
-Skew, flat                      100 ps        not yet estimated
-Arrival spread across taps      20 ps         not yet measured
+Insertion delay                 600 ps        359 ps, top registers at SS
+Skew, flat                      100 ps        about 32 ps at SS
+Arrival spread across taps      20 ps         7.2 ps at SS, 7.3 ps at FF
 ==============================  ============  ===================
 
 Reset
