@@ -7,12 +7,13 @@ a cycle in, forwarded and landed. It is built in ASAP7 at 1.0625 GHz as four cop
 channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top level (`age_top`, an L
 around the transport's retransmit buffer, three SRAM macros).
 
-![Placed top level](runs/age_top_placed.png)
-
 **Status: not signed off.** The channel partition gives SIGNOFF PASS in a whole sign-off run
-(runs/channel-routed.rst). The top is placed, clocked and routed, and its first whole sign-off run
-and the flat timing across both levels are the open work; every open item stands in
-`signoff/pending`.
+(runs/channel-routed.rst). The top is routed and has GDS; its whole run fails only on static IR
+drop (runs/top-routed.rst), and flat timing across both levels passes (runs/flat-timing.rst).
+Every open item stands in `signoff/pending`. The RTL is frozen at commit 98b5b5c: a later RTL
+change names the report, review or failing test that calls for it.
+
+![Routed top level](runs/age_top_routed.png)
 
 ## Targets
 
@@ -30,10 +31,13 @@ and the flat timing across both levels are the open work; every open item stands
 | Partition: mutants caught, all / control | >= 26 of 30 / 14 of 20 | 29 / 19 | partition sign-off | 817975d |
 | Coverage, lines / branches | >= 90 % | 99.7 / 99.7 % partition, 99.4 / 99.5 % top | sign-off coverage of both levels | 4be333a |
 | Top placed setup, SS, ideal clocks | WNS >= -47 ps | 0.0 ps (lockup latch), flops +31.8 ps | runs/top-placed.rst | 6958782 |
-| Top: setup and hold, extracted, SS and FF | >= 0 | not yet measured | | |
-| Flat timing across both levels | >= 0 | not yet measured | | |
-| Tap arrival spread | <= 20 ps | not yet measured on the routed top | | |
-| Top static IR drop | <= 1.7 % | 1.37 % VDD, 1.48 % VSS (own estimate, placed) | runs/top-placed.rst | 6958782 |
+| Top: setup, SS, extracted, func and shift | >= 0 | 0.0 ps (lockup latch borrows 5.7 ps) | top sign-off, runs/top-routed.rst | 13ee3a6 |
+| Top: hold, SS and FF | >= 0 | +7.9 ps (FF) | top sign-off | 13ee3a6 |
+| Flat timing across both levels, setup SS, hold SS and FF | >= 0 | +16.3 ps, +32.2 ps, +7.0 ps | make flat-timing, runs/flat-timing.rst | 5a0c297 |
+| Tap arrival spread, SS / FF | <= 20 ps | 7.2 ps / 7.3 ps | make age_top_taps | 13ee3a6 |
+| Top insertion delay, skew | <= 600 ps, <= 100 ps | 359 ps, 46.8 ps (sign-off's skew) | top sign-off | 13ee3a6 |
+| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.48 %, 2.3 % | runs/top-routed.rst | 13ee3a6 |
+| Top static IR drop (estimate, typical-only memory views) | <= 1.7 % | 2.49 % VDD, 2.60 % VSS: open | top sign-off | 13ee3a6 |
 
 ## Test and build
 
