@@ -207,7 +207,12 @@ round, and the wire between two nodes has almost a whole cycle. A node removes e
 addressed to it, and it can always sink one. A node injects only into an empty slot, and at most
 one token in any five consecutive cycles. The other four nodes then fill at most four of any five
 slots that reach a node, so every node sees an empty slot at least once in five cycles whatever the
-others do. The top removes a token with a destination above 4.
+others do.
+
+The injection rule bounds the rate of credits that cross ports. Credits returned on the lane of
+their own channel never use the ring. When every channel's credits cross ports and its chunks are
+two beats long, forwarding settles at about 720 beats per 1,000 cycles on each channel (bench run
+crossing), because each token can carry only the credits merged while it waited. The top removes a token with a destination above 4.
 
 The four partitions are copies of one hardened block, so a channel learns its number from the
 ring. Seven cycles after its reset the top sends one numbering token with payload 0. Each channel
