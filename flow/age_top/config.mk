@@ -36,9 +36,18 @@ age_top.BUMP_PAD = 16
 age_top.PDN_M5_PITCH = 2.7
 age_top.PDN_M6_PITCH = 5.4
 age_top.PDN_M7_PITCH = 5.4
-age_top.PDN_M8_PITCH = 8
+# Half a pitch off the partitions' clock pins, since the top's straps now stop at a partition's edge
+# and one that ended beside ch0's pin, cut open there, shorted the pin's track.
+age_top.PDN_M7_OFFSET = 3.7
+age_top.PDN_CHANNEL_M7_PITCH = 2.7
+# Partition M7 every 2.7 um, and M8 every 6 um, the densest that 2 um straps allow. With M7 at 5.4 and M8 at
+# 8, sign-off read 2.5 % on VDD and 2.6 % on VSS at the far partitions' centres.
+age_top.PDN_M8_PITCH = 6
 age_top.PDN_M8_WIDTH = 2.0
 age_top.PDN_MACRO_M5_PITCH = 2.16
+# Loads for the IR estimate: the partition's own sign-off report, the memories' estimate in mW
+age_top.CHANNEL_REPORT = build/signoff/age_channel/report.json
+age_top.MEMORY_MW = 1.2
 
 # Placement; signals route up to M7, and M8 and M9 carry only power
 age_top.MIN_ROUTING_LAYER = M2

@@ -13,6 +13,23 @@ estimate_parasitics -placement
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+# Load each partition with its own sign-off's power and each memory with its estimate, which
+# their timing views don't carry
+set report [open $::env(CHANNEL_REPORT)]
+if {![regexp {"power_mw": ([0-9.]+)} [read $report] -> channel_mw]} {
+    error "ir: no power_mw in $::env(CHANNEL_REPORT)"
+}
+close $report
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "age_channel"} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$channel_mw * 1e-3}]
+    } elseif {[string match fake* $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(MEMORY_MW) * 1e-3}]
+    }
+}
+puts [format "Partitions at %.1f mW each, memories at %s mW" $channel_mw $::env(MEMORY_MW)]
+
 # Read the bump points of each rail from the sign-off list
 set points [dict create VDD {} VSS {}]
 set in [open $::env(BUMPS_FILE)]
@@ -24,8 +41,8 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
-# Solve each rail from its points, 1.6 um each, and report its worst drop
-set supply 0.63
+# Solve each rail from its points, 1.6 um each, at the typical corner's supply, and report its worst drop
+set supply 0.7
 set out [open $::env(RESULTS_DIR)/reports/3_place_ir.rpt w]
 foreach {net volts} [list VDD $supply VSS 0.0] {
     set count [llength [dict get $points $net]]

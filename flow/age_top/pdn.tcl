@@ -21,7 +21,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 1.0
 
 # Lay M7 straps over everything, across the partitions' M6 straps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) \
+    -offset $::env(PDN_M7_OFFSET)
 
 # Lay the M8 mesh, ground first along the south edge, where the port buffers stand in one row
 set bump_pitch $::env(BUMP_PITCH)
@@ -47,9 +48,18 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Land the M7 straps on the partitions' M6 supply pins
+# Land denser M7 straps on the partitions' M6 supply pins, a pair astride each partition's centre
+# Sign-off draws a partition's current from its pins at the centre, so every M6 pin there has to climb
+# to M7 within a micron. At 5.4 um the M6 run to the nearest strap cost 7.5 mV on either rail.
+set channel [[ord::get_db] findMaster age_channel]
+set channel_pitch $::env(PDN_CHANNEL_M7_PITCH)
+set channel_mid [expr {[$channel getWidth] / 2.0 / $dbu}]
+set channel_offset [expr {fmod($channel_mid - 0.544, $channel_pitch)}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells age_channel -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch $channel_pitch -offset $channel_offset \
+    -starts_with GROUND
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
 # Cross the memories' M4 supply pins with M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
