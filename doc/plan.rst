@@ -347,9 +347,13 @@ Supply enters at a flip-chip bump array over the top: 48 VDD bumps at (10 + 40 i
 VSS bumps at (30 + 40 i, 10 + 40 j) um, with 16 um pads, all inside the L, so that VSS has the row
 along the south edge and VDD the column along the west edge. Each bump feeds the M9 straps under
 its pad. In the top's own area M5 has straps every 2.7 um, and M8 is a mesh of 2 um straps every
-8 um with VSS first at the south edge, because the port buffers of the second landing port and the
+6 um, the densest pitch at that width, with VSS first at the south edge, because the port buffers of the second landing port and the
 completion port stand in the corner's bottom rows (the record of the top's placement gives the
-drop before and after). The top's bump list in the layout settings gives every bump. The static IR
+drop before and after). Over each partition the top has M7 straps of its own every 2.7 um, with a
+VDD and VSS pair 0.544 um either side of the partition's centre, because sign-off feeds a
+partition's current into its M6 pins at its centre and the M6 run to the nearest M7 strap took half
+of the drop. The top's other M7 straps stop at the partitions' edges, so that none covers a
+partition's clock pin. The top's bump list in the layout settings gives every bump. The static IR
 drop limit of 2.5 % per rail is shared between the levels, because their drops add: 0.8 % inside a
 partition and 1.7 % at the top, which carries the whole L's current from the bumps.
 
