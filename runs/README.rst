@@ -28,6 +28,9 @@ d16800b  age_top      placement, 20 um     -       -       -      2         -   
 13ee3a6  age_top      route, extracted     0.0     0       +10.7  0         0      58,952          top-routed.rst
 13ee3a6  age_top      sign-off             0.0     -       +7.9   -         0      -               top-routed.rst
 5a0c297  both         flat timing          +16.3   -       +7.0   -         -      -               flat-timing.rst
+ab713a8  age_top      sign-off, rebuilt    +34.9   -       -6.1   -         0      -               top-routed.rst
+                      grid
+ab713a8  both         flat timing          +48.5   -       -4.9   -         -      -               flat-timing.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 Synthesis slack is the synthesis tool's own layout estimate. Hold in the sign-off and flat rows is

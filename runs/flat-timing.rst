@@ -116,3 +116,13 @@ no crosstalk and no SDF. In this timer the memories' clock pins count in the mea
 sets the port budgets' reference register, where sign-off leaves them out, so port paths can differ
 from sign-off's by a few ps. The memories' figures rest on their typical-only views and are
 estimates.
+
+Rerun on the rebuilt grid
+-------------------------
+
+After the top's grid was rebuilt for its drop (commit ab713a8), ``make -j4 flat-timing`` on that
+layout's sign-off extraction failed at the fast corner: hold -4.9 ps in the functional mode and
+-6.7 ps in shift, from ``rx2_hdr[25]`` to ``u_ch2/u_ingest.u_receive.out_data[57]``, on the
+transport inputs of ch2 and ch3. Setup at SS was +48.5 ps and hold at SS +12.3 ps. The top's own
+sign-off shows the same paths (record Top to GDS and its first whole sign-off); both stand in the
+pending list.

@@ -16,3 +16,20 @@ age_channel,setup_slack_ns,0.05894
 age_channel,synth_cells,23118
 age_channel,timed_endpoints,30136
 age_channel,wire_length_um,222462
+age_top,bench_config_rate_permille,1000
+age_top,bench_crossing_rate_permille,721
+age_top,bench_fwd_latency_cycles,3
+age_top,bench_rate_permille,1000
+age_top,bench_recovered_rate_permille,1000
+age_top,cell_area_um2,6438.18
+age_top,core_area_um2,141107
+age_top,die_area_um2,142030
+age_top,excepted_endpoints,0
+age_top,exceptions,2
+age_top,hold_slack_ns,-0.006116
+age_top,period_ns,0.941
+age_top,power_mw,327.422
+age_top,setup_slack_ns,0.03487
+age_top,synth_cells,31086
+age_top,timed_endpoints,50474
+age_top,wire_length_um,636606

@@ -56,3 +56,27 @@ partitions; the worst points are the centres of the far partitions. That remains
 
 Flat timing across both levels passed in every session (runs/flat-timing.rst). Figures that rest
 on the memories' typical-only views are estimates.
+
+Grid rebuilt for the drop
+-------------------------
+
+The drop was traced segment by segment in the run's current files: half of it was the M6 run from
+a partition's centre, where sign-off feeds its current, to the nearest top M7 strap, and most of
+the rest was M8. Each partition now has M7 straps of its own every 2.7 um with a pair beside its
+centre, and M8 straps every 6 um (commit ab713a8). The top was rebuilt from the grid through GDS
+(route: 0 violations, setup +24.9 ps, hold +10.5 ps in the flow's own two-corner timer), and the
+whole run ``signoff run signoff/age_top.toml --record`` on that layout (11:04 to 11:31) ended::
+
+    PASS  ir           drop/VDD 1.6296 % (at most 1.7), drop/VSS 1.5983 %
+    FAIL  slack        hold/func/FF: -0.006116 ns, rx2_ctl_data[44] to u_ch2/rx_ctl_data[44];
+                       150 of 22742 endpoints miss, by 0.304 ns in all (hold/shift/FF the same)
+    FAIL  electrical   slew/func/SS: u_ch0/scan_en 0.326 ns (at most 0.3187),
+                       load_slew4235/A 0.3259 ns (at most 0.32)
+    SIGNOFF FAIL age_top: 27 passed; failed: slack, electrical
+
+Setup is +34.9 ps at SS, the skew 36.3 ps and the clock latency 327 ps. The hold misses are on the
+paths from the transport ports through the top's port buffers into ch2's and ch3's pins. The top's
+ECO repairs hold with the slow and fast corners loaded in one session, so the partition's fast view
+takes the slow corner's delays there and the flow saw +9.6 ps where sign-off sees -6.1 ps. The
+next step is a hold pass with the fast corner alone, and a stronger driver on the scan enable's
+branch into ch0. Both stand in the pending list. The drop margin is small (0.07 points).
