@@ -8,10 +8,11 @@ channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top lev
 around the transport's retransmit buffer, three SRAM macros).
 
 **Status: not signed off.** The channel partition gives SIGNOFF PASS in a whole sign-off run
-(runs/channel-routed.rst). The top is routed and has GDS; its whole run fails only on static IR
-drop (runs/top-routed.rst), and flat timing across both levels passes (runs/flat-timing.rst).
-Every open item stands in `signoff/pending`. The RTL is frozen at commit 98b5b5c: a later RTL
-change names the report, review or failing test that calls for it.
+(runs/channel-routed.rst). The top is routed and has GDS; its last whole run (layout of commit
+ab713a8) fails only on hold at the fast corner on 150 transport inputs into ch2 and ch3 (-6.1 ps)
+and on two scan-enable slews, and flat timing shows the same hold paths (runs/top-routed.rst,
+runs/flat-timing.rst). These stand in `signoff/pending`. The RTL is frozen at commit 98b5b5c: a
+later RTL change names the report, review or failing test that calls for it.
 
 ![Routed top level](runs/age_top_routed.png)
 
@@ -31,13 +32,14 @@ change names the report, review or failing test that calls for it.
 | Partition: mutants caught, all / control | >= 26 of 30 / 14 of 20 | 29 / 19 | partition sign-off | 817975d |
 | Coverage, lines / branches | >= 90 % | 99.7 / 99.7 % partition, 99.4 / 99.5 % top | sign-off coverage of both levels | 4be333a |
 | Top placed setup, SS, ideal clocks | WNS >= -47 ps | 0.0 ps (lockup latch), flops +31.8 ps | runs/top-placed.rst | 6958782 |
-| Top: setup, SS, extracted, func and shift | >= 0 | 0.0 ps (lockup latch borrows 5.7 ps) | top sign-off, runs/top-routed.rst | 13ee3a6 |
-| Top: hold, SS and FF | >= 0 | +7.9 ps (FF) | top sign-off | 13ee3a6 |
-| Flat timing across both levels, setup SS, hold SS and FF | >= 0 | +16.3 ps, +32.2 ps, +7.0 ps | make flat-timing, runs/flat-timing.rst | 5a0c297 |
+| Top: setup, SS, extracted, func and shift | >= 0 | +34.9 ps | top sign-off, runs/top-routed.rst | ab713a8 |
+| Top: hold, SS and FF | >= 0 | +17.4 ps (SS), -6.1 ps (FF): open | top sign-off | ab713a8 |
+| Top: slew | Liberty's | 2 scan-enable pins up to 7.3 ps over: open | top sign-off | ab713a8 |
+| Flat timing, setup SS, hold SS and FF | >= 0 | +48.5 ps, +12.3 ps, -4.9 ps: open | make flat-timing, runs/flat-timing.rst | ab713a8 |
 | Tap arrival spread, SS / FF | <= 20 ps | 7.2 ps / 7.3 ps | make age_top_taps | 13ee3a6 |
-| Top insertion delay, skew | <= 600 ps, <= 100 ps | 359 ps, 46.8 ps (sign-off's skew) | top sign-off | 13ee3a6 |
+| Top insertion delay, skew | <= 600 ps, <= 100 ps | 327 ps mean latency, 36.3 ps skew (sign-off's figures) | top sign-off | ab713a8 |
 | Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.48 %, 2.3 % | runs/top-routed.rst | 13ee3a6 |
-| Top static IR drop (estimate, typical-only memory views) | <= 1.7 % | 2.49 % VDD, 2.60 % VSS: open | top sign-off | 13ee3a6 |
+| Top static IR drop (estimate, typical-only memory views) | <= 1.7 % | 1.63 % VDD, 1.60 % VSS | top sign-off | ab713a8 |
 
 ## Test and build
 
