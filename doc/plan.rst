@@ -380,6 +380,33 @@ At the top, chain i enters at ``scan_in[i]``, runs through the top's own segment
 ch0, ch1, ch2 and ch3 in that order, and leaves at ``scan_out[i]``. A lockup latch in the top sits
 at each partition boundary, because the segments are clocked from different branches of the tree.
 
+Protocol models
+---------------
+
+``make model`` checks two Murphi models outside CI, each in under five minutes with four threads.
+The message model runs the ring with the top and two channels (ch2 and ch3 idle), one slot reused
+twice, two chunks a step, an initial credit of one and one completion reservation, in three parts:
+credits (3,858,241 states, 15 s), credits granted ahead of an open on a three-register ring
+(10,036,909 states, 44 s) and configuration parts from both channels (26,305,098 states, 105 s). It
+checks that forwarded chunks never exceed the credit granted for the open step, that an assembled
+configuration write equals what one source sent, that records leave in order and none is lost,
+that every step closes, and that a waiting token is injected within five cycles. The pipeline model
+(1,219,968 states, 31 s) has an 8-beat staging buffer, 2-beat chunks, queues of five and two-entry
+outputs, with tx and landing stalls as free inputs, and checks order, loss, duplication, overflow
+and the return to one beat a cycle after stalls. ``make model-mutants`` breaks each property once,
+and each broken model fails.
+
+The models leave out: more than one slot per channel (two slots did not finish), so head-of-line
+blocking between slots is not checked; forward and landing as separate events; error records and
+the lost bit; slots that land without forwarding; traffic from ch2 and ch3; a separate decode
+stage, bad chunks and chunk lengths other than two; the single-port queue macro apart from its
+output register; and buffers larger than eight beats. Their counterexamples (a late credit after a
+slot is reused, one shared assembly register, an initial credit of zero, completions sent newest
+first, alternating staging reads, a one-beat descriptor overfilling a queue, and a loose cut-through
+rule) are tests of the credit, multipart, drops, cq_hold and stalls runs. They fixed these rules
+of the specification: a forwarding slot needs an initial credit of one, pending completions leave
+oldest first, and a queue's own full flag, not the buffer's, holds rx.
+
 Estimates and open points
 -------------------------
 
