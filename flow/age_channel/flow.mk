@@ -61,7 +61,7 @@ age_channel_check: $(CHANNEL_DIR)/check_floorplan.log
 age_channel_picture: runs/age_channel_placed.png
 
 # Clock tree, memory clocks, repair at both corners
-$(CHANNEL_DIR)/4_cts.odb: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_SDC) $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_COMMON)
+$(CHANNEL_DIR)/4_cts.odb: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_SDC) $(CHANNEL_FLOW)/cts.tcl flow/memory_clock.tcl $(CHANNEL_COMMON)
 	$(call run_stage,cts)
 
 .PHONY: age_channel_cts

@@ -30,82 +30,16 @@ set clock_net [tap_net]
 puts "cts: top tap net [$clock_net getName], [llength [$clock_net getITerms]] pins"
 
 # Take the memories' clock pins off the tap net, so that the tree balances registers alone
-set memory_pins {}
-foreach term [$clock_net getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-        lappend memory_pins $term
-    }
-}
-foreach term $memory_pins {
-    $term disconnect
-}
-puts "cts: [llength $memory_pins] memory clock pins held off the tree"
+source flow/memory_clock.tcl
+set memory_pins [hold_memory_clocks $clock_net]
 
 # Build the register tree below the top tap with bounded skew
 lift_corner
 clock_tree_synthesis -clk_nets [$clock_net getName] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     {*}$::env(CTS_ARGS)
 
-# Hang each memory on the tree by a buffer of its own, fed some levels above the leaf net of its
-# nearest register, so that the memory is clocked early and its 50 ps of hold needs few buffers
-proc nearest_leaf_net {inst clock_sinks} {
-    lassign [$inst getLocation] x y
-    set best_net NULL
-    set best_distance inf
-    foreach sink $clock_sinks {
-        lassign [[$sink getInst] getLocation] sink_x sink_y
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best_net [$sink getNet]
-        }
-    }
-    return $best_net
-}
-
-proc driver_input_net {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return NULL
-    }
-    foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal]} {
-            return [$input getNet]
-        }
-    }
-    return NULL
-}
-
-set clock_sinks {}
-foreach inst [$block getInsts] {
-    set pin [$inst findITerm CLK]
-    if {$pin ne "NULL" && [$inst findITerm SI] ne "NULL" && [$pin getNet] ne "NULL"} {
-        lappend clock_sinks $pin
-    }
-}
-set memories [lsort -unique [lmap term $memory_pins {$term getInst}]]
-foreach memory $memories {
-    set net [nearest_leaf_net $memory $clock_sinks]
-    for {set level 0} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
-        set upper [driver_input_net $net]
-        if {$upper eq "NULL" || [$upper getName] eq [[tap_net] getName]} {
-            break
-        }
-        set net $upper
-    }
-    set pins {}
-    foreach term $memory_pins {
-        if {[$term getInst] eq $memory} {
-            $term connect $net
-            lappend pins [get_pins "[$memory getName]/[[$term getMTerm] getName]"]
-        }
-    }
-    lassign [[lindex $memory_pins [lsearch -exact [lmap term $memory_pins {$term getInst}] $memory]] getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins $pins -location $location \
-        -buffer_name memory_clock -net_name memory_clock
-    puts "cts: [$memory getName] clocked from [$net getName]"
-}
+# Hang each memory on the tree, clocked early
+hang_memory_clocks $memory_pins [[tap_net] getName]
 
 # Legalize the tree's buffers inside the corner
 restore_corner

@@ -91,7 +91,7 @@ $(TOP_DIR)/4_1_htree.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_FLOW)/htree.tc
 age_top_htree: $(TOP_DIR)/4_1_htree.odb
 
 # Tree below the top tap, balanced to the partitions, top arm matched, repair at both corners
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_htree.odb $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corner.tcl $(TOP_COMMON)
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_htree.odb $(TOP_SDC) $(TOP_FLOW)/cts.tcl flow/memory_clock.tcl $(TOP_FLOW)/corner.tcl $(TOP_COMMON)
 	$(call run_top_stage,cts)
 
 .PHONY: age_top_cts
