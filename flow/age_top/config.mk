@@ -90,8 +90,9 @@ age_top.MEMORY_PIN_KEEPOUT = 0.06
 
 # Timing ECO on the routed top
 age_top.ECO_SETUP_MARGIN = 0
-# Just under zero, so that ends which meet hold are not padded again on the routed top
-age_top.ECO_HOLD_MARGIN = -0.1
+# A little over zero, for the gap between this stage's extraction and sign-off's, without padding again
+# the ends that meet hold by more
+age_top.ECO_HOLD_MARGIN = 2
 age_top.ECO_BUFFER = BUFx8_ASAP7_75t_R
 
 # Finish
@@ -101,7 +102,8 @@ age_top.GDS_FILES = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5
 age_top.GDS_ALLOW_EMPTY = fake.*
 # Tap balance on extracted wires: rounds, aimed spread in ps, first guess of ps per um of detour
 age_top.TAP_ROUNDS = 3
-age_top.TAP_SPREAD_AIM = 5
+# Half the limit: from 8.5 ps the rounds once aimed at 5 ps and ended at 29 ps
+age_top.TAP_SPREAD_AIM = 10
 age_top.TAP_SLOPE = 0.4
 # Share of the estimated detour taken in each round, since routing the moved nets again shifts the others
 age_top.TAP_DAMPING = 0.7

@@ -6,16 +6,6 @@ read_corners
 read_db $::env(RESULTS_DIR)/5_route.odb
 set reports $::env(RESULTS_DIR)/reports
 
-# Estimate once before the constraints, whose port delays time the tree as they are read
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(HTREE_LAYERS)
-
 # Time the extracted wires
 proc extract_wires {} {
     set spef $::env(RESULTS_DIR)/reports/6_eco.spef
@@ -23,7 +13,18 @@ proc extract_wires {} {
     write_spef $spef
     read_spef $spef
 }
+
+# Extract before the constraints, whose port delays count from the register that sits nearest the mean
+# clock arrival as they are read: chosen on placement estimates, that register came 10.6 ps later at FF
+# than on extracted wires, and the worst hold read +9.6 ps here against -6.1 ps at sign-off. Read the wires again after the constraints, whose output loads the first reading misses.
+source $::env(SET_RC_TCL)
 extract_wires
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/reports/6_eco.spef
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(HTREE_LAYERS)
 
 # Report what is left: setup, hold, slew and load
 proc report_left {stage} {
@@ -37,64 +38,11 @@ proc report_left {stage} {
 }
 report_left "before"
 
-# Give each net that breaks a slew or load limit a strong buffer at its driver, inside an incremental
-# route. The resizer's own design repair buffers a thousand nets into the partitions against crosstalk,
-# which no limit asks for, crowds the clock entry and costs setup.
-global_route -start_incremental
-with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
-set nets {}
-foreach line [split $violations \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]]} {
-        lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
-    }
-}
-
-# Step a place out of any partition that holds it, across its nearest edge
-proc outside_partitions {x y} {
-    set step [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "age_channel"} continue
-        set box [$inst getBBox]
-        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-        set moves [list \
-            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
-            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
-            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
-            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-    }
-    list $x $y
-}
-
-foreach name [lsort -unique $nets] {
-    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    lassign [outside_partitions $x $y] x y
-    insert_buffer -net $name -buffer_cell $::env(ECO_BUFFER) \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
-    puts "eco: $name buffered at its driver [[$driver getInst] getName]"
-}
-
-# Repair setup and hold ends that miss
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
-    puts "eco: hold repair stopped: $message"
-}
-match_corner
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-
-# Route the changed nets in detail
-set_thread_count $::env(ROUTE_CORES)
-detailed_route -output_drc $reports/6_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set_thread_count $::env(NUM_CORES)
-check_antennas -report_file $reports/6_eco_antenna.rpt
-
 # Balance the clock taps on extracted wires. The estimates that matched the arms at the tree stage miss
 # the coupling of long M7 runs beside the supply straps (the west arm read 26 ps late once routed), so
-# each arm ahead of the latest takes more detour, moved and routed again, round by round.
+# each arm ahead of the latest takes more detour, moved and routed again, round by round. A short move
+# can leave the route as it was and read as a flat slope (3.3 ps for 23.5 um on the west arm once, then
+# 41.6 ps for the 68.8 um that slope asked for), so a slope is learned only above the first guess.
 set block [ord::get_db_block]
 proc trunk_inst {name} {
     [ord::get_db_block] findInst [get_full_name [get_cells htree_${name}*]]
@@ -130,7 +78,7 @@ for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
     if {[info exists moved]} {
         dict for {arm length} $moved {
             set gain [expr {[dict get $arrivals $arm] - [dict get $previous $arm]}]
-            if {$length != 0 && $gain / $length > 0.05} {
+            if {$length != 0 && $gain / $length > $::env(TAP_SLOPE)} {
                 dict set slope $arm [expr {$gain / $length}]
             }
         }
@@ -165,6 +113,66 @@ for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
     set_thread_count $::env(NUM_CORES)
 }
+
+# Give each net that breaks a slew or load limit a strong buffer at its driver, inside an incremental
+# route. The resizer's own design repair buffers a thousand nets into the partitions against crosstalk,
+# which no limit asks for, crowds the clock entry and costs setup. The timer gives a net under case
+# analysis no slew, while sign-off times the scan enable's tree at its real slew in both modes (326 ps
+# against 318.7 ps at ch0's pin once), so look with the enable free.
+global_route -start_incremental
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+set nets {}
+foreach line [split $violations \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]]} {
+        lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+    }
+}
+
+# Step a place out of any partition that holds it, across its nearest edge
+proc outside_partitions {x y} {
+    set step [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "age_channel"} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+}
+
+foreach name [lsort -unique $nets] {
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    lassign [outside_partitions $x $y] x y
+    insert_buffer -net $name -buffer_cell $::env(ECO_BUFFER) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
+    puts "eco: $name buffered at its driver [[$driver getInst] getName]"
+}
+
+# Repair setup and hold ends that miss, once the taps stand where they will stay, since a tap that moves
+# later moves hold at the partitions' pins with it
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+match_corner
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# Route the changed nets in detail
+set_thread_count $::env(ROUTE_CORES)
+detailed_route -output_drc $reports/6_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set_thread_count $::env(NUM_CORES)
+check_antennas -report_file $reports/6_eco_antenna.rpt
 
 # Save before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_eco.odb
