@@ -107,3 +107,8 @@ age_top.TAP_SPREAD_AIM = 10
 age_top.TAP_SLOPE = 0.4
 # Share of the estimated detour taken in each round, since routing the moved nets again shifts the others
 age_top.TAP_DAMPING = 0.7
+
+# Channel check: plain width limit and open width in um, port buffer channels
+age_top.CHANNEL_WIDTH_LIMIT = 12
+age_top.CHANNEL_OPEN_WIDTH = 60
+age_top.CHANNEL_BUFFER_PAIRS = u_ch0:u_ch1

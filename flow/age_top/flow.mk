@@ -156,3 +156,12 @@ age_top_gds: $(TOP_DIR)/final.gds
 age_top_flat: $(FLAT_DIR)/age_flat.gds
 age_top_taps: $(TOP_DIR)/reports/htree_slow.rpt $(TOP_DIR)/reports/htree_fast.rpt
 age_top_routed_picture: runs/age_top_routed.png
+
+# Plain channel widths between the partitions and the top's memories
+$(TOP_DIR)/check_channels.log: export DEF_FILE = $(TOP_DIR)/final.def
+$(TOP_DIR)/check_channels.log: $(TOP_DIR)/final.def scripts/check_channels.tcl
+	set -o pipefail; openroad -exit -no_splash scripts/check_channels.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+.PHONY: age_top_channels
+age_top_channels: $(TOP_DIR)/check_channels.log
