@@ -31,10 +31,10 @@ proc nearest_leaf_net {inst clock_sinks} {
   return $best_net
 }
 
-# Find the net that feeds the driver of a net
+# Find the net that feeds the clock tree buffer that drives a net
 proc driver_input_net {net} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]} {
     return NULL
   }
   foreach input [[$driver getInst] getITerms] {
@@ -45,6 +45,15 @@ proc driver_input_net {net} {
   return NULL
 }
 
+# Tell whether only tree buffers stand between a net and the root. A memory's clock runs free, so it is
+# never hung below a clock gate, whose first input is its enable.
+proc free_running {net root_net_name} {
+  while {$net ne "NULL" && [$net getName] ne $root_net_name} {
+    set net [driver_input_net $net]
+  }
+  expr {$net ne "NULL"}
+}
+
 # Hang each memory on the built tree by a buffer of its own, fed some levels above the leaf net of
 # its nearest register but never above the root net, so that the memory is clocked early and its
 # 50 ps of hold needs few buffers
@@ -52,7 +61,7 @@ proc hang_memory_clocks {memory_pins root_net_name} {
   set clock_sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
     set pin [$inst findITerm CLK]
-    if {$pin ne "NULL" && [$inst findITerm SI] ne "NULL" && [$pin getNet] ne "NULL"} {
+    if {$pin ne "NULL" && [$inst findITerm SI] ne "NULL" && [$pin getNet] ne "NULL" && [free_running [$pin getNet] $root_net_name]} {
       lappend clock_sinks $pin
     }
   }
