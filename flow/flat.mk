@@ -10,6 +10,8 @@ FLAT_TIMING_LIBS_SS = $(age_top.SLOW_LIBS)
 FLAT_TIMING_LIBS_FF = $(age_top.FAST_LIBS)
 FLAT_TIMING_SDC_func ?= constraints/age_top.sdc
 FLAT_TIMING_SDC_shift ?= constraints/age_top_shift.sdc
+FLAT_TIMING_CHANNEL_SDC_func ?= constraints/age_channel.sdc
+FLAT_TIMING_CHANNEL_SDC_shift ?= constraints/age_channel_shift.sdc
 
 # Take a level's netlist and SPEF from its sign-off run when that run is newer than the routed layout,
 # else from the flow's own extraction. Set FLAT_TIMING_TOP_FROM=signoff to time the layout of the last
@@ -41,7 +43,9 @@ flat-inputs:
 	@set -e; for pair in age_top.v=$(FLAT_TIMING_TOP_NETLIST) age_channel.v=$(FLAT_TIMING_CHANNEL_NETLIST) \
 	    age_top_SS.spef=$(FLAT_TIMING_TOP_SPEF_SS) age_top_FF.spef=$(FLAT_TIMING_TOP_SPEF_FF) \
 	    age_channel_SS.spef=$(FLAT_TIMING_CHANNEL_SPEF_SS) age_channel_FF.spef=$(FLAT_TIMING_CHANNEL_SPEF_FF) \
-	    func.sdc=$(FLAT_TIMING_SDC_func) shift.sdc=$(FLAT_TIMING_SDC_shift) flat_timing.tcl=scripts/flat_timing.tcl; do \
+	    func.sdc=$(FLAT_TIMING_SDC_func) shift.sdc=$(FLAT_TIMING_SDC_shift) \
+	    channel_func.sdc=$(FLAT_TIMING_CHANNEL_SDC_func) channel_shift.sdc=$(FLAT_TIMING_CHANNEL_SDC_shift) \
+	    flat_timing.tcl=scripts/flat_timing.tcl; do \
 	  source=$${pair#*=}; \
 	  test -s $$source || { echo "flat: missing input $$source"; exit 1; }; \
 	  cp $$source $(FLAT_TIMING_INPUTS)/$${pair%%=*}; \
@@ -58,7 +62,8 @@ $(FLAT_TIMING_SESSIONS:%=flat-%): flat-%: flat-inputs
 	  TOP_NETLIST=$(FLAT_TIMING_INPUTS)/age_top.v CHANNEL_NETLIST=$(FLAT_TIMING_INPUTS)/age_channel.v \
 	  TOP_SPEF=$(FLAT_TIMING_INPUTS)/age_top_$(lastword $(subst _, ,$*)).spef \
 	  CHANNEL_SPEF=$(FLAT_TIMING_INPUTS)/age_channel_$(lastword $(subst _, ,$*)).spef \
-	  SDC_FILE=$(FLAT_TIMING_INPUTS)/$(firstword $(subst _, ,$*)).sdc REPORT_DIR=$(FLAT_TIMING_DIR)/reports \
+	  SDC_FILE=$(FLAT_TIMING_INPUTS)/$(firstword $(subst _, ,$*)).sdc \
+	  CHANNEL_SDC_FILE=$(FLAT_TIMING_INPUTS)/channel_$(firstword $(subst _, ,$*)).sdc REPORT_DIR=$(FLAT_TIMING_DIR)/reports \
 	  sta -no_splash -threads $(FLAT_TIMING_THREADS) -exit $(FLAT_TIMING_INPUTS)/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_TIMING_DIR)/$*.log | grep --line-buffered -E '^(flat:|Error)'; \
 	  echo $${PIPESTATUS[0]} > $(FLAT_TIMING_DIR)/$*.rc

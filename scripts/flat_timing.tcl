@@ -9,7 +9,7 @@ file mkdir $report_dir
 
 # Stop on a missing input
 set inputs [concat $::env(LIBS) [list $::env(TOP_NETLIST) $::env(CHANNEL_NETLIST) $::env(TOP_SPEF) \
-    $::env(CHANNEL_SPEF) $::env(SDC_FILE)]]
+    $::env(CHANNEL_SPEF) $::env(SDC_FILE) $::env(CHANNEL_SDC_FILE)]]
 foreach input $inputs {
     if {![file readable $input] || [file size $input] == 0} {
         error "flat: missing or empty input $input"
@@ -197,6 +197,224 @@ foreach check $checks {
         -fields {slew cap fanout} -digits 1 > [file join $report_dir paths_${tag}_$check.rpt]
 }
 close $summary
+
+# Read the partition's port budgets from its own constraints of this mode. A child interpreter runs the
+# file with the timing commands replaced by recorders, and stops on any command it does not know.
+proc read_budgets {file} {
+    set reader [interp create]
+    $reader hide source
+    foreach command {set_timing_derate set_case_analysis set_driving_cell set_load} {
+        $reader alias $command budget_ignore
+    }
+    foreach command {get_clocks get_lib_cells} {
+        $reader alias $command budget_echo
+    }
+    $reader alias source budget_source
+    $reader alias get_ports budget_ports
+    $reader alias all_inputs budget_all input
+    $reader alias all_outputs budget_all output
+    $reader alias at_mean_arrival budget_reference
+    $reader alias create_clock budget_clock
+    $reader alias set_clock_uncertainty budget_uncertainty
+    $reader alias set_input_delay budget_delay input
+    $reader alias set_output_delay budget_delay output
+    $reader alias unknown budget_unknown
+    set ::budget [dict create period {} setup 0.0 hold 0.0 delays {}]
+    $reader invokehidden source $file
+    interp delete $reader
+    if {[dict get $::budget period] eq "" || ![llength [dict get $::budget delays]]} {
+        error "flat: no clock or no port delays in $file"
+    }
+    return $::budget
+}
+proc budget_ignore {args} {}
+proc budget_echo {args} { return [lindex $args end] }
+proc budget_unknown {args} { error "flat: partition constraints use '[lindex $args 0]', which the budget reader does not know" }
+proc budget_source {file} {
+    if {[file tail $file] ne "sdc.tcl"} {
+        error "flat: partition constraints source $file"
+    }
+}
+proc budget_ports {args} {
+    if {[llength $args] != 1 || [string match -* [lindex $args 0]]} {
+        error "flat: unparsed get_ports $args in the partition constraints"
+    }
+    return [list ports [lindex $args 0]]
+}
+proc budget_all {direction args} { return [list all $direction] }
+proc budget_reference {args} { return [list -clock [lindex $args 0]] }
+proc budget_clock {args} {
+    set at [lsearch -exact $args -period]
+    dict set ::budget period [lindex $args $at+1]
+}
+proc budget_uncertainty {args} {
+    foreach side {setup hold} {
+        if {[lsearch -exact $args -$side] >= 0} {
+            dict set ::budget $side [lindex $args end-1]
+        }
+    }
+}
+proc budget_delay {direction args} {
+    set sides {max min}
+    set words {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+            -clock - -reference_pin { incr index }
+            -max { set sides max }
+            -min { set sides min }
+            default { lappend words $word }
+        }
+    }
+    if {[llength $words] != 2} {
+        error "flat: unparsed set_${direction}_delay $args in the partition constraints"
+    }
+    lassign $words value ports
+    foreach side $sides {
+        dict lappend ::budget delays [list $direction $side $value $ports]
+    }
+}
+
+# Hierarchical pins of a partition that a budget names
+proc budget_pins {partition direction ports} {
+    lassign $ports kind patterns
+    if {$kind eq "all"} {
+        return [lmap pin [get_pins $partition/*] {
+            if {[get_property $pin direction] ne $direction || [get_full_name $pin] eq "$partition/clk"} continue
+            set pin
+        }]
+    }
+    set pins {}
+    foreach pattern $patterns {
+        set found [get_pins -quiet $partition/$pattern]
+        if {![llength $found]} {
+            error "flat: no pin $partition/$pattern for a partition budget"
+        }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+
+# Mean clock arrival at a partition's registers, midway between early and late as the budgets count it
+proc mean_register_clock {partition} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {![string match $partition/* [get_full_name $pin]] || [get_property [$pin instance] is_macro]} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} continue
+        set sum [expr {$sum + ($late + $early) / 2.0}]
+        incr count
+    }
+    if {!$count} {
+        error "flat: no clocked register in $partition"
+    }
+    expr {$sum / $count}
+}
+
+# Latest or earliest data time at leaf pins: arrival, or required time from arrival and slack
+proc pin_times {pins side quantity} {
+    set times {}
+    foreach pin $pins {
+        foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_${side}_$edge]
+            set slack [get_property $pin slack_${side}_$edge]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+            if {$quantity eq "arrival"} {
+                lappend times $arrival
+            } elseif {[string is double -strict $slack] && abs($slack) < 1e6} {
+                lappend times [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+            }
+        }
+    }
+    return $times
+}
+
+# Check the partitions' port budgets in this context. An input must reach the partition's first cells
+# within its budget after the partition's mean register clock, so the partition's own wire from the pin
+# counts against the top. An output must leave the top's side no less time than the partition's
+# constraints grant it: the period less the output budget and the setup uncertainty, or for hold the
+# hold uncertainty less the minimum budget. The shift mode's budgets are a fifth of the period on every
+# port, no split of a path between the levels, so budgets are judged in the functional mode only.
+if {$mode ne "func"} {
+    puts "flat: $tag, port budgets not judged in this mode"
+} else {
+    set budget_file [file join $::env(REPORT_DIR) budgets_$tag.tsv]
+    set budget_stream [open $budget_file w]
+    puts $budget_stream "partition\tdirection\tside\tbudget_ps\tport\tworst_margin_ps\tpin"
+    set budget [read_budgets $::env(CHANNEL_SDC_FILE)]
+    set sides [concat [expr {"setup" in $checks ? "max" : ""}] [expr {"hold" in $checks ? "min" : ""}]]
+    foreach partition $partitions {
+        set mean [mean_register_clock $partition]
+        puts [format "flat: %s, %s registers' mean clock %.1f ps" $tag $partition $mean]
+        foreach entry [dict get $budget delays] {
+            lassign $entry direction side value ports
+            if {$side ni $sides} continue
+            set worst {}
+            set worst_pin -
+            set used 0
+            set unused 0
+            set by_port {}
+            foreach pin [budget_pins $partition $direction $ports] {
+                set name [get_full_name $pin]
+                if {$direction eq "input"} {
+                    set leaves [lmap leaf [get_pins -quiet -of_objects [get_nets $name]] {
+                        if {[get_property $leaf direction] ne "input"} continue
+                        set leaf
+                    }]
+                    set times [pin_times $leaves $side arrival]
+                    if {![llength $times]} {
+                        incr unused
+                        continue
+                    }
+                    if {$side eq "max"} {
+                        set margin [expr {$mean + $value - [tcl::mathfunc::max {*}$times]}]
+                    } else {
+                        set margin [expr {[tcl::mathfunc::min {*}$times] - ($mean + $value)}]
+                    }
+                } else {
+                    set leaves [lmap leaf [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+                        if {[get_property $leaf direction] ne "input" || [get_property $leaf is_hierarchical]} continue
+                        set leaf
+                    }]
+                    set times [pin_times $leaves $side required]
+                    if {![llength $times]} {
+                        incr unused
+                        continue
+                    }
+                    if {$side eq "max"} {
+                        set granted [expr {$mean + [dict get $budget period] - $value - [dict get $budget setup]}]
+                        set margin [expr {[tcl::mathfunc::min {*}$times] - $granted}]
+                    } else {
+                        set granted [expr {$mean + [dict get $budget hold] - $value}]
+                        set margin [expr {$granted - [tcl::mathfunc::max {*}$times]}]
+                    }
+                }
+                incr used
+                if {$worst eq "" || $margin < $worst} {
+                    set worst $margin
+                    set worst_pin $name
+                }
+                set port [regsub {\[\d+\]$} [string range $name [string length $partition/] end] {}]
+                if {![dict exists $by_port $port] || $margin < [lindex [dict get $by_port $port] 0]} {
+                    dict set by_port $port [list $margin $name]
+                }
+            }
+            set shown [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+            dict for {port entry} $by_port {
+                lassign $entry margin name
+                puts $budget_stream [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%s" $partition $direction $side $value $port $margin $name]
+            }
+            puts [format "flat: %-8s budget %-5s %-6s %-3s %5s ps: %4d pins, %3d untimed, worst margin %7s ps at %s" \
+                $tag $partition $direction $side $value $used $unused $shown $worst_pin]
+            if {$worst ne "" && $worst < 0} {
+                lappend failures "$direction $side budget of $partition missed by [format %.1f [expr {-$worst}]] ps at $worst_pin"
+            }
+        }
+    }
+    close $budget_stream
+}
 
 # Give the verdict
 foreach failure $failures {
