@@ -35,13 +35,19 @@ proc report_left {stage} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns -min
+  # The timer gives a net under case analysis no slew, while sign-off times the scan enable's tree
+  # at its real slew in both modes, so look at slew and load with the enable free
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 }
 report_left "before"
 
 # Repair slew, load, setup and hold inside an incremental route
 global_route -start_incremental
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
