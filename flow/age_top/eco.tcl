@@ -118,10 +118,14 @@ for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
 # route. The resizer's own design repair buffers a thousand nets into the partitions against crosstalk,
 # which no limit asks for, crowds the clock entry and costs setup. The timer gives a net under case
 # analysis no slew, while sign-off times the scan enable's tree at its real slew in both modes (326 ps
-# against 318.7 ps at ch0's pin once), so look with the enable free.
+# against 318.7 ps at ch0's pin once), so look with the enable free. Sign-off's extraction and the new
+# wires of the repaired nets move a slew by a few ps (320.6 ps against 320 at an inverter once, where
+# this stage read less), so look against a limit ECO_SLEW_SCAN ps below Liberty's.
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+set_max_transition [expr {320 - $::env(ECO_SLEW_SCAN)}] [current_design]
 with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+set_max_transition 1e6 [current_design]
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 set nets {}
 foreach line [split $violations \n] {
