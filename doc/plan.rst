@@ -407,6 +407,19 @@ rule) are tests of the credit, multipart, drops, cq_hold and stalls runs. They f
 of the specification: a forwarding slot needs an initial credit of one, pending completions leave
 oldest first, and a queue's own full flag, not the buffer's, holds rx.
 
+Mutants
+-------
+
+The sign-off command's mutation check on the partition catches 30 of 30 mutants of its general draw
+and 19 of 20 of its control draw (``signoff run signoff/age_channel.toml --only mutants``, after
+the credit run gained dropped ring credits that pass a slot in the cycle of a take). The survivor,
+``!in_chunk`` stuck at 1 in the arrival memory's read enable in ``age_ingest``, cannot change an
+output. The two enables differ only while a start beat waits in the head register and the current
+chunk is completed with bad beats. The extra reads then address the same row that the first beat
+loads, the memory's contents do not depend on the read enable, and the row is used only in the
+first beat's own cycle, through the duplicate flag. The mutant therefore stays in every draw as a
+survivor. A dropped ring credit that arrives in the exact cycle of a slot's open is not tested.
+
 Estimates and open points
 -------------------------
 

@@ -362,6 +362,23 @@
       wait_closed(2, 10 + k, 500);
     end
 
+    // Keep the ring busy with credits that must be dropped, so some pass in the cycle of a take
+    $display("ring credits of other steps pass ch1 slot 12 while it spends its grant");
+    step = 8'(random32());
+    for (int k = 0; k < 24; k++)
+      for (int lane = 0; lane < 4; lane++)
+        if (lane != 1) return_credit(lane, 1, 12, step + 8'(1 + (k + lane) % 15), 3);
+    cycles(8);
+    open_slot(1, 12, engine_contexts[1][0], step, 10, 1'b1, 6, 0, 1'b0);
+    for (int k = 0; k < 10; k++) push_chunk(1, 12, k, 0, 1'b1, -1, 0);
+    wait_control(400);
+    cycles(60);
+    if (forwarded_chunks(1, 12) != 6)
+      fail($sformatf("ch1 slot 12 forwarded %0d chunks on a grant of 6 among credits of other steps",
+                     forwarded_chunks(1, 12)));
+    return_credit(1, 1, 12, step, 4);
+    wait_closed(1, 12, 500);
+
     $display("one credit on every slot of every channel");
     step = 8'(random32());
     for (int s = 0; s < STEP_SLOTS; s++) begin
