@@ -406,7 +406,7 @@ if {$mode ne "func"} {
                 lassign $entry margin name
                 puts $budget_stream [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%s" $partition $direction $side $value $port $margin $name]
             }
-            puts [format "flat: %-8s budget %-5s %-6s %-3s %5s ps: %4d pins, %3d untimed, worst margin %7s ps at %s" \
+            puts [format "flat: %-8s budget %-5s %-6s %-3s %5s ps: %4d pins, %3d without arrival, worst margin %7s ps at %s" \
                 $tag $partition $direction $side $value $used $unused $shown $worst_pin]
             if {$worst ne "" && $worst < 0} {
                 lappend failures "$direction $side budget of $partition missed by [format %.1f [expr {-$worst}]] ps at $worst_pin"
