@@ -4,18 +4,18 @@ age_channel,bench_crossing_rate_permille,721
 age_channel,bench_fwd_latency_cycles,3
 age_channel,bench_rate_permille,1000
 age_channel,bench_recovered_rate_permille,1000
-age_channel,cell_area_um2,4257.17
+age_channel,cell_area_um2,4304.54
 age_channel,core_area_um2,12181.7
 age_channel,die_area_um2,12663.3
 age_channel,excepted_endpoints,0
 age_channel,exceptions,2
-age_channel,hold_slack_ns,0.01202
+age_channel,hold_slack_ns,0.012346
 age_channel,period_ns,0.941
-age_channel,power_mw,67.6101
-age_channel,setup_slack_ns,0.05894
-age_channel,synth_cells,23118
+age_channel,power_mw,67.7408
+age_channel,setup_slack_ns,0.027131
+age_channel,synth_cells,23231
 age_channel,timed_endpoints,30136
-age_channel,wire_length_um,222462
+age_channel,wire_length_um,223525
 age_top,bench_config_rate_permille,1000
 age_top,bench_crossing_rate_permille,721
 age_top,bench_fwd_latency_cycles,3

@@ -15,27 +15,52 @@ load_ff = 5
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.530]
 
-# Transport inputs: the top's 420 ps plus 60 ps of port buffers and wire
+# Transport: the top's 420 ps in and 470 ps out plus its port buffers and wire, measured in context
 [[timing.port]]
 name = "rx*"
-input_ns = [0.0, 0.480]
+modes = ["func"]
+input_ns = [-0.020, 0.535]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "tx*"
-input_ns = [0.0, 0.480]
+modes = ["func"]
+input_ns = [-0.020, 0.560]
+output_ns = [0.0, 0.600]
 
-# Ports registered on both sides: the driver reaches its pin 241 ps after the clock
+# Ports registered on both sides
 [[timing.port]]
 name = "lnd*"
-output_ns = [0.0, 0.700]
+modes = ["func"]
+output_ns = [-0.025, 0.700]
+
+[[timing.port]]
+name = "lnd_d*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "lnd_e*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = "sb*"
-output_ns = [0.0, 0.700]
+modes = ["func"]
+input_ns = [0.0, 0.580]
+output_ns = [-0.025, 0.700]
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+
+# Scan pins in the functional mode, fed from the top's lockup latches
+[[timing.port]]
 name = "scan*"
-output_ns = [0.0, 0.700]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [-0.010, 0.770]
 
 # Functional mode at 1.0625 GHz
 [[mode]]
