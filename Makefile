@@ -11,6 +11,7 @@ endif
 include tools/tools.mk
 include flow/age_channel/flow.mk
 include flow/age_top/flow.mk
+include flow/age_top/targets.mk
 include flow/flat.mk
 include model/murphi/model.mk
 include tools/sim.mk
