@@ -78,10 +78,13 @@ tap.
 ==============================  ============  ===================
 Figure                          Limit         Routed top
 ==============================  ============  ===================
-Insertion delay                 600 ps        359 ps, top registers at SS
-Skew, flat                      100 ps        about 32 ps at SS
-Arrival spread across taps      20 ps         7.2 ps at SS, 7.3 ps at FF
+Insertion delay                 600 ps        335.7 ps, top registers at SS
+Skew                            100 ps        32.0 ps at SS
+Arrival spread across taps      20 ps         14.3 ps at SS, 14.9 ps at FF
 ==============================  ============  ===================
+
+The figures are from ``make age_top_taps`` and the top's sign-off run on the layout of commit
+3169251.
 
 Reset
 -----

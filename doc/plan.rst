@@ -243,20 +243,37 @@ landing, landing-done, ring and reset signals, so no combinational path crosses 
 A budget counts from the mean clock arrival at the registers, so the partition's own tree delay
 cancels and only skew remains. The budgets in the partition's functional SDC are:
 
-==================================================  ===  ==========  ===============================
-Ports                                               Dir  Delay (ps)  Source
-==================================================  ===  ==========  ===============================
-rx_valid, rx_data, rx_hdr, rx_ctl_valid,            in   480         the top's 420 plus 60 of port
-rx_ctl_data, tx_ready                                                buffers and wire
-rx_ready, rx_ctl_ready, tx_valid, tx_data, tx_hdr   out  530         the top's 470 plus 60 of port
-                                                                     buffers and wire
-lnd_ready, lnd_done, lnd_error, sb_in, rst_n        in   400         registered on both sides
-lnd_valid, lnd_data, lnd_tag, lnd_bad, sb_out       out  700         registered on both sides
-==================================================  ===  ==========  ===============================
+==================================================  ===  =======  =======  =========================
+Ports                                               Dir  Max      Min      Source
+                                                         (ps)     (ps)
+==================================================  ===  =======  =======  =========================
+rx_valid, rx_hdr                                    in   535      -20      the top's port registers,
+                                                                           buffers and wire
+rx_data, rx_ctl_valid, rx_ctl_data, tx_ready        in   560      -20      as above
+rx_ready, rx_ctl_ready, tx_valid, tx_data, tx_hdr   out  600      0        as above
+lnd_ready                                           in   400      0        registered on both sides
+lnd_done, lnd_error, sb_in, rst_n                   in   580      0        registered on both sides
+lnd_valid, lnd_data, lnd_tag, lnd_bad, sb_out       out  700      -25      registered on both sides
+scan_in                                             in   640      0        the top's lockup latches
+scan_out                                            out  770      -10      the top's lockup latches
+==================================================  ===  =======  =======  =========================
 
-A transport input at 480 ps leaves the partition 941 - 480 - 30 = 431 ps, or about 410 ps before
-the 5 % late derate, to reach its first register. A transport output at 530 ps leaves 941 - 530 -
-30 = 381 ps, about 363 ps before derate, from the register's clock to the pin.
+The first budgets (480 ps in and 530 ps out on the transport, 400 ps in and 700 ps out elsewhere,
+every minimum 0) left the top 60 ps for its transport wire and 159 ps for a ring hop. Flat timing's
+budget check on the first routed top found the top's side late by up to 73 ps on ch1's transport
+inputs, 47 ps on its outputs, 123 ps on the ring hop into ch2 (``sb_in``) and 215 ps on the scan
+hop, while the partition kept 66 to 320 ps of slack at the same ports. The fast corner also showed
+landing outputs 10 ps and ch2's transport inputs 1.6 ps short of a zero minimum. The budgets above
+move that time to the top. Two rebuilt layouts then missed by one port each. Ch0's ``scan_out``
+missed its zero minimum by 1.1 ps, which gave the -10 ps, and ch2's ``sb_in`` missed 540 ps by 6.1
+ps, which gave the ring inputs 580 ps. The second layout also left ch2's transport inputs only 5.1
+ps over a -10 ps minimum, which became -20 ps. On the final layouts every budget holds with 11.1 ps
+or more, and the partition's setup slack is +27.1 ps at a transport input (record Partition to GDS,
+section Re-split port budgets).
+
+A transport input at 560 ps leaves the partition 941 - 560 - 30 = 351 ps, or about 334 ps before
+the 5 % late derate, to reach its first register. A transport output at 600 ps leaves 941 - 600 -
+30 = 311 ps, about 296 ps before derate, from the register's clock to the pin.
 
 A path that is registered on both sides runs from a register in one level to a register in the
 other within one period. The budgets split the 941 ps as follows:
@@ -265,17 +282,17 @@ other within one period. The budgets split the 941 ps as follows:
 Part of the path                                 Time (ps)   Budget that sets it
 ===============================================  ==========  ====================================
 Driving register's clock to its pin              241         output 700 = 941 - 241
-The top's wire and repeaters                     159         input 400 = 241 + 159
-Receiving pin to the capture register            541         941 - 400
+The top's wire and repeaters                     339         input 580 = 241 + 339
+Receiving pin to the capture register            361         941 - 580
 ===============================================  ==========  ====================================
 
-Each level's SDC also takes the 30 ps uncertainty, so the driving side must reach its pin within
-211 ps (about 200 ps before derate), and the receiving side has 511 ps (about 487 ps before derate)
-for its first stage, the setup time and the skew between the two taps. The flat path keeps the
-second 30 ps as margin. The longest hop, from ch1 to ch2, runs west in the south strip and north
-through the corner, about 370 um of wire with repeaters on the frozen outline. It is estimated at
-110 to 165 ps against 159 ps less 5 %, which is 151 ps, so it is the first boundary path to check
-when the top is timed with its tree.
+Each level's SDC also takes the 30 ps uncertainty, so the driving side must reach its pin within 211
+ps (about 200 ps before derate), and the receiving side has 331 ps (about 315 ps before derate) for
+its first stage, the setup time and the skew between the two taps. The flat path keeps the second 30
+ps as margin. The longest hop, from ch1 to ch2, runs west in the south strip and north through the
+corner, about 370 um of wire with five repeaters, which took 383 ps at SS on the second rebuilt
+layout. It reaches ch2's ``sb_in`` pins 74.7 ps inside the budget (flat timing on the layouts of
+commit 3169251). ``lnd_ready`` keeps 400 ps, which the top meets with 35.1 ps or more to spare.
 
 Clock
 -----
@@ -423,10 +440,10 @@ survivor. A dropped ring credit that arrives in the exact cycle of a slot's open
 Estimates and open points
 -------------------------
 
-Both levels have been taken to GDS. The partition signs off (whole run, record Partition to GDS
-and its first whole sign-off), and the top's whole run fails only on its static drop, which the
-record Top to GDS and its first whole sign-off gives with its cause. Flat timing across both levels
-passes at SS and FF. Paths into and out of the memories, their power and the drops rest on the
+Both levels have been taken to GDS, and each gives SIGNOFF PASS in a whole sign-off run on the
+layouts of commit 3169251 (records Partition to GDS and its first whole sign-off, and Top to GDS and
+its first whole sign-off). Flat timing across both levels passes at SS and FF in both modes, with
+every port budget met. The top's static drop is 1.63 % against 1.7 %, a thin margin. Paths into and out of the memories, their power and the drops rest on the
 memories' typical-only views and are estimates. The memories draw about 5.7 mW each by their
 Liberty views, against the 0.5 to 1.2 mW assumed above, which is why the partition's M5 straps were
 halved to 2.7 um.

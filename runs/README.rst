@@ -31,6 +31,10 @@ d16800b  age_top      placement, 20 um     -       -       -      2         -   
 ab713a8  age_top      sign-off, rebuilt    +34.9   -       -6.1   -         0      -               top-routed.rst
                       grid
 ab713a8  both         flat timing          +48.5   -       -4.9   -         -      -               flat-timing.rst
+3169251  age_channel  ECO, extracted       +20.6   0       +10.4  -         0      6,368           channel-routed.rst
+3169251  age_channel  sign-off, budgets    +27.1   0       +12.3  -         0      6,384           channel-routed.rst
+3169251  age_top      sign-off             +49.8   -       +9.8   -         0      -               top-routed.rst
+3169251  both         flat timing          +53.4   -       +0.4   -         -      -               flat-timing.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 Synthesis slack is the synthesis tool's own layout estimate. Hold in the sign-off and flat rows is

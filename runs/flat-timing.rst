@@ -126,3 +126,59 @@ layout's sign-off extraction failed at the fast corner: hold -4.9 ps in the func
 transport inputs of ch2 and ch3. Setup at SS was +48.5 ps and hold at SS +12.3 ps. The top's own
 sign-off shows the same paths (record Top to GDS and its first whole sign-off); both stand in the
 pending list.
+
+Port budget check
+-----------------
+
+In the functional mode each session also holds the top to the partition's port budgets. It reads
+the partition's SDC of the mode, takes each partition's mean register clock arrival (midway between
+early and late, memories left out) and compares, port by port:
+
+- an input's latest (or earliest) arrival at the partition's first cells with the mean plus the
+  input budget,
+- an output's required time at the top's first loads with the mean plus the period less the
+  output budget and the setup uncertainty, or for hold with the mean plus the hold uncertainty less
+  the minimum budget.
+
+Any negative margin fails the session. ``reports/budgets_<session>.tsv`` lists the worst margin of
+every port. A port whose loads get no arrival is counted as without arrival: the 16 header bits and
+4 control bits that the partition does not read. The shift mode's budgets give every port a fifth
+of the period with no split between the levels, so they are not judged.
+
+With the first budgets the check failed func_SS and func_FF on the layout of 26370d0. At SS the
+worst misses were -214.6 ps at ch1's ``scan_in``, -122.6 ps at ch2's ``sb_in`` and -73.4 ps at
+``rx_ctl_data``. At FF, ``lnd_data`` of ch0 missed its zero minimum by 10.0 ps. Two later layouts
+failed it again with a single port each (ch0's ``scan_out`` minimum by 1.1 ps, ch2's ``sb_in`` by
+6.1 ps), and the budgets were moved each time (plan, section Port budgets).
+
+Rerun on the re-split budgets
+-----------------------------
+
+``make -j4 flat-timing`` on the final layouts of commit 3169251, with each level's netlist and SPEF
+from its whole sign-off run (16:08 to 16:20), passed every session. A run on the same layouts with
+the top's wires from a ``--only slack,electrical`` run gave the same figures:
+
+=====================  ========  =======  =======  ========  =======  =======
+Paths                  func SS   func SS  func FF  shift SS  shift    shift
+                       setup     hold     hold     setup     SS hold  FF hold
+=====================  ========  =======  =======  ========  =======  =======
+partition internal     53.4      35.0     12.3     4112.4    35.0     12.3
+u_ch0 outbound         101.0     87.9     30.8     2213.3    87.9     30.8
+u_ch0 inbound          77.2      114.9    51.4     2156.7    119.0    54.0
+u_ch1 outbound         103.4     153.8    82.9     2176.6    153.8    80.4
+u_ch1 inbound          69.8      120.5    62.2     2156.7    124.6    64.8
+u_ch2 outbound         157.8     76.4     29.2     2237.5    76.4     29.2
+u_ch2 inbound          104.9     81.4     31.4     2165.8    85.4     34.0
+u_ch3 outbound         146.0     148.0    70.3     3679.7    148.0    67.8
+u_ch3 inbound          97.3      90.8     38.9     2159.7    94.9     41.5
+top internal           75.9      27.8     0.4      2192.7    27.8     2.9
+all paths              53.4      27.8     0.4      2156.7    27.8     2.9
+=====================  ========  =======  =======  ========  =======  =======
+
+The four partition copies give the same internal figures. The least budget margins were 11.1 ps
+(``rx_hdr`` into ch1, max), 13.5 ps (``lnd_data`` out of ch0, min), 14.1 ps (``rx_hdr`` into ch2,
+min) and 14.8 ps (``scan_out`` of ch0, min). The ring hop from ch1 into ch2 met its 580 ps budget
+with 74.7 ps to spare (40 ps of it from the raised budget). The least hold at FF, +0.4 ps, is a top path from the port ``scan_in[7]``
+through hold buffers to ``u_reset.partition_reset_n[3]/SI``. The top's own sign-off gives +9.8 ps
+for the top at FF, because this timer's mean clock arrival for the port delays counts the memories'
+clock pins (section Not run), so the margin here is thin but the sign-off's figure governs.

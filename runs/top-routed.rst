@@ -75,8 +75,55 @@ whole run ``signoff run signoff/age_top.toml --record`` on that layout (11:04 to
     SIGNOFF FAIL age_top: 27 passed; failed: slack, electrical
 
 Setup is +34.9 ps at SS, the skew 36.3 ps and the clock latency 327 ps. The hold misses are on the
-paths from the transport ports through the top's port buffers into ch2's and ch3's pins. The top's
-ECO repairs hold with the slow and fast corners loaded in one session, so the partition's fast view
-takes the slow corner's delays there and the flow saw +9.6 ps where sign-off sees -6.1 ps. The
-next step is a hold pass with the fast corner alone, and a stronger driver on the scan enable's
-branch into ch0. Both stand in the pending list. The drop margin is small (0.07 points).
+paths from the transport ports through the top's port buffers into ch2's and ch3's pins. The
+ECO stage read +9.6 ps on them where sign-off read -6.1 ps. The drop margin is small (0.07 points).
+
+Hold at the partitions' pins, slew margins and the whole sign-off
+-----------------------------------------------------------------
+
+The ECO stage had read +9.6 ps on the transport inputs of ch2 and ch3 where sign-off read -6.1 ps.
+The port delays count from a reference register that is picked when the SDC is read, and the
+stage read the SDC on placement estimates, so it picked a register whose clock came 10.6 ps late
+at FF on the extracted wires. A session with both corners loaded reads the same -6.1 ps, so the
+corners were not the cause. The stage now extracts first and then reads the SDC and the SPEF
+(commit bcf5480). It also balances the taps before it repairs, keeps 2 ps of hold margin, and
+looks for slew misses with the scan enable free of its case analysis, since the timer gives a
+constant net no slew (326 ps at ch0's ``scan_en`` in sign-off). On the next layout sign-off read
+320.6 ps against 320 ps at an inverter that the stage had read under the limit, so the stage now
+looks 10 ps below the limit (commit 3a67cf9).
+
+The partition was rebuilt on its re-split budgets (record Partition to GDS, section Re-split port
+budgets) and the top with it. The whole run ``signoff run signoff/age_top.toml --record`` on that
+layout (15:04 to 16:05, committed as 3169251) ended::
+
+    PASS  slack        setup/func/SS  0.049773 ns, rx1_hdr[27] to u_ch1/rx_hdr[27]
+                       hold/func/FF   0.009779 ns, scan_in[7] to u_reset.partition_reset_n[3]/SI
+    PASS  electrical   slew/func/SS   0 pins over; worst _47551_/A 0.2514 ns (at most 0.32)
+    PASS  clocks       port skew 4.4 ps at SS, clock slew 28.6 ps at TT (at most 60)
+    PASS  ir           drop/VDD 1.6327 % (at most 1.7), drop/VSS 1.6017 %
+    PASS  power        327.7 mW on test=workload, mode func, corner TT
+    PASS  mutants      all 28 of 30, control 15 of 20
+    PASS  drc          deck ran 258 rules on 289 of 1443 windows
+    PASS  levels       age_channel build/signoff/age_channel/report.json says PASS
+    SIGNOFF PASS age_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========================  ===========  ===========
+Figure                       ab713a8      3169251
+===========================  ===========  ===========
+Setup, SS                    +34.9 ps     +49.8 ps
+Hold, FF                     -6.1 ps      +9.8 ps
+Slew pins over the limit     2            0
+Clock latency, skew          327, 36.3    315.9, 32.0 ps
+Tap spread, SS / FF          7.2 / 7.3    14.3 / 14.9 ps
+Static drop, VDD             1.63 %       1.63 %
+Hold buffers, SLVT share     0.48, 2.3    0.53, 1.92 %
+===========================  ===========  ===========
+
+The tap spread, the insertion delay (335.7 ps at SS, 206.8 ps at FF for the top's registers) and
+the widest plain channel (8.160 um, ch2 to the first context table copy) are from ``make
+age_top_taps age_top_channels``, and the hold buffers and SLVT share from ``make age_top_targets``
+on the final DEF. The tap spread doubled because the partition's clock pin load changed with its
+rebuild, and the ECO stage saw 9.1 ps, under its 10 ps aim, so it moved no detour. The drop margin
+is still small (0.07 points), and it and the power rest on the memories' typical-only views, so
+they are estimates. The mutation check left seven survivors at this level, two memory read
+enables held at 1 and five in the control draw.

@@ -7,12 +7,12 @@ a cycle in, forwarded and landed. It is built in ASAP7 at 1.0625 GHz as four cop
 channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top level (`age_top`, an L
 around the transport's retransmit buffer, three SRAM macros).
 
-**Status: not signed off.** The channel partition gives SIGNOFF PASS in a whole sign-off run
-(runs/channel-routed.rst). The top is routed and has GDS; its last whole run (layout of commit
-ab713a8) fails only on hold at the fast corner on 150 transport inputs into ch2 and ch3 (-6.1 ps)
-and on two scan-enable slews, and flat timing shows the same hold paths (runs/top-routed.rst,
-runs/flat-timing.rst). These stand in `signoff/pending`. The RTL is frozen at commit 98b5b5c: a
-later RTL change names the report, review or failing test that calls for it.
+**Status: both levels give SIGNOFF PASS** in whole sign-off runs on the layouts of commit 3169251
+(runs/channel-routed.rst, runs/top-routed.rst), and flat timing across both levels passes in every
+mode and corner with every partition port budget met (runs/flat-timing.rst). Nothing stands in
+`signoff/pending`. Paths into the memories, power and IR drop rest on the memories' typical-only
+views and are estimates. The RTL is frozen at commit 98b5b5c: a later RTL change names the report,
+review or failing test that calls for it.
 
 ![Routed top level](runs/age_top_routed.png)
 
@@ -22,24 +22,26 @@ later RTL change names the report, review or failing test that calls for it.
 |---|---|---|---|---|
 | Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench, test=workload | 817975d |
 | Receive to forward, first beat | <= 8 cycles | 3 | bench, test=workload | 817975d |
-| Partition: setup, SS, extracted, 5 % OCV, func and shift | >= 0 | +58.9 ps | partition sign-off, runs/channel-routed.rst | 817975d |
-| Partition: hold, SS and FF | >= 0 | +12.0 ps (FF) | partition sign-off | 817975d |
-| Partition: insertion delay, skew | <= 600 ps, <= 100 ps | 188.5 ps, 24.8 ps | make age_channel_targets | 817975d |
-| Partition: hold buffers, SLVT share | <= 8 %, <= 35 % | 3.02 %, 5.32 % | make age_channel_targets | 817975d |
-| Partition: static IR drop (estimate, typical-only memory views) | <= 0.8 % | 0.75 % VDD, 0.74 % VSS | partition sign-off | 817975d |
+| Partition: setup, SS, extracted, 5 % OCV, func and shift | >= 0 | +27.1 ps | partition sign-off, runs/channel-routed.rst | 3169251 |
+| Partition: hold, SS and FF | >= 0 | +12.3 ps (FF) | partition sign-off | 3169251 |
+| Partition: insertion delay, skew | <= 600 ps, <= 100 ps | 195.4 ps, 26.3 ps | make age_channel_targets | 3169251 |
+| Partition: hold buffers, SLVT share | <= 8 %, <= 35 % | 3.65 %, 3.40 % | make age_channel_targets | 3169251 |
+| Partition: static IR drop (estimate, typical-only memory views) | <= 0.8 % | 0.75 % VDD, 0.74 % VSS | partition sign-off | 3169251 |
 | Partition utilization | 52 % | 49.8 % placed, 52 % with tree and hold allowance | runs/channel-placed.rst | 384ed90 |
-| Plain channels | <= 12 um | 11.998 um in the partition, g23 6.08 um | make age_channel_check | 384ed90 |
-| Partition: mutants caught, all / control | >= 26 of 30 / 14 of 20 | 29 / 19 | partition sign-off | 817975d |
-| Coverage, lines / branches | >= 90 % | 99.7 / 99.7 % partition, 99.4 / 99.5 % top | sign-off coverage of both levels | 4be333a |
+| Plain channels, partition | <= 12 um | 11.998 um between memories | make age_channel_check | 384ed90 |
+| Plain channels, top | <= 12 um | 8.160 um (ch2 to a context table copy), g23 6.078 um | make age_top_channels | 3169251 |
+| Partition: mutants caught, all / control | >= 26 of 30 / 14 of 20 | 30 / 19 | partition sign-off | 3169251 |
+| Coverage, lines / branches | >= 90 % | 99.7 / 99.7 % partition, 99.4 / 99.5 % top | sign-off coverage of both levels | 3169251 |
 | Top placed setup, SS, ideal clocks | WNS >= -47 ps | 0.0 ps (lockup latch), flops +31.8 ps | runs/top-placed.rst | 6958782 |
-| Top: setup, SS, extracted, func and shift | >= 0 | +34.9 ps | top sign-off, runs/top-routed.rst | ab713a8 |
-| Top: hold, SS and FF | >= 0 | +17.4 ps (SS), -6.1 ps (FF): open | top sign-off | ab713a8 |
-| Top: slew | Liberty's | 2 scan-enable pins up to 7.3 ps over: open | top sign-off | ab713a8 |
-| Flat timing, setup SS, hold SS and FF | >= 0 | +48.5 ps, +12.3 ps, -4.9 ps: open | make flat-timing, runs/flat-timing.rst | ab713a8 |
-| Tap arrival spread, SS / FF | <= 20 ps | 7.2 ps / 7.3 ps | make age_top_taps | 13ee3a6 |
-| Top insertion delay, skew | <= 600 ps, <= 100 ps | 327 ps mean latency, 36.3 ps skew (sign-off's figures) | top sign-off | ab713a8 |
-| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.48 %, 2.3 % | runs/top-routed.rst | 13ee3a6 |
-| Top static IR drop (estimate, typical-only memory views) | <= 1.7 % | 1.63 % VDD, 1.60 % VSS | top sign-off | ab713a8 |
+| Top: setup, SS, extracted, func and shift | >= 0 | +49.8 ps | top sign-off, runs/top-routed.rst | 3169251 |
+| Top: hold, SS and FF | >= 0 | +27.8 ps (SS), +9.8 ps (FF) | top sign-off | 3169251 |
+| Top: slew | Liberty's | no pin over, worst 251.4 ps against 320 ps | top sign-off | 3169251 |
+| Flat timing, setup SS, hold SS and FF | >= 0 | +53.4 ps, +27.8 ps, +0.4 ps | make flat-timing, runs/flat-timing.rst | 3169251 |
+| Partition port budgets in context, func SS and FF | margin >= 0 | 11.1 ps least (rx_hdr into ch1) | make flat-timing | 3169251 |
+| Tap arrival spread, SS / FF | <= 20 ps | 14.3 ps / 14.9 ps | make age_top_taps | 3169251 |
+| Top insertion delay, skew | <= 600 ps, <= 100 ps | 315.9 ps mean latency, 32.0 ps skew (sign-off's figures) | top sign-off | 3169251 |
+| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.53 %, 1.92 % | make age_top_targets | 3169251 |
+| Top static IR drop (estimate, typical-only memory views) | <= 1.7 % | 1.63 % VDD, 1.60 % VSS | top sign-off | 3169251 |
 
 ## Test and build
 
@@ -56,8 +58,10 @@ sign-off on both levels.
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
 `make model` (the protocol models, outside CI), `make sim-bench` (the bench in the four-state
 simulator), `make scan-check` and `make reset-check` (scan shift through every chain, four-state
-reset check). Make takes each source's date from its last change in content
-(`scripts/content_times.py`), so a checkout or a touch alone redoes no stage.
+reset check), `make age_channel_targets age_top_targets age_top_taps age_top_channels` (the targets
+that sign-off doesn't measure) and `make flat-timing` (both levels timed flat). Make takes each
+source's date from its last change in content (`scripts/content_times.py`), so a checkout or a touch
+alone redoes no stage.
 
 ## What you need
 
