@@ -211,6 +211,8 @@
   task automatic test_config();
     int lowest;
     logic [7:0] step;
+    logic [3:0] map;
+    longint asked;
     cycle_limit = 9000;
     setup_contexts();
     start_engine(5);
@@ -246,6 +248,35 @@
         wait_control(200);
         cycles(100);
       end
+    end
+
+    // Move every channel to the other port between two-beat chunks of two contexts of one step
+    // The move holds each lane empty at a chunk boundary while the other context's first beat
+    // waits at its input, and that beat must still read its own entry.
+    $display("two contexts of one step alternating on every channel, each moved to the other port");
+    step = 8'(random32());
+    for (int c = 0; c < 4; c++) begin
+      ctl_queue[c].push_back(open_packet(24, engine_contexts[c][0], step, 32, 1'b0, 0, 0, 1'b0));
+      ctl_queue[c].push_back(open_packet(25, engine_contexts[c][1], step, 32, 1'b0, 0, 0, 1'b0));
+    end
+    wait_control(100);
+    cycles(open_settle);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 32; k++) begin
+        push_chunk(c, 24, k, 0, 1'b0, -1, 0);
+        push_chunk(c, 25, k, 0, 1'b0, -1, 0);
+      end
+    cycles(20);
+    map = model.port_map ^ 4'b1111;
+    asked = cycle;
+    write_port_map(0, map);
+    while (map_written < asked) @(posedge clk);
+    for (int c = 0; c < 4; c++)
+      if (rx_queue[c].size() == 0) fail($sformatf("ch%0d had no chunks left when the map was written", c));
+    for (int c = 0; c < 4; c++) begin
+      wait_closed(c, 24, 1000);
+      wait_closed(c, 25, 1000);
+      if (port_seen[c] != int'(map[c])) fail($sformatf("ch%0d did not move to port %0d", c, map[c]));
     end
     drain(1000);
   endtask
@@ -685,6 +716,31 @@
     drain(2000);
   endtask
 
+  // Write a port map under traffic and wait for every moved channel's first write on its new port
+  task automatic remap_under_traffic(int lane, logic [3:0] map, int length);
+    logic [3:0] moved;
+    longint asked;
+    longint settled;
+    int bound;
+    moved = model.port_map ^ map;
+    asked = cycle;
+    write_port_map(lane, map);
+    while (map_written < asked && cycle < asked + length) @(posedge clk);
+
+    // Allow the write's execution, one response latency and the pipeline to the port
+    bound = 100 + b_latency_max + 16 + 16;
+    for (int c = 0; c < 4; c++) begin
+      if (!moved[c]) continue;
+      while (port_seen[c] != int'(map[c]) && cycle <= map_written + bound) @(posedge clk);
+      settled = cycle - map_written;
+      $display("  ch%0d: first write on port %0d %0d cycles after the map write", c, map[c], settled);
+      if (port_seen[c] != int'(map[c]))
+        fail($sformatf("ch%0d wrote nothing on port %0d within %0d cycles of the map write", c,
+                       map[c], bound));
+    end
+    while (cycle < asked + length) @(posedge clk);
+  endtask
+
   // Backlog drain with rx active, then port map changes under traffic
   task automatic test_backlog();
     int chosen;
@@ -715,10 +771,8 @@
     cycles(400);
 
     $display("port map changes under traffic");
-    write_port_map(2, 4'b0011);
-    cycles(300);
-    write_port_map(0, 4'b0101);
-    cycles(300);
+    remap_under_traffic(2, 4'b0011, 300);
+    remap_under_traffic(0, 4'b0101, 300);
     for (int c = 0; c < 4; c++) begin
       chosen = -1;
       for (int s = 0; s < 64; s++) if (engine_state[c][s] == 2 && chosen < 0) chosen = s;
@@ -726,10 +780,8 @@
       b_error_epochs.push_back(engine_epoch[c][chosen]);
       $display("error response for ch%0d slot %0d", c, chosen);
     end
-    write_port_map(3, 4'b1110);
-    cycles(200);
-    write_port_map(1, 4'b1100);
-    cycles(300);
+    remap_under_traffic(3, 4'b1110, 200);
+    remap_under_traffic(1, 4'b1100, 300);
     drain(4000);
     if (b_error_epochs.size() != 0) fail("a slot chosen for an error response had no write");
   endtask
