@@ -437,6 +437,22 @@ loads, the memory's contents do not depend on the read enable, and the row is us
 first beat's own cycle, through the duplicate flag. The mutant therefore stays in every draw as a
 survivor. A dropped ring credit that arrives in the exact cycle of a slot's open is not tested.
 
+At the top the check catches 28 of 30 in its general draw and 18 of 20 in its control draw
+(``signoff run signoff/age_top.toml --only mutants`` on commit a62eb47, where the partition's run
+still gives 30 of 30 and 19 of 20). Two survivors of the general draw hold a memory's read enable at
+1, the staging memory of ch2 and the landed bitmap of ch1, and cannot change an output. The staging
+memory's data is selected only in the cycle after its reader's own grant, which also read the same
+row, and the landed bitmap's data is used only in the cycle after a landed write, which is the
+original enable. Two survivors of the control draw are open:
+
+- Lane 2's ``lnd_ready`` without its reset. It differs only in the top's reset and the first cycle
+  after it, while the partitions are still in reset for one more cycle. A test with a one-cycle
+  reset pulse during landing did not catch it, and the cause was not found.
+- Ch2's ring arbiter reset to the first requester in place of the last. It differs only when a
+  record and a credit or configuration token become valid in the same cycle before the first grant,
+  and then only in the order of the two on the ring, a few cycles. *Ameland-AGE interface* gives no
+  such order, so no test can require one.
+
 Estimates and open points
 -------------------------
 

@@ -126,4 +126,5 @@ on the final DEF. The tap spread doubled because the partition's clock pin load 
 rebuild, and the ECO stage saw 9.1 ps, under its 10 ps aim, so it moved no detour. The drop margin
 is still small (0.07 points), and it and the power rest on the memories' typical-only views, so
 they are estimates. The mutation check left seven survivors at this level, two memory read
-enables held at 1 and five in the control draw.
+enables held at 1 and five in the control draw. Tests added after the run (commit a62eb47) catch
+three of the five, and the plan's section Mutants says what stands of the other four.

@@ -31,6 +31,7 @@ review or failing test that calls for it.
 | Plain channels, partition | <= 12 um | 11.998 um between memories | make age_channel_check | 384ed90 |
 | Plain channels, top | <= 12 um | 8.160 um (ch2 to a context table copy), g23 6.078 um | make age_top_channels | 3169251 |
 | Partition: mutants caught, all / control | >= 26 of 30 / 14 of 20 | 30 / 19 | partition sign-off | 3169251 |
+| Top: mutants caught, all / control | >= 85 % / >= 70 % | 28 of 30 / 18 of 20 (two read enables shown equivalent, two open: *Ameland-AGE plan*, section Mutants) | signoff run --only mutants | a62eb47 |
 | Coverage, lines / branches | >= 90 % | 99.7 / 99.7 % partition, 99.4 / 99.5 % top | sign-off coverage of both levels | 3169251 |
 | Top placed setup, SS, ideal clocks | WNS >= -47 ps | 0.0 ps (lockup latch), flops +31.8 ps | runs/top-placed.rst | 6958782 |
 | Top: setup, SS, extracted, func and shift | >= 0 | +49.8 ps | top sign-off, runs/top-routed.rst | 3169251 |
