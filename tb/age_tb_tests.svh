@@ -726,6 +726,8 @@
     asked = cycle;
     write_port_map(lane, map);
     while (map_written < asked && cycle < asked + length) @(posedge clk);
+    if (map_written < asked)
+      fail($sformatf("port map %b from lane %0d not written within %0d cycles", map, lane, length));
 
     // Allow the write's execution, one response latency and the pipeline to the port
     bound = 100 + b_latency_max + 16 + 16;
