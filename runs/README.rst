@@ -37,6 +37,11 @@ ab713a8  both         flat timing          +48.5   -       -4.9   -         -   
 3169251  both         flat timing          +53.4   -       +0.4   -         -      -               flat-timing.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
+The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
+partition sign-off that failed electrical on eight scan-enable slews, two flat timing runs that each
+missed one port budget, and a top run stopped for a missing partition report. The records
+channel-routed.rst, flat-timing.rst and top-routed.rst describe them.
+
 Synthesis slack is the synthesis tool's own layout estimate. Hold in the sign-off and flat rows is
 the fast corner's. The top's 0.0 ps after repair is
 time that the scan lockup latches from ch1's chains into ch2 borrow; every flop endpoint has

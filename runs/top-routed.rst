@@ -119,6 +119,11 @@ Static drop, VDD             1.63 %       1.63 %
 Hold buffers, SLVT share     0.48, 2.3    0.53, 1.92 %
 ===========================  ===========  ===========
 
+An earlier whole run on the layout before the last budget change (14:08 to 14:32) stopped power and
+ir with ``macro.report: there is no file build/signoff/age_channel/report.json``, because it was
+started while the partition's run that writes that file was still going. It was stopped, and whole
+runs of the two levels are now run one after the other.
+
 The tap spread, the insertion delay (335.7 ps at SS, 206.8 ps at FF for the top's registers) and
 the widest plain channel (8.160 um, ch2 to the first context table copy) are from ``make
 age_top_taps age_top_channels``, and the hold buffers and SLVT share from ``make age_top_targets``

@@ -11,7 +11,10 @@ around the transport's retransmit buffer, three SRAM macros).
 (runs/channel-routed.rst, runs/top-routed.rst), and flat timing across both levels passes in every
 mode and corner with every partition port budget met (runs/flat-timing.rst). Nothing stands in
 `signoff/pending`. Paths into the memories, power and IR drop rest on the memories' typical-only
-views and are estimates. The RTL is frozen at commit 98b5b5c: a later RTL change names the report,
+views and are estimates. Open: four mutants survive the top's check (two shown unable to change an
+output, two not caught, see the targets below), and three margins are thin: the top's static drop
+(1.63 % against 1.7 %), flat hold at FF (+0.4 ps by the flat timer, +9.8 ps in sign-off) and the tap
+spread (14.3 ps against 20). The RTL is frozen at commit 98b5b5c: a later RTL change names the report,
 review or failing test that calls for it.
 
 ![Routed top level](runs/age_top_routed.png)
@@ -20,8 +23,8 @@ review or failing test that calls for it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench, test=workload | 817975d |
-| Receive to forward, first beat | <= 8 cycles | 3 | bench, test=workload | 817975d |
+| Landed, forwarded and received rate | >= 1000 per mille | 1000 | top sign-off, bench test=workload | 3169251 |
+| Receive to forward, first beat | <= 8 cycles | 3 | top sign-off, bench test=workload | 3169251 |
 | Partition: setup, SS, extracted, 5 % OCV, func and shift | >= 0 | +27.1 ps | partition sign-off, runs/channel-routed.rst | 3169251 |
 | Partition: hold, SS and FF | >= 0 | +12.3 ps (FF) | partition sign-off | 3169251 |
 | Partition: insertion delay, skew | <= 600 ps, <= 100 ps | 195.4 ps, 26.3 ps | make age_channel_targets | 3169251 |
