@@ -31,3 +31,18 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeregfile_64x64 = 0.8
 macro_mw.fakeram7_64x28 = 0.5
+
+# One beat a cycle in, forwarded and landed on every channel
+[[goal]]
+figure = "bench_rate_permille"
+min = 1000
+
+# Receive to forward, first beat, without contention
+[[goal]]
+figure = "bench_fwd_latency_cycles"
+max = 8
+
+# Outline at RTL freeze: 115.236 x 109.890 um, from 52 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12664

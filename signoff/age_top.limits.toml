@@ -82,3 +82,8 @@ min = 1000
 [[goal]]
 figure = "bench_fwd_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: the L's bounding box, 389.952 x 364.224 um
+[[goal]]
+figure = "die_area_um2"
+max = 142030
