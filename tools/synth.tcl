@@ -20,11 +20,6 @@ foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_256x
     read_liberty $nldm/$memory.lib
 }
 
-# Read a view of the partition where layout has written one
-if {$top eq "age_top" && [info exists env(CHANNEL_LIB)] && $env(CHANNEL_LIB) ne ""} {
-    read_liberty $env(CHANNEL_LIB)
-}
-
 # Read the layout views for wire estimates
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {

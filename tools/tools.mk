@@ -43,10 +43,10 @@ $(CHANNEL_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc 
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
 
 # Synthesize the top with the partition as a black box
-$(TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc $(TOP_RTL) $(CHANNEL_LIB)
+$(TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc $(TOP_RTL)
 	@mkdir -p $(@D)
 	@echo "synthesis: age_top, into $(@D)"
-	FLOW_HOME=$(FLOW_HOME) CHANNEL_LIB=$(CHANNEL_LIB) gatesyn tools/synth.tcl age_top $(@D) constraints/age_top.sdc \
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl age_top $(@D) constraints/age_top.sdc \
 	  $(STEP_SLOTS) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
 
