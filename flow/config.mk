@@ -18,8 +18,8 @@ SLOW_LIB_FILES = $(foreach flavour,$(FLAVOURS),\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*))
 export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 
-# Run
-export NUM_CORES ?= 4
+# Run, with the thread count pinned so that a stage repeats exactly
+export NUM_CORES = 4
 
 # Scan, both levels
 export SCAN_FLOPS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
@@ -41,6 +41,8 @@ age_channel.CORE_UTILIZATION = 52
 age_channel.PLACE_GROWTH = 5
 age_channel.CELL_GROWTH = 7
 age_channel.CORE_ASPECT_RATIO = 0.952
+# The routed partition's cells, taps and macros must fill the core to within a point of the target
+age_channel.UTILIZATION_TOLERANCE = 1
 # Rows and sites of the frozen core, sized from the 32-slot netlist at 52 %; left empty, the
 # outline follows the netlist
 age_channel.CORE_ROWS = 399

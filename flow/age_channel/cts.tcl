@@ -4,13 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 
 # Read the slow and fast corners, memories in both
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+read_corners
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_constraints
 set_dont_use $::env(DONT_USE)

@@ -4,13 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 
 # Read both corners and the routed partition
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+read_corners
 read_db $::env(RESULTS_DIR)/5_route.odb
 
 # Estimate once before the constraints, whose port delays time the tree as they are read

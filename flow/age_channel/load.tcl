@@ -6,6 +6,17 @@ proc read_libraries {} {
   }
 }
 
+# Slow and fast corners, memories in both
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
 # Any warning while the constraints are read (a name that matches nothing, an empty list) stops the run
 proc read_constraints {} {
   set sdc $::env(SDC_FILE)

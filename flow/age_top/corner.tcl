@@ -1,7 +1,8 @@
 # Corner group upkeep
 
 # Match the corner's group to the cells that stand in the corner. The legalizer pulls every member into the
-# corner and keeps other cells out, and new tree, repair and hold buffers join no group.
+# corner and keeps other cells out, and a new tree, repair or hold buffer joins its load's group or none,
+# wherever it stands.
 proc match_corner {} {
     set block [ord::get_db_block]
     foreach region [$block getRegions] {

@@ -54,7 +54,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMO
 
 # Scan flops, placement, scan chains and placed timing
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_ABSTRACT)/age_channel_slow.lib \
-    $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl flow/scan/swap.tcl $(TOP_COMMON)
+    $(TOP_FLOW)/place.tcl $(TOP_FLOW)/corner.tcl $(TOP_FLOW)/scan.tcl flow/scan/swap.tcl $(TOP_COMMON)
 	$(call run_top_stage,place)
 
 # Static IR estimate of the placed grid from the stage's bump list

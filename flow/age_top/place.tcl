@@ -1,5 +1,6 @@
 # Top placement
 
+source $::env(FLOW_DIR)/corner.tcl
 set_thread_count $::env(NUM_CORES)
 foreach lib [concat $::env(LIB_FILES) [list $::env(CHANNEL_LIB)]] {
     read_liberty $lib
@@ -20,27 +21,6 @@ global_connect
 
 # Buffer the ports
 buffer_ports -inputs -outputs
-
-# Match the corner's group to the cells that stand in the corner. The legalizer pulls every member into the
-# corner and keeps other cells out, and repair gives a new buffer the group of its load wherever it stands.
-proc match_corner {} {
-    set block [ord::get_db_block]
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set group [lindex [$region getGroups] 0]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-            lassign [$inst getLocation] x y
-            set inside [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
-            set member [expr {[$inst getGroup] ne "NULL"}]
-            if {$inside && !$member} {
-                $group addInst $inst
-            } elseif {!$inside && $member} {
-                $group removeInst $inst
-            }
-        }
-    }
-}
 
 # Repair slew, capacitance and fanout, and cut the hops between partitions into repeater chains
 estimate_parasitics -placement
