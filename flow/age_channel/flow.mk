@@ -103,8 +103,9 @@ runs/age_channel_routed.png: $(CHANNEL_DIR)/final.def $(CHANNEL_FLOW)/picture.tc
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -gui -no_splash $(CHANNEL_FLOW)/picture.tcl
 	convert $@ -resize 480x -colors 16 $@
 
-# Targets that sign-off doesn't measure: insertion delay and skew, hold buffer area, SLVT share
-CHANNEL_TARGETS = clock_tree hold_buffers slvt
+# Targets that sign-off doesn't measure: insertion delay and skew, hold buffer area, SLVT share,
+# utilization of the routed core
+CHANNEL_TARGETS = clock_tree hold_buffers slvt utilization
 $(CHANNEL_TARGETS:%=$(CHANNEL_DIR)/check_%.log): $(CHANNEL_DIR)/check_%.log: $(CHANNEL_DIR)/final.def scripts/check_%.tcl
 	set -o pipefail; openroad -exit -no_splash scripts/check_$*.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
