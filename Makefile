@@ -29,7 +29,7 @@ help:
 	@echo "make age_channel_place age_top_place    layout to placement"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
-	@echo "make signoff   both levels from a clean checkout through sign-off"
+	@echo "make signoff   both levels from a clean checkout to GDS, through sign-off and the own checks"
 
 # Run the bench of each level where it stands, with coverage
 bench:
@@ -53,3 +53,8 @@ eq-placed: age_channel_place
 	$(MAKE) eq-channel EQ_NETLIST=$(CHANNEL_DIR)/3_place.v
 
 ci: bench mutants age_channel_place age_channel_check eq-placed early
+
+# Build every level to GDS from a clean checkout, sign each off and run the own checks; SIGNOFF_ARGS
+# passes --record or --release to both sign-off runs
+signoff:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
