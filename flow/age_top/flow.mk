@@ -30,11 +30,16 @@ define run_top_stage
 endef
 
 # Partition views, one corner a session
-$(TOP_ABSTRACT)/age_channel_%.lib: $(age_top.CHANNEL_ODB) $(age_top.CHANNEL_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_COMMON)
+$(TOP_ABSTRACT)/age_channel_%.lib: $(age_top.CHANNEL_ODB) $(age_top.CHANNEL_SPEF) $(age_top.CHANNEL_SDC) \
+    $(TOP_FLOW)/abstract.tcl $(TOP_COMMON)
 	@test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
 	mkdir -p $(TOP_ABSTRACT)
 	set -o pipefail; CORNER=$* $(PNR) -exit $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/abstract_$*.log
 $(TOP_ABSTRACT)/age_channel.lef: $(TOP_ABSTRACT)/age_channel_slow.lib
+	test -f $@
+
+# The partition's extracted wires, which its clock tree check writes
+$(age_top.CHANNEL_SPEF): $(CHANNEL_DIR)/check_clock_tree.log
 	test -f $@
 $(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_ODB = $(age_top.CHANNEL_ODB)
 $(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_SPEF = $(age_top.CHANNEL_SPEF)
