@@ -17,10 +17,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Save the final database, DEF and netlist; the netlist leaves out the fillers
+# Save the final database, DEF and netlist; the netlist leaves out fill and tap cells, which have no
+# function and no timing view
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $::env(RESULTS_DIR)/final.v
 
 # Extract the routed wires for the partition's timing views; one set of rules serves every corner
 define_process_corner -ext_model_index 0 X

@@ -116,7 +116,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TO
 # Fill, final database, DEF and netlist
 $(TOP_DIR)/final.odb: $(TOP_DIR)/6_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
 	$(call run_top_stage,finish)
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 	test -f $@
 
 # Merge the kit's cells and the partitions' layout into the final DEF; the layer file's LEF paths count
