@@ -358,7 +358,10 @@ Reset
 two-stage pipeline, and each partition registers its copy once more. While the logic behind a port
 is in reset, its ready and valid outputs are low. The transport and the landing NoC stop are reset
 together with the engine, as AXI's ARESETn resets both ends, so no beat, address or response
-crosses a reset. After a reset every slot is closed, all credits and reservations are at their
+crosses a reset. This needs ``rst_n`` low for at least four cycles. The reset passes three
+registers before it reaches the partitions' outputs, which go low only in the fifth cycle of a
+reset, and with a shorter reset the transport can take a beat of the old traffic after its own
+reset has ended. After a reset every slot is closed, all credits and reservations are at their
 reset values (0 credits, 32 reservations a channel), the port map is ``4'b1100`` and the
 completion queue is empty. A forwarding slot needs an initial credit of at least one, because a
 credit that arrives before its slot is opened is dropped.
@@ -474,6 +477,21 @@ Map change pending under continuous landing        The top stops taking the chan
                                                    (lnd_ready low) after the last complete pair, so
                                                    the channel drains within the response latency
                                                    and then changes port.
+=================================================  ==================================================
+
+Ring injection. A channel injects three kinds of token of its own, its completion and error records,
+credits for other channels and configuration parts, one at a time under the injection rule in
+Sideband ring.
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Tokens of two or three kinds wait in one cycle     They are sent round robin in the order record,
+                                                   credit, configuration part, starting with the kind
+                                                   after the one sent last.
+First token after a reset                          The round robin starts at the record. A record that
+                                                   waits in the same cycle as a credit or a
+                                                   configuration part goes first.
 =================================================  ==================================================
 
 Reset during a transfer. The transport and the landing NoC stop are reset with the engine, so every

@@ -437,21 +437,30 @@ loads, the memory's contents do not depend on the read enable, and the row is us
 first beat's own cycle, through the duplicate flag. The mutant therefore stays in every draw as a
 survivor. A dropped ring credit that arrives in the exact cycle of a slot's open is not tested.
 
-At the top the check catches 28 of 30 in its general draw and 18 of 20 in its control draw
-(``signoff run signoff/age_top.toml --only mutants`` on commit a62eb47, where the partition's run
-still gives 30 of 30 and 19 of 20). Two survivors of the general draw hold a memory's read enable at
-1, the staging memory of ch2 and the landed bitmap of ch1, and cannot change an output. The staging
-memory's data is selected only in the cycle after its reader's own grant, which also read the same
-row, and the landed bitmap's data is used only in the cycle after a landed write, which is the
-original enable. Two survivors of the control draw are open:
+At the top the check catches 28 of 30 in its general draw and 19 of 20 in its control draw
+(``signoff run signoff/age_top.toml --only mutants``, with the first-token test of the reset run).
+Two survivors of the general draw hold a memory's read enable at 1, the staging memory of ch2 and
+the landed bitmap of ch1, and cannot change an output. The staging memory's data is selected only in
+the cycle after its reader's own grant, which also read the same row, and the landed bitmap's data
+is used only in the cycle after a landed write, which is the original enable.
 
-- Lane 2's ``lnd_ready`` without its reset. It differs only in the top's reset and the first cycle
-  after it, while the partitions are still in reset for one more cycle. A test with a one-cycle
-  reset pulse during landing did not catch it, and the cause was not found.
-- Ch2's ring arbiter reset to the first requester in place of the last. It differs only when a
-  record and a credit or configuration token become valid in the same cycle before the first grant,
-  and then only in the order of the two on the ring, a few cycles. *Ameland-AGE interface* gives no
-  such order, so no test can require one.
+The survivor of the control draw is lane 2's ``lnd_ready`` without its reset, which cannot be seen
+at a port either. With ``rst_n`` low in cycles k to k+L-1, the top's lanes are in reset from k+2 to
+k+L+1 and ch2 from k+3 to k+L+2. The mutant's ``lnd_ready`` differs only from k+3 to k+L+2, and from
+k+4 on it is 1 anyway, because the lane's head and spare registers are empty. Ch2's ``lnd_valid`` is
+low from k+4, since its output register is in reset, so only a beat offered in cycle k+3 can be
+taken by the mutant alone. That beat reaches the lane's head register at the end of k+3, an edge at
+which the top is still in reset for any L of 2 or more. *Ameland-AGE interface*, section Reset,
+requires at least four cycles of reset, so the lanes agree from k+L+3 on. A bench run with a
+one-cycle reset, link models held in reset for six cycles and ch2 draining a backlog showed the
+mutant take a stray beat, and resets of two and four cycles did not.
+
+Ch2's ring arbiter reset to the first requester in place of the last is caught by the reset run.
+For each channel it parks a chunk without credit on the next channel, then offers a chunk for a
+closed slot, which makes an error record, and a credit for the next channel at offsets of -5 to +1
+cycles. At an offset of -2 the record and the credit wait in the same cycle, the record must go
+first (*Ameland-AGE interface*, section Requests that meet, ring injection), and with the mutant the
+record reaches ``cq`` five cycles late.
 
 Estimates and open points
 -------------------------

@@ -208,6 +208,12 @@ module automatic age_tb;
   int latency_samples = 0;
   longint tx_wait_start[4];
 
+  // Last handshake of each kind per channel
+  longint control_seen[4];
+  longint start_seen[4];
+  longint forward_seen[4];
+  longint error_seen[4];
+
   // Protocol history
   logic [3:0] tx_stall_prev;
   logic [287:0] tx_prev[4];
@@ -304,6 +310,7 @@ module automatic age_tb;
     int epoch;
     map_before = model.port_map;
     model.control(lane, packet);
+    control_seen[lane] = cycle;
     if (model.port_map != map_before) map_written = cycle;
     if (trace) $display("%0d ctl%0d %016h", cycle, lane, packet);
     if (packet[63:60] == KIND_CREDIT) begin
@@ -338,6 +345,7 @@ module automatic age_tb;
     if (trace && header[31]) $display("%0d rx%0d %08h slot %0d chunk %0d code %0d", cycle, channel,
                                       header, header[28:23], header[22:17], model.drop_code[channel]);
     rx_total[channel]++;
+    if (header[31]) start_seen[channel] = cycle;
     count_stream(channel, 0, cycle, 1);
     if (!header[31] || model.dropping[channel]) return;
     slot = int'(header[28:23]);
@@ -362,6 +370,7 @@ module automatic age_tb;
     if (loop_to[channel] >= 0)
       rx_queue[loop_to[channel]].push_back('{hdr: tx_hdr[channel], data: tx_data[channel]});
     if (!expected.first || message != "") return;
+    forward_seen[channel] = cycle;
 
     forwarded[expected.epoch]++;
     if (forwarded[expected.epoch] > credit_bound(expected.epoch))
@@ -445,7 +454,10 @@ module automatic age_tb;
     if (message != "") fail(message);
     if (record[63:62] == 2'd1 && message == "") check_closed(int'(record[61:60]), int'(record[53:48]));
     if (record[63:62] == 2'd1) records_closed++;
-    if (record[63:62] == 2'd2) records_error++;
+    if (record[63:62] == 2'd2) begin
+      records_error++;
+      error_seen[int'(record[61:60])] = cycle;
+    end
   endfunction
 
   // Protocol and reset checks
@@ -723,6 +735,10 @@ module automatic age_tb;
       end
       port_seen[c] = c / 2;
       tx_wait_start[c] = -1;
+      control_seen[c] = -1;
+      start_seen[c] = -1;
+      forward_seen[c] = -1;
+      error_seen[c] = -1;
     end
     for (int p = 0; p < 2; p++) begin
       aw_fifo[p].delete();

@@ -626,13 +626,13 @@
                round, rx_valid, ctl_valid, tx_valid, outstanding, cq_valid);
       if (!cq_valid || !tx_valid[1] || outstanding == 0)
         fail("reset did not find traffic on every interface");
-      // Reset with the link models
+      // Reset with the link models, in round 1 for the minimum of four cycles
       @(negedge clk);
       hold_reset = 1;
       reset_links();
       cq_hold = 0;
       tx_hold[1] = 0;
-      cycles(10);
+      cycles(round == 0 ? 10 : 4);
 
       // Offer on every lane in the first cycle after reset
       step = 8'(random32());
@@ -670,6 +670,104 @@
       wait_closed(2, 4, 1000);
     end
     drain(3000);
+    test_first_token();
+  endtask
+
+  // Reset, then a record of channel c and a credit that it sends to the next channel
+  // The record comes from a chunk of a closed slot, offered record_after cycles after the credit.
+  // The credit releases a chunk that waits at the next channel's head, so both tokens show as
+  // latencies at ports, the record's on cq and the credit's on the next channel's tx.
+  task automatic record_and_credit(int c, int record_after, output int record_latency,
+                                   output int credit_latency);
+    int next;
+    logic [7:0] step;
+    longint start;
+    next = (c + 1) % 4;
+    step = 8'(random32());
+    apply_reset(4);
+
+    // Park a chunk without credit at the next channel's head
+    open_slot(next, 7, engine_contexts[next][0], step, 1, 1'b1, 0, 7, 1'b0);
+    push_chunk(next, 7, 0, 0, 1'b1, -1, 0);
+    cycles(20);
+
+    // Offer both, the later one record_after cycles behind
+    start = cycle;
+    if (record_after < 0) push_chunk(c, 9, 0, 0, 1'b1, -1, 0);
+    else return_credit(c, next, 7, step, 1);
+    cycles(record_after < 0 ? -record_after : record_after);
+    if (record_after < 0) return_credit(c, next, 7, step, 1);
+    else push_chunk(c, 9, 0, 0, 1'b1, -1, 0);
+
+    // Wait for the record on cq and the forwarded chunk
+    while ((forward_seen[next] < start || error_seen[c] < start) && cycle < start + 200) @(posedge clk);
+    if (forward_seen[next] < start || error_seen[c] < start)
+      fail($sformatf("ch%0d record or ch%0d forward missing after the first tokens", c, next));
+    record_latency = int'(error_seen[c] - start_seen[c]);
+    credit_latency = int'(forward_seen[next] - control_seen[c]);
+  endtask
+
+  // First token of each channel after reset, an error record against a credit
+  // A token that loses a tie goes one injection spacing later, a cycle more than one asked for a
+  // cycle late, so the record, which has the first turn, must never wait as long as the credit.
+  task automatic test_first_token();
+    localparam int FIRST = -5;
+    localparam int OFFSETS = 7;
+    int record_latency[OFFSETS];
+    int credit_latency[OFFSETS];
+    int record_least;
+    int credit_least;
+    int record_most;
+    int credit_most;
+    string record_waits;
+    string credit_waits;
+
+    // Quiet the link models
+    for (int c = 0; c < 4; c++) begin
+      tx_stall_percent[c] = 0;
+      return_on[c] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      aw_stall_percent[p] = 0;
+      w_stall_percent[p] = 0;
+    end
+    cq_stall_percent = 0;
+    b_latency_min = 4;
+    b_latency_max = 20;
+    $display("first token after reset, the record offered %0d to %0d cycles after the credit", FIRST,
+             FIRST + OFFSETS - 1);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < OFFSETS; k++)
+        record_and_credit(c, FIRST + k, record_latency[k], credit_latency[k]);
+
+      // Take the least latency of each as the one that did not wait
+      record_least = record_latency[0];
+      credit_least = credit_latency[0];
+      for (int k = 1; k < OFFSETS; k++) begin
+        if (record_latency[k] < record_least) record_least = record_latency[k];
+        if (credit_latency[k] < credit_least) credit_least = credit_latency[k];
+      end
+      record_most = 0;
+      credit_most = 0;
+      record_waits = "";
+      credit_waits = "";
+      for (int k = 0; k < OFFSETS; k++) begin
+        if (record_latency[k] - record_least > record_most) record_most = record_latency[k] - record_least;
+        if (credit_latency[k] - credit_least > credit_most) credit_most = credit_latency[k] - credit_least;
+        record_waits = {record_waits, $sformatf(" %0d", record_latency[k] - record_least)};
+        credit_waits = {credit_waits, $sformatf(" %0d", credit_latency[k] - credit_least)};
+      end
+      $display("  ch%0d: record %0d cycles to cq, waits%s; credit %0d cycles to tx%0d, waits%s", c,
+               record_least, record_waits, credit_least, (c + 1) % 4, credit_waits);
+
+      // Judge the tie
+      if (record_most == 0 || credit_most == 0)
+        fail($sformatf("ch%0d: record and credit never met at the ring, the offsets miss the tie", c));
+      else if (record_most >= credit_most)
+        fail($sformatf("ch%0d: the record lost the first token after reset (waits %0d, credit %0d)", c,
+                       record_most, credit_most));
+    end
+    drain(1000);
   endtask
 
 
