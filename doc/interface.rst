@@ -209,10 +209,20 @@ one token in any five consecutive cycles. The other four nodes then fill at most
 slots that reach a node, so every node sees an empty slot at least once in five cycles whatever the
 others do.
 
-The injection rule bounds the rate of credits that cross ports. Credits returned on the lane of
-their own channel never use the ring. When every channel's credits cross ports and its chunks are
-two beats long, forwarding settles at about 720 beats per 1,000 cycles on each channel (bench run
-crossing), because each token can carry only the credits merged while it waited. The top removes a token with a destination above 4.
+The injection rule bounds the rate of credits that cross ports. A credit returned on the lane of
+its own channel never uses the ring. A credit returned on another port's lane rides a token, and a
+token carries the credits of one slot that were merged while it waited. Every node injects at most
+one token in five cycles, and its channel's completion records take one of them per step. When
+every credit crosses ports, a channel forwards at most (L m / 5) / (1 + m / n) beats a cycle, where
+L is the chunk length in beats, m the credits per token and n the chunks in a step. One beat a
+cycle needs m of 2.8 with two-beat chunks and 1.3 with four-beat chunks, and with eight beats or
+more one credit a token is enough. In the bench run crossing (two-beat chunks, five steps open on
+each channel with an initial credit of 12, steps of 16 to 32 chunks) a token carries about two
+credits, and the channels forward 721 to 768 beats per 1,000 cycles. A token carries more credits
+when fewer steps are open on a channel at once or a step's initial credit is larger. To avoid the
+ring, return a channel's credits on its own port's control lane.
+
+The top removes a token with a destination above 4.
 
 The four partitions are copies of one hardened block, so a channel learns its number from the
 ring. Seven cycles after its reset the top sends one numbering token with payload 0. Each channel

@@ -397,6 +397,77 @@ At the top, chain i enters at ``scan_in[i]``, runs through the top's own segment
 ch0, ch1, ch2 and ch3 in that order, and leaves at ``scan_out[i]``. A lockup latch in the top sits
 at each partition boundary, because the segments are clocked from different branches of the tree.
 
+Rate with crossing credits
+--------------------------
+
+A credit return that arrives on another port's control lane reaches its channel as a ring token.
+Each node injects at most one token in five cycles, and a token carries the credits of one slot
+that were merged while it waited. When every credit crosses ports and chunks are short, these
+tokens set the forwarding rate, not the data path. The bench's crossing run is that case.
+
+=====  ================================================  =======  ==================================
+Term   Meaning                                           Value    Source
+=====  ================================================  =======  ==================================
+L      beats in a chunk                                  2        crossing run
+P      cycles per token injected by one node             5        injection rule
+m      credits carried by one credit token               2.0      crossing run, 1.99 to 2.07 a node
+n      chunks in a step (one completion token each)      24       crossing run, 16 to 32
+W      initial credit of a slot                          12       crossing run
+S      steps open for sending on one channel             5        crossing run
+d      ring links from the lane's node to the owner      1 to 4   ring order top, ch0 to ch3
+=====  ================================================  =======  ==================================
+
+Every forwarded chunk returns one credit, and each of them rides a token. A node's tokens also
+carry the completion records of its own channel, one per step. With R the beats that a channel
+forwards in a cycle, a node has 1/P - R/(L n) tokens a cycle left for credits, each carrying m
+credits::
+
+   R / L = m (1/P - R / (L n)),  so  R = (L m / P) / (1 + m / n) = 0.800 / 1.083 = 0.738
+
+The crossing run measures 721, 768, 739 and 724 beats per 1,000 cycles on ch0 to ch3 at its seed, a
+mean of 738, and the bench reports the lowest channel. The channels differ because a lane spreads
+its tokens unevenly over the three channels it serves. One beat a cycle with two-beat chunks would
+need m = 0.5 / (0.2 - 0.5/24) = 2.8 credits a token.
+
+Without waiting, a ring credit is usable at the head-of-line check 2d + 5 cycles after its
+control-lane handshake (7 to 13 cycles). A credit on the channel's own lane takes 3.
+
+==============================================  ===============  ==================
+Stage, from the take at the check               Cycles, no wait  Crossing run, mean
+==============================================  ===============  ==================
+Check to tx                                     1                1.0
+Transport's credit return (bench)               8 to 30          19.0
+Wait for the control lane                       0                30.0
+Lane register and merge table to injection      2                34.6
+Ring to the owner's take register               2d + 1           6.0
+Refill into the counter                         2                2
+Take to usable credit                           30 at d = 2.5    92.6
+==============================================  ===============  ==================
+
+A slot open grants W credits, so a channel has at most S W L = 120 beats outstanding, inside the
+128 beats of the next rank's staging buffer. At one beat a cycle the 30-cycle round trip holds 15
+of the 60 credits, so the window alone does not bound the rate. It bounds the merge instead. In the
+crossing run 64.6 of the 92.6 cycles are spent waiting for a token. The credits waiting at one lane
+belong to about 15 slots (three channels with five steps each), which leaves about two credits to a
+token.
+
+The ring itself is not the limit. A link carries one token a cycle, and a credit, completion or
+reservation token crosses 2.5 links on average. The load of a link is therefore
+(4 R / L)(1/m + 2/n) 2.5 / 5, which is 0.43 in the crossing run, and the ring would carry one beat a
+cycle with m as low as 1.1.
+
+The injection share can grow only a little. A token is removed at its owner, so a token from the
+next node downstream never passes a node, and at most three other nodes fill the slots that reach
+any node. With one token in k cycles a node finds an empty slot within k cycles for k of 4 or more,
+and has no bound for k = 3. Bench runs on scratch copies of the RTL, not kept, gave 815 per mille
+at one token in four cycles, and with one in three the drops run failed, because ch3 waited up to
+146 cycles for an empty slot. A 16-entry merge table with one in four reached about 930 at 3.6 %
+more cell area. No local change that keeps every node's share reaches one beat a cycle with this
+traffic, so the RTL keeps one token in five cycles and the figure stands as a limit of the ring
+that *Ameland-AGE interface*, section Sideband ring, states. Full rate needs more credits per token,
+which depends on the traffic: fewer steps open on a channel at once, a larger initial credit, or
+longer chunks (four-beat chunks forward one beat a cycle in the same run).
+
 Protocol models
 ---------------
 
