@@ -94,8 +94,10 @@ age_top.ECO_SETUP_MARGIN = 0
 # the ends that meet hold by more
 age_top.ECO_HOLD_MARGIN = 2
 age_top.ECO_BUFFER = BUFx8_ASAP7_75t_R
-# Slew scan below the cells' 320 ps limit, in ps, for the gap between this stage's wires and sign-off's
-age_top.ECO_SLEW_SCAN = 10
+# Slew limit of the kit's cells, and the scan below it, in ps, for the gap between this stage's wires and
+# sign-off's: at 10 ps sign-off read 328.2 ps at an AOI21 input where this stage read 310.0 ps
+age_top.SLEW_LIMIT = 320
+age_top.ECO_SLEW_SCAN = 30
 
 # Finish
 age_top.FILL_CELLS = $(foreach flavour,$(FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))

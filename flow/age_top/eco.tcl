@@ -123,7 +123,7 @@ for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
 # this stage read less), so look against a limit ECO_SLEW_SCAN ps below Liberty's.
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-set_max_transition [expr {320 - $::env(ECO_SLEW_SCAN)}] [current_design]
+set_max_transition [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_SCAN)}] [current_design]
 with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
 set_max_transition 1e6 [current_design]
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
