@@ -21,15 +21,15 @@ age_top,bench_crossing_rate_permille,721
 age_top,bench_fwd_latency_cycles,3
 age_top,bench_rate_permille,1000
 age_top,bench_recovered_rate_permille,1000
-age_top,cell_area_um2,6409.79
+age_top,cell_area_um2,6418.42
 age_top,core_area_um2,141107
 age_top,die_area_um2,142030
 age_top,excepted_endpoints,0
 age_top,exceptions,2
-age_top,hold_slack_ns,0.009779
+age_top,hold_slack_ns,0.009151
 age_top,period_ns,0.941
-age_top,power_mw,327.696
-age_top,setup_slack_ns,0.049773
-age_top,synth_cells,31165
+age_top,power_mw,327.377
+age_top,setup_slack_ns,0.060785
+age_top,synth_cells,31086
 age_top,timed_endpoints,50474
-age_top,wire_length_um,623679
+age_top,wire_length_um,631041
