@@ -61,8 +61,8 @@ age_channel.MIN_ROUTING_LAYER = M2
 age_channel.MAX_ROUTING_LAYER = M6
 
 # Power grid
-# The M5 straps stand 2.7 um apart, because each memory draws about 5.7 mW by its Liberty view
-# through its M4 supply pins; at 5.4 um the static drop was 1.57 % against the partition's 0.8 %.
+# The M5 straps stand 2.7 um apart, because each two-port memory draws about 5.85 mW by its Liberty
+# view through its M4 supply pins; at 5.4 um the static drop was 1.57 % against the partition's 0.8 %.
 age_channel.PDN_M5_PITCH = 2.7
 age_channel.PDN_M6_PITCH = 5.4
 age_channel.PDN_OFFSET = 1.0
