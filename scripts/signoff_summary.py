@@ -85,13 +85,21 @@ own_logs = sorted(glob.glob("build/pnr/age_channel/check_*.log") + glob.glob("bu
 for name in ("check_floorplan", "check_clock_tree", "check_hold_buffers", "check_slvt", "check_utilization"):
     if not any(log.endswith(f"age_channel/{name}.log") for log in own_logs):
         failed.append(f"missing age_channel {name}")
+# Each target's verdict line; the floorplan check's many items are counted, and only a miss is shown
 for path in own_logs:
-    for line in read_lines(path):
-        if re.match(r"^(PASS|FAIL) ", line):
-            level = "age_top" if "/age_top/" in path else "age_channel"
-            print(f"  {level:12} {line}")
-            if "FAIL" in line.split()[0:2]:
-                failed.append(f"{level} {line}")
+    level = "age_top" if "/age_top/" in path else "age_channel"
+    verdicts = [line for line in read_lines(path) if re.match(r"^(PASS|FAIL) ", line)]
+    if not verdicts:
+        print(f"  {level:12} FAIL no verdict in {path}")
+        failed.append(f"no verdict in {path}")
+    if path.endswith("check_floorplan.log"):
+        passed = sum(line.startswith("PASS") for line in verdicts)
+        print(f"  {level:12} floorplan and scan targets: {passed} of {len(verdicts)} items passed")
+        verdicts = [line for line in verdicts if line.startswith("FAIL") or " channels:" in line]
+    for line in verdicts:
+        print(f"  {level:12} {line[:110]}")
+        if line.startswith("FAIL"):
+            failed.append(f"{level} {line}")
 for name, pattern in (("scan_check", r"^scan check: PASS"), ("reset_check", r"^reset check: PASS")):
     lines = read_lines(f"{run}/{name}.log")
     verdict = "PASS" if any(re.match(pattern, line) for line in lines) else "FAIL"
@@ -103,6 +111,12 @@ for name, pattern in (("scan_check", r"^scan check: PASS"), ("reset_check", r"^r
 flat = read_lines(f"{run}/flat_timing.log")
 for line in dict.fromkeys(line for line in flat if re.match(r"^flat: \w+ (PASS|FAIL)", line)):
     print(f"  {'flat':12} {line}")
+for path in sorted(glob.glob("build/flat/reports/summary_*.tsv")):
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if row["group"] == "all":
+                print(f"  {'flat':12} {row['mode']} {row['corner']} {row['check']} {float(row['slack_ps']):+.1f} ps, "
+                      f"{row['start'][:40]} -> {row['end'][:40]}")
 least = None
 for path in glob.glob("build/flat/reports/budgets_*.tsv"):
     with open(path) as handle:
