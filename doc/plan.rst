@@ -312,20 +312,20 @@ ch3    (57.6, 309.2)     M6 west in the corner, M7 north over ch2      237
 ch1    (314.2, 75.1)     M6 east in the north strip, M7 south          254
 =====  ================  ============================================  ==========
 
-The lengths are taken from the frozen outline, and the tree is not built yet. The near arms (about
-120 um) get wire detours in the top's own regions that match them to the far arms (about 245 um),
-and every arm has the same number of buffer stages. The script reports the arrival at each tap, and
-the spread across taps must be 20 ps or less. Below each tap the clock tree builder makes the local
-tree, bounded by its maximum skew setting. The top logic's tree is balanced to the partitions'
-internal insertion delay.
+The near arms (about 120 um) get wire detours in the top's own regions that match them to the far
+arms (about 245 um), and every arm has the same number of buffer stages. The script reports the
+arrival at each tap, and the spread across taps must be 20 ps or less. Below each tap the clock tree
+builder makes the local tree, bounded by its maximum skew setting. The top logic's tree is balanced
+to the partitions' internal insertion delay. The figures below are those of the routed top in
+``make signoff`` run 1 (record *Sign-off of every level from a clean checkout*):
 
-============================  ========  ==================
-Figure                        Limit     Estimate
-============================  ========  ==================
-Arrival spread across taps    20 ps     not yet measured
-Insertion delay               600 ps    350 to 400 ps
-Skew, flat                    100 ps    not yet estimated
-============================  ========  ==================
+============================  ========  ==============  ==================================================
+Figure                        Limit     Planned         Measured
+============================  ========  ==============  ==================================================
+Arrival spread across taps    20 ps     -               10.6 ps at SS, 11.5 ps at FF (``make age_top_taps``)
+Insertion delay               600 ps    350 to 400 ps   351.4 ps to the top's last register at SS
+Skew across the macro         100 ps    -               38.1 ps (top sign-off, partitions as timing views)
+============================  ========  ==============  ==================================================
 
 Hold across branches
 ~~~~~~~~~~~~~~~~~~~~
@@ -536,13 +536,41 @@ record reaches ``cq`` five cycles late.
 Estimates and open points
 -------------------------
 
-Both levels have been taken to GDS, and each gives SIGNOFF PASS in a whole sign-off run on the
-layouts of commit 3169251 (records Partition to GDS and its first whole sign-off, and Top to GDS and
-its first whole sign-off). Flat timing across both levels passes at SS and FF in both modes, with
-every port budget met. The top's static drop is 1.63 % against 1.7 %, a thin margin. Paths into and out of the memories, their power and the drops rest on the
-memories' typical-only views and are estimates. The memories draw about 5.7 mW each by their
-Liberty views, against the 0.5 to 1.2 mW assumed above, which is why the partition's M5 straps were
-halved to 2.7 um.
+``make signoff`` builds both levels from a clean checkout and signs each off, and the record *Sign-off
+of every level from a clean checkout* gives its runs. Paths into and out of the memories, their
+power and the drops rest on the memories' typical-only views and are estimates. By their Liberty
+views the two-port memories draw about 5.85 mW each and the single-port ones about 3.0 mW, against
+the 0.5 to 1.2 mW assumed above, and sign-off loads each memory with both figures. That is why the
+partition's M5 straps were halved to 2.7 um.
+
+Margins
+~~~~~~~
+
+Three margins pass by little, and each stays as it is for the reasons below. The figures are those
+of ``make signoff`` run 1.
+
+The static drop is 0.75 % of the partition's 0.8 % and 1.63 % of the top's 1.7 %. Inside the
+partition the worst point is the landing queue's memory at the south edge, whose M4 supply pins sit
+between the M6 supply pins and reach them only through the M5 straps. At the top the worst points
+are the centres of ch1 (VDD) and ch3 (VSS), the two partitions farthest from the corner, where
+sign-off feeds each partition's whole current into its M6 pins. Every grid layer that carries this
+current is already at the densest pitch its strap width allows or at the pitch the routing can
+spare: M8 at 6 um with 2 um straps, the top's M7 over the partitions at 2.7 um and the partition's
+M5 at 2.7 um. A denser M5 or M7 would take signal tracks from layers that the partition and the top
+both route on, and the bump pitch of 40 um is the chip's. No change to the grid is free of routing,
+so none was made.
+
+Flat hold at FF is +4.2 ps, from the port ``cq_ready`` into the completion queue's fill register,
+where the top's own sign-off reads +9.2 ps as its least hold at FF. The port's minimum input delay
+is the specification's 0 ps from the mean clock arrival at the registers, and the two analyses take
+that mean over different registers: the flat timer over the partitions' registers as well as the
+top's. The routed top's hold repair aims at 2 ps (``age_top.ECO_HOLD_MARGIN``), on purpose not more,
+so that it pads only the ends that need it.
+
+The partition's least port budget margin in context is 4.4 ps, at ``lnd_data`` of ch0 against its
+-25 ps minimum at FF, and the tap spread is 10.6 ps of its 20 ps. The budgets were split from the
+flat check's first run (section Port budgets), and each margin is what the
+routed layout leaves.
 
 RTL freeze
 ----------

@@ -50,6 +50,28 @@ only in the time stamps of the library and structure headers (the BGNLIB record 
 records of the partition, 367 of the top), which the GDS writer takes from the clock; every other
 record is equal.
 
+Two more builds, E and the ``make signoff`` run R2, are of commit 6bbfc81, after the top's ECO
+began to scan for slew 30 ps under the limit and the final netlists lost their tap cells. They agree
+with each other in every file below, and an incremental rebuild of commit 5d7651b from the layout of
+R1 gave the same top DEF:
+
+==================================  ================  ================
+File                                E (6bbfc81)       R2 (6bbfc81)
+==================================  ================  ================
+synth/age_channel/age_channel.v     a80d326c14b97e34  a80d326c14b97e34
+synth/age_top/age_top.v             84fcfea8cb2faa60  84fcfea8cb2faa60
+pnr/age_channel/final.def           6b0710dd8e6044ae  6b0710dd8e6044ae
+pnr/age_channel/final.v             aaf5c79634967357  aaf5c79634967357
+pnr/age_channel/final.spef          346a7e7874a3c50f  346a7e7874a3c50f
+pnr/age_channel/age_channel.lef     15b04a7af0a84a86  15b04a7af0a84a86
+pnr/age_top/4_cts.def               e514af5d35912798  e514af5d35912798
+pnr/age_top/final.def               d79772e4a61e2985  d79772e4a61e2985
+pnr/age_top/final.v                 ab6014ae1f431dc5  ab6014ae1f431dc5
+pnr/age_top/final.spef              5a3b410d72efd5fa  5a3b410d72efd5fa
+==================================  ================  ================
+
+The partition's final DEF is still that of builds A, B, D and R1.
+
 Not checked
 -----------
 
