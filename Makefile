@@ -13,6 +13,7 @@ include flow/age_channel/flow.mk
 include flow/age_top/flow.mk
 include flow/age_top/targets.mk
 include flow/flat.mk
+include flow/views.mk
 include model/murphi/model.mk
 include tools/sim.mk
 include tools/checks.mk
@@ -29,6 +30,7 @@ help:
 	@echo "make age_channel_place age_top_place    layout to placement"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
+	@echo "make views     hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
 	@echo "make signoff   both levels from a clean checkout to GDS, through sign-off and the own checks"
 
 # Run the bench of each level where it stands, with coverage
