@@ -53,10 +53,10 @@ VIEWS_PORTS = rx0_data[0] rx3_hdr[31] rx1_ctl_valid tx2_ready lnd0_wready lnd1_b
   lnd0_wdata[511] lnd1_awvalid cq_valid tx1_data[255] rx2_ready rx0_ctl_ready scan_out[7]
 VIEWS_PORT_TOLERANCE = 2
 
-# Figures that the view is known to miss, as port:figure. The router's view writer leaves out paths through
-# an arc between two outputs of one cell, and the worst setup path from cq_ready runs through the arc from
-# CON to SN of a full adder.
-VIEWS_PORT_KNOWN = cq_ready:setup
+# Figures that the view is known to miss, as port:figure. The view writer leaves out paths through an arc
+# between two outputs of one cell; on the layout of 3169251 the worst setup path from cq_ready ran through
+# the arc from CON to SN of a full adder, and the view read it 6.5 ps better. None is known on this layout.
+VIEWS_PORT_KNOWN =
 
 # Ports whose paths the SDC check prints, and the largest slack difference that it allows between the
 # source and the resolved SDC, which the timer writes to a thousandth of a ps
