@@ -72,6 +72,11 @@ pnr/age_top/final.spef              5a3b410d72efd5fa  5a3b410d72efd5fa
 
 The partition's final DEF is still that of builds A, B, D and R1.
 
+The partition's two-corner library reading, written once in commit 051db4c, and the top's placement
+taking ``match_corner`` from the shared script left both levels' layouts as they were: a clean build
+F of commit 112754b, just before that change, gives the top's final DEF f1691053a028faba and the
+partition's 6b0710dd8e6044ae, the same as builds D and R1 of 34d8446 after it.
+
 Not checked
 -----------
 
