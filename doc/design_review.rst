@@ -11,7 +11,8 @@ interface*.
 
 The last column names what covers each case: a run of the testbench by its test and seed, as the
 bench's run list gives them (``+test=stalls +seed=2`` is the stalls run, seed 2), or a layout run or
-check. A case marked *not run yet* is covered only by the whole sign-off, which has not been run.
+check. The layout cases are covered by the whole sign-off runs of both levels and by flat timing in
+``make signoff`` run 2 of commit 6bbfc81 (record *Sign-off of every level from a clean checkout*).
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +99,16 @@ check. A case marked *not run yet* is covered only by the whole sign-off, which 
      - Early SRAM clocks left only about 7 ps of hold at the fast corner before the derate.
      - minor
      - A delay cell on each macro input is the fallback, at about 2 % of cell area.
-     - not run yet
+     - hold at FF in the sign-off of both levels (partition +12.3 ps, top +9.1 ps), with hold
+       buffers at 3.65 % of the partition's cell area (``make age_channel_targets``), ``make
+       signoff`` run 2
    * - DR12
      - An IR split of 1.0 % partition and 1.5 % top left the top little margin with bumps on a
        40 um grid.
      - minor
      - The split is 0.8 % partition and 1.7 % top.
-     - not run yet
+     - sign-off ir at both levels (partition 0.75 % on VDD and 0.74 % on VSS, top 1.63 % and
+       1.60 %), ``make signoff`` run 2
    * - R2-1
      - A forwarded chunk kept this rank's slot and forward flag in its header, so the next rank
        filed it under the wrong slot, and rings of three or more ranks failed.

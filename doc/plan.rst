@@ -291,8 +291,8 @@ ps (about 200 ps before derate), and the receiving side has 331 ps (about 315 ps
 its first stage, the setup time and the skew between the two taps. The flat path keeps the second 30
 ps as margin. The longest hop, from ch1 to ch2, runs west in the south strip and north through the
 corner, about 370 um of wire with five repeaters, which took 383 ps at SS on the second rebuilt
-layout. It reaches ch2's ``sb_in`` pins 74.7 ps inside the budget (flat timing on the layouts of
-commit 3169251). ``lnd_ready`` keeps 400 ps, which the top meets with 35.1 ps or more to spare.
+layout. It reaches ch2's ``sb_in`` pins 59.2 ps inside the budget (flat timing in ``make signoff``
+run 2). ``lnd_ready`` keeps 400 ps, which the top meets with 29.4 ps or more to spare.
 
 Clock
 -----
@@ -317,14 +317,14 @@ arms (about 245 um), and every arm has the same number of buffer stages. The scr
 arrival at each tap, and the spread across taps must be 20 ps or less. Below each tap the clock tree
 builder makes the local tree, bounded by its maximum skew setting. The top logic's tree is balanced
 to the partitions' internal insertion delay. The figures below are those of the routed top in
-``make signoff`` run 1 (record *Sign-off of every level from a clean checkout*):
+``make signoff`` run 2, the release (record *Sign-off of every level from a clean checkout*):
 
 ============================  ========  ==============  ==================================================
 Figure                        Limit     Planned         Measured
 ============================  ========  ==============  ==================================================
 Arrival spread across taps    20 ps     -               10.6 ps at SS, 11.5 ps at FF (``make age_top_taps``)
-Insertion delay               600 ps    350 to 400 ps   351.4 ps to the top's last register at SS
-Skew across the macro         100 ps    -               38.1 ps (top sign-off, partitions as timing views)
+Insertion delay               600 ps    350 to 400 ps   351.3 ps to the top's last register at SS
+Skew across the macro         100 ps    -               38.0 ps (top sign-off, partitions as timing views)
 ============================  ========  ==============  ==================================================
 
 Hold across branches
@@ -547,7 +547,7 @@ Margins
 ~~~~~~~
 
 Three margins pass by little, and each stays as it is for the reasons below. The figures are those
-of ``make signoff`` run 1.
+of ``make signoff`` run 2.
 
 The static drop is 0.75 % of the partition's 0.8 % and 1.63 % of the top's 1.7 %. Inside the
 partition the worst point is the landing queue's memory at the south edge, whose M4 supply pins sit
@@ -560,17 +560,16 @@ M5 at 2.7 um. A denser M5 or M7 would take signal tracks from layers that the pa
 both route on, and the bump pitch of 40 um is the chip's. No change to the grid is free of routing,
 so none was made.
 
-Flat hold at FF is +4.2 ps, from the port ``cq_ready`` into the completion queue's fill register,
-where the top's own sign-off reads +9.2 ps as its least hold at FF. The port's minimum input delay
-is the specification's 0 ps from the mean clock arrival at the registers, and the two analyses take
-that mean over different registers: the flat timer over the partitions' registers as well as the
-top's. The routed top's hold repair aims at 2 ps (``age_top.ECO_HOLD_MARGIN``), on purpose not more,
-so that it pads only the ends that need it.
+Flat hold at FF is +4.5 ps, from the port ``cq_ready`` into the completion queue's fill register,
+where the top's own sign-off reads +9.1 ps as its least hold at FF (on another path, inside the
+crossbar). The port's minimum input delay is the specification's 0 ps from the mean clock arrival at
+the registers, and the two analyses take that mean over different registers: the flat timer over the
+partitions' registers as well as the top's. The routed top's hold repair aims at 2 ps
+(``age_top.ECO_HOLD_MARGIN``), on purpose not more, so that it pads only the ends that need it.
 
-The partition's least port budget margin in context is 4.4 ps, at ``lnd_data`` of ch0 against its
+The partition's least port budget margin in context is 4.3 ps, at ``lnd_data`` of ch0 against its
 -25 ps minimum at FF, and the tap spread is 10.6 ps of its 20 ps. The budgets were split from the
-flat check's first run (section Port budgets), and each margin is what the
-routed layout leaves.
+flat check's first run (section Port budgets), and each margin is what the routed layout leaves.
 
 RTL freeze
 ----------

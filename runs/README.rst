@@ -35,6 +35,17 @@ ab713a8  both         flat timing          +48.5   -       -4.9   -         -   
 3169251  age_channel  sign-off, budgets    +27.1   0       +12.3  -         0      6,384           channel-routed.rst
 3169251  age_top      sign-off             +49.8   -       +9.8   -         0      -               top-routed.rst
 3169251  both         flat timing          +53.4   -       +0.4   -         -      -               flat-timing.rst
+34d8446  age_channel  make signoff 1       +27.1   -       +12.3  -         0      6,306           make-signoff.rst
+34d8446  age_top      make signoff 1,      +60.8   -       +9.2   -         0      58,757          make-signoff.rst
+                      slew miss
+34d8446  both         make signoff 1,      +53.4   -       +4.2   -         -      -               make-signoff.rst
+                      flat timing
+6bbfc81  age_channel  make signoff 2,      +27.1   -       +12.3  -         0      6,306           make-signoff.rst
+                      release
+6bbfc81  age_top      make signoff 2,      +61.0   -       +9.1   -         0      58,758          make-signoff.rst
+                      release
+6bbfc81  both         make signoff 2,      +53.4   -       +4.5   -         -      -               make-signoff.rst
+                      flat timing
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

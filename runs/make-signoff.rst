@@ -47,3 +47,53 @@ stayed at +66.2 ps and +10.0 ps.
 
 Run 1 recorded the main figures in ``runs/signoff.csv`` for later runs to be held to. Flat timing
 ran after the top's sign-off, on its extraction.
+
+Run 2, commit 6bbfc81, the release
+----------------------------------
+
+Started 20:55 with ``SIGNOFF_ARGS=--release``, from a fresh clone beside the project's usual
+folders, so that the lock check compared the limits (2 of 2 files equal). The release runs every
+check, every planted fault with the release's own, and holds the record to ``runs/signoff.csv``.
+
+=======================  ====  =======  ====================================================
+Step                     Exit  Minutes  Result
+=======================  ====  =======  ====================================================
+layout_age_channel       0     3.9      partition to GDS, floorplan check, targets, views
+layout_age_top           0     5.2      top to GDS, flat GDS, picture
+scan_check               0     0.7      every chain of both levels, final netlists
+reset_check              0     0.4      RTL, synthesized and placed netlists
+top_targets              0     5.7      hold buffers, SLVT, taps, channels
+signoff_age_channel      0     26.2     SIGNOFF PASS, 30 passed, faults 5 of 5, record 19
+signoff_age_top          0     79.6     SIGNOFF PASS, 31 passed, faults 5 of 5, record 19
+flat_timing              0     11.7     every session passes, every budget met
+=======================  ====  =======  ====================================================
+
+=========================================  ====================  ====================
+Figure                                     age_channel           age_top
+=========================================  ====================  ====================
+Setup, SS, func and shift                  +27.1 ps              +61.0 ps
+Hold, SS / FF                              +35.0 / +12.3 ps      +36.5 / +9.1 ps
+Worst slew (limit 320 ps)                  234.4 ps              278.9 ps
+Clock skew                                 26.3 ps               38.0 ps
+Static IR drop, VDD / VSS (estimate)       0.75 / 0.74 %         1.63 / 1.60 %
+Power (estimate)                           67.7 mW               327.4 mW
+Die area                                   12,663 um2            142,030 um2
+Mutants caught, all / control              30 of 30 / 19 of 20   28 of 30 / 19 of 20
+Coverage, lines / branches                 99.75 / 99.73 %       99.45 / 99.45 %
+=========================================  ====================  ====================
+
+Flat timing on both levels' sign-off extractions: setup +53.4 ps at SS, hold +21.2 ps at SS and
++4.5 ps at FF (``cq_ready`` into the completion queue), shift setup +2,139.4 ps and hold +7.1 ps at
+FF, least partition port budget margin 4.3 ps (``lnd_data`` of ch0 against its -25 ps minimum at
+FF). Own checks: floorplan and scan targets 49 of 49, channels 11.998 um in the partition and
+8.160 um at the top, insertion 195.4 ps and skew 26.3 ps in the partition, hold buffers 3.65 % and
+0.63 %, SLVT 3.40 % and 1.52 %, utilization 52.28 %, tap spread 10.6 ps at SS and 11.5 ps at FF,
+every chain of the routed top shifted (10,481 flops), and the reset check on the RTL, synthesized
+and placed netlists.
+
+The planted faults of the top include the release's two: the slowed west arm of the H-tree
+(``make age_top_taps`` fails on the spread) and the transport budget that the top cannot give
+(``make flat-timing`` fails on the budget), both caught in copies of this run's build.
+
+The layouts of run 2 are the same, file for file, as those of a second clean build of 6bbfc81
+(record *Repeatable builds*), and the figures lie within the record check's 2 % of run 1's.

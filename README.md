@@ -7,45 +7,70 @@ a cycle in, forwarded and landed. It is built in ASAP7 at 1.0625 GHz as four cop
 channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top level (`age_top`, an L
 around the transport's retransmit buffer, three SRAM macros).
 
-**Status: both levels give SIGNOFF PASS** in whole sign-off runs on the layouts of commit 3169251
-(runs/channel-routed.rst, runs/top-routed.rst), and flat timing across both levels passes in every
-mode and corner with every partition port budget met (runs/flat-timing.rst). Nothing stands in
-`signoff/pending`. Paths into the memories, power and IR drop rest on the memories' typical-only
-views and are estimates. Open: four mutants survive the top's check (two shown unable to change an
-output, two not caught, see the targets below), and three margins are thin: the top's static drop
-(1.63 % against 1.7 %), flat hold at FF (+0.4 ps by the flat timer, +9.8 ps in sign-off) and the tap
-spread (14.3 ps against 20). The RTL is frozen at commit 98b5b5c: a later RTL change names the report,
-review or failing test that calls for it.
+**Status: release 1.0, signed off.** `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
+commit 6bbfc81 gave SIGNOFF PASS at both levels, with the release's planted faults caught, and
+every own check passed (run 2 in runs/make-signoff.rst, 20:55 to 23:02). Two clean builds of that
+commit give identical netlists, DEFs and extractions at both levels (runs/repeatable-builds.rst).
+The release is the commit that records that run. It adds to 6bbfc81 the view target (`make views`,
+runs/views.rst) and documents and run records, none of which a layout stage or the sign-off
+command reads, and `make signoff` was not run again on it. Nothing stands in `signoff/pending`.
+Paths into the memories, power and IR drop rest on the memories' typical-only views and are
+estimates. Open, and listed below: forwarding settles at 721 beats per 1,000 cycles when every
+credit crosses ports with two-beat chunks, a bound of the sideband ring; four mutants survive,
+each shown unable to change a port; and three margins are thin. The RTL is frozen at commit
+98b5b5c.
 
 ![Routed top level](runs/age_top_routed.png)
 
 ## Targets
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Landed, forwarded and received rate | >= 1000 per mille | 1000 | top sign-off, bench test=workload | 3169251 |
-| Receive to forward, first beat | <= 8 cycles | 3 | top sign-off, bench test=workload | 3169251 |
-| Partition: setup, SS, extracted, 5 % OCV, func and shift | >= 0 | +27.1 ps | partition sign-off, runs/channel-routed.rst | 3169251 |
-| Partition: hold, SS and FF | >= 0 | +12.3 ps (FF) | partition sign-off | 3169251 |
-| Partition: insertion delay, skew | <= 600 ps, <= 100 ps | 195.4 ps, 26.3 ps | make age_channel_targets | 3169251 |
-| Partition: hold buffers, SLVT share | <= 8 %, <= 35 % | 3.65 %, 3.40 % | make age_channel_targets | 3169251 |
-| Partition: static IR drop (estimate, typical-only memory views) | <= 0.8 % | 0.75 % VDD, 0.74 % VSS | partition sign-off | 3169251 |
-| Partition utilization | 52 % | 49.8 % placed, 52 % with tree and hold allowance | runs/channel-placed.rst | 384ed90 |
-| Plain channels, partition | <= 12 um | 11.998 um between memories | make age_channel_check | 384ed90 |
-| Plain channels, top | <= 12 um | 8.160 um (ch2 to a context table copy), g23 6.078 um | make age_top_channels | 3169251 |
-| Partition: mutants caught, all / control | >= 26 of 30 / 14 of 20 | 30 / 19 | partition sign-off | 3169251 |
-| Top: mutants caught, all / control | >= 85 % / >= 70 % | 28 of 30 / 18 of 20 (two read enables shown equivalent, two open: *Ameland-AGE plan*, section Mutants) | signoff run --only mutants | a62eb47 |
-| Coverage, lines / branches | >= 90 % | 99.7 / 99.7 % partition, 99.4 / 99.5 % top | sign-off coverage of both levels | 3169251 |
-| Top placed setup, SS, ideal clocks | WNS >= -47 ps | 0.0 ps (lockup latch), flops +31.8 ps | runs/top-placed.rst | 6958782 |
-| Top: setup, SS, extracted, func and shift | >= 0 | +49.8 ps | top sign-off, runs/top-routed.rst | 3169251 |
-| Top: hold, SS and FF | >= 0 | +27.8 ps (SS), +9.8 ps (FF) | top sign-off | 3169251 |
-| Top: slew | Liberty's | no pin over, worst 251.4 ps against 320 ps | top sign-off | 3169251 |
-| Flat timing, setup SS, hold SS and FF | >= 0 | +53.4 ps, +27.8 ps, +0.4 ps | make flat-timing, runs/flat-timing.rst | 3169251 |
-| Partition port budgets in context, func SS and FF | margin >= 0 | 11.1 ps least (rx_hdr into ch1) | make flat-timing | 3169251 |
-| Tap arrival spread, SS / FF | <= 20 ps | 14.3 ps / 14.9 ps | make age_top_taps | 3169251 |
-| Top insertion delay, skew | <= 600 ps, <= 100 ps | 315.9 ps mean latency, 32.0 ps skew (sign-off's figures) | top sign-off | 3169251 |
-| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.53 %, 1.92 % | make age_top_targets | 3169251 |
-| Top static IR drop (estimate, typical-only memory views) | <= 1.7 % | 1.63 % VDD, 1.60 % VSS | top sign-off | 3169251 |
+Every figure is from `make signoff` run 2 of commit 6bbfc81 unless the row names another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs |
+| Receive to forward, first beat | <= 8 cycles | 3 | bench run workload, both sign-offs |
+| Partition: setup, SS, extracted, 5 % OCV, func and shift | >= 0 | +27.1 ps | partition sign-off |
+| Partition: hold, SS and FF | >= 0 | +35.0 ps (SS), +12.3 ps (FF) | partition sign-off |
+| Partition: insertion delay, skew | <= 600 ps, <= 100 ps | 195.4 ps, 26.3 ps | make age_channel_targets |
+| Partition: hold buffers, SLVT share | <= 8 %, <= 35 % | 3.65 %, 3.40 % | make age_channel_targets |
+| Partition utilization, routed | 52 % | 52.28 % (cells, taps and macros over the core) | make age_channel_targets |
+| Partition outline | <= 12,664 um2 | 12,663 um2 (115.236 x 109.890 um) | partition sign-off |
+| Partition: static IR drop (estimate) | <= 0.8 % | 0.75 % VDD, 0.74 % VSS | partition sign-off |
+| Plain channels, partition | <= 12 um | 11.998 um between memories | make age_channel_check |
+| Plain channels, top | <= 12 um | 8.160 um (ch2 to a context table copy) | make age_top_channels |
+| Top: setup, SS, extracted, func and shift | >= 0 | +61.0 ps | top sign-off |
+| Top: hold, SS and FF | >= 0 | +36.5 ps (SS), +9.1 ps (FF) | top sign-off |
+| Top: slew | Liberty's 320 ps | no pin over, worst 278.9 ps at load_slew5014/A | top sign-off |
+| Top insertion delay, skew | <= 600 ps, <= 100 ps | 320.5 ps mean latency at SS, 38.0 ps skew | top sign-off |
+| Tap arrival spread, SS / FF | <= 20 ps | 10.6 ps / 11.5 ps (runs/taps.rst) | make age_top_taps |
+| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.63 %, 1.52 % | make age_top_targets |
+| Top outline | <= 142,030 um2 | 142,030 um2 bounding box, an L of 81,763 um2 | top sign-off |
+| Top static IR drop (estimate) | <= 1.7 % | 1.63 % VDD, 1.60 % VSS | top sign-off |
+| Flat timing, setup SS, hold SS and FF | >= 0 | +53.4 ps, +21.2 ps, +4.5 ps | make flat-timing |
+| Partition port budgets in context | margin >= 0 | 4.3 ps least (u_ch0/lnd_data[167], min budget -25 ps, func_FF) | make flat-timing |
+| Scan shift through every chain, four-state reset | pass | pass, 10,481 of 10,481 flops of the routed top on its chains | make scan-check, make reset-check |
+| Mutants caught, partition, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20 (the survivor shown unable to change an output) | partition sign-off |
+| Mutants caught, top, all / control | >= 85 % / >= 70 % | 28 of 30 / 19 of 20 | top sign-off |
+| Coverage, lines / branches | >= 90 % | 99.75 / 99.73 % partition, 99.45 / 99.45 % top | both sign-offs |
+
+### Open
+
+- Forwarding with every credit crossing ports settles at 721 beats per 1,000 cycles with two-beat
+  chunks (bench run crossing). Each node injects one ring token in five cycles and a token carries
+  about two credits, which bounds the rate at 738 per mille on average. No local change that keeps
+  every node's share of the ring reaches one beat a cycle with this traffic. *Ameland-AGE plan*,
+  section Rate with crossing credits, gives the arithmetic, and *Ameland-AGE interface*, section
+  Sideband ring, the bound for integrators.
+- Mutants: two read enables held at 1 and lane 2's `lnd_ready` without its reset survive at the
+  top, and `!in_chunk` stuck at 1 in the partition. *Ameland-AGE plan*, section Mutants, shows that
+  none can change a port. The last needs a reset of at least four cycles, which the interface
+  requires.
+- Thin margins, each explained in *Ameland-AGE plan*, section Margins: the top's static drop
+  (1.63 % against 1.7 %), flat hold at FF (+4.5 ps) and the least port budget margin
+  (4.3 ps).
+- The views' extraction reads the wires with less resistance than sign-off's, so the top's Liberty
+  views time its worst path about 7.5 ps better than sign-off does (runs/views.rst).
 
 ## Test and build
 
@@ -58,6 +83,20 @@ partition through synthesis, floorplan and placement (the flow stops on an uncon
 an SDC line that matches nothing, an illegal macro or an unconnected supply pin), checks the placed
 partition against its floorplan and scan targets, proves it equal to the RTL, and runs the early
 sign-off on both levels.
+
+The sign-off of every level, outside CI:
+
+    make signoff
+
+From a clean checkout it builds both levels to GDS with their ECOs, runs the sign-off command's
+whole run on the partition and then on the top, runs the project's own checks (scan shift through
+every chain, the four-state reset check, flat timing with the partition port budgets, and the
+floorplan, insertion delay, skew, hold buffer, SLVT, utilization, tap spread and channel width
+targets), and ends with a summary in `build/signoff-run/summary.txt`. It fails on any failed step,
+verdict or check. `SIGNOFF_ARGS=--release` or `--record` is passed to both sign-off runs. A run takes
+about two and a half hours on 15 cores. `make views` then builds the hand-off views from the routed
+databases into `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode),
+as *Ameland-AGE integration notes*, section Views, describes.
 
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
 `make model` (the protocol models, outside CI), `make sim-bench` (the bench in the four-state
