@@ -97,3 +97,9 @@ The planted faults of the top include the release's two: the slowed west arm of 
 
 The layouts of run 2 are the same, file for file, as those of a second clean build of 6bbfc81
 (record *Repeatable builds*), and the figures lie within the record check's 2 % of run 1's.
+
+The release commit, 5081313, adds the view target, run records and documents to 6bbfc81. In run 2's
+clone brought to that commit, ``make age_channel_gds age_channel_check age_channel_targets
+age_top_abstract age_top_gds age_top_flat age_top_routed_picture`` found nothing to redo and ran no
+stage (1 s), because no file that a stage reads changed. ``make signoff`` itself was not run again
+on the release commit.

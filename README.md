@@ -8,17 +8,16 @@ channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top lev
 around the transport's retransmit buffer, three SRAM macros).
 
 **Status: release 1.0, signed off.** `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
-commit 6bbfc81 gave SIGNOFF PASS at both levels, with the release's planted faults caught, and
-every own check passed (run 2 in runs/make-signoff.rst, 20:55 to 23:02). Two clean builds of that
-commit give identical netlists, DEFs and extractions at both levels (runs/repeatable-builds.rst).
-The release is the commit that records that run. It adds to 6bbfc81 the view target (`make views`,
-runs/views.rst) and documents and run records, none of which a layout stage or the sign-off
-command reads, and `make signoff` was not run again on it. Nothing stands in `signoff/pending`.
+commit 6bbfc81 gave SIGNOFF PASS at both levels, with the release's planted faults caught, and every
+own check passed (run 2 in runs/make-signoff.rst, 20:55 to 23:02). Two clean builds of that commit
+give identical netlists, DEFs and extractions at both levels (runs/repeatable-builds.rst). Release
+1.0 is commit 5081313, which records that run. It adds to 6bbfc81 the view target (`make views`,
+runs/views.rst), documents and run records. Brought to 5081313, run 2's build had no layout stage to
+redo, but `make signoff` was not run again on 5081313 itself. Nothing stands in `signoff/pending`.
 Paths into the memories, power and IR drop rest on the memories' typical-only views and are
 estimates. Open, and listed below: forwarding settles at 721 beats per 1,000 cycles when every
-credit crosses ports with two-beat chunks, a bound of the sideband ring; four mutants survive,
-each shown unable to change a port; and three margins are thin. The RTL is frozen at commit
-98b5b5c.
+credit crosses ports with two-beat chunks, a bound of the sideband ring; four mutants survive, each
+shown unable to change a port; and three margins are thin. The RTL is frozen at commit 98b5b5c.
 
 ![Routed top level](runs/age_top_routed.png)
 
