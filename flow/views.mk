@@ -92,9 +92,10 @@ $(VIEWS_DIR)/sdc/source/%_func.sdc: constraints/%.sdc
 $(VIEWS_DIR)/sdc/source/%_shift.sdc: constraints/%_shift.sdc
 	$(copy_view)
 
-# Extract the top's wires from its final DEF as the partition's were extracted for its views. The
-# view's wires come from the extractor that sign-off uses, because the router's own extraction put
-# clock-to-output times up to 18 ps off it (later at the landing outputs, earlier at the scan outputs).
+# Extract the top's wires from its final DEF with the open extractor, as the partition's were extracted
+# for its views, because the router's own extraction put clock-to-output times up to 18 ps off it (later
+# at the landing outputs, earlier at the scan outputs). Sign-off's own extraction still reads more
+# resistance than either.
 # The kit has one set of rules, so the three corners' files are copies of one extraction.
 $(VIEWS_WORK)/age_top.spef: $(TOP_DIR)/final.def $(VIEWS_DIR)/lef/age_channel.lef flow/views/extract.tcl
 	@mkdir -p $(@D)
@@ -105,8 +106,8 @@ $(VIEWS_WORK)/age_top.spef: $(TOP_DIR)/final.def $(VIEWS_DIR)/lef/age_channel.le
 $(VIEWS_DIR)/spef/age_top_%.spef: $(VIEWS_WORK)/age_top.spef
 	$(copy_view)
 
-# The partition's wires as its timing views read them. No rule makes that file, so one older than the
-# partition's final database fails here.
+# The partition's wires as its timing views read them, which its clock tree check writes; one older than
+# the partition's final database fails here.
 $(VIEWS_DIR)/spef/age_channel_%.spef: $(age_top.CHANNEL_SPEF) $(CHANNEL_DIR)/final.odb
 	@test $< -nt $(CHANNEL_DIR)/final.odb || { echo "views: $< is older than $(CHANNEL_DIR)/final.odb"; exit 1; }
 	$(copy_view)
