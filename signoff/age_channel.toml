@@ -116,7 +116,7 @@ needs = ["build/pnr/age_channel/3_place.v", "build/pnr/age_channel/final.v", "bu
 # A staging macro of the right column moved 1.08 um east, which widens the datapath channel to 13.08 um
 [[fault]]
 name = "staging_macro_moved"
-build = "python3 tests/faults/def_edit.py move build/pnr/age_channel/3_place.def 'u_stage.g_macro[2].u_ram.u_macro' 1.08 0"
+build = "python3 tests/cases/faults/def_edit.py move build/pnr/age_channel/3_place.def 'u_stage.g_macro[2].u_ram.u_macro' 1.08 0"
 command = "rm -f build/pnr/age_channel/check_floorplan.log && make -o build/pnr/age_channel/3_place.odb age_channel_check"
 says = "FAIL channels: widest plain channel"
 needs = ["build/pnr/age_channel/3_place.def"]
@@ -124,7 +124,7 @@ needs = ["build/pnr/age_channel/3_place.def"]
 # The busiest leaf clock net's longest straight wire folded into 600 um of teeth
 [[fault]]
 name = "clock_leaf_detour"
-build = "python3 tests/faults/def_edit.py detour build/pnr/age_channel/final.def 600 --busiest-clock"
+build = "python3 tests/cases/faults/def_edit.py detour build/pnr/age_channel/final.def 600 --busiest-clock"
 command = "rm -f build/pnr/age_channel/check_clock_tree.log build/pnr/age_channel/check_hold_buffers.log build/pnr/age_channel/check_slvt.log && make -o build/pnr/age_channel/final.odb age_channel_targets"
 says = "FAIL skew"
 needs = ["build/pnr/age_channel/final.def"]
@@ -133,7 +133,7 @@ needs = ["build/pnr/age_channel/final.def"]
 # check runs alone, because the wider cells' pins miss their wires and stop the clock tree's extraction.
 [[fault]]
 name = "hold_buffers_oversized"
-build = "python3 tests/faults/def_edit.py swap build/pnr/age_channel/final.def BUFx8_ASAP7_75t_R 'hold*'"
+build = "python3 tests/cases/faults/def_edit.py swap build/pnr/age_channel/final.def BUFx8_ASAP7_75t_R 'hold*'"
 command = "rm -f build/pnr/age_channel/check_hold_buffers.log && make -o build/pnr/age_channel/final.odb build/pnr/age_channel/check_hold_buffers.log"
 says = "FAIL hold_buffer_area"
 needs = ["build/pnr/age_channel/final.def"]
@@ -141,7 +141,7 @@ needs = ["build/pnr/age_channel/final.def"]
 # Logic cells swapped to SLVT until they are 40 % of the partition's cells
 [[fault]]
 name = "slvt_swapped"
-build = "python3 tests/faults/def_edit.py flavour build/pnr/age_channel/final.def --to SL --share 40"
+build = "python3 tests/cases/faults/def_edit.py flavour build/pnr/age_channel/final.def --to SL --share 40"
 command = "rm -f build/pnr/age_channel/check_slvt.log && make -o build/pnr/age_channel/final.odb build/pnr/age_channel/check_slvt.log"
 says = "FAIL slvt_share"
 needs = ["build/pnr/age_channel/final.def"]

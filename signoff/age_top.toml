@@ -85,7 +85,7 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow,
 # Every channel's tx_valid left unknown in reset
 [[fault]]
 name = "tx_valid_without_reset"
-patch = "tests/faults/tx_valid_reset.patch"
+patch = "tests/cases/faults/tx_valid_reset.patch"
 command = "make reset-check"
 says = "RESET FAIL"
 needs = ["build/synth/age_channel/age_channel.v", "build/synth/age_top/age_top.v", "build/pnr/age_channel/3_place.v", "build/pnr/age_top/3_place.def"]
@@ -93,7 +93,7 @@ needs = ["build/synth/age_channel/age_channel.v", "build/synth/age_top/age_top.v
 # ch2 placed 6.48 um low, which opens g23 to 12.56 um
 [[fault]]
 name = "partition_moved"
-build = "python3 tests/faults/def_edit.py move build/pnr/age_top/final.def u_ch2 0 -6.48"
+build = "python3 tests/cases/faults/def_edit.py move build/pnr/age_top/final.def u_ch2 0 -6.48"
 command = "rm -f build/pnr/age_top/check_channels.log && make -o build/pnr/age_top/final.odb age_top_channels"
 says = "FAIL plain_channels"
 needs = ["build/pnr/age_top/final.def"]
@@ -101,7 +101,7 @@ needs = ["build/pnr/age_top/final.def"]
 # Logic cells swapped to SLVT until they are 40 % of the top's cells
 [[fault]]
 name = "slvt_swapped"
-build = "python3 tests/faults/def_edit.py flavour build/pnr/age_top/final.def --to SL --share 40"
+build = "python3 tests/cases/faults/def_edit.py flavour build/pnr/age_top/final.def --to SL --share 40"
 command = "rm -f build/pnr/age_top/check_hold_buffers.log build/pnr/age_top/check_slvt.log && make -o build/pnr/age_top/final.odb age_top_targets"
 says = "FAIL slvt_share"
 needs = ["build/pnr/age_top/final.def"]
@@ -109,7 +109,7 @@ needs = ["build/pnr/age_top/final.def"]
 # The west arm's trunk buffers and ch3's tap driver swapped from LVT to RVT, which makes ch2 and ch3 late
 [[fault]]
 name = "west_arm_slowed"
-build = "python3 tests/faults/def_edit.py swap build/pnr/age_top/final.def BUFx12f_ASAP7_75t_R 'htree_west_*' 'htree_ch3_tap*'"
+build = "python3 tests/cases/faults/def_edit.py swap build/pnr/age_top/final.def BUFx12f_ASAP7_75t_R 'htree_west_*' 'htree_ch3_tap*'"
 command = "rm -f build/pnr/age_top/reports/htree_slow.rpt build/pnr/age_top/reports/htree_fast.rpt && make -o build/pnr/age_top/final.odb age_top_taps"
 says = "FAIL spread_slow"
 needs = ["build/pnr/age_top/final.def", "build/pnr/age_channel/age_channel_slow.lib", "build/pnr/age_channel/age_channel_fast.lib"]
@@ -120,7 +120,7 @@ release = true
 # It times the flow's own extraction, because this run is still writing its own.
 [[fault]]
 name = "transport_budget_unmet"
-patch = "tests/faults/transport_budget.patch"
+patch = "tests/cases/faults/transport_budget.patch"
 command = "make flat-timing FLAT_TIMING_SESSIONS=func_SS FLAT_TIMING_THREADS=4 FLAT_TIMING_TOP_FROM=flow FLAT_TIMING_CHANNEL_FROM=flow"
 says = "input max budget of u_ch"
 needs = ["build/pnr/age_top/final.v", "build/pnr/age_top/final.spef", "build/pnr/age_channel/final.v", "build/pnr/age_channel/final.spef"]

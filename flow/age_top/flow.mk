@@ -29,8 +29,9 @@ define run_top_stage
 	set -o pipefail; $(PNR) -exit $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_DIR)/$(1).log
 endef
 
-# Partition views, one corner a session
-$(TOP_ABSTRACT)/age_channel_%.lib: $(age_top.CHANNEL_ODB) $(age_top.CHANNEL_SPEF) $(age_top.CHANNEL_SDC) \
+# Partition views, one corner a session; the partition's extracted wires come from its clock tree
+# check, which writes them
+$(TOP_ABSTRACT)/age_channel_%.lib: $(age_top.CHANNEL_ODB) $(CHANNEL_DIR)/check_clock_tree.log $(age_top.CHANNEL_SDC) \
     $(TOP_FLOW)/abstract.tcl $(TOP_COMMON)
 	@test -n "$(PNR)" || { echo "PNR is not set: include the tools' make file"; exit 1; }
 	mkdir -p $(TOP_ABSTRACT)
@@ -38,9 +39,6 @@ $(TOP_ABSTRACT)/age_channel_%.lib: $(age_top.CHANNEL_ODB) $(age_top.CHANNEL_SPEF
 $(TOP_ABSTRACT)/age_channel.lef: $(TOP_ABSTRACT)/age_channel_slow.lib
 	test -f $@
 
-# The partition's extracted wires, which its clock tree check writes
-$(age_top.CHANNEL_SPEF): $(CHANNEL_DIR)/check_clock_tree.log
-	test -f $@
 $(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_ODB = $(age_top.CHANNEL_ODB)
 $(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_SPEF = $(age_top.CHANNEL_SPEF)
 $(TOP_ABSTRACT)/age_channel_%.lib: export CHANNEL_SDC = $(age_top.CHANNEL_SDC)

@@ -93,7 +93,8 @@ every chain, the four-state reset check, flat timing with the partition port bud
 floorplan, insertion delay, skew, hold buffer, SLVT, utilization, tap spread and channel width
 targets), and ends with a summary in `build/signoff-run/summary.txt`. It fails on any failed step,
 verdict or check. `SIGNOFF_ARGS=--release` or `--record` is passed to both sign-off runs. A run takes
-about two hours on 15 cores. `make views` then builds the hand-off views from the routed
+between one and two hours on a 15-core machine, depending on its load (55 minutes to 2 h 6 min in
+the recorded runs). `make views` then builds the hand-off views from the routed
 databases into `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode),
 as *Ameland-AGE integration notes*, section Views, describes.
 
