@@ -130,8 +130,7 @@ Bits         Field
 ===========  ====================================================
 
 A credit for the channel that received it is applied there at once. A credit for another channel
-becomes a sideband token. Credits waiting to be sent for the same channel, slot and step are merged
-into one count. The lane stalls while a merge would pass 255.
+waits in the channel's merge table and leaves as an entry of a credit token (see Credit tokens).
 
 Slot open, kind 2, always for the channel that receives it:
 
@@ -193,7 +192,7 @@ Bits         Field
 ======================  ==================  ========================================================
 Kind                    Direction           Payload
 ======================  ==================  ========================================================
-Credit                  channel to channel  slot (21:16), step low bits (11:8), count (7:0)
+Credit                  channel to channel  two entries (see Credit tokens)
 Configuration           channel to top      part number (30:29), part data (28:0)
 Completion              channel to top      see Completion record
 Completion reservation  top to channel      count of returned reservations (5:0)
@@ -211,16 +210,18 @@ others do.
 
 The injection rule bounds the rate of credits that cross ports. A credit returned on the lane of
 its own channel never uses the ring. A credit returned on another port's lane rides a token, and a
-token carries the credits of one slot that were merged while it waited. Every node injects at most
-one token in five cycles, and its channel's completion records take one of them per step. When
-every credit crosses ports, a channel forwards at most (L m / 5) / (1 + m / n) beats a cycle, where
-L is the chunk length in beats, m the credits per token and n the chunks in a step. One beat a
-cycle needs m of 2.8 with two-beat chunks and 1.3 with four-beat chunks, and with eight beats or
+token carries the credits of up to two slots that were merged while it waited. Every node injects
+at most one token in five cycles, and its channel's completion records take one of them per step.
+When every credit crosses ports, a channel forwards at most (L m / 5) / (1 + m / n) beats a cycle,
+where L is the chunk length in beats, m the credits per token and n the chunks in a step. One beat
+a cycle needs m of 2.8 with two-beat chunks and 1.3 with four-beat chunks, and with eight beats or
 more one credit a token is enough. In the bench run crossing (two-beat chunks, five steps open on
-each channel with an initial credit of 12, steps of 16 to 32 chunks) a token carries about two
-credits, and the channels forward 721 to 768 beats per 1,000 cycles. A token carries more credits
-when fewer steps are open on a channel at once or a step's initial credit is larger. To avoid the
-ring, return a channel's credits on its own port's control lane.
+each channel with an initial credit of 12, steps of 16 to 32 chunks) the tokens of release 1.0,
+with one slot each, carried about two credits, and the channels forwarded 721 to 768 beats per
+1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
+a cycle on every channel. A token also carries more credits when fewer steps are open on a channel
+at once or a step's initial credit is larger. To avoid the ring, return a channel's credits on its
+own port's control lane.
 
 The top removes a token with a destination above 4.
 
@@ -229,6 +230,45 @@ ring. Seven cycles after its reset the top sends one numbering token with payloa
 takes the payload as its number, passes the token on with the payload one higher, and the top
 removes it when it returns. A channel keeps ``rx_ctl_ready`` low and injects nothing until it has
 its number, about fourteen cycles after ``rst_n`` rises at the top.
+
+Credit tokens
+-------------
+
+Release 1.0 carries one entry in a token, with its slot (21:16), the low four bits of its step
+(11:8) and an 8-bit count (7:0). Release 1.1 carries up to two entries, for two slots of one
+destination channel, each with a count of 1 to 31. Only the channel partition changes. The top
+passes credit tokens without reading their payload, and the ring, the top and every port and pin
+keep their release 1.0 form.
+
+Payload of a credit token (kind 1):
+
+===========  ====================================================
+Bits         Field
+===========  ====================================================
+30           Second entry valid
+29:24        Second entry: slot
+23:20        Second entry: low four bits of the step
+19:15        Second entry: count, 1 to 31
+14:9         First entry: slot
+8:5          First entry: low four bits of the step
+4:0          First entry: count, 1 to 31
+===========  ====================================================
+
+The receiver ignores bits 29:15 while bit 30 is clear. The two entries of a token are never for
+one slot.
+
+The sending channel keeps its waiting credits in a merge table of 4 to 8 entries
+(``TABLE_ENTRIES``, chosen in *Ameland-AGE plan*, section Rate with crossing credits), one entry for
+each destination channel, slot and step, in the order in which the entries were opened. A token
+takes the oldest entry and, where there is one, the oldest other entry for the same destination
+channel and another slot. An entry above 31 sends 31, keeps the rest and goes to the back of the
+order, so that it cannot hold up the entries of other channels. The table never holds two entries
+for one channel, slot and step. The injection rule of Sideband ring is unchanged.
+
+The destination channel applies both entries in the cycle after it takes the token. Each entry is
+matched alone against its own slot and dropped where the slot is not open or the low four bits of
+its step differ. Requests that meet gives the outcome where entries meet an own credit, an open or
+a check.
 
 Step slots and credit
 ---------------------
@@ -240,11 +280,11 @@ its status and two flags, all landed and all forwarded.
 Every chunk of a slot whose forward flag is set takes one credit at its first beat. With the
 counter at zero the chunk waits at the head of the pipeline, and rx stalls behind it. A credit
 return applies only to an open slot whose step has the same low four bits; otherwise it is dropped.
-The counter saturates at 255. Credits from the own lane and from the ring can both arrive in one
-cycle, for one slot or two, and both are added. A credit check and a refill of the same slot in one
-cycle give ``counter - 1 + refill``; the refill is seen by the check in the next cycle. A ring credit
-that arrives in the cycle of a slot open is compared with the new step and, where it matches, added
-to the initial credit.
+The counter saturates at 255. A credit from the own lane and the two entries of a ring token can
+arrive in one cycle, for up to three slots, and all are added. A credit check and a refill of the
+same slot in one cycle give ``counter - 1 + refill``; the refill is seen by the check in the next
+cycle. A ring entry that arrives in the cycle of a slot open is compared with the new step and,
+where it matches, added to the initial credit.
 
 Each landed or forwarded chunk sets its bit in the slot's landed or forwarded bitmap row, and the
 row is compared with the expected chunks (bits at or above the expected count are ignored). A slot
@@ -393,21 +433,65 @@ Check, counter above zero, no refill               The counter drops by one and 
 Check, counter at zero, refill of r                The chunk waits. The counter becomes r, and the
                                                    check passes in the next cycle.
 Check, counter above zero, refill of r             The counter becomes counter - 1 + r.
-Credit from the own lane and from the ring         Both are added.
+Credit from the own lane and a ring entry          Both are added.
 Refill whose step low bits differ from the slot's  The refill is dropped. A check in the same cycle
                                                    is not affected.
-Waiting credits for one channel, slot and step     The two counts merge into one. The control lane
-                                                   stalls while the merge would pass 255.
 =================================================  ==================================================
 
 The counter saturates at 255.
+
+Entries of one credit token at the destination, in the cycle in which the token is taken (cycle t):
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Own credit and both entries                        All three are applied in cycle t+1. An own credit
+                                                   and an entry for one slot are both added.
+Open of the first entry's slot                     The first entry is compared with the new step and
+                                                   added to the initial credit where the low four bits
+                                                   match. The second entry applies to its own slot.
+Open of the second entry's slot                    Likewise, with the entries exchanged.
+Check of either entry's slot in cycle t or t+1     The check does not see the entry. A check from
+                                                   cycle t+2 on does.
+Take of either entry's slot in cycle t             The counter becomes counter - 1 + own + entry,
+                                                   where own is an own credit for the slot in
+                                                   cycle t.
+=================================================  ==================================================
+
+Merge table of the sending channel, requests in one cycle:
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+Credit for a waiting entry (same channel, slot     The counts merge. The control lane stalls while the
+and step)                                          merge would pass 255.
+Credit for an entry of 31 or less that is sent     The entry leaves whole, and the credit opens a new
+                                                   entry at the back of the order.
+Credit for an entry above 31 that is sent          31 leave. The credit merges into the rest, which
+                                                   goes to the back of the order.
+Both entries of a token keep a rest                Both rests go to the back. The order between them
+                                                   is free.
+Oldest entry and another entry for its channel     They never share a token. The token takes the
+and slot (another step)                            oldest entry of that channel for another slot, if
+                                                   there is one.
+Credit that needs a new entry, table full          The control lane stalls until a token frees an
+                                                   entry.
+=================================================  ==================================================
+
+The tokens travel between the partitions inside the top, so a testbench of the top sees these cases
+only through their sums. For every slot and step, the chunks that a forwarding slot sends on tx must
+equal its initial credit plus the credits returned for that step on any lane, up to the expected
+count, however the merge table paired and split them. A credit that is lost or applied twice
+therefore shows as a chunk that waits for good or a chunk too many. A same-cycle case is reached by
+moving the credit returns against the open or the chunks one cycle at a time. A testbench of the
+partition drives ``sb_in`` and sees each token's payload on ``sb_out``.
 
 Slot open against credits and chunks of the same slot:
 
 =================================================  ==================================================
 Requests                                           Outcome
 =================================================  ==================================================
-Ring credit in the cycle of the open               Compared with the new step. Where the low four bits
+Ring entry in the cycle of the open                Compared with the new step. Where the low four bits
                                                    match it is added to the initial credit, otherwise
                                                    it is dropped.
 Credit that arrives before the open                Dropped, because the slot is not open or its step
@@ -421,6 +505,9 @@ Open of a slot that is open                        The new open replaces the slo
                                                    Chunks and responses of the old step still in the
                                                    channel may then count toward the new step, so
                                                    open a slot again only after its record.
+Take of a chunk of the old step in the cycle of    It counts against the old step. A take in the next
+an open of its slot that is open                   cycle counts against the new step, so the initial
+                                                   credit of a forwarding slot must be at least one.
 Open while the ring, the slot table or the bitmap  The control lane stalls until the open can
 write port is busy                                 complete.
 =================================================  ==================================================

@@ -471,29 +471,72 @@ longer chunks (four-beat chunks forward one beat a cycle in the same run).
 Protocol models
 ---------------
 
-``make model`` checks two Murphi models outside CI, each in under five minutes with four threads.
+``make model`` checks three Murphi models outside CI, each in under five minutes with four threads.
 The message model runs the ring with the top and two channels (ch2 and ch3 idle), one slot reused
 twice, two chunks a step, an initial credit of one and one completion reservation, in three parts:
 credits (3,858,241 states, 15 s), credits granted ahead of an open on a three-register ring
 (10,036,909 states, 44 s) and configuration parts from both channels (26,305,098 states, 105 s). It
 checks that forwarded chunks never exceed the credit granted for the open step, that an assembled
 configuration write equals what one source sent, that records leave in order and none is lost,
-that every step closes, and that a waiting token is injected within five cycles. The pipeline model
-(1,219,968 states, 31 s) has an 8-beat staging buffer, 2-beat chunks, queues of five and two-entry
-outputs, with tx and landing stalls as free inputs, and checks order, loss, duplication, overflow
-and the return to one beat a cycle after stalls. ``make model-mutants`` breaks each property once,
-and each broken model fails.
+that every step closes, and that a waiting token is injected within five cycles. Its credit tokens
+carry one slot each, so it leaves out tokens with two entries, which the credit refill model checks.
+The pipeline model (1,219,968 states, 31 s) has an 8-beat staging buffer, 2-beat chunks, queues of
+five and two-entry outputs, with tx and landing stalls as free inputs, and checks order, loss,
+duplication, overflow and the return to one beat a cycle after stalls. ``make model-mutants``
+breaks each property once, and each broken model fails.
 
-The models leave out: more than one slot per channel (two slots did not finish), so head-of-line
-blocking between slots is not checked; forward and landing as separate events; error records and
-the lost bit; slots that land without forwarding; traffic from ch2 and ch3; a separate decode
-stage, bad chunks and chunk lengths other than two; the single-port queue macro apart from its
-output register; and buffers larger than eight beats. Their counterexamples (a late credit after a
-slot is reused, one shared assembly register, an initial credit of zero, completions sent newest
-first, alternating staging reads, a one-beat descriptor overfilling a queue, and a loose cut-through
-rule) are tests of the credit, multipart, drops, cq_hold and stalls runs. They fixed these rules
-of the specification: a forwarding slot needs an initial credit of one, pending completions leave
-oldest first, and a queue's own full flag, not the buffer's, holds rx.
+The message and pipeline models leave out: more than one slot per channel (two slots did not
+finish), so head-of-line blocking between slots is not checked; forward and landing as separate
+events; error records and the lost bit; slots that land without forwarding; traffic from ch2 and
+ch3; a separate decode stage, bad chunks and chunk lengths other than two; the single-port queue
+macro apart from its output register; and buffers larger than eight beats. Their counterexamples (a
+late credit after a slot is reused, one shared assembly register, an initial credit of zero,
+completions sent newest first, alternating staging reads, a one-beat descriptor overfilling a
+queue, and a loose cut-through rule) are tests of the credit, multipart, drops, cq_hold and stalls
+runs. They fixed these rules of the specification: a forwarding slot needs an initial credit of
+one, pending completions leave oldest first, and a queue's own full flag, not the buffer's, holds
+rx.
+
+Credit refill model
+~~~~~~~~~~~~~~~~~~~
+
+A credit token of release 1.1 carries two entries for different slots, which reach the credit unit
+as two credits in one cycle. The credit refill model follows that unit cycle by cycle for one
+channel with two slots, counters of 0 to 2, an initial credit of one and entries of one or two
+credits. Each cycle has four free inputs: an open of either slot, a head-of-line check of a slot
+that decode saw open, a ring token with one or two entries, and an own credit. Each entry and the
+own credit carry the slot's step or the other step's low bits, so that some are dropped. The first
+refill stage registers, per slot, whether it takes a ring count and which of the two, and the second
+stage writes ``counter - 1 + own + ring``, or the initial credit plus the ring count after an open.
+The model holds every open slot's counter to the credits granted to its step (the initial credit and
+every matching credit sent) less the chunks taken, one cycle behind the inputs. No credit can then
+be lost or applied twice, and a check sees every credit sent two cycles or more before it. It also
+fails a take that finds that count at zero. Ten cover properties fail the run unless it reaches a
+counter of two and each same-cycle case of *Ameland-AGE interface*, section Requests that meet (own
+credit and both entries, a take with own and ring credit of one slot, an open of either entry's
+slot, a take of either entry's slot, one entry dropped beside the other, a take in the cycle of an
+open and a check in the cycle after it). With four threads it explores 315,673 states, 3,183 of them
+at cycle boundaries and the rest choices of inputs within a cycle, in 5 s.
+
+``make model-mutants`` breaks it six ways, and each fails: the second entry matched against the
+first entry's slot and a token with both entries for one slot, and an entry in the cycle of its
+slot's open compared with the old step (in each a credit is lost or a counter passes the credits
+granted, whichever the search meets first, since its threads race), checks in consecutive cycles
+and an initial credit of zero (a take finds no credit), and tokens of one entry (the covers of two
+entries are not reached).
+
+The model fixed these rules of the specification. The two entries of a token are for different
+slots, because a slot takes one ring count a cycle. A take in the cycle of an open counts against
+the old step and a take in the next cycle against the new one, which is a second reason why a
+forwarding slot needs an initial credit of at least one. The check needs no bypass of the last
+cycle's take, because first beats are at least two cycles apart. An own credit and an open never
+meet in one cycle, because both leave the control lane's head register.
+
+It leaves out: closing a slot (slots start closed and are then only opened again), more than two
+slots, and credits of a step more than one open old, because the model's step has one low bit;
+counts above two and the saturation at 255; the merge table, the ring and the own lane's path before
+the credit unit. The next rank in the model returns any credit that keeps the counters in range,
+whether or not a chunk was forwarded for it.
 
 Mutants
 -------

@@ -42,6 +42,7 @@ model:
 	$(call model_run,ring_early,ring_messages,s/^  NODES: 5;/  NODES: 3;/;s/^  INJECT_GAP: 5;/  INJECT_GAP: 3;/;s/^  EARLY_GRANTS: false;/  EARLY_GRANTS: true;/)
 	$(call model_run,ring_config,ring_messages,s/^  REUSES: 2;/  REUSES: 1;/;s/^  CONFIG_WRITES: false;/  CONFIG_WRITES: true;/)
 	$(call model_run,channel_pipeline,channel_pipeline,)
+	$(call model_run,credit_refill,credit_refill,)
 
 # Check that every property can fail
 model-mutants:
@@ -55,3 +56,9 @@ model-mutants:
 	$(call model_fail,mutant_short_queue,channel_pipeline,s/^  DEPTH: 5;/  DEPTH: 4;/,descriptor queue overflow)
 	$(call model_fail,mutant_loose_cut,channel_pipeline,s/^  STRICT_CUT: true;/  STRICT_CUT: false;/,output register overflow)
 	$(call model_fail,mutant_short_settle,channel_pipeline,s/^  SETTLE: 10;/  SETTLE: 9;/,rate below one beat a cycle)
+	$(call model_fail,mutant_one_slot,credit_refill,s/hit\[e\] := lanes\[e\].valid & lanes\[e\].slot = s;/hit[e] := lanes[e].valid \& lanes[1].slot = s;/,credit lost or doubled\|counter above the credits granted)
+	$(call model_fail,mutant_twin_entries,credit_refill,s/lanes\[2\].slot := (lanes\[1\].slot + 1) % SLOTS;/lanes[2].slot := lanes[1].slot;/,credit lost or doubled\|counter above the credits granted)
+	$(call model_fail,mutant_old_step_at_open,credit_refill,s/hit\[e\] := lanes\[e\].step = next_step(s);/hit[e] := slot_open[s] \& lanes[e].step = slot_step[s];/,credit lost or doubled\|counter above the credits granted)
+	$(call model_fail,mutant_no_gap,credit_refill,s/^  CHECK_GAP: true;/  CHECK_GAP: false;/,take made a counter negative)
+	$(call model_fail,mutant_no_initial,credit_refill,s/^  INITIAL_CREDIT: 1;/  INITIAL_CREDIT: 0;/,take made a counter negative)
+	$(call model_fail,mutant_one_entry,credit_refill,s/^  & (first > 0 | second = 0)/  \& second = 0/,not hit)

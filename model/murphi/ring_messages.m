@@ -483,6 +483,7 @@ ruleset c: channel_t do
 end;
 
 -- Return credits from the next rank
+-- A credit token carries the credits of one slot here, so tokens with two entries are left out.
 ruleset c: channel_t; s: slot_t; r: reuse_t; lane: channel_t do
   rule "credit return"
     owed[c][s][r] > 0
