@@ -50,6 +50,22 @@ $(TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc $(TOP_RTL)
 	  $(STEP_SLOTS) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
 
+# Synthesize the patched partition of release 1.1 with the same script and settings
+ECO_SRC ?= build/eco/src
+ECO_SYNTH_DIR ?= build/eco/synth/age_channel
+ECO_CHANNEL_RTL = $(call design_files,designs/age_channel_eco.json)
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_DIR)/age_channel.v
+
+$(ECO_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc designs/age_channel_eco.json $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@echo "synthesis: age_channel of release 1.1, STEP_SLOTS=$(STEP_SLOTS), into $(@D)"
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl age_channel $(@D) constraints/age_channel.sdc \
+	  $(STEP_SLOTS) $(ECO_CHANNEL_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
+
 # Equivalence of a partition netlist, synthesized or placed, with its source
 EQ_NETLIST ?= $(CHANNEL_SYNTH_DIR)/age_channel.v
 EQ_HINTS ?= $(CHANNEL_SYNTH_DIR)/stages
