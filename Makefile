@@ -8,12 +8,14 @@ ifeq ($(filter help,$(MAKECMDGOALS)),)
 $(info $(shell python3 scripts/content_times.py build/content_times.json))
 endif
 
+include eco/eco.mk
 include tools/tools.mk
 include flow/age_channel/flow.mk
 include flow/age_top/flow.mk
 include flow/age_top/targets.mk
 include flow/flat.mk
 include flow/views.mk
+include flow/eco_targets.mk
 include model/murphi/model.mk
 include tools/sim.mk
 include tools/checks.mk
@@ -21,7 +23,7 @@ include tools/checks.mk
 LEVELS := age_channel age_top
 CI_DIR := build/ci
 
-.PHONY: help ci bench mutants early eq-placed signoff
+.PHONY: help ci bench mutants early eq-placed signoff signoff-eco
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
@@ -32,6 +34,9 @@ help:
 	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
 	@echo "make views     hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
 	@echo "make signoff   both levels from a clean checkout to GDS, through sign-off and the own checks"
+	@echo "make eco-src   release 1.1 sources: release 1.0's RTL and bench with the patches in eco/ applied"
+	@echo "make eco-synth synthesis of the release 1.1 partition"
+	@echo "make signoff-eco  release 1.1 from a clean checkout: release 1.0, the ECO, sign-off and the own checks"
 
 # Run the bench of each level where it stands, with coverage
 bench:
@@ -60,3 +65,8 @@ ci: bench mutants age_channel_place age_channel_check eq-placed early
 # passes --record or --release to both sign-off runs
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
+
+# Rebuild release 1.0, apply release 1.1's ECO to its routed partition, sign off both levels of 1.1
+# and run the own checks on its layouts
+signoff-eco:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_eco.sh

@@ -6,7 +6,13 @@ import json
 import re
 import sys
 
+# Release 1.0's layout, or release 1.1's with --eco
 run = sys.argv[1]
+eco = "--eco" in sys.argv[2:]
+suffix = "_eco" if eco else ""
+channel_dir = f"build/pnr/age_channel{suffix}"
+top_dir = "build/pnr/age_top_eco" if eco else "build/pnr/age_top"
+flat_dir = "build/flat_eco" if eco else "build/flat"
 failed = []
 
 
@@ -33,6 +39,9 @@ print(f"{'step':24} {'exit':>4} {'minutes':>8}")
 steps = [line.split("\t") for line in read_lines(run + "/status.tsv")]
 expected = ["layout_age_channel", "layout_age_top", "signoff_age_channel", "scan_check", "reset_check",
             "top_targets", "signoff_age_top", "flat_timing"]
+if eco:
+    expected = ["layout_release_1_0", "layout_age_channel_eco", "signoff_age_channel_eco", "scan_check",
+                "reset_check", "own_targets", "signoff_age_top_eco", "flat_timing"]
 for name in expected:
     found = [step for step in steps if step[0] == name]
     if not found:
@@ -57,8 +66,9 @@ figures = [
     ("control_mutants_percent", "control mutants caught", 1, "%"),
     ("lines_percent", "line coverage", 1, "%"),
     ("bench_rate_permille", "bench rate", 1, "per mille"),
+    ("bench_crossing_rate_permille", "crossing rate", 1, "per mille"),
 ]
-for level in ("age_channel", "age_top"):
+for level in (f"age_channel{suffix}", f"age_top{suffix}"):
     path = f"build/signoff/{level}/report.json"
     try:
         with open(path) as handle:
@@ -80,14 +90,14 @@ for level in ("age_channel", "age_top"):
 
 # Verdict lines of the own checks
 print("\nOwn checks")
-own_logs = sorted(glob.glob("build/pnr/age_channel/check_*.log") + glob.glob("build/pnr/age_top/check_*.log")
-                  + glob.glob("build/pnr/age_top/reports/htree_*.rpt"))
+own_logs = sorted(glob.glob(f"{channel_dir}/check_*.log") + glob.glob(f"{top_dir}/check_*.log")
+                  + glob.glob(f"{top_dir}/reports/htree_*.rpt"))
 for name in ("check_floorplan", "check_clock_tree", "check_hold_buffers", "check_slvt", "check_utilization"):
-    if not any(log.endswith(f"age_channel/{name}.log") for log in own_logs):
-        failed.append(f"missing age_channel {name}")
+    if not any(log.endswith(f"{channel_dir}/{name}.log") for log in own_logs):
+        failed.append(f"missing {channel_dir} {name}")
 # Each target's verdict line; the floorplan check's many items are counted, and only a miss is shown
 for path in own_logs:
-    level = "age_top" if "/age_top/" in path else "age_channel"
+    level = "age_top" if path.startswith(top_dir) else "age_channel"
     verdicts = [line for line in read_lines(path) if re.match(r"^(PASS|FAIL) ", line)]
     if not verdicts:
         print(f"  {level:12} FAIL no verdict in {path}")
@@ -111,14 +121,14 @@ for name, pattern in (("scan_check", r"^scan check: PASS"), ("reset_check", r"^r
 flat = read_lines(f"{run}/flat_timing.log")
 for line in dict.fromkeys(line for line in flat if re.match(r"^flat: \w+ (PASS|FAIL)", line)):
     print(f"  {'flat':12} {line}")
-for path in sorted(glob.glob("build/flat/reports/summary_*.tsv")):
+for path in sorted(glob.glob(f"{flat_dir}/reports/summary_*.tsv")):
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             if row["group"] == "all":
                 print(f"  {'flat':12} {row['mode']} {row['corner']} {row['check']} {float(row['slack_ps']):+.1f} ps, "
                       f"{row['start'][:40]} -> {row['end'][:40]}")
 least = None
-for path in glob.glob("build/flat/reports/budgets_*.tsv"):
+for path in glob.glob(f"{flat_dir}/reports/budgets_*.tsv"):
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             margin = float(row["worst_margin_ps"])

@@ -1,0 +1,81 @@
+# Release 1.1: own checks of the changed partition and of the top around it
+
+ECO_CHANNEL_DIR ?= build/pnr/age_channel_eco
+ECO_VIEWS_DIR ?= $(ECO_CHANNEL_DIR)/abstract
+TOP_ECO_DIR ?= build/pnr/age_top_eco
+FLAT_ECO_DIR ?= build/pnr/flat_eco
+ECO_CHECK_DIR ?= build/checks_eco
+
+# Hand the settings to the check scripts, as each level's own layout rules do
+$(foreach setting,$(filter age_channel.%,$(.VARIABLES)),\
+  $(eval $(ECO_CHANNEL_DIR)/check_floorplan.log: export $(setting:age_channel.%=%) = $$($(setting))))
+$(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
+  $(eval $(TOP_ECO_DIR)/%: export $(setting:age_top.%=%) = $$($(setting))))
+
+# The changed partition's database before fill, whose cells the floorplan check counts
+$(ECO_CHANNEL_DIR)/unfilled.def: $(ECO_CHANNEL_DIR)/4_close.odb scripts/write_def.tcl
+	DB_FILE=$< DEF_FILE=$@.partial openroad -exit -no_splash scripts/write_def.tcl > $(@:.def=.log) 2>&1
+	mv $@.partial $@
+
+# Floorplan and scan targets on the changed layout before fill
+$(ECO_CHANNEL_DIR)/check_floorplan.log: $(ECO_CHANNEL_DIR)/unfilled.def scripts/check_floorplan.tcl
+	set -o pipefail; openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+$(ECO_CHANNEL_DIR)/check_floorplan.log: export DEF_FILE = $(ECO_CHANNEL_DIR)/unfilled.def
+$(ECO_CHANNEL_DIR)/check_floorplan.log: export FLOW_DIR = $(CHANNEL_FLOW)
+
+# The top's layout of release 1.0 with the changed partition merged in
+$(TOP_ECO_DIR)/final.gds: $(TOP_DIR)/final.def $(ECO_CHANNEL_DIR)/final.gds $(ECO_VIEWS_DIR)/age_channel.lef scripts/merge_flat_gds.py
+	mkdir -p $(TOP_ECO_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_ECO_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(ECO_VIEWS_DIR)/age_channel.lef \
+	  --reference-dir $(TOP_DIR)
+	set -o pipefail; python3 scripts/merge_flat_gds.py --top age_top --def $(TOP_DIR)/final.def \
+	  --tech $(TOP_ECO_DIR)/klayout.lyt --cells $(age_top.GDS_FILES) --block age_channel=$(ECO_CHANNEL_DIR)/final.gds \
+	  --allow-empty '$(age_top.GDS_ALLOW_EMPTY)' --out $(@:.gds=.partial.gds) 2>&1 | tee $(TOP_ECO_DIR)/gds.log
+	mv $(@:.gds=.partial.gds) $@
+
+# Flat layout of release 1.1
+$(FLAT_ECO_DIR)/age_flat.gds: $(TOP_ECO_DIR)/final.gds $(ECO_CHANNEL_DIR)/final.gds scripts/merge_flat_gds.py
+	mkdir -p $(FLAT_ECO_DIR)
+	set -o pipefail; python3 scripts/merge_flat_gds.py --top age_top --gds $(TOP_ECO_DIR)/final.gds \
+	  --block age_channel=$(ECO_CHANNEL_DIR)/final.gds --flatten --allow-empty '$(age_top.GDS_ALLOW_EMPTY)' \
+	  --out $(@:.gds=.partial.gds) 2>&1 | tee $(FLAT_ECO_DIR)/merge.log
+	mv $(@:.gds=.partial.gds) $@
+
+# Arrival at each clock tap with the changed partition's views
+$(TOP_ECO_DIR)/reports/htree_%.rpt: $(TOP_DIR)/final.def $(ECO_VIEWS_DIR)/age_channel_slow.lib \
+    $(ECO_VIEWS_DIR)/age_channel_fast.lib scripts/htree_report.tcl
+	mkdir -p $(TOP_ECO_DIR)/reports
+	set -o pipefail; CORNER=$* LIBS="$(if $(filter slow,$*),$(LIB_FILES) $(ECO_VIEWS_DIR)/age_channel_slow.lib,$(age_top.FAST_LIBS) $(ECO_VIEWS_DIR)/age_channel_fast.lib)" \
+	  DEF_FILE=$< SDC_FILE=$(TOP_SDC) CHANNEL_LEF=$(ECO_VIEWS_DIR)/age_channel.lef REPORT_DIR=$(TOP_ECO_DIR)/reports \
+	  RCX_RULES=$(age_top.RCX_RULES) openroad -exit -no_splash scripts/htree_report.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+# The top's own targets, on its unchanged layout: hold buffer area, SLVT share, plain channel widths
+ECO_TOP_TARGETS = hold_buffers slvt channels
+$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): $(TOP_ECO_DIR)/check_%.log: $(TOP_DIR)/final.def scripts/check_%.tcl
+	mkdir -p $(TOP_ECO_DIR)
+	set -o pipefail; openroad -exit -no_splash scripts/check_$*.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export DEF_FILE = $(TOP_DIR)/final.def
+$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export ADDITIONAL_LEFS := $(ADDITIONAL_LEFS) $(ECO_VIEWS_DIR)/age_channel.lef
+$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export CHANNEL_LEF = $(ECO_VIEWS_DIR)/age_channel.lef
+$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export HOLD_BUFFER_NAMES = hold*
+
+.PHONY: eco-channel-targets eco-top-gds eco-top-targets eco-scan-check eco-reset-check
+eco-channel-targets: $(ECO_TARGETS) $(ECO_CHANNEL_DIR)/check_floorplan.log
+eco-top-gds: $(TOP_ECO_DIR)/final.gds $(FLAT_ECO_DIR)/age_flat.gds
+eco-top-targets: $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log) $(TOP_ECO_DIR)/reports/htree_slow.rpt \
+    $(TOP_ECO_DIR)/reports/htree_fast.rpt
+
+# Scan shift through every chain of the changed partition alone and inside the routed top
+eco-scan-check:
+	$(MAKE) scan-check CHECK_DIR=$(ECO_CHECK_DIR) SCAN_CHANNEL_NETLISTS=$(ECO_CHANNEL_DIR)/final.v \
+	  SCAN_TOP_DEF=$(TOP_DIR)/final.def SCAN_TOP_BLOCK=$(ECO_CHANNEL_DIR)/final.v SCAN_TOP_BLOCK_LEF=$(ECO_VIEWS_DIR)/age_channel.lef
+
+# Four-state reset check on the patched RTL, its synthesized partition and the routed levels
+eco-reset-check:
+	$(MAKE) reset-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(call design_files,designs/age_top_eco.json)" \
+	  RESET_SYNTH_NETLISTS="build/eco/synth/age_channel/age_channel.v build/synth/age_top/age_top.v" \
+	  SCAN_TOP_DEF=$(TOP_DIR)/final.def SCAN_TOP_BLOCK=$(ECO_CHANNEL_DIR)/final.v SCAN_TOP_BLOCK_LEF=$(ECO_VIEWS_DIR)/age_channel.lef

@@ -1,0 +1,4 @@
+# DEF of a database
+
+read_db $::env(DB_FILE)
+write_def $::env(DEF_FILE)
