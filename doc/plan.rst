@@ -468,6 +468,32 @@ that *Ameland-AGE interface*, section Sideband ring, states. Full rate needs mor
 which depends on the traffic: fewer steps open on a channel at once, a larger initial credit, or
 longer chunks (four-beat chunks forward one beat a cycle in the same run).
 
+Release 1.1 lets a token carry the credits of two slots of one destination channel (*Ameland-AGE
+interface*, section Credit tokens). The merge table's size was chosen by crossing runs on the
+patched sources, with the bench's window lengthened by a plusarg and a token counter added in a
+scratch copy of the bench, which were not kept. Each size ran seed 5 on the bench's window and
+seeds 1 to 5 on a window of 8,192 cycles:
+
+=======  ============  =================  =========  =================  ====================
+Entries  Seed 5        8,192 cycles,      Credits a  Tokens with two    Synthesized area
+         (per mille)   lowest and mean    token      entries            added (um2)
+=======  ============  =================  =========  =================  ====================
+4        950           933, 945           2.69       0.74               88
+5        966           961, 968           2.75       0.82               about 108
+6        980           974, 980           2.78       0.84               about 132
+7        990           985, 987           2.81       0.85               about 160
+8        987           986, 988           2.80       0.85               about 175
+=======  ============  =================  =========  =================  ====================
+
+Release 1.0 gives 730 and 726 per mille on the longer window, with 2.01 credits a token. No size
+reaches one beat a cycle. Each node injects 0.197 tokens a cycle of its 0.2, so the credits that a
+token carries settle where conservation puts them, at about 2.8, which is just the 2.79 that full
+rate needs rather than the 3.2 to 3.5 that the change expected. The beats lost are chunks that wait
+at the head-of-line check for a credit still in a merge table. A 16-entry table in a scratch run gave
+985 and 991, so the table's size is not what binds. Release 1.1 keeps four entries, the smallest in
+area, because the routed partition has about 87 um2 of room and eight entries would take about
+175 um2. The crossing run's target of 1000 per mille stays open for release 1.1.
+
 Protocol models
 ---------------
 
