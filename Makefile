@@ -33,6 +33,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
 	@echo "make views     hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
+	@echo "make views-spef scan-enable    views' extraction against sign-off's, timing of a change of scan_en"
 	@echo "make signoff   both levels from a clean checkout to GDS, through sign-off and the own checks"
 	@echo "make eco-src   release 1.1 sources: release 1.0's RTL and bench with the patches in eco/ applied"
 	@echo "make eco-synth synthesis of the release 1.1 partition"

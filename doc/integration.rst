@@ -42,8 +42,8 @@ LEF        ``lef/age_top.lef``                    the L: pins, obstructions and 
                                                   pins, with the notch free
 LEF        ``lef/age_channel.lef``                the partition's abstract
 Liberty    ``lib/age_top_CORNER.lib``             the macro's port timing against ``clk``
-Liberty    ``lib/age_channel_CORNER.lib``         the partition's port timing, which the top was
-                                                  laid out and signed off with
+Liberty    ``lib/age_channel_CORNER.lib``         the partition's port timing
+Liberty    ``lib/LEVEL_shift_CORNER.lib``         the same in the shift mode
 Netlist    ``netlist/age_top.v``,                 final netlists, without fill and tap cells
            ``netlist/age_channel.v``
 SPEF       ``spef/LEVEL_CORNER.spef``             extracted wires of each level
@@ -58,12 +58,13 @@ the SDC files under ``sdc/``: the ones under ``sdc/source`` place each port dela
 arrival with a helper script of the sign-off machine, which your tools will not have. The resolved
 files give the same slack at every port, to 0.01 ps.
 
-The top's Liberty views agree with the routed top at every port within 0.65 ps, except the setup of
-``cq_ready``, which the view gives 6.8 ps better. The view writer leaves out paths through an arc
-between two outputs of one cell, and the worst path from ``cq_ready`` runs through such an arc in a
-full adder. The port still keeps more than 60 ps of slack. The views' extraction reads the wires
-with less resistance than sign-off's own, so the views time the macro's worst setup path about 7.5
-ps better than the sign-off run does. Take the sign-off figures below as the reference.
+Every SPEF and Liberty view rests on the same extraction as sign-off, with the kit's via
+resistances, and ``make views-spef`` shows both levels' SPEF equal to sign-off's net by net. Each
+Liberty view agrees with its routed level at every port within 0.73 ps, in both modes and at every
+corner. The view writer leaves out paths through an arc between two outputs of one cell, and the
+target fails on a port whose figure the view misses by more than 2 ps. The partition's views are
+written into the abstract folder of its layout (``build/pnr/age_channel/abstract/``). To build the views of another partition layout, such as an ECO's, set
+``VIEWS_CHANNEL_DIR`` to its folder, and ``VIEWS_DIR`` and ``VIEWS_WORK`` to keep the views apart.
 
 The notch-facing pins sit 0.2 um inside the L, where the floorplan placed them. The top's LEF leaves
 the strip from each of them to the notch's edge free of obstruction on the pin's layer, so that a
@@ -368,11 +369,14 @@ full load takes 4,703 shift cycles, 23.5 us at 200 MHz. Flat timing in the shift
 least setup slack of +2,139.4 ps at SS and a least hold slack of +7.1 ps at FF.
 
 ``scan_en`` is held constant in both modes, so neither sign-off nor flat timing times a change of
-it. A one-off flat timing session, not a make target, with ``scan_en`` released and timed from the
-pin, on the netlists and wires of the layouts of commit 3169251, showed it reaching its first pin
-after 4.7 ps and its last after 1,695 ps at SS (2.7 and 881 ps at FF). The registers' clocks arrive
-254 to 346 ps after the clk pin in the shift mode (164 to 223 ps at FF). With the clock at 200 MHz
-you must therefore change ``scan_en`` between 0.4 ns and 3.4 ns after a rising edge at the clk pin.
+it. ``make scan-enable`` times it flat across both levels in the shift mode, on the final netlists
+with the wires as sign-off extracts them, with ``scan_en`` released and launched at a rising edge of
+the clk pin, and writes ``build/views_work/scan_enable.rpt``. On the release layouts it reaches its
+first pin after 5.3 ps and its last after 1,883 ps at SS (3.0 and 969 ps at FF). The registers'
+clocks arrive 264 to 364 ps after the clk pin (165 to 233 ps at FF). The latest hold requirement
+(the first stage of the top's reset pipeline) and the earliest setup requirement (a clock gate in
+ch1) both fall at SS. With the clock at 200 MHz you must therefore change ``scan_en`` between
+0.37 ns and 3.27 ns after a rising edge at the clk pin.
 Its tree is longer than one functional period, so ``scan_en`` must never change while the clock runs
 at 1.0625 GHz.
 

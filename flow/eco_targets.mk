@@ -79,3 +79,10 @@ eco-reset-check:
 	$(MAKE) reset-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(call design_files,designs/age_top_eco.json)" \
 	  RESET_SYNTH_NETLISTS="build/eco/synth/age_channel/age_channel.v build/synth/age_top/age_top.v" \
 	  SCAN_TOP_DEF=$(TOP_DIR)/final.def SCAN_TOP_BLOCK=$(ECO_CHANNEL_DIR)/final.v SCAN_TOP_BLOCK_LEF=$(ECO_VIEWS_DIR)/age_channel.lef
+
+# The changed partition's LEF and functional timing views at sign-off's extraction, which the top's
+# sign-off reads
+ECO_VIEWS = $(ECO_VIEWS_DIR)/age_channel.lef $(foreach corner,slow typical fast,$(ECO_VIEWS_DIR)/age_channel_$(corner).lib)
+.PHONY: age_channel_eco_views
+age_channel_eco_views:
+	$(MAKE) VIEWS_CHANNEL_DIR=$(ECO_CHANNEL_DIR) VIEWS_DIR=build/views_eco VIEWS_WORK=build/views_eco_work $(ECO_VIEWS)

@@ -3,8 +3,7 @@ Hand-off views of both levels
 
 ``make views`` builds the views that chip integration takes into ``build/views`` and lists them in
 ``build/views/manifest.txt``. It depends only on each level's final database, DEF, netlist and GDS,
-the flat GDS, the partition's own views and the scripts in ``flow/views``, and it runs no layout
-stage. The views of the release were built in 32.5 min at four threads a session, at commit 30f70f4
+the flat GDS and the scripts in ``flow/views``, and it runs no layout stage. The views of the release were built in 32.5 min at four threads a session, at commit 30f70f4
 with the view target's expected port list of 8a3ec25, from the layouts of build E of commit 6bbfc81
 (record *Repeatable builds*). Those are the layouts that ``make signoff`` run 2 signed off: both
 final databases have the same checksums in the two builds (top 59b9497975af2ae0, partition
@@ -91,12 +90,78 @@ obstruction. And the view writer left out paths through an arc between two outpu
 which made the setup of ``cq_ready`` 6.8 ps too good on that layout; on the release layout no port
 misses, and the target fails if one does.
 
+Views at sign-off's extraction
+------------------------------
+
+The views above read less resistance than sign-off, about 1.9 times less in sign-off's file (median
+over nets, with the same capacitance), and the top's worst setup path read about 7.5 ps better in
+them. The cause was the vias. Sign-off gives every cut layer the resistance of the kit's RC
+settings before it extracts, and the flow's extraction took the resistance from the technology LEF,
+which gives none. ``flow/views/extract.tcl`` now reads the values from the kit's ``setRC.tcl``
+(V1 to V3 17.2 ohms, V4 and V5 11.8, V6 and V7 8.2, V8 6.3) and gives V9 the value of V8, as sign-off
+does, before it extracts. The partition's views are now written from that extraction too, one corner
+a session, from its SDC without the driving cells, into ``build/pnr/age_channel/abstract/``.
+``make views`` copies them, adds a Liberty view of the shift mode for both levels at every corner,
+and compares every Liberty view with its routed level at every port. The partition's LEF from that
+session is the same file as the one the top was laid out with. The table of views above is that of
+the release build. A build now gives other Liberty, SPEF and resolved SDC files, and adds the shift
+views (``lib/LEVEL_shift_CORNER.lib``).
+
+``make views-spef`` compares each extraction with sign-off's SPEF of the same layout, net by net, in
+the total, ground and coupling capacitance and the resistance of every net. On the release layouts
+every figure of all 30,852 nets of the partition and 44,344 of the top is equal, against a limit of
+0.1 %, for each of sign-off's SS, TT and FF files. The files differ only in the line that gives the
+date. Against the flow's own extraction of the partition the check fails, with resistances up to
+92 % apart.
+
+At the slow corner the routed top now gives these port figures, in ps (before: the flow's
+extraction, after: sign-off's):
+
+===============  ======  ========  ========  ==========
+Port             Figure  Before    After     View after
+===============  ======  ========  ========  ==========
+rx0_data[0]      setup      76.29     69.71       69.71
+rx0_data[0]      hold      125.53    133.16      133.16
+cq_ready         setup      10.26      3.93        3.93
+scan_in[0]       setup     -76.79    -86.04      -86.04
+lnd0_wdata[511]  late      539.96    550.70      550.92
+tx1_data[255]    late      562.85    574.27      574.92
+scan_out[7]      late      551.17    564.59      564.91
+===============  ======  ========  ========  ==========
+
+The clock reaches the registers later through the vias of its tree, so outputs leave 10 to 13 ps
+later and inputs need 6 to 9 ps less setup and about 8 ps more hold. With the full top SDC and the
+partition view that sign-off read, the router's timer gives the routed top +60.7 ps of setup slack
+on the new wires, where sign-off gives +61.0 ps. With the partition's new view the same path
+(``rx1_hdr[28]`` into ch1) has +63.9 ps.
+
+Each view against its routed level, over every port (2,062 figures at the partition, 7,936 at the
+top), as the largest difference of each figure in ps:
+
+===========  =====  =======  =====  =====  =====  =====
+Level        Mode   Corner   Setup  Hold   Late   Early
+===========  =====  =======  =====  =====  =====  =====
+age_channel  both   slow     0.16   0.00   0.57   -0.29
+age_channel  both   typical  0.14   0.00   0.30   -0.22
+age_channel  both   fast     0.08   0.00   0.25   -0.16
+age_top      both   slow     0.05   0.00   0.73   -0.46
+age_top      both   typical  0.04   -0.01  0.66   -0.31
+age_top      both   fast     0.04   0.00   0.61   -0.26
+===========  =====  =======  =====  =====  =====  =====
+
+The shift views are close to the functional ones, because both modes hold ``scan_en`` constant and
+the port delays do not enter a view. The partition's two views of a corner differ by 0.01 ps in one
+or two table entries. The top's differ in the setup and hold of ``scan_in[2]`` (up to 7.5 ps) and in
+the clock's pulse width and period checks. Neither view times ``scan_en`` itself, which ``make
+scan-enable`` does instead (integration notes, section Scan).
+
+``make views`` took 42.6 min at three threads a session. The two extractions took 26 s and 56 s,
+each partition view 6 to 7 s, each top view 12 to 14 s, and the twelve port comparisons 3.5 min.
+The check of the resolved SDC took 31.6 min of it, mostly in the four sessions that read the top's
+DEF. ``make views-spef`` took 110 s and ``make scan-enable`` 31 s.
+
 Not checked
 -----------
 
-The views' wires read less resistance than sign-off's own extraction (about 1.9 times as much in
-sign-off's file, median over nets, with the same capacitance), so the top's worst setup path reads
-about 7.5 ps better in the views than in sign-off. The typical and fast Liberty views of the top and
-the partition's views were not compared with a routed layout, and no view exists for the shift mode.
 The strips in the LEF are as wide as their pins, and no chip router was tried from the notch. The
-views were not run through sign-off, DRC or LVS.
+views were not run through sign-off, DRC or LVS. The shift views carry no arc from ``scan_en``.

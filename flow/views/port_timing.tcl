@@ -30,7 +30,7 @@ if {$side eq "view"} {
     if {![llength $names]} {
         error "views: no port declarations in $::env(NETLIST)"
     }
-    set wrapper [file join $::env(WORK_DIR) ${design}_view.v]
+    set wrapper [file rootname $::env(TSV_FILE)]_wrapper.v
     set out [open $wrapper w]
     puts $out "module ${design}_view ([join $names {, }]);"
     puts $out [join $declarations \n]

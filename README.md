@@ -68,8 +68,6 @@ Every figure is from `make signoff` run 2 of commit 6bbfc81 unless the row names
 - Thin margins, each explained in *Ameland-AGE plan*, section Margins: the top's static drop
   (1.63 % against 1.7 %), flat hold at FF (+4.5 ps) and the least port budget margin
   (4.3 ps).
-- The views' extraction reads the wires with less resistance than sign-off's, so the top's Liberty
-  views time its worst path about 7.5 ps better than sign-off does (runs/views.rst).
 
 ## Test and build
 
