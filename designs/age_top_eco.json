@@ -54,13 +54,13 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=config +seed=3",
-      "+test=multipart +seed=4",
+      "+test=multipart,large_entry +seed=4",
       "+test=credit +seed=5",
       "+test=drops +seed=6",
       "+test=reset +seed=7",
-      "+test=framing +seed=8",
+      "+test=framing,two_entry +seed=8",
       "+test=backlog +seed=9",
-      "+test=ring +seed=10",
+      "+test=ring,merge +seed=10",
       "+test=cq_hold +seed=11",
       "+test=crossing +seed=5"
     ]
