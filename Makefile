@@ -23,11 +23,12 @@ include tools/checks.mk
 LEVELS := age_channel age_top
 CI_DIR := build/ci
 
-.PHONY: help ci bench mutants early eq-placed signoff signoff-eco
+.PHONY: help ci bench mutants eco-bench early eq-placed signoff signoff-eco
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
 	@echo "make bench     sign-off bench of both levels"
+	@echo "make eco-bench bench, coverage and mutants of release 1.1's partition"
 	@echo "make synth     synthesis of both levels"
 	@echo "make age_channel_place age_top_place    layout to placement"
 	@echo "make model     protocol models (outside CI)"
@@ -51,6 +52,10 @@ mutants:
 	  signoff run signoff/$$level.toml --only mutants --out $(CI_DIR)/mutants-$$level || exit 1; \
 	done
 
+# Release 1.1's partition on the patched sources: bench, coverage and mutants
+eco-bench: eco-src
+	signoff run signoff/age_channel_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-age_channel_eco
+
 # Hold each level's constraints to its limits before routing
 early: age_channel_place synth-top
 	signoff run signoff/age_channel.toml --early $(CHANNEL_DIR)/3_place.def --out $(CI_DIR)/early-age_channel
@@ -60,7 +65,7 @@ early: age_channel_place synth-top
 eq-placed: age_channel_place
 	$(MAKE) eq-channel EQ_NETLIST=$(CHANNEL_DIR)/3_place.v
 
-ci: bench mutants age_channel_place age_channel_check eq-placed early
+ci: bench mutants eco-bench age_channel_place age_channel_check eq-placed early
 
 # Build every level to GDS from a clean checkout, sign each off and run the own checks; SIGNOFF_ARGS
 # passes --record or --release to both sign-off runs
