@@ -94,3 +94,10 @@ eq-channel: $(EQ_NETLIST)
 	@awk '{print $$1}' $(EQ_DIR)/in/findings.txt | sort | uniq -c | sed 's/^/findings: /'
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml; status=$$?; \
 	  echo "equivalence: eqcheck exit $$status (only 0 passes)"; exit $$status
+
+# The router's hold repair also pads every end that meets hold narrowly, which took over 600
+# buffers in one round of the functional ECO, and its setup repair may place a crowded die again
+age_channel_eco.HOLD_REPAIR_ARGS = -hold_missed_only
+age_channel_eco.SETUP_REPAIR_ARGS = -skip_placing_again
+# Messages with which the router's incremental global route tells of overflow it leaves
+age_channel_eco.OVERFLOW_MESSAGES = GRT-1288 GRT-9012 GRT-0232
