@@ -11,6 +11,7 @@ endif
 include eco/eco.mk
 include tools/tools.mk
 include flow/age_channel/flow.mk
+include flow/age_channel_eco/flow.mk
 include flow/age_top/flow.mk
 include flow/age_top/targets.mk
 include flow/flat.mk
@@ -33,6 +34,7 @@ help:
 	@echo "make age_channel_place age_top_place    layout to placement"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
+	@echo "make age_channel_eco_gds age_channel_eco_report    functional ECO of the routed partition (release 1.1)"
 	@echo "make views     hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
 	@echo "make views-spef scan-enable    views' extraction against sign-off's, timing of a change of scan_en"
 	@echo "make signoff   both levels from a clean checkout to GDS, through sign-off and the own checks"
