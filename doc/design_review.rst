@@ -6,7 +6,8 @@ the requirements and the plan. They worked concrete cases through it (ordinary o
 and errors, budgets), recomputed its figures and reported only faults that they could show with a
 failing case. Rows DR1 to DR12 are that review's findings, and rows R2-1 to R2-5 come from a second
 review of the plan. Rows L1 and L2 are later changes to the architecture, found while the design
-was built and entered here in the same form. Every fix is in *Ameland-AGE plan* or *Ameland-AGE
+was built and entered here in the same form. Rows E1 to E5 come from the review of release 1.1's
+change, credit tokens with two slots, by one reviewer who had no part in it. Every fix is in *Ameland-AGE plan* or *Ameland-AGE
 interface*.
 
 The last column names what covers each case: a run of the testbench by its test and seed, as the
@@ -160,3 +161,48 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
        injects nothing until it has its number.
      - every run; crossing, seed 5 and drops, seed 6 for credits between channels, reset, seed 7
        for traffic in the first cycle after reset
+   * - E1
+     - A partly sent entry got a twin. Entry (ch1, slot 5, step 7, 250 credits) sends 31 and keeps
+       219 in the cycle that a credit (ch1, 5, 7, 10) arrives. Release 1.0 keeps a sending entry
+       out of merges, so a second entry with the same key opens, both ride the next token, and the
+       receiver applies one and drops 10 credits.
+     - serious
+     - A token's second entry is for the same channel and another slot, and a credit that arrives
+       while its entry is sent merges into the rest.
+     - ring,merge, seed 10 (release 1.1 bench): credits swept over 24 offsets, one of them in the
+       cycle that 31 leave, as ``make eco-probe`` shows, and 1,416 credits granted and returned
+       against 1,416 applied; model mutant ``mutant_twin_entries``
+   * - E2
+     - The message model did not finish with two slots at release 1.0, so a message model with
+       two-entry tokens would have been cut and the change would have reached RTL unchecked.
+     - serious
+     - The credit refill model checks two-entry tokens with two slot counters, the own lane, two
+       ring lanes, the check and the open as free inputs. The message model stays at one slot and
+       says so.
+     - ``make model``: credit_refill, 315,673 states in 5 s; ``make model-mutants``:
+       ``mutant_one_slot`` (both entries applied to one slot) and five more each fail
+   * - E3
+     - Adding the second count as an adder input of the refill's second stage would lengthen the
+       partition's worst path (``own_slot_q`` to ``nonzero``), and patch cells can only go where the
+       routed layout has room.
+     - serious
+     - The first stage registers, for each slot, which ring count it takes, and the second stage
+       keeps ``counter - 1 + own + ring`` with a two-way choice.
+     - the ECO layout at sign-off's extraction: that path keeps +93.9 ps (+90.6 ps before the
+       patch); sign-off's setup slack of the changed partition
+   * - E4
+     - The patch might not fit. The routed partition is at 52.28 %, which leaves about 87 um2
+       within a point of 52 %, and four more table entries and a second ring lane come to an
+       estimated 106 to 140 um2.
+     - serious
+     - The table keeps four entries, the smallest size from 4 to 8. The synthesized patch is
+       measured against the budget, and area is recovered in the ECO.
+     - synthesized patch +88.1 um2; routed utilization 53.11 % after recovery, a listed miss
+       (*Ameland-AGE plan*, section Rate with crossing credits)
+   * - E5
+     - An entry above 31 stays oldest for up to nine tokens and holds other destinations' entries
+       for 45 cycles or more.
+     - minor
+     - A partly sent entry goes to the back of the order.
+     - multipart,large_entry, seed 4 (release 1.1 bench): a credit of 1 behind one of 250 waits at
+       most 22 cycles, against 11 alone and a bound of 26

@@ -86,3 +86,10 @@ ECO_VIEWS = $(ECO_VIEWS_DIR)/age_channel.lef $(foreach corner,slow typical fast,
 .PHONY: age_channel_eco_views
 age_channel_eco_views:
 	$(MAKE) VIEWS_CHANNEL_DIR=$(ECO_CHANNEL_DIR) VIEWS_DIR=build/views_eco VIEWS_WORK=build/views_eco_work $(ECO_VIEWS)
+
+# The changed partition's frozen table: every released cell that the ECO removed and every flop that it
+# added to the tree, which sign-off allows and nothing else
+.PHONY: eco-frozen
+eco-frozen: $(ECO_CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py --start $(CHANNEL_DIR)/final.def --final $(ECO_CHANNEL_DIR)/final.def \
+	  --start-config $(CHANNEL_DIR)/final.def --out signoff/age_channel_eco_frozen.toml

@@ -30,14 +30,17 @@ step() {
 step layout_release_1_0 make age_channel_gds age_channel_check age_channel_targets age_top_abstract age_top_finish
 
 # Apply the change to a copy of the sources, synthesize it and patch the routed partition
-step layout_age_channel_eco make eco-src eco-synth age_channel_eco_gds age_channel_eco_views eco-top-gds
+step layout_age_channel_eco make eco-src eco-synth age_channel_eco_gds age_channel_eco_views eco-top-gds eco-frozen
+
+# The frozen table that the ECO just wrote must be the committed one
+step frozen_table git diff --exit-code signoff/age_channel_eco_frozen.toml
 
 # Sign off the changed partition while the own checks run beside it
 step signoff_age_channel_eco signoff run signoff/age_channel_eco.toml -j 6 $signoff_args --out build/signoff/age_channel_eco &
 channel_run=$!
 step scan_check make eco-scan-check
 step reset_check make eco-reset-check
-step own_targets make eco-channel-targets eco-top-targets
+step own_targets make -k eco-channel-targets eco-top-targets age_channel_eco_report
 wait $channel_run
 
 # The top's sign-off reads the changed partition's report

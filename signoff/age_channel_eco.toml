@@ -1,5 +1,7 @@
 # Channel partition sign-off, release 1.1: the functional ECO on release 1.0's routed partition
-include = "signoff/age_channel.limits.toml"
+# The [frozen] table lists every cell that the ECO removes and every flop that it adds, and make eco-frozen
+# writes it from the layouts
+include = ["signoff/age_channel.limits.toml", "signoff/age_channel_eco_frozen.toml"]
 design = "designs/age_channel_eco.json"
 
 [files]
@@ -107,13 +109,6 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow"
 [[goal]]
 figure = "bench_crossing_rate_permille"
 min = 1000
-
-# The change touches only the credit units' cones; every other cell keeps its place
-[frozen]
-start = "build/pnr/age_channel/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "release 1.1 is a functional ECO of the credit token on release 1.0's routed partition"
 
 # Own checks, each on a bad input it must reject
 

@@ -87,7 +87,7 @@ min = 1000
 
 # The top's layout is release 1.0's: only the partition inside it changed
 [frozen]
-start = "build/pnr/age_top/final.odb"
+start = "build/pnr/age_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
 reason = "release 1.1 changes the channel partition's logic only; its pins, outline and abstract are release 1.0's, so the top keeps every cell, wire and pin"
