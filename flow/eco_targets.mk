@@ -14,7 +14,7 @@ $(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
 
 # The changed partition's database before fill, whose cells the floorplan check counts
 $(ECO_CHANNEL_DIR)/unfilled.def: $(ECO_CHANNEL_DIR)/4_close.odb scripts/write_def.tcl
-	DB_FILE=$< DEF_FILE=$@.partial openroad -exit -no_splash scripts/write_def.tcl > $(@:.def=.log) 2>&1
+	DB_FILE=$< DEF_FILE=$@.partial $(PNR) -exit scripts/write_def.tcl > $(@:.def=.log) 2>&1
 	mv $@.partial $@
 
 # Floorplan and scan targets on the changed layout before fill
@@ -24,7 +24,11 @@ $(ECO_CHANNEL_DIR)/check_floorplan.log: $(ECO_CHANNEL_DIR)/unfilled.def scripts/
 $(ECO_CHANNEL_DIR)/check_floorplan.log: export DEF_FILE = $(ECO_CHANNEL_DIR)/unfilled.def
 $(ECO_CHANNEL_DIR)/check_floorplan.log: export FLOW_DIR = $(CHANNEL_FLOW)
 
-# The top's layout of release 1.0 with the changed partition merged in
+# The top's layout of release 1.1 is release 1.0's, with the changed partition merged into its GDS
+$(TOP_ECO_DIR)/final.def: $(TOP_DIR)/final.def
+	mkdir -p $(TOP_ECO_DIR)
+	cp $< $@
+
 $(TOP_ECO_DIR)/final.gds: $(TOP_DIR)/final.def $(ECO_CHANNEL_DIR)/final.gds $(ECO_VIEWS_DIR)/age_channel.lef scripts/merge_flat_gds.py
 	mkdir -p $(TOP_ECO_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -59,13 +63,13 @@ $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): $(TOP_ECO_DIR)/check_%.log: $(T
 	set -o pipefail; openroad -exit -no_splash scripts/check_$*.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export DEF_FILE = $(TOP_DIR)/final.def
-$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export ADDITIONAL_LEFS := $(ADDITIONAL_LEFS) $(ECO_VIEWS_DIR)/age_channel.lef
+$(TOP_ECO_DIR)/check_hold_buffers.log $(TOP_ECO_DIR)/check_slvt.log: export ADDITIONAL_LEFS := $(ADDITIONAL_LEFS) $(ECO_VIEWS_DIR)/age_channel.lef
 $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export CHANNEL_LEF = $(ECO_VIEWS_DIR)/age_channel.lef
 $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export HOLD_BUFFER_NAMES = hold*
 
 .PHONY: eco-channel-targets eco-top-gds eco-top-targets eco-scan-check eco-reset-check
 eco-channel-targets: $(ECO_TARGETS) $(ECO_CHANNEL_DIR)/check_floorplan.log
-eco-top-gds: $(TOP_ECO_DIR)/final.gds $(FLAT_ECO_DIR)/age_flat.gds
+eco-top-gds: $(TOP_ECO_DIR)/final.def $(TOP_ECO_DIR)/final.gds $(FLAT_ECO_DIR)/age_flat.gds
 eco-top-targets: $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log) $(TOP_ECO_DIR)/reports/htree_slow.rpt \
     $(TOP_ECO_DIR)/reports/htree_fast.rpt
 

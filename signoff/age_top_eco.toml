@@ -4,7 +4,7 @@ design = "designs/age_top_eco.json"
 
 [files]
 synth = "build/synth/age_top/age_top.v"
-def = "build/pnr/age_top/final.def"
+def = "build/pnr/age_top_eco/final.def"
 gds = "build/pnr/age_top_eco/final.gds"
 
 # Reset from the chip, timed like the transport
