@@ -285,33 +285,104 @@ foreach leaf [dict keys $leaves] {
   puts "eco: clock leaf $leaf gains [llength [dict get $leaves $leaf]] registers"
 }
 
-# Stitch each new flop into the chain just ahead of the nearest scan flop, and give it that flop's
-# scan enable
-set new_flops [dict create]
-foreach inst_name $eco_added_registers {
-  dict set new_flops [db_name $inst_name] 1
+# Find the chain of every released scan flop, through any repeaters between them
+proc chain_flops {port_name} {
+  set flops {}
+  set port [[ord::get_db_block] findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "eco: scan input $port_name is not connected"
+  }
+  set net [$port getNet]
+  while {1} {
+    set next {}
+    set queue [list $net]
+    set seen {}
+    while {$next eq {} && [llength $queue] && [llength $seen] < 200} {
+      set queue [lassign $queue net]
+      lappend seen [$net getId]
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SI"} {
+          set next $inst
+          break
+        }
+        if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getId] ni $seen} {
+              lappend queue [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$next eq {}} {
+      return $flops
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      error "eco: scan flop [$next getName] drives no net"
+    }
+  }
 }
+
+set new_flops {}
+foreach inst_name $eco_added_registers {
+  if {[[$block findInst $inst_name] findITerm SI] ne "NULL"} {
+    lappend new_flops $inst_name
+  }
+}
+set chain_of [dict create]
+set lengths {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set flops [chain_flops "$::env(SCAN_IN)\[$chain\]"]
+  foreach inst $flops {
+    dict set chain_of [$inst getName] $chain
+  }
+  lappend lengths [llength $flops]
+}
+
+# Share the new flops out so that the chains end within one flop of each other
+set total [expr [join [concat $lengths [llength $new_flops]] +]]
+set chains $::env(SCAN_CHAINS)
+set room {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set target [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  if {[lindex $lengths $chain] > $target} {
+    error "eco: chain $chain holds [lindex $lengths $chain] flops, over its share of $target"
+  }
+  lappend room [expr {$target - [lindex $lengths $chain]}]
+}
+puts "eco: chains of $lengths flops before, room for $room new flops"
+
+# Stitch each new flop into the chain just ahead of the nearest released scan flop of a chain that has
+# room, and give it that flop's scan enable
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL" && ![dict exists $new_flops [$inst getName]]} {
-    lappend scan_flops [concat [$inst getLocation] [list $inst]]
+  if {[dict exists $chain_of [$inst getName]]} {
+    lappend scan_flops [concat [$inst getLocation] [list $inst [dict get $chain_of [$inst getName]]]]
   }
 }
-foreach inst_name $eco_added_registers {
+foreach inst_name [lsort $new_flops] {
   set inst [$block findInst $inst_name]
-  if {[$inst findITerm SI] eq "NULL"} {
-    continue
-  }
   lassign [$inst getLocation] x y
   set best {}
   foreach place $scan_flops {
-    lassign $place peer_x peer_y peer
+    lassign $place peer_x peer_y peer chain
+    if {[lindex $room $chain] == 0} {
+      continue
+    }
     set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
     if {$best eq {} || $distance < $best} {
       set best $distance
       set nearest $peer
+      set nearest_chain $chain
     }
   }
+  lset room $nearest_chain [expr {[lindex $room $nearest_chain] - 1}]
   set next_in [$nearest findITerm SI]
   move_term [$inst findITerm SI] [$next_in getNet]
   set output [$inst findITerm QN]
