@@ -16,6 +16,23 @@ age_channel,setup_slack_ns,0.027131
 age_channel,synth_cells,23231
 age_channel,timed_endpoints,30136
 age_channel,wire_length_um,223525
+age_channel_eco,bench_config_rate_permille,1000
+age_channel_eco,bench_crossing_rate_permille,951
+age_channel_eco,bench_fwd_latency_cycles,3
+age_channel_eco,bench_rate_permille,1000
+age_channel_eco,bench_recovered_rate_permille,1000
+age_channel_eco,cell_area_um2,4406.13
+age_channel_eco,core_area_um2,12181.7
+age_channel_eco,die_area_um2,12663.3
+age_channel_eco,excepted_endpoints,0
+age_channel_eco,exceptions,2
+age_channel_eco,hold_slack_ns,0.010279
+age_channel_eco,period_ns,0.941
+age_channel_eco,power_mw,67.7573
+age_channel_eco,setup_slack_ns,0.0094
+age_channel_eco,synth_cells,24169
+age_channel_eco,timed_endpoints,30304
+age_channel_eco,wire_length_um,233258
 age_top,bench_config_rate_permille,1000
 age_top,bench_crossing_rate_permille,721
 age_top,bench_fwd_latency_cycles,3

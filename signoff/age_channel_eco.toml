@@ -120,11 +120,13 @@ command = "make -o build/pnr/age_channel_eco/final.odb eco-scan-check"
 says = "SCAN FAIL"
 needs = ["build/pnr/age_channel_eco/final.v", "build/pnr/age_top/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
 
-# A staging macro of the right column moved 1.08 um east, which widens the datapath channel to 13.08 um
+# A staging macro of the right column moved 1.08 um east, which widens the datapath channel to 13.08 um.
+# The check's utilization item fails on this layout (a listed miss), so the command judges the channel
+# item alone, from the log that the failed check leaves.
 [[fault]]
 name = "staging_macro_moved"
 build = "python3 tests/cases/faults/def_edit.py move build/pnr/age_channel_eco/unfilled.def 'u_stage.g_macro[2].u_ram.u_macro' 1.08 0"
-command = "rm -f build/pnr/age_channel_eco/check_floorplan.log && make -o build/pnr/age_channel_eco/final.odb -o build/pnr/age_channel_eco/unfilled.def build/pnr/age_channel_eco/check_floorplan.log"
+command = "rm -f build/pnr/age_channel_eco/check_floorplan.log*; make -o build/pnr/age_channel_eco/final.odb -o build/pnr/age_channel_eco/unfilled.def build/pnr/age_channel_eco/check_floorplan.log; grep -q '^PASS channels' build/pnr/age_channel_eco/check_floorplan.log*"
 says = "FAIL channels: widest plain channel"
 needs = ["build/pnr/age_channel_eco/unfilled.def"]
 
