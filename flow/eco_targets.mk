@@ -97,3 +97,23 @@ age_channel_eco_views:
 eco-frozen: $(ECO_CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.def scripts/frozen_except.py
 	python3 scripts/frozen_except.py --start $(CHANNEL_DIR)/final.def --final $(ECO_CHANNEL_DIR)/final.def \
 	  --start-config $(CHANNEL_DIR)/final.def --out signoff/age_channel_eco_frozen.toml
+
+# Hand-off views of release 1.1: the changed partition, and the top of release 1.0 with it, whose GDS
+# and flat GDS take the changed partition
+.PHONY: views-eco
+views-eco:
+	$(MAKE) views VIEWS_CHANNEL_DIR=$(ECO_CHANNEL_DIR) VIEWS_TOP_GDS=$(TOP_ECO_DIR)/final.gds \
+	  VIEWS_FLAT_GDS=$(FLAT_ECO_DIR)/age_flat.gds VIEWS_DIR=build/views_eco VIEWS_WORK=build/views_eco_work \
+	  VIEWS_SIGNOFF_age_channel=build/signoff/age_channel_eco VIEWS_SIGNOFF_age_top=build/signoff/age_top_eco
+
+# Sign-off's DRC of release 1.1's layouts on windows drawn with other seeds, with the windows that each
+# run checked
+DRC_SEEDS ?= 2 3
+DRC_SEED_THREADS ?= 2
+.PHONY: drc-seeds-eco
+drc-seeds-eco:
+	@set -e; for level in age_channel_eco age_top_eco; do for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_THREADS) --out build/drc_seeds/$$level-$$seed \
+	    | tail -3; \
+	  $${PYTHON_EXE:-python3} scripts/drc_windows.py build/drc_seeds/$$level-$$seed; \
+	done; done
