@@ -92,8 +92,11 @@ for level in (f"age_channel{suffix}", f"age_top{suffix}"):
 print("\nOwn checks")
 own_logs = sorted(glob.glob(f"{channel_dir}/check_*.log") + glob.glob(f"{top_dir}/check_*.log")
                   + glob.glob(f"{top_dir}/reports/htree_*.rpt"))
+# A check that fails keeps its log under .partial, which is read in its place
+own_logs += sorted(path for path in glob.glob(f"{channel_dir}/check_*.log.partial")
+                   + glob.glob(f"{top_dir}/check_*.log.partial") if path[:-len(".partial")] not in own_logs)
 for name in ("check_floorplan", "check_clock_tree", "check_hold_buffers", "check_slvt", "check_utilization"):
-    if not any(log.endswith(f"{channel_dir}/{name}.log") for log in own_logs):
+    if not any(log.startswith(f"{channel_dir}/{name}.log") for log in own_logs):
         failed.append(f"missing {channel_dir} {name}")
 # Each target's verdict line; the floorplan check's many items are counted, and only a miss is shown
 for path in own_logs:
@@ -102,7 +105,10 @@ for path in own_logs:
     if not verdicts:
         print(f"  {level:12} FAIL no verdict in {path}")
         failed.append(f"no verdict in {path}")
-    if path.endswith("check_floorplan.log"):
+    if ".partial" in path and not any(line.startswith("FAIL") for line in verdicts):
+        print(f"  {level:12} FAIL {path} did not finish")
+        failed.append(f"{path} did not finish")
+    if "check_floorplan.log" in path:
         passed = sum(line.startswith("PASS") for line in verdicts)
         print(f"  {level:12} floorplan and scan targets: {passed} of {len(verdicts)} items passed")
         verdicts = [line for line in verdicts if line.startswith("FAIL") or " channels:" in line]
