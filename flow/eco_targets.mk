@@ -107,13 +107,14 @@ views-eco:
 	  VIEWS_SIGNOFF_age_channel=build/signoff/age_channel_eco VIEWS_SIGNOFF_age_top=build/signoff/age_top_eco
 
 # Sign-off's DRC of release 1.1's layouts on windows drawn with other seeds, with the windows that each
-# run checked
+# run checked. Each level and seed is a run of its own, so that make -j runs them side by side.
 DRC_SEEDS ?= 2 3
 DRC_SEED_THREADS ?= 2
-.PHONY: drc-seeds-eco
-drc-seeds-eco:
-	@set -e; for level in age_channel_eco age_top_eco; do for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_THREADS) --out build/drc_seeds/$$level-$$seed \
-	    | tail -3; \
-	  $${PYTHON_EXE:-python3} scripts/drc_windows.py build/drc_seeds/$$level-$$seed; \
-	done; done
+DRC_SEED_LEVELS = age_channel_eco age_top_eco
+DRC_SEED_RUNS = $(foreach level,$(DRC_SEED_LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
+.PHONY: drc-seeds-eco $(DRC_SEED_RUNS)
+drc-seeds-eco: $(DRC_SEED_RUNS)
+$(DRC_SEED_RUNS): drc-seed-%:
+	set -o pipefail; signoff run signoff/$(patsubst %-$(lastword $(subst -, ,$*)),%,$*).toml --only drc \
+	  --seed $(lastword $(subst -, ,$*)) -j $(DRC_SEED_THREADS) --out build/drc_seeds/$* | tail -3
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py build/drc_seeds/$* | tee build/drc_seeds/$*.windows
