@@ -393,17 +393,33 @@ proc recover_area {} {
   foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
+  # The cells on the partition's ports keep their size: the top was closed against the drive and the
+  # pin capacitance that they give the partition's timing view, and a port buffer sized down for the
+  # partition's own load breaks the slew of the top's long wires
+  set port_cells [port_cells]
+  foreach inst $port_cells {
+    $inst setDoNotTouch 1
+  }
   repair_timing -recover_power 100 -skip_vt_swap -setup_margin $::env(AREA_SETUP_MARGIN)
+  foreach inst $port_cells {
+    $inst setDoNotTouch 0
+  }
 
   # Put the released cells back where they were, and take back what the recovery widened among
-  # them, so that only cells of the patch move when the rows are legalized again
+  # them, so that only cells of the patch move when the rows are legalized again. A port cell that
+  # changed in spite of the hold is put back as well.
   set names [dict create]
   set file [open $::env(RESULTS_DIR)/start_cells.txt]
   while {[gets $file line] >= 0} {
     dict set names [lindex $line 0] 1
   }
   close $file
+  set ports [dict create]
+  foreach inst $port_cells {
+    dict set ports [$inst getName] 1
+  }
   set restored 0
+  set port_restored 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $names $name] || ![dict exists $masters $name]} {
@@ -413,6 +429,9 @@ proc recover_area {} {
     if {[[$inst getMaster] getWidth] > [$old getWidth]} {
       $inst swapMaster $old
       incr restored
+    } elseif {[dict exists $ports $name] && [[$inst getMaster] getName] ne [$old getName]} {
+      $inst swapMaster $old
+      incr port_restored
     }
     lassign [dict get $places $name] location orient
     if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
@@ -422,6 +441,23 @@ proc recover_area {} {
   }
   puts [format "eco: utilization %.2f %% before area recovery, %.2f %% after, limit %.2f %%, %d widened released cells restored" \
     $before [core_utilization] $limit $restored]
+  puts "eco: [llength $port_cells] port cells held in area recovery, $port_restored of them put back"
+}
+
+# Cells with a pin on a net of a partition port, the clock aside, whose tree is held anyway
+proc port_cells {} {
+  set cells [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
 }
 
 # Cells that the patch added, with those whose cell changed since a record

@@ -100,9 +100,11 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_PNR_DIR)/gds.log
 	mv $(@:.gds=.partial.gds) $@
 
-# Figures of the change against the released layout
+# Figures of the change against the released layout, and the check that every cell on a port keeps
+# its release cell; a failed report stays under .partial
 $(ECO_PNR_DIR)/report.log: $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/0_before.log $(ECO_FLOW)/report.tcl $(ECO_COMMON)
-	$(call eco_stage,report)
+	$(call eco_command,report,$@.partial)
+	mv $@.partial $@
 
 # Targets that sign-off doesn't measure, by the release's own checks: insertion delay and skew, hold
 # buffer area, SLVT share, utilization of the routed core

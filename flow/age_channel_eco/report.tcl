@@ -77,3 +77,22 @@ puts [format "eco: net cell area %+.1f um2" [expr {$area_added - $area_removed}]
 puts [format "eco: hold buffers added %d (%.2f um2, %.2f %% of cell area)" $hold_count $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]
 puts "eco: nets rerouted [dict size $rerouted]"
+
+# The cells on the partition's ports keep the cell they had at release, since the top was closed
+# against the drive and pin capacitance that they give the partition's timing view
+set port_count 0
+set port_changed {}
+foreach inst [port_cells] {
+  set name [$inst getName]
+  incr port_count
+  if {![dict exists $start $name]} {
+    lappend port_changed "$name (new)"
+  } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    lappend port_changed "$name ([lindex [dict get $start $name] 0] to [[$inst getMaster] getName])"
+  }
+}
+if {[llength $port_changed]} {
+  puts "FAIL port_cells: [llength $port_changed] of $port_count cells on the ports changed: [lrange $port_changed 0 9]"
+  exit 1
+}
+puts "PASS port_cells: $port_count cells on the ports, none changed"
