@@ -41,7 +41,9 @@ def main():
     final = components(args.final)
     removed = sorted(name for name, master in start.items() if name not in final and not FILL.match(master))
     added_flops = sorted(name for name, master in final.items() if name not in start and FLOP.match(master))
-    print(f"frozen except: {len(removed)} cells removed, {len(added_flops)} flops added")
+    hold = [name for name in removed if name.startswith("hold")]
+    print(f"frozen except: {len(removed)} cells removed ({len(hold)} of them hold buffers), "
+          f"{len(added_flops)} flops added")
 
     with open(args.out, "w") as out:
         out.write("# Frozen layout of release 1.1's partition, written by scripts/frozen_except.py from the released\n")
@@ -50,7 +52,8 @@ def main():
         out.write(f'start = "{args.start_config}"\n')
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         out.write('reason = "the functional ECO of the credit token removes the cones of the registers whose '
-                  'function changed and the registers that the change drops, and adds the new cones and '
+                  'function changed and the registers that the change drops, takes out released hold buffers '
+                  'whose paths keep the hold margin without them to recover area, and adds the new cones and '
                   'registers, whose clock pins join leaves of the released tree; every other cell keeps its '
                   'place and every pin its shape"\n')
         out.write(f"except = {toml_list(removed + added_flops)}\n")

@@ -388,6 +388,8 @@ proc recover_area {} {
     puts [format "eco: utilization %.2f %%, under %.2f %%, no area recovery" $before $limit]
     return
   }
+  set port_cells [port_cells]
+  remove_surplus_hold_buffers $port_cells $limit
   set masters [cell_masters]
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -396,7 +398,6 @@ proc recover_area {} {
   # The cells on the partition's ports keep their size: the top was closed against the drive and the
   # pin capacitance that they give the partition's timing view, and a port buffer sized down for the
   # partition's own load breaks the slew of the top's long wires
-  set port_cells [port_cells]
   foreach inst $port_cells {
     $inst setDoNotTouch 1
   }
@@ -442,6 +443,78 @@ proc recover_area {} {
   puts [format "eco: utilization %.2f %% before area recovery, %.2f %% after, limit %.2f %%, %d widened released cells restored" \
     $before [core_utilization] $limit $restored]
   puts "eco: [llength $port_cells] port cells held in area recovery, $port_restored of them put back"
+}
+
+# Take out hold buffers that the paths through them no longer need, until the core is within the
+# limit. A buffer goes when the hold slack of the worst path through it, less its own delay on that
+# path, stays at HOLD_REMOVAL_MARGIN or more at both corners. Each buffer is judged on the
+# timing left by the removals before it, so that buffers in one chain are not all counted on the
+# same slack; cells on the ports stay.
+proc remove_surplus_hold_buffers {port_cells limit} {
+  set ports [dict create]
+  foreach inst $port_cells {
+    dict set ports [$inst getName] 1
+  }
+  set margin $::env(HOLD_REMOVAL_MARGIN)
+  set candidates {}
+  foreach cell [get_cells -quiet $::env(HOLD_BUFFER_NAMES)] {
+    set name [get_full_name $cell]
+    set inst [[ord::get_db_block] findInst $name]
+    if {[dict exists $ports $name] || [$inst isDoNotTouch]
+        || [[$inst getMaster] getType] ne "CORE" || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    set left [hold_left_without $name]
+    if {$left >= $margin} {
+      lappend candidates [list $name $left]
+    }
+  }
+  set removed 0
+  set area 0.0
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set used [core_utilization]
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {$used - 100.0 * $area / $core_area <= $limit} {
+      break
+    }
+    set name [lindex $candidate 0]
+    if {[hold_left_without $name] < $margin} {
+      continue
+    }
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set cell [get_cells $name]
+    if {[llength $cell] != 1} {
+      error "eco: hold buffer $name not found once"
+    }
+    remove_buffers $cell
+    incr removed
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts [format "eco: %d of %d hold buffers with %.0f ps to spare taken out (%.2f um2), utilization %.2f %%" \
+    $removed [llength $candidates] $margin $area [core_utilization]]
+}
+
+# Hold slack that a buffer's output would keep without the buffer, at the worse of the two corners:
+# the slack of the worst hold path through it, less the buffer's delay on that path
+proc hold_left_without {name} {
+  set left 1e9
+  foreach corner {slow fast} {
+    set path [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner]
+    if {[llength $path] != 1} {
+      return -1e9
+    }
+    set arrival [dict create]
+    foreach point [get_property $path points] {
+      dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrival $name/A] || ![dict exists $arrival $name/Y]} {
+      return -1e9
+    }
+    set delay [expr {[dict get $arrival $name/Y] - [dict get $arrival $name/A]}]
+    set left [expr {min($left, [get_property $path slack] - $delay)}]
+  }
+  return $left
 }
 
 # Cells with a pin on a net of a partition port, the clock aside, whose tree is held anyway

@@ -25,6 +25,10 @@ age_channel_eco.AREA_SETUP_MARGIN = 2
 age_channel_eco.HOLD_MARGIN = 10
 age_channel_eco.SLEW_MARGIN = 10
 age_channel_eco.CAP_MARGIN = 10
+# Hold slack, in ps, that a path must keep without a released hold buffer for area recovery to take
+# the buffer out; the repairs at sign-off's extraction keep HOLD_MARGIN, and the rest covers the
+# changed load on the buffer's driver
+age_channel_eco.HOLD_REMOVAL_MARGIN = 12
 # Utilization, in points, kept under the partition's limit for the repairs at sign-off's extraction
 # when area is recovered
 age_channel_eco.AREA_RESERVE = 0.2
