@@ -17,12 +17,14 @@ $(ECO_CHANNEL_DIR)/unfilled.def: $(ECO_CHANNEL_DIR)/4_close.odb scripts/write_de
 	DB_FILE=$< DEF_FILE=$@.partial $(PNR) -exit scripts/write_def.tcl > $(@:.def=.log) 2>&1
 	mv $@.partial $@
 
-# Floorplan and scan targets on the changed layout before fill
+# Floorplan and scan targets on the changed layout before fill, whose utilization is held to the routed
+# target
 $(ECO_CHANNEL_DIR)/check_floorplan.log: $(ECO_CHANNEL_DIR)/unfilled.def scripts/check_floorplan.tcl
 	set -o pipefail; openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 $(ECO_CHANNEL_DIR)/check_floorplan.log: export DEF_FILE = $(ECO_CHANNEL_DIR)/unfilled.def
 $(ECO_CHANNEL_DIR)/check_floorplan.log: export FLOW_DIR = $(CHANNEL_FLOW)
+$(ECO_CHANNEL_DIR)/check_floorplan.log: export CHECK_ROUTED = 1
 
 # The top's layout of release 1.1 is release 1.0's, with the changed partition merged into its GDS
 $(TOP_ECO_DIR)/final.def: $(TOP_DIR)/final.def

@@ -62,9 +62,16 @@ set die [$block getDieArea]
 set placed [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set planned [expr {100.0 * ($cell_area * (1 + $::env(CELL_GROWTH) / 100.0) + $tap_area + $macro_area) / $core_area}]
 set target $::env(CORE_UTILIZATION)
-result utilization [expr {abs($planned - $target) <= 2.5 && $placed <= $target}] \
-  [format "placed %.1f %%, planned %.1f %% with %s %% growth, target %s %% (core %.1f x %.1f um)" \
-    $placed $planned $::env(CELL_GROWTH) $target [um [$core dx]] [um [$core dy]]]
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  # A routed layout has its tree, hold and repair buffers already, and is held within the tolerance
+  result utilization [expr {abs($placed - $target) <= $::env(UTILIZATION_TOLERANCE)}] \
+    [format "routed %.2f %%, target %s +- %s %% (core %.1f x %.1f um)" \
+      $placed $target $::env(UTILIZATION_TOLERANCE) [um [$core dx]] [um [$core dy]]]
+} else {
+  result utilization [expr {abs($planned - $target) <= 2.5 && $placed <= $target}] \
+    [format "placed %.1f %%, planned %.1f %% with %s %% growth, target %s %% (core %.1f x %.1f um)" \
+      $placed $planned $::env(CELL_GROWTH) $target [um [$core dx]] [um [$core dy]]]
+}
 
 # Find each macro's pin side from its signal pins, as placed
 proc pin_side {inst} {
