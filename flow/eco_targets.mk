@@ -101,10 +101,11 @@ eco-frozen: $(ECO_CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.def scripts/frozen
 	  --start-config $(CHANNEL_DIR)/final.def --out signoff/age_channel_eco_frozen.toml
 
 # Hand-off views of release 1.1: the changed partition, and the top of release 1.0 with it, whose GDS
-# and flat GDS take the changed partition
+# and flat GDS take the changed partition; with both levels' extractions compared with sign-off's and
+# the timing of a change of scan_en
 .PHONY: views-eco
 views-eco:
-	$(MAKE) views VIEWS_CHANNEL_DIR=$(ECO_CHANNEL_DIR) VIEWS_TOP_GDS=$(TOP_ECO_DIR)/final.gds \
+	$(MAKE) views views-spef scan-enable VIEWS_CHANNEL_DIR=$(ECO_CHANNEL_DIR) VIEWS_TOP_GDS=$(TOP_ECO_DIR)/final.gds \
 	  VIEWS_FLAT_GDS=$(FLAT_ECO_DIR)/age_flat.gds VIEWS_DIR=build/views_eco VIEWS_WORK=build/views_eco_work \
 	  VIEWS_SIGNOFF_age_channel=build/signoff/age_channel_eco VIEWS_SIGNOFF_age_top=build/signoff/age_top_eco
 
