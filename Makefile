@@ -41,6 +41,8 @@ help:
 	@echo "make eco-src   release 1.1 sources: release 1.0's RTL and bench with the patches in eco/ applied"
 	@echo "make eco-synth synthesis of the release 1.1 partition"
 	@echo "make signoff-eco  release 1.1 from a clean checkout: release 1.0, the ECO, sign-off and the own checks"
+	@echo "make views-eco release 1.1's hand-off views in build/views_eco, after make signoff-eco"
+	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
 
 # Run the bench of each level where it stands, with coverage
 bench:
@@ -70,7 +72,8 @@ eq-placed: age_channel_place
 ci: bench mutants eco-bench age_channel_place age_channel_check eq-placed early
 
 # Build every level to GDS from a clean checkout, sign each off and run the own checks; SIGNOFF_ARGS
-# passes --record or --release to both sign-off runs
+# passes --record or --release to both sign-off runs, one of the two, since a release compares its
+# figures with the record
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
 
