@@ -138,10 +138,12 @@ command = "rm -f build/pnr/age_channel_eco/check_clock_tree.log && make -o build
 says = "FAIL skew"
 needs = ["build/pnr/age_channel_eco/final.def"]
 
-# Every hold buffer an 8x buffer, as a hold repair not kept to the delay cells would leave it
+# Every hold buffer a 12x buffer, as a hold repair not kept to the delay cells would leave it. The ECO
+# takes out the hold buffers that the paths no longer need, and with the 1,975 left 8x buffers come to
+# 7.51 % of the cell area, under the limit, so the fault uses the next larger buffer
 [[fault]]
 name = "hold_buffers_oversized"
-build = "python3 tests/cases/faults/def_edit.py swap build/pnr/age_channel_eco/final.def BUFx8_ASAP7_75t_R 'hold*'"
+build = "python3 tests/cases/faults/def_edit.py swap build/pnr/age_channel_eco/final.def BUFx12f_ASAP7_75t_R 'hold*'"
 command = "rm -f build/pnr/age_channel_eco/check_hold_buffers.log && make -o build/pnr/age_channel_eco/final.odb build/pnr/age_channel_eco/check_hold_buffers.log"
 says = "FAIL hold_buffer_area"
 needs = ["build/pnr/age_channel_eco/final.def"]
