@@ -21,18 +21,18 @@ age_channel_eco,bench_crossing_rate_permille,951
 age_channel_eco,bench_fwd_latency_cycles,3
 age_channel_eco,bench_rate_permille,1000
 age_channel_eco,bench_recovered_rate_permille,1000
-age_channel_eco,cell_area_um2,4406.13
+age_channel_eco,cell_area_um2,4382.46
 age_channel_eco,core_area_um2,12181.7
 age_channel_eco,die_area_um2,12663.3
 age_channel_eco,excepted_endpoints,0
 age_channel_eco,exceptions,2
-age_channel_eco,hold_slack_ns,0.010279
+age_channel_eco,hold_slack_ns,0.009893
 age_channel_eco,period_ns,0.941
-age_channel_eco,power_mw,67.7573
-age_channel_eco,setup_slack_ns,0.0094
+age_channel_eco,power_mw,67.7468
+age_channel_eco,setup_slack_ns,0.006987
 age_channel_eco,synth_cells,24169
 age_channel_eco,timed_endpoints,30304
-age_channel_eco,wire_length_um,233258
+age_channel_eco,wire_length_um,233540
 age_top,bench_config_rate_permille,1000
 age_top,bench_crossing_rate_permille,721
 age_top,bench_fwd_latency_cycles,3
@@ -50,3 +50,20 @@ age_top,setup_slack_ns,0.060785
 age_top,synth_cells,31086
 age_top,timed_endpoints,50474
 age_top,wire_length_um,631041
+age_top_eco,bench_config_rate_permille,1000
+age_top_eco,bench_crossing_rate_permille,951
+age_top_eco,bench_fwd_latency_cycles,3
+age_top_eco,bench_rate_permille,1000
+age_top_eco,bench_recovered_rate_permille,1000
+age_top_eco,cell_area_um2,6419.3
+age_top_eco,core_area_um2,141107
+age_top_eco,die_area_um2,142030
+age_top_eco,excepted_endpoints,0
+age_top_eco,exceptions,2
+age_top_eco,hold_slack_ns,0.00911
+age_top_eco,period_ns,0.941
+age_top_eco,power_mw,327.408
+age_top_eco,setup_slack_ns,0.055363
+age_top_eco,synth_cells,31086
+age_top_eco,timed_endpoints,50474
+age_top_eco,wire_length_um,631031
