@@ -69,11 +69,19 @@ $(TOP_ECO_DIR)/check_hold_buffers.log $(TOP_ECO_DIR)/check_slvt.log: export ADDI
 $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export CHANNEL_LEF = $(ECO_VIEWS_DIR)/age_channel.lef
 $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export HOLD_BUFFER_NAMES = hold*
 
+# The top of release 1.1 is release 1.0's layout, whose database has the checksum of release 1.0's
+# (runs/views.rst): sign-off's frozen check cannot compare a layout with itself, so this stands in
+RELEASE_1_0_TOP_ODB_SHA256 = 59b9497975af2ae06d8f855c6c7b40073c77020f2347231b981fa38291c2f9e7
+$(TOP_ECO_DIR)/check_unchanged.log: $(TOP_ECO_DIR)/final.def $(TOP_DIR)/final.def $(TOP_DIR)/final.odb scripts/check_unchanged.sh
+	set -o pipefail; scripts/check_unchanged.sh $(TOP_ECO_DIR)/final.def $(TOP_DIR)/final.def $(TOP_DIR)/final.odb \
+	  $(RELEASE_1_0_TOP_ODB_SHA256) | tee $@.partial
+	mv $@.partial $@
+
 .PHONY: eco-channel-targets eco-top-gds eco-top-targets eco-scan-check eco-reset-check
 eco-channel-targets: $(ECO_TARGETS) $(ECO_CHANNEL_DIR)/check_floorplan.log
 eco-top-gds: $(TOP_ECO_DIR)/final.def $(TOP_ECO_DIR)/final.gds $(FLAT_ECO_DIR)/age_flat.gds
 eco-top-targets: $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log) $(TOP_ECO_DIR)/reports/htree_slow.rpt \
-    $(TOP_ECO_DIR)/reports/htree_fast.rpt
+    $(TOP_ECO_DIR)/reports/htree_fast.rpt $(TOP_ECO_DIR)/check_unchanged.log
 
 # Scan shift through every chain of the changed partition alone and inside the routed top
 eco-scan-check:
@@ -120,4 +128,4 @@ drc-seeds-eco: $(DRC_SEED_RUNS)
 $(DRC_SEED_RUNS): drc-seed-%:
 	set -o pipefail; signoff run signoff/$(patsubst %-$(lastword $(subst -, ,$*)),%,$*).toml --only drc \
 	  --seed $(lastword $(subst -, ,$*)) -j $(DRC_SEED_THREADS) --out build/drc_seeds/$* | tail -3
-	$${PYTHON_EXE:-python3} scripts/drc_windows.py build/drc_seeds/$* | tee build/drc_seeds/$*.windows
+	set -o pipefail; $${PYTHON_EXE:-python3} scripts/drc_windows.py build/drc_seeds/$* | tee build/drc_seeds/$*.windows
