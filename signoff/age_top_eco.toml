@@ -98,7 +98,8 @@ reason = "release 1.1 changes the channel partition's logic only; its pins, outl
 [[fault]]
 name = "tx_valid_without_reset"
 patch = "tests/cases/faults/tx_valid_reset.patch"
-command = "make eco-reset-check"
+# The planted fault is in rtl/, so the patched copy is made again from it before the check
+command = "rm -f build/eco/src/applied && make eco-src eco-reset-check"
 says = "RESET FAIL"
 needs = ["build/eco/synth/age_channel/age_channel.v", "build/synth/age_top/age_top.v", "build/pnr/age_channel_eco/final.v", "build/pnr/age_top/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
 
