@@ -188,17 +188,20 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
      - serious
      - The first stage registers, for each slot, which ring count it takes, and the second stage
        keeps ``counter - 1 + own + ring`` with a two-way choice.
-     - the ECO layout at sign-off's extraction: that path keeps +93.9 ps (+90.6 ps before the
-       patch); sign-off's setup slack of the changed partition
+     - the ECO layout at sign-off's extraction: that path keeps +91.8 ps (+90.6 ps before the
+       patch); sign-off's setup slack of the changed partition (record *Release 1.1: credit
+       tokens with two slots as an ECO*)
    * - E4
      - The patch might not fit. The routed partition is at 52.28 %, which leaves about 87 um2
        within a point of 52 %, and four more table entries and a second ring lane come to an
        estimated 106 to 140 um2.
      - serious
      - The table keeps four entries, the smallest size from 4 to 8. The synthesized patch is
-       measured against the budget, and area is recovered in the ECO.
-     - synthesized patch +88.1 um2; routed utilization 53.11 % after recovery, a listed miss
-       (*Ameland-AGE plan*, section Rate with crossing credits)
+       measured against the budget, and area is recovered in the ECO: released hold buffers that
+       the paths no longer need are taken out, and cells with slack are sized down.
+     - synthesized patch +88.1 um2; routed: +97.4 um2 of cells net, 480 hold buffers taken out
+       (28.7 um2), utilization 52.92 % (record *Release 1.1: credit tokens with two slots as an
+       ECO*)
    * - E5
      - An entry above 31 stays oldest for up to nine tokens and holds other destinations' entries
        for 45 cycles or more.

@@ -75,6 +75,33 @@ age_top_gds`` build each level to GDS, ``make age_top_flat`` merges the flat GDS
 age_top_abstract`` writes the partition's LEF and its Liberty at the three corners, and ``make
 age_top_taps`` writes the per-tap arrival report.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the partition's credit unit so that a credit token carries the credits of two
+slots of one destination channel (*Ameland-AGE interface*, section Credit tokens). Its ports, pins,
+outline, placement of every released cell and abstract are release 1.0's, and so is the top's
+layout, so the macro's LEF, outline, pins, clock entry, port budgets and power grid stay as these
+notes give them. What changes for integration:
+
+- Views. ``make signoff-eco`` builds release 1.1, and ``make views-eco`` then writes its views into
+  ``build/views_eco/`` in the same form as ``make views`` (section Views). The partition's GDS,
+  netlist, Liberty and SPEF are new; the top's GDS and the flat GDS hold the changed partition.
+  The 1.1 views have not yet been built to the end by ``make views-eco``.
+- Scan. Each partition's chains hold 853 flops, one of them 852 (847 or 848 at release 1.0), so a
+  chain of the macro holds 4,722 flops and a full load takes 4,722 shift cycles, 23.6 us at 200 MHz
+  (4,703 at release 1.0).
+  The scan-enable timing of 1.1 (``make scan-enable`` in ``make views-eco``) has not yet been run.
+- Rate. With every credit returned on another port's control lane, forwarding with two-beat chunks
+  reaches 951 beats per 1,000 cycles (bench run crossing over 8,192 cycles), where release 1.0
+  reaches 721. The specification's one beat a cycle is still not met in that case, and release 1.1
+  is not signed off on it (section Estimates and known limits).
+
+In the fresh-clone run of ``make signoff-eco`` of commit ebba865 (record *Release 1.1: credit tokens
+with two slots as an ECO*), the partition's setup slack is +7.0 ps and its hold slack +9.9 ps at FF,
+the top's +55.4 ps and +9.1 ps, flat timing's least port budget margin 4.6 ps at
+``u_ch0/lnd_data[167]``, and power 67.75 mW a partition and 327.4 mW the top (estimates).
+
 Outline and placement
 ---------------------
 
@@ -394,8 +421,10 @@ any channel's streams over a window of 2,048 cycles (both sign-offs of run 2). E
 one ring token in five cycles and a token carries about two credits, which bounds the rate at about
 738 on average (*Ameland-AGE plan*, section Rate with crossing credits, and *Ameland-AGE
 interface*, section Sideband ring).
-Credits returned on their own channel's lane never use the ring, and the workload run keeps 1,000
-beats per 1,000 cycles on every channel and stream.
+Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 951
+beats per 1,000 cycles, still under the specification's one beat a cycle; release 1.1 is not signed
+off on that target. Credits returned on their own channel's lane never use the ring, and the
+workload run keeps 1,000 beats per 1,000 cycles on every channel and stream in both releases.
 
 A channel has 32 step slots and holds at most 32 ring steps at once. Three margins are thin in run
 2: the top's drop (1.63 % against 1.7 %), flat hold at FF, which the flat timer reads as +4.5 ps

@@ -219,7 +219,9 @@ more one credit a token is enough. In the bench run crossing (two-beat chunks, f
 each channel with an initial credit of 12, steps of 16 to 32 chunks) the tokens of release 1.0,
 with one slot each, carried about two credits, and the channels forwarded 721 to 768 beats per
 1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
-a cycle on every channel. A token also carries more credits when fewer steps are open on a channel
+a cycle on every channel. Release 1.1's tokens carry about 2.7 credits, and the run forwards 951
+beats per 1,000 cycles, so that target is still open (*Ameland-AGE plan*, section Rate with crossing
+credits). A token also carries more credits when fewer steps are open on a channel
 at once or a step's initial credit is larger. To avoid the ring, return a channel's credits on its
 own port's control lane.
 

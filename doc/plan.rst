@@ -492,7 +492,10 @@ rate needs rather than the 3.2 to 3.5 that the change expected. The beats lost a
 at the head-of-line check for a credit still in a merge table. A 16-entry table in a scratch run gave
 985 and 991, so the table's size is not what binds. Release 1.1 keeps four entries, the smallest in
 area, because the routed partition has about 87 um2 of room and eight entries would take about
-175 um2. The crossing run's target of 1000 per mille stays open for release 1.1.
+175 um2. The ECO adds 97.4 um2 of cells net once it has taken out 480 hold buffers that the paths
+no longer need and sized cells with slack down, and the routed partition ends at 52.92 % (record
+*Release 1.1: credit tokens with two slots as an ECO*). The crossing run's target of 1000 per mille
+stays open for release 1.1.
 
 Protocol models
 ---------------

@@ -46,6 +46,13 @@ ab713a8  both         flat timing          +48.5   -       -4.9   -         -   
                       release
 6bbfc81  both         make signoff 2,      +53.4   -       +4.5   -         -      -               make-signoff.rst
                       flat timing
+96d3ee1  age_channel  1.1 ECO, extracted   +2.7    0       +10.3  -         0      6,384 (52.92%)  release-1-1.rst
+96d3ee1  age_channel  1.1 record run       +7.0    -       +9.9   -         -      6,384           release-1-1.rst
+96d3ee1  age_top      1.1 record run       +55.4   -       +9.1   -         -      58,758          release-1-1.rst
+ebba865  age_channel  make signoff-eco,    +7.0    -       +9.9   -         -      6,384           release-1-1.rst
+                      fresh clone
+ebba865  age_top      make signoff-eco     +55.4   -       +9.1   -         -      58,758          release-1-1.rst
+ebba865  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

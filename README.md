@@ -7,17 +7,27 @@ a cycle in, forwarded and landed. It is built in ASAP7 at 1.0625 GHz as four cop
 channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top level (`age_top`, an L
 around the transport's retransmit buffer, three SRAM macros).
 
-**Status: release 1.0, signed off.** `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
+**Status: release 1.0, signed off; release 1.1 built, not signed off.**
+
+Release 1.0: `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
 commit 6bbfc81 gave SIGNOFF PASS at both levels, with the release's planted faults caught, and every
 own check passed (run 2 in runs/make-signoff.rst, 20:55 to 23:02). Two clean builds of that commit
 give identical netlists, DEFs and extractions at both levels (runs/repeatable-builds.rst). Release
 1.0 is commit 5081313, which records that run. It adds to 6bbfc81 the view target (`make views`,
 runs/views.rst), documents and run records. Brought to 5081313, run 2's build had no layout stage to
-redo, but `make signoff` was not run again on 5081313 itself. Nothing stands in `signoff/pending`.
+redo, but `make signoff` was not run again on 5081313 itself. `make signoff` still rebuilds and
+signs off release 1.0 from any later commit, since release 1.1 changes only files of its own.
 Paths into the memories, power and IR drop rest on the memories' typical-only views and are
-estimates. Open, and listed below: forwarding settles at 721 beats per 1,000 cycles when every
-credit crosses ports with two-beat chunks, a bound of the sideband ring; four mutants survive, each
-shown unable to change a port; and three margins are thin. The RTL is frozen at commit 98b5b5c.
+estimates. The RTL of release 1.0 is frozen at commit 98b5b5c.
+
+Release 1.1 (built from commit ebba865, with the fixes of 31fed6a to 543ce8a) lets a credit token carry the credits of two slots, so that
+forwarding with every credit crossing ports rises from 721 to 951 beats per 1,000 cycles. It is a
+functional ECO of release 1.0's routed partition: the RTL and bench changes are patches in `eco/`,
+and `make signoff-eco` rebuilds release 1.0, applies the patch and the ECO stage, and signs off both
+levels of 1.1 with configurations of their own (`signoff/age_channel_eco.toml`,
+`signoff/age_top_eco.toml`). The top's layout is release 1.0's. A fresh clone of ebba865 ran `make signoff-eco SIGNOFF_ARGS=--release` in 48 minutes: every own check and flat timing passed, the partition failed only its crossing goal, and the top failed that goal, its levels item (the partition's crossing goal), its frozen check (a tool row: it refuses a top that is release 1.0's layout byte for byte) and one planted fault that the run did not plant where the check reads it (fixed since, in commit 6552287). Commit 543ce8a with those fixes has not been run through `make signoff-eco`, and the 1.1 views (`make views-eco`) have not been built to the end. Release 1.1 is
+not signed off on the crossing run's target of 1000 per mille, which stands in `signoff/pending`
+with its cause. What the ECO changed and cost is below and in runs/release-1-1.rst.
 
 ![Routed top level](runs/age_top_routed.png)
 
@@ -75,11 +85,13 @@ The test command, run by CI on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on both levels, takes the
+It runs the sign-off command's lock, design, bench and mutant checks on both levels, and the bench,
+coverage and mutants of release 1.1's partition on the patched sources. It takes the
 partition through synthesis, floorplan and placement (the flow stops on an unconstrained endpoint,
 an SDC line that matches nothing, an illegal macro or an unconnected supply pin), checks the placed
 partition against its floorplan and scan targets, proves it equal to the RTL, and runs the early
-sign-off on both levels.
+sign-off on both levels. From a clean checkout of commit 4bc94f3, with an empty HOME, `.ci/run` passed in
+17.6 minutes on this 15-core machine while other runs used about eight of its cores.
 
 The sign-off of every level, outside CI:
 
@@ -90,11 +102,26 @@ whole run on the partition and then on the top, runs the project's own checks (s
 every chain, the four-state reset check, flat timing with the partition port budgets, and the
 floorplan, insertion delay, skew, hold buffer, SLVT, utilization, tap spread and channel width
 targets), and ends with a summary in `build/signoff-run/summary.txt`. It fails on any failed step,
-verdict or check. `SIGNOFF_ARGS=--release` or `--record` is passed to both sign-off runs. A run takes
+verdict or check. `SIGNOFF_ARGS=--release` or `--record` is passed to both sign-off runs (one of
+the two, since a release compares its figures with the record). A run takes
 between one and two hours on a 15-core machine, depending on its load (55 minutes to 2 h 6 min in
 the recorded runs). `make views` then builds the hand-off views from the routed
 databases into `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode),
 as *Ameland-AGE integration notes*, section Views, describes.
+
+Release 1.1, outside CI:
+
+    make signoff-eco SIGNOFF_ARGS=--release
+
+From a clean checkout it rebuilds release 1.0's layouts, applies the patches in `eco/` to a copy of
+the sources (`make eco-src`, into `build/eco/src/`), synthesizes the patched partition, runs the ECO
+stage on release 1.0's routed partition (`make age_channel_eco_gds`, into
+`build/pnr/age_channel_eco/`), writes the changed partition's views and the 1.1 top and flat GDS,
+signs off both 1.1 configurations, runs the own checks on the 1.1 layouts and flat timing on both
+levels' sign-off extractions, and ends with a summary in `build/signoff-run-eco/summary.txt`. The
+fresh-clone run of ebba865 took 48 minutes (runs/release-1-1.rst). `make views-eco` then builds the 1.1
+views into `build/views_eco/`, and `make drc-seeds-eco` runs sign-off's DRC of both 1.1 layouts on
+the windows of seeds 2 and 3.
 
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
 `make model` (the protocol models, outside CI), `make sim-bench` (the bench in the four-state
