@@ -118,13 +118,20 @@ views-eco:
 	  VIEWS_SIGNOFF_age_channel=build/signoff/age_channel_eco VIEWS_SIGNOFF_age_top=build/signoff/age_top_eco
 
 # Sign-off's DRC of release 1.1's layouts on windows drawn with other seeds, with the windows that each
-# run checked. Each level and seed is a run of its own, so that make -j runs them side by side.
+# run checked. Each level and seed is a run of its own, so that make -j runs them side by side. Once
+# all have run, the cells that the windows of the sign-off run (seed 1, after make signoff-eco) and of
+# these seeds cover together go to build/drc_seeds/LEVEL.union.
 DRC_SEEDS ?= 2 3
 DRC_SEED_THREADS ?= 2
 DRC_SEED_LEVELS = age_channel_eco age_top_eco
 DRC_SEED_RUNS = $(foreach level,$(DRC_SEED_LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
 .PHONY: drc-seeds-eco $(DRC_SEED_RUNS)
 drc-seeds-eco: $(DRC_SEED_RUNS)
+	set -o pipefail; for level in $(DRC_SEED_LEVELS); do \
+	  $${PYTHON_EXE:-python3} scripts/drc_windows.py build/signoff/$$level \
+	    $(foreach seed,$(DRC_SEEDS),build/drc_seeds/$$level-$(seed)) > build/drc_seeds/$$level.union || { cat build/drc_seeds/$$level.union; exit 1; }; \
+	  tail -1 build/drc_seeds/$$level.union; \
+	done
 $(DRC_SEED_RUNS): drc-seed-%:
 	set -o pipefail; signoff run signoff/$(patsubst %-$(lastword $(subst -, ,$*)),%,$*).toml --only drc \
 	  --seed $(lastword $(subst -, ,$*)) -j $(DRC_SEED_THREADS) --out build/drc_seeds/$* | tail -3
