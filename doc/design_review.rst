@@ -169,9 +169,10 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
      - serious
      - A token's second entry is for the same channel and another slot, and a credit that arrives
        while its entry is sent merges into the rest.
-     - ring,merge, seed 10 (release 1.1 bench): credits swept over 24 offsets, one of them in the
-       cycle that 31 leave, as ``make eco-probe`` shows, and 1,416 credits granted and returned
-       against 1,416 applied; model mutant ``mutant_twin_entries``
+     - ring,merge, seed 10 (release 1.1 bench): credits swept over 24 offsets on lane 0 and 8 on
+       each of lanes 1 to 3, so that every channel's merge table sends 31 in the cycle that a
+       credit for the same slot arrives, once each, as ``make eco-probe`` shows; 2,832 credits
+       returned against 2,832 applied; model mutant ``mutant_twin_entries``
    * - E2
      - The message model did not finish with two slots at release 1.0, so a message model with
        two-entry tokens would have been cut and the change would have reached RTL unchecked.

@@ -287,7 +287,7 @@
      setup_contexts();
      engine_length_weight = '{100, 0, 0, 0};
      engine_credit = 12;
-@@ -985,12 +985,351 @@
+@@ -985,12 +985,363 @@
      for (int c = 0; c < 4; c++) return_cross_percent[c] = 100;
      start_engine(5);
      cycles(400);
@@ -407,32 +407,44 @@
 +  // Credits of 20 and 20 merged for a slot of ch1 on lane 0, and a credit of 5 for the same slot
 +  // swept across the cycle in which the first 31 of the merged entry leave on a token. Credits for
 +  // ch2 and ch3 go first and hold the entry for two injections, so that the sweep starts before
-+  // it leaves.
++  // it leaves. The same follows on lanes 1 to 3, each for the next channel on the ring, so that
++  // every channel's merge table carries a merged count above 31; eight offsets a lane reach every
++  // cycle of the five-cycle injection spacing.
 +  task automatic test_merge();
 +    int offsets;
-+    logic [7:0] step;
-+    int slot;
-+    int pair;
-+    cycle_limit = 14000;
++    int lane_offsets;
++    cycle_limit = 28000;
 +    offsets = 24;
++    lane_offsets = 8;
 +    void'($value$plusargs("merge_offsets=%d", offsets));
++    void'($value$plusargs("merge_lane_offsets=%d", lane_offsets));
 +    ledger_reset();
 +    setup_contexts();
-+    $display("ch1 credits of 12 for one slot and 20 + 20 for another on lane 0, then 5 more %0d to %0d cycles later",
-+             4, offsets + 3);
-+    for (int k = 0; k < offsets; k++) begin
-+      step = 8'(random32());
-+      slot = k % 16;
-+      pair = 16 + k % 15;
-+      park_two(1, slot, 0, 45, pair, 0, 12, step);
-+      filler(0, 2);
-+      filler(0, 3);
-+      return_credit(0, 1, pair, step, 12);
-+      return_credit(0, 1, slot, step, 20);
-+      return_credit(0, 1, slot, step, 20);
-+      cycles(k + 4);
-+      return_credit(0, 1, slot, step, 5);
-+      finish_two(1, slot, 45, pair, 12, step, $sformatf("with the late credit %0d cycles behind", k + 4));
++    for (int lane = 0; lane < 4; lane++) begin
++      int c;
++      int count;
++      c = (lane + 1) % 4;
++      count = lane == 0 ? offsets : lane_offsets;
++      $display("ch%0d credits of 12 for one slot and 20 + 20 for another on lane %0d, then 5 more %0d to %0d cycles later",
++               c, lane, 4, count + 3);
++      for (int k = 0; k < count; k++) begin
++        logic [7:0] step;
++        int slot;
++        int pair;
++        step = 8'(random32());
++        slot = k % 16;
++        pair = 16 + k % 15;
++        park_two(c, slot, 0, 45, pair, 0, 12, step);
++        filler(lane, (lane + 2) % 4);
++        filler(lane, (lane + 3) % 4);
++        return_credit(lane, c, pair, step, 12);
++        return_credit(lane, c, slot, step, 20);
++        return_credit(lane, c, slot, step, 20);
++        cycles(k + 4);
++        return_credit(lane, c, slot, step, 5);
++        finish_two(c, slot, 45, pair, 12, step,
++                   $sformatf("on lane %0d with the late credit %0d cycles behind", lane, k + 4));
++      end
 +    end
 +    ledger_report();
 +  endtask
@@ -642,7 +654,7 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1005,6 +1344,9 @@
+@@ -1005,6 +1356,9 @@
        "ring": test_ring();
        "cq_hold": test_cq_hold();
        "crossing": test_crossing();
