@@ -171,8 +171,9 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
        while its entry is sent merges into the rest.
      - ring,merge, seed 10 (release 1.1 bench): credits swept over 24 offsets on lane 0 and 8 on
        each of lanes 1 to 3, so that every channel's merge table sends 31 in the cycle that a
-       credit for the same slot arrives, once each, as ``make eco-probe`` shows; 2,832 credits
-       returned against 2,832 applied; model mutant ``mutant_twin_entries``
+       credit for the same slot arrives, once each, as ``make eco-probe`` shows; then five orders
+       a lane that place the merged entry in each of the table's four entries; 4,012 credits
+       returned against 4,012 applied; model mutant ``mutant_twin_entries``
    * - E2
      - The message model did not finish with two slots at release 1.0, so a message model with
        two-entry tokens would have been cut and the change would have reached RTL unchecked.

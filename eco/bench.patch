@@ -287,7 +287,7 @@
      setup_contexts();
      engine_length_weight = '{100, 0, 0, 0};
      engine_credit = 12;
-@@ -985,12 +985,363 @@
+@@ -985,12 +985,380 @@
      for (int c = 0; c < 4; c++) return_cross_percent[c] = 100;
      start_engine(5);
      cycles(400);
@@ -409,11 +409,13 @@
 +  // ch2 and ch3 go first and hold the entry for two injections, so that the sweep starts before
 +  // it leaves. The same follows on lanes 1 to 3, each for the next channel on the ring, so that
 +  // every channel's merge table carries a merged count above 31; eight offsets a lane reach every
-+  // cycle of the five-cycle injection spacing.
++  // cycle of the five-cycle injection spacing. The sweep puts the merged entry in the same place of
++  // the table each time, so each lane ends with five more orders: one to three more fillers ahead
++  // of the credits, or the merged credits first, which place it in each of the table's entries.
 +  task automatic test_merge();
 +    int offsets;
 +    int lane_offsets;
-+    cycle_limit = 28000;
++    cycle_limit = 36000;
 +    offsets = 24;
 +    lane_offsets = 8;
 +    void'($value$plusargs("merge_offsets=%d", offsets));
@@ -427,23 +429,38 @@
 +      count = lane == 0 ? offsets : lane_offsets;
 +      $display("ch%0d credits of 12 for one slot and 20 + 20 for another on lane %0d, then 5 more %0d to %0d cycles later",
 +               c, lane, 4, count + 3);
-+      for (int k = 0; k < count; k++) begin
++      for (int k = 0; k < count + 5; k++) begin
 +        logic [7:0] step;
 +        int slot;
 +        int pair;
++        int pattern;
++        int offset;
++        pattern = k < count ? 0 : k - count;
++        offset = k < count ? k + 4 : 4;
 +        step = 8'(random32());
 +        slot = k % 16;
 +        pair = 16 + k % 15;
 +        park_two(c, slot, 0, 45, pair, 0, 12, step);
-+        filler(lane, (lane + 2) % 4);
-+        filler(lane, (lane + 3) % 4);
-+        return_credit(lane, c, pair, step, 12);
-+        return_credit(lane, c, slot, step, 20);
-+        return_credit(lane, c, slot, step, 20);
-+        cycles(k + 4);
++        if (pattern == 4) begin
++          return_credit(lane, c, slot, step, 20);
++          return_credit(lane, c, slot, step, 20);
++          filler(lane, (lane + 2) % 4);
++          filler(lane, (lane + 3) % 4);
++          return_credit(lane, c, pair, step, 12);
++        end else begin
++          for (int i = 0; i < pattern; i++)
++            return_credit(lane, (lane + 2 + i % 2) % 4, STEP_SLOTS - 2 - i, 8'd0, 1);
++          filler(lane, (lane + 2) % 4);
++          filler(lane, (lane + 3) % 4);
++          return_credit(lane, c, pair, step, 12);
++          return_credit(lane, c, slot, step, 20);
++          return_credit(lane, c, slot, step, 20);
++        end
++        cycles(offset);
 +        return_credit(lane, c, slot, step, 5);
 +        finish_two(c, slot, 45, pair, 12, step,
-+                   $sformatf("on lane %0d with the late credit %0d cycles behind", lane, k + 4));
++                   $sformatf("on lane %0d, order %0d, with the late credit %0d cycles behind", lane, pattern,
++                             offset));
 +      end
 +    end
 +    ledger_report();
@@ -654,7 +671,7 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1005,6 +1356,9 @@
+@@ -1005,6 +1373,9 @@
        "ring": test_ring();
        "cq_hold": test_cq_hold();
        "crossing": test_crossing();
