@@ -87,18 +87,24 @@ notes give them. What changes for integration:
 - Views. ``make signoff-eco`` builds release 1.1, and ``make views-eco`` then writes its views into
   ``build/views_eco/`` in the same form as ``make views`` (section Views). The partition's GDS,
   netlist, Liberty and SPEF are new; the top's GDS and the flat GDS hold the changed partition.
-  The 1.1 views have not yet been built to the end by ``make views-eco``.
+  In the fresh run of commit a5ca088 (record *Release 1.1: credit tokens with two slots as an
+  ECO*, section Views), the views' extractions equal sign-off's net by net at all three corners,
+  and each of the twelve Liberty views (two levels, func and shift, three corners) times its ports
+  within 0.8 ps of the routed layout.
 - Scan. Each partition's chains hold 853 flops, one of them 852 (847 or 848 at release 1.0), so a
   chain of the macro holds 4,722 flops and a full load takes 4,722 shift cycles, 23.6 us at 200 MHz
   (4,703 at release 1.0).
-  The scan-enable timing of 1.1 (``make scan-enable`` in ``make views-eco``) has not yet been run.
+  On the 1.1 layouts ``make scan-enable`` (in ``make views-eco``) gives the same window as release
+  1.0 to within 2.5 ps: ``scan_en`` reaches its first pin after 5.3 ps and its last after
+  1,885.4 ps at SS, and may change from 0.363 ns to 3.273 ns after a rising edge at the clk pin
+  (``build/views_eco_work/scan_enable.rpt``).
 - Rate. With every credit returned on another port's control lane, forwarding with two-beat chunks
   reaches 951 beats per 1,000 cycles (bench run crossing over 8,192 cycles), where release 1.0
   reaches 721. The specification's one beat a cycle is still not met in that case, and release 1.1
   is not signed off on it (section Estimates and known limits).
 
-In the fresh-clone run of ``make signoff-eco`` of commit ebba865 (record *Release 1.1: credit tokens
-with two slots as an ECO*), the partition's setup slack is +7.0 ps and its hold slack +9.9 ps at FF,
+In the fresh-clone runs of ``make signoff-eco`` of commits ebba865 and a5ca088 (record *Release 1.1:
+credit tokens with two slots as an ECO*), the partition's setup slack is +7.0 ps and its hold slack +9.9 ps at FF,
 the top's +55.4 ps and +9.1 ps, flat timing's least port budget margin 4.6 ps at
 ``u_ch0/lnd_data[167]``, and power 67.75 mW a partition and 327.4 mW the top (estimates).
 

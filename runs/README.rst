@@ -53,6 +53,16 @@ ebba865  age_channel  make signoff-eco,    +7.0    -       +9.9   -         -   
                       fresh clone
 ebba865  age_top      make signoff-eco     +55.4   -       +9.1   -         -      58,758          release-1-1.rst
 ebba865  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
+a5ca088  age_channel  make signoff-eco,    +7.0    -       +9.9   -         0      6,384           release-1-1.rst
+                      fresh clone
+a5ca088  age_top      make signoff-eco     +55.4   -       +9.1   -         0      58,758          release-1-1.rst
+a5ca088  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
+27fe578  age_channel  make signoff 3,      +27.1   -       +12.3  -         0      6,306           make-signoff.rst
+                      release
+27fe578  age_top      make signoff 3,      +61.0   -       +9.1   -         0      58,758          make-signoff.rst
+                      release
+27fe578  both         make signoff 3,      +53.4   -       +4.5   -         -      -               make-signoff.rst
+                      flat timing
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

@@ -103,3 +103,35 @@ clone brought to that commit, ``make age_channel_gds age_channel_check age_chann
 age_top_abstract age_top_gds age_top_flat age_top_routed_picture`` found nothing to redo and ran no
 stage (1 s), because no file that a stage reads changed. ``make signoff`` itself was not run again
 on the release commit.
+
+Run 3, commit 27fe578
+---------------------
+
+A fresh clone of commit 27fe578, after release 1.1's changes, ran ``make signoff
+SIGNOFF_ARGS=--release`` on 2026-12-22 from 17:57:02 to 18:52:10 UTC (55 minutes, the machine shared
+with release 1.1's view and DRC runs and a ``make signoff-eco`` run). It shows that ``make signoff``
+still rebuilds and signs off release 1.0.
+
+=======================  ====  =======  ====================================================
+Step                     Exit  Minutes  Result
+=======================  ====  =======  ====================================================
+layout_age_channel       0     1.7      partition to GDS, floorplan check, targets, views
+layout_age_top           0     2.2      top to GDS, flat GDS
+signoff_age_channel      0     11.4     SIGNOFF PASS, 34 checks
+scan_check               0     0.4      every chain of both levels
+reset_check              0     0.2      pass
+top_targets              0     2.5      hold buffers, SLVT, taps, channels: pass
+signoff_age_top          0     33.8     SIGNOFF PASS, 34 checks
+flat_timing              0     6.0      pass at all four sessions
+=======================  ====  =======  ====================================================
+
+The summary ends with ``SIGNOFF RUN PASS: both levels SIGNOFF PASS and every own check passed``. The
+figures are run 2's: partition setup +27.13 ps, hold +12.35 ps at FF, utilization 52.28 %, mutants
+30 of 30 and 19 of 20 control; top setup +60.99 ps, hold +9.11 ps at FF, static drop 1.63 %
+(estimate), mutants 28 of 30 and 19 of 20 control; flat timing setup +53.4 ps, hold +4.5 ps at FF,
+least port budget margin 4.3 ps at ``u_ch0/lnd_data[167]``. The routed top's database has sha256
+59b9497975af2ae0..., and the partition's and the top's final DEFs equal those that release 1.1's
+fresh run of commit a5ca088 rebuilt (record *Release 1.1: credit tokens with two slots as an ECO*).
+The run rewrote the two committed layout pictures (``runs/age_channel_routed.png``,
+``runs/age_top_routed.png``) with files that differ in bytes from the committed ones; they were not
+compared further and are not committed again.

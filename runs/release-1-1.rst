@@ -151,10 +151,48 @@ Flat timing on both levels' sign-off extractions: func SS setup +25.7 ps, func S
 FF hold +4.4 ps, shift FF hold +7.3 ps, least partition port budget margin 4.6 ps at
 ``u_ch0/lnd_data[167]`` (func FF).
 
-A second fresh clone, of commit 543ce8a with these changes, was started at 15:37 UTC and stopped
-within a minute, unfinished, so no run of 543ce8a is on record: sign-off of 1.1 with the fixed fault
-and the pending rows has not been run. With ``--release`` a pending item still fails the run, so
-release 1.1 is not signed off in any case while the crossing goal is open.
+A fresh clone of commit a5ca088, which holds those fixes and the pending rows, ran ``make
+signoff-eco SIGNOFF_ARGS=--release`` on 2026-12-22 from 16:27:30 to 17:30:17 UTC (63 minutes, the
+machine shared from 16:34 to 16:56 with a run of the CI checks). Sign-off was version 1.6d.
+
+==========================  =====  =======  ==============================================
+Step                        Exit   Minutes  Verdict
+==========================  =====  =======  ==============================================
+layout_release_1_0          0      3.1      release 1.0 rebuilt; top database sha256
+                                            59b9497975af2ae0, release 1.0's
+layout_age_channel_eco      0      2.2      ECO stage, views, 1.1 top and flat GDS
+frozen_table                0      0.0      the committed frozen table
+scan_check                  0      0.3      pass
+reset_check                 0      0.2      pass
+own_targets                 0      3.4      every own target passed, check_unchanged too
+signoff_age_channel_eco     1      12.5     SIGNOFF FAIL: 30 passed; failed: goals
+                                            (crossing 951, pending)
+signoff_age_top_eco         1      38.4     SIGNOFF FAIL: 29 passed; failed: frozen
+                                            (tool row), levels and goals (both pending)
+flat_timing                 0      6.5      pass at all four sessions
+==========================  =====  =======  ==============================================
+
+Every failed item is on the pending list; with ``--release`` a pending item still fails the run, so
+the verdicts are FAIL and not OPEN. The figures equal those of the run of ebba865 above:
+
+- Partition: setup +6.99 ps, hold +9.89 ps at FF, skew 26.4 ps, static drop 0.75 % (estimate),
+  power 67.75 mW (estimate), mutants 30 of 30 and 19 of 20 control, coverage 100 % of lines and
+  branches, planted faults 5 of 5, record 19 of 19, DRC 0 violations (25,922 stock markers).
+  Frozen against release 1.0's partition: cells added 4,306, removed 3,252, resized 1,117, moved 0,
+  nets rerouted 12,469.
+- Top: setup +55.36 ps, hold +9.11 ps at FF, skew 38.0 ps, static drop 1.63 % (estimate), power
+  327.41 mW (estimate), mutants 28 of 30 and 18 of 20 control, planted faults 5 of 5 (the reset
+  fault is now seen), record 19 of 19, DRC 0 violations (548,911 stock markers).
+- The top's frozen check still stops with ``frozen.start is the final layout itself`` in sign-off
+  1.6d; ``check_unchanged`` passed in its place (the 1.1 top DEF equals release 1.0's, 120,752,050
+  bytes, and the database has release 1.0's checksum).
+- Own checks: partition insertion 195.9 ps, skew 26.5 ps, floorplan and scan targets 49 of 49,
+  widest channel 11.998 um, hold buffers 2.91 %, SLVT 6.43 %, utilization 52.92 %; top channels
+  8.160 um, hold buffers 0.63 %, SLVT 1.52 %, tap spread 10.6 ps (SS) and 11.5 ps (FF).
+- Flat timing: func SS setup +25.7 ps, func SS hold +20.9 ps, func FF hold +4.4 ps, shift FF hold
+  +7.3 ps, least partition port budget margin 4.6 ps at ``u_ch0/lnd_data[167]`` (func FF).
+
+Release 1.1 is not signed off while the crossing goal is open.
 
 DRC on windows of other seeds
 -----------------------------
@@ -175,32 +213,79 @@ age_top_eco                     2       pass     289         0              509,
 age_top_eco                     3       pass     289         0              539,534
 ==============================  ======  =======  ==========  =============  =============
 
-\* the sign-off run's own draw (for both levels, the fresh run of commit ebba865 above). Seeds 2 and 3 of the top ran in
-the working build on the same layouts (``make -j2 drc-seed-age_top_eco-2 drc-seed-age_top_eco-3
-DRC_SEED_THREADS=3``, 35 minutes each).
+\* the sign-off run's own draw, in the fresh runs of commits ebba865 and a5ca088 above, which give the
+same counts. Seeds 2 and 3 ran first in the working build on the same layouts and again in the build
+of the fresh run of a5ca088 (``make -j2 drc-seed-age_top_eco-2 drc-seed-age_top_eco-3
+DRC_SEED_THREADS=3``, 35 to 45 minutes each, and the same for the partition with two threads), with
+the same counts.
 
 Violations are markers of rules that the check holds the layout to. Stock markers are markers of the
-rules that the kit's stock blocks break too, which the check counts apart and does not fail on. The partition's three draws cover 67 of its 132 cells:
+rules that the kit's stock blocks break too, which the check counts apart and does not fail on.
 
-- seed 1: 0,1 0,5 1,2 1,5 2,0 2,1 4,1 4,4 4,6 4,7 5,3 5,6 6,1 6,2 6,4 7,1 7,2 7,5 7,6 7,7 7,8 7,9
-  8,1 8,3 8,4 8,5 8,6 8,7 9,3 9,5 9,6 9,7 9,8 10,5 10,6 11,4
-- seed 2: 0,0 1,3 1,7 1,8 3,1 3,7 4,2 4,3 4,8 5,1 5,2 5,4 5,7 6,2 6,4 6,6 6,7 7,2 7,5 8,3 8,4 8,5
-  8,6 8,7 8,8 9,3 9,4 9,5 9,7 10,3 10,4 10,5 11,2 11,5 11,6 11,8
-- seed 3: 1,2 1,3 1,5 1,7 2,1 3,0 3,1 3,5 3,7 4,1 4,2 4,3 5,2 5,4 5,7 5,8 6,2 6,3 6,7 7,2 7,3 7,6
-  7,8 8,3 8,5 8,6 9,3 9,4 9,8 10,3 10,6 10,7 11,6 11,7 11,8 11,9
+``scripts/drc_windows.py`` (commit 27fe578) gives each window the cell of the grid that the shapes in
+its GDS cover most. A window whose shapes fit in less than 1 um2 holds no layout of its own, only a
+cell that reaches it from outside, and is listed apart; two windows may share a cell. It fails on a
+window that names no single cell, on a window without shapes and on a run without marker counts
+(each seen on a made-up run). It ran on the sign-off runs and the seed runs of the fresh build of
+commit a5ca088, whose layouts and marker counts equal those in the table. Its output is in
+``runs/release-1-1-drc-windows.txt``.
 
-The top's die is 39 x 37 cells (1,443), of which each draw checks 289. ``scripts/drc_windows.py``
-places a window on the cell that its layers cover most. It places 250, 239 and 248 windows of seeds
-1, 2 and 3; the other 39, 50 and 41 hold only shapes along the edge of the L's empty corner (column
-12 and rows 13 and 14), several windows name one cell, and the script lists them and fails. The
-union of the top's placed windows was not counted. The window lists are in the runs' ``.windows``
-files, which are build output and are not kept.
+- Partition (12 x 11 cells, 132): each draw covers 36 cells, and the three together cover 68. Seed
+  2's list differs by one window from the one that the script's earlier mapping gave (cell 2,7 for
+  1,7).
+- Top (39 x 37 cells, 1,443, of which 871 touch the L): seed 1's windows cover 248 cells, seed 2's
+  240 and seed 3's 247, and the three together cover 374. Of each draw's 289 windows, 39, 48 and 42
+  lie over the L's empty corner and hold only one small cell (0.11 x 0.31 um) at its edge, at x = 123.2 um or
+  y = 137.8 um; two cells of seed 1 and one of seed 2, each at the corner's edge, hold shapes of
+  two windows.
+- Every window of every run had 0 violations.
 
 Views
 -----
 
-``make views-eco`` was started in the fresh run's build after its sign-off and was stopped unfinished
-when the session's time ran out, so the 1.1 views and their comparison with the routed layouts,
-the shift-mode views and the scan-enable timing of 1.1 are not on record. The partition views that
-the top's sign-off read are written at sign-off's extraction by the ECO stage
-(``age_channel_eco_views``).
+``make -j3 views-eco`` ran in the build of the fresh run of commit a5ca088 above, from 17:32:38 to
+17:47 UTC, after its sign-off (exit 0). It writes the 1.1 hand-off views to ``build/views_eco``:
+GDS of both levels and the flat GDS, LEF, netlists, SDC, SPEF at three corners, and Liberty views
+of both levels in the func and shift modes at the slow, typical and fast corners, each corner in a
+session of its own. The manifest names release 1.1's partition database and release 1.0's top
+database (sha256 59b9497975af2ae0), whose views are made with the changed partition's.
+
+Extraction. ``make views-spef`` compares the extractions that the views are made from with
+sign-off's parasitics of the same run, net by net, at all three corners: the partition's 31,894
+nets and the top's 44,344 nets differ by 0.0000 % in total, ground and coupling capacitance and in
+resistance (limit 0.1 %). The views are therefore at sign-off's extraction.
+
+Liberty against the routed layouts. Each view is timed at its ports in the static timer and compared
+with the routed layout timed on the same extraction and constraints (limit 2 ps, no port on the
+known list). All twelve pass:
+
+=============  ======  ========  ============  ===========  ===========  ============
+Level          Mode    Corner    Setup (ps)    Hold (ps)    Late (ps)    Early (ps)
+=============  ======  ========  ============  ===========  ===========  ============
+age_channel    func    slow      0.17          0.01         0.54         -0.32
+age_channel    func    typical   0.15          0.00         0.30         -0.23
+age_channel    func    fast      0.08          0.00         0.33         -0.17
+age_channel    shift   slow      0.17          0.01         0.54         -0.32
+age_channel    shift   typical   0.15          0.00         0.30         -0.23
+age_channel    shift   fast      0.08          0.00         0.33         -0.17
+age_top        func    slow      0.05          0.01         0.76         -0.46
+age_top        func    typical   0.04          0.00         0.66         -0.32
+age_top        func    fast      0.04          -0.01        0.61         -0.25
+age_top        shift   slow      0.05          0.01         0.76         -0.46
+age_top        shift   typical   0.04          0.00         0.66         -0.32
+age_top        shift   fast      0.04          -0.01        0.61         -0.25
+=============  ======  ========  ============  ===========  ===========  ============
+
+The figures are the largest differences over the ports: setup and hold slack at the inputs, late and
+early arrival at the outputs. The partition's largest setup difference is at ``rx_hdr[27]``; the
+top's at ``lnd0_bresp[0]``. The resolved SDC of each level gives the same port slacks as its source
+SDC within 0.01 ps (2,062 figures of the partition; the partition's worst, ``rx_ctl_valid``, has
++6.99 ps of setup in both, sign-off's figure).
+
+Scan enable (``make scan-enable``, ``build/views_eco_work/scan_enable.rpt``). In shift mode, timed
+flat across both levels on the 1.1 layouts, a change of ``scan_en`` reaches its 38,181 pins from a
+rising edge at the clk pin between 5.3 and 1,885.4 ps at the slow corner (3.0 and 969.9 ps at the
+fast). It may change from 362.9 ps after the edge (hold at the slow corner, at the reset
+synchronizer's first stage) to 3,273.1 ps (setup at the slow corner, at the clock gate of ch1's
+control lane). Paths into the memories rest on their typical-only views, so these figures are
+estimates.
