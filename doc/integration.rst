@@ -103,7 +103,7 @@ notes give them. What changes for integration:
   reaches 721. The specification's one beat a cycle is still not met in that case, and release 1.1
   is not signed off on it (section Estimates and known limits).
 
-In the fresh-clone runs of ``make signoff-eco`` of commits ebba865 and a5ca088 (record *Release 1.1:
+In the fresh-clone runs of ``make signoff-eco`` of commits ebba865, a5ca088 and f98989d (record *Release 1.1:
 credit tokens with two slots as an ECO*), the partition's setup slack is +7.0 ps and its hold slack +9.9 ps at FF,
 the top's +55.4 ps and +9.1 ps, flat timing's least port budget margin 4.6 ps at
 ``u_ch0/lnd_data[167]``, and power 67.75 mW a partition and 327.4 mW the top (estimates).

@@ -605,6 +605,18 @@ cycles. At an offset of -2 the record and the credit wait in the same cycle, the
 first (*Ameland-AGE interface*, section Requests that meet, ring injection), and with the mutant the
 record reaches ``cq`` five cycles late.
 
+Release 1.1 runs the same draws on the patched sources. In the fresh run of commit a5ca088 (record
+*Release 1.1: credit tokens with two slots as an ECO*) the top's control draw left a survivor in the
+new logic: bit 7 of a merge-table entry's rest held at 1 in one entry of ch1's table
+(``entry_rest`` in ``age_control``). The merge run then swept only lane 0, so no other channel's
+table carried a count above 31, and every iteration put the merged entry in entry 2 of the table.
+The run now sweeps every lane and ends each lane with five orders that put the merged entry in each
+of the four entries (commit f98989d). Planted by hand in each of ch1's four entries in a scratch
+copy of the RTL, not kept, the mutant fails the merge run (tx2 forwards 46 chunks against 45
+credits), where the earlier bench passed all four. In the fresh run of commit f98989d the top's
+draws catch 28 of 30 and 19 of 20, whose survivors are the three of release 1.0 above, and the
+partition's catch 30 of 30 and 19 of 20, whose survivor is ``!in_chunk`` as above.
+
 Estimates and open points
 -------------------------
 

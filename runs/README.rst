@@ -63,6 +63,10 @@ a5ca088  both         flat timing          +25.7   -       +4.4   -         -   
                       release
 27fe578  both         make signoff 3,      +53.4   -       +4.5   -         -      -               make-signoff.rst
                       flat timing
+f98989d  age_channel  make signoff-eco,    +7.0    -       +9.9   -         0      6,384           release-1-1.rst
+                      release 1.1
+f98989d  age_top      make signoff-eco     +55.4   -       +9.1   -         0      58,758          release-1-1.rst
+f98989d  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

@@ -194,6 +194,36 @@ the verdicts are FAIL and not OPEN. The figures equal those of the run of ebba86
 
 Release 1.1 is not signed off while the crossing goal is open.
 
+The release commit, f98989d, adds to a5ca088 the DRC window listing and a merge run that reaches
+every channel's merge table and every entry of it (commits 27fe578, 0f0c634 and f98989d; *Ameland-AGE
+plan*, section Mutants). A fresh clone of f98989d ran ``make signoff-eco SIGNOFF_ARGS=--release`` on
+2026-12-22 from 18:31:48 to 19:30:16 UTC (58 minutes, the machine shared with ``make signoff`` run 3
+and DRC runs):
+
+==========================  =====  =======  ==============================================
+Step                        Exit   Minutes  Verdict
+==========================  =====  =======  ==============================================
+layout_release_1_0          0      3.3      release 1.0 rebuilt
+layout_age_channel_eco      0      2.4      ECO stage, views, 1.1 top and flat GDS
+frozen_table                0      0.0      the committed frozen table
+scan_check                  0      0.4      pass
+reset_check                 0      0.2      pass
+own_targets                 0      3.5      every own target passed, check_unchanged too
+signoff_age_channel_eco     1      11.9     SIGNOFF FAIL: 30 passed; failed: goals
+                                            (crossing 951, pending)
+signoff_age_top_eco         1      35.2     SIGNOFF FAIL: 29 passed; failed: frozen
+                                            (tool row), levels and goals (both pending)
+flat_timing                 0      5.7      pass at all four sessions
+==========================  =====  =======  ==============================================
+
+Every figure of the run of a5ca088 above is the same (setup, hold, skew, drop, power, utilization,
+frozen figures, DRC marker counts, own checks and flat timing), except the mutation and coverage
+checks, which read the stronger merge run: the top's draws catch 28 of 30 and 19 of 20 (18 of 20
+before), the partition's 30 of 30 and 19 of 20; coverage is 100 % of lines and branches in the
+partition and 99.63 % of lines and 99.65 % of branches at the top. The survivors are those of
+release 1.0 (*Ameland-AGE plan*, section Mutants). Planted faults 5 of 5 and record 19 of 19 at
+both levels. Release 1.1 is not signed off while the crossing goal is open.
+
 DRC on windows of other seeds
 -----------------------------
 

@@ -16,18 +16,26 @@ give identical netlists, DEFs and extractions at both levels (runs/repeatable-bu
 1.0 is commit 5081313, which records that run. It adds to 6bbfc81 the view target (`make views`,
 runs/views.rst), documents and run records. Brought to 5081313, run 2's build had no layout stage to
 redo, but `make signoff` was not run again on 5081313 itself. `make signoff` still rebuilds and
-signs off release 1.0 from any later commit, since release 1.1 changes only files of its own.
+signs off release 1.0 after release 1.1's changes: a fresh clone of 27fe578 gave SIGNOFF PASS at
+both levels with `--release`, every own check passing and run 2's figures (run 3 in
+runs/make-signoff.rst, 55 minutes).
 Paths into the memories, power and IR drop rest on the memories' typical-only views and are
 estimates. The RTL of release 1.0 is frozen at commit 98b5b5c.
 
-Release 1.1 (built from commit ebba865, with the fixes of 31fed6a to 543ce8a) lets a credit token carry the credits of two slots, so that
+Release 1.1 is commit f98989d. It lets a credit token carry the credits of two slots, so that
 forwarding with every credit crossing ports rises from 721 to 951 beats per 1,000 cycles. It is a
 functional ECO of release 1.0's routed partition: the RTL and bench changes are patches in `eco/`,
 and `make signoff-eco` rebuilds release 1.0, applies the patch and the ECO stage, and signs off both
 levels of 1.1 with configurations of their own (`signoff/age_channel_eco.toml`,
-`signoff/age_top_eco.toml`). The top's layout is release 1.0's. A fresh clone of ebba865 ran `make signoff-eco SIGNOFF_ARGS=--release` in 48 minutes: every own check and flat timing passed, the partition failed only its crossing goal, and the top failed that goal, its levels item (the partition's crossing goal), its frozen check (a tool row: it refuses a top that is release 1.0's layout byte for byte) and one planted fault that the run did not plant where the check reads it (fixed since, in commit 6552287). Commit 543ce8a with those fixes has not been run through `make signoff-eco`, and the 1.1 views (`make views-eco`) have not been built to the end. Release 1.1 is
-not signed off on the crossing run's target of 1000 per mille, which stands in `signoff/pending`
-with its cause. What the ECO changed and cost is below and in runs/release-1-1.rst.
+`signoff/age_top_eco.toml`). The top's layout is release 1.0's. A fresh clone of f98989d ran `make
+signoff-eco SIGNOFF_ARGS=--release` (runs/release-1-1.rst): every own check and flat timing passed,
+and both levels failed only items on the pending list (`signoff/pending`): the crossing goal at both
+levels, the top's levels item (the changed partition's report fails on that goal) and the top's
+frozen check, which the sign-off command stops on because the top is release 1.0's layout byte for
+byte (a row whose reason starts with 'tool:'; the own check `check_unchanged` stands in). `make
+views-eco` built the 1.1 views at sign-off's extraction and compared them with the routed layouts.
+Release 1.1 is not signed off: the crossing run's target of 1000 per mille is not met. What the ECO
+changed and cost is in the section Release 1.1 below and in runs/release-1-1.rst.
 
 ![Routed top level](runs/age_top_routed.png)
 
@@ -79,6 +87,43 @@ Every figure is from `make signoff` run 2 of commit 6bbfc81 unless the row names
   (1.63 % against 1.7 %), flat hold at FF (+4.5 ps) and the least port budget margin
   (4.3 ps).
 
+## Release 1.1
+
+Figures of the fresh-clone `make signoff-eco SIGNOFF_ARGS=--release` run of commit f98989d unless
+the row names another run. The release 1.0 column is `make signoff` run 2.
+
+| Figure | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Crossing run: forwarded, landed, received | >= 1000 per mille | 951 (not met, pending) | 721 | bench run crossing, both sign-offs |
+| Other bench goals (rate, latency, recovered, config) | as release 1.0 | 1000, 3 cycles, 1000, 1000 | the same | both sign-offs |
+| Partition cells added, removed, resized, moved | only the patch | 4,306, 3,252, 1,117, 0 | - | partition sign-off, frozen |
+| Partition net cell area | about 87 um2 free | +97.4 um2 (480 surplus hold buffers out, cells sized down) | - | make age_channel_eco_report |
+| Partition utilization, routed | 52 +- 1 % | 52.92 % | 52.28 % | own targets |
+| Partition setup, SS | >= 0 | +7.0 ps (`rx_ctl_valid` to the control lane's output register) | +27.1 ps | partition sign-off |
+| Partition hold, FF | >= 0 | +9.9 ps | +12.3 ps | partition sign-off |
+| Worst path of the credit check (design review E3) | - | +91.8 ps | +90.6 ps | ECO stage, flow timing at sign-off's extraction |
+| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 2.91 %, 6.43 % | 3.65 %, 3.40 % | own targets |
+| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 195.9 ps, 26.5 ps | 195.4 ps, 26.3 ps | own targets |
+| Top setup, hold at FF | >= 0 | +55.4 ps, +9.1 ps | +61.0 ps, +9.1 ps | top sign-off |
+| Flat timing: setup SS, hold FF, least port budget margin | >= 0 | +25.7 ps, +4.4 ps, 4.6 ps | +53.4 ps, +4.5 ps, 4.3 ps | flat timing |
+| Power, partition and top (estimates) | - | 67.75 mW, 327.4 mW | 67.7 mW, 327.4 mW | both sign-offs |
+| Static IR drop, partition and top (estimates) | <= 0.8 %, <= 1.7 % | 0.75 %, 1.63 % | 0.75 %, 1.63 % | both sign-offs |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 28 of 30 / 19 of 20 | the same | both sign-offs |
+| Views against the routed layouts | within 2 ps | every port within 0.8 ps, 12 views; extractions equal sign-off's | - | make views-eco, run of a5ca088 |
+| DRC windows, seeds 1 to 3 | 0 violations | 0; 68 of 132 partition cells, 374 top cells | - | make drc-seeds-eco, run of a5ca088 |
+
+Open items of release 1.1:
+
+- The crossing run forwards 951 beats per 1,000 cycles, not 1000. A token then carries about 2.7
+  credits where one beat a cycle needs 2.79; merge tables of 4 to 8 entries gave 933 to 992 and
+  one of 16 gave 985 to 991 (*Ameland-AGE plan*, section Rate with crossing credits).
+- The sign-off command's frozen check cannot compare the 1.1 top with release 1.0's: their DEFs are
+  equal byte for byte, which it refuses, and it cannot read release 1.0's database (a newer schema).
+  `make eco-top-targets` (`check_unchanged`) compares the DEFs and the database's checksum instead.
+- The partition's setup margin fell from +27.1 ps to +7.0 ps, at sign-off, on the path from
+  `rx_ctl_valid` into the control lane's output register. The path through the patched control
+  unit was not analysed further; the margin is positive at every corner and mode.
+
 ## Test and build
 
 The test command, run by CI on every landing:
@@ -91,7 +136,9 @@ partition through synthesis, floorplan and placement (the flow stops on an uncon
 an SDC line that matches nothing, an illegal macro or an unconnected supply pin), checks the placed
 partition against its floorplan and scan targets, proves it equal to the RTL, and runs the early
 sign-off on both levels. From a clean checkout of commit 4bc94f3, with an empty HOME, `.ci/run` passed in
-17.6 minutes on this 15-core machine while other runs used about eight of its cores.
+17.6 minutes on this 15-core machine while other runs used about eight of its cores. A clean
+checkout of a5ca088 failed once in the sign-off command's mutation check, which could not start a
+bench ("Text file busy") while a release run loaded the machine, and passed when run again.
 
 The sign-off of every level, outside CI:
 
@@ -119,7 +166,7 @@ stage on release 1.0's routed partition (`make age_channel_eco_gds`, into
 `build/pnr/age_channel_eco/`), writes the changed partition's views and the 1.1 top and flat GDS,
 signs off both 1.1 configurations, runs the own checks on the 1.1 layouts and flat timing on both
 levels' sign-off extractions, and ends with a summary in `build/signoff-run-eco/summary.txt`. The
-fresh-clone run of ebba865 took 48 minutes (runs/release-1-1.rst). `make views-eco` then builds the 1.1
+fresh-clone runs took 48 to 63 minutes (runs/release-1-1.rst). `make views-eco` then builds the 1.1
 views into `build/views_eco/`, and `make drc-seeds-eco` runs sign-off's DRC of both 1.1 layouts on
 the windows of seeds 2 and 3.
 
