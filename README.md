@@ -138,7 +138,8 @@ partition against its floorplan and scan targets, proves it equal to the RTL, an
 sign-off on both levels. From a clean checkout of commit 4bc94f3, with an empty HOME, `.ci/run` passed in
 17.6 minutes on this 15-core machine while other runs used about eight of its cores. A clean
 checkout of a5ca088 failed once in the sign-off command's mutation check, which could not start a
-bench ("Text file busy") while a release run loaded the machine, and passed when run again.
+bench ("Text file busy") while a release run loaded the machine, and passed when run again. A
+clean checkout of de3556f passed in 10 minutes on the otherwise idle machine.
 
 The sign-off of every level, outside CI:
 
