@@ -410,8 +410,8 @@
 +  // it leaves. The same follows on lanes 1 to 3, each for the next channel on the ring, so that
 +  // every channel's merge table carries a merged count above 31; eight offsets a lane reach every
 +  // cycle of the five-cycle injection spacing. The sweep puts the merged entry in the same place of
-+  // the table each time, so each lane ends with five more orders: one to three more fillers ahead
-+  // of the credits, or the merged credits first, which place it in each of the table's entries.
++  // the table each time, so each lane ends with five runs at an offset of 4: the sweep's order, one
++  // to three more fillers ahead of the credits, and the merged credits first, one entry apiece.
 +  task automatic test_merge();
 +    int offsets;
 +    int lane_offsets;
