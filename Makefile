@@ -9,6 +9,7 @@ $(info $(shell python3 scripts/content_times.py build/content_times.json))
 endif
 
 include eco/eco.mk
+include derivative/s64.mk
 include tools/tools.mk
 include flow/age_channel/flow.mk
 include flow/age_channel_eco/flow.mk
@@ -43,6 +44,7 @@ help:
 	@echo "make signoff-eco  release 1.1 from a clean checkout: release 1.0, the ECO, sign-off and the own checks"
 	@echo "make views-eco release 1.1's hand-off views in build/views_eco, after make signoff-eco"
 	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
+	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patches in derivative/ applied"
 
 # Run the bench of each level where it stands, with coverage
 bench:
