@@ -25,7 +25,7 @@ include tools/checks.mk
 LEVELS := age_channel age_top
 CI_DIR := build/ci
 
-.PHONY: help ci bench mutants eco-bench early eq-placed signoff signoff-eco
+.PHONY: help ci bench mutants eco-bench early eq-placed signoff signoff-eco record-pictures
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
@@ -36,6 +36,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make scan-check reset-check    scan shift through every chain, four-state reset check"
 	@echo "make age_channel_eco_gds age_channel_eco_report    functional ECO of the routed partition (release 1.1)"
+	@echo "make record-pictures  copy the layout pictures that the build has drawn into runs/, for a record"
 	@echo "make views     hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
 	@echo "make views-spef scan-enable    views' extraction against sign-off's, timing of a change of scan_en"
 	@echo "make signoff   both levels from a clean checkout to GDS, through sign-off and the own checks"
@@ -83,3 +84,9 @@ signoff:
 # and run the own checks on its layouts
 signoff-eco:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_eco.sh
+
+# Copy the pictures that the build has drawn into runs/, where the records and the README show them
+record-pictures:
+	@pictures=$$(ls $(PICTURE_DIR)/*.png 2>/dev/null); \
+	  [ -n "$$pictures" ] || { echo "record-pictures: no picture in $(PICTURE_DIR)"; exit 1; }; \
+	  for picture in $$pictures; do cp -v $$picture runs/; done

@@ -21,6 +21,11 @@ export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.
 # Run, with the thread count pinned so that a stage repeats exactly
 export NUM_CORES = 4
 
+# Pictures stay in the build until make record-pictures copies them into runs/ for a record. The
+# picture tool's time stamps are left out, so that one layout always gives the same bytes.
+PICTURE_DIR = build/pictures
+PICTURE_OPTIONS = -define png:exclude-chunks=date,time
+
 # Scan, both levels
 export SCAN_FLOPS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SCAN_CHAINS = 8

@@ -45,12 +45,13 @@ $(CHANNEL_DIR)/check_floorplan.log: $(CHANNEL_DIR)/3_place.odb scripts/check_flo
 	mv $@.partial $@
 
 # Picture of the placed partition
-runs/age_channel_placed.png: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_FLOW)/picture.tcl
+$(PICTURE_DIR)/age_channel_placed.png: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_FLOW)/picture.tcl
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(CHANNEL_FLOW)/picture.tcl
-	convert $@ -resize 480x -colors 16 $@
+	convert $@ -resize 480x -colors 16 $(PICTURE_OPTIONS) $@
 
-$(CHANNEL_DIR)/check_floorplan.log runs/age_channel_placed.png: export DEF_FILE = $(CHANNEL_DIR)/3_place.def
-$(CHANNEL_DIR)/check_floorplan.log runs/age_channel_placed.png: export IMAGE_FILE = runs/age_channel_placed.png
+$(CHANNEL_DIR)/check_floorplan.log $(PICTURE_DIR)/age_channel_placed.png: export DEF_FILE = $(CHANNEL_DIR)/3_place.def
+$(CHANNEL_DIR)/check_floorplan.log $(PICTURE_DIR)/age_channel_placed.png: export IMAGE_FILE = $(PICTURE_DIR)/age_channel_placed.png
 $(CHANNEL_DIR)/check_floorplan.log: export FLOW_DIR = $(CHANNEL_FLOW)
 
 .PHONY: age_channel_floorplan age_channel_pdn age_channel_place age_channel_check age_channel_picture
@@ -58,7 +59,7 @@ age_channel_floorplan: $(CHANNEL_DIR)/1_floorplan.odb
 age_channel_pdn: $(CHANNEL_DIR)/2_pdn.odb
 age_channel_place: $(CHANNEL_DIR)/3_place.odb
 age_channel_check: $(CHANNEL_DIR)/check_floorplan.log
-age_channel_picture: runs/age_channel_placed.png
+age_channel_picture: $(PICTURE_DIR)/age_channel_placed.png
 
 # Clock tree, memory clocks, repair at both corners
 $(CHANNEL_DIR)/4_cts.odb: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_SDC) $(CHANNEL_FLOW)/cts.tcl flow/memory_clock.tcl $(CHANNEL_COMMON)
@@ -99,9 +100,10 @@ $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def
 	mv $(@:.gds=.partial.gds) $@
 
 # Picture of the routed partition
-runs/age_channel_routed.png: $(CHANNEL_DIR)/final.def $(CHANNEL_FLOW)/picture.tcl
+$(PICTURE_DIR)/age_channel_routed.png: $(CHANNEL_DIR)/final.def $(CHANNEL_FLOW)/picture.tcl
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -gui -no_splash $(CHANNEL_FLOW)/picture.tcl
-	convert $@ -resize 480x -colors 16 $@
+	convert $@ -resize 480x -colors 16 $(PICTURE_OPTIONS) $@
 
 # Targets that sign-off doesn't measure: insertion delay and skew, hold buffer area, SLVT share,
 # utilization of the routed core
@@ -114,5 +116,5 @@ $(CHANNEL_TARGETS:%=$(CHANNEL_DIR)/check_%.log): export LIB_FILES = $(SLOW_LIB_F
 
 .PHONY: age_channel_finish age_channel_gds age_channel_targets
 age_channel_finish: $(CHANNEL_DIR)/final.odb
-age_channel_gds: $(CHANNEL_DIR)/final.gds runs/age_channel_routed.png
+age_channel_gds: $(CHANNEL_DIR)/final.gds $(PICTURE_DIR)/age_channel_routed.png
 age_channel_targets: $(CHANNEL_TARGETS:%=$(CHANNEL_DIR)/check_%.log)

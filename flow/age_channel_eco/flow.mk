@@ -146,9 +146,10 @@ age_channel_eco_gds: $(ECO_PNR_DIR)/final.gds
 age_channel_eco_report: $(ECO_PNR_DIR)/report.log $(ECO_TARGETS) $(ECO_PNR_DIR)/scan_chains.log $(ECO_PNR_DIR)/eq.log
 
 # Picture of the changed partition, the cells that the ECO added highlighted
-runs/age_channel_eco_routed.png: $(ECO_PNR_DIR)/final.def $(ECO_FLOW)/picture.tcl
+$(PICTURE_DIR)/age_channel_eco_routed.png: $(ECO_PNR_DIR)/final.def $(ECO_FLOW)/picture.tcl
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< START_CELLS=$(ECO_PNR_DIR)/start_cells.txt IMAGE_FILE=$@ \
 	  openroad -gui -no_splash $(ECO_FLOW)/picture.tcl
-	convert $@ -resize 480x -colors 16 $@
+	convert $@ -resize 480x -colors 16 $(PICTURE_OPTIONS) $@
 .PHONY: age_channel_eco_picture
-age_channel_eco_picture: runs/age_channel_eco_routed.png
+age_channel_eco_picture: $(PICTURE_DIR)/age_channel_eco_routed.png

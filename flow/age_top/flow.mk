@@ -70,7 +70,8 @@ $(TOP_FLOW)/bumps.toml: $(TOP_DIR)/2_pdn.odb
 	cp $(TOP_DIR)/bumps.toml $@
 
 # Picture of the placed top, drawn from the DEF
-runs/age_top_placed.png: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/image.tcl
+$(PICTURE_DIR)/age_top_placed.png: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/image.tcl
+	mkdir -p $(@D)
 	set -o pipefail; DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ CHANNEL_LEF=$(TOP_ABSTRACT)/age_channel.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_DIR)/image.log
 
@@ -81,7 +82,7 @@ age_top_pdn: $(TOP_DIR)/2_pdn.odb
 age_top_place: $(TOP_DIR)/3_place.odb
 age_top_ir: $(TOP_DIR)/reports/3_place_ir.rpt
 age_top_bumps: $(TOP_FLOW)/bumps.toml
-age_top_picture: runs/age_top_placed.png
+age_top_picture: $(PICTURE_DIR)/age_top_placed.png
 
 # Fast corner of the partition, for hold
 $(TOP_DIR)/%: export CHANNEL_FAST_LIB = $(TOP_ABSTRACT)/age_channel_fast.lib
@@ -147,10 +148,11 @@ $(TOP_DIR)/reports/htree_%.rpt: $(TOP_DIR)/final.def scripts/htree_report.tcl
 	mv $@.partial $@
 
 # Picture of the routed top
-runs/age_top_routed.png: $(TOP_DIR)/final.def $(TOP_FLOW)/picture.tcl
+$(PICTURE_DIR)/age_top_routed.png: $(TOP_DIR)/final.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ CHANNEL_LEF=$(TOP_ABSTRACT)/age_channel.lef \
 	  openroad -exit -no_splash $(TOP_FLOW)/picture.tcl 2>&1 | tee $(TOP_DIR)/picture.log
-	convert $@ -resize 700x -colors 32 $@
+	convert $@ -resize 700x -colors 32 $(PICTURE_OPTIONS) $@
 
 .PHONY: age_top_eco age_top_finish age_top_gds age_top_flat age_top_taps age_top_routed_picture
 age_top_eco: $(TOP_DIR)/6_eco.odb
@@ -158,7 +160,7 @@ age_top_finish: $(TOP_DIR)/final.odb
 age_top_gds: $(TOP_DIR)/final.gds
 age_top_flat: $(FLAT_DIR)/age_flat.gds
 age_top_taps: $(TOP_DIR)/reports/htree_slow.rpt $(TOP_DIR)/reports/htree_fast.rpt
-age_top_routed_picture: runs/age_top_routed.png
+age_top_routed_picture: $(PICTURE_DIR)/age_top_routed.png
 
 # Plain channel widths between the partitions and the top's memories
 $(TOP_DIR)/check_channels.log: export DEF_FILE = $(TOP_DIR)/final.def

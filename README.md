@@ -198,4 +198,4 @@ alone redoes no stage.
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | the plan, interface, design review and integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records and layout pictures (a build draws its pictures in `build/pictures/`, and `make record-pictures` copies them here for a record) |
