@@ -319,3 +319,246 @@ fast). It may change from 362.9 ps after the edge (hold at the slow corner, at t
 synchronizer's first stage) to 3,273.1 ps (setup at the slow corner, at the clock gate of ch1's
 control lane). Paths into the memories rest on their typical-only views, so these figures are
 estimates.
+
+Setup margin of the partition
+-----------------------------
+
+Release 1.0's partition signs off with +27.1 ps of setup at SS, on a path from ``tx_ready`` into
+the forward output register. Release 1.1 signs off with +7.0 ps, on the path from ``rx_ctl_valid``
+into bit 8 of the control lane's output register (``u_control.u_lane.out_data``). Flat timing falls
+from +53.4 ps to +25.7 ps, on a path inside the partition from ``u_forward.pending`` to
+``u_forward.u_output.out_data[120]``. Two causes add up. The patch rebuilt the load enable of the
+lane register with two more stages, and the ECO's area recovery then sized cells down until their
+paths had little slack left, released cells among them. Of the partition's 20.1 ps, 12.4 ps went to
+area recovery and 7.7 ps to the patch's enable. The flat path lost its margin to area recovery
+alone.
+
+The figures come from sessions of OpenROAD's timer on sign-off's own databases and SS extractions,
+with the committed functional SDC: release 1.0 from ``make signoff`` run 3 (fresh clone of
+27fe578), release 1.1 from the fresh-clone ``make signoff-eco`` of f98989d. Both sessions give
+sign-off's figures (+27.1 ps and +7.0 ps, and the same path). Paths were reported with
+``report_checks -path_delay max -fields {slew cap input_pins fanout} -format full_clock_expanded``,
+and wire lengths were summed from the routed DEFs. The what-if columns below put cell masters back
+in the timer (``replace_cell``) on the released wires and extraction, so they are estimates and no
+layout. The ECO's own databases after the patch and after the route stage were read with the
+place-and-route tool. No script was kept.
+
+The lane register's enable
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``u_lane`` is an ``age_skid_buffer``. It loads ``out_data`` when ``out_free && (hold_valid ||
+accept)``, with ``accept = in_valid && in_ready`` and ``out_free = !out_valid || out_pop``. The
+netlist builds this as one enable net that selects the input of each of the 60 flops through an
+OAI22, so ``rx_ctl_valid``, which arrives 560 ps after the mean clock, has to reach 60 loads. At
+release 1.1 ``out_pop`` (``head_pop`` of ``age_control``) also carries the merge table's
+``table_done``, so the patch's cone ends in the same AND gate, and the ECO rebuilt the whole enable.
+The path at both releases, output pins only (input pins and clock paths left out):
+
+.. code-block:: text
+
+   Release 1.0
+   Fanout    Cap   Slew  Delay   Time   Description
+                         560.0  744.7 v input external delay
+        1    1.3   32.1   60.1  807.8 v input4210/Y (HB2xp67_ASAP7_75t_R)
+        2    5.2   35.2   21.5  829.5 ^ _25276_/Y (INVx2_ASAP7_75t_SL)
+        2    1.4   30.5   11.7  843.2 v _29040_/Y (OAI21x1_ASAP7_75t_SL)
+        4    6.9   21.1   30.0  873.3 v _29045_/Y (AND2x4_ASAP7_75t_SL)
+       30   15.4   29.0   33.5  907.7 v rebuffer5417/Y (BUFx6f_ASAP7_75t_L)
+        1    0.4   52.2   28.2  937.2 ^ _29074_/Y (OAI22xp33_ASAP7_75t_R)
+        1    0.5   19.6   41.3  978.6 ^ hold7189/Y (HB1xp67_ASAP7_75t_R)
+                               1023.5   data required time
+                                 45.0   slack (MET)
+
+   Release 1.1
+        1    1.3   32.1   60.1  808.2 v input4210/Y (HB2xp67_ASAP7_75t_R)
+        2    5.2   34.9   21.4  829.7 ^ _25276_/Y (INVx2_ASAP7_75t_SL)
+        2    1.0   32.0   16.1  847.7 v _29040_/Y (OAI21xp5_ASAP7_75t_SL)
+        1    2.2   16.5   27.1  874.9 v eco__30074_/Y (AND2x2_ASAP7_75t_SL)
+        7    6.0   25.2   15.2  890.5 ^ eco__30077_/Y (INVx3_ASAP7_75t_SL)
+       12    8.0   27.0   16.7  908.6 v rebuffer9144/Y (INVx3_ASAP7_75t_SL)
+        9    5.0   34.0   47.6  956.8 v rebuffer8963/Y (BUFx2_ASAP7_75t_R)
+        1    0.4   47.3   22.8  980.4 ^ eco__30102_/Y (OAI22xp33_ASAP7_75t_L)
+        1    0.6   19.5   40.2 1020.5 ^ hold9187/Y (HB1xp67_ASAP7_75t_R)
+                               1027.6   data required time
+                                  7.0   slack (MET)
+
+=============================================  =======================  =======================
+``rx_ctl_valid`` to ``out_data[8]``            Release 1.0              Release 1.1
+=============================================  =======================  =======================
+Cells from the port to the D pin               7                        9
+Stages from ``accept`` (``_29040_``) to the    2: AND2x4 (4 loads),     4: AND2x2 (1), INVx3
+flop's input mux                               BUFx6f (30)              (7), INVx3 (12), BUFx2
+                                                                        (9)
+Delay of those stages, wires included          65.8 ps                  109.9 ps
+Routed length of the path's nets               72.5 um                  80.2 um
+Time from the port to the D pin                233.9 ps                 275.5 ps
+Time the budget leaves for it                  278.8 ps                 282.5 ps
+Slack                                          +45.0 ps                 +7.0 ps
+=============================================  =======================  =======================
+
+Of the 42.0 ps of added arrival, 44.1 ps are the two added stages and 4.5 ps the OAI21 sized down
+from x1 to xp5, less 6.6 ps gained at the input mux and hold buffer. The capture clock comes 2.0 ps
+later and the setup time is 2.0 ps shorter. The synthesized patch drove the 60 loads with an
+AND2x4 and an INVx6, two stages as at release 1.0. The route stage's repairs, which may change only
+the patch and aim for 0 ps on global routes, turned that into AND2x2, INVx4, INVx3 and a BUFx2 of
+SLVT. The close step then sized the INVx4 to INVx3, the BUFx2 from SLVT to RVT and the released
+OAI21 down. A repair that stops at its margin leaves the path near it.
+
+Placement was not a cause. The port is on the east edge at (115.2, 55.4) um, with its input buffer
+and inverter beside it, and a 29.6 um net (29.8 um at 1.1) runs to ``_29040_`` at (95.0, 42.8). The
+patch's cells on the path stand between (93.7, 39.8) and (101.7, 43.1), within 4 um of
+``out_data[8]`` at (98.3, 40.4) and within 1 um of the cells they replace (``_29045_`` at (94.8,
+42.5)). The 4,306 added cells have their centroid at (95.0, 49.5), with 80 % of them between x = 83
+and 106 um and y = 30 and 70 um. That is the green area on the east side of
+``runs/age_channel_eco_routed.png``. Its lower part holds the merge table (84 entry flops around
+(88.6, 37.7)) and the lane register (60 flops around (99.2, 42.2)), and its upper part the credit
+unit's 80 new flops around (92.5, 57.3).
+
+The SDC gives ``rx_ctl_valid`` a maximum input delay of 560 ps, with the transport data.
+The 535 ps of ``signoff/age_channel_eco.toml`` is the floor under the SDC's value for every rx port,
+and the SDC uses it for ``rx_valid`` and ``rx_hdr`` only. Of the 941 ps period, 381 ps remain after
+the budget. Less the 30 ps uncertainty and the 33.4 ps setup time, and with the lane register's
+clock 35.1 ps earlier than the mean arrival that the budget counts from (150.0 against 185.1 ps),
+the path from the port has 282.5 ps. Release 1.0 used 233.9 ps of it, release 1.1 275.5 ps.
+
+Area recovery
+^^^^^^^^^^^^^
+
+The close step takes out surplus hold buffers and then sizes cells down (``repair_timing
+-recover_power 100``) to a setup margin of 2 ps at the flow's own extraction
+(``AREA_SETUP_MARGIN``), until the core is under 52.80 %. Between the route stage and the final
+layout it resized 1,488 cells, 1,455 of them to a weaker drive, and 876 of them released cells.
+Against release 1.0, 1,117 released cells changed master, each to a weaker drive of the same
+threshold voltage, and 293 of them kept their width, which frees no area. The resizing freed
+24.2 um2 in all.
+
+The flat path shows it best. It runs through released cells only, between x = 16 and 95 um and y =
+47 and 79 um, with no cell of the patch, and it lost 153.6 ps (+179.3 to +25.7 ps in the partition's
+timing, which equals flat timing's for a path inside one partition). Five of its cells were sized
+down, and the worst branch moved to the buffer that lost most:
+
+.. code-block:: text
+
+   Release 1.0
+        1    8.0   31.8   42.7  391.7 v rebuffer2897/Y (BUFx3_ASAP7_75t_L)
+       48   29.4   79.3   42.4  437.3 ^ _25434_/Y (INVx5_ASAP7_75t_L)
+       36   21.5   82.7   54.5  496.2 v rebuffer3441/Y (INVx3_ASAP7_75t_L)
+        1    0.7   58.3   47.5  547.6 ^ _26194_/Y (OAI22xp33_ASAP7_75t_R)
+        1    4.1   54.6   45.5  593.2 v rebuffer6897/Y (INVx1_ASAP7_75t_R)
+        3    7.1  113.8   71.2  665.5 ^ rebuffer6898/Y (INVx1_ASAP7_75t_R)
+        1    2.9   76.5   62.4  731.4 v _26196_/Y (AOI21xp5_ASAP7_75t_R)
+                                179.3   slack (MET)
+
+   Release 1.1
+        1    7.4   40.1   48.2  394.0 v rebuffer2897/Y (BUFx2_ASAP7_75t_L)
+       48   26.2   87.9   48.2  445.1 ^ _25434_/Y (INVx4_ASAP7_75t_L)
+       45   23.2  124.1   95.2  541.4 ^ rebuffer2801/Y (BUFx3_ASAP7_75t_R)
+        1    0.3   41.8   37.3  580.6 v _26194_/Y (OAI22xp33_ASAP7_75t_R)
+        1    4.1  187.4  102.6  683.2 ^ rebuffer6897/Y (INVxp33_ASAP7_75t_R)
+        3    7.0  116.4  101.5  785.9 v rebuffer6898/Y (INVx1_ASAP7_75t_R)
+        1    2.9  148.3   99.3  888.6 ^ _26196_/Y (AOI21xp33_ASAP7_75t_R)
+                                 25.7   slack (MET)
+
+``rebuffer2801`` went from BUFx6f to BUFx3. ``rebuffer6897`` (INVx1 to INVxp33) and ``_26196_``
+(AOI21xp5 to AOI21xp33) kept their width, freed no area and added 57.1 and 36.9 ps. The routed
+lengths of the path's nets are those of release 1.0 (235.5 um, 248.2 um through the other branch).
+
+The what-ifs separate the two causes. The column "Close undone" puts back the masters of the
+1,488 cells that the close step resized, patch cells included. The column "Released at 1.0" puts
+back release 1.0's masters of the 1,117 released cells only. Neither restores wires, clock loads or
+the hold buffers that the ECO took out.
+
+=====================================================  =======  =======  ============  ===============
+Path, setup slack in ps (SS, sign-off's extraction)    1.0      1.1      Close undone  Released at 1.0
+=====================================================  =======  =======  ============  ===============
+Partition worst                                        +27.1    +7.0     +19.4         +12.2
+``rx_ctl_valid`` to the lane register, worst bit       +32.6    +7.0     +19.4         +12.2
+``rx_ctl_valid`` to ``out_data[8]``                    +45.0    +7.0     +30.3         +12.2
+``tx_ready`` to the forward output register            +27.1    +17.6    +57.1         +57.7
+``u_forward.pending`` to ``out_data[120]``             +179.3   +25.7    +180.2        +180.2
+Merge table and other registers to the lane register   +94.8    +33.4    +32.8         +33.4
+``u_sideband.incoming[32]`` to ``sb_out[30]``          +53.4    +42.7    +44.0         +44.0
+=====================================================  =======  =======  ============  ===============
+
+On the lane register the patch's enable cost 13.2 ps (+32.6 to +19.4 ps on the worst bit) and area
+recovery 12.4 ps more (to +7.0 ps), 5.2 ps of that on the released OAI21. With the close step
+undone the partition's worst would be +19.4 ps, still under release 1.0's +27.1 ps, so the patch's
+enable alone would have cost 7.7 ps. ``tx_ready``'s paths gained about 30 ps, mostly from a surplus
+hold buffer that the ECO took out of them (``hold8354``, 33.6 ps at release 1.0), and then lost
+39.5 ps to area recovery. The sideband path, flat timing's worst at release 1.0, lost 9.4 ps that neither
+what-if gives back, and was not traced further. Flat timing was not rerun on the what-ifs.
+
+Of the 1,488 cells that the close step resized, the worst path through each now keeps 7.0 ps for 3
+(``_29040_``, ``eco__30077_`` and ``rebuffer8963``), less than 20 ps for 5, less than the release's
++27.1 ps for 12, less than 30 ps for 24 and less than 50 ps for 173. The flow's extraction reads
+lower than sign-off's on these paths (4.8 against 7.0 ps, 7.8 against 25.7 ps), so the 2 ps
+margin ended at 7 to 30 ps in sign-off's timing. The 12 cells below +27.1 ps freed 0.2 um2 of the
+24.2 um2, and six of them kept their width. In a later ECO area recovery must keep every path that
+it sizes at or above the released layout's own sign-off slack (+27.1 ps here, so
+``AREA_SETUP_MARGIN = 27``, which the flow's lower reading keeps on the safe side), and take only
+swaps that free area. On this ECO that floor would have cost about 0.2 um2 (an estimate, since a
+floor also changes the order in which cells are taken) and left the core at 52.92 %.
+
+Fix in the 64-slot derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative is synthesized, placed and routed afresh, so it has no area recovery on a finished
+layout and no repair confined to a patch. The flat path and ``tx_ready``'s paths go back to their
+full-flow sizing (+180.2 and +57.1 ps with the close step undone). The lane register's enable is a
+matter of the RTL and stays. At 64 slots ``u_ingest.u_receive``, the other ``age_skid_buffer``,
+has the same form with ``rx_valid`` at 535 ps and a 352-bit register (320 bits at 32 slots), and
+``rx_valid``'s worst path fell from +35.8 ps at release 1.0 to +28.0 ps at 1.1 through area recovery.
+
+The change is in ``age_skid_buffer`` (``rtl/age_skid_buffer.sv``), for both instances. The output
+register loads whenever it is free, and no longer waits for a transfer:
+
+.. code-block:: systemverilog
+
+   always_ff @(posedge clk) begin
+     if (out_free) begin
+       out_data <= hold_valid ? hold_data : in_data;
+     end
+   end
+
+This replaces the condition ``out_free && (hold_valid || accept)``. Nothing else in the module
+changes. In every cycle ``in_ready``, ``out_valid``, ``hold_valid`` and the skid entry are as
+before, and ``out_data`` is as before in every cycle in which ``out_valid`` is 1. When the register
+is freed with nothing to load, ``out_valid`` falls and ``out_data`` takes that cycle's ``in_data``
+instead of keeping the last packet. No port sees this. ``age_control`` acts on ``head_data`` only
+through ``head_pop``, ``clear_start`` and loads that need ``head_valid``, and ``age_ingest`` only
+through ``decode_load`` and ``arrival_read_enable``, which need ``head_valid`` too. The exception is
+``arrival_read_slot``, which follows the header while the bitmap's read enable is low, so the
+macro's read address moves in idle cycles. ``age_skid`` already loads its spare entry this way.
+
+A k-induction proof (SymbiYosys) on scratch copies of the old and the changed module, 4 bits wide
+and with the clock gate modelled as an enable, shows exactly these equalities. A variant that loads
+only while ``in_valid`` is low fails it at step 3. The derivative's bench, its four-state reset check
+(rx data may be unknown between packets, and no control output may become unknown) and the proof of
+its netlist against its RTL remain the checks of the change.
+
+With the change ``rx_ctl_valid`` reaches only ``in_ready``, ``hold_valid``, ``out_valid`` and the
+skid entry's clock gate, which had 77.4 to 108.0 ps at release 1.1, and ``rx_valid`` only the same
+four of ``u_receive``, with 112.4 to 148.1 ps. The lane register's enable is then ``out_free``
+alone, fed by the merge table through ``head_pop``, which had +33.4 ps at release 1.1, above release
+1.0's +27.1 ps. These figures are read on release 1.1's layout and are estimates for the
+derivative. If the derivative's placed timing shows the merge table to the lane register below the
+partition's other paths, the next step is in ``age_control``, not tried. ``table_done`` takes the
+carry of ``merged_count`` after ``entry_sending``, which the token's selection of its two entries
+sets late (460 ps of the path from ``entry_slot`` lie before the adder). Computing the carry for
+each entry for the two counts that it can leave (its count, and its count less 31 where it is over
+31, since a sent entry that is not over 31 leaves nothing) and selecting by ``entry_sending[j]``
+last takes the adder's carry off the end of the path without a change in any cycle. On the 1.1 path
+that is a full adder, an AO21 and an AND2, 84.8 ps.
+
+The floorplan needs no change for this path, since the port's net is 29.6 um at both releases and
+the patch sat where the cone it replaced had been. Two further places hold time, neither tried. Each
+lane D pin carries a hold buffer (HB1xp67, 40.2 ps at SS), which the hold repair put after the
+input mux for ``rx_ctl_data``'s hold at FF (+17.0 ps with it at 1.1), so the enable passes through
+it at both releases. A hold delay on the ``rx_ctl_data`` side of the mux would take it off. Flat
+timing at 1.1 leaves 66.4 to 80.9 ps of ``rx_ctl_valid``'s 560 ps unused at the top, so moving
+``rx_ctl_valid`` into the 535 ps group would give the partition 25 ps within the sign-off floor,
+but the derivative's top moves the transport ports and that margin has to be measured on its first
+top layout.
+
+Not checked: the what-ifs in flat timing and at FF, the shift mode (every figure here is of the
+functional mode), and the RTL change in the bench or in synthesis.
