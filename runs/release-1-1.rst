@@ -507,7 +507,8 @@ layout and no repair confined to a patch. The flat path and ``tx_ready``'s paths
 full-flow sizing (+180.2 and +57.1 ps with the close step undone). The lane register's enable is a
 matter of the RTL and stays. At 64 slots ``u_ingest.u_receive``, the other ``age_skid_buffer``,
 has the same form with ``rx_valid`` at 535 ps and a 352-bit register (320 bits at 32 slots), and
-``rx_valid``'s worst path fell from +35.8 ps at release 1.0 to +28.0 ps at 1.1 through area recovery.
+``rx_valid``'s worst path fell from +35.8 ps at release 1.0 to +28.0 ps at 1.1 through area recovery
+(+42.1 ps with the close step undone).
 
 The change is in ``age_skid_buffer`` (``rtl/age_skid_buffer.sv``), for both instances. The output
 register loads whenever it is free, and no longer waits for a transfer:
