@@ -77,6 +77,31 @@ taking ``match_corner`` from the shared script left both levels' layouts as they
 F of commit 112754b, just before that change, gives the top's final DEF f1691053a028faba and the
 partition's 6b0710dd8e6044ae, the same as builds D and R1 of 34d8446 after it.
 
+Pictures and the views' manifest
+--------------------------------
+
+A fresh build once left the checkout dirty: ``runs/age_channel_routed.png`` and
+``runs/age_top_routed.png`` came out with other bytes on every build, so ``git status`` showed them
+and the views' manifest then said "with uncommitted changes". The picture tool wrote the time of
+drawing into each PNG (a tIME chunk and three date chunks). The pixels were the same. Since commit
+59af9fe the build draws its pictures in ``build/pictures/`` without those chunks, and only ``make
+record-pictures`` copies them into ``runs/`` for a record.
+
+A fresh clone of 59af9fe with an empty ``build/`` ran ``make age_channel_gds``, then the layout steps
+of ``make signoff`` (``make age_channel_gds age_channel_check age_channel_targets age_top_abstract``
+and ``make age_top_gds age_top_flat age_top_routed_picture``), ``make eco-src eco-synth
+age_channel_eco_picture`` and ``make -j3 views``, 21:48 to 22:18 UTC:
+
+- ``git status --porcelain`` printed nothing after each level's build and after the views.
+- The manifest's first lines read ``commit 59af9fe57dcf... (clean)``. With one line added to
+  ``README.md`` and the manifest made again, it read ``(with uncommitted changes)``, and clean again
+  once the line was taken out.
+- ``build/pictures/age_channel_routed.png``, deleted and drawn again from the same DEF, had the same
+  bytes.
+- The three routed pictures differ from the committed ones in no pixel (ImageMagick's ``compare
+  -metric AE`` gives 0 for each). They replace the committed ones, so that a fresh build's pictures
+  now equal the records' byte for byte.
+
 Not checked
 -----------
 
