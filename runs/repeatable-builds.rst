@@ -92,7 +92,8 @@ of ``make signoff`` (``make age_channel_gds age_channel_check age_channel_target
 and ``make age_top_gds age_top_flat age_top_routed_picture``), ``make eco-src eco-synth
 age_channel_eco_picture`` and ``make -j3 views``, 21:48 to 22:18 UTC:
 
-- ``git status --porcelain`` printed nothing after each level's build and after the views.
+- ``git status --porcelain`` printed nothing after the partition's ``make age_channel_gds`` and
+  again after the whole sequence. It was not read between the top's build and the views.
 - The manifest's first lines read ``commit 59af9fe57dcf... (clean)``. With one line added to
   ``README.md`` and the manifest made again, it read ``(with uncommitted changes)``, and clean again
   once the line was taken out.
