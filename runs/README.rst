@@ -74,6 +74,10 @@ partition sign-off that failed electrical on eight scan-enable slews, two flat t
 missed one port budget, and a top run stopped for a missing partition report. The records
 channel-routed.rst, flat-timing.rst and top-routed.rst describe them.
 
+Bench runs have no columns in the table. The crossing run's third attempt (injection share and
+initial credit on scratch copies of release 1.1, f98989d, best 986 per mille within the next rank's
+window against the shipped 951) is recorded in crossing-attempts.rst.
+
 Synthesis slack is the synthesis tool's own layout estimate. Hold in the sign-off and flat rows is
 the fast corner's. The top's 0.0 ps after repair is
 time that the scan lockup latches from ch1's chains into ch2 borrow; every flop endpoint has
