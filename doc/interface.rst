@@ -221,9 +221,38 @@ with one slot each, carried about two credits, and the channels forwarded 721 to
 1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
 a cycle on every channel. Release 1.1's tokens carry about 2.7 credits, and the run forwards 951
 beats per 1,000 cycles, so that target is still open (*Ameland-AGE plan*, section Rate with crossing
-credits). A token also carries more credits when fewer steps are open on a channel
-at once or a step's initial credit is larger. To avoid the ring, return a channel's credits on its
-own port's control lane.
+credits). To avoid the ring, return a channel's credits on its own port's control lane.
+
+The initial credit also bounds the rate. A slot can have at most W chunks between the head-of-line
+check and the return of their credits, so with S steps open, chunks of L beats and a credit round
+trip of T cycles (from the forwarded chunk until its credit is usable at the check again), a
+channel forwards at most::
+
+   R <= S W L / T  beats a cycle,   with  S W L <= 128
+
+because the next rank's staging buffer of 128 beats must hold every chunk that the credits allow.
+In the crossing run T is 58.5 cycles: 32.7 for the next rank's return (8 to 30 cycles in the
+bench) and the control lane's queue, and 25.8 inside the engine. The bound assumes that the chunks
+spread evenly over the open steps. A step stalls when more than W of its chunks leave within one
+round trip, so the measured rate stays well below the bound (2.05 beats a cycle for the first row
+below). The bench's crossing runs on release 1.1 (one token in five cycles, every credit crossing
+ports, seed 5, 8,192 cycles) gave:
+
+=====  ==  =====  ========  ==========  =========
+S      W   L      S W L     T (cycles)  Per mille
+=====  ==  =====  ========  ==========  =========
+5      12  2      120       58.5        951
+4      16  2      128       53.9        981
+5      6   4      120       38.0        989
+5      16  2      160       60.5        995
+5      12  4      240       38.1        1000
+=====  ==  =====  ========  ==========  =========
+
+The last two rows pass the 128 beats and show only the trend. The first row is the sign-off
+bench's figure and the others come from scratch runs in the four-state simulator (record *Crossing
+run: injection share and initial credit*). No arrangement within the buffer reached one beat a
+cycle with every credit crossing ports, so return credits on the channel's own lane where the rate
+matters.
 
 The top removes a token with a destination above 4.
 

@@ -114,9 +114,15 @@ the row names another run. The release 1.0 column is `make signoff` run 2.
 
 Open items of release 1.1:
 
-- The crossing run forwards 951 beats per 1,000 cycles, not 1000. A token then carries about 2.7
-  credits where one beat a cycle needs 2.79; merge tables of 4 to 8 entries gave 933 to 992 and
-  one of 16 gave 985 to 991 (*Ameland-AGE plan*, section Rate with crossing credits).
+- The crossing run forwards 951 beats per 1,000 cycles, not 1000, after three attempts: larger
+  injection shares and merge tables at release 1.0, the two-slot token of release 1.1, and runs of
+  the injection share and initial credit on scratch copies of 1.1 (runs/crossing-attempts.rst). A
+  slot stalls at the head-of-line check when all 12 of its credits, as many as five open steps may
+  hold in the next rank's 128-beat buffer, are out on a round trip of about 59 cycles. One token
+  in four cycles gives 986 and is not shipped: it still misses the target, and the message model's
+  injection property would have to be proved again. Full rate came only with windows that the
+  buffer does not allow, such as 16 credits a slot (*Ameland-AGE plan*, section Rate with crossing
+  credits).
 - The sign-off command's frozen check cannot compare the 1.1 top with release 1.0's: their DEFs are
   equal byte for byte, which it refuses, and it cannot read release 1.0's database (a newer schema).
   `make eco-top-targets` (`check_unchanged`) compares the DEFs and the database's checksum instead.
