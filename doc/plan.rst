@@ -501,35 +501,36 @@ A third attempt varied the injection share (one token in k cycles a node) and th
 on scratch copies of release 1.1, with counters added to the bench (record *Crossing run: injection
 share and initial credit*). Every cycle lost is a first beat held at the head-of-line check for a
 slot whose counter is at zero while credits for it are inside the engine, three quarters of them
-already on the ring or in the refill. The slot then has all of its 12 credits out, although the channel keeps about
-40 credits in the counters of its other slots. A credit takes 58.5 cycles from tx back to the check
-in the crossing run: 32.7 with the next rank and in the control lane's queue, 14.7 in a lane
-register or merge table, 4.1 waiting to inject and 7.0 on the ring and in the refill. The sender
-does not spread its chunks evenly over the open steps, so a step stalls when more than W of its
-chunks leave within one round trip. Seed 5, 8,192 cycles:
+already on the ring or in the refill. The slot then has all of its 12 credits out, although the
+channel keeps about 40 credits in the counters of its other slots. A credit takes 58.5 cycles from
+tx back to the check in the crossing run: 32.7 with the next rank and in the control lane's queue,
+14.7 in a lane register or merge table, 4.1 waiting to inject and 7.0 on the ring and in the refill.
+The sender does not spread its chunks evenly over the open steps, so a step stalls when more than W
+of its chunks leave within one round trip. Seed 5, 8,192 cycles:
 
-===  ==  ==============  =========  ==========
-k    W   Per mille       Credits a  Round trip
-                         token      (cycles)
-===  ==  ==============  =========  ==========
-5    12  951 (952)       2.71       58.5
-4    12  986             2.34       48.4
-3    12  995             1.84       38.6
-2    12  996             1.50       34.0
-5    16  995             2.83       60.5
-4    16  1000            2.37       49.2
-===  ==  ==============  =========  ==========
+===  ==  ==============  ==========  =========  ==========
+k    W   Sign-off bench  Four-state  Credits a  Round trip
+         (per mille)     simulator   token      (cycles)
+===  ==  ==============  ==========  =========  ==========
+5    12  951             952         2.71       58.5
+4    12  979             986         2.34       48.4
+3    12  -               995         1.84       38.6
+2    12  -               996         1.50       34.0
+5    16  -               995         2.83       60.5
+4    16  -               1000        2.37       49.2
+===  ==  ==============  ==========  =========  ==========
 
-951 is the sign-off bench's figure. The others, 952 among them, are from the four-state
-simulator, in which the bench's first slot opens fall one cycle later. A larger share shortens the round
-trip and a larger W widens the window. Five steps of two-beat chunks with 12 credits each hold 120
-beats, which the next rank's 128-beat staging buffer allows, while 16 credits (160 beats) do not
-fit it. At W = 12 no share reaches 1000, not even one token in two cycles, because the next rank's
-return and the ring stay in the round trip. One token in four cycles is not shipped. It gives 986,
-and the message model's property that a waiting token is injected within five cycles would have to
-be proved again. Release 1.1 keeps one token in five cycles, and the crossing goal stays open after
-three attempts, with 951 as the best shipped figure. *Ameland-AGE interface*, section Sideband ring,
-gives integrators the bound.
+The two simulators order the bench's test thread and its traffic engine differently in the cycle
+that the engine starts, so the bench's random draws, and with them the figures, differ. Seeds 1 to 5
+give 933 to 952 at release 1.1 in the sign-off bench. The counts are the four-state simulator's. A
+larger share shortens the round trip and a larger W widens the window. Five steps of two-beat chunks
+with 12 credits each hold 120 beats, which the next rank's 128-beat staging buffer allows, while 16
+credits (160 beats) do not fit it. At W = 12 no share reaches 1000, not even one token in two
+cycles, because the next rank's return and the ring stay in the round trip. One token in four cycles
+is not shipped. It gives 979 in the sign-off bench, and the message model's property that a waiting
+token is injected within five cycles would have to be proved again. Release 1.1 keeps one token in
+five cycles, and the crossing goal stays open after three attempts, with 951 as the best shipped
+figure. *Ameland-AGE interface*, section Sideband ring, gives integrators the bound.
 
 Protocol models
 ---------------

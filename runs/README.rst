@@ -75,8 +75,8 @@ missed one port budget, and a top run stopped for a missing partition report. Th
 channel-routed.rst, flat-timing.rst and top-routed.rst describe them.
 
 Bench runs have no columns in the table. The crossing run's third attempt (injection share and
-initial credit on scratch copies of release 1.1, f98989d, best 986 per mille within the next rank's
-window against the shipped 951) is recorded in crossing-attempts.rst.
+initial credit on scratch copies of release 1.1, f98989d, best 979 per mille in the sign-off bench
+within the next rank's window against the shipped 951) is recorded in crossing-attempts.rst.
 
 Synthesis slack is the synthesis tool's own layout estimate. Hold in the sign-off and flat rows is
 the fast corner's. The top's 0.0 ps after repair is

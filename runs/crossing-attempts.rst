@@ -25,9 +25,9 @@ these lines were changed:
 
 Each copy ran ``+test=crossing +seed=5 +period_ns=0.941`` (the bench's own window of 8,192 cycles)
 in the four-state simulator, as ``make eco-probe`` calls it (``tools/sim.mk``), with the copy's
-files and without the probes. The release 1.1 copy also ran in the sign-off bench, built as
-``signoff run signoff/age_channel_eco.toml --only lock,design,bench`` builds it. Seeds 1 to 4 ran
-in the four-state simulator only.
+files and without the probes. Release 1.1 and the copy with one token in four cycles also ran in
+the sign-off bench, built as ``signoff run signoff/age_channel_eco.toml --only lock,design,bench``
+builds it.
 
 ===========================  =======  =======  =========  ==============  ========  ==========
 Run (k, W, steps, chunk)     Window   Seed 5   Seeds 1-5  Credits a       Two-slot  Round trip
@@ -52,7 +52,14 @@ The window is S W L beats, which the next rank's 128-beat staging buffer must ho
 per mille, the lowest channel, from the four-state simulator. Credits a token and the share of
 tokens with two entries are counted over the window on all four nodes. The round trip is the mean
 time of a credit from the chunk's tx handshake until the check can use it, the sum of the stages
-below.
+below. The sign-off bench gives lower figures for the two runs that it ran:
+
+============================  =======  =========
+Sign-off bench                Seed 5   Seeds 1-5
+============================  =======  =========
+k 5, W 12 (release 1.1)       951      933-952
+k 4, W 12                     979      971-984
+============================  =======  =========
 
 The shipped figure is 951, and the four-state simulator gives 952 for the same sources. The
 difference is in the bench's scheduling, not in the design. With ``+trace`` the sign-off bench
@@ -111,27 +118,28 @@ credits to a token (2.71 down to 1.50). Even one token in two cycles leaves 29 s
 because the next rank's return (at least 8 cycles in the bench) and the ring stay in the round trip.
 
 With five steps of two-beat chunks, full rate needed a window of about three round trips: 995 or
-more came at S W L / T of 2.6 or more, and 1000 at seed 5 only at 3.2 or more. Four-beat chunks
-with W 6 gave 989 at 3.2, so the ratio is a guide for this traffic only. Within the 128-beat
-buffer, five steps of two-beat chunks allow W 12, and the best figure at a share that the ring's
-argument covers (k of 4 or more) is 986.
-Fewer steps with more credit each do not help, because the run then also waits for slots to open
-(196 cycles idle on the bench side at four steps, 579 at three). W 16 with one token in four cycles
-reaches 1000 at seed 5 but 996 to 999 at seeds 1 to 4, and it needs 160 beats of staging.
+more came at S W L / T of 2.6 or more, and 1000 at seed 5 only at 3.2 or more. Four-beat chunks with
+W 6 gave 989 at 3.2, so the ratio is a guide for this traffic only. Within the 128-beat buffer, five
+steps of two-beat chunks allow W 12, and the best figure at a share that the ring's argument covers
+(k of 4 or more) is 986 (979 in the sign-off bench). Fewer steps with more credit each do not help,
+because the run then also waits for slots to open (196 cycles idle on the bench side at four steps,
+579 at three). W 16 with one token in four cycles reaches 1000 at seed 5 but 996 to 999 at seeds 1
+to 4, and it needs 160 beats of staging.
 
 Outcome
 -------
 
 Release 1.1 keeps one token in five cycles and its 4-entry merge table. One token in four cycles is
-not shipped, because it still misses the target (986) and the protocol model's injection property
-would have to be proved again. The crossing goal stays in ``signoff/pending`` with three attempts.
-*Ameland-AGE interface*, section Sideband ring, gives integrators the bound.
+not shipped, because it still misses the target (979 in the sign-off bench, 986 in the four-state
+simulator) and the protocol model's injection property would have to be proved again. The crossing
+goal stays in ``signoff/pending`` with three attempts. *Ameland-AGE interface*, section Sideband
+ring, gives integrators the bound.
 
 Not checked
 -----------
 
-- The counters and every figure but release 1.1's 951 come from the four-state simulator. The
-  sign-off bench ran only the unchanged sources.
+- The counters and every figure but those of the sign-off bench's table come from the four-state
+  simulator. The sign-off bench ran only release 1.1 and one token in four cycles with W 12.
 - Seeds 1 to 4 did not run for the rows marked with a dash, and no window longer than 8,192 cycles
   ran.
 - No change of the injection share was checked against the bench's other runs. At release 1.0 one

@@ -119,8 +119,8 @@ Open items of release 1.1:
   the injection share and initial credit on scratch copies of 1.1 (runs/crossing-attempts.rst). A
   slot stalls at the head-of-line check when all 12 of its credits, as many as five open steps may
   hold in the next rank's 128-beat buffer, are out on a round trip of about 59 cycles. One token
-  in four cycles gives 986 and is not shipped: it still misses the target, and the message model's
-  injection property would have to be proved again. Full rate came only with windows that the
+  in four cycles gives 979 in the sign-off bench and is not shipped: it still misses the target, and
+  the message model's injection property would have to be proved again. Full rate came only with windows that the
   buffer does not allow, such as 16 credits a slot (*Ameland-AGE plan*, section Rate with crossing
   credits).
 - The sign-off command's frozen check cannot compare the 1.1 top with release 1.0's: their DEFs are
