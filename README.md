@@ -120,15 +120,19 @@ Open items of release 1.1:
   slot stalls at the head-of-line check when all 12 of its credits, as many as five open steps may
   hold in the next rank's 128-beat buffer, are out on a round trip of about 59 cycles. One token
   in four cycles gives 979 in the sign-off bench and is not shipped: it still misses the target, and
-  the message model's injection property would have to be proved again. Full rate came only with windows that the
-  buffer does not allow, such as 16 credits a slot (*Ameland-AGE plan*, section Rate with crossing
+  the message model's injection property would have to be proved again. Full rate came only with
+  windows that the buffer does not allow, such as 16 credits a slot (*Ameland-AGE plan*, section Rate with crossing
   credits).
 - The sign-off command's frozen check cannot compare the 1.1 top with release 1.0's: their DEFs are
   equal byte for byte, which it refuses, and it cannot read release 1.0's database (a newer schema).
   `make eco-top-targets` (`check_unchanged`) compares the DEFs and the database's checksum instead.
 - The partition's setup margin fell from +27.1 ps to +7.0 ps, at sign-off, on the path from
-  `rx_ctl_valid` into the control lane's output register. The path through the patched control
-  unit was not analysed further; the margin is positive at every corner and mode.
+  `rx_ctl_valid` into the control lane's output register, and flat setup from +53.4 ps to +25.7 ps.
+  Of the partition's 20.1 ps, 7.7 ps went to two more stages in the lane register's 60-load enable,
+  which the patch rebuilt, and 12.4 ps to the ECO's area recovery, which sized cells down to a 2 ps
+  margin at its own extraction. The flat path lost its margin to area recovery alone
+  (runs/release-1-1.rst, section Setup margin of the partition). A later ECO should keep every path
+  it sizes at the released layout's slack. The margin is positive at every corner and mode.
 
 ## Test and build
 
