@@ -66,6 +66,32 @@ $(ECO_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc desi
 	  $(STEP_SLOTS) $(ECO_CHANNEL_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
 
+# Synthesize the derivative with 64 step slots from its own source copy, the partition alone and
+# the top around it as a black box
+S64_CHANNEL_SYNTH_DIR ?= build/s64/synth/age_channel
+S64_TOP_SYNTH_DIR ?= build/s64/synth/age_top
+S64_CHANNEL_RTL = $(call design_files,designs/age_channel_s64.json)
+S64_TOP_RTL = $(call design_files,designs/age_top_s64.json)
+
+.PHONY: s64-synth s64-synth-top
+
+s64-synth: $(S64_CHANNEL_SYNTH_DIR)/age_channel.v
+s64-synth-top: $(S64_TOP_SYNTH_DIR)/age_top.v
+
+$(S64_CHANNEL_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc designs/age_channel_s64.json $(S64_SRC)/applied
+	@mkdir -p $(@D)
+	@echo "synthesis: age_channel of release 1.2, STEP_SLOTS=64, into $(@D)"
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl age_channel $(@D) constraints/age_channel.sdc \
+	  64 $(S64_CHANNEL_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
+
+$(S64_TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc designs/age_top_s64.json $(S64_SRC)/applied
+	@mkdir -p $(@D)
+	@echo "synthesis: age_top of release 1.2, into $(@D)"
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl age_top $(@D) constraints/age_top.sdc \
+	  64 $(S64_TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
+
 # Equivalence of a partition netlist, synthesized or placed, with its source
 EQ_NETLIST ?= $(CHANNEL_SYNTH_DIR)/age_channel.v
 EQ_HINTS ?= $(CHANNEL_SYNTH_DIR)/stages
