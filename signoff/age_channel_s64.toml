@@ -1,0 +1,109 @@
+# Channel partition sign-off, release 1.2: the derivative with 64 step slots, built afresh
+include = "signoff/age_channel_s64.limits.toml"
+design = "designs/age_channel_s64.json"
+
+[files]
+synth = "build/s64/synth/age_channel/age_channel.v"
+def = "build/s64/pnr/age_channel/final.def"
+gds = "build/s64/pnr/age_channel/final.gds"
+
+# Partition port budgets, derived in the plan
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.530]
+
+# Transport: the top's 420 ps in and 470 ps out plus its port buffers and wire, measured in context
+[[timing.port]]
+name = "rx*"
+modes = ["func"]
+input_ns = [-0.020, 0.535]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "tx*"
+modes = ["func"]
+input_ns = [-0.020, 0.560]
+output_ns = [0.0, 0.600]
+
+# Ports registered on both sides
+[[timing.port]]
+name = "lnd*"
+modes = ["func"]
+output_ns = [-0.025, 0.700]
+
+[[timing.port]]
+name = "lnd_d*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "lnd_e*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "sb*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+output_ns = [-0.025, 0.700]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+
+# Scan pins in the functional mode, fed from the top's lockup latches
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [-0.010, 0.770]
+
+# Functional mode at 1.0625 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/age_channel.sdc"]
+
+# Scan shift at 200 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/age_channel_shift.sdc"]
+
+# Kit memories with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/s64/src/rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/s64/src/rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["build/s64/src/rtl/macros/fakeram7_64x28.sv"]
+
+# The top's context table, present in the bench that tests the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/s64/src/rtl/macros/fakeram_256x64.sv"]
+
+# Reserved bits of the beat header and of every control-lane packet
+[[allow]]
+what = "unread_input"
+names = ["rx_hdr[0]", "rx_hdr[1]", "rx_hdr[2]", "rx_hdr[3]", "rx_hdr[4]", "rx_hdr[5]", "rx_hdr[6]", "rx_hdr[7]", "rx_hdr[8]", "rx_hdr[9]", "rx_hdr[10]", "rx_hdr[11]", "rx_hdr[12]", "rx_hdr[13]", "rx_hdr[14]", "rx_hdr[15]", "rx_ctl_data[30]", "rx_ctl_data[31]", "rx_ctl_data[54]", "rx_ctl_data[55]"]
+reason = "reserved: the specification has the receiver ignore header bits 15:0 of a first beat and bits 31:30 and 55:54 of every control-lane packet"
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# Every channel forwards, lands and receives one beat a cycle when every credit crosses ports
+[[goal]]
+figure = "bench_crossing_rate_permille"
+min = 1000
