@@ -613,3 +613,57 @@ Access in the first cycle after rst_n rises        The ready of the port stays l
                                                    behind it has left reset through the reset
                                                    pipeline. The transfer waits and is then accepted.
 =================================================  ==================================================
+
+Derivative with 64 step slots
+-----------------------------
+
+Release 1.2 builds the channel with ``STEP_SLOTS`` = 64, the default of ``age_channel`` in its
+sources, and the top instantiates it without an override. Ports, formats and every other rule are
+release 1.1's. Only the slot field and the waiting of completion records differ, as described below.
+
+Slot field
+~~~~~~~~~~
+
+The 6-bit slot field of the beat header, the credit return, the slot open and the credit token
+names slots 0 to 63, so at 64 slots every value names a slot of the channel. No chunk is then
+dropped with code 1 for its slot, no slot open is ignored for its slot, and every credit is matched
+against the slot that it names. The checks of a slot against ``STEP_SLOTS`` at decode, at the slot
+open and on the three refill lanes are left out by a generate condition where ``STEP_SLOTS`` is 64.
+They stay in at 32 to 63. Code 1 still reports a chunk index not below the expected count and a
+forward flag unlike the slot's.
+
+Completion records at 64 slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The completion queue keeps 128 records and 32 reservations for each channel, as at 32 slots, so at
+most 32 records of one channel can be in the queue and not yet taken on ``cq``. A record that finds
+no reservation waits in its channel:
+
+===============  ================================  ============================================
+Record           Where it waits                    When that is full
+===============  ================================  ============================================
+Closed slot      the slot's own pending flag       cannot be full: all 64 slots can wait, and
+                                                   none is lost
+Error            the channel's error queue of 32   the error is dropped, and the channel's next
+                                                   record carries the lost bit
+===============  ================================  ============================================
+
+A channel therefore holds up to 32 records in the queue, 32 error records and 64 closed slots at
+once. With each reservation that returns it sends one record, in this order:
+
+- A waiting error record goes ahead of every closed slot, and error records leave in the order of
+  their errors.
+- Closed slots leave by slot number. When the channel picks the next closed slot, it takes the
+  lowest slot that waits at that moment, and keeps it until its record is sent. Closed slots leave
+  oldest first only where they closed in the order of their slot numbers, and a slot with a higher
+  number waits as long as lower slots close and wait before it is picked.
+
+A closed slot that waits cannot be opened again. An open of it waits at the head of the control
+lane until the slot's record is sent, and every later packet of that lane, credits for the own
+channel included, waits behind it. Open a slot again only after its record has left on ``cq``.
+
+For example, with ``cq_ready`` held low after a reset, 40 slots of ch0 close (slots 0 to 39, in that
+order) and then 33 chunks of ch0 are dropped. The first 32 closed records take ch0's reservations
+and enter the queue, and slots 32 to 39 wait. The first 32 errors wait in the error queue, and the
+33rd is dropped. When ``cq_ready`` rises, ch0 sends the 32 error records in order, the first with
+the lost bit, and then slots 32 to 39 in that order. No closed slot is lost.
