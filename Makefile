@@ -46,6 +46,7 @@ help:
 	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
 	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patches in derivative/ applied"
 	@echo "make s64-synth s64-synth-top    synthesis of release 1.2's 64-slot partition and of its top"
+	@echo "make s64-power workload power of the synthesized partition at 32 and 64 slots, before layout"
 
 # Run the bench of each level where it stands, with coverage
 bench:
