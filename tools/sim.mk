@@ -49,3 +49,56 @@ eco-probe: build/eco/src/applied
 	  [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^PROBE FAIL' $(ECO_PROBE_DIR)/$$name.log || exit 1; \
 	done
 	@echo "eco-probe: PASS"
+
+# Workload power of the synthesized partition, at 32 slots (release 1.1) and 64 slots (release 1.2)
+# The workload runs with u_ch0 as the netlist and the other channels as RTL. The kit's logic models
+# serve every flavour under its own names. Its flops and clock gate need their timing checks, which
+# the two-state build leaves out, so the flow's flop models and scripts/power_cells.sv stand in.
+POWER_DIR ?= build/power
+POWER_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+POWER_LOGIC := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(POWER_STDCELL)/asap7sc7p5t_$(group)_RVT_TT_*.v))
+POWER_OPTIONS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
+  --prefix Vbench -o bench --x-initial unique --x-assign unique --trace-saif --trace-underscore
+
+.PHONY: s64-power
+
+s64-power: $(POWER_DIR)/eco/power.log $(POWER_DIR)/s64/power.log
+	@for level in eco s64; do \
+	  awk -v level=$$level '/^Macro/ {macro = $$5} /^Total/ && !total {total = $$5} \
+	    END {printf "power: %s partition %.3f mW, logic %.3f mW, memories %.3f mW\n", level, total * 1e3, (total - macro) * 1e3, macro * 1e3}' \
+	    $(POWER_DIR)/$$level/power.log; \
+	done
+
+# Simulate the workload on one netlist and report its power: level, netlist, source copy, design file
+define power_level
+$(POWER_DIR)/$(1)/power.log: $(2) $(3)/applied $(4) scripts/power_top.sv scripts/power_cells.sv scripts/power_estimate.tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)/cells
+	@echo "power: $(1), workload on $(2)"
+	for flavour in R L SL; do for file in $(POWER_LOGIC); do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$$$flavour/g" $$$$file > $$(@D)/cells/$$$$flavour.$$$$(basename $$$$file); \
+	done; done
+	sed 's/^module age_channel(/module age_channel_gates(/' $(2) > $$(@D)/netlist.v
+	sed 's/^  age_channel u_ch0 (/  age_channel_gates u_ch0 (/' $(3)/rtl/age_top.sv > $$(@D)/age_top.sv
+	grep -q 'age_channel_gates u_ch0' $$(@D)/age_top.sv
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join([sys.argv[2] if f.endswith("/age_top.sv") else f for f in d["files"]] + sys.argv[3:] + d["bench"]["files"]))' \
+	  $(4) $$(@D)/age_top.sv $(3)/rtl/macros/*.sv $$(@D)/cells/*.v $(POWER_STDCELL)/dff.v \
+	  scripts/power_cells.sv $$(@D)/netlist.v > $$(@D)/files.f
+	echo scripts/power_top.sv >> $$(@D)/files.f
+	$(SIM) verilate $(POWER_OPTIONS) -I$(3)/tb -I$(3)/model -I$(3)/rtl -f $$(@D)/files.f --top-module power_top \
+	  --Mdir $$(@D)/obj > $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
+	$(MAKE) -s -C $$(@D)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 > $$(@D)/compile.log 2>&1 \
+	  || { tail -20 $$(@D)/compile.log; exit 1; }
+	$$(@D)/obj/bench +test=workload +seed=1 +period_ns=0.941 +saif=$$(@D)/workload.saif > $$(@D)/run.log 2>&1 \
+	  || { tail -20 $$(@D)/run.log; exit 1; }
+	@grep -E '^(FIGURE|BENCH)' $$(@D)/run.log
+	@grep -q '^BENCH PASS' $$(@D)/run.log && ! grep -q '^BENCH FAIL' $$(@D)/run.log
+	FLOW_HOME=$(FLOW_HOME) POWER_NETLIST=$(2) POWER_SAIF=$$(@D)/workload.saif POWER_SCOPE=power_top/tb/dut/u_ch0 \
+	  $(PNR) -exit scripts/power_estimate.tcl > $$@.partial 2>&1 || { tail -20 $$@.partial; exit 1; }
+	@grep -A 3 '^Annotated' $$@.partial
+	mv $$@.partial $$@
+endef
+
+$(eval $(call power_level,eco,$(ECO_SYNTH_DIR)/age_channel.v,$(ECO_SRC),designs/age_top_eco.json))
+$(eval $(call power_level,s64,$(S64_CHANNEL_SYNTH_DIR)/age_channel.v,$(S64_SRC),designs/age_top_s64.json))
