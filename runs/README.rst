@@ -67,6 +67,10 @@ f98989d  age_channel  make signoff-eco,    +7.0    -       +9.9   -         0   
                       release 1.1
 f98989d  age_top      make signoff-eco     +55.4   -       +9.1   -         0      58,758          release-1-1.rst
 f98989d  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
+7271c89  age_channel  synthesis, 64 slots  +0      -       -      -         -      6,328           s64-synth-power.rst
+         (1.2)
+7271c89  age_top      synthesis            +0      -       -      -         -      6,299           s64-synth-power.rst
+         (1.2)
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
