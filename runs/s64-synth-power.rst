@@ -40,7 +40,7 @@ Partition                    54.027      55.025      1.018
 ===========================  ==========  ==========  =======
 
 The memories draw 87 % of the partition's power, so the added slots raise its current by about 2 %,
-not by the 18 % of the added area. Sign-off adds 8.2 mW of assumed memory power, which gives 1.016.
+not by the 18 % by which the area grew. Sign-off adds 8.2 mW of assumed memory power, which gives 1.016.
 Scaled to the partition of release 1.1's sign-off (67.75 mW, of which 55.07 mW memories and 12.68 mW
 logic with its tree, wires and scan, record *Release 1.1: credit tokens with two slots as an ECO*),
 the logic's 1.140 gives 69.53 mW, 1.026 times as much. That larger ratio is used below.
