@@ -648,8 +648,9 @@ Error            the channel's error queue of 32   the error is dropped, and the
                                                    record carries the lost bit
 ===============  ================================  ============================================
 
-A channel therefore holds up to 32 records in the queue, 32 error records and 64 closed slots at
-once. With each reservation that returns it sends one record, in this order:
+At most 32 records of a channel are then in the queue, while up to 32 of its error records and all
+64 of its slots wait in the channel. With each reservation that returns, the channel sends one
+record, in this order:
 
 - A waiting error record goes ahead of every closed slot, and error records leave in the order of
   their errors.
