@@ -57,12 +57,12 @@
       "+test=config +seed=3",
       "+test=multipart,large_entry +seed=4",
       "+test=credit +seed=5",
-      "+test=drops +seed=6",
+      "+test=drops,slots +seed=6",
       "+test=reset +seed=7",
       "+test=framing,two_entry +seed=8",
       "+test=backlog +seed=9",
       "+test=ring,merge +seed=10",
-      "+test=cq_hold +seed=11",
+      "+test=cq_hold,cq_wait +seed=11",
       "+test=crossing +seed=5"
     ],
     "instance": "dut.u_ch0"
