@@ -25,12 +25,13 @@ include tools/checks.mk
 LEVELS := age_channel age_top
 CI_DIR := build/ci
 
-.PHONY: help ci bench mutants eco-bench early eq-placed signoff signoff-eco record-pictures
+.PHONY: help ci bench mutants eco-bench s64-bench early early-s64 eq-placed signoff signoff-eco record-pictures
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
 	@echo "make bench     sign-off bench of both levels"
 	@echo "make eco-bench bench, coverage and mutants of release 1.1's partition"
+	@echo "make s64-bench bench, coverage and mutants of both levels of release 1.2 (64 step slots)"
 	@echo "make synth     synthesis of both levels"
 	@echo "make age_channel_place age_top_place    layout to placement"
 	@echo "make model     protocol models (outside CI)"
@@ -65,16 +66,26 @@ mutants:
 eco-bench: eco-src
 	signoff run signoff/age_channel_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-age_channel_eco
 
+# Release 1.2's levels on the derivative's sources: bench, coverage and mutants
+s64-bench: s64-src
+	signoff run signoff/age_channel_s64.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-age_channel_s64
+	signoff run signoff/age_top_s64.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-age_top_s64
+
 # Hold each level's constraints to its limits before routing
 early: age_channel_place synth-top
 	signoff run signoff/age_channel.toml --early $(CHANNEL_DIR)/3_place.def --out $(CI_DIR)/early-age_channel
 	signoff run signoff/age_top.toml --early $(TOP_SYNTH_DIR)/age_top.v --out $(CI_DIR)/early-age_top
 
+# The same for release 1.2's levels, on their synthesized netlists
+early-s64: s64-synth s64-synth-top
+	signoff run signoff/age_channel_s64.toml --early $(S64_CHANNEL_SYNTH_DIR)/age_channel.v --out $(CI_DIR)/early-age_channel_s64
+	signoff run signoff/age_top_s64.toml --early $(S64_TOP_SYNTH_DIR)/age_top.v --out $(CI_DIR)/early-age_top_s64
+
 # Prove the placed partition, scan stitched, equal to its RTL
 eq-placed: age_channel_place
 	$(MAKE) eq-channel EQ_NETLIST=$(CHANNEL_DIR)/3_place.v
 
-ci: bench mutants eco-bench age_channel_place age_channel_check eq-placed early
+ci: bench mutants eco-bench s64-bench age_channel_place age_channel_check eq-placed early early-s64
 
 # Build every level to GDS from a clean checkout, sign each off and run the own checks; SIGNOFF_ARGS
 # passes --record or --release to both sign-off runs, one of the two, since a release compares its
