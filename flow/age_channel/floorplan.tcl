@@ -186,10 +186,12 @@ set_io_pin_constraint -pin_names $transport \
 set_io_pin_constraint -pin_names $south \
   -region [format "bottom:%.3f-%.3f" $margin [expr {$margin + $::env(SOUTH_PIN_SPAN)}]]
 
-# Put the clock pin at the centre on M6, midway between two M6 straps, for the top's M7 to land on
+# Put the clock pin at the centre on M6, midway between the two M6 straps nearest the centre, for
+# the top's M7 to land on
 set pitch $::env(PDN_M6_PITCH)
 set centre_x [expr {$die_x1 / 2}]
-set centre_y [expr {$margin + $::env(PDN_OFFSET) + (floor(($die_y1 / 2 - $margin) / $pitch) + 0.5) * $pitch}]
+set gap [expr {round(($die_y1 / 2 - $margin - $::env(PDN_OFFSET)) / $pitch - 0.5)}]
+set centre_y [expr {$margin + $::env(PDN_OFFSET) + ($gap + 0.5) * $pitch}]
 set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
 set m6_origin [ord::dbu_to_microns [lindex $m6_tracks 0]]
 set m6_pitch [ord::dbu_to_microns [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]]
