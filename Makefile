@@ -13,6 +13,7 @@ include derivative/s64.mk
 include tools/tools.mk
 include flow/age_channel/flow.mk
 include flow/age_channel_eco/flow.mk
+include flow/age_channel_s64/flow.mk
 include flow/age_top/flow.mk
 include flow/age_top/targets.mk
 include flow/flat.mk

@@ -1,0 +1,61 @@
+# Credit check timing
+
+source $::env(FLOW_DIR)/load.tcl
+read_libraries
+read_db $::env(ODB_FILE)
+read_constraints
+estimate_parasitics -placement
+puts "credit check: $::env(ODB_FILE), ideal clocks, placement parasitics"
+
+# Group the check's registers: the counters and their zero flags, and the head-of-line select
+set counters [get_cells -quiet {u_credit.counter* u_credit.nonzero*}]
+set flags [get_cells -quiet {u_credit.nonzero*}]
+set selects [get_cells -quiet {u_ingest.beat_select*}]
+if {![llength $counters] || ![llength $flags] || ![llength $selects]} {
+  error "credit check: registers not found ([llength $counters] counters, [llength $flags] flags, [llength $selects] selects)"
+}
+puts [format "credit check: %d counter and flag registers, %d select registers" [llength $counters] [llength $selects]]
+
+# Time the update (select, decrement, refill, compare with zero) and the check (select of the flags)
+set update_pins [get_pins -of_objects $counters -filter "direction == input"]
+set update [lindex [find_timing_paths -to $update_pins -path_delay max] 0]
+set check [lindex [find_timing_paths -from [concat $flags $selects] -path_delay max] 0]
+if {$update eq "" || $check eq ""} {
+  error "credit check: no timed path through the check"
+}
+set update_slack [expr {[get_property $update slack] * 1.0}]
+set check_slack [expr {[get_property $check slack] * 1.0}]
+report_checks -to $update_pins -path_delay max -fields {fanout} -digits 1
+report_checks -from [concat $flags $selects] -path_delay max -fields {fanout} -digits 1
+
+# Time every other endpoint
+set credit_names {}
+foreach cell $counters {
+  dict set credit_names [get_full_name $cell] 1
+}
+set other_slack 1e9
+set other_pin ""
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    continue
+  }
+  if {[get_property $pin is_port] == 0 && [dict exists $credit_names [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
+  if {$slack < $other_slack} {
+    set other_slack $slack
+    set other_pin [get_full_name $pin]
+  }
+}
+
+# Time the control lane's input into its output register
+set lane [get_cells -quiet {u_control.u_lane.out_data*}]
+if {[llength $lane]} {
+  report_checks -from [get_ports rx_ctl_valid] -to [get_pins -of_objects $lane -filter "direction == input"] \
+    -path_delay max -fields {fanout} -digits 1
+}
+
+puts [format "credit check: update %.1f ps, check %.1f ps, least %.1f ps" \
+  $update_slack $check_slack [expr {min($update_slack, $check_slack)}]]
+puts [format "credit check: other endpoints %.1f ps at %s" $other_slack $other_pin]
