@@ -3,9 +3,30 @@
 source $::env(FLOW_DIR)/load.tcl
 read_libraries
 read_db $::env(ODB_FILE)
-read_constraints
-estimate_parasitics -placement
-puts "credit check: $::env(ODB_FILE), ideal clocks, placement parasitics"
+
+# Time a built tree as the stage scripts do: estimate once before the constraints, whose port delays
+# time the tree as they are read, then take the routed wires where a SPEF is given
+set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  set_propagated_clock [all_clocks]
+  set clocks propagated
+} else {
+  read_constraints
+  set clocks ideal
+}
+if {$spef ne ""} {
+  read_spef $spef
+  set wires "extracted wires"
+} else {
+  estimate_parasitics -placement
+  set wires "placement parasitics"
+}
+puts "credit check: $::env(ODB_FILE), $clocks clocks, $wires"
 
 # Group the check's registers: the counters and their zero flags, and the head-of-line select
 set counters [get_cells -quiet {u_credit.counter* u_credit.nonzero*}]
@@ -51,10 +72,21 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
 
 # Time the control lane's input into its output register
 set lane [get_cells -quiet {u_control.u_lane.out_data*}]
-if {[llength $lane]} {
-  report_checks -from [get_ports rx_ctl_valid] -to [get_pins -of_objects $lane -filter "direction == input"] \
-    -path_delay max -fields {fanout} -digits 1
+if {![llength $lane]} {
+  error "credit check: no register u_control.u_lane.out_data"
 }
+set lane_pins [get_pins -of_objects $lane -filter "direction == input"]
+set lane_path [lindex [find_timing_paths -from [get_ports rx_ctl_valid] -to $lane_pins -path_delay max] 0]
+report_checks -from [get_ports rx_ctl_valid] -to $lane_pins -path_delay max -fields {fanout} -digits 1
+set bit [get_cells -quiet {u_control.u_lane.out_data\[8\]*}]
+set bit_slack ""
+if {[llength $bit]} {
+  set bit_path [lindex [find_timing_paths -from [get_ports rx_ctl_valid] \
+    -to [get_pins -of_objects $bit -filter "direction == input"] -path_delay max] 0]
+  set bit_slack [format "%.1f ps" [get_property $bit_path slack]]
+}
+puts [format "credit check: rx_ctl_valid to the control lane %.1f ps at %s, to out_data\[8\] %s" \
+  [get_property $lane_path slack] [get_full_name [get_property $lane_path endpoint]] $bit_slack]
 
 puts [format "credit check: update %.1f ps, check %.1f ps, least %.1f ps" \
   $update_slack $check_slack [expr {min($update_slack, $check_slack)}]]

@@ -59,6 +59,19 @@ $(S64_PNR_DIR)/check_floorplan.log $(S64_PNR_DIR)/placed.png: export IMAGE_FILE 
 	set -o pipefail; ODB_FILE=$< $(PNR) -exit scripts/report_credit_check.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 
+# The same after the clock tree, and on the wires that the routing and ECO stages extracted
+%/credit_check_cts.log: %/4_cts.odb scripts/report_credit_check.tcl
+	set -o pipefail; ODB_FILE=$< CLOCK_TREE=1 $(PNR) -exit scripts/report_credit_check.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+%/credit_check_route.log: %/5_route.odb %/5_route.spef scripts/report_credit_check.tcl
+	set -o pipefail; ODB_FILE=$< SPEF_FILE=$*/5_route.spef CLOCK_TREE=1 $(PNR) -exit scripts/report_credit_check.tcl 2>&1 \
+	  | tee $@.partial
+	mv $@.partial $@
+%/credit_check_eco.log: %/6_eco.odb %/6_eco.spef scripts/report_credit_check.tcl
+	set -o pipefail; ODB_FILE=$< SPEF_FILE=$*/6_eco.spef CLOCK_TREE=1 $(PNR) -exit scripts/report_credit_check.tcl 2>&1 \
+	  | tee $@.partial
+	mv $@.partial $@
+
 .PHONY: age_channel_s64_floorplan age_channel_s64_pdn age_channel_s64_place age_channel_s64_check \
   age_channel_s64_picture age_channel_s64_credit age_channel_credit
 age_channel_s64_floorplan: $(S64_PNR_DIR)/1_floorplan.odb
@@ -66,7 +79,8 @@ age_channel_s64_pdn: $(S64_PNR_DIR)/2_pdn.odb
 age_channel_s64_place: $(S64_PNR_DIR)/3_place.odb
 age_channel_s64_check: $(S64_PNR_DIR)/check_floorplan.log
 age_channel_s64_picture: $(S64_PNR_DIR)/placed.png
-age_channel_s64_credit: $(S64_PNR_DIR)/credit_check.log
+age_channel_s64_credit: $(foreach stage,credit_check credit_check_cts credit_check_route credit_check_eco,\
+  $(S64_PNR_DIR)/$(stage).log)
 age_channel_credit: $(CHANNEL_DIR)/credit_check.log
 
 # Clock tree, memory clocks, repair at both corners
