@@ -39,6 +39,13 @@ report_left "before"
 
 # Repair slew, load, setup and hold inside an incremental route
 global_route -start_incremental
+
+# Buffer again every switching input that earlier repairs left on logic, ahead of this stage's repairs.
+# An input that drove one buffer at placement gets none at the clock tree, and setup repair can take
+# that buffer out later.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
+# Repair slew with the scan enable free, then setup and hold
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
