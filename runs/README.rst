@@ -67,6 +67,12 @@ f98989d  age_channel  make signoff-eco,    +7.0    -       +9.9   -         0   
                       release 1.1
 f98989d  age_top      make signoff-eco     +55.4   -       +9.1   -         0      58,758          release-1-1.rst
 f98989d  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
+399ff32  age_channel  synthesis, s64       +0      -       -      -         -      6,328           s64-partition.rst
+4c18576  age_channel  s64 placement        +3.9    0       -23.1  -         -      7,350 (49 %)    s64-partition.rst
+4c18576  age_channel  s64 clock tree       +1.8    0       +10.0  -         -      7,685           s64-partition.rst
+4c18576  age_channel  s64 route,           +8.9    0       +9.2   0         0      7,750           s64-partition.rst
+                      extracted
+4c18576  age_channel  s64 ECO, extracted   +14.9   0       +11.0  -         0      7,797 (52.43%)  s64-partition.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
