@@ -59,7 +59,7 @@ edge without their 1 um offset, so the pin could land up to 3.7 um from the cent
 the gap between the two straps nearest the centre, 1.85 um from it on the derivative. Release 1.0's
 floorplan and placement DEFs are unchanged byte for byte.
 
-Pictures (not committed): build/s64/pnr/age_channel/placed.png and routed.png.
+Pictures (not committed): build/s64/pnr/age_channel/placed.png, credit_placed.png and routed.png.
 
 Placement and the credit check
 ------------------------------
@@ -85,8 +85,10 @@ so the placement gate passes without an RTL change. An earlier 64-slot placement
 pin in its old place, gave +117.1 ps on the update, so the figure moves by some 70 ps from one
 placement to the next.
 
-The 32 added slots' counters settle 21 um south of the first 32, with both groups between the
-staging columns and the decode registers. A placement region was tried on the 896 counter, flag and
+Placement already clusters the counters. The 576 counter and flag registers of all 64 slots form
+one ring about 30 um across around the shared select, decrement and refill logic, slots 0 to 31 on
+its north half and the 32 added slots on its south half, and the decoded slot select sits at the
+ring's north-east edge (build/s64/pnr/age_channel/credit_placed.png). A placement region was tried on the 896 counter, flag and
 select registers of all 64 slots, in three boxes of 28 to 32 um beside the check. Each lost slack
 on the update (+39.7, +17.6 and +70.2 ps against +189.6 ps), so no region is used.
 

@@ -54,6 +54,11 @@ $(S64_PNR_DIR)/placed.png: $(S64_PNR_DIR)/3_place.odb $(S64_FLOW)/picture.tcl
 $(S64_PNR_DIR)/check_floorplan.log $(S64_PNR_DIR)/placed.png: export DEF_FILE = $(S64_PNR_DIR)/3_place.def
 $(S64_PNR_DIR)/check_floorplan.log $(S64_PNR_DIR)/placed.png: export IMAGE_FILE = $(S64_PNR_DIR)/placed.png
 
+# Picture of the placed credit counters, the first and the added 32 slots apart
+$(S64_PNR_DIR)/credit_placed.png: $(S64_PNR_DIR)/3_place.odb flow/age_channel_s64/credit_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(S64_PNR_DIR)/3_place.def IMAGE_FILE=$@ \
+	  openroad -gui -no_splash flow/age_channel_s64/credit_picture.tcl
+
 # Placed timing of the credit check and of every other endpoint, for both partitions
 %/credit_check.log: %/3_place.odb scripts/report_credit_check.tcl
 	set -o pipefail; ODB_FILE=$< $(PNR) -exit scripts/report_credit_check.tcl 2>&1 | tee $@.partial
@@ -78,7 +83,7 @@ age_channel_s64_floorplan: $(S64_PNR_DIR)/1_floorplan.odb
 age_channel_s64_pdn: $(S64_PNR_DIR)/2_pdn.odb
 age_channel_s64_place: $(S64_PNR_DIR)/3_place.odb
 age_channel_s64_check: $(S64_PNR_DIR)/check_floorplan.log
-age_channel_s64_picture: $(S64_PNR_DIR)/placed.png
+age_channel_s64_picture: $(S64_PNR_DIR)/placed.png $(S64_PNR_DIR)/credit_placed.png
 age_channel_s64_credit: $(foreach stage,credit_check credit_check_cts credit_check_route credit_check_eco,\
   $(S64_PNR_DIR)/$(stage).log)
 age_channel_credit: $(CHANNEL_DIR)/credit_check.log
