@@ -134,6 +134,17 @@ $(CHANNEL_TARGETS:%=$(S64_PNR_DIR)/check_%.log): $(S64_PNR_DIR)/check_%.log: $(S
 $(CHANNEL_TARGETS:%=$(S64_PNR_DIR)/check_%.log): export DEF_FILE = $(S64_PNR_DIR)/final.def
 $(CHANNEL_TARGETS:%=$(S64_PNR_DIR)/check_%.log): export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_CELLS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 
-.PHONY: age_channel_s64_gds age_channel_s64_targets
+# Equivalence of the routed netlist with the derivative's source. The netlist is copied first, so that
+# the check's own rules don't reach back into the layout stages.
+$(S64_PNR_DIR)/eq.log: $(S64_PNR_DIR)/final.v $(S64_NETLIST)
+	mkdir -p build/s64/eq_in
+	cp $(S64_PNR_DIR)/final.v build/s64/eq_in/age_channel_s64.v
+	set -o pipefail; $(MAKE) --no-print-directory eq-channel EQ_NETLIST=build/s64/eq_in/age_channel_s64.v \
+	  CHANNEL_RTL="$(S64_CHANNEL_RTL)" STEP_SLOTS=64 EQ_HINTS=$(dir $(S64_NETLIST))stages EQ_DIR=build/s64/eq \
+	  2>&1 | tee $@.partial
+	mv $@.partial $@
+
+.PHONY: age_channel_s64_gds age_channel_s64_targets age_channel_s64_eq
 age_channel_s64_gds: $(S64_PNR_DIR)/final.gds $(S64_PNR_DIR)/routed.png
 age_channel_s64_targets: $(CHANNEL_TARGETS:%=$(S64_PNR_DIR)/check_%.log)
+age_channel_s64_eq: $(S64_PNR_DIR)/eq.log
