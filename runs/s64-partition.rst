@@ -80,17 +80,23 @@ Head-of-line select              +108.3       +210.2         +212.4
 Every other endpoint             +46.0        +14.0          +3.9
 ===============================  ===========  =============  ===========
 
+Release 1.1's partition was placed afresh by the derivative's make file on release 1.0's outline
+(``make age_channel_s64_place build/eco32/pnr/age_channel/credit_check.log
+S64_NETLIST=build/eco/synth/age_channel/age_channel.v S64_PNR_DIR=build/eco32/pnr/age_channel
+age_channel_s64.CORE_ROWS=399 age_channel_s64.CORE_SITES=2094``, after ``make eco-synth``).
+
 The 64-slot check keeps more placed slack than the 32-slot check, and every other endpoint is met,
 so the placement gate passes without an RTL change. An earlier 64-slot placement, with the clock
 pin in its old place, gave +117.1 ps on the update, so the figure moves by some 70 ps from one
 placement to the next.
 
-Placement already clusters the counters. The 576 counter and flag registers of all 64 slots form
-one ring about 30 um across around the shared select, decrement and refill logic, slots 0 to 31 on
-its north half and the 32 added slots on its south half, and the decoded slot select sits at the
-ring's north-east edge (build/s64/pnr/age_channel/credit_placed.png). A placement region was tried on the 896 counter, flag and
-select registers of all 64 slots, in three boxes of 28 to 32 um beside the check. Each lost slack
-on the update (+39.7, +17.6 and +70.2 ps against +189.6 ps), so no region is used.
+Placement already clusters the counters. The 576 counter and flag registers of all 64 slots form one
+ring about 30 um across around the shared select, decrement and refill logic, slots 0 to 31 on its
+north half and the 32 added slots on its south half, and the decoded slot select sits at the ring's
+north-east edge (build/s64/pnr/age_channel/credit_placed.png). A placement region was tried on the
+896 counter, flag and select registers of all 64 slots, in three boxes of 28 to 32 um beside the
+check. Each lost slack on the update (+39.7, +17.6 and +70.2 ps against +189.6 ps), so no region is
+used.
 
 Clock tree and route
 --------------------
@@ -107,12 +113,13 @@ ECO, extracted           +14.9   0      +11.0   -         0       7,797
 =======================  ======  =====  ======  ========  ======  ===========
 
 Hold at placement (an input port into the control lane's skid, ideal clocks) is repaired only after
-the tree, as at release 1.0. The first global route overflowed by 2,178 tracks on 1,625 edges, and the router's own iterations
-cleared it to none. Usage is 23.6 % of every track, 31.8 % on M4, and 2.8 % of the die is above
-what detailed routing can fill, the worst gcell at 120 % at (21.7, 61.6) um, on the datapath side
-of the east staging column. Release 1.0 rebuilt in the same session overflowed by 2,177 tracks at
-first and had 3.3 % of its die above 100 % at 120 %. The global routes missed setup by 26.6 ps
-before repair and met it by 3.8 ps after, inside the 20 ps gate for detailed routing.
+the tree, as at release 1.0. The first global route overflowed by 2,178 tracks on 1,625 edges, and
+the router's own iterations cleared it to none. Usage is 23.6 % of every track, 31.8 % on M4, and
+2.8 % of the die is above what detailed routing can fill, the worst gcell at 120 % at (21.7, 61.6)
+um, on the datapath side of the east staging column. Release 1.0 rebuilt in the same session
+overflowed by 2,177 tracks at first and had 3.1 % of its die above 100 %, the worst gcell at 122 %.
+The global routes missed setup by 26.6 ps before repair and met it by 3.8 ps after, inside the 20 ps
+gate for detailed routing.
 
 The clock tree has a latency of 168.3 to 186.3 ps at its registers. On the final DEF
 (``make age_channel_s64_targets``):
@@ -141,14 +148,23 @@ Credit update, 32 slots (1.0)          +101.1   +39.7   +62.8   +62.8
 rx_ctl_valid to out_data[8], 64 slots  +98.6    +48.1   +33.3   +30.8
 rx_ctl_valid to the control lane,      +89.7    +30.8   +28.0   +25.5
 worst bit, 64 slots
-rx_ctl_valid to out_data[8], 32 slots  -        +55.8   +41.7   +41.7
+rx_ctl_valid to out_data[8], 32 slots  +154.1   +55.8   +41.7   +41.7
 (1.0)
+rx_ctl_valid to out_data[8], 32 slots  +121.5   -       -       -
+(1.1, placed afresh)
 =====================================  =======  ======  ======  ======
 
-At 1.0 the control lane is release 1.0's, without the 1.1 patch. The tree costs the 64-slot
-update 148 ps, where its worst path becomes the open's second ring entry into a counter
-(``u_credit.open_second_q`` to ``u_credit.counter[469]``, through a chain of hold-sized buffers
-that the placement's repair left), and routing repair wins 44 ps of it back.
+The tree costs the 64-slot update 148 ps, where its worst path becomes the open's second ring
+entry into a counter (``u_credit.open_second_q`` to ``u_credit.counter[469]``, through a chain of
+hold-sized buffers that the placement's repair left), and routing repair wins 44 ps of it back. The
+32-slot check lost 61 ps to the tree and came out of it at about the same slack (+39.7 ps).
+
+At 1.0 the control lane is release 1.0's, without the 1.1 patch. On the derivative the
+``rx_ctl_valid`` path loses most between placement and the tree. After the ECO its worst bit runs
+from the port buffer through six gates of the lane's load enable (29 loads at the last inverter)
+and then through two hold buffers at the register's D pin (``hold7105``, ``hold9052``, 87 ps).
+Those buffers serve the hold of ``rx_ctl_data`` into the same pin, whose minimum input delay is
+-20 ps, and the ``rx_ctl_valid`` path shares them. That path was not changed here.
 
 Sign-off timing
 ---------------
@@ -163,8 +179,8 @@ passed slack and clocks and failed one electrical item::
 
 At placement ``tx_ready`` drove a single buffer that the timing-driven placement had put in, so the
 clock-tree stage's port buffering passed it by, and the tree stage's setup repair then took that
-buffer out. Release 1.0's inputs all kept their buffers. The ECO stage now buffers every input left on
-logic before its own repairs. It adds this one buffer on the derivative and none on release 1.0,
+buffer out. Release 1.0's inputs all kept their buffers. The ECO stage now buffers every input left
+on logic before its own repairs. It adds this one buffer on the derivative and none on release 1.0,
 whose ECO DEF is unchanged byte for byte. A first try put the buffer after the repairs, which left
 the ``tx_ready`` paths at -11.3 ps. The same run on the rebuilt final DEF then passed both::
 
@@ -187,14 +203,23 @@ Static drop
     PASS  ir      drop/VDD 0.75171 % (at most 0.8), 5.26 mV at u_landing_queue.u_ram.u_macro
                   drop/VSS 0.74471 % (at most 0.8), 5.21 mV at u_landing_queue.u_ram.u_macro
 
-Release 1.0 had 67.74 mW and the same 0.75171 % and 0.74471 %. The nine memories draw 55.1 mW of
-the 69.9 mW by their Liberty views, each through its own M4 pins and the M5 straps over it. The worst
+Release 1.0 had 67.74 mW and the same 0.75171 % and 0.74471 %. The nine memories draw 55.1 mW of the
+69.9 mW by their Liberty views, each through its own M4 pins and the M5 straps over it. The worst
 point is at the landing queue memory, which stands where it stood at 1.0, so the 32 added slots'
-logic current does not reach it. The power and the drop rest on the memories' typical-only views and are
-estimates.
+logic current does not reach it. The power and the drop rest on the memories' typical-only views and
+are estimates.
+
+Layout checks and equivalence
+-----------------------------
+
+``signoff run signoff/age_channel_s64.toml --only placement,macros,grid,routing,antenna`` passed
+placement, macros, grid and routing (antenna is not applicable in the kit), with a die of
+15,404 um2, a core of 14,872 um2, 5,724.7 um2 of cells and 314,230 um of signal wire.
+``make age_channel_s64_eq`` proved the routed netlist equal to the derivative's source (scan enable
+held at 0, the nine memories compared at their pins).
 
 Not run
 -------
 
-The whole sign-off run, DRC and LVS of the GDS, scan shift, equivalence of the placed or routed
-netlist, flat timing with the top, and the partition's views for the top.
+The whole sign-off run, scan shift through the chains, flat timing with the top, and the
+partition's views for the top.
