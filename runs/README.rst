@@ -71,6 +71,11 @@ f98989d  both         flat timing          +25.7   -       +4.4   -         -   
          (1.2)
 7271c89  age_top      synthesis            +0      -       -      -         -      6,299           s64-synth-power.rst
          (1.2)
+4c18576  age_channel  s64 placement        +3.9    0       -23.1  -         -      7,350 (49 %)    s64-partition.rst
+4c18576  age_channel  s64 clock tree       +1.8    0       +10.0  -         -      7,685           s64-partition.rst
+4c18576  age_channel  s64 route,           +8.9    0       +9.2   0         0      7,750           s64-partition.rst
+                      extracted
+4c18576  age_channel  s64 ECO, extracted   +14.9   0       +11.0  -         0      7,797 (52.43%)  s64-partition.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
