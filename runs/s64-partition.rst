@@ -86,9 +86,16 @@ S64_NETLIST=build/eco/synth/age_channel/age_channel.v S64_PNR_DIR=build/eco32/pn
 age_channel_s64.CORE_ROWS=399 age_channel_s64.CORE_SITES=2094``, after ``make eco-synth``).
 
 The 64-slot check keeps more placed slack than the 32-slot check, and every other endpoint is met,
-so the placement gate passes without an RTL change. An earlier 64-slot placement, with the clock
-pin in its old place, gave +117.1 ps on the update, so the figure moves by some 70 ps from one
-placement to the next.
+so the placement gate passes without an RTL change. The settings hold the derivative's placed
+timing to these floors (the check at +101.1 ps or more, every other endpoint at -47 ps or more), and
+the report fails under them::
+
+    credit check: PASS, check 189.6 ps against at least 101.1 ps,
+                  other endpoints 3.9 ps against at least -47 ps
+
+With a floor of 200 ps, or of +10 ps for the other endpoints, the same placement failed. An earlier
+64-slot placement, with the clock pin in its old place, gave +117.1 ps on the update, so the figure
+moves by some 70 ps from one placement to the next.
 
 Placement already clusters the counters. The 576 counter and flag registers of all 64 slots form one
 ring about 30 um across around the shared select, decrement and refill logic, slots 0 to 31 on its
@@ -216,10 +223,19 @@ Layout checks and equivalence
 placement, macros, grid and routing (antenna is not applicable in the kit), with a die of
 15,404 um2, a core of 14,872 um2, 5,724.7 um2 of cells and 314,230 um of signal wire.
 ``make age_channel_s64_eq`` proved the routed netlist equal to the derivative's source (scan enable
-held at 0, the nine memories compared at their pins).
+held at 0, the nine memories compared at their pins). ``make age_channel_s64_scan`` traced 8,519 of
+8,519 scan flops on the eight chains of the routed netlist and shifted through them (3,389 cycles,
+18,593 bits compared, 0 mismatches).
+
+``signoff run signoff/age_channel_s64.toml --only drc,lvs`` passed both. DRC ran on 36 of the die's
+169 windows, with 24,614 markers in 11 rules that stock blocks break too, which it does not judge.
+The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins. ``--only
+corners,parasitics,sdc,constrained,exceptions`` passed all five (37,152 timed endpoints, two
+exceptions, no endpoint excepted).
 
 Not run
 -------
 
-The whole sign-off run, scan shift through the chains, flat timing with the top, and the
-partition's views for the top.
+The whole sign-off run (lock, design, bench, coverage, mutants, gate-level simulation, rtl,
+structure, crossings and the project's faults were not run on the derivative here), DRC on other
+seeds, flat timing with the top, and the partition's views for the top.

@@ -91,3 +91,16 @@ puts [format "credit check: rx_ctl_valid to the control lane %.1f ps at %s, to o
 puts [format "credit check: update %.1f ps, check %.1f ps, least %.1f ps" \
   $update_slack $check_slack [expr {min($update_slack, $check_slack)}]]
 puts [format "credit check: other endpoints %.1f ps at %s" $other_slack $other_pin]
+
+# Hold placed timing to the floors that the settings give: the check to the 32-slot check's placed
+# slack, every other endpoint to its share of the period
+if {$clocks eq "ideal" && [info exists ::env(CREDIT_SLACK_FLOOR)] && $::env(CREDIT_SLACK_FLOOR) ne ""} {
+  set least [expr {min($update_slack, $check_slack)}]
+  set floors_met [expr {$least >= $::env(CREDIT_SLACK_FLOOR) && $other_slack >= $::env(PLACED_SLACK_FLOOR)}]
+  set verdict [expr {$floors_met ? "PASS" : "FAIL"}]
+  puts [format "credit check: %s, check %.1f ps against at least %s ps, other endpoints %.1f ps against at least %s ps" \
+    $verdict $least $::env(CREDIT_SLACK_FLOOR) $other_slack $::env(PLACED_SLACK_FLOOR)]
+  if {!$floors_met} {
+    error "credit check: placed slack under its floor"
+  }
+}

@@ -8,3 +8,9 @@
 # empty, the outline follows the netlist
 age_channel_s64.CORE_ROWS = 441
 age_channel_s64.CORE_SITES = 2313
+
+# Placement
+# Least placed slack of the credit check, in ps: the 32-slot check's at release 1.0 (make
+# age_channel_credit). Every other endpoint may be placed 5 % of the 941 ps period short.
+age_channel_s64.CREDIT_SLACK_FLOOR = 101.1
+age_channel_s64.PLACED_SLACK_FLOOR = -47

@@ -144,6 +144,12 @@ $(S64_PNR_DIR)/eq.log: $(S64_PNR_DIR)/final.v $(S64_NETLIST)
 	  2>&1 | tee $@.partial
 	mv $@.partial $@
 
+# Shift through every chain of the routed netlist
+.PHONY: age_channel_s64_scan
+age_channel_s64_scan: $(S64_PNR_DIR)/final.v check-cells
+	$(call scan_run,age_channel_s64_final,age_channel,$(S64_PNR_DIR)/final.v,)
+	@echo "scan check: PASS"
+
 .PHONY: age_channel_s64_gds age_channel_s64_targets age_channel_s64_eq
 age_channel_s64_gds: $(S64_PNR_DIR)/final.gds $(S64_PNR_DIR)/routed.png
 age_channel_s64_targets: $(CHANNEL_TARGETS:%=$(S64_PNR_DIR)/check_%.log)
