@@ -47,6 +47,9 @@ help:
 	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
 	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patches in derivative/ applied"
 	@echo "make s64-synth s64-synth-top    synthesis of release 1.2's 64-slot partition and of its top"
+	@echo "make age_channel_s64_place age_channel_s64_gds    layout of the 64-slot partition, in build/s64/pnr"
+	@echo "make age_channel_s64_check age_channel_s64_credit age_channel_s64_targets age_channel_s64_eq"
+	@echo "               its floorplan, placed credit check, own targets and equivalence"
 
 # Run the bench of each level where it stands, with coverage
 bench:
