@@ -73,6 +73,7 @@ f98989d  both         flat timing          +25.7   -       +4.4   -         -   
 4c18576  age_channel  s64 route,           +8.9    0       +9.2   0         0      7,750           s64-partition.rst
                       extracted
 4c18576  age_channel  s64 ECO, extracted   +14.9   0       +11.0  -         0      7,797 (52.43%)  s64-partition.rst
+4c18576  age_channel  s64 sign-off items   +22.9   -       +10.5  -         0      7,797           s64-partition.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

@@ -229,7 +229,10 @@ held at 0, the nine memories compared at their pins). ``make age_channel_s64_sca
 
 ``signoff run signoff/age_channel_s64.toml --only drc,lvs`` passed both. DRC ran on 36 of the die's
 169 windows, with 24,614 markers in 11 rules that stock blocks break too, which it does not judge.
-The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins. ``--only
+The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins. The DRC of
+seeds 2 and 3 (``make DRC_SEED_LEVELS=age_channel_s64 drc-seed-age_channel_s64-2
+drc-seed-age_channel_s64-3``, 13 minutes each on two threads) found no violation in 36 windows
+each. ``--only
 corners,parasitics,sdc,constrained,exceptions`` passed all five (37,152 timed endpoints, two
 exceptions, no endpoint excepted).
 
@@ -237,5 +240,6 @@ Not run
 -------
 
 The whole sign-off run (lock, design, bench, coverage, mutants, gate-level simulation, rtl,
-structure, crossings and the project's faults were not run on the derivative here), DRC on other
-seeds, flat timing with the top, and the partition's views for the top.
+structure, crossings and the project's faults were not run on the derivative here), the static
+drop again on the final DEF with the ``tx_ready`` buffer, flat timing with the top, and the
+partition's views for the top.
