@@ -210,6 +210,7 @@ Static drop
     PASS  ir      drop/VDD 0.75171 % (at most 0.8), 5.26 mV at u_landing_queue.u_ram.u_macro
                   drop/VSS 0.74471 % (at most 0.8), 5.21 mV at u_landing_queue.u_ram.u_macro
 
+The same run on the final DEF with the ``tx_ready`` buffer gave 69.87 mW and the same drops.
 Release 1.0 had 67.74 mW and the same 0.75171 % and 0.74471 %. The nine memories draw 55.1 mW of the
 69.9 mW by their Liberty views, each through its own M4 pins and the M5 straps over it. The worst
 point is at the landing queue memory, which stands where it stood at 1.0, so the 32 added slots'
@@ -240,6 +241,5 @@ Not run
 -------
 
 The whole sign-off run (lock, design, bench, coverage, mutants, gate-level simulation, rtl,
-structure, crossings and the project's faults were not run on the derivative here), the static
-drop again on the final DEF with the ``tx_ready`` buffer, flat timing with the top, and the
-partition's views for the top.
+structure, crossings and the project's faults were not run on the derivative here), flat timing
+with the top, and the partition's views for the top.
