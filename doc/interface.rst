@@ -648,7 +648,8 @@ Derivative with 64 step slots
 
 Release 1.2 builds the channel with ``STEP_SLOTS`` = 64, the default of ``age_channel`` in its
 sources, and the top instantiates it without an override. Ports, formats and every other rule are
-release 1.1's. Only the slot field and the waiting of completion records differ, as described below.
+release 1.1's. Only the slot field and the waiting and order of completion records differ, as
+described below.
 
 Slot field
 ~~~~~~~~~~
@@ -671,8 +672,8 @@ no reservation waits in its channel:
 ===============  ================================  ============================================
 Record           Where it waits                    When that is full
 ===============  ================================  ============================================
-Closed slot      the slot's own pending flag       cannot be full: all 64 slots can wait, and
-                                                   none is lost
+Closed slot      the channel's queue of closed     cannot be full: all 64 slots can wait, and
+                 slots, 64 entries                 none is lost
 Error            the channel's error queue of 32   the error is dropped, and the channel's next
                                                    record carries the lost bit
 ===============  ================================  ============================================
@@ -683,17 +684,27 @@ record, in this order:
 
 - A waiting error record goes ahead of every closed slot, and error records leave in the order of
   their errors.
-- Closed slots leave by slot number. When the channel picks the next closed slot, it takes the
-  lowest slot that waits at that moment, and keeps it until its record is sent. Closed slots leave
-  oldest first only where they closed in the order of their slot numbers, and a slot with a higher
-  number waits as long as lower slots close and wait before it is picked.
+- Closed slots leave oldest first, in the order in which they closed. The channel takes the
+  oldest waiting slot as soon as it holds none, and keeps it until its record is sent.
+
+A slot closes when the last of its chunks has landed and, for a forwarding slot, been forwarded.
+Landing and forwarding each complete at most one slot a cycle, so at most two slots close in one
+cycle, one on its last landing and the other on its last forward. Where two slots close in the
+same cycle, the lower slot goes first.
+
+Releases 1.0 and 1.1 send waiting closed slots by slot number: the channel picks the lowest slot
+that waits at that moment and keeps it until its record is sent. That is oldest first only where
+slots closed in the order of their slot numbers. Their rule of section Completion record, pending
+completions oldest first, therefore holds at those releases only while no closed slot waits for a
+reservation.
 
 A closed slot that waits cannot be opened again. An open of it waits at the head of the control
 lane until the slot's record is sent, and every later packet of that lane, credits for the own
 channel included, waits behind it. Open a slot again only after its record has left on ``cq``.
 
-For example, with ``cq_ready`` held low after a reset, 40 slots of ch0 close (slots 0 to 39, in that
-order) and then 33 chunks of ch0 are dropped. The first 32 closed records take ch0's reservations
-and enter the queue, and slots 32 to 39 wait. The first 32 errors wait in the error queue, and the
-33rd is dropped. When ``cq_ready`` rises, ch0 sends the 32 error records in order, the first with
-the lost bit, and then slots 32 to 39 in that order. No closed slot is lost.
+For example, with ``cq_ready`` held low after a reset, 40 slots of ch0 close in the order 39, 38,
+and so on down to 0, and then 33 chunks of ch0 are dropped. The first 32 closed records (slots 39
+to 8) take ch0's reservations and enter the queue, and slots 7 to 0 wait. The first 32 errors wait
+in the error queue, and the 33rd is dropped. When ``cq_ready`` rises, ch0 sends the 32 error records
+in order, the first with the lost bit, and then slots 7 to 0 in that order. No closed slot is lost.
+Release 1.1's rule would send slot 7, which it picks as it closes, and then slots 0 to 6.
