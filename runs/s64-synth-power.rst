@@ -8,24 +8,60 @@ script from its own copy (``make eco-synth``). The top was synthesized with ``ma
 =======================  ===========  ===========  ========================  ==============
 Figure                   1.1, 32      1.2, 64      Plan, 64 slots            Change from 32
 =======================  ===========  ===========  ========================  ==============
-Partition cells          24,178       31,997       about 31,000              +7,819 (+32 %)
-Registers                6,823        8,519        8,405 before 1.1's patch  +1,696
-Area with memories       5,323.5 um2  6,327.9 um2  about 6,231 um2           +1,004.4 um2
-Cells besides memories   3,322.1 um2  4,326.5 um2  about 4,230 um2           +30 %
-Layout estimate          4 ps spare   0 ps spare   -                         -
+Partition cells          24,178       33,590       about 31,000              +9,412 (+39 %)
+Registers                6,823        8,995        8,405 before 1.1's patch  +2,172
+Area with memories       5,323.5 um2  6,567.1 um2  about 6,231 um2           +1,243.6 um2
+Cells besides memories   3,322.1 um2  4,565.7 um2  about 4,230 um2           +37 %
+Layout estimate          4 ps spare   1 ps spare   -                         -
 =======================  ===========  ===========  ========================  ==============
 
-The memories take 2,001.4 um2 at both sizes. The 64-slot partition is 3 % above the plan's 31,000
-cells and 2 % above its cell area. Each added slot costs about 244 cells and 53 registers, and 31
-of those registers (the slot's fields) sit behind the slot's own clock gate, as at release 1.0. The
-top with the partition as a black box has 31,093 cells, 10,481 registers and 6,298.9 um2, and meets
-the clock by the same estimate with 0 ps to spare.
+The 64-slot column is that of commit e3553c6, described below. The memories take 2,001.4 um2 at
+both sizes. At the first synthesis (commit 7271c89) the 64-slot partition was 3 % above the plan's
+31,000 cells and 2 % above its cell area. Each added slot costs about 244 cells and 53 registers,
+and 31 of those registers (the slot's fields) sit behind the slot's own clock gate, as at release
+1.0. The top with the partition as a black box has 31,093 cells, 10,481 registers and 6,298.9 um2,
+and meets the clock by the same estimate with 0 ps to spare.
+
+The oldest-first queue of closed slots and the lane register's enable (commit e3553c6) were then
+synthesized by the same target. The queue holds 64 slot numbers of 6 bits, each entry behind its
+own clock gate, and takes the closes of a cycle, at most two, through a register of the 64 close
+flags and an encoder of the lowest and highest slot. The lane register of both skid buffers
+(``u_control.u_lane`` and ``u_ingest.u_receive``) now loads whenever it is free, so
+``rx_ctl_valid`` and ``rx_valid`` no longer reach the enable of its data flops.
+
+=======================  ===================  ===================  ============
+Partition, 64 slots      Commit 7271c89       Commit e3553c6       Change
+=======================  ===================  ===================  ============
+Cells                    31,997               33,590               +1,593
+Registers                8,519                8,995                +476
+Area with memories       6,327.9 um2          6,567.1 um2          +239.2 um2
+Cells besides memories   4,326.5 um2          4,565.7 um2          +5.5 %
+Layout estimate          0 ps spare           1 ps spare           -
+=======================  ===================  ===================  ============
+
+The 476 registers are the queue's 384, the registered close flags (64), the two slot numbers and
+their valid flags (14) and the queue's two 7-bit pointers (14), and 64 clock gates come with them.
+On scratch copies synthesized by the same script, the lane register's enable alone gave 32,089
+cells, 6,339.9 um2 and 5 ps spare, and the queue encoded straight from ``close``, without the
+register, gave 33,126 cells, 6,524.3 um2 and a miss of 116 ps, on paths outside the report unit
+(89 ps with the lane register's change, commit 6f955a5). With the close flags registered, the
+latest path of the estimate is the report unit's read of the picked slot's fields
+(``picked_slot`` to ``picked_payload``), with 1 ps to spare. The
+partition is now 8 % above the plan's 31,000 cells and its cell area 8 % above the plan's
+4,230 um2, which the core, sized from the placed netlist, has to take.
+
+The lane register is not reset, and it now takes ``in_data`` in idle cycles. The four-state reset
+check (``make reset-check`` with ``CHECK_DIR``, ``CHECK_RTL`` and ``RESET_SYNTH_NETLISTS`` set to the
+derivative's sources and netlists) passes on the RTL and on the synthesized partition under the
+synthesized top: 308 cycles, no unknown control value from edge 4. Its placed step was not run,
+because no 64-slot layout exists yet.
 
 Power before layout
 -------------------
 
-``make s64-power`` runs the bench's workload with ``u_ch0`` as the synthesized netlist and the other
-channels as RTL, records the partition's activity and reports its power at the typical corner. Both
+The power figures are those of the netlist of commit 7271c89 and were not run again on the netlist
+with the queue of closed slots. ``make s64-power`` runs the bench's workload with ``u_ch0`` as the
+synthesized netlist and the other channels as RTL, records the partition's activity and reports its power at the typical corner. Both
 runs pass (rate 1000 per mille, latency 3 cycles, 9,299 and 9,447 cycles), and every pin of the
 64-slot netlist is annotated. The clock is ideal and the netlist has no wires, scan or hold buffers,
 so the figures compare the two sizes and are not the routed power. The memories' power rests on their
