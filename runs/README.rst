@@ -71,7 +71,7 @@ f98989d  both         flat timing          +25.7   -       +4.4   -         -   
          (1.2)
 7271c89  age_top      synthesis            +0      -       -      -         -      6,299           s64-synth-power.rst
          (1.2)
-e3553c6  age_channel  synthesis, 64 slots  +1      -       -      -         -      6,567           s64-synth-power.rst
+-        age_channel  synthesis, 64 slots  +0      -       -      -         -      6,542           s64-synth-power.rst
          (1.2), queue
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 

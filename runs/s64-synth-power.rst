@@ -8,46 +8,51 @@ script from its own copy (``make eco-synth``). The top was synthesized with ``ma
 =======================  ===========  ===========  ========================  ==============
 Figure                   1.1, 32      1.2, 64      Plan, 64 slots            Change from 32
 =======================  ===========  ===========  ========================  ==============
-Partition cells          24,178       33,590       about 31,000              +9,412 (+39 %)
-Registers                6,823        8,995        8,405 before 1.1's patch  +2,172
-Area with memories       5,323.5 um2  6,567.1 um2  about 6,231 um2           +1,243.6 um2
-Cells besides memories   3,322.1 um2  4,565.7 um2  about 4,230 um2           +37 %
-Layout estimate          4 ps spare   1 ps spare   -                         -
+Partition cells          24,178       33,233       about 31,000              +9,055 (+37 %)
+Registers                6,823        8,981        8,405 before 1.1's patch  +2,158
+Area with memories       5,323.5 um2  6,542.0 um2  about 6,231 um2           +1,218.5 um2
+Cells besides memories   3,322.1 um2  4,540.6 um2  about 4,230 um2           +37 %
+Layout estimate          4 ps spare   0 ps spare   -                         -
 =======================  ===========  ===========  ========================  ==============
 
-The 64-slot column is that of commit e3553c6, described below. The memories take 2,001.4 um2 at
-both sizes. At the first synthesis (commit 7271c89) the 64-slot partition was 3 % above the plan's
+The 64-slot column is that of the queue of closed slots, described below. The memories take
+2,001.4 um2 at both sizes. At the first synthesis (commit 7271c89) the 64-slot partition was 3 % above the plan's
 31,000 cells and 2 % above its cell area. Each added slot costs about 244 cells and 53 registers,
 and 31 of those registers (the slot's fields) sit behind the slot's own clock gate, as at release
 1.0. The top with the partition as a black box has 31,093 cells, 10,481 registers and 6,298.9 um2,
 and meets the clock by the same estimate with 0 ps to spare.
 
-The oldest-first queue of closed slots and the lane register's enable (commit e3553c6) were then
-synthesized by the same target. The queue holds 64 slot numbers of 6 bits, each entry behind its
+The oldest-first queue of closed slots and the lane register's enable were then synthesized by the
+same target. The queue holds 64 slot numbers of 6 bits, each entry behind its
 own clock gate, and takes the closes of a cycle, at most two, through a register of the 64 close
 flags and an encoder of the lowest and highest slot. The lane register of both skid buffers
 (``u_control.u_lane`` and ``u_ingest.u_receive``) now loads whenever it is free, so
 ``rx_ctl_valid`` and ``rx_valid`` no longer reach the enable of its data flops.
 
 =======================  ===================  ===================  ============
-Partition, 64 slots      Commit 7271c89       Commit e3553c6       Change
+Partition, 64 slots      Commit 7271c89       Patch of this record Change
 =======================  ===================  ===================  ============
-Cells                    31,997               33,590               +1,593
-Registers                8,519                8,995                +476
-Area with memories       6,327.9 um2          6,567.1 um2          +239.2 um2
-Cells besides memories   4,326.5 um2          4,565.7 um2          +5.5 %
-Layout estimate          0 ps spare           1 ps spare           -
+Cells                    31,997               33,233               +1,236
+Registers                8,519                8,981                +462
+Area with memories       6,327.9 um2          6,542.0 um2          +214.1 um2
+Cells besides memories   4,326.5 um2          4,540.6 um2          +4.9 %
+Layout estimate          0 ps spare           0 ps spare           -
 =======================  ===================  ===================  ============
 
-The 476 registers are the queue's 384, the registered close flags (64), the two slot numbers and
-their valid flags (14) and the queue's two 7-bit pointers (14), and 64 clock gates come with them.
+The 462 registers are the queue's 384, the registered close flags (64) and the queue's two 7-bit
+pointers (14), and 64 clock gates come with them. When nothing waits, the lower slot of a cycle's
+closes is picked straight from the encoder, so a record leaves as many cycles after its close as at
+release 1.1. A version that always went through the queue, with two more registered slot numbers,
+took one more cycle and gave 33,590 cells, 6,567.1 um2 and 1 ps spare, and its crossing run fell
+to 934 to 952 per mille at seeds 1 to 5, because a slot's reopen, and the control lane behind it,
+waits for the record. The version of this record gives 952 at seed 5, as before the change.
 On scratch copies synthesized by the same script, the lane register's enable alone gave 32,089
 cells, 6,339.9 um2 and 5 ps spare, and the queue encoded straight from ``close``, without the
 register, gave 33,126 cells, 6,524.3 um2 and a miss of 116 ps, on paths outside the report unit
 (89 ps with the lane register's change, commit 6f955a5). With the close flags registered, the
-latest path of the estimate is the report unit's read of the picked slot's fields
-(``picked_slot`` to ``picked_payload``), with 1 ps to spare. The
-partition is now 8 % above the plan's 31,000 cells and its cell area 8 % above the plan's
+latest path of the estimate runs from the landing output register to ``lnd_valid``, with 0 ps to
+spare. The
+partition is now 7 % above the plan's 31,000 cells and its cell area 7 % above the plan's
 4,230 um2, which the core, sized from the placed netlist, has to take.
 
 The lane register is not reset, and it now takes ``in_data`` in idle cycles. The four-state reset
