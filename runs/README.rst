@@ -79,6 +79,8 @@ f98989d  both         flat timing          +25.7   -       +4.4   -         -   
 4c18576  age_channel  s64 sign-off items   +22.9   -       +10.5  -         0      7,797           s64-partition.rst
 e3553c6  age_channel  synthesis, 64 slots  +1      -       -      -         -      6,567           s64-synth-power.rst
          (1.2), queue
+b0df752  age_channel  synthesis, 64 slots  +0      -       -      -         -      6,542           s64-synth-power.rst
+         (1.2), queue
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
