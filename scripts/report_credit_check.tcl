@@ -77,16 +77,28 @@ if {![llength $lane]} {
 }
 set lane_pins [get_pins -of_objects $lane -filter "direction == input"]
 set lane_path [lindex [find_timing_paths -from [get_ports rx_ctl_valid] -to $lane_pins -path_delay max] 0]
-report_checks -from [get_ports rx_ctl_valid] -to $lane_pins -path_delay max -fields {fanout} -digits 1
-set bit [get_cells -quiet {u_control.u_lane.out_data\[8\]*}]
-set bit_slack ""
-if {[llength $bit]} {
-  set bit_path [lindex [find_timing_paths -from [get_ports rx_ctl_valid] \
-    -to [get_pins -of_objects $bit -filter "direction == input"] -path_delay max] 0]
-  set bit_slack [format "%.1f ps" [get_property $bit_path slack]]
+set port_path [lindex [find_timing_paths -from [get_ports rx_ctl_valid] -path_delay max] 0]
+if {$port_path eq ""} {
+  error "credit check: no timed path from rx_ctl_valid"
 }
-puts [format "credit check: rx_ctl_valid to the control lane %.1f ps at %s, to out_data\[8\] %s" \
-  [get_property $lane_path slack] [get_full_name [get_property $lane_path endpoint]] $bit_slack]
+report_checks -from [get_ports rx_ctl_valid] -path_delay max -fields {fanout} -digits 1
+puts [format "credit check: rx_ctl_valid %.1f ps at %s" \
+  [get_property $port_path slack] [get_full_name [get_property $port_path endpoint]]]
+
+# Where the lane register loads whenever it is free, rx_ctl_valid reaches none of its data pins
+if {$lane_path eq ""} {
+  puts "credit check: rx_ctl_valid reaches no data pin of the control lane's output register"
+} else {
+  set bit [get_cells -quiet {u_control.u_lane.out_data\[8\]*}]
+  set bit_slack ""
+  if {[llength $bit]} {
+    set bit_path [lindex [find_timing_paths -from [get_ports rx_ctl_valid] \
+      -to [get_pins -of_objects $bit -filter "direction == input"] -path_delay max] 0]
+    set bit_slack [format "%.1f ps" [get_property $bit_path slack]]
+  }
+  puts [format "credit check: rx_ctl_valid to the control lane %.1f ps at %s, to out_data\[8\] %s" \
+    [get_property $lane_path slack] [get_full_name [get_property $lane_path endpoint]] $bit_slack]
+}
 
 puts [format "credit check: update %.1f ps, check %.1f ps, least %.1f ps" \
   $update_slack $check_slack [expr {min($update_slack, $check_slack)}]]

@@ -6,8 +6,8 @@
 # Floorplan
 # Rows and sites of the frozen core, sized from the placed 64-slot netlist at 52 % routed; left
 # empty, the outline follows the netlist
-age_channel_s64.CORE_ROWS = 441
-age_channel_s64.CORE_SITES = 2313
+age_channel_s64.CORE_ROWS = 449
+age_channel_s64.CORE_SITES = 2356
 
 # Placement
 # Least placed slack of the credit check, in ps: the 32-slot check's at release 1.0 (make
