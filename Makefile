@@ -16,6 +16,7 @@ include flow/age_channel_eco/flow.mk
 include flow/age_channel_s64/flow.mk
 include flow/age_top/flow.mk
 include flow/age_top/targets.mk
+include flow/age_top_s64/flow.mk
 include flow/flat.mk
 include flow/views.mk
 include flow/eco_targets.mk
@@ -48,6 +49,8 @@ help:
 	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
 	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patches in derivative/ applied"
 	@echo "make s64-synth s64-synth-top    synthesis of release 1.2's 64-slot partition and of its top"
+	@echo "make age_top_s64_place ... age_top_s64_gds age_top_s64_flat    release 1.2's top, into build/s64/pnr/age_top"
+	@echo "make age_top_s64_ir age_top_s64_taps age_top_s64_channels age_top_s64_targets    its IR estimate and own checks"
 
 # Run the bench of each level where it stands, with coverage
 bench:

@@ -42,6 +42,7 @@ foreach name [regexp -all -inline -line {^ (\S+)$} $annotation] {
 set latest -inf
 set earliest inf
 set registers 0
+set sum 0.0
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match fake* $cell] || [string match ICG* $cell]} {
@@ -59,13 +60,15 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set earliest $arrival
     set earliest_pin [get_full_name $pin]
   }
+  set sum [expr {$sum + $arrival}]
   incr registers
 }
 if {$registers == 0} {
   error "clock tree: no register clock pins found"
 }
 set skew [expr {$latest - $earliest}]
-puts [format "clock tree: %d registers, late arrival %.1f to %.1f ps at the slow corner" $registers $earliest $latest]
+puts [format "clock tree: %d registers, late arrival %.1f to %.1f ps at the slow corner, %.1f ps on average" \
+  $registers $earliest $latest [expr {$sum / $registers}]]
 puts "clock tree: earliest $earliest_pin, latest $latest_pin"
 
 # Judge both figures

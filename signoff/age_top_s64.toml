@@ -1,5 +1,5 @@
 # Top level sign-off, release 1.2: the L around four 64-slot partitions, built afresh
-include = "signoff/age_top_s64.limits.toml"
+include = ["signoff/age_top_s64.limits.toml", "flow/age_top_s64/bumps.toml"]
 design = "designs/age_top_s64.json"
 
 [files]

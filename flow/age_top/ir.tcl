@@ -14,12 +14,17 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # Load each partition with its own sign-off's power and each memory with its estimate, which
-# their timing views don't carry
-set report [open $::env(CHANNEL_REPORT)]
-if {![regexp {"power_mw": ([0-9.]+)} [read $report] -> channel_mw]} {
-    error "ir: no power_mw in $::env(CHANNEL_REPORT)"
+# their timing views don't carry. Before the partition's first sign-off run, CHANNEL_MW gives its
+# power instead.
+if {[info exists ::env(CHANNEL_MW)] && $::env(CHANNEL_MW) ne ""} {
+    set channel_mw $::env(CHANNEL_MW)
+} else {
+    set report [open $::env(CHANNEL_REPORT)]
+    if {![regexp {"power_mw": ([0-9.]+)} [read $report] -> channel_mw]} {
+        error "ir: no power_mw in $::env(CHANNEL_REPORT)"
+    }
+    close $report
 }
-close $report
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "age_channel"} {
