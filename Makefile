@@ -20,6 +20,7 @@ include flow/age_top_s64/flow.mk
 include flow/flat.mk
 include flow/views.mk
 include flow/eco_targets.mk
+include flow/s64_targets.mk
 include model/murphi/model.mk
 include tools/sim.mk
 include tools/checks.mk
@@ -27,7 +28,7 @@ include tools/checks.mk
 LEVELS := age_channel age_top
 CI_DIR := build/ci
 
-.PHONY: help ci bench mutants eco-bench s64-bench early early-s64 eq-placed signoff signoff-eco record-pictures
+.PHONY: help ci bench mutants eco-bench s64-bench early early-s64 eq-placed signoff signoff-eco signoff-s64 record-pictures
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
@@ -53,6 +54,10 @@ help:
 	@echo "make s64-power workload power of the synthesized partition at 32 and 64 slots, before layout"
 	@echo "make age_top_s64_place ... age_top_s64_gds age_top_s64_flat    release 1.2's top, into build/s64/pnr/age_top"
 	@echo "make age_top_s64_ir age_top_s64_taps age_top_s64_channels age_top_s64_targets    its IR estimate and own checks"
+	@echo "make s64-channel-targets s64-top-targets s64-scan-check s64-reset-check s64-flat-timing    release 1.2's own checks"
+	@echo "make signoff-s64  release 1.2 from a clean checkout: both levels to GDS, sign-off, own checks, flat timing"
+	@echo "make views-s64 release 1.2's hand-off views in build/views_s64, after make signoff-s64"
+	@echo "make drc-seeds-s64  sign-off's DRC of both 1.2 layouts on the windows of seeds 2 and 3"
 
 # Run the bench of each level where it stands, with coverage
 bench:
@@ -101,6 +106,10 @@ signoff:
 # and run the own checks on its layouts
 signoff-eco:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_eco.sh
+
+# Build both levels of release 1.2 from a clean checkout to GDS, sign each off and run the own checks
+signoff-s64:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_s64.sh
 
 # Copy the pictures that the build has drawn into runs/, where the records and the README show them
 record-pictures:
