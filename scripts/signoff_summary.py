@@ -6,13 +6,18 @@ import json
 import re
 import sys
 
-# Release 1.0's layout, or release 1.1's with --eco
+# Release 1.0's layout, release 1.1's with --eco or release 1.2's with --s64
 run = sys.argv[1]
 eco = "--eco" in sys.argv[2:]
-suffix = "_eco" if eco else ""
+s64 = "--s64" in sys.argv[2:]
+suffix = "_eco" if eco else "_s64" if s64 else ""
 channel_dir = f"build/pnr/age_channel{suffix}"
 top_dir = "build/pnr/age_top_eco" if eco else "build/pnr/age_top"
 flat_dir = "build/flat_eco" if eco else "build/flat"
+if s64:
+    channel_dir = "build/s64/pnr/age_channel"
+    top_dir = "build/s64/pnr/age_top"
+    flat_dir = "build/s64/flat"
 failed = []
 
 
@@ -42,6 +47,9 @@ expected = ["layout_age_channel", "layout_age_top", "signoff_age_channel", "scan
 if eco:
     expected = ["layout_release_1_0", "layout_age_channel_eco", "signoff_age_channel_eco", "scan_check",
                 "reset_check", "own_targets", "signoff_age_top_eco", "flat_timing"]
+if s64:
+    expected = ["layout_age_channel_s64", "layout_age_top_s64", "signoff_age_channel_s64", "scan_check",
+                "reset_check", "own_targets", "signoff_age_top_s64", "flat_timing"]
 for name in expected:
     found = [step for step in steps if step[0] == name]
     if not found:
@@ -98,6 +106,13 @@ own_logs += sorted(path for path in glob.glob(f"{channel_dir}/check_*.log.partia
 for name in ("check_floorplan", "check_clock_tree", "check_hold_buffers", "check_slvt", "check_utilization"):
     if not any(log.startswith(f"{channel_dir}/{name}.log") for log in own_logs):
         failed.append(f"missing {channel_dir} {name}")
+# Release 1.2 also checks the routed partition's floorplan and every target of its own top
+if s64:
+    for path in (f"{channel_dir}/check_floorplan_routed.log", f"{top_dir}/check_hold_buffers.log",
+                 f"{top_dir}/check_slvt.log", f"{top_dir}/check_channels.log", f"{top_dir}/reports/htree_slow.rpt",
+                 f"{top_dir}/reports/htree_fast.rpt"):
+        if not any(log.startswith(path) for log in own_logs):
+            failed.append(f"missing {path}")
 # Each target's verdict line; the floorplan check's many items are counted, and only a miss is shown
 for path in own_logs:
     level = "age_top" if path.startswith(top_dir) else "age_channel"
@@ -108,9 +123,10 @@ for path in own_logs:
     if ".partial" in path and not any(line.startswith("FAIL") for line in verdicts):
         print(f"  {level:12} FAIL {path} did not finish")
         failed.append(f"{path} did not finish")
-    if "check_floorplan.log" in path:
+    if re.search(r"check_floorplan(_routed)?\.log", path):
         passed = sum(line.startswith("PASS") for line in verdicts)
-        print(f"  {level:12} floorplan and scan targets: {passed} of {len(verdicts)} items passed")
+        stage = " (routed)" if "_routed" in path else ""
+        print(f"  {level:12} floorplan and scan targets{stage}: {passed} of {len(verdicts)} items passed")
         verdicts = [line for line in verdicts if line.startswith("FAIL") or " channels:" in line]
     for line in verdicts:
         print(f"  {level:12} {line[:110]}")
