@@ -107,3 +107,63 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow"
 [[goal]]
 figure = "bench_crossing_rate_permille"
 min = 1000
+
+# Own checks, each on a bad input it must reject
+
+# A routed netlist with one flop held out of shift
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 scripts/scan_chains.py build/s64/pnr/age_channel/final.v --top age_channel --break se --out build/s64/pnr/age_channel/final.v"
+command = "make s64-scan-check"
+says = "SCAN FAIL"
+needs = ["build/s64/pnr/age_channel/3_place.v", "build/s64/pnr/age_channel/final.v", "build/s64/pnr/age_top/final.def", "build/s64/pnr/age_channel/abstract/age_channel.lef"]
+
+# A staging macro of the right column moved 1.08 um east, which widens the datapath channel to 13.08 um
+[[fault]]
+name = "staging_macro_moved"
+build = "python3 tests/cases/faults/def_edit.py move build/s64/pnr/age_channel/3_place.def 'u_stage.g_macro[2].u_ram.u_macro' 1.08 0"
+command = "rm -f build/s64/pnr/age_channel/check_floorplan.log && make -o build/s64/pnr/age_channel/3_place.odb age_channel_s64_check"
+says = "FAIL channels: widest plain channel"
+needs = ["build/s64/pnr/age_channel/3_place.def"]
+
+# The same macro moved in the routed layout before fill
+[[fault]]
+name = "routed_staging_macro_moved"
+build = "python3 tests/cases/faults/def_edit.py move build/s64/pnr/age_channel/6_eco.def 'u_stage.g_macro[2].u_ram.u_macro' 1.08 0"
+command = "rm -f build/s64/pnr/age_channel/check_floorplan_routed.log && make -o build/s64/pnr/age_channel/6_eco.odb build/s64/pnr/age_channel/check_floorplan_routed.log"
+says = "FAIL channels: widest plain channel"
+needs = ["build/s64/pnr/age_channel/6_eco.def"]
+
+# The busiest leaf clock net's longest straight wire folded into 600 um of teeth. That wire is 1.9 um
+# long, so the teeth stand 0.1 um apart to stay inside the die.
+[[fault]]
+name = "clock_leaf_detour"
+build = "python3 tests/cases/faults/def_edit.py detour build/s64/pnr/age_channel/final.def 600 --busiest-clock --pitch 0.1"
+command = "rm -f build/s64/pnr/age_channel/check_clock_tree.log build/s64/pnr/age_channel/check_hold_buffers.log build/s64/pnr/age_channel/check_slvt.log && make -o build/s64/pnr/age_channel/final.odb age_channel_s64_targets"
+says = "FAIL skew"
+needs = ["build/s64/pnr/age_channel/final.def"]
+
+# Every hold buffer an 8x buffer, as a hold repair not kept to the delay cells would leave it. The hold
+# check runs alone, because the wider cells' pins miss their wires and stop the clock tree's extraction.
+[[fault]]
+name = "hold_buffers_oversized"
+build = "python3 tests/cases/faults/def_edit.py swap build/s64/pnr/age_channel/final.def BUFx8_ASAP7_75t_R 'hold*'"
+command = "rm -f build/s64/pnr/age_channel/check_hold_buffers.log && make -o build/s64/pnr/age_channel/final.odb build/s64/pnr/age_channel/check_hold_buffers.log"
+says = "FAIL hold_buffer_area"
+needs = ["build/s64/pnr/age_channel/final.def"]
+
+# The same 8x hold buffers add 422 um2 of cells, which fills the core to 55.3 %
+[[fault]]
+name = "cells_grown"
+build = "python3 tests/cases/faults/def_edit.py swap build/s64/pnr/age_channel/final.def BUFx8_ASAP7_75t_R 'hold*'"
+command = "rm -f build/s64/pnr/age_channel/check_utilization.log && make -o build/s64/pnr/age_channel/final.odb build/s64/pnr/age_channel/check_utilization.log"
+says = "FAIL utilization"
+needs = ["build/s64/pnr/age_channel/final.def"]
+
+# Logic cells swapped to SLVT until they are 40 % of the partition's cells
+[[fault]]
+name = "slvt_swapped"
+build = "python3 tests/cases/faults/def_edit.py flavour build/s64/pnr/age_channel/final.def --to SL --share 40"
+command = "rm -f build/s64/pnr/age_channel/check_slvt.log && make -o build/s64/pnr/age_channel/final.odb build/s64/pnr/age_channel/check_slvt.log"
+says = "FAIL slvt_share"
+needs = ["build/s64/pnr/age_channel/final.def"]

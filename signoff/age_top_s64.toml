@@ -84,3 +84,50 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow,
 [[goal]]
 figure = "bench_crossing_rate_permille"
 min = 1000
+
+# Own checks, each on a bad input it must reject
+
+# Every channel's tx_valid left unknown in reset
+[[fault]]
+name = "tx_valid_without_reset"
+patch = "tests/cases/faults/tx_valid_reset.patch"
+# The planted fault is in rtl/, so the derivative's copy is made again from it before the check
+command = "rm -f build/s64/src/applied && make s64-src s64-reset-check"
+says = "RESET FAIL"
+needs = ["build/s64/synth/age_channel/age_channel.v", "build/s64/synth/age_top/age_top.v", "build/s64/pnr/age_channel/final.v", "build/s64/pnr/age_top/final.def", "build/s64/pnr/age_channel/abstract/age_channel.lef"]
+
+# ch2 placed 6.48 um low, which opens g23 to 12.55 um
+[[fault]]
+name = "partition_moved"
+build = "python3 tests/cases/faults/def_edit.py move build/s64/pnr/age_top/final.def u_ch2 0 -6.48"
+command = "rm -f build/s64/pnr/age_top/check_channels.log && make -o build/s64/pnr/age_top/final.odb build/s64/pnr/age_top/check_channels.log"
+says = "FAIL plain_channels"
+needs = ["build/s64/pnr/age_top/final.def", "build/s64/pnr/age_channel/abstract/age_channel.lef"]
+
+# Logic cells swapped to SLVT until they are 40 % of the top's cells
+[[fault]]
+name = "slvt_swapped"
+build = "python3 tests/cases/faults/def_edit.py flavour build/s64/pnr/age_top/final.def --to SL --share 40"
+command = "rm -f build/s64/pnr/age_top/check_hold_buffers.log build/s64/pnr/age_top/check_slvt.log && make -o build/s64/pnr/age_top/final.odb age_top_s64_targets"
+says = "FAIL slvt_share"
+needs = ["build/s64/pnr/age_top/final.def", "build/s64/pnr/age_channel/abstract/age_channel.lef"]
+
+# The west arm's trunk buffers and ch3's tap driver swapped from LVT to RVT, which makes ch2 and ch3 late
+[[fault]]
+name = "west_arm_slowed"
+build = "python3 tests/cases/faults/def_edit.py swap build/s64/pnr/age_top/final.def BUFx12f_ASAP7_75t_R 'htree_west_*' 'htree_ch3_tap*'"
+command = "rm -f build/s64/pnr/age_top/reports/htree_slow.rpt build/s64/pnr/age_top/reports/htree_fast.rpt && make -o build/s64/pnr/age_top/final.odb age_top_s64_taps"
+says = "FAIL spread_slow"
+needs = ["build/s64/pnr/age_top/final.def", "build/s64/pnr/age_channel/abstract/age_channel.lef", "build/s64/pnr/age_channel/abstract/age_channel_slow.lib", "build/s64/pnr/age_channel/abstract/age_channel_fast.lib"]
+release = true
+
+# The partition's transport valid and header inputs budgeted at the top's own 420 ps. Only the functional
+# session at the slow corner runs, since it judges every input budget's maximum. It times the flow's own
+# extraction, because this run is still writing its own.
+[[fault]]
+name = "transport_budget_unmet"
+patch = "tests/cases/faults/transport_budget.patch"
+command = "make s64-flat-timing FLAT_TIMING_SESSIONS=func_SS FLAT_TIMING_THREADS=4 S64_FLAT_TIMING_FROM=flow"
+says = "input max budget of u_ch"
+needs = ["build/s64/pnr/age_top/final.v", "build/s64/pnr/age_top/final.spef", "build/s64/pnr/age_channel/final.v", "build/s64/pnr/age_channel/final.spef"]
+release = true
