@@ -57,11 +57,13 @@ s64-flat-timing:
 # of a change of scan_en. The partition's views go to a folder of their own, because its abstract
 # folder holds the views that the top was built and signed off with.
 .PHONY: views-s64
+S64_VIEWS_GOALS ?= views views-spef scan-enable
+S64_VIEWS_SIGNOFF_DIR ?= build/signoff
 views-s64:
-	$(MAKE) views views-spef scan-enable VIEWS_CHANNEL_DIR=$(S64_PNR_DIR) VIEWS_TOP_DIR=$(S64_TOP_DIR) \
+	$(MAKE) $(S64_VIEWS_GOALS) VIEWS_CHANNEL_DIR=$(S64_PNR_DIR) VIEWS_TOP_DIR=$(S64_TOP_DIR) \
 	  VIEWS_CHANNEL_ABSTRACT=$(S64_VIEWS_WORK)/age_channel VIEWS_FLAT_GDS=$(S64_FLAT_DIR)/age_flat.gds \
 	  VIEWS_DIR=$(S64_VIEWS_DIR) VIEWS_WORK=$(S64_VIEWS_WORK) \
-	  VIEWS_SIGNOFF_age_channel=build/signoff/age_channel_s64 VIEWS_SIGNOFF_age_top=build/signoff/age_top_s64
+	  VIEWS_SIGNOFF_age_channel=$(S64_VIEWS_SIGNOFF_DIR)/age_channel_s64 VIEWS_SIGNOFF_age_top=$(S64_VIEWS_SIGNOFF_DIR)/age_top_s64
 
 # Sign-off's DRC of release 1.2's layouts on windows drawn with other seeds, as for release 1.1. The
 # union takes the sign-off run's own windows (seed 1) from S64_DRC_SIGNOFF_DIR.
