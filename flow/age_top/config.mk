@@ -26,6 +26,8 @@ age_top.GAP_CH01 = 18
 age_top.EAST_STRIP = 18
 age_top.GAP_CH23 = 6
 age_top.TAPCELL_DISTANCE = 25
+# Gap between the transport and clock pins on the notch's south edge and the notch, in um
+age_top.NOTCH_PIN_GAP = 0.2
 
 # Power grid: bumps of each rail on a staggered 40 um grid, 16 um pads
 age_top.BUMP_PITCH = 40

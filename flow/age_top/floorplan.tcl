@@ -182,9 +182,9 @@ proc transport_ports {index} {
 }
 
 # Transport of ch0 and ch1 on the notch's south edge, over g01 and the east strip.
-# Pins stop 0.2 um short of the notch's blockage, which the pin placer counts as metal.
+# Pins stop short of the notch's blockage, which the pin placer counts as metal.
 set span 28
-set south_edge [expr {$notch_y - 0.2}]
+set south_edge [expr {$notch_y - $::env(NOTCH_PIN_GAP)}]
 set g01_x [expr {$ch1_x - 0.5}]
 line_up [transport_ports 0] {M3 M5 M7} [expr {$g01_x - $span}] $south_edge $g01_x $south_edge 1
 set east_x [expr {$die_w - 0.5}]
