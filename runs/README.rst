@@ -76,6 +76,8 @@ f98989d  both         flat timing          +25.7   -       +4.4   -         -   
 4c18576  age_channel  s64 route,           +8.9    0       +9.2   0         0      7,750           s64-partition.rst
                       extracted
 4c18576  age_channel  s64 ECO, extracted   +14.9   0       +11.0  -         0      7,797 (52.43%)  s64-partition.rst
+1263f5b  both         s64 flat timing,     +31.5   -       +9.2   -         -      -               s64-own-checks.rst
+                      flow extraction
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
