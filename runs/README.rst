@@ -81,6 +81,8 @@ e3553c6  age_channel  synthesis, 64 slots  +1      -       -      -         -   
          (1.2), queue
 b0df752  age_channel  synthesis, 64 slots  +0      -       -      -         -      6,542           s64-synth-power.rst
          (1.2), queue
+1263f5b  both         s64 flat timing,     +31.5   -       +9.2   -         -      -               s64-own-checks.rst
+                      flow extraction
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
