@@ -7,7 +7,9 @@ and errors, budgets), recomputed its figures and reported only faults that they 
 failing case. Rows DR1 to DR12 are that review's findings, and rows R2-1 to R2-5 come from a second
 review of the plan. Rows L1 and L2 are later changes to the architecture, found while the design
 was built and entered here in the same form. Rows E1 to E5 come from the review of release 1.1's
-change, credit tokens with two slots, by one reviewer who had no part in it. Every fix is in *Ameland-AGE plan* or *Ameland-AGE
+change, credit tokens with two slots, by one reviewer who had no part in it. Rows D1 to D6 come
+from the review of the derivative with 64 step slots (release 1.2), by one reviewer who had no
+part in it and was given the requirements and the plan with its section on the derivative. Every fix is in *Ameland-AGE plan* or *Ameland-AGE
 interface*.
 
 The last column names what covers each case: a run of the testbench by its test and seed, as the
@@ -211,3 +213,60 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
      - A partly sent entry goes to the back of the order.
      - multipart,large_entry, seed 4 (release 1.1 bench): a credit of 1 behind one of 250 waits at
        most 22 cycles, against 11 alone and a bound of 26
+   * - D1
+     - The top's static drop is 1.63 % of its 1.7 % share, worst at the partitions' supply pins. If
+       it grows with the partition's current, 18 % more current gives about 1.92 %, which with the
+       partition's 0.75 % passes 2.5 % a rail, so no new split of the shares can help.
+     - serious
+     - The grid keeps release 1.0's structure. Its straps and the partition's current are planned
+       before layout from the workload power of the 64-slot netlist, with release 1.0's drop scaled
+       by it (clock gates on slot registers that change only at open and close, or wider M7 and M8
+       straps over the partitions).
+     - ``make s64-power``: 1.018 times the 32-slot partition's power, since the memories draw 87 %
+       of it, so the grid and straps stay as they are (record *Release 1.2: synthesis and power
+       before layout*); static drop of both levels on the first layouts and at sign-off (records
+       *64-slot partition, floorplan to GDS* and *Top with the 64-slot partitions, floorplan to flat GDS*)
+   * - D2
+     - The gate "placed timing within 5 % of the period" lets a 64-slot credit check placed at
+       -40 ps into layout, where release 1.0 lost about 45 ps from placement to route.
+     - serious
+     - The 64-slot check must keep at least the placed slack of the 32-slot check, measured the same
+       way, or the RTL changes before routing.
+     - ``make age_channel_s64_credit`` fails the layout under a floor of +101.1 ps, the 32-slot
+       check's placed slack; the 64-slot check keeps +132.6 ps placed and +77.2 ps after the ECO
+       stage (record *64-slot partition, floorplan to GDS*)
+   * - D3
+     - The completion queue keeps 32 reservations a channel, one per two slots at 64 slots. With
+       ``cq_ready`` low while 40 slots of ch0 close, 8 closed slots wait, and with error records
+       holding reservations up to 64 can wait. No run held ``cq_ready`` low with more than 32 slots
+       closing.
+     - serious
+     - The specification states that all 64 closed slots and 32 error records of a channel can
+       wait and none is lost. Closed slots wait in a 64-entry queue and leave oldest first, which
+       releases 1.0 and 1.1, picking the lowest waiting slot, did not do.
+     - cq_hold,cq_wait, seed 11 (release 1.2 bench): four rounds with ``cq_ready`` held, 64 closing
+       slots with error records among them, same-cycle closes and the queue turned once round;
+       it fails on release 1.1's picker and on planted faults of the queue
+   * - D4
+     - The outline was scaled by the synthesized area with macros (18 %). Routed cells were 1.355
+       times the synthesized ones at release 1.0, so the plan's 124 x 119 um would be about 54 %
+       full.
+     - minor
+     - The core is sized from the placed 64-slot netlist by release 1.0's rule.
+     - the utilization check on the routed derivative: 52.12 % of a 127.224 x 121.230 um core
+   * - D5
+     - With 127 x 121 um partitions the L is about 426 x 398 um, and the unchanged retransmit buffer
+       cannot face all four channels' transport ports where they were, so the derivative cannot
+       take the 32-slot block's place.
+     - minor
+     - Chip integration places the derivative anew, and its integration notes give the new
+       outline and transport port positions.
+     - *Ameland-AGE integration notes*, section Derivative with 64 step slots
+   * - D6
+     - With a 6-bit slot field, a slot at or above ``STEP_SLOTS`` cannot occur at 64 slots: an
+       uncoverable branch and an equivalent mutant.
+     - minor
+     - The range checks are left out by a generate condition at 64 slots, and the specification
+       says so.
+     - coverage of the derivative's partition, 100 % of lines and branches, and its mutants, 30 of
+       30 and 19 of 20 (``make s64-bench``)
