@@ -225,7 +225,8 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
      - ``make s64-power``: 1.018 times the 32-slot partition's power, since the memories draw 87 %
        of it, so the grid and straps stay as they are (record *Release 1.2: synthesis and power
        before layout*); static drop of both levels on the first layouts and at sign-off (records
-       *64-slot partition, floorplan to GDS* and *Top with the 64-slot partitions, floorplan to flat GDS*)
+       *64-slot partition, floorplan to GDS* and *Top with the 64-slot partitions, floorplan to
+       flat GDS*)
    * - D2
      - The gate "placed timing within 5 % of the period" lets a 64-slot credit check placed at
        -40 ps into layout, where release 1.0 lost about 45 ps from placement to route.
