@@ -698,3 +698,83 @@ needs a reason from a report, a review or a failing test, and its commit names t
 outlines that go with it are the partition's die of 115.236 x 109.890 um (12,663 um2) and the
 top's L, a 389.952 x 364.224 um rectangle (142,030 um2) less the 266.688 x 225.984 um notch, which
 leaves 81,763 um2.
+
+Derivative with 64 step slots (release 1.2)
+-------------------------------------------
+
+The derivative is the engine of release 1.1 with ``STEP_SLOTS`` = 64, for rings with more
+overlapping steps. Ports, pin names, the clock, the modes, uncertainty, port budgets, the nine
+partition and three top memories, the structure of the H-tree and of the grid, scan and every
+target are release 1.0's. Its sources are release 1.0's with release 1.1's patches and the
+derivative's own (``derivative/``), applied by ``make s64-src``, and both levels are laid out afresh
+from them. *Ameland-AGE interface*, section Derivative with 64 step slots, gives what changes at the
+ports.
+
+===============  =========  ======  =========  ============================  ============================
+Level            Instances  Cells   Registers  Outline (um)                  Configuration
+===============  =========  ======  =========  ============================  ============================
+age_channel_s64  u_ch0..3   33,233  8,981      129.384 x 123.390             signoff/age_channel_s64.toml
+age_top_s64      top        31,093  10,481     L in a 432.432 x 404.544 box  signoff/age_top_s64.toml
+===============  =========  ======  =========  ============================  ============================
+
+Cells and registers are those of synthesis (record *Release 1.2: synthesis and power before
+layout*). The partition is 7 % above the 31,000 cells first estimated, because closed slots now
+leave oldest first through a queue (462 registers) and the added slots cost about 244 cells each.
+
+RTL changes of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes go beyond the parameter:
+
+- The slot range checks of decode, the slot open and the three refill lanes are left out by a
+  generate condition where ``STEP_SLOTS`` is 64, since a 6-bit field then names no slot outside the
+  channel (design review D6).
+- Closed slots that wait for a completion reservation leave oldest first, through a 64-entry queue
+  of slot numbers in ``age_report`` (design review D3). A slot that closes while nothing waits is
+  picked at once, as before, so the crossing run keeps its figure.
+- The output register of both skid buffers (``u_control.u_lane`` and ``u_ingest.u_receive``) loads
+  whenever it is free. At release 1.1 ``rx_ctl_valid`` reached the 60-load enable of the lane
+  register through two more stages, which the ECO's repairs had built, and the partition's setup
+  fell from +27.1 to +7.0 ps (record *Release 1.1: credit tokens with two slots as an ECO*,
+  section Setup margin of the partition). Now ``rx_ctl_valid`` reaches no data pin of that
+  register, and its worst path ends at the lane's ``in_ready`` with +74.2 ps after the ECO stage.
+
+Outline
+~~~~~~~
+
+The core is sized from the placed 64-slot netlist by release 1.0's rule: cells after placement,
+grown by 7 % for the clock tree, hold buffers and later repair, plus taps and macros, fill 52 % of
+the core (design review D4). With 5,283.7 um2 of cells after the scan swap it comes to 449 rows of
+2,356 sites, a core of 127.224 x 121.230 um and a die of 129.384 x 123.390 um (15,965 um2), 26 %
+more than release 1.0's. The routed partition fills 52.12 % of it (record *64-slot partition,
+floorplan to GDS*). The outline keeps release 1.0's arrangement. The 32 added slots' counters are
+placed by the tool next to the head-of-line check, in one ring with the first 32 around the shared
+select and refill logic. A placement region for them was tried and lost slack, so none is used.
+
+The top sizes its L from the partition's outline and release 1.0's strips, so the derivative's L
+is a 432.432 x 404.544 um box less a notch from (137.520, 151.680) to the north-east corner, 294.912
+x 252.864 um. The notch is larger than release 1.0's 266.688 x 225.984 um, as the transport's
+unchanged retransmit buffer needs (design review D5). Chip integration places the derivative anew,
+and *Ameland-AGE integration notes*, section Derivative with 64 step slots, gives its ports.
+
+Credit check at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head-of-line check becomes a 64-way select. It must keep at least the placed slack of the
+32-slot check, measured the same way (SS, scan flops and clock gates in, ideal clocks, 5 % derate
+and 30 ps uncertainty), or the RTL changes before routing (design review D2). ``make
+age_channel_s64_credit`` stops the layout if the check's placed slack is under +101.1 ps, the
+32-slot check's at release 1.0, or any other endpoint is more than 47 ps (5 % of the period) short.
+The derivative's check keeps +132.6 ps placed and +77.2 ps after the ECO stage.
+
+Power
+~~~~~
+
+The static drop stood at 0.75 % of the partition's 0.8 % and 1.63 % of the top's 1.7 % at release
+1.0, with the top's worst points at the partitions' supply pins, so the top could not take more
+partition current (design review D1). ``make s64-power`` runs the bench's workload with one channel
+as the synthesized partition. The 64-slot partition draws 1.018 times the 32-slot one's power, since
+the memories draw 87 % of it by their typical-only views. Scaled by the logic's share, release 1.0's
+drops become 0.77 % and 1.67 %, so the grid keeps release 1.0's straps and no clock gates are added.
+Gating the slot registers that change only at open and close would save about 1.5 % of the current.
+These are estimates.
