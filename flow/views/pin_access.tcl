@@ -25,7 +25,7 @@ set obstructions {}
 set in [open $lef_file]
 set section ""
 while {[gets $in line] >= 0} {
-    set words [string map {";" ""} [string trim $line]]
+    set words [string trim [string map {";" ""} $line]]
     switch -glob -- $words {
         "DATABASE MICRONS *" { set units [lindex $words 2] }
         "PIN *" { set section pin; set pin [lindex $words 1] }
