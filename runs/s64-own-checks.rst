@@ -100,6 +100,20 @@ shift    FF      +9.9 ps    hold, inside the top's landing port 1
 The least port budget margin is 15.0 ps, at u_ch0/rx_hdr[22] in the functional session at SS.
 Release 1.0 had 4.3 ps at u_ch0/lnd_data[167].
 
+Views
+-----
+
+``make views-s64 S64_VIEWS_GOALS="views scan-enable"`` then made every view of both levels from
+these layouts (13.6 minutes for the top's half): 12 Liberty views, both LEFs, three GDS files,
+netlists, SPEF and SDC, 38 files in the manifest. The top's views are within 1.80 ps of the routed
+top at every compared port (setup at the typical corner, at 2 ps allowed), its resolved SDC is
+within 0.01 ps of the source, and scan_en may change from 368.1 ps to 3,242.0 ps after a rising
+clock edge in the shift mode. The first run failed the notch pin check on two VDD shapes: the
+check never recognized a supply pin, because the LEF's 'USE POWER ;' kept a trailing space once its
+semicolon was removed, and the 64-slot top's M8 and M9 straps come within a micron of the notch,
+which release 1.0's did not. The check now trims after removing the semicolon, and its output on
+release 1.0's and release 1.1's top LEFs is unchanged. All 2,585 notch pins are open to the edge.
+
 Planted faults
 --------------
 
@@ -131,6 +145,7 @@ Not run
 -------
 
 ``make signoff-s64`` has not run as a whole, so neither level has a sign-off report yet, and flat
-timing has not run on sign-off's extraction. The top's half of ``make views-spef`` and the top's
-DRC seeds need the top's sign-off run and were not run. The figures above come from the layouts of
+timing has not run on sign-off's extraction. The top's half of ``make views-spef`` (the top's
+extraction against sign-off's) and the top's DRC seeds need the top's sign-off run and were not
+run. The figures above come from the layouts of
 this build and will be read again from the first ``make signoff-s64`` run.
