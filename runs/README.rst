@@ -67,6 +67,14 @@ f98989d  age_channel  make signoff-eco,    +7.0    -       +9.9   -         0   
                       release 1.1
 f98989d  age_top      make signoff-eco     +55.4   -       +9.1   -         0      58,758          release-1-1.rst
 f98989d  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
+05ca92a  age_top_s64  placement            +1.5    0       -      46        -      69,726 (41 %)   s64-top.rst
+05ca92a  age_top_s64  route, global        -       -       -      47        -      -               s64-top.rst
+16a66e4  age_top_s64  placement            +14.8   0       -      0         -      69,726 (41 %)   s64-top.rst
+16a66e4  age_top_s64  tree, repaired       +12.8   0       +10.1  -         -      69,803          s64-top.rst
+16a66e4  age_top_s64  route, extracted     +46.9   0       +9.0   0         0      69,905          s64-top.rst
+16a66e4  age_top_s64  ECO, extracted       +46.9   0       +9.0   -         0      69,913          s64-top.rst
+16a66e4  age_top_s64  sign-off, slack and  +48.0   -       +9.0   -         -      -               s64-top.rst
+                      electrical
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
