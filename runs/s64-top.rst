@@ -128,43 +128,45 @@ cells 1.11 % (``make age_top_s64_targets``).
 Static drop (D1)
 ----------------
 
-The drop was estimated on the placed top with the flow's own analysis (``make age_top_s64_ir``),
-which feeds each partition's current at its centre like sign-off. No sign-off run of the 64-slot
-partition existed in this build, so its power is release 1.1's 67.74 mW scaled by the synthesized
-cells (31,997 against 24,178), 89.6 mW, a pessimistic estimate because the nine memories do not
-grow. To compare with release 1.0, the same analysis was run on release 1.0's placed top with
-67.74 mW:
+The 64-slot partition draws 69.87 mW on the workload, 3.1 % more than release 1.1's 67.74 mW
+(``signoff run signoff/age_channel_s64.toml --only power,ir`` on its routed layout, into
+``build/signoff/age_channel_s64``), and its own drop stays at 0.75 % on VDD and 0.74 % on VSS. Its nine
+memories, which take 55.1 mW of it in that run's power report, are unchanged.
 
-===========================  =============  =============  =============
-Worst drop (mV)              1.0, 67.74 mW  1.2, 69.87 mW  1.2, 89.6 mW
-===========================  =============  =============  =============
-VDD, whole top               7.10 (1.01 %)  7.12 (1.02 %)  6.97 (1.00 %)
-VDD at ch1's centre          1.83           2.68           3.43
-VDD at ch3's centre          2.41           3.90           5.00
-VSS at ch3's centre          4.85           3.34           4.29
-===========================  =============  =============  =============
+Sign-off's ir item on the routed top, with each partition at that power, gave::
 
-The 69.87 mW column is the workload power of the routed 64-slot partition in a sign-off power run
-seen on that partition's flow, outside this build; it is not recorded in the project. By the flow's
-analysis the top stays at 1.0 % of its 1.7 %. That analysis reads far less than sign-off at the
-partitions' centres, though: release 1.0's sign-off read 1.63 % on VDD at ch1's centre, where this
-analysis reads 1.83 mV (0.26 %). Scaled by this analysis's ratio at the same point, sign-off would
-read about 2.4 % on VDD at ch1 with 69.87 mW, and the VSS drop at ch3 would fall to about 1.1 %.
+    drop/VDD  1.5461 % (at most 1.7), 10.8 mV at u_ch1 (343.755, 79.324)
+    drop/VSS  1.2599 % (at most 1.7), 8.82 mV at u_completion.u_queue.u_macro (4.72, 36.72)
+    power     336.4 mW on test=workload, mode func, corner TT
 
-Most of the VDD rise is the L's new geometry, not the current: at release 1.0's current the
-partitions' centres read 1.4 to 1.6 times release 1.0's VDD drop. The partitions' centres moved with
-the outline, and ch2's and ch3's now lie about 20 um from their nearest VDD bump (8 um for ch3 at
-release 1.0), while VSS bumps came closer. The kit leaves no room to widen the straps: M7 is at the
-widest width of its table (0.544 um) and M8 at its maximum width (2 um) and densest pitch (6 um).
-On the placed top the denser grids that remain gained little in this analysis at 69.87 mW: partition
-M7 every 2.2 um instead of 2.7 um (the least pitch is 2.176 um) took ch0's and ch1's centres from
-2.68 to 2.46 mV and ch3's from 3.90 to 3.79 mV, and a second M9 pair under every bump column took
-them to 2.37 and 3.74 mV. No grid change was made. Sign-off's drop on the routed top, with the
-partition's own sign-off power, decides it.
+The top's power check takes a partition's power only from that partition's whole sign-off run,
+which was not made, so the first run on the top (``--only power,ir``) counted the partitions at 0
+mW and read 0.71 % and 1.26 %. The run above adds ``power.macro_mw.age_channel = 69.875`` in a
+configuration under ``build/`` that includes ``signoff/age_top_s64.toml``, and is not committed.
+
+================  ==================  ==================
+Worst drop        Release 1.0         Release 1.2
+================  ==================  ==================
+VDD               1.63 % at ch1       1.55 % at ch1
+VSS               1.60 % at ch3       1.26 % at the
+                                      completion queue
+================  ==================  ==================
+
+The grid is therefore left as release 1.0's, with no wider straps. The kit would not allow wider
+ones: M7 is at the widest width of its table (0.544 um), and M8 at its maximum width (2 um) and its
+densest pitch at that width (6 um). The drop at ch3's centre fell because the L's larger outline
+moved it near a VSS bump.
+
+Before the partition's power was measured, the flow's own analysis of the placed top (``make
+age_top_s64_ir``) took the partition at release 1.1's power scaled by the synthesized cells (31,997
+against 24,178), 89.6 mW. It read 1.00 % at the top's worst point, a port buffer in the corner's
+bottom row, as it did for release 1.0's top. That analysis reads far less than sign-off at the
+partitions' centres (1.83 mV at ch1's centre on release 1.0's top, where sign-off read 11.4 mV), so
+it cannot stand in for sign-off there.
 
 What was not run
 ----------------
 
-- Sign-off's ir item on the routed top, which needs the 64-slot partition's own sign-off report.
+- A sign-off ir run that takes the partitions' power from their own whole run.
 - Flat timing across both levels of the derivative, and the scan and reset checks.
 - A whole sign-off run.
