@@ -27,12 +27,13 @@ include tools/checks.mk
 LEVELS := age_channel age_top
 CI_DIR := build/ci
 
-.PHONY: help ci bench mutants eco-bench early eq-placed signoff signoff-eco record-pictures
+.PHONY: help ci bench mutants eco-bench s64-bench early early-s64 eq-placed signoff signoff-eco record-pictures
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
 	@echo "make bench     sign-off bench of both levels"
 	@echo "make eco-bench bench, coverage and mutants of release 1.1's partition"
+	@echo "make s64-bench bench, coverage and mutants of both levels of release 1.2 (64 step slots)"
 	@echo "make synth     synthesis of both levels"
 	@echo "make age_channel_place age_top_place    layout to placement"
 	@echo "make model     protocol models (outside CI)"
@@ -49,6 +50,10 @@ help:
 	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
 	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patches in derivative/ applied"
 	@echo "make s64-synth s64-synth-top    synthesis of release 1.2's 64-slot partition and of its top"
+	@echo "make s64-power workload power of the synthesized partition at 32 and 64 slots, before layout"
+	@echo "make age_channel_s64_place age_channel_s64_gds    layout of the 64-slot partition, in build/s64/pnr"
+	@echo "make age_channel_s64_check age_channel_s64_credit age_channel_s64_targets age_channel_s64_eq"
+	@echo "               its floorplan, placed credit check, own targets and equivalence"
 	@echo "make age_top_s64_place ... age_top_s64_gds age_top_s64_flat    release 1.2's top, into build/s64/pnr/age_top"
 	@echo "make age_top_s64_ir age_top_s64_taps age_top_s64_channels age_top_s64_targets    its IR estimate and own checks"
 
@@ -68,16 +73,26 @@ mutants:
 eco-bench: eco-src
 	signoff run signoff/age_channel_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-age_channel_eco
 
+# Release 1.2's levels on the derivative's sources: bench, coverage and mutants
+s64-bench: s64-src
+	signoff run signoff/age_channel_s64.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-age_channel_s64
+	signoff run signoff/age_top_s64.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-age_top_s64
+
 # Hold each level's constraints to its limits before routing
 early: age_channel_place synth-top
 	signoff run signoff/age_channel.toml --early $(CHANNEL_DIR)/3_place.def --out $(CI_DIR)/early-age_channel
 	signoff run signoff/age_top.toml --early $(TOP_SYNTH_DIR)/age_top.v --out $(CI_DIR)/early-age_top
 
+# The same for release 1.2's levels, on their synthesized netlists
+early-s64: s64-synth s64-synth-top
+	signoff run signoff/age_channel_s64.toml --early $(S64_CHANNEL_SYNTH_DIR)/age_channel.v --out $(CI_DIR)/early-age_channel_s64
+	signoff run signoff/age_top_s64.toml --early $(S64_TOP_SYNTH_DIR)/age_top.v --out $(CI_DIR)/early-age_top_s64
+
 # Prove the placed partition, scan stitched, equal to its RTL
 eq-placed: age_channel_place
 	$(MAKE) eq-channel EQ_NETLIST=$(CHANNEL_DIR)/3_place.v
 
-ci: bench mutants eco-bench age_channel_place age_channel_check eq-placed early
+ci: bench mutants eco-bench s64-bench age_channel_place age_channel_check eq-placed early early-s64
 
 # Build every level to GDS from a clean checkout, sign each off and run the own checks; SIGNOFF_ARGS
 # passes --record or --release to both sign-off runs, one of the two, since a release compares its

@@ -221,9 +221,38 @@ with one slot each, carried about two credits, and the channels forwarded 721 to
 1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
 a cycle on every channel. Release 1.1's tokens carry about 2.7 credits, and the run forwards 951
 beats per 1,000 cycles, so that target is still open (*Ameland-AGE plan*, section Rate with crossing
-credits). A token also carries more credits when fewer steps are open on a channel
-at once or a step's initial credit is larger. To avoid the ring, return a channel's credits on its
-own port's control lane.
+credits). To avoid the ring, return a channel's credits on its own port's control lane.
+
+The initial credit also bounds the rate. A slot can have at most W chunks between the head-of-line
+check and the return of their credits, so with S steps open, chunks of L beats and a credit round
+trip of T cycles (from the forwarded chunk until its credit is usable at the check again), a
+channel forwards at most::
+
+   R <= S W L / T  beats a cycle,   with  S W L <= 128
+
+because the next rank's staging buffer of 128 beats must hold every chunk that the credits allow.
+In the crossing run T is 58.5 cycles: 32.7 for the next rank's return (8 to 30 cycles in the
+bench) and the control lane's queue, and 25.8 inside the engine. The bound assumes that the chunks
+spread evenly over the open steps. A step stalls when more than W of its chunks leave within one
+round trip, so the measured rate stays well below the bound (2.05 beats a cycle for the first row
+below). The bench's crossing runs on release 1.1 (one token in five cycles, every credit crossing
+ports, seed 5, 8,192 cycles) gave:
+
+=====  ==  =====  ========  ==========  =========
+S      W   L      S W L     T (cycles)  Per mille
+=====  ==  =====  ========  ==========  =========
+5      12  2      120       58.5        951
+4      16  2      128       53.9        981
+5      6   4      120       38.0        989
+5      16  2      160       60.5        995
+5      12  4      240       38.1        1000
+=====  ==  =====  ========  ==========  =========
+
+The last two rows pass the 128 beats and show only the trend. The first row is the sign-off
+bench's figure and the others come from scratch runs in the four-state simulator (record *Crossing
+run: injection share and initial credit*). No arrangement within the buffer reached one beat a
+cycle with every credit crossing ports, so return credits on the channel's own lane where the rate
+matters.
 
 The top removes a token with a destination above 4.
 
@@ -619,7 +648,8 @@ Derivative with 64 step slots
 
 Release 1.2 builds the channel with ``STEP_SLOTS`` = 64, the default of ``age_channel`` in its
 sources, and the top instantiates it without an override. Ports, formats and every other rule are
-release 1.1's. Only the slot field and the waiting of completion records differ, as described below.
+release 1.1's. Only the slot field and the waiting and order of completion records differ, as
+described below.
 
 Slot field
 ~~~~~~~~~~
@@ -642,28 +672,39 @@ no reservation waits in its channel:
 ===============  ================================  ============================================
 Record           Where it waits                    When that is full
 ===============  ================================  ============================================
-Closed slot      the slot's own pending flag       cannot be full: all 64 slots can wait, and
-                                                   none is lost
+Closed slot      the channel's queue of closed     cannot be full: all 64 slots can wait, and
+                 slots, 64 entries                 none is lost
 Error            the channel's error queue of 32   the error is dropped, and the channel's next
                                                    record carries the lost bit
 ===============  ================================  ============================================
 
-A channel therefore holds up to 32 records in the queue, 32 error records and 64 closed slots at
-once. With each reservation that returns it sends one record, in this order:
+At most 32 records of a channel are then in the queue, while up to 32 of its error records and all
+64 of its slots wait in the channel. With each reservation that returns, the channel sends one
+record, in this order:
 
 - A waiting error record goes ahead of every closed slot, and error records leave in the order of
   their errors.
-- Closed slots leave by slot number. When the channel picks the next closed slot, it takes the
-  lowest slot that waits at that moment, and keeps it until its record is sent. Closed slots leave
-  oldest first only where they closed in the order of their slot numbers, and a slot with a higher
-  number waits as long as lower slots close and wait before it is picked.
+- Closed slots leave oldest first, in the order in which they closed. The channel takes the
+  oldest waiting slot as soon as it holds none, and keeps it until its record is sent.
+
+A slot closes when the last of its chunks has landed and, for a forwarding slot, been forwarded.
+Landing and forwarding each complete at most one slot a cycle, so at most two slots close in one
+cycle, one on its last landing and the other on its last forward. Where two slots close in the
+same cycle, the lower slot goes first.
+
+Releases 1.0 and 1.1 send waiting closed slots by slot number: the channel picks the lowest slot
+that waits at that moment and keeps it until its record is sent. That is oldest first only where
+slots closed in the order of their slot numbers. Their rule of section Completion record, pending
+completions oldest first, therefore holds at those releases only while no closed slot waits for a
+reservation.
 
 A closed slot that waits cannot be opened again. An open of it waits at the head of the control
 lane until the slot's record is sent, and every later packet of that lane, credits for the own
 channel included, waits behind it. Open a slot again only after its record has left on ``cq``.
 
-For example, with ``cq_ready`` held low after a reset, 40 slots of ch0 close (slots 0 to 39, in that
-order) and then 33 chunks of ch0 are dropped. The first 32 closed records take ch0's reservations
-and enter the queue, and slots 32 to 39 wait. The first 32 errors wait in the error queue, and the
-33rd is dropped. When ``cq_ready`` rises, ch0 sends the 32 error records in order, the first with
-the lost bit, and then slots 32 to 39 in that order. No closed slot is lost.
+For example, with ``cq_ready`` held low after a reset, 40 slots of ch0 close in the order 39, 38,
+and so on down to 0, and then 33 chunks of ch0 are dropped. The first 32 closed records (slots 39
+to 8) take ch0's reservations and enter the queue, and slots 7 to 0 wait. The first 32 errors wait
+in the error queue, and the 33rd is dropped. When ``cq_ready`` rises, ch0 sends the 32 error records
+in order, the first with the lost bit, and then slots 7 to 0 in that order. No closed slot is lost.
+Release 1.1's rule would send slot 7, which it picks as it closes, and then slots 0 to 6.

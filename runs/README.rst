@@ -67,6 +67,20 @@ f98989d  age_channel  make signoff-eco,    +7.0    -       +9.9   -         0   
                       release 1.1
 f98989d  age_top      make signoff-eco     +55.4   -       +9.1   -         0      58,758          release-1-1.rst
 f98989d  both         flat timing          +25.7   -       +4.4   -         -      -               release-1-1.rst
+7271c89  age_channel  synthesis, 64 slots  +0      -       -      -         -      6,328           s64-synth-power.rst
+         (1.2)
+7271c89  age_top      synthesis            +0      -       -      -         -      6,299           s64-synth-power.rst
+         (1.2)
+4c18576  age_channel  s64 placement        +3.9    0       -23.1  -         -      7,350 (49 %)    s64-partition.rst
+4c18576  age_channel  s64 clock tree       +1.8    0       +10.0  -         -      7,685           s64-partition.rst
+4c18576  age_channel  s64 route,           +8.9    0       +9.2   0         0      7,750           s64-partition.rst
+                      extracted
+4c18576  age_channel  s64 ECO, extracted   +14.9   0       +11.0  -         0      7,797 (52.43%)  s64-partition.rst
+4c18576  age_channel  s64 sign-off items   +22.9   -       +10.5  -         0      7,797           s64-partition.rst
+e3553c6  age_channel  synthesis, 64 slots  +1      -       -      -         -      6,567           s64-synth-power.rst
+         (1.2), queue
+b0df752  age_channel  synthesis, 64 slots  +0      -       -      -         -      6,542           s64-synth-power.rst
+         (1.2), queue
 05ca92a  age_top_s64  placement            +1.5    0       -      46        -      69,726 (41 %)   s64-top.rst
 05ca92a  age_top_s64  route, global        -       -       -      47        -      -               s64-top.rst
 16a66e4  age_top_s64  placement            +14.8   0       -      0         -      69,726 (41 %)   s64-top.rst
@@ -81,6 +95,10 @@ The layouts built on the way to 3169251, from budgets that were not committed, a
 partition sign-off that failed electrical on eight scan-enable slews, two flat timing runs that each
 missed one port budget, and a top run stopped for a missing partition report. The records
 channel-routed.rst, flat-timing.rst and top-routed.rst describe them.
+
+Bench runs have no columns in the table. The crossing run's third attempt (injection share and
+initial credit on scratch copies of release 1.1, f98989d, best 979 per mille in the sign-off bench
+within the next rank's window against the shipped 951) is recorded in crossing-attempts.rst.
 
 Synthesis slack is the synthesis tool's own layout estimate. Hold in the sign-off and flat rows is
 the fast corner's. The top's 0.0 ps after repair is
