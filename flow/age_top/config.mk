@@ -28,6 +28,8 @@ age_top.GAP_CH23 = 6
 age_top.TAPCELL_DISTANCE = 25
 # Gap between the transport and clock pins on the notch's south edge and the notch, in um
 age_top.NOTCH_PIN_GAP = 0.2
+# Least distance from the top rail of a row under the notch to the notch, in um
+age_top.NOTCH_ROW_CLEARANCE = 0.135
 
 # Power grid: bumps of each rail on a staggered 40 um grid, 16 um pads
 age_top.BUMP_PITCH = 40
@@ -42,6 +44,8 @@ age_top.PDN_M7_PITCH = 5.4
 # and one that ended beside ch0's pin, cut open there, shorted the pin's track.
 age_top.PDN_M7_OFFSET = 3.7
 age_top.PDN_CHANNEL_M7_PITCH = 2.7
+# Space around each partition, left, bottom, right and top, in um, that the top's own straps keep off
+age_top.PDN_CHANNEL_HALO = 0 0 0 0
 # Partition M7 every 2.7 um, and M8 every 6 um, the densest that 2 um straps allow. With M7 at 5.4 and M8 at
 # 8, sign-off read 2.5 % on VDD and 2.6 % on VSS at the far partitions' centres.
 age_top.PDN_M8_PITCH = 6

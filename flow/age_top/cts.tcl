@@ -86,8 +86,16 @@ for {set count 0} {$count <= $::env(TOP_BALANCE_LIMIT)} {incr count} {
     }
     if {$short < $step / 2 || $count == $::env(TOP_BALANCE_LIMIT)} break
     set last_short $short
+
+    # Free the trunk's tap driver and its net for the insertion, which the H-tree stage keeps untouched
+    set tap_cell [get_cells [$tap_driver getName]]
+    set tap_wire [get_nets [[tap_net] getName]]
+    unset_dont_touch $tap_cell
+    unset_dont_touch $tap_wire
     lappend balance [insert_buffer -net [[tap_net] getName] -buffer_cell $::env(TOP_BALANCE_BUFFER) \
         -location $tap_place -buffer_name top_balance -net_name top_balance]
+    set_dont_touch $tap_cell
+    set_dont_touch $tap_wire
     match_corner
     detailed_placement
 }

@@ -87,15 +87,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep the notch free of rows, cells and wires; a row whose rail would touch the notch is cut too
+# Keep the notch free of rows, cells and wires; a row whose top rail comes nearer the notch than the
+# clearance is cut too
 set site [[lindex [$block getRows] 0] getSite]
 set site_w [$site getWidth]
 set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
     [expr {round($die_w * $dbu)}] [expr {round($die_h * $dbu)}]]
-set row_h [$site getHeight]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] + $row_h / 2 <= [lindex $notch 1]} continue
+    if {[$box yMax] + round($::env(NOTCH_ROW_CLEARANCE) * $dbu) <= [lindex $notch 1]} continue
     set name [$row getName]
     set x [$box xMin]
     set y [$box yMin]

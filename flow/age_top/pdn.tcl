@@ -55,7 +55,7 @@ set channel [[ord::get_db] findMaster age_channel]
 set channel_pitch $::env(PDN_CHANNEL_M7_PITCH)
 set channel_mid [expr {[$channel getWidth] / 2.0 / $dbu}]
 set channel_offset [expr {fmod($channel_mid - 0.544, $channel_pitch)}]
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells age_channel -halo {0 0 0 0}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells age_channel -halo $::env(PDN_CHANNEL_HALO)
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch $channel_pitch -offset $channel_offset \
     -starts_with GROUND
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -9,23 +9,37 @@ age_top_s64.CHANNEL_SPEF = build/s64/pnr/age_channel/final_clock.spef
 age_top_s64.ABSTRACT_DIR = build/s64/pnr/age_channel/abstract
 
 # Floorplan
-# The top's M5 straps end on the last rail under the notch, which here lies 0.065 um below the transport
-# pins' M5 shapes, under the 0.072 um that a 0.12 um strap needs (33 spacing violations left by the
-# router). 0.15 um moves the pins 0.05 um north, 0.115 um clear of the straps.
-age_top_s64.NOTCH_PIN_GAP = 0.15
+# The top's M5 straps end on the last VSS rail under the notch, which lies 0.067 um below the transport
+# pins' M5 shapes at 0.15 um and 0.065 um at 0.2 um, under the 0.072 um that a 0.12 um strap needs
+# (31 and 33 spacing violations left by the router). At 0.1 um the pins clear the straps by 0.117 um
+# and the notch by 0.1 um.
+age_top_s64.NOTCH_PIN_GAP = 0.1
+# The pins then reach 0.34 um below the notch and cover the top rail of the last row, 0.21 um below it,
+# where the grid leaves out the rail's vias to M5 for 28 um under ch1's transport pins: the flow's
+# estimate read 13.9 mV (1.98 %) on VDD at a port buffer there. Rows whose top rail lies within
+# 0.35 um of the notch are cut.
+age_top_s64.NOTCH_ROW_CLEARANCE = 0.35
 
 # Power grid
-# The top's M7 straps over its own regions lie on the partition grid's M7 straps of ch2 and ch3, VSS on
-# VSS and VDD on VDD, and midway between them at the partitions' clock pins. With release 1.0's offset
-# they stood in the free M7 columns over ch2, so ch3's landing wires, which leave their repeaters in
-# g23 on M7, had to jog at ch2's north edge (41 gcell edges over), and they covered the clock pins of
-# ch0, ch2 and ch3, where the tree's last nets overflowed by 6 more.
-age_top_s64.PDN_M7_OFFSET = 0.347
+# The top's M7 straps over its own regions lie on the partition grid's centre pair of ch2 and ch3
+# (VSS 0.544 um west of the partition's centre, VDD as far east), which leaves every clock pin at
+# least 0.272 um clear, as inside a partition. With release 1.0's offset they stood in the free M7
+# columns over ch2, so ch3's landing wires, which leave their repeaters in g23 on M7, had to jog at
+# ch2's north edge (41 gcell edges over on the 127.062 um partition), and they covered the clock pins
+# of ch0, ch2 and ch3, where the tree's last nets overflowed by 6 more. The offset follows the
+# partition's width: (width / 2 - 0.544 - 0.54) modulo the 5.4 um pitch.
+age_top_s64.PDN_M7_OFFSET = 4.208
+# That offset leaves a VSS strap 0.516 um east of ch1's edge, where ch1's transport wires climb from
+# M6 to M7, and the router left 5 shorts in that column. The top's straps keep 1.5 um off each
+# partition's east edge.
+age_top_s64.PDN_CHANNEL_HALO = 0 0 1.5 0
+
+# Loads for the IR estimate
 age_top_s64.CHANNEL_REPORT = build/signoff/age_channel_s64/report.json
-# The 64-slot partition's power until its own sign-off run gives it: release 1.1's 67.74 mW scaled by
-# the synthesized cells, 31,997 against 24,178
-age_top_s64.CHANNEL_MW = 89.6
+# The 64-slot partition's power until its own sign-off run gives it: release 1.1's sign-off power
+# scaled by the workload power of the 64-slot netlist (record of the derivative's synthesis)
+age_top_s64.CHANNEL_MW = 69.53
 
 # Clock tree below the top tap, balanced to the 64-slot partition's mean register arrival below its
-# clock pin at the slow corner (routed partition, extracted: 8,519 registers, 166.1 to 198.1 ps)
-age_top_s64.CHANNEL_INSERTION = 180
+# clock pin at the slow corner (routed partition, extracted: 8,981 registers, 177.6 to 205.1 ps)
+age_top_s64.CHANNEL_INSERTION = 191
