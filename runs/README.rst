@@ -83,6 +83,14 @@ b0df752  age_channel  synthesis, 64 slots  +0      -       -      -         -   
          (1.2), queue
 1263f5b  both         s64 flat timing,     +31.5   -       +9.2   -         -      -               s64-own-checks.rst
                       flow extraction
+05ca92a  age_top_s64  placement            +1.5    0       -      46        -      69,726 (41 %)   s64-top.rst
+05ca92a  age_top_s64  route, global        -       -       -      47        -      -               s64-top.rst
+16a66e4  age_top_s64  placement            +14.8   0       -      0         -      69,726 (41 %)   s64-top.rst
+16a66e4  age_top_s64  tree, repaired       +12.8   0       +10.1  -         -      69,803          s64-top.rst
+16a66e4  age_top_s64  route, extracted     +46.9   0       +9.0   0         0      69,905          s64-top.rst
+16a66e4  age_top_s64  ECO, extracted       +46.9   0       +9.0   -         0      69,913          s64-top.rst
+16a66e4  age_top_s64  sign-off, slack and  +48.0   -       +9.0   -         -      -               s64-top.rst
+                      electrical
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
