@@ -89,6 +89,12 @@ b0df752  age_channel  synthesis, 64 slots  +0      -       -      -         -   
 16a66e4  age_top_s64  ECO, extracted       +46.9   0       +9.0   -         0      69,913          s64-top.rst
 16a66e4  age_top_s64  sign-off, slack and  +48.0   -       +9.0   -         -      -               s64-top.rst
                       electrical
+b46c1b4  age_top_s64  frozen outline,      +16.3   0       -      0         -      71,948 (41 %)   s64-top.rst
+                      placement
+b46c1b4  age_top_s64  route, extracted     +17.0   0       +5.4   0         0      72,206          s64-top.rst
+b46c1b4  age_top_s64  ECO, extracted       +30.4   0       +7.7   -         0      72,210          s64-top.rst
+b46c1b4  age_top_s64  sign-off, slack;     +24.6   -       +6.2   -         -      -               s64-top.rst
+                      electrical fails
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
