@@ -56,7 +56,7 @@ Four settings of the derivative differ from release 1.0's, each for a fault that
 Release 1.0's own values leave its floorplan, grid and placement DEFs byte for byte as a build of
 release 1.0 gives them: its floorplan, grid and placement stages, run from the changed scripts of
 commit b46c1b4 with release 1.0's netlist and partition views, gave the same three DEFs (MD5
-0626e070, 0c783e48 and 0e5cc58c) as a build of release 1.0 at commit f98989d. The clock tree stage
+0626e070, 0c783e48 and 0e5cc58c) as a separate build of release 1.0's top. The clock tree stage
 changes only where it adds a balance buffer, which release 1.0's top does not.
 
 =======================  ===========  ==========  ================================================
