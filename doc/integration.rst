@@ -108,6 +108,54 @@ credit tokens with two slots as an ECO*), the partition's setup slack is +7.0 ps
 the top's +55.4 ps and +9.1 ps, flat timing's least port budget margin 4.6 ps at
 ``u_ch0/lnd_data[167]``, and power 67.75 mW a partition and 327.4 mW the top (estimates).
 
+Derivative with 64 step slots
+-----------------------------
+
+Release 1.2 is a derivative of release 1.1 with 64 step slots a channel, for rings with more
+overlapping steps (*Ameland-AGE plan*, section Derivative with 64 step slots). Its ports, pin
+names, port budgets, clock, modes, scan and power grid structure are release 1.0's, and its function
+is release 1.1's, except that closed slots waiting for a completion reservation leave oldest first
+(*Ameland-AGE interface*, section Derivative with 64 step slots). Both levels are laid out afresh on
+larger outlines, so the macro does not take the place of the 32-slot macro. Place it anew, with the
+retransmit buffer in its notch.
+
+==========================  ======================================================================
+Figure                      Derivative
+==========================  ======================================================================
+Partition                   ``age_channel`` with 64 step slots, 129.384 x 123.390 um (15,965 um2),
+                            core 127.224 x 121.230 um
+Macro bounding box          432.432 x 404.544 um (174,938 um2)
+Notch                       x = 137.520 to 432.432 um, y = 151.680 to 404.544 um (294.912 x
+                            252.864 um)
+L                           100,365 um2
+u_ch0, u_ch1                R0 at (137.520, 20.160) and (284.976, 20.160)
+u_ch2, u_ch3                R0 at (0, 151.680) and (0, 281.088)
+==========================  ======================================================================
+
+The pins stand where section Pins puts them on release 1.0's macro, moved with the notch:
+
+=====================================  =====  ===============================  ===================  ==========
+Ports                                  Count  Edge                             Span (um)            Layers
+=====================================  =====  ===============================  ===================  ==========
+rx0_*, rx0_ctl_*, tx0_*                646    notch's south edge, y = 151.46   x 256.5 to 284.4     M3, M5, M7
+rx1_*, rx1_ctl_*, tx1_*                646    notch's south edge, y = 151.46   x 404.0 to 431.9     M3, M5, M7
+rx2_*, rx2_ctl_*, tx2_*                646    notch's west edge, x = 137.20    y 219.0 to 273.0     M4, M6
+rx3_*, rx3_ctl_*, tx3_*                646    notch's west edge, x = 137.20    y 348.4 to 402.4     M4, M6
+cq_*                                   66     south edge, y = 0                x 1.1 to 8.9         M3, M5, M7
+lnd1_*, lnd0_*                         1,300  south edge, y = 0                x 10.0 to 136.5      M3, M5, M7
+rst_n, scan_en, scan_in, scan_out      17     west edge, x = 0                 y 61.1 to 98.9       M4, M6
+clk                                    1      notch's inner corner             (137.30, 151.46)     M7
+=====================================  =====  ===============================  ===================  ==========
+
+The transport pins on the notch's south edge stop 0.1 um short of the notch (0.2 um on release 1.0's
+macro), so that they clear the ends of the top's M5 straps.
+
+``make signoff-s64`` builds both derivative levels from a clean checkout and signs them off with
+their own configurations (``signoff/age_channel_s64.toml``, ``signoff/age_top_s64.toml``), and
+``make views-s64`` then writes their views into ``build/views_s64/`` in the form of section Views.
+The layouts are recorded in *64-slot partition, floorplan to GDS* and *Top with the 64-slot
+partitions, floorplan to flat GDS*, and the README gives the release's sign-off figures.
+
 Outline and placement
 ---------------------
 
