@@ -104,6 +104,9 @@ age_top.ECO_BUFFER = BUFx8_ASAP7_75t_R
 # sign-off's: at 10 ps sign-off read 328.2 ps at an AOI21 input where this stage read 310.0 ps
 age_top.SLEW_LIMIT = 320
 age_top.ECO_SLEW_SCAN = 30
+# Check loads at the typical corner too, as sign-off does, where a partition output's load limit is
+# lowest; release 1.0's top has no such net and is checked at the slow and fast corners
+age_top.ECO_TYPICAL_CORNER = 0
 
 # Finish
 age_top.FILL_CELLS = $(foreach flavour,$(FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))

@@ -47,11 +47,20 @@ proc restore_corner {} {
     match_corner
 }
 
-# Read the slow and fast corners, the partition's view in each
-proc read_corners {} {
-    define_corners slow fast
+# Read the slow and fast corners, the partition's view in each, and the typical corner where asked
+proc read_corners {{typical 0}} {
+    if {$typical} {
+        define_corners slow typical fast
+    } else {
+        define_corners slow fast
+    }
     foreach lib [concat $::env(LIB_FILES) [list $::env(CHANNEL_LIB)]] {
         read_liberty -corner slow $lib
+    }
+    if {$typical} {
+        foreach lib [concat $::env(TYPICAL_LIBS) [list $::env(CHANNEL_TYPICAL_LIB)]] {
+            read_liberty -corner typical $lib
+        }
     }
     foreach lib [concat $::env(FAST_LIBS) [list $::env(CHANNEL_FAST_LIB)]] {
         read_liberty -corner fast $lib

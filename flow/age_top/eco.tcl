@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/corner.tcl
 set_thread_count $::env(NUM_CORES)
-read_corners
+read_corners $::env(ECO_TYPICAL_CORNER)
 read_db $::env(RESULTS_DIR)/5_route.odb
 set reports $::env(RESULTS_DIR)/reports
 

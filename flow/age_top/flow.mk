@@ -86,6 +86,7 @@ age_top_picture: $(PICTURE_DIR)/age_top_placed.png
 
 # Fast corner of the partition, for hold
 $(TOP_DIR)/%: export CHANNEL_FAST_LIB = $(TOP_ABSTRACT)/age_channel_fast.lib
+$(TOP_DIR)/%: export CHANNEL_TYPICAL_LIB = $(TOP_ABSTRACT)/age_channel_typical.lib
 
 # Clock H-tree from the entry to the partitions' taps and the top's own tap
 $(TOP_DIR)/4_1_htree.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_COMMON)

@@ -43,3 +43,9 @@ age_top_s64.CHANNEL_MW = 69.53
 # Clock tree below the top tap, balanced to the 64-slot partition's mean register arrival below its
 # clock pin at the slow corner (routed partition, extracted: 8,981 registers, 177.6 to 205.1 ps)
 age_top_s64.CHANNEL_INSERTION = 191
+
+# Timing ECO
+# ch3's landing outputs cross ch2 to the corner, 123 um with no row for a repeater, and sign-off read
+# u_ch3/lnd_tag[11] at 28.36 fF against the partition view's 23.04 fF at the typical corner only, which
+# the ECO did not read. It now checks loads at all three corners and buffers such a net at its driver.
+age_top_s64.ECO_TYPICAL_CORNER = 1

@@ -24,6 +24,7 @@ $(S64_TOP_DIR)/%: export SCAN_DIR = flow/scan
 $(S64_TOP_DIR)/%: export CHANNEL_LEF = $(S64_TOP_ABSTRACT)/age_channel.lef
 $(S64_TOP_DIR)/%: export CHANNEL_LIB = $(S64_TOP_ABSTRACT)/age_channel_slow.lib
 $(S64_TOP_DIR)/%: export CHANNEL_FAST_LIB = $(S64_TOP_ABSTRACT)/age_channel_fast.lib
+$(S64_TOP_DIR)/%: export CHANNEL_TYPICAL_LIB = $(S64_TOP_ABSTRACT)/age_channel_typical.lib
 $(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
   $(eval $(S64_TOP_DIR)/%: export $(setting:age_top.%=%) = $$($(setting))))
 $(foreach setting,$(filter age_top_s64.%,$(.VARIABLES)),\
