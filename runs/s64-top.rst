@@ -146,7 +146,17 @@ typical corner only::
 ``u_ch3/lnd_tag[11]`` drives its first repeater in the corner's top row at (43.0, 146.6) directly,
 about 135 um south of ch3's pin, with no repeater in g23, although placement repairs wires longer
 than 100 um. The build before the row and tree fixes failed the same way on the same pin (31.18 fF).
-The ECO stage checks slew at the slow corner only, so it did not see this net. It is open.
+The ECO stage read the slow and fast corners only, so it did not see this net. Since commit
+99f6e80 it reads the typical corner too where ``age_top_s64.ECO_TYPICAL_CORNER`` asks (release 1.0
+keeps two corners, and its ECO and final DEFs rebuilt from the changed scripts are byte for byte
+as before). The rebuilt top's ECO buffered four nets at their drivers, ``u_ch3``'s among them, and
+the same sign-off items then passed::
+
+    setup/func/SS         0.024628 ns, rx0_hdr[23] to u_ch0/rx_hdr[23]
+    hold/func/FF          0.006243 ns, scan_in[2] to u_completion.record[22]$_DFF_P_/SI
+    slew/func/TT          0 pins over; worst load_slew6036/A 0.2501 ns (at most 0.32)
+    capacitance/func/TT   0 pins over; worst u_ch1/sb_out[28] 18.45 fF (at most 23.04)
+    SIGNOFF PARTIAL age_top_s64 (not signed off): 2 passed
 
 Release 1.0's top read +61.0 ps and +9.1 ps. Paths into the memories rest on their typical-only
 views and are estimates.
@@ -238,8 +248,6 @@ Open and not run
 - The balance of the top's tree: one balance buffer left the top's registers 21.8 ps late against
   the partitions', where none left them 7.9 ps early; the stage's expected step (15 ps) is half
   what the buffer adds.
-- The capacitance and slew of ``u_ch3/lnd_tag[11]`` at the typical corner (sign-off's electrical
-  item fails there, see Timing).
 - Flat timing across both levels, which also checks the partitions' port budgets in this L.
 - The scan shift and reset checks of the derivative.
 - A whole sign-off run.
