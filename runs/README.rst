@@ -78,9 +78,9 @@ f98989d  both         flat timing          +25.7   -       +4.4   -         -   
 4c18576  age_channel  s64 ECO, extracted   +14.9   0       +11.0  -         0      7,797 (52.43%)  s64-partition.rst
 4c18576  age_channel  s64 sign-off items   +22.9   -       +10.5  -         0      7,797           s64-partition.rst
 e3553c6  age_channel  synthesis, 64 slots  +1      -       -      -         -      6,567           s64-synth-power.rst
-         (1.2), queue
+         (1.2)        oldest-first queue
 b0df752  age_channel  synthesis, 64 slots  +0      -       -      -         -      6,542           s64-synth-power.rst
-         (1.2), queue
+         (1.2)        oldest-first queue
 1263f5b  both         s64 flat timing,     +31.5   -       +9.2   -         -      -               s64-own-checks.rst
                       flow extraction
 05ca92a  age_top_s64  placement            +1.5    0       -      46        -      69,726 (41 %)   s64-top.rst

@@ -29,15 +29,15 @@ flags and an encoder of the lowest and highest slot. The lane register of both s
 (``u_control.u_lane`` and ``u_ingest.u_receive``) now loads whenever it is free, so
 ``rx_ctl_valid`` and ``rx_valid`` no longer reach the enable of its data flops.
 
-=======================  ===================  ===================  ============
-Partition, 64 slots      Commit 7271c89       Patch of this record Change
-=======================  ===================  ===================  ============
-Cells                    31,997               33,233               +1,236
-Registers                8,519                8,981                +462
-Area with memories       6,327.9 um2          6,542.0 um2          +214.1 um2
-Cells besides memories   4,326.5 um2          4,540.6 um2          +4.9 %
-Layout estimate          0 ps spare           0 ps spare           -
-=======================  ===================  ===================  ============
+=======================  ===================  ====================  ============
+Partition, 64 slots      Commit 7271c89       Patch of this record  Change
+=======================  ===================  ====================  ============
+Cells                    31,997               33,233                +1,236
+Registers                8,519                8,981                 +462
+Area with memories       6,327.9 um2          6,542.0 um2           +214.1 um2
+Cells besides memories   4,326.5 um2          4,540.6 um2           +4.9 %
+Layout estimate          0 ps spare           0 ps spare            -
+=======================  ===================  ====================  ============
 
 The 462 registers are the queue's 384, the registered close flags (64) and the queue's two 7-bit
 pointers (14), and 64 clock gates come with them. When nothing waits, the lower slot of a cycle's

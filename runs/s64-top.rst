@@ -1,5 +1,5 @@
 Top with the 64-slot partitions, floorplan to flat GDS
-=====================================================
+======================================================
 
 The derivative's top was laid out with ``make age_top_s64_gds age_top_s64_flat`` from the top's
 netlist of ``make s64-synth-top`` (31,093 cells, 10,481 registers, as release 1.0's top) and the
@@ -111,7 +111,7 @@ First outline, route,          +46.9   0      +9.0   0         0       69,905
 extracted
 First outline, ECO             +46.9   0      +9.0   -         0       69,913
 Placement                      +16.3   0      -      -         -       71,948
-Placement, global routes       -      -      -      0         -       -
+Placement, global routes       -       -      -      0         -       -
 Tree, repaired                 0.0     0      +10.0  -         -       72,080
 Route, global routes           0.0     0      +5.2   0         -       -
 Route, repaired global routes  +17.1   0      +10.1  0         -       -
