@@ -59,7 +59,8 @@ edge without their 1 um offset, so the pin could land up to 3.7 um from the cent
 the gap between the two straps nearest the centre, 1.85 um from it on the derivative. Release 1.0's
 floorplan and placement DEFs are unchanged byte for byte.
 
-Pictures (not committed): build/s64/pnr/age_channel/placed.png, credit_placed.png and routed.png.
+Pictures (not committed): build/s64/pnr/age_channel/placed.png and credit_placed.png, and the routed
+partition in build/pictures/age_channel_s64_routed.png.
 
 Placement and the credit check
 ------------------------------

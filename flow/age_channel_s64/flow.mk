@@ -123,9 +123,11 @@ $(S64_PNR_DIR)/final.gds: $(S64_PNR_DIR)/final.def
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(S64_PNR_DIR)/gds.log
 	mv $(@:.gds=.partial.gds) $@
 
-# Picture of the routed partition
-$(S64_PNR_DIR)/routed.png: $(S64_PNR_DIR)/final.def $(S64_FLOW)/picture.tcl
+# Picture of the routed partition, with the others that the build draws
+$(PICTURE_DIR)/age_channel_s64_routed.png: $(S64_PNR_DIR)/final.def $(S64_FLOW)/picture.tcl
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -gui -no_splash $(S64_FLOW)/picture.tcl
+	convert $@ -resize 480x -colors 16 $(PICTURE_OPTIONS) $@
 
 # Targets that sign-off doesn't measure, on the routed core
 $(CHANNEL_TARGETS:%=$(S64_PNR_DIR)/check_%.log): $(S64_PNR_DIR)/check_%.log: $(S64_PNR_DIR)/final.def scripts/check_%.tcl
@@ -151,6 +153,6 @@ age_channel_s64_scan: $(S64_PNR_DIR)/final.v check-cells
 	@echo "scan check: PASS"
 
 .PHONY: age_channel_s64_gds age_channel_s64_targets age_channel_s64_eq
-age_channel_s64_gds: $(S64_PNR_DIR)/final.gds $(S64_PNR_DIR)/routed.png
+age_channel_s64_gds: $(S64_PNR_DIR)/final.gds $(PICTURE_DIR)/age_channel_s64_routed.png
 age_channel_s64_targets: $(CHANNEL_TARGETS:%=$(S64_PNR_DIR)/check_%.log)
 age_channel_s64_eq: $(S64_PNR_DIR)/eq.log
