@@ -245,9 +245,10 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
      - The specification states that all 64 closed slots and 32 error records of a channel can
        wait and none is lost. Closed slots wait in a 64-entry queue and leave oldest first, which
        releases 1.0 and 1.1, picking the lowest waiting slot, did not do.
-     - cq_hold,cq_wait, seed 11 (release 1.2 bench): four rounds with ``cq_ready`` held, 64 closing
-       slots with error records among them, same-cycle closes and the queue turned once round;
-       it fails on release 1.1's picker and on planted faults of the queue
+     - cq_hold,cq_wait, seed 11 (release 1.2 bench): five rounds with ``cq_ready`` held, 64 closing
+       slots with error records among them, same-cycle closes, the queue turned once round, and
+       same-cycle pairs queued at every entry; it fails on release 1.1's picker and on planted
+       faults of the queue
    * - D4
      - The outline was scaled by the synthesized area with macros (18 %). Routed cells were 1.355
        times the synthesized ones at release 1.0, so the plan's 124 x 119 um would be about 54 %
