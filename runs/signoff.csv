@@ -33,6 +33,23 @@ age_channel_eco,setup_slack_ns,0.006987
 age_channel_eco,synth_cells,24169
 age_channel_eco,timed_endpoints,30304
 age_channel_eco,wire_length_um,233540
+age_channel_s64,bench_config_rate_permille,1000
+age_channel_s64,bench_crossing_rate_permille,952
+age_channel_s64,bench_fwd_latency_cycles,3
+age_channel_s64,bench_rate_permille,1000
+age_channel_s64,bench_recovered_rate_permille,1000
+age_channel_s64,cell_area_um2,5964.21
+age_channel_s64,core_area_um2,15423.4
+age_channel_s64,die_area_um2,15964.7
+age_channel_s64,excepted_endpoints,0
+age_channel_s64,exceptions,2
+age_channel_s64,hold_slack_ns,0.011008
+age_channel_s64,period_ns,0.941
+age_channel_s64,power_mw,70.2025
+age_channel_s64,setup_slack_ns,0.021332
+age_channel_s64,synth_cells,33224
+age_channel_s64,timed_endpoints,39128
+age_channel_s64,wire_length_um,327374
 age_top,bench_config_rate_permille,1000
 age_top,bench_crossing_rate_permille,721
 age_top,bench_fwd_latency_cycles,3
@@ -67,3 +84,20 @@ age_top_eco,setup_slack_ns,0.055363
 age_top_eco,synth_cells,31086
 age_top_eco,timed_endpoints,50474
 age_top_eco,wire_length_um,631031
+age_top_s64,bench_config_rate_permille,1000
+age_top_s64,bench_crossing_rate_permille,952
+age_top_s64,bench_fwd_latency_cycles,3
+age_top_s64,bench_rate_permille,1000
+age_top_s64,bench_recovered_rate_permille,1000
+age_top_s64,cell_area_um2,6473.53
+age_top_s64,core_area_um2,173999
+age_top_s64,die_area_um2,174938
+age_top_s64,excepted_endpoints,0
+age_top_s64,exceptions,2
+age_top_s64,hold_slack_ns,0.006243
+age_top_s64,period_ns,0.941
+age_top_s64,power_mw,337.87
+age_top_s64,setup_slack_ns,0.024628
+age_top_s64,synth_cells,31086
+age_top_s64,timed_endpoints,50474
+age_top_s64,wire_length_um,667134
