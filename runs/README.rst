@@ -97,6 +97,12 @@ b46c1b4  age_top_s64  route, extracted     +17.0   0       +5.4   0         0   
 b46c1b4  age_top_s64  ECO, extracted       +30.4   0       +7.7   -         0      72,210          s64-top.rst
 b46c1b4  age_top_s64  sign-off, slack;     +24.6   -       +6.2   -         -      -               s64-top.rst
                       electrical fails
+4be38aa  age_channel  make signoff-s64,    +21.3   -       +11.0  -         0      5,964 (52.12%)  release-1-2.rst
+         (1.2)        record
+4be38aa  age_top_s64  make signoff-s64,    +24.6   -       +6.2   -         0      -               release-1-2.rst
+                      record
+4be38aa  both         s64 flat timing,     +39.1   -       -9.4   -         -      -               release-1-2.rst
+                      sign-off extraction
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
