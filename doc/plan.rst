@@ -778,3 +778,12 @@ the memories draw 87 % of it by their typical-only views. Scaled by the logic's 
 drops become 0.77 % and 1.67 %, so the grid keeps release 1.0's straps and no clock gates are added.
 Gating the slot registers that change only at open and close would save about 1.5 % of the current.
 These are estimates.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit b0df752, the last change to ``derivative/rtl.patch``, after
+the first whole sign-off of both levels asked for no further RTL change (record *Release 1.2: first
+sign-off of the 64-slot derivative*). The outlines that go with it are the partition's die of
+129.384 x 123.390 um (15,965 um2) and the top's L, a 432.432 x 404.544 um box (174,938 um2) less
+the 294.912 x 252.864 um notch, which leaves 100,365 um2.

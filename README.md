@@ -7,7 +7,7 @@ a cycle in, forwarded and landed. It is built in ASAP7 at 1.0625 GHz as four cop
 channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top level (`age_top`, an L
 around the transport's retransmit buffer, three SRAM macros).
 
-**Status: release 1.0, signed off; release 1.1 built, not signed off.**
+**Status: release 1.0, signed off; release 1.1 built, not signed off; release 1.2 (64 step slots) built, not signed off.**
 
 Release 1.0: `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
 commit 6bbfc81 gave SIGNOFF PASS at both levels, with the release's planted faults caught, and every
@@ -134,18 +134,76 @@ Open items of release 1.1:
   (runs/release-1-1.rst, section Setup margin of the partition). A later ECO should keep every path
   it sizes at the released layout's slack. The margin is positive at every corner and mode.
 
+## Release 1.2
+
+Release 1.2 is a derivative of release 1.1 with 64 step slots (`age_channel_s64`, `age_top_s64`),
+for rings with more overlapping steps, laid out afresh at both levels on larger outlines
+(*Ameland-AGE plan*, section Derivative with 64 step slots). Its sources are release 1.0's with the
+patches of `eco/` and `derivative/` applied by `make s64-src`. Beyond the parameter, its RTL leaves
+out the slot range checks at 64 slots, sends waiting closed slots oldest first through a 64-entry
+queue, and loads the skid buffers' output register whenever it is free, which takes `rx_ctl_valid`
+off the lane register's enable. The derivative's RTL is frozen at commit b0df752 (the last change to
+`derivative/rtl.patch`); an RTL change after it needs a reason from a report, a review or a failing
+test. The outlines that go with it are the partition's die of 129.384 x 123.390 um (15,965 um2)
+and the top's L, a 432.432 x 404.544 um box (174,938 um2) less a 294.912 x 252.864 um notch, which
+leaves 100,365 um2.
+
+Release 1.2 is not signed off. A fresh clone of 4be38aa ran `make signoff-s64 SIGNOFF_ARGS=--record`
+in 73 minutes (runs/release-1-2.rst): both levels are SIGNOFF OPEN on pending items only, every own
+check passes, and flat timing fails on hold at two top ports. The `--release` run was not made.
+
+![Routed top of release 1.2](runs/age_top_s64_routed.png)
+
+| Target | Limit | Release 1.2 | Run |
+|---|---|---|---|
+| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs of 4be38aa |
+| Crossing run | >= 1000 per mille | 952 (not met, pending; release 1.1: 951) | bench run crossing, both sign-offs |
+| Receive to forward, first beat | <= 8 cycles | 3 | bench run workload, both sign-offs |
+| Partition setup, SS, func and shift | >= 0 | +21.3 ps | partition sign-off |
+| Partition hold, SS and FF | >= 0 | +28.4 ps (SS), +11.0 ps (FF) | partition sign-off |
+| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 205.1 ps, 27.5 ps | own targets |
+| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 3.71 %, 5.86 % | own targets |
+| Partition utilization, routed | 52 +- 1 % | 52.12 % | own targets |
+| Partition plain channels | <= 12 um | 11.998 um | own targets |
+| Partition static IR drop (estimate) | <= 0.8 % | 0.75 % VDD, 0.745 % VSS | partition sign-off |
+| Credit check at placement (design review D2) | >= +101.1 ps | +132.6 ps, +77.2 ps after the ECO stage | make age_channel_s64_credit, layout of 469bb56 |
+| Top setup, hold at FF | >= 0 | +24.6 ps, +6.2 ps | top sign-off |
+| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 393.8 ps, 12.4 / 14.1 ps | own targets |
+| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.86 %, 2.89 % | own targets |
+| Top plain channels | <= 12 um | 8.112 um | own targets |
+| Top static IR drop (estimate) | <= 1.7 % | 1.64 % | top sign-off |
+| Flat setup SS, hold SS and FF | >= 0 | +39.1 ps, -5.6 ps, -9.4 ps (not met, pending) | flat timing |
+| Partition port budgets in context | margin >= 0 | 1.4 ps least (u_ch1/scan_in[6]) | flat timing |
+| Scan shift, four-state reset | pass | pass | own checks |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 96.7 / 90.0 %, 93.3 / 95.0 % | both sign-offs |
+| Coverage, lines | >= 90 % | 100 % partition, 99.63 % top | both sign-offs |
+
+Open items of release 1.2:
+
+- The crossing run gives 952 per mille, as release 1.1's 951: more slots widen neither the next
+  rank's window nor the injection share, so release 1.1's three attempts and cause hold.
+- Flat hold misses by 9.4 ps at FF (`scan_in[2]` into the completion queue's record register) and
+  5.6 ps at SS (`lnd0_awready`), where the top's own sign-off reads +6.2 ps. The top's tree has one
+  balance buffer too many against the partitions (runs/release-1-2.rst, section Flat timing).
+- The partition's control draw in that run left a survivor in the new completion queue; commit
+  cb267f3 adds the run that catches it (30 of 30 and 19 of 20 after it), made after the sign-off run.
+- Not yet run: `make signoff-s64 SIGNOFF_ARGS=--release`, `make views-s64` and `make drc-seeds-s64`
+  on these layouts, and a fresh-clone `make signoff-eco SIGNOFF_ARGS=--release` after the changes to
+  the shared stage scripts (each shown to leave release 1.0's layouts byte for byte as before).
+
 ## Test and build
 
 The test command, run by CI on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on both levels, and the bench,
-coverage and mutants of release 1.1's partition on the patched sources. It takes the
+It runs the sign-off command's lock, design, bench and mutant checks on both levels, the bench,
+coverage and mutants of release 1.1's partition on the patched sources, and those of both release
+1.2 levels on the derivative's sources (`make s64-bench`). It takes the
 partition through synthesis, floorplan and placement (the flow stops on an unconstrained endpoint,
 an SDC line that matches nothing, an illegal macro or an unconnected supply pin), checks the placed
 partition against its floorplan and scan targets, proves it equal to the RTL, and runs the early
-sign-off on both levels. From a clean checkout of commit 4bc94f3, with an empty HOME, `.ci/run` passed in
+sign-off on both levels and on both release 1.2 levels' synthesized netlists (`make early-s64`). From a clean checkout of commit 4bc94f3, with an empty HOME, `.ci/run` passed in
 17.6 minutes on this 15-core machine while other runs used about eight of its cores. A clean
 checkout of a5ca088 failed once in the sign-off command's mutation check, which could not start a
 bench ("Text file busy") while a release run loaded the machine, and passed when run again. A
@@ -180,6 +238,17 @@ levels' sign-off extractions, and ends with a summary in `build/signoff-run-eco/
 fresh-clone runs took 48 to 63 minutes (runs/release-1-1.rst). `make views-eco` then builds the 1.1
 views into `build/views_eco/`, and `make drc-seeds-eco` runs sign-off's DRC of both 1.1 layouts on
 the windows of seeds 2 and 3.
+
+Release 1.2, outside CI:
+
+    make signoff-s64 SIGNOFF_ARGS=--record
+
+From a clean checkout it builds both 64-slot levels to GDS and the flat GDS (`build/s64/`), signs
+off `signoff/age_channel_s64.toml` while the own checks run beside it, then
+`signoff/age_top_s64.toml`, then flat timing on both sign-off extractions, and ends with a summary
+in `build/signoff-run-s64/summary.txt` (73 minutes in runs/release-1-2.rst). `make views-s64` and
+`make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run sign-off's DRC on the
+windows of seeds 2 and 3.
 
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
 `make model` (the protocol models, outside CI), `make sim-bench` (the bench in the four-state
