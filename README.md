@@ -207,7 +207,9 @@ sign-off on both levels and on both release 1.2 levels' synthesized netlists (`m
 17.6 minutes on this 15-core machine while other runs used about eight of its cores. A clean
 checkout of a5ca088 failed once in the sign-off command's mutation check, which could not start a
 bench ("Text file busy") while a release run loaded the machine, and passed when run again. A
-clean checkout of de3556f passed in 10 minutes on the otherwise idle machine.
+clean checkout of de3556f passed in 10 minutes on the otherwise idle machine. With release 1.2's
+checks, a clean checkout of bc6a44b passed in 20.6 minutes on the nearly idle machine, of which the
+derivative top's mutants take about six; all of it runs on every landing.
 
 The sign-off of every level, outside CI:
 
