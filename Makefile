@@ -49,7 +49,7 @@ help:
 	@echo "make signoff-eco  release 1.1 from a clean checkout: release 1.0, the ECO, sign-off and the own checks"
 	@echo "make views-eco release 1.1's hand-off views in build/views_eco, after make signoff-eco"
 	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
-	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patches in derivative/ applied"
+	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patch derivative/s64.patch applied"
 	@echo "make s64-synth s64-synth-top    synthesis of release 1.2's 64-slot partition and of its top"
 	@echo "make s64-power workload power of the synthesized partition at 32 and 64 slots, before layout"
 	@echo "make age_channel_s64_place age_channel_s64_gds    layout of the 64-slot partition, in build/s64/pnr"

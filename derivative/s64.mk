@@ -1,10 +1,9 @@
 # Release 1.2 sources: the derivative with 64 step slots
 
-# Release 1.1's patches first, then the derivative's own. A patch not yet written is left out.
+# Release 1.1's patches first, then the derivative's own, one patch for its RTL, bench and model
 S64_DIR := build/s64
 S64_SRC := $(S64_DIR)/src
-S64_PATCHES := $(foreach part,rtl bench,$(wildcard eco/$(part).patch)) \
-  $(foreach part,rtl bench,$(wildcard derivative/$(part).patch))
+S64_PATCHES := eco/rtl.patch eco/bench.patch derivative/s64.patch
 
 .PHONY: s64-src
 

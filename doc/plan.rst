@@ -706,7 +706,7 @@ The derivative is the engine of release 1.1 with ``STEP_SLOTS`` = 64, for rings 
 overlapping steps. Ports, pin names, the clock, the modes, uncertainty, port budgets, the nine
 partition and three top memories, the structure of the H-tree and of the grid, scan and every
 target are release 1.0's. Its sources are release 1.0's with release 1.1's patches and the
-derivative's own (``derivative/``), applied by ``make s64-src``, and both levels are laid out afresh
+derivative's own patch of its RTL, bench and model (``derivative/s64.patch``), applied by ``make s64-src``, and both levels are laid out afresh
 from them. *Ameland-AGE interface*, section Derivative with 64 step slots, gives what changes at the
 ports.
 
@@ -782,7 +782,8 @@ These are estimates.
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL is frozen at commit b0df752, the last change to ``derivative/rtl.patch``, after
+The derivative's RTL is frozen at commit b0df752, the last change to its RTL (then in ``derivative/rtl.patch``, since joined with the
+bench's patch into ``derivative/s64.patch``), after
 the first whole sign-off of both levels asked for no further RTL change (record *Release 1.2: first
 sign-off of the 64-slot derivative*). The outlines that go with it are the partition's die of
 129.384 x 123.390 um (15,965 um2) and the top's L, a 432.432 x 404.544 um box (174,938 um2) less

@@ -139,11 +139,11 @@ Open items of release 1.1:
 Release 1.2 is a derivative of release 1.1 with 64 step slots (`age_channel_s64`, `age_top_s64`),
 for rings with more overlapping steps, laid out afresh at both levels on larger outlines
 (*Ameland-AGE plan*, section Derivative with 64 step slots). Its sources are release 1.0's with the
-patches of `eco/` and `derivative/` applied by `make s64-src`. Beyond the parameter, its RTL leaves
+patches of `eco/` and the derivative's own patch, `derivative/s64.patch`, applied by `make s64-src`. Beyond the parameter, its RTL leaves
 out the slot range checks at 64 slots, sends waiting closed slots oldest first through a 64-entry
 queue, and loads the skid buffers' output register whenever it is free, which takes `rx_ctl_valid`
-off the lane register's enable. The derivative's RTL is frozen at commit b0df752 (the last change to
-`derivative/rtl.patch`); an RTL change after it needs a reason from a report, a review or a failing
+off the lane register's enable. The derivative's RTL is frozen at commit b0df752 (the last change to its
+RTL, then in `derivative/rtl.patch`, since joined with the bench's patch into `derivative/s64.patch`); an RTL change after it needs a reason from a report, a review or a failing
 test. The outlines that go with it are the partition's die of 129.384 x 123.390 um (15,965 um2)
 and the top's L, a 432.432 x 404.544 um box (174,938 um2) less a 294.912 x 252.864 um notch, which
 leaves 100,365 um2.
