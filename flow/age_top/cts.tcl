@@ -76,6 +76,35 @@ set tap_place [list [ord::dbu_to_microns [lindex [$tap_driver getLocation] 0]] \
     [ord::dbu_to_microns [lindex [$tap_driver getLocation] 1]]]
 set step 15.0
 set balance {}
+# Take a balance buffer out again. insert_buffer leaves the tap net's name on the buffer's output, so
+# the buffer's driver goes onto that net, and the buffer and the net that it was given are removed.
+proc remove_balance_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [get_cells $name]]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set drivers {}
+    foreach term [$input getITerms] {
+        if {[$term getInst] != $inst} {
+            lappend drivers $term
+        }
+    }
+    set kept [get_nets [$output getName]]
+    unset_dont_touch $kept
+    foreach term $drivers {
+        unset_dont_touch [get_cells [[$term getInst] getName]]
+        $term disconnect
+        $term connect $output
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $input
+    foreach term $drivers {
+        set_dont_touch [get_cells [[$term getInst] getName]]
+    }
+    set_dont_touch $kept
+    match_corner
+    detailed_placement
+}
 for {set count 0} {$count <= $::env(TOP_BALANCE_LIMIT)} {incr count} {
     estimate_parasitics -placement
     set below [expr {[register_mean] - [tap_arrival]}]
@@ -83,6 +112,18 @@ for {set count 0} {$count <= $::env(TOP_BALANCE_LIMIT)} {incr count} {
     puts [format "cts: %d balance buffers, top tree %.1f ps below its tap, %.1f ps short" $count $below $short]
     if {[info exists last_short]} {
         set step [expr {$last_short - $short}]
+        # A buffer that overshoots by more than the shortfall it was put in for leaves the tree further
+        # from the partitions' insertion than it was: take it out again and keep the count before it
+        if {abs($short) > abs($last_short)} {
+            remove_balance_buffer [lindex $balance end]
+            set balance [lrange $balance 0 end-1]
+            estimate_parasitics -placement
+            set below [expr {[register_mean] - [tap_arrival]}]
+            set short [expr {$::env(CHANNEL_INSERTION) - $below}]
+            puts [format "cts: the last balance buffer overshot, %d kept, top tree %.1f ps below its tap, %.1f ps short" \
+                [llength $balance] $below $short]
+            break
+        }
     }
     if {$short < $step / 2 || $count == $::env(TOP_BALANCE_LIMIT)} break
     set last_short $short
