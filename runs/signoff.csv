@@ -89,15 +89,15 @@ age_top_s64,bench_crossing_rate_permille,952
 age_top_s64,bench_fwd_latency_cycles,3
 age_top_s64,bench_rate_permille,1000
 age_top_s64,bench_recovered_rate_permille,1000
-age_top_s64,cell_area_um2,6473.53
+age_top_s64,cell_area_um2,6449.52
 age_top_s64,core_area_um2,173999
 age_top_s64,die_area_um2,174938
 age_top_s64,excepted_endpoints,0
 age_top_s64,exceptions,2
-age_top_s64,hold_slack_ns,0.006243
+age_top_s64,hold_slack_ns,0.008136
 age_top_s64,period_ns,0.941
-age_top_s64,power_mw,337.87
-age_top_s64,setup_slack_ns,0.024628
+age_top_s64,power_mw,338.233
+age_top_s64,setup_slack_ns,0.048394
 age_top_s64,synth_cells,31086
 age_top_s64,timed_endpoints,50474
-age_top_s64,wire_length_um,667134
+age_top_s64,wire_length_um,670364
