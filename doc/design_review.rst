@@ -226,7 +226,8 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
        of it, so the grid and straps stay as they are (record *Release 1.2: synthesis and power
        before layout*); static drop of both levels on the first layouts and at sign-off (records
        *64-slot partition, floorplan to GDS* and *Top with the 64-slot partitions, floorplan to
-       flat GDS*)
+       flat GDS*); release run of 220dd7a: 0.752 % in the partition and 1.641 % at the top
+       (record *Release 1.2: sign-off of the 64-slot derivative*)
    * - D2
      - The gate "placed timing within 5 % of the period" lets a 64-slot credit check placed at
        -40 ps into layout, where release 1.0 lost about 45 ps from placement to route.

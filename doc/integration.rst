@@ -156,6 +156,17 @@ their own configurations (``signoff/age_channel_s64.toml``, ``signoff/age_top_s6
 The layouts are recorded in *64-slot partition, floorplan to GDS* and *Top with the 64-slot
 partitions, floorplan to flat GDS*, and the README gives the release's sign-off figures.
 
+On release 1.2's layouts (commit 220dd7a, whose release run built the same DEFs byte for byte as
+the build that the views came from), ``make views-s64`` wrote 33 views: GDS of both levels and the
+flat GDS, LEF, Liberty of both levels in func and shift at the slow, typical and fast corners, SPEF,
+netlists and resolved SDC by mode. Every Liberty figure is within 2 ps of the routed layout at its
+port, the largest difference 0.74 ps, and the views' extractions equal sign-off's net by net
+(record *Release 1.2: sign-off of the 64-slot derivative*). The clock reaches the top's registers
+326.7 to 342.3 ps after the ``clk`` pin at the slow corner and 196.4 to 214.5 ps at the fast, and
+the partitions' clock pins 149.8 to 164.6 ps and 93.0 to 108.4 ps after it. ``scan_en`` may change
+from 345.5 ps to 3,509.8 ps after a rising edge at ``clk`` (slow corner), against 0.363 ns to
+3.273 ns on release 1.1.
+
 Outline and placement
 ---------------------
 

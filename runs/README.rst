@@ -103,6 +103,18 @@ b46c1b4  age_top_s64  sign-off, slack;     +24.6   -       +6.2   -         -   
                       record
 4be38aa  both         s64 flat timing,     +39.1   -       -9.4   -         -      -               release-1-2.rst
                       sign-off extraction
+6d2daee  age_channel  make signoff-s64,    +21.3   -       +11.0  -         0      5,964 (52.12%)  release-1-2.rst
+         (1.2)        record
+6d2daee  age_top_s64  make signoff-s64,    +48.4   -       +8.1   -         0      -               release-1-2.rst
+                      record
+6d2daee  both         s64 flat timing,     +39.1   -       +8.6   -         -      -               release-1-2.rst
+                      sign-off extraction
+220dd7a  age_channel  make signoff-s64,    +21.3   -       +11.0  -         0      5,964 (52.12%)  release-1-2.rst
+         (1.2)        release
+220dd7a  age_top_s64  make signoff-s64,    +48.4   -       +8.1   -         0      -               release-1-2.rst
+                      release
+220dd7a  both         s64 flat timing,     +39.1   -       +8.6   -         -      -               release-1-2.rst
+                      sign-off extraction
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

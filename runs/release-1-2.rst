@@ -1,11 +1,162 @@
-Release 1.2: first sign-off of the 64-slot derivative
-=====================================================
+Release 1.2: sign-off of the 64-slot derivative
+===============================================
 
-A fresh clone of commit 4be38aa, with an empty ``build/`` under /var/cache, ran ``make signoff-s64
-SIGNOFF_ARGS=--record`` from 01:11 to 02:24 UTC (73 minutes). It built both derivative levels to GDS
-and the flat GDS, signed off ``age_channel_s64`` and ``age_top_s64`` with their own configurations,
-ran the own checks and flat timing on sign-off's extractions, and recorded both levels' figures in
-``runs/signoff.csv``. The summary (``build/signoff-run-s64/summary.txt``)::
+Three whole sign-off runs of release 1.2 were made, each from a fresh clone with an empty
+``build/`` under /var/cache: ``make signoff-s64 SIGNOFF_ARGS=--record`` of 4be38aa, the same of
+6d2daee after the top's clock tree fix, and ``make signoff-s64 SIGNOFF_ARGS=--release`` of 220dd7a,
+which holds the second run's figures in ``runs/signoff.csv``. Each built both derivative levels to
+GDS and the flat GDS, signed off ``age_channel_s64`` and ``age_top_s64`` with their own
+configurations, and ran the own checks and flat timing on sign-off's extractions.
+
+Release run (220dd7a)
+---------------------
+
+``make signoff-s64 SIGNOFF_ARGS=--release`` ran from 05:16 to 06:49 UTC on 23 December (93
+minutes; ``make views-s64`` and ``make drc-seeds-s64`` on the record run's build shared the
+machine). ``git status`` of the clone was clean (``changes.txt`` empty). Both levels' routed DEFs
+are the record run's byte for byte (MD5 1b4f301c of the partition, 81a0300b of the top), and the
+partition's picture is the committed one byte for byte; the top's picture replaces the first run's.
+The summary::
+
+    layout_age_channel_s64      0      3.0
+    layout_age_top_s64          0      3.2
+    signoff_age_channel_s64     1     18.2
+    signoff_age_top_s64         1     55.0
+    flat_timing                 0     13.8
+    age_channel_s64: SIGNOFF FAIL, 34 checks, not passed: goals
+    age_top_s64: SIGNOFF FAIL, 34 checks, not passed: levels goals
+
+``--release`` fails a pending item, so both levels end FAIL on exactly the items that the record
+runs left open. From the two sign-off logs::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail bench_crossing_rate_permille: 952 (at least 1000) [open: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL age_channel_s64 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL age_top_s64 (not signed off): 29 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt
+
+The record check passes at both levels, and every figure of the release run equals the second
+record run's below (setup +21.3 and +48.4 ps, hold at FF +11.0 and +8.1 ps, IR drop 0.752 % and
+1.641 %, power 70.20 and 338.23 mW, mutants 30 of 30 and 19 of 20 in the partition, 28 of 30 and
+19 of 20 in the top). Every own check passed with the same figures, and flat timing passed with
+the same paths and slacks (hold +8.6 ps at FF, +16.3 ps at SS, setup +39.1 ps, least port budget
+margin 8.1 ps at ``u_ch3/rx_hdr[25]``). Release 1.2 is therefore not signed off, on the crossing
+goal alone.
+
+Views and DRC seeds
+~~~~~~~~~~~~~~~~~~~
+
+On the record run's build (6d2daee, with its new ``runs/signoff.csv`` uncommitted, which the views'
+manifest notes), ``make -j3 views-s64`` took 12.5 minutes and wrote 33 views into
+``build/views_s64/``. Every check passed:
+
+- the views' extractions equal sign-off's at all three corners at both levels, net by net
+  (0.0000 % in capacitance and resistance);
+- the Liberty views, func and shift at three corners, each corner written in a session of its
+  own, are within 2 ps of the routed layouts at every port, the largest difference 0.74 ps
+  (``scan_out[5]``, late, top);
+- the resolved SDCs time as the source SDCs (within 0.01 ps);
+- the top's LEF leaves all 2,585 notch pins open to the edge;
+- ``scan_en`` may change from 345.5 ps to 3,509.8 ps after a rising edge at the top's ``clk`` pin
+  (slow corner).
+
+On the same build, ``make -j2 drc-seeds-s64`` ran sign-off's DRC of both levels on the windows of
+seeds 2 and 3 (96 minutes, beside the release run), and ``scripts/drc_windows.py`` mapped them with
+the record run's own windows (seed 1) onto the grid of cells. Every window of every run had 0
+violations:
+
+- partition: 36 windows a draw, each on a cell of its own; the three draws cover 79 cells;
+- top: 361 windows a draw, of which 65, 69 and 65 hold no layout of their own, only a cell that
+  reaches them from outside (most over the notch, at its edge); the three draws cover 461 cells.
+
+
+Second record run (6d2daee)
+---------------------------
+
+``make signoff-s64 SIGNOFF_ARGS=--record`` ran from 03:55 to 05:15 UTC on 23 December (80 minutes;
+a run of the CI checks shared the machine until 04:20). The summary
+(``build/signoff-run-s64/summary.txt``)::
+
+    layout_age_channel_s64      0      2.9
+    layout_age_top_s64          0      3.1
+    signoff_age_channel_s64     0     21.9
+    signoff_age_top_s64         0     38.8
+    flat_timing                 0     13.0
+    age_channel_s64: SIGNOFF OPEN, 34 checks, not passed: goals
+    age_top_s64: SIGNOFF OPEN, 34 checks, not passed: levels goals
+
+Both levels fail only items on the pending list, as in the first run: the crossing goal (952 per
+mille against 1000) and, at the top, the levels item, which fails only on that goal of the
+partition. The partition's layout is the first run's (the same slacks, 0.021332 ns and
+0.011008 ns). The top's setup slack moved by 23.8 ps, more than the record check's 2 % of the
+period, so its figures were recorded again.
+
+=================================  ==================  =========================  ==========================
+Figure                             Limit               age_channel_s64            age_top_s64
+=================================  ==================  =========================  ==========================
+Setup, SS, func and shift          >= 0                +21.3 ps                   +48.4 ps
+Hold, SS and FF                    >= 0                +28.4 ps, +11.0 ps         +14.0 ps, +8.1 ps
+Clock skew                         <= 100 ps           26.4 ps                    42.0 ps
+Static IR drop (estimate)          0.8 %, 1.7 %        0.752 % VDD, 0.745 % VSS   1.641 % VDD, 1.417 % VSS
+Power (estimate)                   -                   70.20 mW                   338.23 mW
+Die area                           -                   15,965 um2                 174,938 um2 box
+Utilization                        52 +- 1 %           52.12 %                    41.49 %
+Mutants, all / control             85 % / 70 %         100 % / 95.0 %             93.3 % / 95.0 %
+Line coverage                      90 %                100 %                      99.63 %
+Bench rate, latency                1000, 8 cycles      1000, 3                    1000, 3
+Crossing run                       1000 per mille      952 (pending)              952 (pending)
+=================================  ==================  =========================  ==========================
+
+The partition's mutants are those of commit cb267f3's bench: 30 of 30 and 19 of 20, the survivor
+being release 1.0's ``!in_chunk``. The own checks all passed: scan shift through every chain and
+the four-state reset check; the partition's floorplan and scan targets (49 of 49, placed and
+routed), insertion delay 205.1 ps and skew 27.5 ps, hold buffers 3.71 % and SLVT 5.86 %, routed
+utilization 52.12 % and plain channels 11.998 um; the top's hold buffers 0.51 % and SLVT 7.67 %,
+plain channels 8.112 um, and tap spread 14.8 ps at SS and 15.4 ps at FF with insertion 342.3 ps
+and 214.5 ps.
+
+Flat timing passes in both modes::
+
+    flat  func FF hold +8.6 ps, scan_in[7] -> u_reset.partition_reset_n[3]$_DFF_P_/SI
+    flat  func SS setup +39.1 ps, u_ch2/u_control.entry_slot[12]$_DFFE_PP_ -> u_ch2/u_control.u_lane.out_data[44]$_DFF
+    flat  func SS hold +16.3 ps, lnd0_awready -> u_xbar.g_port[0].u_port.granted[2]$_SDFF
+    flat  shift FF hold +8.8 ps, scan_in[7] -> u_reset.partition_reset_n[3]$_DFF_P_/SI
+    flat  shift SS hold +17.0 ps, lnd0_awready -> u_xbar.g_port[0].u_port.granted[2]$_SDFF
+    flat  least port budget margin 8.1 ps at u_ch3/rx_hdr[25] (func_SS)
+
+The top's clock tree fix
+------------------------
+
+The first run's flat hold miss came from the balance step of the top's clock tree stage
+(``flow/age_top/cts.tcl``). That step adds buffers below the top tap until the tree below it
+matches the partitions' mean insertion below their clock pins (``CHANNEL_INSERTION``, 191 ps at SS
+for the 64-slot partition). With none the top's tree was 7.9 ps short, so the step added one; that
+buffer drives the tree's root, whose load is 10,518 pins, and added 29.7 ps where the step expects
+15 ps, which left the tree 21.8 ps over. On the routed top this put the top's registers about
+29 ps after the partitions' at SS (extracted: taps at 167 to 174 ps, the top's 179.1 ps, and 211 ps
+more below it) and about 37 ps after them at FF.
+
+Flat timing takes a port's delay from the mean clock arrival over both levels' registers, which the
+partitions' 35,924 registers set, while the top's own sign-off takes it over the top's 10,481. So a
+top register behind an input port saw the flat mean about 22 ps early at SS and 29 ps early at FF, and flat hold at the ports
+missed by up to 9.4 ps.
+
+The step now takes the last buffer out again when it overshoots by more than the shortfall it was
+put in for. Its loads go back onto the tap net, which keeps its name. The derivative's top stops at
+none, 7.9 ps short (``cts: the last balance buffer overshot, 0 kept``). Release 1.0's top stops at
+none, 6.2 ps over, before any buffer is put in, so its tree is unchanged by the fix. The ECO stage's
+tap balance then ended at a spread of 5.1 ps in its first round. On sign-off's extraction the taps
+stand at 149.8 to 164.6 ps and the top's at 157.3 ps (SS), with the top's registers at 326.7 to
+342.3 ps.
+
+First record run (4be38aa)
+--------------------------
+
+``make signoff-s64 SIGNOFF_ARGS=--record`` of 4be38aa ran from 01:11 to 02:24 UTC on 23 December
+(73 minutes) and recorded both levels' figures in ``runs/signoff.csv``. The summary (``build/signoff-run-s64/summary.txt``)::
 
     layout_age_channel_s64      0      2.9
     layout_age_top_s64          0      3.9
@@ -20,9 +171,9 @@ at the top, the levels item, which fails only on that goal of the partition. ``-
 pending items as open, so the verdicts are OPEN and not PASS. The release run (``--release``) was
 not made.
 
-=================================  ==================  =========================  ===============
+=================================  ==================  =========================  ==========================
 Figure                             Limit               age_channel_s64            age_top_s64
-=================================  ==================  =========================  ===============
+=================================  ==================  =========================  ==========================
 Setup, SS, func and shift          >= 0                +21.3 ps                   +24.6 ps
 Hold, worst corner                 >= 0                +11.0 ps (FF)              +6.2 ps (FF)
 Clock skew                         <= 100 ps           26.4 ps                    51.5 ps
@@ -34,7 +185,7 @@ Mutants, all / control             85 % / 70 %         96.7 % / 90.0 %          
 Line coverage                      90 %                100 %                      99.63 %
 Bench rate, latency                1000, 8 cycles      1000, 3                    1000, 3
 Crossing run                       1000 per mille      952 (pending)              952 (pending)
-=================================  ==================  =========================  ===============
+=================================  ==================  =========================  ==========================
 
 The own checks all passed: scan shift through every chain and the four-state reset check, the
 partition's floorplan and scan targets (49 of 49, placed and routed), insertion delay 205.1 ps and
@@ -43,7 +194,7 @@ top, routed utilization 52.12 %, plain channels 11.998 um in the partition and 8
 and tap spread 12.4 ps at SS and 14.1 ps at FF with insertion 393.8 ps and 248.5 ps.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 Flat setup passes (+39.1 ps at SS, inside ch0's control unit), and every partition port budget is
 met in all four contexts, the least by 1.4 ps at ``u_ch1/scan_in[6]`` (func, SS). Flat hold fails
@@ -64,7 +215,7 @@ is the tree's balance against the partitions, then the top's hold repair to the 
 has not been made, and the miss stands in ``signoff/pending`` (``flat_timing_s64``).
 
 Mutants and bench after the run
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's control draw left a survivor in the derivative's new completion queue besides
 release 1.0's ``!in_chunk``: ``!direct`` stuck at 1 in ``push_second``, which sends the higher of
@@ -75,8 +226,8 @@ of the 64 entries. Both mutants planted by hand fail it, and ``signoff run
 signoff/age_channel_s64.toml --only lock,design,bench,coverage,mutants`` then catches 30 of 30 and
 19 of 20, the survivor being ``!in_chunk``. The run above was made before that commit.
 
-Not run
--------
+Not run at 4be38aa
+~~~~~~~~~~~~~~~~~~
 
 - ``make signoff-s64 SIGNOFF_ARGS=--release`` from a fresh clone.
 - ``make signoff-eco SIGNOFF_ARGS=--release`` from a fresh clone after the derivative's changes to

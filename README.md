@@ -7,7 +7,8 @@ a cycle in, forwarded and landed. It is built in ASAP7 at 1.0625 GHz as four cop
 channel partition (`age_channel`, 32 step slots, nine SRAM macros) and a top level (`age_top`, an L
 around the transport's retransmit buffer, three SRAM macros).
 
-**Status: release 1.0, signed off; release 1.1 built, not signed off; release 1.2 (64 step slots) built, not signed off.**
+**Status: release 1.0, signed off; release 1.1 built, not signed off; release 1.2 (64 step slots)
+built, not signed off.**
 
 Release 1.0: `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
 commit 6bbfc81 gave SIGNOFF PASS at both levels, with the release's planted faults caught, and every
@@ -36,6 +37,13 @@ byte (a row whose reason starts with 'tool:'; the own check `check_unchanged` st
 views-eco` built the 1.1 views at sign-off's extraction and compared them with the routed layouts.
 Release 1.1 is not signed off: the crossing run's target of 1000 per mille is not met. What the ECO
 changed and cost is in the section Release 1.1 below and in runs/release-1-1.rst.
+
+Release 1.2 is commit 220dd7a, a derivative with 64 step slots laid out afresh at both levels
+(`make signoff-s64`, configurations `signoff/age_channel_s64.toml` and `signoff/age_top_s64.toml`).
+A fresh clone of 220dd7a ran `make signoff-s64 SIGNOFF_ARGS=--release` (runs/release-1-2.rst):
+every own check and flat timing passed, and both levels failed only items on the pending list, the
+crossing goal (952 per mille) and the top's levels item. Release 1.2 is not signed off, on the
+crossing goal alone; the section Release 1.2 below gives its figures.
 
 ![Routed top level](runs/age_top_routed.png)
 
@@ -139,24 +147,30 @@ Open items of release 1.1:
 Release 1.2 is a derivative of release 1.1 with 64 step slots (`age_channel_s64`, `age_top_s64`),
 for rings with more overlapping steps, laid out afresh at both levels on larger outlines
 (*Ameland-AGE plan*, section Derivative with 64 step slots). Its sources are release 1.0's with the
-patches of `eco/` and the derivative's own patch, `derivative/s64.patch`, applied by `make s64-src`. Beyond the parameter, its RTL leaves
-out the slot range checks at 64 slots, sends waiting closed slots oldest first through a 64-entry
-queue, and loads the skid buffers' output register whenever it is free, which takes `rx_ctl_valid`
-off the lane register's enable. The derivative's RTL is frozen at commit b0df752 (the last change to its
-RTL, then in `derivative/rtl.patch`, since joined with the bench's patch into `derivative/s64.patch`); an RTL change after it needs a reason from a report, a review or a failing
-test. The outlines that go with it are the partition's die of 129.384 x 123.390 um (15,965 um2)
-and the top's L, a 432.432 x 404.544 um box (174,938 um2) less a 294.912 x 252.864 um notch, which
-leaves 100,365 um2.
+patches of `eco/` and the derivative's own patch, `derivative/s64.patch`, applied by `make
+s64-src`. Beyond the parameter, its RTL leaves out the slot range checks at 64 slots, sends waiting
+closed slots oldest first through a 64-entry queue, and loads the skid buffers' output register
+whenever it is free, which takes `rx_ctl_valid` off the lane register's enable. The derivative's RTL
+is frozen at commit b0df752, the last change to its RTL (then in `derivative/rtl.patch`, since
+joined with the bench's patch into `derivative/s64.patch`); an RTL change after it needs a reason
+from a report, a review or a failing test. The outlines that go with it are the partition's die of
+129.384 x 123.390 um (15,965 um2) and the top's L, a 432.432 x 404.544 um box (174,938 um2) less a
+294.912 x 252.864 um notch, which leaves 100,365 um2.
 
-Release 1.2 is not signed off. A fresh clone of 4be38aa ran `make signoff-s64 SIGNOFF_ARGS=--record`
-in 73 minutes (runs/release-1-2.rst): both levels are SIGNOFF OPEN on pending items only, every own
-check passes, and flat timing fails on hold at two top ports. The `--release` run was not made.
+Release 1.2 is commit 220dd7a, and it is not signed off: the crossing run's target of 1000 per
+mille is not met. A fresh clone of 220dd7a ran `make signoff-s64 SIGNOFF_ARGS=--release`
+(runs/release-1-2.rst, 05:16 to 06:49 UTC on 23 December): both levels fail only items on the pending list, the
+crossing goal and, at the top, the levels item, which fails only on that goal of the partition.
+Every own check and flat timing passed. The figures below are that run's; the record run of
+6d2daee before it gave the same. `make views-s64` built the 1.2 views at sign-off's extraction and
+compared them with the routed layouts, and `make drc-seeds-s64` found no violation on the windows
+of seeds 2 and 3 (both on the build of the record run).
 
 ![Routed top of release 1.2](runs/age_top_s64_routed.png)
 
 | Target | Limit | Release 1.2 | Run |
 |---|---|---|---|
-| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs of 4be38aa |
+| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs of the release run |
 | Crossing run | >= 1000 per mille | 952 (not met, pending; release 1.1: 951) | bench run crossing, both sign-offs |
 | Receive to forward, first beat | <= 8 cycles | 3 | bench run workload, both sign-offs |
 | Partition setup, SS, func and shift | >= 0 | +21.3 ps | partition sign-off |
@@ -165,31 +179,29 @@ check passes, and flat timing fails on hold at two top ports. The `--release` ru
 | Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 3.71 %, 5.86 % | own targets |
 | Partition utilization, routed | 52 +- 1 % | 52.12 % | own targets |
 | Partition plain channels | <= 12 um | 11.998 um | own targets |
-| Partition static IR drop (estimate) | <= 0.8 % | 0.75 % VDD, 0.745 % VSS | partition sign-off |
+| Partition static IR drop (estimate) | <= 0.8 % | 0.752 % VDD, 0.745 % VSS | partition sign-off |
 | Credit check at placement (design review D2) | >= +101.1 ps | +132.6 ps, +77.2 ps after the ECO stage | make age_channel_s64_credit, layout of 469bb56 |
-| Top setup, hold at FF | >= 0 | +24.6 ps, +6.2 ps | top sign-off |
-| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 393.8 ps, 12.4 / 14.1 ps | own targets |
-| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.86 %, 2.89 % | own targets |
+| Top setup, hold at SS and FF | >= 0 | +48.4 ps, +14.0 ps, +8.1 ps | top sign-off |
+| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 342.3 ps, 14.8 / 15.4 ps | own targets |
+| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.51 %, 7.67 % | own targets |
 | Top plain channels | <= 12 um | 8.112 um | own targets |
-| Top static IR drop (estimate) | <= 1.7 % | 1.64 % | top sign-off |
-| Flat setup SS, hold SS and FF | >= 0 | +39.1 ps, -5.6 ps, -9.4 ps (not met, pending) | flat timing |
-| Partition port budgets in context | margin >= 0 | 1.4 ps least (u_ch1/scan_in[6]) | flat timing |
+| Top static IR drop (estimate) | <= 1.7 % | 1.641 % VDD, 1.417 % VSS | top sign-off |
+| Flat setup SS, hold SS and FF | >= 0 | +39.1 ps, +16.3 ps, +8.6 ps | flat timing |
+| Partition port budgets in context | margin >= 0 | 8.1 ps least (u_ch3/rx_hdr[25]) | flat timing |
 | Scan shift, four-state reset | pass | pass | own checks |
-| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 96.7 / 90.0 %, 93.3 / 95.0 % | both sign-offs |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 100 / 95.0 %, 93.3 / 95.0 % | both sign-offs |
 | Coverage, lines | >= 90 % | 100 % partition, 99.63 % top | both sign-offs |
+| Views against the routed layouts | within 2 ps | 0.74 ps at most, 33 views | make views-s64, record run's build |
+| DRC, seeds 2 and 3 | 0 | 0 at both levels | make drc-seeds-s64, record run's build |
 
 Open items of release 1.2:
 
 - The crossing run gives 952 per mille, as release 1.1's 951: more slots widen neither the next
-  rank's window nor the injection share, so release 1.1's three attempts and cause hold.
-- Flat hold misses by 9.4 ps at FF (`scan_in[2]` into the completion queue's record register) and
-  5.6 ps at SS (`lnd0_awready`), where the top's own sign-off reads +6.2 ps. The top's tree has one
-  balance buffer too many against the partitions (runs/release-1-2.rst, section Flat timing).
-- The partition's control draw in that run left a survivor in the new completion queue; commit
-  cb267f3 adds the run that catches it (30 of 30 and 19 of 20 after it), made after the sign-off run.
-- Not yet run: `make signoff-s64 SIGNOFF_ARGS=--release`, `make views-s64` and `make drc-seeds-s64`
-  on these layouts, and a fresh-clone `make signoff-eco SIGNOFF_ARGS=--release` after the changes to
-  the shared stage scripts (each shown to leave release 1.0's layouts byte for byte as before).
+  rank's window nor the injection share, so release 1.1's three attempts and cause hold
+  (`signoff/pending`).
+- The top's ECO stage reads the typical corner only where `ECO_TYPICAL_CORNER` is set, which the
+  derivative sets and release 1.0 does not. Whether release 1.0's ECO stays byte for byte with it
+  set was not tried, so the setting was not made the general rule.
 
 ## Test and build
 
@@ -243,12 +255,12 @@ the windows of seeds 2 and 3.
 
 Release 1.2, outside CI:
 
-    make signoff-s64 SIGNOFF_ARGS=--record
+    make signoff-s64 SIGNOFF_ARGS=--release
 
 From a clean checkout it builds both 64-slot levels to GDS and the flat GDS (`build/s64/`), signs
 off `signoff/age_channel_s64.toml` while the own checks run beside it, then
 `signoff/age_top_s64.toml`, then flat timing on both sign-off extractions, and ends with a summary
-in `build/signoff-run-s64/summary.txt` (73 minutes in runs/release-1-2.rst). `make views-s64` and
+in `build/signoff-run-s64/summary.txt` (73 to 80 minutes in runs/release-1-2.rst). `make views-s64` and
 `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run sign-off's DRC on the
 windows of seeds 2 and 3.
 
