@@ -159,10 +159,10 @@ from a report, a review or a failing test. The outlines that go with it are the 
 
 Release 1.2 is commit 220dd7a, and it is not signed off: the crossing run's target of 1000 per
 mille is not met. A fresh clone of 220dd7a ran `make signoff-s64 SIGNOFF_ARGS=--release`
-(runs/release-1-2.rst, 05:16 to 06:49 UTC on 23 December): both levels fail only items on the pending list, the
-crossing goal and, at the top, the levels item, which fails only on that goal of the partition.
-Every own check and flat timing passed. The figures below are that run's; the record run of
-6d2daee before it gave the same. `make views-s64` built the 1.2 views at sign-off's extraction and
+(runs/release-1-2.rst, 05:16 to 06:49 UTC on 23 December): both levels fail only items on the
+pending list, the crossing goal and, at the top, the levels item, which fails only on that goal of
+the partition. Every own check and flat timing passed. The figures below are that run's; the
+record run of 6d2daee before it gave the same. `make views-s64` built the 1.2 views at sign-off's extraction and
 compared them with the routed layouts, and `make drc-seeds-s64` found no violation on the windows
 of seeds 2 and 3 (both on the build of the record run).
 
@@ -221,7 +221,9 @@ checkout of a5ca088 failed once in the sign-off command's mutation check, which 
 bench ("Text file busy") while a release run loaded the machine, and passed when run again. A
 clean checkout of de3556f passed in 10 minutes on the otherwise idle machine. With release 1.2's
 checks, a clean checkout of bc6a44b passed in 20.6 minutes on the nearly idle machine, of which the
-derivative top's mutants take about six; all of it runs on every landing.
+derivative top's mutants take about six; all of it runs on every landing. A clean checkout of 6d2daee, with
+the derivative's two patches joined into one, passed in 24.1 minutes while a sign-off run used six
+to eight of the cores beside it.
 
 The sign-off of every level, outside CI:
 
@@ -260,8 +262,8 @@ Release 1.2, outside CI:
 From a clean checkout it builds both 64-slot levels to GDS and the flat GDS (`build/s64/`), signs
 off `signoff/age_channel_s64.toml` while the own checks run beside it, then
 `signoff/age_top_s64.toml`, then flat timing on both sign-off extractions, and ends with a summary
-in `build/signoff-run-s64/summary.txt` (73 to 80 minutes in runs/release-1-2.rst). `make views-s64` and
-`make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run sign-off's DRC on the
+in `build/signoff-run-s64/summary.txt` (73 to 93 minutes in runs/release-1-2.rst). `make
+views-s64` and `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run sign-off's DRC on the
 windows of seeds 2 and 3.
 
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
