@@ -115,6 +115,10 @@ b46c1b4  age_top_s64  sign-off, slack;     +24.6   -       +6.2   -         -   
                       release
 220dd7a  both         s64 flat timing,     +39.1   -       +8.6   -         -      -               release-1-2.rst
                       sign-off extraction
+220dd7a  age_channel  make signoff-eco,    +6.99   -       +9.89  -         0      -               release-1-2.rst
+         (1.1)        release
+220dd7a  age_top      make signoff-eco,    +55.4   -       +9.1   -         0      -               release-1-2.rst
+         (1.1)        release
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

@@ -73,6 +73,41 @@ violations:
   reaches them from outside (most over the notch, at its edge); the three draws cover 461 cells.
 
 
+Releases 1.0 and 1.1 after the derivative
+-----------------------------------------
+
+A fresh clone of 220dd7a ran ``make signoff-eco SIGNOFF_ARGS=--release`` from 06:36 to 07:39 UTC
+(63 minutes, after the release run above; ``make drc-seeds-s64`` shared the machine until 07:05),
+to show that the derivative's changes to the shared stage scripts leave releases 1.0 and 1.1 as
+they were. It rebuilt release 1.0's layouts, whose top database has release 1.0's sha256
+(59b9497975af2ae0, read by ``check_unchanged``), applied release 1.1's ECO and signed off both 1.1
+levels. The summary::
+
+    layout_release_1_0          0      4.2
+    layout_age_channel_eco      0      2.3
+    signoff_age_channel_eco     1     13.6
+    signoff_age_top_eco         1     37.4
+    flat_timing                 0      5.8
+    age_channel_eco: SIGNOFF FAIL, 34 checks, not passed: goals
+    age_top_eco: SIGNOFF FAIL, 34 checks, not passed: frozen levels goals
+
+The verdicts and every figure equal those of release 1.1's release run (record *Release 1.1:
+credit tokens with two slots as an ECO*, run of f98989d):
+
+- partition: setup +6.99 ps, hold +9.89 ps at FF, skew 26.4 ps, static drop 0.75 %, power
+  67.75 mW, utilization 52.92 %, mutants 30 of 30 and 19 of 20, coverage 100 %, crossing 951;
+- top: setup +55.36 ps, hold +9.11 ps at FF, skew 38.0 ps, static drop 1.63 %, power 327.41 mW,
+  mutants 28 of 30 and 19 of 20, coverage 99.63 %;
+- own checks: partition insertion 195.9 ps and skew 26.5 ps, floorplan and scan 49 of 49,
+  channels 11.998 um, hold buffers 2.91 %, SLVT 6.43 %; top channels 8.160 um, hold buffers
+  0.63 %, SLVT 1.52 %, tap spread 10.6 ps and 11.5 ps, ``check_unchanged`` passing;
+- flat timing: func SS setup +25.7 ps, func SS hold +20.9 ps, func FF hold +4.4 ps, shift FF hold
+  +7.3 ps, least port budget margin 4.6 ps at ``u_ch0/lnd_data[167]``.
+
+The top's frozen check, a row of ``signoff/pending`` whose reason starts with 'tool:', was tried
+again with sign-off 1.6d and stops as before: ``error run: frozen.start is the final layout
+itself``.
+
 Second record run (6d2daee)
 ---------------------------
 

@@ -164,7 +164,10 @@ pending list, the crossing goal and, at the top, the levels item, which fails on
 the partition. Every own check and flat timing passed. The figures below are that run's; the
 record run of 6d2daee before it gave the same. `make views-s64` built the 1.2 views at sign-off's extraction and
 compared them with the routed layouts, and `make drc-seeds-s64` found no violation on the windows
-of seeds 2 and 3 (both on the build of the record run).
+of seeds 2 and 3 (both on the build of the record run). A fresh clone of 220dd7a then ran `make signoff-eco
+SIGNOFF_ARGS=--release`: release 1.0's rebuilt top has its database checksum, and release 1.1's
+verdicts and figures equal those of its release run (runs/release-1-2.rst, section Releases 1.0 and
+1.1 after the derivative).
 
 ![Routed top of release 1.2](runs/age_top_s64_routed.png)
 
