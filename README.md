@@ -161,41 +161,45 @@ Release 1.2 is commit 220dd7a, and it is not signed off: the crossing run's targ
 mille is not met. A fresh clone of 220dd7a ran `make signoff-s64 SIGNOFF_ARGS=--release`
 (runs/release-1-2.rst, 05:16 to 06:49 UTC on 23 December): both levels fail only items on the
 pending list, the crossing goal and, at the top, the levels item, which fails only on that goal of
-the partition. Every own check and flat timing passed. The figures below are that run's; the
-record run of 6d2daee before it gave the same. `make views-s64` built the 1.2 views at sign-off's extraction and
-compared them with the routed layouts, and `make drc-seeds-s64` found no violation on the windows
-of seeds 2 and 3 (both on the build of the record run). A fresh clone of 220dd7a then ran `make signoff-eco
-SIGNOFF_ARGS=--release`: release 1.0's rebuilt top has its database checksum, and release 1.1's
-verdicts and figures equal those of its release run (runs/release-1-2.rst, section Releases 1.0 and
-1.1 after the derivative).
+the partition. Every own check and flat timing passed. The figures below are that run's, except
+the credit check's, the views' and the DRC seeds'; the record run of 6d2daee before it gave the
+same figures. `make views-s64` built the 1.2 views at sign-off's extraction and compared them with
+the routed layouts, and `make drc-seeds-s64` found no violation on the windows of seeds 2 and 3
+(both on the build of the record run, whose DEFs equal the release run's). A fresh clone of
+220dd7a then ran `make signoff-eco SIGNOFF_ARGS=--release`: release 1.0's rebuilt top has its
+database checksum, and release 1.1's verdicts and figures equal those of its release run
+(runs/release-1-2.rst, section Releases 1.0 and 1.1 after the derivative).
+
+Closed for release 1.2: every target in the table below except the crossing run. Open: the
+crossing run (pending, so release 1.2 is not signed off) and the items listed after the table.
 
 ![Routed top of release 1.2](runs/age_top_s64_routed.png)
 
 | Target | Limit | Release 1.2 | Run |
 |---|---|---|---|
-| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs of the release run |
-| Crossing run | >= 1000 per mille | 952 (not met, pending; release 1.1: 951) | bench run crossing, both sign-offs |
-| Receive to forward, first beat | <= 8 cycles | 3 | bench run workload, both sign-offs |
-| Partition setup, SS, func and shift | >= 0 | +21.3 ps | partition sign-off |
-| Partition hold, SS and FF | >= 0 | +28.4 ps (SS), +11.0 ps (FF) | partition sign-off |
-| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 205.1 ps, 27.5 ps | own targets |
-| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 3.71 %, 5.86 % | own targets |
-| Partition utilization, routed | 52 +- 1 % | 52.12 % | own targets |
-| Partition plain channels | <= 12 um | 11.998 um | own targets |
-| Partition static IR drop (estimate) | <= 0.8 % | 0.752 % VDD, 0.745 % VSS | partition sign-off |
+| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs, 220dd7a release run |
+| Crossing run | >= 1000 per mille | 952 (not met, pending; release 1.1: 951) | bench run crossing, both sign-offs, 220dd7a release run |
+| Receive to forward, first beat | <= 8 cycles | 3 | bench run workload, both sign-offs, 220dd7a release run |
+| Partition setup, SS, func and shift | >= 0 | +21.3 ps | partition sign-off, 220dd7a release run |
+| Partition hold, SS and FF | >= 0 | +28.4 ps (SS), +11.0 ps (FF) | partition sign-off, 220dd7a release run |
+| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 205.1 ps, 27.5 ps | own targets, 220dd7a release run |
+| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 3.71 %, 5.86 % | own targets, 220dd7a release run |
+| Partition utilization, routed | 52 +- 1 % | 52.12 % | own targets, 220dd7a release run |
+| Partition plain channels | <= 12 um | 11.998 um | own targets, 220dd7a release run |
+| Partition static IR drop (estimate) | <= 0.8 % | 0.752 % VDD, 0.745 % VSS | partition sign-off, 220dd7a release run |
 | Credit check at placement (design review D2) | >= +101.1 ps | +132.6 ps, +77.2 ps after the ECO stage | make age_channel_s64_credit, layout of 469bb56 |
-| Top setup, hold at SS and FF | >= 0 | +48.4 ps, +14.0 ps, +8.1 ps | top sign-off |
-| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 342.3 ps, 14.8 / 15.4 ps | own targets |
-| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.51 %, 7.67 % | own targets |
-| Top plain channels | <= 12 um | 8.112 um | own targets |
-| Top static IR drop (estimate) | <= 1.7 % | 1.641 % VDD, 1.417 % VSS | top sign-off |
-| Flat setup SS, hold SS and FF | >= 0 | +39.1 ps, +16.3 ps, +8.6 ps | flat timing |
-| Partition port budgets in context | margin >= 0 | 8.1 ps least (u_ch3/rx_hdr[25]) | flat timing |
-| Scan shift, four-state reset | pass | pass | own checks |
-| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 100 / 95.0 %, 93.3 / 95.0 % | both sign-offs |
-| Coverage, lines | >= 90 % | 100 % partition, 99.63 % top | both sign-offs |
-| Views against the routed layouts | within 2 ps | 0.74 ps at most, 33 views | make views-s64, record run's build |
-| DRC, seeds 2 and 3 | 0 | 0 at both levels | make drc-seeds-s64, record run's build |
+| Top setup, hold at SS and FF | >= 0 | +48.4 ps, +14.0 ps, +8.1 ps | top sign-off, 220dd7a release run |
+| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 342.3 ps, 14.8 / 15.4 ps | own targets, 220dd7a release run |
+| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.51 %, 7.67 % | own targets, 220dd7a release run |
+| Top plain channels | <= 12 um | 8.112 um | own targets, 220dd7a release run |
+| Top static IR drop (estimate) | <= 1.7 % | 1.641 % VDD, 1.417 % VSS | top sign-off, 220dd7a release run |
+| Flat setup SS, hold SS and FF | >= 0 | +39.1 ps, +16.3 ps, +8.6 ps | flat timing, 220dd7a release run |
+| Partition port budgets in context | margin >= 0 | 8.1 ps least (u_ch3/rx_hdr[25]) | flat timing, 220dd7a release run |
+| Scan shift, four-state reset | pass | pass | own checks, 220dd7a release run |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 100 / 95.0 %, 93.3 / 95.0 % | both sign-offs, 220dd7a release run |
+| Coverage, lines | >= 90 % | 100 % partition, 99.63 % top | both sign-offs, 220dd7a release run |
+| Views against the routed layouts | within 2 ps | 0.74 ps at most, 33 views | make views-s64, build of the 6d2daee record run |
+| DRC, seeds 2 and 3 | 0 | 0 at both levels | make drc-seeds-s64, build of the 6d2daee record run |
 
 Open items of release 1.2:
 
@@ -224,9 +228,9 @@ checkout of a5ca088 failed once in the sign-off command's mutation check, which 
 bench ("Text file busy") while a release run loaded the machine, and passed when run again. A
 clean checkout of de3556f passed in 10 minutes on the otherwise idle machine. With release 1.2's
 checks, a clean checkout of bc6a44b passed in 20.6 minutes on the nearly idle machine, of which the
-derivative top's mutants take about six; all of it runs on every landing. A clean checkout of 6d2daee, with
-the derivative's two patches joined into one, passed in 24.1 minutes while a sign-off run used six
-to eight of the cores beside it.
+derivative top's mutants take about six; all of it runs on every landing. A clean checkout of
+6d2daee, with the derivative's two patches joined into one, passed in 24.1 minutes while a sign-off
+run used six to eight of the cores beside it.
 
 The sign-off of every level, outside CI:
 
@@ -266,8 +270,8 @@ From a clean checkout it builds both 64-slot levels to GDS and the flat GDS (`bu
 off `signoff/age_channel_s64.toml` while the own checks run beside it, then
 `signoff/age_top_s64.toml`, then flat timing on both sign-off extractions, and ends with a summary
 in `build/signoff-run-s64/summary.txt` (73 to 93 minutes in runs/release-1-2.rst). `make
-views-s64` and `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run sign-off's DRC on the
-windows of seeds 2 and 3.
+views-s64` and `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run
+sign-off's DRC on the windows of seeds 2 and 3.
 
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
 `make model` (the protocol models, outside CI), `make sim-bench` (the bench in the four-state
