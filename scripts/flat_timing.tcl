@@ -110,29 +110,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Time shift with scan_en released from its constant. A clock gate whose test enable is held at 1 passes
-# no clock edge in this timer, which left the shift paths of every gated register untimed. scan_en itself
-# stays high through the whole shift, so no path from it is timed.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
-}
-
 # Derate the partition's memories as its own constraints do, because the top's name only the top's memories
 set partition_memories [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram7_64x28}]
 set_timing_derate -early -cell_delay 0.90 $partition_memories
 set_timing_derate -late -cell_delay 1.10 $partition_memories
 
-# Stop on unconstrained endpoints; in shift the scan enable pins are left out, because no path from
-# scan_en is timed there
+# Stop on unconstrained endpoints
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 set untimed {}
 foreach line [split $unconstrained \n] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
-        if {!($mode eq "shift" && [string match */SE $name])} {
-            lappend untimed $name
-        }
+        lappend untimed $name
     } elseif {![regexp {^(Warning: There are \d+ unconstrained endpoints\.)?\s*$} $line]} {
         error "flat: unparsed line '$line' from check_setup"
     }
@@ -208,6 +196,9 @@ proc read_budgets {file} {
     }
     foreach command {get_clocks get_lib_cells} {
         $reader alias $command budget_echo
+    }
+    foreach command {get_cells get_pins} {
+        $reader alias $command budget_ignore
     }
     $reader alias source budget_source
     $reader alias get_ports budget_ports

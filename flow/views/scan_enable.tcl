@@ -41,12 +41,13 @@ if {[llength $unannotated]} {
 }
 puts "views: every driver with loads has its wires, $dangling drivers without loads"
 
-# Read the shift constraints on the built tree. Release scan_en from its constant and launch it at the
-# edge of the clk pin, so that each path from it gives how late or early it may change.
+# Read the shift constraints on the built tree. Release the scan flops' enables from their constant and
+# launch scan_en at the edge of the clk pin, so that each path from it gives how late or early it may
+# change.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 set_input_delay 0 -clock clk [get_ports scan_en]
 
 # Find the late and early clock arrival at every register, in ps. The memories, which the timer also
