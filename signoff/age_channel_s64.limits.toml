@@ -41,3 +41,8 @@ min = 1000
 [[goal]]
 figure = "bench_fwd_latency_cycles"
 max = 8
+
+# Outline at the derivative's RTL freeze: 129.384 x 123.390 um, from 52 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15965

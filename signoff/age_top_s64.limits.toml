@@ -82,3 +82,8 @@ min = 1000
 [[goal]]
 figure = "bench_fwd_latency_cycles"
 max = 8
+
+# Outline at the derivative's RTL freeze: the L's bounding box, 432.432 x 404.544 um
+[[goal]]
+figure = "die_area_um2"
+max = 174938
