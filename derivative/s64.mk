@@ -3,7 +3,7 @@
 # Release 1.1's patches first, then the derivative's own, one patch for its RTL, bench and model
 S64_DIR := build/s64
 S64_SRC := $(S64_DIR)/src
-S64_PATCHES := eco/rtl.patch eco/bench.patch derivative/s64.patch
+S64_PATCHES := eco/rtl.patch eco/bench.patch eco/landing.patch derivative/s64.patch
 
 .PHONY: s64-src
 

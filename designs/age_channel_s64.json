@@ -36,6 +36,7 @@
       "build/s64/src/rtl/age_context.sv",
       "build/s64/src/rtl/age_lane.sv",
       "build/s64/src/rtl/age_skid.sv",
+      "build/s64/src/rtl/age_write_queue.sv",
       "build/s64/src/rtl/age_port.sv",
       "build/s64/src/rtl/age_reset.sv",
       "build/s64/src/rtl/age_xbar.sv",
