@@ -195,14 +195,14 @@
  
    // Pair requests for the next cycle, and this cycle's grants
    input  logic [3:0]        request,
-@@ -42,16 +43,18 @@
+@@ -42,42 +43,29 @@
    logic [3:0]   masked;
    logic [3:0]   pick;
    logic [3:0]   granted;
 -  logic         address_next_ready;
 -  logic         data_next_ready;
-+  logic [3:0]   address_free;
-+  logic [3:0]   data_free;
++  logic [2:0]   address_free;
++  logic [2:0]   data_free;
 +  logic         address_taken;
 +  logic         data_taken;
    logic         room;
@@ -217,8 +217,28 @@
    logic         entry_valid;
    logic [1:0]   entry_id;
    logic [41:0]  entry_base;
-@@ -78,6 +81,8 @@
-   logic [41:0]  sum_units;
+   logic [4:0]   entry_shift;
+   logic [7:0]   entry_step;
+   logic [8:0]   entry_offset;
+-  logic         shift_valid;
+-  logic [1:0]   shift_id;
+-  logic [41:0]  shift_base;
+-  logic [41:0]  shift_units;
+-  logic [41:0]  shift_offset;
+-  logic         save_valid;
+-  logic [1:0]   save_id;
+-  logic [41:0]  save_sum;
+-  logic [41:0]  save_carry;
+-  logic         low_valid;
+-  logic [1:0]   low_id;
+-  logic [20:0]  low_units;
+-  logic         low_carry;
+-  logic [20:0]  low_high_sum;
+-  logic [20:0]  low_high_carry;
+-  logic         sum_valid;
+-  logic [1:0]   sum_id;
+-  logic [41:0]  sum_units;
++  logic [41:0]  entry_units;
    logic [511:0] picked_data;
    logic [63:0]  picked_strobe;
 +  logic [1:0]   data_halves;
@@ -226,7 +246,7 @@
  
    // Fixed burst fields
    assign awlen = 8'd0;
-@@ -86,10 +91,11 @@
+@@ -86,10 +74,11 @@
    assign wlast = 1'b1;
  
    // Round robin a cycle ahead, channels after the last pick first
@@ -236,39 +256,58 @@
 +  // and the lanes see their grant straight from a register.
    assign masked = request & after_last;
 -  assign room = data_next_ready && address_next_ready;
-+  assign room = data_free != 4'd0 && address_free != 4'd0;
++  assign room = data_free != 3'd0 && address_free != 3'd0;
 +  assign picked = pick != 4'd0;
  
    always_comb begin
      for (int c = 0; c < 4; c++) begin
-@@ -114,6 +120,23 @@
+@@ -114,6 +103,24 @@
    end
  
    assign push = granted != 4'd0;
 +
 +  // Free places of each queue, taken at the pick and given back a cycle after the handshake
-+  // W leaves at the earliest a cycle after its AW when the slave waits for AWVALID before WREADY,
-+  // nine cycles after its pick, so nine places keep one write a cycle. AW leaves eight cycles
-+  // after its pick.
++  // W leaves its queue two cycles after the grant and AW three. A slave that waits for AWVALID
++  // before WREADY takes W a cycle after AW at the earliest, five cycles after the pick, so five W
++  // places and four AW places keep one write a cycle.
 +  assign address_taken = awvalid && awready;
 +  assign data_taken = wvalid && wready;
 +
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
-+      address_free <= 4'd8;
-+      data_free <= 4'd9;
++      address_free <= 3'd4;
++      data_free <= 3'd5;
 +    end else begin
-+      address_free <= address_free - 4'(picked) + 4'(address_taken);
-+      data_free <= data_free - 4'(picked) + 4'(data_taken);
++      address_free <= address_free - 3'(picked) + 3'(address_taken);
++      data_free <= data_free - 3'(picked) + 3'(data_taken);
 +    end
 +  end
++
    assign grant = granted;
    assign winner = {granted[3] || granted[2], granted[3] || granted[1]};
  
-@@ -153,17 +176,8 @@
-   endfunction
+@@ -135,52 +142,17 @@
+     end
+   end
  
-   // Address pipeline, in 64-byte units
+-  // Sum of two half words and a carry by a parallel prefix, five levels of carry logic
+-  function automatic logic [21:0] prefix_add(logic [20:0] left, logic [20:0] right, logic carry);
+-    logic [21:0] generate_bits;
+-    logic [21:0] propagate_bits;
+-    logic [20:0] half_sum;
+-    half_sum = left ^ right;
+-    generate_bits = {left & right, carry};
+-    propagate_bits = {left ^ right, 1'b0};
+-    for (int span = 1; span < 22; span = span * 2) begin
+-      for (int i = 21; i >= span; i--) begin
+-        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+-      end
+-    end
+-    return {generate_bits[21], half_sum ^ generate_bits[20:0]};
+-  endfunction
+-
+-  // Address pipeline, in 64-byte units
 -  // Five stages stand between the grant and the address skid, so AW follows its W by five
 -  // cycles or more. The stages move together, and only while the skid can take a word.
 -  // Copies of the skid's ready drive the stage enables, one for each stage.
@@ -280,80 +319,98 @@
 -    end
 -  end
 -
-+  // Five stages stand between the grant and the address queue, so AW follows its W by five
-+  // cycles or more. The stages never stall, because the queue has a place for every pick.
++  // Address, in 64-byte units, a cycle after the grant
++  // The low six bits of the shifted step are cut, so a step_shift below 6 still gives an aligned
++  // address.
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        entry_valid <= 1'b0;
-@@ -171,7 +185,7 @@
-       save_valid <= 1'b0;
-       low_valid <= 1'b0;
-       sum_valid <= 1'b0;
+-      shift_valid <= 1'b0;
+-      save_valid <= 1'b0;
+-      low_valid <= 1'b0;
+-      sum_valid <= 1'b0;
 -    end else if (address_advance[0]) begin
 +    end else begin
        entry_valid <= push;
-       shift_valid <= entry_valid;
-       save_valid <= shift_valid;
-@@ -195,7 +209,7 @@
-   // The low six bits of the shifted step are cut, so a step_shift below 6 still gives an
-   // aligned address.
-   always_ff @(posedge clk) begin
--    if (address_advance[1]) begin
-+    if (entry_valid) begin
-       shift_id <= entry_id;
-       shift_base <= entry_base;
-       shift_units <= (42'(entry_step) << entry_shift) >> 6;
-@@ -205,7 +219,7 @@
- 
-   // Save base, step and offset as sum and carry
-   always_ff @(posedge clk) begin
--    if (address_advance[2]) begin
-+    if (shift_valid) begin
-       save_id <= shift_id;
-       save_sum <= shift_base ^ shift_units ^ shift_offset;
-       save_carry <= ((shift_base & shift_units) | (shift_base & shift_offset)
-@@ -215,7 +229,7 @@
- 
-   // Add the low half, keep its carry
-   always_ff @(posedge clk) begin
--    if (address_advance[3]) begin
-+    if (save_valid) begin
-       low_id <= save_id;
-       {low_carry, low_units} <= prefix_add(save_sum[20:0], save_carry[20:0], 1'b0);
-       low_high_sum <= save_sum[41:21];
-@@ -225,38 +239,41 @@
- 
-   // Add the high half with the carry
-   always_ff @(posedge clk) begin
--    if (address_advance[4]) begin
-+    if (low_valid) begin
-       sum_id <= low_id;
-       sum_units[20:0] <= low_units;
-       sum_units[41:21] <= 21'(prefix_add(low_high_sum, low_high_carry, low_carry));
+-      shift_valid <= entry_valid;
+-      save_valid <= shift_valid;
+-      low_valid <= save_valid;
+-      sum_valid <= low_valid;
      end
    end
  
--  // Address and data skids
--  age_skid #(.WIDTH(50)) u_address (
+-  // Entry fields of the granted pair
+   always_ff @(posedge clk) begin
+     if (push) begin
+       entry_id <= winner;
+@@ -191,72 +163,36 @@
+     end
+   end
+ 
+-  // Shift the step
+-  // The low six bits of the shifted step are cut, so a step_shift below 6 still gives an
+-  // aligned address.
+-  always_ff @(posedge clk) begin
+-    if (address_advance[1]) begin
+-      shift_id <= entry_id;
+-      shift_base <= entry_base;
+-      shift_units <= (42'(entry_step) << entry_shift) >> 6;
+-      shift_offset <= 42'(entry_offset);
+-    end
+-  end
+-
+-  // Save base, step and offset as sum and carry
+-  always_ff @(posedge clk) begin
+-    if (address_advance[2]) begin
+-      save_id <= shift_id;
+-      save_sum <= shift_base ^ shift_units ^ shift_offset;
+-      save_carry <= ((shift_base & shift_units) | (shift_base & shift_offset)
+-                    | (shift_units & shift_offset)) << 1;
+-    end
+-  end
+-
+-  // Add the low half, keep its carry
+-  always_ff @(posedge clk) begin
+-    if (address_advance[3]) begin
+-      low_id <= save_id;
+-      {low_carry, low_units} <= prefix_add(save_sum[20:0], save_carry[20:0], 1'b0);
+-      low_high_sum <= save_sum[41:21];
+-      low_high_carry <= save_carry[41:21];
+-    end
+-  end
++  assign entry_units = entry_base + ((42'(entry_step) << entry_shift) >> 6) + 42'(entry_offset);
+ 
+-  // Add the high half with the carry
+-  always_ff @(posedge clk) begin
+-    if (address_advance[4]) begin
+-      sum_id <= low_id;
+-      sum_units[20:0] <= low_units;
+-      sum_units[41:21] <= 21'(prefix_add(low_high_sum, low_high_carry, low_carry));
+-    end
+-  end
 +  // Address and data queues
 +  // Only the two halves' strobes are kept, because a half is written whole or not at all.
 +  assign data_halves = {picked_strobe[32], picked_strobe[0]};
-+
-+  age_write_queue #(.WIDTH(50), .DEPTH(8)) u_address (
+ 
+-  // Address and data skids
+-  age_skid #(.WIDTH(50)) u_address (
++  age_write_queue #(.WIDTH(50), .DEPTH(4)) u_address (
      .clk       (clk),
      .reset_n   (reset_n),
-+    .scan_en   (scan_en),
-     .in_valid  (sum_valid),
+-    .in_valid  (sum_valid),
 -    .in_ready  (),
 -    .next_ready (address_next_ready),
-     .in_data   ({sum_id, sum_units, 6'd0}),
+-    .in_data   ({sum_id, sum_units, 6'd0}),
++    .scan_en   (scan_en),
++    .in_valid  (entry_valid),
++    .in_data   ({entry_id, entry_units, 6'd0}),
      .out_valid (awvalid),
      .out_ready (awready),
      .out_data  ({awid, awaddr})
    );
  
 -  age_skid #(.WIDTH(576)) u_data (
-+  age_write_queue #(.WIDTH(514), .DEPTH(9)) u_data (
++  age_write_queue #(.WIDTH(514), .DEPTH(5)) u_data (
      .clk       (clk),
      .reset_n   (reset_n),
 +    .scan_en   (scan_en),
