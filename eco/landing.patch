@@ -187,15 +187,7 @@
  
 --- a/rtl/age_port.sv
 +++ b/rtl/age_port.sv
-@@ -3,6 +3,7 @@
- module age_port (
-   input  logic              clk,
-   input  logic              reset_n,
-+  input  logic              scan_en,
- 
-   // Pair requests for the next cycle, and this cycle's grants
-   input  logic [3:0]        request,
-@@ -42,42 +43,29 @@
+@@ -42,42 +42,29 @@
    logic [3:0]   masked;
    logic [3:0]   pick;
    logic [3:0]   granted;
@@ -246,7 +238,7 @@
  
    // Fixed burst fields
    assign awlen = 8'd0;
-@@ -86,10 +74,11 @@
+@@ -86,10 +73,11 @@
    assign wlast = 1'b1;
  
    // Round robin a cycle ahead, channels after the last pick first
@@ -261,7 +253,7 @@
  
    always_comb begin
      for (int c = 0; c < 4; c++) begin
-@@ -114,6 +103,24 @@
+@@ -114,6 +102,24 @@
    end
  
    assign push = granted != 4'd0;
@@ -286,7 +278,7 @@
    assign grant = granted;
    assign winner = {granted[3] || granted[2], granted[3] || granted[1]};
  
-@@ -135,52 +142,17 @@
+@@ -135,52 +141,17 @@
      end
    end
  
@@ -343,7 +335,7 @@
    always_ff @(posedge clk) begin
      if (push) begin
        entry_id <= winner;
-@@ -191,72 +163,36 @@
+@@ -191,72 +162,34 @@
      end
    end
  
@@ -401,7 +393,6 @@
 -    .in_ready  (),
 -    .next_ready (address_next_ready),
 -    .in_data   ({sum_id, sum_units, 6'd0}),
-+    .scan_en   (scan_en),
 +    .in_valid  (entry_valid),
 +    .in_data   ({entry_id, entry_units, 6'd0}),
      .out_valid (awvalid),
@@ -413,7 +404,6 @@
 +  age_write_queue #(.WIDTH(514), .DEPTH(5)) u_data (
      .clk       (clk),
      .reset_n   (reset_n),
-+    .scan_en   (scan_en),
      .in_valid  (push),
 -    .in_ready  (),
 -    .next_ready (data_next_ready),
@@ -448,15 +438,7 @@
      .read_context  (read_context),
      .read_step     (read_step),
      .read_grant    (read_grant),
-@@ -324,6 +326,7 @@
-   age_xbar u_xbar (
-     .clk             (clk),
-     .reset_n         (top_reset_n),
-+    .scan_en         (scan_en),
-     .lnd_valid       (lnd_valid),
-     .lnd_ready       (lnd_ready),
-     .lnd_data        (lnd_data),
-@@ -335,6 +338,7 @@
+@@ -335,6 +337,7 @@
      .write_index     (table_index),
      .read_request    (read_request),
      .read_urgent     (read_urgent),
@@ -466,7 +448,7 @@
      .read_grant      (read_grant),
 --- a/rtl/age_write_queue.sv
 +++ b/rtl/age_write_queue.sv
-@@ -0,0 +1,90 @@
+@@ -0,0 +1,84 @@
 +// Write channel queue
 +
 +module age_write_queue #(
@@ -475,7 +457,6 @@
 +) (
 +  input  logic             clk,
 +  input  logic             reset_n,
-+  input  logic             scan_en,
 +
 +  input  logic             in_valid,
 +  input  logic [WIDTH-1:0] in_data,
@@ -492,7 +473,6 @@
 +  localparam int COUNT_BITS = $clog2(DEPTH);
 +
 +  logic [STORED-1:0][WIDTH-1:0] stored_data;
-+  logic [STORED-1:0]            entry_clk;
 +  logic [COUNT_BITS-1:0]        stored_count;
 +  logic [INDEX_BITS-1:0]        write_index;
 +  logic [INDEX_BITS-1:0]        read_index;
@@ -540,34 +520,22 @@
 +    end
 +  end
 +
-+  // Stored entries, each behind its own clock gate
++  // Stored entries
 +  // An entry is written on every input at the write pointer, also when the input goes straight to
-+  // the output register, so that out_ready stays off the gates' enables.
-+  for (genvar i = 0; i < STORED; i++) begin : g_entry
-+    age_clock_gate u_gate (
-+      .clk       (clk),
-+      .enable    (in_valid && write_index == INDEX_BITS'(i)),
-+      .scan_en   (scan_en),
-+      .gated_clk (entry_clk[i])
-+    );
-+
-+    always_ff @(posedge entry_clk[i]) begin
-+      stored_data[i] <= in_data;
++  // the output register, so that out_ready stays off the entries' enables. The entries take enables
++  // rather than clock gates, because the top's clock tree has no levels below a gate.
++  always_ff @(posedge clk) begin
++    for (int i = 0; i < STORED; i++) begin
++      if (in_valid && write_index == INDEX_BITS'(i)) begin
++        stored_data[i] <= in_data;
++      end
 +    end
 +  end
 +
 +endmodule
 --- a/rtl/age_xbar.sv
 +++ b/rtl/age_xbar.sv
-@@ -3,6 +3,7 @@
- module age_xbar (
-   input  logic              clk,
-   input  logic              reset_n,
-+  input  logic              scan_en,
- 
-   // Partition landing streams
-   input  logic [3:0]        lnd_valid,
-@@ -18,6 +19,7 @@
+@@ -18,6 +18,7 @@
    input  logic [7:0]        write_index,
    output logic [3:0]        read_request,
    output logic [3:0]        read_urgent,
@@ -575,7 +543,7 @@
    output logic [3:0][7:0]   read_context,
    output logic [3:0][7:0]   read_step,
    input  logic [3:0]        read_grant,
-@@ -101,6 +103,7 @@
+@@ -101,6 +102,7 @@
        .entry_step     (entry_step[c]),
        .port_select    (port_map[c]),
        .port_next       (port_next[c]),
@@ -583,11 +551,3 @@
        .pair_offer      (pair_offer[c]),
        .pair_grant     (pair_grant[c]),
        .pair_base      (pair_base[c]),
-@@ -127,6 +130,7 @@
-     age_port u_port (
-       .clk              (clk),
-       .reset_n          (reset_n),
-+      .scan_en          (scan_en),
-       .request          (port_request[p]),
-       .grant            (port_grant[p]),
-       .address_base     (pair_base),
