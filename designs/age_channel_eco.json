@@ -58,10 +58,10 @@
       "+test=config +seed=3",
       "+test=multipart,large_entry +seed=4",
       "+test=credit +seed=5",
-      "+test=drops +seed=6",
+      "+test=drops,landing_order +seed=6 +seed_landing_order=12",
       "+test=reset +seed=7",
       "+test=framing,two_entry +seed=8",
-      "+test=backlog +seed=9",
+      "+test=backlog,landing_map +seed=9 +seed_landing_map=13",
       "+test=ring,merge +seed=10",
       "+test=cq_hold +seed=11",
       "+test=crossing +seed=5"
