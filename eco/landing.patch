@@ -551,3 +551,243 @@
        .pair_offer      (pair_offer[c]),
        .pair_grant     (pair_grant[c]),
        .pair_base      (pair_base[c]),
+--- a/tb/age_tb.sv
++++ b/tb/age_tb.sv
+@@ -163,6 +163,8 @@
+   int aw_stall_percent[2];
+   int w_stall_percent[2];
+   bit landing_hold[2];
++  bit w_after_aw[2];
++  bit aw_after_w[2];
+   int b_latency_min = 4;
+   int b_latency_max = 20;
+   int b_error_epochs[$];
+@@ -616,8 +618,11 @@
+     end
+ 
+     for (int p = 0; p < 2; p++) begin
+-      awready[p] <= !landing_hold[p] && !chance(aw_stall_percent[p]);
+-      wready[p] <= !landing_hold[p] && !chance(w_stall_percent[p]);
++      // A slave may hold WREADY until it has the AW, or AWREADY until it has the W
++      awready[p] <= !landing_hold[p] && !chance(aw_stall_percent[p]) &&
++                    (!aw_after_w[p] || w_fifo[p].size() != 0);
++      wready[p] <= !landing_hold[p] && !chance(w_stall_percent[p]) &&
++                   (!w_after_aw[p] || aw_fifo[p].size() != 0);
+       if (b_fifo[p].size() != 0 && b_fifo[p][0].due <= cycle) begin
+         bvalid[p] <= 1'b1;
+         bid[p] <= b_fifo[p][0].id;
+@@ -917,6 +922,8 @@
+       aw_stall_percent[p] = 0;
+       w_stall_percent[p] = 0;
+       landing_hold[p] = 0;
++      w_after_aw[p] = 0;
++      aw_after_w[p] = 0;
+     end
+     cq_stall_percent = 0;
+     cq_hold = 0;
+@@ -945,6 +952,7 @@
+   task automatic run_tests();
+     string names[$];
+     int from;
++    int seed;
+     from = 0;
+     for (int i = 0; i <= test_list.len(); i++) begin
+       if (i < test_list.len() && test_list[i] != ",") continue;
+@@ -959,6 +967,12 @@
+         apply_reset(8);
+         cycles(4);
+       end
++
++      // Reseed where the run gives this test a seed of its own (+seed_NAME)
++      if ($value$plusargs({"seed_", test_name, "=%d"}, seed)) begin
++        $display("test %s, seed %0d", test_name, seed);
++        random_source = new(seed);
++      end
+       test_start = cycle;
+       run_test();
+     end
+--- a/tb/age_tb_tests.svh
++++ b/tb/age_tb_tests.svh
+@@ -992,6 +992,173 @@
+     drain(3000);
+   endtask
+ 
++  // Landed beats of every channel over a window
++  task automatic measure_landing(int length, output int rate[4]);
++    for (int c = 0; c < 4; c++)
++      for (int k = 0; k < 3; k++) begin
++        stream_first[c][k] = -1;
++        stream_count[c][k] = 0;
++      end
++    measure_start = cycle + 1;
++    measure_length = length;
++    measuring = 1;
++    cycles(length + 120);
++    measuring = 0;
++    for (int c = 0; c < 4; c++) begin
++      rate[c] = stream_count[c][2] * 1000 / length;
++      if (rate[c] > 1000) rate[c] = 1000;
++      $display("  ch%0d on lnd%0d: %0d beats landed in %0d cycles, %0d per mille", c,
++               model.landing_port(c), stream_count[c][2], length, rate[c]);
++    end
++  endtask
++
++  // Fail every channel of a mask that lands below its bound
++  function void expect_landed(int rate[4], logic [3:0] channels, int bound, string setting,
++                              inout int lowest);
++    for (int c = 0; c < 4; c++) begin
++      if (!channels[c]) continue;
++      if (rate[c] < lowest) lowest = rate[c];
++      if (rate[c] < bound)
++        fail($sformatf("ch%0d landed %0d per mille %s, below %0d", c, rate[c], setting, bound));
++    end
++  endfunction
++
++  // Landing-only chunks of 2 to 16 beats into slaves that order AW and W
++  task automatic test_landing_order();
++    int rate[4];
++    int lowest;
++    cycle_limit = 9000;
++    setup_contexts();
++    b_latency_min = 8;
++    b_latency_max = 24;
++    engine_forward_percent = 0;
++    engine_length_weight = '{25, 25, 25, 25};
++    lowest = 1000;
++
++    $display("map %b, WREADY only while the slave holds an AW without its W", model.port_map);
++    w_after_aw = '{1, 1};
++    start_engine(5);
++    cycles(300);
++    measure_landing(1000, rate);
++    expect_landed(rate, 4'b1111, 1000, "with WREADY after AW", lowest);
++
++    $display("AWREADY only while the slave holds a W without its AW");
++    w_after_aw = '{0, 0};
++    aw_after_w = '{1, 1};
++    cycles(200);
++    measure_landing(1000, rate);
++    expect_landed(rate, 4'b1111, 1000, "with AWREADY after W", lowest);
++    $display("landing_order: lowest %0d per mille", lowest);
++    drain(3000);
++  endtask
++
++  // Six slots a group, each opened for 32 two-beat chunks that land only
++  localparam int ROTATION_STEPS = 6;
++  localparam int ROTATION_CHUNKS = 32;
++  bit rotation_stop;
++  int rotation_running;
++
++  // Open the slots of one group of a channel, each with a step of its own
++  task automatic open_group(int c, int group, output longint asked);
++    int slot;
++    for (int k = 0; k < ROTATION_STEPS; k++) begin
++      slot = ROTATION_STEPS * group + k;
++      if (model.slot_open(c, slot)) $display("  ch%0d waits for slot %0d to close", c, slot);
++      while (model.slot_open(c, slot)) @(posedge clk);
++    end
++    asked = cycle;
++    for (int k = 0; k < ROTATION_STEPS; k++) begin
++      ctl_queue[c].push_back(open_packet(ROTATION_STEPS * group + k, engine_contexts[c][k % 4],
++                                         engine_next_step[c], ROTATION_CHUNKS, 1'b0, 0, 0, 1'b0));
++      engine_next_step[c]++;
++    end
++  endtask
++
++  // Feed a channel one chunk of each open step in turn, three groups in rotation
++  // The next group is opened halfway through a group, so the turn never waits for an open.
++  task automatic rotate_steps(int c);
++    int group;
++    int slot;
++    longint asked;
++    longint next_asked;
++    bit next_open;
++    group = 0;
++    open_group(c, group, asked);
++    forever begin
++      for (int k = 0; k < ROTATION_STEPS; k++) begin
++        slot = ROTATION_STEPS * group + k;
++        while (open_seen[c][slot] < asked || cycle < open_seen[c][slot] + open_settle) @(posedge clk);
++      end
++      next_open = 0;
++      for (int j = 0; j < ROTATION_CHUNKS; j++) begin
++        if (j == ROTATION_CHUNKS / 2 && !rotation_stop) begin
++          open_group(c, (group + 1) % 3, next_asked);
++          next_open = 1;
++        end
++        for (int k = 0; k < ROTATION_STEPS; k++) begin
++          while (rx_queue[c].size() > 2) @(posedge clk);
++          push_chunk(c, ROTATION_STEPS * group + k, j, 0, 1'b0, -1, 0);
++        end
++      end
++      if (!next_open) break;
++      group = (group + 1) % 3;
++      asked = next_asked;
++    end
++    rotation_running--;
++  endtask
++
++  // Two-beat chunks of six steps in turn under three port maps, one port slowed in the last
++  task automatic test_landing_map();
++    int rate[4];
++    int lowest;
++    longint asked;
++    cycle_limit = 12000;
++    setup_contexts();
++    b_latency_min = 4;
++    b_latency_max = 4;
++    lowest = 1000;
++
++    $display("map 1110 before traffic: ch0 alone on lnd0");
++    asked = cycle;
++    write_port_map(0, 4'b1110);
++    while (map_written < asked) @(posedge clk);
++    cycles(20);
++    rotation_stop = 0;
++    rotation_running = 4;
++    for (int c = 0; c < 4; c++) begin
++      automatic int channel = c;
++      fork
++        rotate_steps(channel);
++      join_none
++    end
++    cycles(300);
++    measure_landing(1000, rate);
++    expect_landed(rate, 4'b0001, 1000, "alone on lnd0", lowest);
++    expect_landed(rate, 4'b1110, 666, "three on lnd1", lowest);
++
++    $display("map 0001 under traffic: ch0 alone on lnd1");
++    remap_under_traffic(1, 4'b0001, 300);
++    cycles(200);
++    measure_landing(1000, rate);
++    expect_landed(rate, 4'b0001, 1000, "alone on lnd1", lowest);
++    expect_landed(rate, 4'b1110, 666, "three on lnd0", lowest);
++
++    $display("map 1001 under traffic, lnd1 ready in half of the cycles: ch1 and ch2 on lnd0");
++    aw_stall_percent[1] = 50;
++    w_stall_percent[1] = 50;
++    remap_under_traffic(2, 4'b1001, 300);
++    cycles(200);
++    measure_landing(1000, rate);
++    expect_landed(rate, 4'b0110, 1000, "on the ready lnd0", lowest);
++    $display("landing_map: lowest %0d per mille where the rule asks for full rate or the port share", lowest);
++
++    rotation_stop = 1;
++    while (rotation_running != 0) @(posedge clk);
++    aw_stall_percent[1] = 0;
++    w_stall_percent[1] = 0;
++    drain(3000);
++  endtask
++
+   // Credit ledger of the runs below: granted at the open, returned on a control lane, applied as
+   // chunks forwarded
+   int ledger_granted;
+@@ -1362,6 +1529,8 @@
+   task automatic run_test();
+     case (test_name)
+       "workload": test_workload();
++      "landing_order": test_landing_order();
++      "landing_map": test_landing_map();
+       "stalls": test_stalls();
+       "config": test_config();
+       "multipart": test_multipart();
