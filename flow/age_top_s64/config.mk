@@ -49,3 +49,9 @@ age_top_s64.CHANNEL_INSERTION = 191
 # u_ch3/lnd_tag[11] at 28.36 fF against the partition view's 23.04 fF at the typical corner only, which
 # the ECO did not read. It now checks loads at all three corners and buffers such a net at its driver.
 age_top_s64.ECO_TYPICAL_CORNER = 1
+
+# Placement
+# The landing ports' write queues bring the top's own cells in the corner region to 6,774 um2 of
+# its 12,137 um2 free of memories (55.8 %), above release 1.0's density of 0.45, at which global
+# placement left cells outside the region and legalizing moved them up to 347 um.
+age_top_s64.PLACE_DENSITY = 0.62
