@@ -373,7 +373,7 @@ its response).
 Completion record
 -----------------
 
-Records leave on ``cq_*`` in the order in which they reach the top, at most two in three cycles.
+Records leave on ``cq_*`` in the order in which they reach the top, at most three in any four cycles.
 A channel sends its error records ahead of its pending completions, and its pending completions
 oldest first.
 
