@@ -429,8 +429,10 @@ mean of 738, and the bench reports the lowest channel. The channels differ becau
 its tokens unevenly over the three channels it serves. One beat a cycle with two-beat chunks would
 need m = 0.5 / (0.2 - 0.5/24) = 2.8 credits a token.
 
-Without waiting, a ring credit is usable at the head-of-line check 2d + 5 cycles after its
-control-lane handshake (7 to 13 cycles). A credit on the channel's own lane takes 3.
+Without waiting, a ring credit is usable at the head-of-line check 2d + 6 cycles after its
+control-lane handshake (8 to 14 cycles), and a credit on the channel's own lane after 4. A chunk
+that waits at the check with its counter at zero then has its first beat on tx one cycle later,
+2d + 7 and 5 cycles after the handshake.
 
 ==============================================  ===============  ==================
 Stage, from the take at the check               Cycles, no wait  Crossing run, mean
@@ -438,18 +440,18 @@ Stage, from the take at the check               Cycles, no wait  Crossing run, m
 Check to tx                                     1                1.0
 Transport's credit return (bench)               8 to 30          19.0
 Wait for the control lane                       0                30.0
-Lane register and merge table to injection      2                34.6
+Lane register and merge table to injection      3                34.6
 Ring to the owner's take register               2d + 1           6.0
 Refill into the counter                         2                2
-Take to usable credit                           30 at d = 2.5    92.6
+Take to usable credit                           31 at d = 2.5    92.6
 ==============================================  ===============  ==================
 
 A slot open grants W credits, so a channel has at most S W L = 120 beats outstanding, inside the
-128 beats of the next rank's staging buffer. At one beat a cycle the 30-cycle round trip holds 15
-of the 60 credits, so the window alone does not bound the rate. It bounds the merge instead. In the
-crossing run 64.6 of the 92.6 cycles are spent waiting for a token. The credits waiting at one lane
-belong to about 15 slots (three channels with five steps each), which leaves about two credits to a
-token.
+128 beats of the next rank's staging buffer. At one beat a cycle the 31-cycle round trip holds
+about 15 of the 60 credits, so the window alone does not bound the rate. It bounds the merge
+instead. In the crossing run 64.6 of the 92.6 cycles are spent waiting for a token. The credits
+waiting at one lane belong to about 15 slots (three channels with five steps each), which leaves
+about two credits to a token.
 
 The ring itself is not the limit. A link carries one token a cycle, and a credit, completion or
 reservation token crosses 2.5 links on average. The load of a link is therefore
