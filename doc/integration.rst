@@ -100,8 +100,10 @@ notes give them. What changes for integration:
   (``build/views_eco_work/scan_enable.rpt``).
 - Rate. With every credit returned on another port's control lane, forwarding with two-beat chunks
   reaches 951 beats per 1,000 cycles (bench run crossing over 8,192 cycles), where release 1.0
-  reaches 721. The specification's one beat a cycle is still not met in that case, and release 1.1
-  is not signed off on it (section Estimates and known limits).
+  reaches 721. The figure holds with the run's next rank, which merges the due credits of one slot
+  and step into one control packet while its lane is busy. The specification's one beat a cycle is
+  still not met in that case, and release 1.1 is not signed off on it (section Estimates and known
+  limits).
 
 In the fresh-clone runs of ``make signoff-eco`` of commits ebba865, a5ca088 and f98989d (record *Release 1.1:
 credit tokens with two slots as an ECO*), the partition's setup slack is +7.0 ps and its hold slack +9.9 ps at FF,
@@ -487,8 +489,9 @@ one ring token in five cycles and a token carries about two credits, which bound
 738 on average (*Ameland-AGE plan*, section Rate with crossing credits, and *Ameland-AGE
 interface*, section Sideband ring).
 Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 951
-beats per 1,000 cycles, still under the specification's one beat a cycle; release 1.1 is not signed
-off on that target. Credits returned on their own channel's lane never use the ring, and the
+beats per 1,000 cycles (952 at release 1.2), with a next rank that merges the due credits of one
+slot and step into one control packet while its lane is busy. That is still under the
+specification's one beat a cycle, and neither release is signed off on that target. Credits returned on their own channel's lane never use the ring, and the
 workload run keeps 1,000 beats per 1,000 cycles on every channel and stream in both releases.
 
 A channel has 32 step slots and holds at most 32 ring steps at once. Three margins are thin in run

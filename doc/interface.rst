@@ -220,8 +220,10 @@ each channel with an initial credit of 12, steps of 16 to 32 chunks) the tokens 
 with one slot each, carried about two credits, and the channels forwarded 721 to 768 beats per
 1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
 a cycle on every channel. Release 1.1's tokens carry about 2.7 credits, and the run forwards 951
-beats per 1,000 cycles, so that target is still open (*Ameland-AGE plan*, section Rate with crossing
-credits). To avoid the ring, return a channel's credits on its own port's control lane.
+beats per 1,000 cycles (952 at release 1.2), where the next rank merges the due credits of one slot
+and step into one control packet while its lane is busy. That target is still open (*Ameland-AGE
+plan*, section Rate with crossing credits). To avoid the ring, return a channel's credits on its own
+port's control lane.
 
 The initial credit also bounds the rate. A slot can have at most W chunks between the head-of-line
 check and the return of their credits, so with S steps open, chunks of L beats and a credit round

@@ -403,7 +403,10 @@ Rate with crossing credits
 A credit return that arrives on another port's control lane reaches its channel as a ring token.
 Each node injects at most one token in five cycles, and a token carries the credits of one slot
 that were merged while it waited. When every credit crosses ports and chunks are short, these
-tokens set the forwarding rate, not the data path. The bench's crossing run is that case.
+tokens set the forwarding rate, not the data path. The bench's crossing run is that case. Its next
+rank merges the due credits of one slot and step into one control packet while its lane is busy,
+and its previous rank offers a chunk only for a step that has credit left. Every figure of the run
+below is for those neighbours.
 
 =====  ================================================  =======  ==================================
 Term   Meaning                                           Value    Source

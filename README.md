@@ -122,9 +122,11 @@ the row names another run. The release 1.0 column is `make signoff` run 2.
 
 Open items of release 1.1:
 
-- The crossing run forwards 951 beats per 1,000 cycles, not 1000, after three attempts: larger
-  injection shares and merge tables at release 1.0, the two-slot token of release 1.1, and runs of
-  the injection share and initial credit on scratch copies of 1.1 (runs/crossing-attempts.rst). A
+- The crossing run forwards 951 beats per 1,000 cycles, not 1000, where its next rank merges the
+  due credits of one slot and step into one packet while its lane is busy. It misses the target
+  after three attempts: larger injection shares and merge tables at release 1.0, the two-slot token
+  of release 1.1, and runs of the injection share and initial credit on scratch copies of 1.1
+  (runs/crossing-attempts.rst). A
   slot stalls at the head-of-line check when all 12 of its credits, as many as five open steps may
   hold in the next rank's 128-beat buffer, are out on a round trip of about 59 cycles. One token
   in four cycles gives 979 in the sign-off bench and is not shipped: it still misses the target, and
@@ -203,9 +205,10 @@ crossing run (pending, so release 1.2 is not signed off) and the items listed af
 
 Open items of release 1.2:
 
-- The crossing run gives 952 per mille, as release 1.1's 951: more slots widen neither the next
-  rank's window nor the injection share, so release 1.1's three attempts and cause hold
-  (`signoff/pending`).
+- The crossing run gives 952 per mille, as release 1.1's 951, with the same next rank, which merges
+  the due credits of one slot and step into one packet while its lane is busy. More slots widen
+  neither the next rank's window nor the injection share, so release 1.1's three attempts and cause
+  hold (`signoff/pending`).
 - The top's ECO stage reads the typical corner only where `ECO_TYPICAL_CORNER` is set, which the
   derivative sets and release 1.0 does not. Whether release 1.0's ECO stays byte for byte with it
   set was not tried, so the setting was not made the general rule.
