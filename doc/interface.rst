@@ -424,7 +424,9 @@ Code  Case                            Outcome
 ====  ==============================  ===========================================================
 
 Where several codes apply, the first of these is reported: slot at or above STEP_SLOTS (1),
-closed slot (2), chunk index or forward flag (1), duplicate (3).
+closed slot (2), chunk index or forward flag (1), duplicate (3). A chunk that decode drops gives its
+drop record only, also when it is poisoned or truncated. A start beat is decoded when it leaves the
+receive register, so a chunk taken behind a stalled one is judged against its slot as it is then.
 
 Framing follows the start bit. A beat without the start bit when no chunk is in progress is
 dropped with error code 4. A start beat that arrives before the chunk in progress has all its

@@ -83,6 +83,10 @@ Cycle  Stage                Work
 3      Output registers     tx and lnd output registers
 =====  ===================  ========================================================================
 
+The cycles count from the rx handshake while the pipeline does not stall. A start beat is
+decoded when it leaves the receive register, so a chunk taken behind a stalled one is judged
+against its slot as it is then, and a slot that closes meanwhile drops it with code 2.
+
 The first beat of an uncontended chunk is on tx at cycle 3 or 4, inside the bound of 8 cycles. The
 credit check is the longest path of the partition, estimated at about 525 ps with the 5 % derate.
 The counters are flops, the slot is selected one-hot and a refill is merged as a signed delta, so
