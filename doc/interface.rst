@@ -116,7 +116,8 @@ Control lane
 
 Each port's control lane (``rx{c}_ctl_*``) carries 64-bit packets. Data never holds it up: its
 ready depends only on the sideband ring, the slot table and the bitmap write port. Bits 63:60 give
-the kind. A packet of any other kind is accepted and ignored.
+the kind. A packet of any other kind is accepted and ignored. Bits that a packet's table does not
+name are ignored.
 
 Credit return, kind 1:
 
@@ -149,7 +150,8 @@ Bits         Field
 
 A slot open for a slot at or above ``STEP_SLOTS`` is ignored. Opening a slot clears its three
 bitmap rows, its counts and its status, and replaces any earlier contents of the slot. Chunks of
-the slot are accepted from the cycle after the open completes.
+the slot are accepted from the cycle after the open completes. Packets of one lane take effect in
+their order, so a credit behind a slot open on the same lane applies to the new step.
 
 Top configuration part, kind 3. A configuration write of the top is 87 bits,
 ``{op[2:0], index[7:0], data[63:0], 12'b0}``, sent as three parts of 29 bits, part 0 first:
