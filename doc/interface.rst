@@ -408,6 +408,38 @@ the counts of each channel and serving the lowest channel first. Error records w
 for a reservation, up to 32. An error record that finds that queue full is dropped, and the channel sets the lost bit in its next
 record.
 
+A closed slot that waits cannot be opened again. An open of it waits at the head of the control
+lane until the slot's record is sent, and every later packet of that lane, credits for the own
+channel included, waits behind it. Open a slot again only after its record has left on ``cq``.
+
+A channel sends its records to the top one at a time, and the top keeps their order. Without a
+stall, a record is ready to be sent in the cycles below after its port event. A start beat that
+waits in front of decode adds its wait, and a closed slot is ready after the later of its two
+events.
+
+==============================  ==================================================  ===============
+Record                          Port event                                          Cycles
+==============================  ==================================================  ===============
+Error, code 1, 2 or 3           rx handshake of the chunk's start beat              4
+Error, code 4                   rx handshake of the stray beat, or of the last      4
+                                beat of a poisoned chunk
+Error, code 4, truncated chunk  rx handshake of the start beat that cuts it         3 plus one for
+                                                                                    each missing
+                                                                                    beat
+Closed slot                     BVALID handshake of the slot's last write response  10
+Closed slot                     tx handshake of the slot's last forwarded beat      7
+==============================  ==================================================  ===============
+
+The slot closes three cycles before its record is ready. At each send a waiting error record goes
+first, so an error record that is ready no later than a closed record of its channel leaves ahead of
+it. A closed record that is ready earlier leaves first if the channel's ring node takes it in its
+ready cycle. It can instead wait for the ring (see Ring injection) or for a reservation, and an
+error record that becomes ready meanwhile goes ahead of it, so between a closed record and an error
+record that is ready after it the order is free. Closed slots of one channel that close in
+different cycles leave in the order in which they close while no other closed record of the
+channel waits to be sent (section Completion records at 64 slots gives the case in which one
+waits).
+
 Errors
 ------
 
@@ -701,12 +733,8 @@ same cycle, the lower slot goes first.
 Releases 1.0 and 1.1 send waiting closed slots by slot number: the channel picks the lowest slot
 that waits at that moment and keeps it until its record is sent. That is oldest first only where
 slots closed in the order of their slot numbers. Their rule of section Completion record, pending
-completions oldest first, therefore holds at those releases only while no closed slot waits for a
-reservation.
-
-A closed slot that waits cannot be opened again. An open of it waits at the head of the control
-lane until the slot's record is sent, and every later packet of that lane, credits for the own
-channel included, waits behind it. Open a slot again only after its record has left on ``cq``.
+completions oldest first, therefore holds at those releases only while no closed slot waits to be
+sent.
 
 For example, with ``cq_ready`` held low after a reset, 40 slots of ch0 close in the order 39, 38,
 and so on down to 0, and then 33 chunks of ch0 are dropped. The first 32 closed records (slots 39
