@@ -351,7 +351,33 @@ from the channel's context entry, modulo 2^48, with the low six bits forced to z
 step_shift of 15 or more, the 32 KB that 64 chunks of 512 bytes take, or steps overlap. Each write is a single-beat INCR burst, with the
 channel in AWID, so one port can serve its two channels on alternate cycles. The write response
 returns as one ``lnd_done`` pulse to the channel in BID. A chunk is landed when all its writes have
-completed. AW and W are independent, as AXI4 allows, and AW follows its W by five cycles or more.
+completed.
+
+The engine raises ``AWVALID`` and ``WVALID`` without waiting for ``AWREADY`` or ``WREADY``. AW and W
+leave through queues of their own in the order of the writes, and a write's W enters its queue a
+cycle before its AW. While the slave takes every W as it comes, each W is therefore offered at least
+one cycle before its AW. A slave that holds W back can see the AW of a later write before its W.
+The slave may wait for ``AWVALID`` before it asserts ``WREADY``, or for ``WVALID`` before
+``AWREADY``, and still take one write a cycle on each port.
+
+The response latency of a write is counted from its AW handshake to ``BVALID`` (``BVALID`` in cycle
+t + n for an AW handshake in cycle t). Landing keeps one beat a cycle on every channel, with each
+port taking one write a cycle, up to the response latency below. A channel keeps at most 32 chunks
+between the landing of their first beat and the response of their last write, which gives 31 L - 10
+cycles for chunks of L beats, and each channel at most 128 writes without their response, which
+gives 250 cycles.
+
+=============  =========================  ===============================
+Chunk (beats)  Response latency (cycles)  Limit
+=============  =========================  ===============================
+2              52                         32 chunks in flight
+4              114                        32 chunks in flight
+8              238                        32 chunks in flight
+16             250                        128 writes without a response
+=============  =========================  ===============================
+
+With a longer response latency the channel lands fewer beats a cycle, and rx is held once its
+staging buffer is full.
 
 Context entry, 64 bits:
 
@@ -363,8 +389,9 @@ Bits         Field
 other        reserved, stored and ignored
 ===========  ====================================================
 
-The table (256 entries) has two copies: copy 0 serves ch0 and ch1, copy 1 serves ch2 and ch3,
-whatever the port map. A configuration write goes to both, and waits until neither copy has a read
+The table (256 entries) has two copies. Copy k serves the channels that land through port k (lnd0
+uses copy 0, lnd1 copy 1), so the channels that share a copy share a port, and a channel moves to
+the other copy when it changes port. A configuration write goes to both, and waits until neither copy has a read
 to serve, for at most eight cycles. The top holds each channel's current entry in a register and reads the table again when the
 tag's context or step changes. A write to an entry invalidates every channel's held copy of that
 entry, and a read of it that is in flight, so that the next beat of such a channel reads the table
