@@ -334,9 +334,9 @@ rx is also held while the staging buffer or a descriptor queue of a path that mu
 A queue can hold a one-beat descriptor (the tail of a chunk whose path filled in its middle), so
 the queue's own full flag, not the buffer's, protects it.
 
-A slot open takes effect within 32 cycles of its handshake on ``rx_ctl``, a top configuration
-write within 100 cycles of the handshake of its part 2, and a port-map change within the landing
-response latency plus 16 cycles.
+A slot open takes effect within 32 cycles of its handshake on ``rx_ctl``, and a top configuration
+write within 100 cycles of the handshake of its part 2. Once a port-map write has taken effect,
+each channel that it moves changes port within the response latency (see Landing) plus 16 cycles.
 
 Landing
 -------
