@@ -462,10 +462,17 @@ The chain lengths are those of the routed layouts of run 2, as ``make scan-check
 full load takes 4,703 shift cycles, 23.5 us at 200 MHz. Flat timing in the shift mode passes with a
 least setup slack of +2,139.4 ps at SS and a least hold slack of +7.1 ps at FF.
 
-``scan_en`` is held constant in both modes, so neither sign-off nor flat timing times a change of
-it. ``make scan-enable`` times it flat across both levels in the shift mode, on the final netlists
-with the wires as sign-off extracts them, with ``scan_en`` released and launched at a rising edge of
-the clk pin, and writes ``build/views_work/scan_enable.rpt``. On the release layouts it reaches its
+The functional constraints hold ``scan_en`` at 0. A shift-mode SDC must not hold it at 1, nor put a
+constant on the clock gates' test enables, because the static timer then passes no clock through
+the gates and leaves every register behind them untimed in shift. The constant 1 goes on the scan
+flops' scan-enable pins instead (``SE`` of every ``SDFH`` cell), and ``scan_en`` is either left
+unconstrained at the clock gates or, as in the project's shift constraints
+(``constraints/age_top_shift.sdc`` and ``age_channel_shift.sdc``), given the shift window of the
+other ports (1,000 ps each way, minimum 0), so that the gates' test enables are timed from it.
+The scan flops' enables are thus constant in both modes, so neither sign-off nor flat timing times
+a change of ``scan_en`` at them. ``make scan-enable`` times it flat across both levels in the shift
+mode, on the final netlists with the wires as sign-off extracts them, with the scan flops' enables
+released and ``scan_en`` launched at a rising edge of the clk pin, and writes ``build/views_work/scan_enable.rpt``. On the release layouts it reaches its
 first pin after 5.3 ps and its last after 1,883 ps at SS (3.0 and 969 ps at FF). The registers'
 clocks arrive 264 to 364 ps after the clk pin (165 to 233 ps at FF). The latest hold requirement
 (the first stage of the top's reset pipeline) and the earliest setup requirement (a clock gate in
