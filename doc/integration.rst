@@ -472,8 +472,9 @@ other ports (1,000 ps each way, minimum 0), so that the gates' test enables are 
 The scan flops' enables are thus constant in both modes, so neither sign-off nor flat timing times
 a change of ``scan_en`` at them. ``make scan-enable`` times it flat across both levels in the shift
 mode, on the final netlists with the wires as sign-off extracts them, with the scan flops' enables
-released and ``scan_en`` launched at a rising edge of the clk pin, and writes ``build/views_work/scan_enable.rpt``. On the release layouts it reaches its
-first pin after 5.3 ps and its last after 1,883 ps at SS (3.0 and 969 ps at FF). The registers'
+released and ``scan_en`` launched at a rising edge of the clk pin, and writes
+``build/views_work/scan_enable.rpt``. On the release layouts it reaches its first pin after 5.3 ps
+and its last after 1,883 ps at SS (3.0 and 969 ps at FF). The registers'
 clocks arrive 264 to 364 ps after the clk pin (165 to 233 ps at FF). The latest hold requirement
 (the first stage of the top's reset pipeline) and the earliest setup requirement (a clock gate in
 ch1) both fall at SS. With the clock at 200 MHz you must therefore change ``scan_en`` between
@@ -498,8 +499,9 @@ interface*, section Sideband ring).
 Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 951
 beats per 1,000 cycles (952 at release 1.2), with a next rank that merges the due credits of one
 slot and step into one control packet while its lane is busy. That is still under the
-specification's one beat a cycle, and neither release is signed off on that target. Credits returned on their own channel's lane never use the ring, and the
-workload run keeps 1,000 beats per 1,000 cycles on every channel and stream in both releases.
+specification's one beat a cycle, and neither release is signed off on that target. Credits
+returned on their own channel's lane never use the ring, and the workload run keeps 1,000 beats
+per 1,000 cycles on every channel and stream in both releases.
 
 A channel has 32 step slots and holds at most 32 ring steps at once. Three margins are thin in run
 2: the top's drop (1.63 % against 1.7 %), flat hold at FF, which the flat timer reads as +4.5 ps

@@ -391,11 +391,12 @@ other        reserved, stored and ignored
 
 The table (256 entries) has two copies. Copy k serves the channels that land through port k (lnd0
 uses copy 0, lnd1 copy 1), so the channels that share a copy share a port, and a channel moves to
-the other copy when it changes port. A configuration write goes to both, and waits until neither copy has a read
-to serve, for at most eight cycles. The top holds each channel's current entry in a register and reads the table again when the
-tag's context or step changes. A write to an entry invalidates every channel's held copy of that
-entry, and a read of it that is in flight, so that the next beat of such a channel reads the table
-again. The table is not reset: write an entry before a slot that uses it is opened.
+the other copy when it changes port. A configuration write goes to both, and waits until neither
+copy has a read to serve, for at most eight cycles. The top holds each channel's current entry in
+a register and reads the table again when the tag's context or step changes. A write to an entry
+invalidates every channel's held copy of that entry, and a read of it that is in flight, so that
+the next beat of such a channel reads the table again. The table is not reset: write an entry
+before a slot that uses it is opened.
 
 The port map (reset value ``4'b1100``: ch0 and ch1 on port 0, ch2 and ch3 on port 1) takes effect
 for a channel only when it has no write outstanding (no beat in its pair buffer, no write without
@@ -404,9 +405,9 @@ its response).
 Completion record
 -----------------
 
-Records leave on ``cq_*`` in the order in which they reach the top, at most three in any four cycles.
-A channel sends its error records ahead of its pending completions, and its pending completions
-oldest first.
+Records leave on ``cq_*`` in the order in which they reach the top, at most three in any four
+cycles. A channel sends its error records ahead of its pending completions, and its pending
+completions oldest first.
 
 ===========  ====================================================
 Bits         Field
