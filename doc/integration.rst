@@ -100,8 +100,10 @@ notes give them. What changes for integration:
   (``build/views_eco_work/scan_enable.rpt``).
 - Rate. With every credit returned on another port's control lane, forwarding with two-beat chunks
   reaches 951 beats per 1,000 cycles (bench run crossing over 8,192 cycles), where release 1.0
-  reaches 721. The specification's one beat a cycle is still not met in that case, and release 1.1
-  is not signed off on it (section Estimates and known limits).
+  reaches 721. The figure holds with the run's next rank, which merges the due credits of one slot
+  and step into one control packet while its lane is busy. The specification's one beat a cycle is
+  still not met in that case, and release 1.1 is not signed off on it (section Estimates and known
+  limits).
 
 In the fresh-clone runs of ``make signoff-eco`` of commits ebba865, a5ca088 and f98989d (record *Release 1.1:
 credit tokens with two slots as an ECO*), the partition's setup slack is +7.0 ps and its hold slack +9.9 ps at FF,
@@ -460,11 +462,19 @@ The chain lengths are those of the routed layouts of run 2, as ``make scan-check
 full load takes 4,703 shift cycles, 23.5 us at 200 MHz. Flat timing in the shift mode passes with a
 least setup slack of +2,139.4 ps at SS and a least hold slack of +7.1 ps at FF.
 
-``scan_en`` is held constant in both modes, so neither sign-off nor flat timing times a change of
-it. ``make scan-enable`` times it flat across both levels in the shift mode, on the final netlists
-with the wires as sign-off extracts them, with ``scan_en`` released and launched at a rising edge of
-the clk pin, and writes ``build/views_work/scan_enable.rpt``. On the release layouts it reaches its
-first pin after 5.3 ps and its last after 1,883 ps at SS (3.0 and 969 ps at FF). The registers'
+The functional constraints hold ``scan_en`` at 0. A shift-mode SDC must not hold it at 1, nor put a
+constant on the clock gates' test enables, because the static timer then passes no clock through
+the gates and leaves every register behind them untimed in shift. The constant 1 goes on the scan
+flops' scan-enable pins instead (``SE`` of every ``SDFH`` cell), and ``scan_en`` is either left
+unconstrained at the clock gates or, as in the project's shift constraints
+(``constraints/age_top_shift.sdc`` and ``age_channel_shift.sdc``), given the shift window of the
+other ports (1,000 ps each way, minimum 0), so that the gates' test enables are timed from it.
+The scan flops' enables are thus constant in both modes, so neither sign-off nor flat timing times
+a change of ``scan_en`` at them. ``make scan-enable`` times it flat across both levels in the shift
+mode, on the final netlists with the wires as sign-off extracts them, with the scan flops' enables
+released and ``scan_en`` launched at a rising edge of the clk pin, and writes
+``build/views_work/scan_enable.rpt``. On the release layouts it reaches its first pin after 5.3 ps
+and its last after 1,883 ps at SS (3.0 and 969 ps at FF). The registers'
 clocks arrive 264 to 364 ps after the clk pin (165 to 233 ps at FF). The latest hold requirement
 (the first stage of the top's reset pipeline) and the earliest setup requirement (a clock gate in
 ch1) both fall at SS. With the clock at 200 MHz you must therefore change ``scan_en`` between
@@ -487,9 +497,11 @@ one ring token in five cycles and a token carries about two credits, which bound
 738 on average (*Ameland-AGE plan*, section Rate with crossing credits, and *Ameland-AGE
 interface*, section Sideband ring).
 Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 951
-beats per 1,000 cycles, still under the specification's one beat a cycle; release 1.1 is not signed
-off on that target. Credits returned on their own channel's lane never use the ring, and the
-workload run keeps 1,000 beats per 1,000 cycles on every channel and stream in both releases.
+beats per 1,000 cycles (952 at release 1.2), with a next rank that merges the due credits of one
+slot and step into one control packet while its lane is busy. That is still under the
+specification's one beat a cycle, and neither release is signed off on that target. Credits
+returned on their own channel's lane never use the ring, and the workload run keeps 1,000 beats
+per 1,000 cycles on every channel and stream in both releases.
 
 A channel has 32 step slots and holds at most 32 ring steps at once. Three margins are thin in run
 2: the top's drop (1.63 % against 1.7 %), flat hold at FF, which the flat timer reads as +4.5 ps

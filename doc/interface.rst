@@ -116,7 +116,8 @@ Control lane
 
 Each port's control lane (``rx{c}_ctl_*``) carries 64-bit packets. Data never holds it up: its
 ready depends only on the sideband ring, the slot table and the bitmap write port. Bits 63:60 give
-the kind. A packet of any other kind is accepted and ignored.
+the kind. A packet of any other kind is accepted and ignored. Bits that a packet's table does not
+name are ignored.
 
 Credit return, kind 1:
 
@@ -149,7 +150,8 @@ Bits         Field
 
 A slot open for a slot at or above ``STEP_SLOTS`` is ignored. Opening a slot clears its three
 bitmap rows, its counts and its status, and replaces any earlier contents of the slot. Chunks of
-the slot are accepted from the cycle after the open completes.
+the slot are accepted from the cycle after the open completes. Packets of one lane take effect in
+their order, so a credit behind a slot open on the same lane applies to the new step.
 
 Top configuration part, kind 3. A configuration write of the top is 87 bits,
 ``{op[2:0], index[7:0], data[63:0], 12'b0}``, sent as three parts of 29 bits, part 0 first:
@@ -220,8 +222,10 @@ each channel with an initial credit of 12, steps of 16 to 32 chunks) the tokens 
 with one slot each, carried about two credits, and the channels forwarded 721 to 768 beats per
 1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
 a cycle on every channel. Release 1.1's tokens carry about 2.7 credits, and the run forwards 951
-beats per 1,000 cycles, so that target is still open (*Ameland-AGE plan*, section Rate with crossing
-credits). To avoid the ring, return a channel's credits on its own port's control lane.
+beats per 1,000 cycles (952 at release 1.2), where the next rank merges the due credits of one slot
+and step into one control packet while its lane is busy. That target is still open (*Ameland-AGE
+plan*, section Rate with crossing credits). To avoid the ring, return a channel's credits on its own
+port's control lane.
 
 The initial credit also bounds the rate. A slot can have at most W chunks between the head-of-line
 check and the return of their credits, so with S steps open, chunks of L beats and a credit round
@@ -330,9 +334,9 @@ rx is also held while the staging buffer or a descriptor queue of a path that mu
 A queue can hold a one-beat descriptor (the tail of a chunk whose path filled in its middle), so
 the queue's own full flag, not the buffer's, protects it.
 
-A slot open takes effect within 32 cycles of its handshake on ``rx_ctl``, a top configuration
-write within 100 cycles of the handshake of its part 2, and a port-map change within the landing
-response latency plus 16 cycles.
+A slot open takes effect within 32 cycles of its handshake on ``rx_ctl``, and a top configuration
+write within 100 cycles of the handshake of its part 2. Once a port-map write has taken effect,
+each channel that it moves changes port within the response latency (see Landing) plus 16 cycles.
 
 Landing
 -------
@@ -347,7 +351,33 @@ from the channel's context entry, modulo 2^48, with the low six bits forced to z
 step_shift of 15 or more, the 32 KB that 64 chunks of 512 bytes take, or steps overlap. Each write is a single-beat INCR burst, with the
 channel in AWID, so one port can serve its two channels on alternate cycles. The write response
 returns as one ``lnd_done`` pulse to the channel in BID. A chunk is landed when all its writes have
-completed. AW and W are independent, as AXI4 allows, and AW follows its W by five cycles or more.
+completed.
+
+The engine raises ``AWVALID`` and ``WVALID`` without waiting for ``AWREADY`` or ``WREADY``. AW and W
+leave through queues of their own in the order of the writes, and a write's W enters its queue a
+cycle before its AW. While the slave takes every W as it comes, each W is therefore offered at least
+one cycle before its AW. A slave that holds W back can see the AW of a later write before its W.
+The slave may wait for ``AWVALID`` before it asserts ``WREADY``, or for ``WVALID`` before
+``AWREADY``, and still take one write a cycle on each port.
+
+The response latency of a write is counted from its AW handshake to ``BVALID`` (``BVALID`` in cycle
+t + n for an AW handshake in cycle t). Landing keeps one beat a cycle on every channel, with each
+port taking one write a cycle, up to the response latency below. A channel keeps at most 32 chunks
+between the landing of their first beat and the response of their last write, which gives 31 L - 10
+cycles for chunks of L beats, and each channel at most 128 writes without their response, which
+gives 250 cycles.
+
+=============  =========================  ===============================
+Chunk (beats)  Response latency (cycles)  Limit
+=============  =========================  ===============================
+2              52                         32 chunks in flight
+4              114                        32 chunks in flight
+8              238                        32 chunks in flight
+16             250                        128 writes without a response
+=============  =========================  ===============================
+
+With a longer response latency the channel lands fewer beats a cycle, and rx is held once its
+staging buffer is full.
 
 Context entry, 64 bits:
 
@@ -359,12 +389,14 @@ Bits         Field
 other        reserved, stored and ignored
 ===========  ====================================================
 
-The table (256 entries) has two copies: copy 0 serves ch0 and ch1, copy 1 serves ch2 and ch3,
-whatever the port map. A configuration write goes to both, and waits until neither copy has a read
-to serve, for at most eight cycles. The top holds each channel's current entry in a register and reads the table again when the
-tag's context or step changes. A write to an entry invalidates every channel's held copy of that
-entry, and a read of it that is in flight, so that the next beat of such a channel reads the table
-again. The table is not reset: write an entry before a slot that uses it is opened.
+The table (256 entries) has two copies. Copy k serves the channels that land through port k (lnd0
+uses copy 0, lnd1 copy 1), so the channels that share a copy share a port, and a channel moves to
+the other copy when it changes port. A configuration write goes to both, and waits until neither
+copy has a read to serve, for at most eight cycles. The top holds each channel's current entry in
+a register and reads the table again when the tag's context or step changes. A write to an entry
+invalidates every channel's held copy of that entry, and a read of it that is in flight, so that
+the next beat of such a channel reads the table again. The table is not reset: write an entry
+before a slot that uses it is opened.
 
 The port map (reset value ``4'b1100``: ch0 and ch1 on port 0, ch2 and ch3 on port 1) takes effect
 for a channel only when it has no write outstanding (no beat in its pair buffer, no write without
@@ -373,9 +405,9 @@ its response).
 Completion record
 -----------------
 
-Records leave on ``cq_*`` in the order in which they reach the top, at most two in three cycles.
-A channel sends its error records ahead of its pending completions, and its pending completions
-oldest first.
+Records leave on ``cq_*`` in the order in which they reach the top, at most three in any four
+cycles. A channel sends its error records ahead of its pending completions, and its pending
+completions oldest first.
 
 ===========  ====================================================
 Bits         Field
@@ -404,6 +436,38 @@ the counts of each channel and serving the lowest channel first. Error records w
 for a reservation, up to 32. An error record that finds that queue full is dropped, and the channel sets the lost bit in its next
 record.
 
+A closed slot that waits cannot be opened again. An open of it waits at the head of the control
+lane until the slot's record is sent, and every later packet of that lane, credits for the own
+channel included, waits behind it. Open a slot again only after its record has left on ``cq``.
+
+A channel sends its records to the top one at a time, and the top keeps their order. Without a
+stall, a record is ready to be sent in the cycles below after its port event. A start beat that
+waits in front of decode adds its wait, and a closed slot is ready after the later of its two
+events.
+
+==============================  ==================================================  ===============
+Record                          Port event                                          Cycles
+==============================  ==================================================  ===============
+Error, code 1, 2 or 3           rx handshake of the chunk's start beat              4
+Error, code 4                   rx handshake of the stray beat, or of the last      4
+                                beat of a poisoned chunk
+Error, code 4, truncated chunk  rx handshake of the start beat that cuts it         3 plus one for
+                                                                                    each missing
+                                                                                    beat
+Closed slot                     BVALID handshake of the slot's last write response  10
+Closed slot                     tx handshake of the slot's last forwarded beat      7
+==============================  ==================================================  ===============
+
+The slot closes three cycles before its record is ready. At each send a waiting error record goes
+first, so an error record that is ready no later than a closed record of its channel leaves ahead of
+it. A closed record that is ready earlier leaves first if the channel's ring node takes it in its
+ready cycle. It can instead wait for the ring (see Ring injection) or for a reservation, and an
+error record that becomes ready meanwhile goes ahead of it, so between a closed record and an error
+record that is ready after it the order is free. Closed slots of one channel that close in
+different cycles leave in the order in which they close while no other closed record of the
+channel waits to be sent (section Completion records at 64 slots gives the case in which one
+waits).
+
 Errors
 ------
 
@@ -422,7 +486,9 @@ Code  Case                            Outcome
 ====  ==============================  ===========================================================
 
 Where several codes apply, the first of these is reported: slot at or above STEP_SLOTS (1),
-closed slot (2), chunk index or forward flag (1), duplicate (3).
+closed slot (2), chunk index or forward flag (1), duplicate (3). A chunk that decode drops gives its
+drop record only, also when it is poisoned or truncated. A start beat is decoded when it leaves the
+receive register, so a chunk taken behind a stalled one is judged against its slot as it is then.
 
 Framing follows the start bit. A beat without the start bit when no chunk is in progress is
 dropped with error code 4. A start beat that arrives before the chunk in progress has all its
@@ -695,12 +761,8 @@ same cycle, the lower slot goes first.
 Releases 1.0 and 1.1 send waiting closed slots by slot number: the channel picks the lowest slot
 that waits at that moment and keeps it until its record is sent. That is oldest first only where
 slots closed in the order of their slot numbers. Their rule of section Completion record, pending
-completions oldest first, therefore holds at those releases only while no closed slot waits for a
-reservation.
-
-A closed slot that waits cannot be opened again. An open of it waits at the head of the control
-lane until the slot's record is sent, and every later packet of that lane, credits for the own
-channel included, waits behind it. Open a slot again only after its record has left on ``cq``.
+completions oldest first, therefore holds at those releases only while no closed slot waits to be
+sent.
 
 For example, with ``cq_ready`` held low after a reset, 40 slots of ch0 close in the order 39, 38,
 and so on down to 0, and then 33 chunks of ch0 are dropped. The first 32 closed records (slots 39
