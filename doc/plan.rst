@@ -18,14 +18,15 @@ Levels
 Level          Instances    Cells      SRAM macros       Macro area
 =============  ===========  =========  ================  ========================
 age_channel    u_ch0..3     23,100     9 a partition     2,001 um2 a partition
-age_top        top          30,000     3                 1,685 um2
+age_top        top          38,600     3                 1,685 um2
 =============  ===========  =========  ================  ========================
 
 The cell counts are those of synthesis at the slow corner, rounded up. The partition's 23,131 cells
-at 32 step slots are given below. The top has 29,720 cells, 9,946 of them registers, when it is
-synthesized with the partition as a black box (commit 11194e0). That is twice the requirements'
+at 32 step slots are given below. The top has 38,547 cells, 12,891 of them registers, when it is
+synthesized with the partition as a black box (release 1.2's top with the landing ports' write
+queues, commit 6b101fc; release 1.0's top had 29,720). That is more than twice the requirements'
 estimate of 15,000, because most of the top is landing data held in registers: the lane stages and
-pair buffers of every channel and the two-entry skids of both ports. The macros are the kit's:
+pair buffers of every channel and the write queues of both ports. The macros are the kit's:
 
 =====================  =========  ====================  =====  ============  ===============
 Kit cell               Level      Use                   Count  Size (um)     Area (um2)
@@ -96,21 +97,35 @@ Beats that find their path busy are written into the staging buffer, and their c
 is pushed onto the queue of each path that did not take them. The buffer has one read port for
 both paths, shared as *Ameland-AGE interface*, section Requests that meet, describes.
 
-The top's landing pipeline has four registers from the partition pin to the AXI ports:
+The top's landing pipeline runs from the partition pin to the AXI ports as follows:
 
 =====================  ====================================================================
 Stage                  Work
 =====================  ====================================================================
 Input register         the top's side of ``lnd_*``
-Pair buffer            holds the even beat, then forms the 512-bit write and its address from
-                       the channel's held context entry
-Arbiter                one pair a cycle for each landing port, alternating between its channels
-AW and W registers     ``lnd{p}_aw*`` and ``lnd{p}_w*``, each held until its handshake
+Pair buffer            holds the even beat, then forms the 512-bit write and its address fields
+                       from the channel's held context entry
+Arbiter                one pair a cycle for each landing port, alternating between its
+                       channels, while both of the port's queues have a free place
+Address register       the granted pair's address fields, summed into the address in the
+                       next cycle, on the way into the AW queue
+AW and W queues        four AW and five W places a port, whose output registers drive
+                       ``lnd{p}_aw*`` and ``lnd{p}_w*`` until their handshakes
 =====================  ====================================================================
 
 A channel lands one beat a cycle, which is one pair every second cycle, so a port that serves two
-channels issues one write a cycle. Write responses return through a register in the top and the
-partition's input register of ``lnd_done``.
+channels issues one write a cycle. The arbiter takes a place of each queue when it picks a pair and
+gets it back a cycle after the handshake. W leaves its queue two cycles after the pick and AW three,
+so a slave that asserts ``WREADY`` a cycle after the AW handshake takes W five cycles after the pick,
+and five W places keep the port at one write a cycle (four give 800 writes per 1,000 cycles). The
+same places keep one write a cycle behind a slave that waits for ``WVALID`` before ``AWREADY``, and
+behind independent readies. Write responses return
+through a register in the top and the partition's input register of ``lnd_done``.
+
+Each copy of the context table gives one read a cycle to the channels of its port, urgent reads of a
+beat past the head first and then in turn. A port gives its channels one pair a cycle between them,
+each pair needs at most one read, and the port's arbiter spaces out the pairs of its channels, so
+the channels that share a copy do not lose a pair to each other's reads whatever the port map.
 
 Floorplan
 ---------
