@@ -6,7 +6,9 @@ the requirements and the plan. They worked concrete cases through it (ordinary o
 and errors, budgets), recomputed its figures and reported only faults that they could show with a
 failing case. Rows DR1 to DR12 are that review's findings, and rows R2-1 to R2-5 come from a second
 review of the plan. Rows L1 and L2 are later changes to the architecture, found while the design
-was built and entered here in the same form. Rows E1 to E5 come from the review of release 1.1's
+was built and entered here in the same form. Rows L3 to L5 are faults of releases 1.1 and 1.2
+found after their release, entered in the same form; their repair was not put to a review of its
+own. Rows E1 to E5 come from the review of release 1.1's
 change, credit tokens with two slots, by one reviewer who had no part in it. Rows D1 to D6 come
 from the review of the derivative with 64 step slots (release 1.2), by one reviewer who had no
 part in it and was given the requirements and the plan with its section on the derivative. Every fix is in *Ameland-AGE plan* or *Ameland-AGE
@@ -163,6 +165,32 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
        injects nothing until it has its number.
      - every run; crossing, seed 5 and drops, seed 6 for credits between channels, reset, seed 7
        for traffic in the first cycle after reset
+   * - L3
+     - A slave that waits for ``AWVALID`` before ``WREADY``, as AXI4 allows, with ``WREADY`` a cycle
+       after each AW handshake. W entered a two-entry skid at the grant and its AW left five stages
+       later, and a pair was picked only when both skids would have room, so the W skid stayed full
+       until the first AW left: each channel landed 250 beats per 1,000 cycles at map 1100.
+     - serious
+     - The address takes one stage after the grant, and each port has AW and W queues of four and
+       five places, taken at the pick and given back a cycle after the handshake.
+     - drops, seed 6 with landing_order, seed 12 (both dependencies in turn, every channel at 1000)
+   * - L4
+     - Port map 1110, two-beat chunks of six steps in turn. Copy 0 of the context table served ch0
+       and ch1 whatever the map, one read a cycle, and the lane has no slack for a lost read: ch0,
+       alone on lnd0, landed 668 beats per 1,000 cycles, and the two channels on an always-ready
+       lnd0 882 to 886 at map 1001 with lnd1 ready half the time.
+     - serious
+     - Copy k serves the channels on port k, so the channels of a copy share a port, whose arbiter
+       spaces out their pairs.
+     - backlog, seed 9 with landing_map, seed 13 (maps 1110, 0001 and 1001)
+   * - L5
+     - The shift constraints held ``scan_en`` at 1, and the timer passes no clock through a clock
+       gate whose test enable is constant, so every register behind a gate had no setup or hold
+       check in shift (4,862 unconstrained endpoints in the routed 64-slot partition).
+     - serious
+     - The constant goes on the scan flops' enable pins alone, and ``scan_en`` is timed in the shift
+       window.
+     - shift mode of every sign-off run and of flat timing, which stops on an unconstrained endpoint
    * - E1
      - A partly sent entry got a twin. Entry (ch1, slot 5, step 7, 250 credits) sends 31 and keeps
        219 in the cycle that a credit (ch1, 5, 7, 10) arrives. Release 1.0 keeps a sending entry
