@@ -66,6 +66,22 @@ $(ECO_SYNTH_DIR)/age_channel.v: tools/synth.tcl constraints/age_channel.sdc desi
 	  $(STEP_SLOTS) $(ECO_CHANNEL_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
 
+# Synthesize release 1.1's top from the patched sources, with the partition as a black box, since the
+# top is laid out afresh around the changed partition
+ECO_TOP_SYNTH_DIR ?= build/eco/synth/age_top
+ECO_TOP_RTL = $(call design_files,designs/age_top_eco.json)
+
+.PHONY: eco-synth-top
+
+eco-synth-top: $(ECO_TOP_SYNTH_DIR)/age_top.v
+
+$(ECO_TOP_SYNTH_DIR)/age_top.v: tools/synth.tcl constraints/age_top.sdc designs/age_top_eco.json $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@echo "synthesis: age_top of release 1.1, into $(@D)"
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl age_top $(@D) constraints/age_top.sdc \
+	  $(STEP_SLOTS) $(ECO_TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/results.txt
+
 # Synthesize the derivative with 64 step slots from its own source copy, the partition alone and
 # the top around it as a black box
 S64_CHANNEL_SYNTH_DIR ?= build/s64/synth/age_channel
