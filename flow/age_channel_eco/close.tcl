@@ -29,6 +29,9 @@ puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew and %d load misses, 
 if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && $used <= $limit} {
   puts "eco: $stage: clean, database kept"
   file copy -force $::env(CLOSE_IN) $::env(CLOSE_OUT)
+  # Date the copy now, to the nanosecond: the copy keeps its source's time in whole seconds, which
+  # falls before the source's own, so make would run this round again
+  exec touch $::env(CLOSE_OUT)
   exit
 }
 
