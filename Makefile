@@ -17,6 +17,7 @@ include flow/age_channel_s64/flow.mk
 include flow/age_top/flow.mk
 include flow/age_top/targets.mk
 include flow/age_top_s64/flow.mk
+include flow/age_top_eco/flow.mk
 include flow/flat.mk
 include flow/views.mk
 include flow/eco_targets.mk
@@ -46,7 +47,10 @@ help:
 	@echo "make signoff   both levels from a clean checkout to GDS, through sign-off and the own checks"
 	@echo "make eco-src   release 1.1 sources: release 1.0's RTL and bench with the patches in eco/ applied"
 	@echo "make eco-synth synthesis of the release 1.1 partition"
-	@echo "make signoff-eco  release 1.1 from a clean checkout: release 1.0, the ECO, sign-off and the own checks"
+	@echo "make eco-synth-top age_top_eco_place ... age_top_eco_gds age_top_eco_flat    release 1.1's top, laid out"
+	@echo "               afresh around the changed partition, into build/pnr/age_top_eco"
+	@echo "make eco-top-targets eco-scan-check eco-reset-check eco-flat-timing    release 1.1's own checks of the top"
+	@echo "make signoff-eco  release 1.1 from a clean checkout: release 1.0, the ECO, the new top, sign-off and the own checks"
 	@echo "make views-eco release 1.1's hand-off views in build/views_eco, after make signoff-eco"
 	@echo "make drc-seeds-eco  sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3"
 	@echo "make s64-src   release 1.2 sources: release 1.1's with the derivative's patch derivative/s64.patch applied"

@@ -2,15 +2,11 @@
 
 ECO_CHANNEL_DIR ?= build/pnr/age_channel_eco
 ECO_VIEWS_DIR ?= $(ECO_CHANNEL_DIR)/abstract
-TOP_ECO_DIR ?= build/pnr/age_top_eco
-FLAT_ECO_DIR ?= build/pnr/flat_eco
 ECO_CHECK_DIR ?= build/checks_eco
 
 # Hand the settings to the check scripts, as each level's own layout rules do
 $(foreach setting,$(filter age_channel.%,$(.VARIABLES)),\
   $(eval $(ECO_CHANNEL_DIR)/check_floorplan.log: export $(setting:age_channel.%=%) = $$($(setting))))
-$(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
-  $(eval $(TOP_ECO_DIR)/%: export $(setting:age_top.%=%) = $$($(setting))))
 
 # The changed partition's database before fill, whose cells the floorplan check counts
 $(ECO_CHANNEL_DIR)/unfilled.def: $(ECO_CHANNEL_DIR)/4_close.odb scripts/write_def.tcl
@@ -26,73 +22,43 @@ $(ECO_CHANNEL_DIR)/check_floorplan.log: export DEF_FILE = $(ECO_CHANNEL_DIR)/unf
 $(ECO_CHANNEL_DIR)/check_floorplan.log: export FLOW_DIR = $(CHANNEL_FLOW)
 $(ECO_CHANNEL_DIR)/check_floorplan.log: export CHECK_ROUTED = 1
 
-# The top's layout of release 1.1 is release 1.0's, with the changed partition merged into its GDS
-$(TOP_ECO_DIR)/final.def: $(TOP_DIR)/final.def
-	mkdir -p $(TOP_ECO_DIR)
-	cp $< $@
-
-$(TOP_ECO_DIR)/final.gds: $(TOP_DIR)/final.def $(ECO_CHANNEL_DIR)/final.gds $(ECO_VIEWS_DIR)/age_channel.lef scripts/merge_flat_gds.py
-	mkdir -p $(TOP_ECO_DIR)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(TOP_ECO_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(ECO_VIEWS_DIR)/age_channel.lef \
-	  --reference-dir $(TOP_DIR)
-	set -o pipefail; python3 scripts/merge_flat_gds.py --top age_top --def $(TOP_DIR)/final.def \
-	  --tech $(TOP_ECO_DIR)/klayout.lyt --cells $(age_top.GDS_FILES) --block age_channel=$(ECO_CHANNEL_DIR)/final.gds \
-	  --allow-empty '$(age_top.GDS_ALLOW_EMPTY)' --out $(@:.gds=.partial.gds) 2>&1 | tee $(TOP_ECO_DIR)/gds.log
-	mv $(@:.gds=.partial.gds) $@
-
-# Flat layout of release 1.1
-$(FLAT_ECO_DIR)/age_flat.gds: $(TOP_ECO_DIR)/final.gds $(ECO_CHANNEL_DIR)/final.gds scripts/merge_flat_gds.py
-	mkdir -p $(FLAT_ECO_DIR)
-	set -o pipefail; python3 scripts/merge_flat_gds.py --top age_top --gds $(TOP_ECO_DIR)/final.gds \
-	  --block age_channel=$(ECO_CHANNEL_DIR)/final.gds --flatten --allow-empty '$(age_top.GDS_ALLOW_EMPTY)' \
-	  --out $(@:.gds=.partial.gds) 2>&1 | tee $(FLAT_ECO_DIR)/merge.log
-	mv $(@:.gds=.partial.gds) $@
-
-# Arrival at each clock tap with the changed partition's views
-$(TOP_ECO_DIR)/reports/htree_%.rpt: $(TOP_DIR)/final.def $(ECO_VIEWS_DIR)/age_channel_slow.lib \
-    $(ECO_VIEWS_DIR)/age_channel_fast.lib scripts/htree_report.tcl
-	mkdir -p $(TOP_ECO_DIR)/reports
-	set -o pipefail; CORNER=$* LIBS="$(if $(filter slow,$*),$(LIB_FILES) $(ECO_VIEWS_DIR)/age_channel_slow.lib,$(age_top.FAST_LIBS) $(ECO_VIEWS_DIR)/age_channel_fast.lib)" \
-	  DEF_FILE=$< SDC_FILE=$(TOP_SDC) CHANNEL_LEF=$(ECO_VIEWS_DIR)/age_channel.lef REPORT_DIR=$(TOP_ECO_DIR)/reports \
-	  RCX_RULES=$(age_top.RCX_RULES) openroad -exit -no_splash scripts/htree_report.tcl 2>&1 | tee $@.partial
-	mv $@.partial $@
-
-# The top's own targets, on its unchanged layout: hold buffer area, SLVT share, plain channel widths
-ECO_TOP_TARGETS = hold_buffers slvt channels
-$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): $(TOP_ECO_DIR)/check_%.log: $(TOP_DIR)/final.def scripts/check_%.tcl
-	mkdir -p $(TOP_ECO_DIR)
-	set -o pipefail; openroad -exit -no_splash scripts/check_$*.tcl 2>&1 | tee $@.partial
-	mv $@.partial $@
-$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export DEF_FILE = $(TOP_DIR)/final.def
-$(TOP_ECO_DIR)/check_hold_buffers.log $(TOP_ECO_DIR)/check_slvt.log: export ADDITIONAL_LEFS := $(ADDITIONAL_LEFS) $(ECO_VIEWS_DIR)/age_channel.lef
-$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export CHANNEL_LEF = $(ECO_VIEWS_DIR)/age_channel.lef
-$(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log): export HOLD_BUFFER_NAMES = hold*
-
-# The top of release 1.1 is release 1.0's layout, whose database has the checksum of release 1.0's
-# (runs/views.rst): sign-off's frozen check cannot compare a layout with itself, so this stands in
-RELEASE_1_0_TOP_ODB_SHA256 = 59b9497975af2ae06d8f855c6c7b40073c77020f2347231b981fa38291c2f9e7
-$(TOP_ECO_DIR)/check_unchanged.log: $(TOP_ECO_DIR)/final.def $(TOP_DIR)/final.def $(TOP_DIR)/final.odb scripts/check_unchanged.sh
-	set -o pipefail; scripts/check_unchanged.sh $(TOP_ECO_DIR)/final.def $(TOP_DIR)/final.def $(TOP_DIR)/final.odb \
-	  $(RELEASE_1_0_TOP_ODB_SHA256) | tee $@.partial
-	mv $@.partial $@
-
+# The top's own targets on its layout: hold buffer area, SLVT share, plain channel widths, and the
+# arrival at each clock tap
 .PHONY: eco-channel-targets eco-top-gds eco-top-targets eco-scan-check eco-reset-check
 eco-channel-targets: $(ECO_TARGETS) $(ECO_CHANNEL_DIR)/check_floorplan.log
-eco-top-gds: $(TOP_ECO_DIR)/final.def $(TOP_ECO_DIR)/final.gds $(FLAT_ECO_DIR)/age_flat.gds
-eco-top-targets: $(ECO_TOP_TARGETS:%=$(TOP_ECO_DIR)/check_%.log) $(TOP_ECO_DIR)/reports/htree_slow.rpt \
-    $(TOP_ECO_DIR)/reports/htree_fast.rpt $(TOP_ECO_DIR)/check_unchanged.log
+eco-top-gds: age_top_eco_gds age_top_eco_flat age_top_eco_routed_picture
+eco-top-targets: age_top_eco_targets age_top_eco_channels age_top_eco_taps
 
 # Scan shift through every chain of the changed partition alone and inside the routed top
 eco-scan-check:
 	$(MAKE) scan-check CHECK_DIR=$(ECO_CHECK_DIR) SCAN_CHANNEL_NETLISTS=$(ECO_CHANNEL_DIR)/final.v \
-	  SCAN_TOP_DEF=$(TOP_DIR)/final.def SCAN_TOP_BLOCK=$(ECO_CHANNEL_DIR)/final.v SCAN_TOP_BLOCK_LEF=$(ECO_VIEWS_DIR)/age_channel.lef
+	  SCAN_TOP_DEF=$(TOP_ECO_DIR)/final.def SCAN_TOP_BLOCK=$(ECO_CHANNEL_DIR)/final.v SCAN_TOP_BLOCK_LEF=$(ECO_VIEWS_DIR)/age_channel.lef
 
-# Four-state reset check on the patched RTL, its synthesized partition and the routed levels
+# Four-state reset check on the patched RTL, its synthesized levels and the routed levels
 eco-reset-check:
 	$(MAKE) reset-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(call design_files,designs/age_top_eco.json)" \
-	  RESET_SYNTH_NETLISTS="build/eco/synth/age_channel/age_channel.v build/synth/age_top/age_top.v" \
-	  SCAN_TOP_DEF=$(TOP_DIR)/final.def SCAN_TOP_BLOCK=$(ECO_CHANNEL_DIR)/final.v SCAN_TOP_BLOCK_LEF=$(ECO_VIEWS_DIR)/age_channel.lef
+	  RESET_SYNTH_NETLISTS="build/eco/synth/age_channel/age_channel.v $(ECO_TOP_SYNTH_DIR)/age_top.v" \
+	  SCAN_TOP_DEF=$(TOP_ECO_DIR)/final.def SCAN_TOP_BLOCK=$(ECO_CHANNEL_DIR)/final.v SCAN_TOP_BLOCK_LEF=$(ECO_VIEWS_DIR)/age_channel.lef
+
+# Flat timing of both levels of release 1.1 with the partition port budgets, from the sign-off runs when
+# they are newer than the routed layouts, else from the flow's own extraction
+ECO_FLAT_TIMING_DIR ?= build/flat_eco
+ifndef ECO_FLAT_TIMING_FROM
+ECO_FLAT_TIMING_FROM := $(if $(and $(call flat_timing_fresh,build/signoff/age_top_eco,$(TOP_ECO_DIR)),\
+  $(call flat_timing_fresh,build/signoff/age_channel_eco,$(ECO_CHANNEL_DIR))),signoff,flow)
+endif
+eco_flat_netlist = $(if $(filter signoff,$(ECO_FLAT_TIMING_FROM)),build/signoff/$(1)_eco/layout/final.v,build/pnr/$(1)_eco/final.v)
+eco_flat_spef = $(if $(filter signoff,$(ECO_FLAT_TIMING_FROM)),build/signoff/$(1)_eco/parasitics/$(2).spef,build/pnr/$(1)_eco/final.spef)
+ECO_FLAT_TIMING_JOBS ?= 4
+.PHONY: eco-flat-timing
+eco-flat-timing:
+	@echo "flat: release 1.1, both levels from $(ECO_FLAT_TIMING_FROM)"
+	$(MAKE) -j$(ECO_FLAT_TIMING_JOBS) flat-timing FLAT_TIMING_DIR=$(ECO_FLAT_TIMING_DIR) \
+	  FLAT_TIMING_TOP_FROM=$(ECO_FLAT_TIMING_FROM) FLAT_TIMING_CHANNEL_FROM=$(ECO_FLAT_TIMING_FROM) \
+	  FLAT_TIMING_TOP_NETLIST=$(call eco_flat_netlist,age_top) FLAT_TIMING_CHANNEL_NETLIST=$(call eco_flat_netlist,age_channel) \
+	  FLAT_TIMING_TOP_SPEF_SS=$(call eco_flat_spef,age_top,SS) FLAT_TIMING_TOP_SPEF_FF=$(call eco_flat_spef,age_top,FF) \
+	  FLAT_TIMING_CHANNEL_SPEF_SS=$(call eco_flat_spef,age_channel,SS) \
+	  FLAT_TIMING_CHANNEL_SPEF_FF=$(call eco_flat_spef,age_channel,FF)
 
 # The changed partition's LEF and functional timing views at sign-off's extraction, which the top's
 # sign-off reads
@@ -108,12 +74,11 @@ eco-frozen: $(ECO_CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.def scripts/frozen
 	python3 scripts/frozen_except.py --start $(CHANNEL_DIR)/final.def --final $(ECO_CHANNEL_DIR)/final.def \
 	  --start-config $(CHANNEL_DIR)/final.def --out signoff/age_channel_eco_frozen.toml
 
-# Hand-off views of release 1.1: the changed partition, and the top of release 1.0 with it, whose GDS
-# and flat GDS take the changed partition; with both levels' extractions compared with sign-off's and
-# the timing of a change of scan_en
+# Hand-off views of release 1.1: the changed partition and the top laid out around it, with both
+# levels' extractions compared with sign-off's and the timing of a change of scan_en
 .PHONY: views-eco
 views-eco:
-	$(MAKE) views views-spef scan-enable VIEWS_CHANNEL_DIR=$(ECO_CHANNEL_DIR) VIEWS_TOP_GDS=$(TOP_ECO_DIR)/final.gds \
+	$(MAKE) views views-spef scan-enable VIEWS_CHANNEL_DIR=$(ECO_CHANNEL_DIR) VIEWS_TOP_DIR=$(TOP_ECO_DIR) \
 	  VIEWS_FLAT_GDS=$(FLAT_ECO_DIR)/age_flat.gds VIEWS_DIR=build/views_eco VIEWS_WORK=build/views_eco_work \
 	  VIEWS_SIGNOFF_age_channel=build/signoff/age_channel_eco VIEWS_SIGNOFF_age_top=build/signoff/age_top_eco
 
