@@ -26,14 +26,17 @@ step() {
   return $status
 }
 
-# Rebuild release 1.0 at both levels, which the ECO starts from and the top keeps
-step layout_release_1_0 make age_channel_gds age_channel_check age_channel_targets age_top_abstract age_top_finish
+# Rebuild release 1.0's partition, which the ECO starts from
+step layout_release_1_0 make age_channel_gds age_channel_check age_channel_targets
 
 # Apply the change to a copy of the sources, synthesize it and patch the routed partition
-step layout_age_channel_eco make eco-src eco-synth age_channel_eco_gds age_channel_eco_views eco-top-gds eco-frozen
+step layout_age_channel_eco make eco-src eco-synth age_channel_eco_gds age_channel_eco_views eco-frozen
 
 # The frozen table that the ECO just wrote must be the committed one
 step frozen_table git diff --exit-code signoff/age_channel_eco_frozen.toml
+
+# Synthesize the top from the patched sources and lay it out afresh around the changed partition
+step layout_age_top_eco make eco-synth-top eco-top-gds
 
 # Sign off the changed partition while the own checks run beside it
 step signoff_age_channel_eco signoff run signoff/age_channel_eco.toml -j 6 $signoff_args --out build/signoff/age_channel_eco &
@@ -47,13 +50,7 @@ wait $channel_run
 step signoff_age_top_eco signoff run signoff/age_top_eco.toml -j 8 $signoff_args --out build/signoff/age_top_eco
 
 # Time both levels flat on the sign-off extractions, with the partition port budgets
-step flat_timing make -j4 flat-timing FLAT_TIMING_DIR=build/flat_eco FLAT_TIMING_TOP_FROM=signoff FLAT_TIMING_CHANNEL_FROM=signoff \
-  FLAT_TIMING_TOP_NETLIST=build/signoff/age_top_eco/layout/final.v \
-  FLAT_TIMING_CHANNEL_NETLIST=build/signoff/age_channel_eco/layout/final.v \
-  FLAT_TIMING_TOP_SPEF_SS=build/signoff/age_top_eco/parasitics/SS.spef \
-  FLAT_TIMING_TOP_SPEF_FF=build/signoff/age_top_eco/parasitics/FF.spef \
-  FLAT_TIMING_CHANNEL_SPEF_SS=build/signoff/age_channel_eco/parasitics/SS.spef \
-  FLAT_TIMING_CHANNEL_SPEF_FF=build/signoff/age_channel_eco/parasitics/FF.spef
+step flat_timing make eco-flat-timing ECO_FLAT_TIMING_FROM=signoff
 
 date -u '+%F %T' > "$out/end.txt"
 python3 scripts/signoff_summary.py "$out" --eco | tee "$out/summary.txt"

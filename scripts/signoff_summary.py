@@ -45,7 +45,7 @@ steps = [line.split("\t") for line in read_lines(run + "/status.tsv")]
 expected = ["layout_age_channel", "layout_age_top", "signoff_age_channel", "scan_check", "reset_check",
             "top_targets", "signoff_age_top", "flat_timing"]
 if eco:
-    expected = ["layout_release_1_0", "layout_age_channel_eco", "signoff_age_channel_eco", "scan_check",
+    expected = ["layout_release_1_0", "layout_age_channel_eco", "layout_age_top_eco", "signoff_age_channel_eco", "scan_check",
                 "reset_check", "own_targets", "signoff_age_top_eco", "flat_timing"]
 if s64:
     expected = ["layout_age_channel_s64", "layout_age_top_s64", "signoff_age_channel_s64", "scan_check",
@@ -106,13 +106,13 @@ own_logs += sorted(path for path in glob.glob(f"{channel_dir}/check_*.log.partia
 for name in ("check_floorplan", "check_clock_tree", "check_hold_buffers", "check_slvt", "check_utilization"):
     if not any(log.startswith(f"{channel_dir}/{name}.log") for log in own_logs):
         failed.append(f"missing {channel_dir} {name}")
-# Release 1.2 also checks the routed partition's floorplan and every target of its own top
-if s64:
-    for path in (f"{channel_dir}/check_floorplan_routed.log", f"{top_dir}/check_hold_buffers.log",
-                 f"{top_dir}/check_slvt.log", f"{top_dir}/check_channels.log", f"{top_dir}/reports/htree_slow.rpt",
-                 f"{top_dir}/reports/htree_fast.rpt"):
-        if not any(log.startswith(path) for log in own_logs):
-            failed.append(f"missing {path}")
+# Releases 1.1 and 1.2 check every target of their own top, and release 1.2 the routed partition's floorplan
+top_checks = [f"{top_dir}/check_hold_buffers.log", f"{top_dir}/check_slvt.log", f"{top_dir}/check_channels.log",
+              f"{top_dir}/reports/htree_slow.rpt", f"{top_dir}/reports/htree_fast.rpt"]
+required = top_checks if eco else [f"{channel_dir}/check_floorplan_routed.log"] + top_checks if s64 else []
+for path in required:
+    if not any(log.startswith(path) for log in own_logs):
+        failed.append(f"missing {path}")
 # Each target's verdict line; the floorplan check's many items are counted, and only a miss is shown
 for path in own_logs:
     level = "age_top" if path.startswith(top_dir) else "age_channel"
