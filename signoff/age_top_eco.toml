@@ -1,9 +1,10 @@
-# Top level sign-off, release 1.1: the layout of release 1.0 around the changed partition
+# Top level sign-off, release 1.1: the top synthesized from the patched sources and laid out afresh around
+# the changed partition, so it is no longer an ECO of release 1.0's top and has no frozen table
 include = ["signoff/age_top.limits.toml", "flow/age_top/bumps.toml"]
 design = "designs/age_top_eco.json"
 
 [files]
-synth = "build/synth/age_top/age_top.v"
+synth = "build/eco/synth/age_top/age_top.v"
 def = "build/pnr/age_top_eco/final.def"
 gds = "build/pnr/age_top_eco/final.gds"
 
@@ -85,13 +86,6 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow,
 figure = "bench_crossing_rate_permille"
 min = 1000
 
-# The top's layout is release 1.0's: only the partition inside it changed
-[frozen]
-start = "build/pnr/age_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
-reason = "release 1.1 changes the channel partition's logic only; its pins, outline and abstract are release 1.0's, so the top keeps every cell, wire and pin"
-
 # Own checks, each on a bad input it must reject
 
 # Every channel's tx_valid left unknown in reset
@@ -101,31 +95,31 @@ patch = "tests/cases/faults/tx_valid_reset.patch"
 # The planted fault is in rtl/, so the patched copy is made again from it before the check
 command = "rm -f build/eco/src/applied && make eco-src eco-reset-check"
 says = "RESET FAIL"
-needs = ["build/eco/synth/age_channel/age_channel.v", "build/synth/age_top/age_top.v", "build/pnr/age_channel_eco/final.v", "build/pnr/age_top/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
+needs = ["build/eco/synth/age_channel/age_channel.v", "build/eco/synth/age_top/age_top.v", "build/pnr/age_channel_eco/final.v", "build/pnr/age_top_eco/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
 
 # ch2 placed 6.48 um low, which opens g23 to 12.56 um
 [[fault]]
 name = "partition_moved"
-build = "python3 tests/cases/faults/def_edit.py move build/pnr/age_top/final.def u_ch2 0 -6.48"
-command = "rm -f build/pnr/age_top_eco/check_channels.log && make -o build/pnr/age_top/final.odb build/pnr/age_top_eco/check_channels.log"
+build = "python3 tests/cases/faults/def_edit.py move build/pnr/age_top_eco/final.def u_ch2 0 -6.48"
+command = "rm -f build/pnr/age_top_eco/check_channels.log && make -o build/pnr/age_top_eco/final.odb age_top_eco_channels"
 says = "FAIL plain_channels"
-needs = ["build/pnr/age_top/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
+needs = ["build/pnr/age_top_eco/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
 
 # Logic cells swapped to SLVT until they are 40 % of the top's cells
 [[fault]]
 name = "slvt_swapped"
-build = "python3 tests/cases/faults/def_edit.py flavour build/pnr/age_top/final.def --to SL --share 40"
-command = "rm -f build/pnr/age_top_eco/check_slvt.log && make -o build/pnr/age_top/final.odb build/pnr/age_top_eco/check_slvt.log"
+build = "python3 tests/cases/faults/def_edit.py flavour build/pnr/age_top_eco/final.def --to SL --share 40"
+command = "rm -f build/pnr/age_top_eco/check_hold_buffers.log build/pnr/age_top_eco/check_slvt.log && make -o build/pnr/age_top_eco/final.odb age_top_eco_targets"
 says = "FAIL slvt_share"
-needs = ["build/pnr/age_top/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
+needs = ["build/pnr/age_top_eco/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
 
 # The west arm's trunk buffers and ch3's tap driver swapped from LVT to RVT, which makes ch2 and ch3 late
 [[fault]]
 name = "west_arm_slowed"
-build = "python3 tests/cases/faults/def_edit.py swap build/pnr/age_top/final.def BUFx12f_ASAP7_75t_R 'htree_west_*' 'htree_ch3_tap*'"
-command = "rm -f build/pnr/age_top_eco/reports/htree_slow.rpt build/pnr/age_top_eco/reports/htree_fast.rpt && make -o build/pnr/age_top/final.odb build/pnr/age_top_eco/reports/htree_slow.rpt build/pnr/age_top_eco/reports/htree_fast.rpt"
+build = "python3 tests/cases/faults/def_edit.py swap build/pnr/age_top_eco/final.def BUFx12f_ASAP7_75t_R 'htree_west_*' 'htree_ch3_tap*'"
+command = "rm -f build/pnr/age_top_eco/reports/htree_slow.rpt build/pnr/age_top_eco/reports/htree_fast.rpt && make -o build/pnr/age_top_eco/final.odb age_top_eco_taps"
 says = "FAIL spread_slow"
-needs = ["build/pnr/age_top/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef", "build/pnr/age_channel_eco/abstract/age_channel_slow.lib", "build/pnr/age_channel_eco/abstract/age_channel_fast.lib"]
+needs = ["build/pnr/age_top_eco/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef", "build/pnr/age_channel_eco/abstract/age_channel_slow.lib", "build/pnr/age_channel_eco/abstract/age_channel_fast.lib"]
 release = true
 
 # The partition's transport valid and header inputs budgeted at the top's own 420 ps. Only the functional
@@ -134,7 +128,7 @@ release = true
 [[fault]]
 name = "transport_budget_unmet"
 patch = "tests/cases/faults/transport_budget.patch"
-command = "make flat-timing FLAT_TIMING_SESSIONS=func_SS FLAT_TIMING_THREADS=4 FLAT_TIMING_DIR=build/flat_eco FLAT_TIMING_TOP_NETLIST=build/pnr/age_top/final.v FLAT_TIMING_TOP_SPEF_SS=build/pnr/age_top/final.spef FLAT_TIMING_TOP_SPEF_FF=build/pnr/age_top/final.spef FLAT_TIMING_CHANNEL_NETLIST=build/pnr/age_channel_eco/final.v FLAT_TIMING_CHANNEL_SPEF_SS=build/pnr/age_channel_eco/final.spef FLAT_TIMING_CHANNEL_SPEF_FF=build/pnr/age_channel_eco/final.spef"
+command = "make eco-flat-timing FLAT_TIMING_SESSIONS=func_SS FLAT_TIMING_THREADS=4 ECO_FLAT_TIMING_FROM=flow"
 says = "input max budget of u_ch"
-needs = ["build/pnr/age_top/final.v", "build/pnr/age_top/final.spef", "build/pnr/age_channel_eco/final.v", "build/pnr/age_channel_eco/final.spef"]
+needs = ["build/pnr/age_top_eco/final.v", "build/pnr/age_top_eco/final.spef", "build/pnr/age_channel_eco/final.v", "build/pnr/age_channel_eco/final.spef"]
 release = true
