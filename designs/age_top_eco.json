@@ -27,6 +27,7 @@
     "build/eco/src/rtl/age_context.sv",
     "build/eco/src/rtl/age_lane.sv",
     "build/eco/src/rtl/age_skid.sv",
+    "build/eco/src/rtl/age_write_queue.sv",
     "build/eco/src/rtl/age_port.sv",
     "build/eco/src/rtl/age_reset.sv",
     "build/eco/src/rtl/age_xbar.sv",

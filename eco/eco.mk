@@ -3,7 +3,7 @@
 # Patches in the order they apply, the RTL first. A patch not yet written is left out.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(foreach part,rtl bench,$(wildcard eco/$(part).patch))
+ECO_PATCHES := $(foreach part,rtl bench landing,$(wildcard eco/$(part).patch))
 ECO_BASE := $(shell git ls-files rtl tb model 2>/dev/null)
 
 .PHONY: eco-src
