@@ -119,6 +119,14 @@ b46c1b4  age_top_s64  sign-off, slack;     +24.6   -       +6.2   -         -   
          (1.1)        release
 220dd7a  age_top      make signoff-eco,    +55.4   -       +9.1   -         0      -               release-1-2.rst
          (1.1)        release
+fd8f3cc  age_top      1.1 fresh top, ECO,  +26.2   0       +10.8  1         0      58,996 (42 %)   top-eco.rst
+         (1.1)        extracted
+fd8f3cc  both         1.1 flat timing,     +6.4    -       +6.5   -         -      -               top-eco.rst
+                      flow extraction
+43b4b4a  age_top      landing repair,      -166.4  -86430  -346   0         0      61,395 (44 %)   top-eco.rst
+         (1.1)        ECO, extracted
+43b4b4a  age_top      landing repair,      +38.4   0       +7.0   0         0      60,429 (43 %)   top-eco.rst
+         (1.1)        trial gated trees
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a
