@@ -45,6 +45,15 @@ global_route -start_incremental
 # that buffer out later.
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 
+# Buffer the scan enable's port as well where the settings ask. The shift constraints time scan_en as a
+# switching input, and sign-off wants a buffer between every such port and its logic, while earlier
+# repairs may leave a scan flop on the port's net.
+if {[info exists ::env(SCAN_ENABLE_BUFFER)]} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+}
+
 # Repair slew with the scan enable free, then setup and hold
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)

@@ -14,3 +14,8 @@ age_channel_s64.CORE_SITES = 2356
 # age_channel_credit). Every other endpoint may be placed 5 % of the 941 ps period short.
 age_channel_s64.CREDIT_SLACK_FLOOR = 101.1
 age_channel_s64.PLACED_SLACK_FLOOR = -47
+
+# Timing ECO
+# The scan enable drives a scan flop of the reset synchronizer from its port, which sign-off's check of
+# port buffers fails now that the shift constraints time scan_en as a switching input
+age_channel_s64.SCAN_ENABLE_BUFFER = 1

@@ -127,6 +127,15 @@ set_max_transition [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_SCAN)}] [current_
 with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
 set_max_transition 1e6 [current_design]
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# Buffer the scan enable's port where the settings ask. The shift constraints time scan_en as a
+# switching input, and sign-off wants a buffer between every such port and its logic, while earlier
+# repairs may leave a scan flop on the port's net.
+if {[info exists ::env(SCAN_ENABLE_BUFFER)]} {
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    buffer_ports -inputs
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+}
 set nets {}
 foreach line [split $violations \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]]} {

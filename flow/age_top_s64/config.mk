@@ -40,6 +40,12 @@ age_top_s64.CHANNEL_REPORT = build/signoff/age_channel_s64/report.json
 # scaled by the workload power of the 64-slot netlist (record of the derivative's synthesis)
 age_top_s64.CHANNEL_MW = 69.53
 
+# Placement
+# The landing ports' write queues bring the top's own cells in the corner region to 6,774 um2 of
+# its 12,137 um2 free of memories (55.8 %), above release 1.0's density of 0.45, at which global
+# placement left cells outside the region and legalizing moved them up to 347 um.
+age_top_s64.PLACE_DENSITY = 0.62
+
 # Clock tree below the top tap, balanced to the 64-slot partition's mean register arrival below its
 # clock pin at the slow corner (routed partition, extracted: 8,981 registers, 177.6 to 205.1 ps)
 age_top_s64.CHANNEL_INSERTION = 191
@@ -50,8 +56,6 @@ age_top_s64.CHANNEL_INSERTION = 191
 # the ECO did not read. It now checks loads at all three corners and buffers such a net at its driver.
 age_top_s64.ECO_TYPICAL_CORNER = 1
 
-# Placement
-# The landing ports' write queues bring the top's own cells in the corner region to 6,774 um2 of
-# its 12,137 um2 free of memories (55.8 %), above release 1.0's density of 0.45, at which global
-# placement left cells outside the region and legalizing moved them up to 347 um.
-age_top_s64.PLACE_DENSITY = 0.62
+# The scan enable drives a scan flop of the reset synchronizer from its port, which sign-off's check of
+# port buffers fails now that the shift constraints time scan_en as a switching input
+age_top_s64.SCAN_ENABLE_BUFFER = 1
