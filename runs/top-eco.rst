@@ -84,3 +84,29 @@ levels. They did not run on the layout of the committed flow with the repair, wh
 
 Not run: sign-off of either level, flat timing on sign-off's extraction and with the repair, the
 reset check before the repair, views and DRC seeds.
+
+Entries on enables
+------------------
+
+The repair was changed instead of the shared clock stage: the write queues' stored entries now take
+enables, and the top has no clock gate again (commit 0d13eca). Release 1.2's top had shown the same
+fault (hold -345.2 ps at 9,199 endpoints, setup -97.5 ps), so one change mends both tops, and the
+clock stage stays as it builds release 1.0's top. The address of each write also takes one stage
+after the grant instead of five, which brings the W queue from nine places to five (commit b5e698e).
+With eco/landing.patch of commit ea8f924 the 1.1 top's synthesis gives 38,547 cells, 12,891 of them
+registers and 7,485.4 um2, and the layout of d094f26's flow gives, on the flow's own extraction:
+
+=================================  ===========================================================
+Check                              Result
+=================================  ===========================================================
+Placement                          6,774 um2 of own cells in the corner, legalized with 1 %
+                                   more wire length at release 1.0's density of 0.45
+Timing ECO, extracted              setup +53.1 ps at SS, hold +10.3 ps, no violation left
+Global route, detailed route       1 track of overflow left for the router, 0 violations after
+                                   route and after the timing ECO
+Cell area                          60,280 um2, 43 % of the core
+Tap spread, insertion (SS / FF)    11.0 / 10.7 ps, 344.9 / 212.5 ps
+Hold buffers, SLVT, plain channel  0.44 %, 3.09 %, 8.160 um
+=================================  ===========================================================
+
+The sign-off of this top is recorded with release 1.1's runs.
