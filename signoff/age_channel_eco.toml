@@ -118,7 +118,7 @@ name = "scan_enable_tied_low"
 build = "python3 scripts/scan_chains.py build/pnr/age_channel_eco/final.v --top age_channel --break se --out build/pnr/age_channel_eco/final.v"
 command = "make -o build/pnr/age_channel_eco/final.odb eco-scan-check"
 says = "SCAN FAIL"
-needs = ["build/pnr/age_channel_eco/final.v", "build/pnr/age_top/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
+needs = ["build/pnr/age_channel_eco/final.v", "build/pnr/age_top_eco/final.def", "build/pnr/age_channel_eco/abstract/age_channel.lef"]
 
 # A staging macro of the right column moved 1.08 um east, which widens the datapath channel to 13.08 um.
 # The check's utilization item fails on this layout (a listed miss), so the command judges the channel
