@@ -135,6 +135,15 @@ if {[info exists ::env(SCAN_ENABLE_BUFFER)]} {
     unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
     buffer_ports -inputs
     set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+    # Stand the buffer at its port. The resizer puts it among its loads, 140 um from the port at the
+    # 64-slot top, and the port's wire then reached it at 323.9 ps against the 320 ps limit.
+    set enable_port [[ord::get_db_block] findBTerm $::env(SCAN_ENABLE)]
+    set port_box [$enable_port getBBox]
+    foreach term [[$enable_port getNet] getITerms] {
+        [$term getInst] setLocation [$port_box xMax] [$port_box yMin]
+        puts "eco: [[$term getInst] getName] moved to the $::env(SCAN_ENABLE) port"
+    }
 }
 set nets {}
 foreach line [split $violations \n] {
