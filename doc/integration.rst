@@ -79,27 +79,38 @@ Release 1.1
 -----------
 
 Release 1.1 changes the partition's credit unit so that a credit token carries the credits of two
-slots of one destination channel (*Ameland-AGE interface*, section Credit tokens). Its ports, pins,
-outline, placement of every released cell and abstract are release 1.0's, and so is the top's
-layout, so the macro's LEF, outline, pins, clock entry, port budgets and power grid stay as these
-notes give them. What changes for integration:
+slots of one destination channel (*Ameland-AGE interface*, section Credit tokens), and it carries
+the repair of the top's landing path: each landing port has AW and W queues of its own, and each
+copy of the context table serves the channels of one port (*Ameland-AGE interface*, section
+Landing). The partition's ports, pins, outline, placement of every released cell and abstract are
+release 1.0's. The top is laid out afresh on release 1.0's outline, pins, clock entry and power
+grid (its bump list equals release 1.0's), so the macro's LEF, outline, pins, port budgets and
+power grid stay as these notes give them, while its cells and wires are new. What changes for
+integration:
+
+- Landing. A slave may wait for ``AWVALID`` before it asserts ``WREADY``, or for ``WVALID`` before
+  ``AWREADY``, and each port still takes one write a cycle. Each W is offered no later than its AW
+  while the slave takes W as it comes.
 
 - Views. ``make signoff-eco`` builds release 1.1, and ``make views-eco`` then writes its views into
   ``build/views_eco/`` in the same form as ``make views`` (section Views). The partition's GDS,
-  netlist, Liberty and SPEF are new; the top's GDS and the flat GDS hold the changed partition.
+  netlist, Liberty and SPEF are new, and so are the top's and the flat GDS, netlist and SPEF.
   In the fresh run of commit a5ca088 (record *Release 1.1: credit tokens with two slots as an
-  ECO*, section Views), the views' extractions equal sign-off's net by net at all three corners,
-  and each of the twelve Liberty views (two levels, func and shift, three corners) times its ports
-  within 0.8 ps of the routed layout.
-- Scan. Each partition's chains hold 853 flops, one of them 852 (847 or 848 at release 1.0), so a
-  chain of the macro holds 4,722 flops and a full load takes 4,722 shift cycles, 23.6 us at 200 MHz
+  ECO*, section Views), before the landing repair, the views' extractions equal sign-off's net by
+  net at all three corners, and each of the twelve Liberty views (two levels, func and shift, three
+  corners) times its ports within 0.8 ps of the routed layout. The views of the repaired top and
+  the shift views made with the repaired shift constraints were not built again.
+- Scan. Each partition's chains hold 853 flops, one of them 852 (847 or 848 at release 1.0), and
+  the top's own 1,611 or 1,612 (12,891 in all, with the landing ports' write queues), so a chain of
+  the macro holds up to 5,024 flops and a full load takes 5,024 shift cycles, 25.1 us at 200 MHz
   (4,703 at release 1.0).
-  On the 1.1 layouts ``make scan-enable`` (in ``make views-eco``) gives the same window as release
+  On the 1.1 layouts before the landing repair ``make scan-enable`` (in ``make views-eco``) gave the same window as release
   1.0 to within 2.5 ps: ``scan_en`` reaches its first pin after 5.3 ps and its last after
   1,885.4 ps at SS, and may change from 0.363 ns to 3.273 ns after a rising edge at the clk pin
   (``build/views_eco_work/scan_enable.rpt``).
 - Rate. With every credit returned on another port's control lane, forwarding with two-beat chunks
-  reaches 951 beats per 1,000 cycles (bench run crossing over 8,192 cycles), where release 1.0
+  reaches 948 beats per 1,000 cycles (bench run crossing over 8,192 cycles; 951 before the landing
+  repair), where release 1.0
   reaches 721. The figure holds with the run's next rank, which merges the due credits of one slot
   and step into one control packet while its lane is busy. The specification's one beat a cycle is
   still not met in that case, and release 1.1 is not signed off on it (section Estimates and known
@@ -496,8 +507,8 @@ any channel's streams over a window of 2,048 cycles (both sign-offs of run 2). E
 one ring token in five cycles and a token carries about two credits, which bounds the rate at about
 738 on average (*Ameland-AGE plan*, section Rate with crossing credits, and *Ameland-AGE
 interface*, section Sideband ring).
-Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 951
-beats per 1,000 cycles (952 at release 1.2), with a next rank that merges the due credits of one
+Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 948
+beats per 1,000 cycles at releases 1.1 and 1.2 with the landing repair (951 and 952 before it), with a next rank that merges the due credits of one
 slot and step into one control packet while its lane is busy. That is still under the
 specification's one beat a cycle, and neither release is signed off on that target. Credits
 returned on their own channel's lane never use the ring, and the workload run keeps 1,000 beats
