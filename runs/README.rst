@@ -127,6 +127,28 @@ fd8f3cc  both         1.1 flat timing,     +6.4    -       +6.5   -         -   
          (1.1)        ECO, extracted
 43b4b4a  age_top      landing repair,      +38.4   0       +7.0   0         0      60,429 (43 %)   top-eco.rst
          (1.1)        trial gated trees
+6b101fc  age_channel  make signoff-s64,    +21.3   -       +11.0  -         0      5,964 (52.12%)  landing-repair.rst
+         (1.2)        record, port
+                      buffer fails on
+                      scan_en
+18fd2e5  age_top_s64  make signoff-s64,    -       -       -      -         -      -               landing-repair.rst
+                      record, slew 323.9
+                      ps at scan_en's
+                      buffer, stopped
+ca3f04c  age_channel  make signoff-eco,    +6.99   -       +9.89  -         0      4,382 (52.92%)  landing-repair.rst
+         (1.1)        record
+ca3f04c  age_top      make signoff-eco,    +52.3   -       +10.0  -         0      7,901 (42.81%)  landing-repair.rst
+         (1.1)        record, 8 pins
+                      over slew
+ca3f04c  both         1.1 flat timing,     +25.7   -       +0.8   -         -      -               landing-repair.rst
+                      sign-off extraction
+c6dac48  age_channel  make signoff-s64,    +21.3   -       +11.0  -         0      5,964 (52.12%)  landing-repair.rst
+         (1.2)        record
+c6dac48  age_top_s64  make signoff-s64,    0.0     -       +9.5   -         0      7,828 (42.28%)  landing-repair.rst
+                      record (latch
+                      borrows)
+c6dac48  both         s64 flat timing,     0.0     -       +9.5   -         -      -               landing-repair.rst
+                      budget -8.7 ps
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

@@ -17,7 +17,7 @@ age_channel,synth_cells,23231
 age_channel,timed_endpoints,30136
 age_channel,wire_length_um,223525
 age_channel_eco,bench_config_rate_permille,1000
-age_channel_eco,bench_crossing_rate_permille,951
+age_channel_eco,bench_crossing_rate_permille,948
 age_channel_eco,bench_fwd_latency_cycles,3
 age_channel_eco,bench_rate_permille,1000
 age_channel_eco,bench_recovered_rate_permille,1000
@@ -28,28 +28,28 @@ age_channel_eco,excepted_endpoints,0
 age_channel_eco,exceptions,2
 age_channel_eco,hold_slack_ns,0.009893
 age_channel_eco,period_ns,0.941
-age_channel_eco,power_mw,67.7468
+age_channel_eco,power_mw,67.7747
 age_channel_eco,setup_slack_ns,0.006987
 age_channel_eco,synth_cells,24169
-age_channel_eco,timed_endpoints,30304
+age_channel_eco,timed_endpoints,30406
 age_channel_eco,wire_length_um,233540
 age_channel_s64,bench_config_rate_permille,1000
-age_channel_s64,bench_crossing_rate_permille,952
+age_channel_s64,bench_crossing_rate_permille,948
 age_channel_s64,bench_fwd_latency_cycles,3
 age_channel_s64,bench_rate_permille,1000
 age_channel_s64,bench_recovered_rate_permille,1000
-age_channel_s64,cell_area_um2,5964.21
+age_channel_s64,cell_area_um2,5964.28
 age_channel_s64,core_area_um2,15423.4
 age_channel_s64,die_area_um2,15964.7
 age_channel_s64,excepted_endpoints,0
 age_channel_s64,exceptions,2
 age_channel_s64,hold_slack_ns,0.011008
 age_channel_s64,period_ns,0.941
-age_channel_s64,power_mw,70.2025
-age_channel_s64,setup_slack_ns,0.021332
+age_channel_s64,power_mw,70.0726
+age_channel_s64,setup_slack_ns,0.021308
 age_channel_s64,synth_cells,33224
-age_channel_s64,timed_endpoints,39128
-age_channel_s64,wire_length_um,327374
+age_channel_s64,timed_endpoints,39326
+age_channel_s64,wire_length_um,327378
 age_top,bench_config_rate_permille,1000
 age_top,bench_crossing_rate_permille,721
 age_top,bench_fwd_latency_cycles,3
@@ -68,36 +68,36 @@ age_top,synth_cells,31086
 age_top,timed_endpoints,50474
 age_top,wire_length_um,631041
 age_top_eco,bench_config_rate_permille,1000
-age_top_eco,bench_crossing_rate_permille,951
+age_top_eco,bench_crossing_rate_permille,948
 age_top_eco,bench_fwd_latency_cycles,3
 age_top_eco,bench_rate_permille,1000
 age_top_eco,bench_recovered_rate_permille,1000
-age_top_eco,cell_area_um2,6419.3
+age_top_eco,cell_area_um2,7900.58
 age_top_eco,core_area_um2,141107
 age_top_eco,die_area_um2,142030
 age_top_eco,excepted_endpoints,0
 age_top_eco,exceptions,2
-age_top_eco,hold_slack_ns,0.00911
+age_top_eco,hold_slack_ns,0.010014
 age_top_eco,period_ns,0.941
-age_top_eco,power_mw,327.408
-age_top_eco,setup_slack_ns,0.055363
-age_top_eco,synth_cells,31086
-age_top_eco,timed_endpoints,50474
-age_top_eco,wire_length_um,631031
+age_top_eco,power_mw,332.679
+age_top_eco,setup_slack_ns,0.05232
+age_top_eco,synth_cells,38540
+age_top_eco,timed_endpoints,60114
+age_top_eco,wire_length_um,716217
 age_top_s64,bench_config_rate_permille,1000
-age_top_s64,bench_crossing_rate_permille,952
+age_top_s64,bench_crossing_rate_permille,948
 age_top_s64,bench_fwd_latency_cycles,3
 age_top_s64,bench_rate_permille,1000
 age_top_s64,bench_recovered_rate_permille,1000
-age_top_s64,cell_area_um2,6449.52
+age_top_s64,cell_area_um2,7828.31
 age_top_s64,core_area_um2,173999
 age_top_s64,die_area_um2,174938
 age_top_s64,excepted_endpoints,0
 age_top_s64,exceptions,2
-age_top_s64,hold_slack_ns,0.008136
+age_top_s64,hold_slack_ns,0.009501
 age_top_s64,period_ns,0.941
-age_top_s64,power_mw,338.233
-age_top_s64,setup_slack_ns,0.048394
-age_top_s64,synth_cells,31086
-age_top_s64,timed_endpoints,50474
-age_top_s64,wire_length_um,670364
+age_top_s64,power_mw,341.206
+age_top_s64,setup_slack_ns,0
+age_top_s64,synth_cells,38540
+age_top_s64,timed_endpoints,60114
+age_top_s64,wire_length_um,698801

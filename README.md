@@ -23,27 +23,27 @@ runs/make-signoff.rst, 55 minutes).
 Paths into the memories, power and IR drop rest on the memories' typical-only views and are
 estimates. The RTL of release 1.0 is frozen at commit 98b5b5c.
 
-Release 1.1 is commit f98989d. It lets a credit token carry the credits of two slots, so that
-forwarding with every credit crossing ports rises from 721 to 951 beats per 1,000 cycles. It is a
+Release 1.1 lets a credit token carry the credits of two slots, so that forwarding with every
+credit crossing ports rises from 721 to about 950 beats per 1,000 cycles. Its partition is a
 functional ECO of release 1.0's routed partition: the RTL and bench changes are patches in `eco/`,
-and `make signoff-eco` rebuilds release 1.0, applies the patch and the ECO stage, and signs off both
-levels of 1.1 with configurations of their own (`signoff/age_channel_eco.toml`,
-`signoff/age_top_eco.toml`). The top's layout is release 1.0's. A fresh clone of f98989d ran `make
-signoff-eco SIGNOFF_ARGS=--release` (runs/release-1-1.rst): every own check and flat timing passed,
-and both levels failed only items on the pending list (`signoff/pending`): the crossing goal at both
-levels, the top's levels item (the changed partition's report fails on that goal) and the top's
-frozen check, which the sign-off command stops on because the top is release 1.0's layout byte for
-byte (a row whose reason starts with 'tool:'; the own check `check_unchanged` stands in). `make
-views-eco` built the 1.1 views at sign-off's extraction and compared them with the routed layouts.
-Release 1.1 is not signed off: the crossing run's target of 1000 per mille is not met. What the ECO
-changed and cost is in the section Release 1.1 below and in runs/release-1-1.rst.
+and `make signoff-eco` rebuilds release 1.0's partition, applies the patches and the ECO stage,
+lays out release 1.1's top afresh on release 1.0's outline (`flow/age_top_eco`), and signs off
+both levels with configurations of their own (`signoff/age_channel_eco.toml`,
+`signoff/age_top_eco.toml`). Release 1.1 and release 1.2 carry the landing repair,
+`eco/landing.patch`: each landing port keeps AW and W queues of its own, so that a slave that
+waits for one valid before the other ready still takes one write a cycle, and each copy of the
+context table serves the channels of one port. The shift constraints of both levels hold the scan
+flops' enables at 1 instead of `scan_en`, so that the registers behind clock gates are timed in
+shift. Release 1.1 was commit f98989d before the repair, with release 1.0's top layout unchanged;
+`scripts/check_unchanged.sh`, which compared the two, runs in `make eco-top-targets` at commit
+aabdaa4. Release 1.1 is not signed off: the crossing run's target of 1000 per mille is not met. The
+section Release 1.1 below gives its figures.
 
-Release 1.2 is commit 220dd7a, a derivative with 64 step slots laid out afresh at both levels
-(`make signoff-s64`, configurations `signoff/age_channel_s64.toml` and `signoff/age_top_s64.toml`).
-A fresh clone of 220dd7a ran `make signoff-s64 SIGNOFF_ARGS=--release` (runs/release-1-2.rst):
-every own check and flat timing passed, and both levels failed only items on the pending list, the
-crossing goal (952 per mille) and the top's levels item. Release 1.2 is not signed off, on the
-crossing goal alone; the section Release 1.2 below gives its figures.
+Release 1.2 is a derivative with 64 step slots laid out afresh at both levels (`make signoff-s64`,
+configurations `signoff/age_channel_s64.toml` and `signoff/age_top_s64.toml`), with the landing
+repair and the outlines of its RTL freeze among its locked limits. It was commit 220dd7a before the
+repair. Release 1.2 is not signed off, on the crossing goal and one port budget of flat timing;
+the section Release 1.2 below gives its figures.
 
 ![Routed top level](runs/age_top_routed.png)
 
@@ -97,52 +97,58 @@ Every figure is from `make signoff` run 2 of commit 6bbfc81 unless the row names
 
 ## Release 1.1
 
-Figures of the fresh-clone `make signoff-eco SIGNOFF_ARGS=--release` run of commit f98989d unless
-the row names another run. The release 1.0 column is `make signoff` run 2.
+Figures of the fresh-clone `make signoff-eco SIGNOFF_ARGS=--record` run of commit ca3f04c
+(runs/release-1-1.rst, section Landing repair) unless the row names another run. The column
+before the repair is the release run of f98989d.
 
-| Figure | Limit | Release 1.1 | Release 1.0 | Run |
+| Figure | Limit | Release 1.1 | Before the repair | Run |
 |---|---|---|---|---|
-| Crossing run: forwarded, landed, received | >= 1000 per mille | 951 (not met, pending) | 721 | bench run crossing, both sign-offs |
+| Crossing run: forwarded, landed, received | >= 1000 per mille | 948 (not met, pending) | 951 | bench run crossing, both sign-offs |
 | Other bench goals (rate, latency, recovered, config) | as release 1.0 | 1000, 3 cycles, 1000, 1000 | the same | both sign-offs |
-| Partition cells added, removed, resized, moved | only the patch | 4,306, 3,252, 1,117, 0 | - | partition sign-off, frozen |
-| Partition net cell area | about 87 um2 free | +97.4 um2 (480 surplus hold buffers out, cells sized down) | - | make age_channel_eco_report |
-| Partition utilization, routed | 52 +- 1 % | 52.92 % | 52.28 % | own targets |
-| Partition setup, SS | >= 0 | +7.0 ps (`rx_ctl_valid` to the control lane's output register) | +27.1 ps | partition sign-off |
-| Partition hold, FF | >= 0 | +9.9 ps | +12.3 ps | partition sign-off |
-| Worst path of the credit check (design review E3) | - | +91.8 ps | +90.6 ps | ECO stage, flow timing at sign-off's extraction |
-| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 2.91 %, 6.43 % | 3.65 %, 3.40 % | own targets |
-| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 195.9 ps, 26.5 ps | 195.4 ps, 26.3 ps | own targets |
-| Top setup, hold at FF | >= 0 | +55.4 ps, +9.1 ps | +61.0 ps, +9.1 ps | top sign-off |
-| Flat timing: setup SS, hold FF, least port budget margin | >= 0 | +25.7 ps, +4.4 ps, 4.6 ps | +53.4 ps, +4.5 ps, 4.3 ps | flat timing |
-| Power, partition and top (estimates) | - | 67.75 mW, 327.4 mW | 67.7 mW, 327.4 mW | both sign-offs |
-| Static IR drop, partition and top (estimates) | <= 0.8 %, <= 1.7 % | 0.75 %, 1.63 % | 0.75 %, 1.63 % | both sign-offs |
-| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 28 of 30 / 19 of 20 | the same | both sign-offs |
-| Views against the routed layouts | within 2 ps | every port within 0.8 ps, 12 views; extractions equal sign-off's | - | make views-eco, run of a5ca088 |
-| DRC windows, seeds 1 to 3 | 0 violations | 0; 68 of 132 partition cells, 374 top cells | - | make drc-seeds-eco, run of a5ca088 |
+| Landing behind AXI4 dependencies, lone channel on a port | 1000 per mille | 1000, 1000 | 250, 668 | bench runs landing_order, landing_map |
+| Partition cells added, removed, resized, moved | only the patch | 4,306, 3,252, 1,117, 0 | the same | partition sign-off, frozen |
+| Partition utilization, routed | 52 +- 1 % | 52.92 % | the same | own targets |
+| Partition setup SS, hold FF, func and shift | >= 0 | +7.0 ps, +9.9 ps (shift +10.4 ps with the gated registers timed) | +7.0 ps, +9.9 ps | partition sign-off |
+| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 2.91 %, 6.43 % | the same | own targets |
+| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 195.9 ps, 26.5 ps | the same | own targets |
+| Top: cells, registers at synthesis | - | 38,540, 12,891 | 31,093, 10,481 | top sign-off |
+| Top setup SS, hold SS and FF | >= 0 | +52.3 ps, +30.8 ps, +10.0 ps | +55.4 ps, +9.1 ps (FF) | top sign-off |
+| Top slew | Liberty's 320 ps | 8 pins over at SS, worst 342.1 ps (not met, pending) | no pin over | top sign-off |
+| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 344.9 ps, 11.0 / 10.7 ps | 320.5 ps, 10.6 / 11.5 ps | own targets |
+| Top hold buffers, SLVT share, plain channels | <= 8 %, <= 35 %, <= 12 um | 0.44 %, 3.09 %, 8.160 um | 0.63 %, 1.52 %, 8.160 um | own targets |
+| Flat timing: setup SS, hold FF, least port budget margin | >= 0 | +25.7 ps, +0.8 ps, 6.7 ps | +25.7 ps, +4.4 ps, 4.6 ps | flat timing |
+| Power, partition and top (estimates) | - | 67.77 mW, 332.68 mW | 67.75 mW, 327.4 mW | both sign-offs |
+| Static IR drop, partition and top (estimates) | <= 0.8 %, <= 1.7 % | 0.752 %, 1.634 % | 0.75 %, 1.63 % | both sign-offs |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 27 of 30 / 19 of 20 | 28 of 30 at the top | both sign-offs |
+| Coverage, lines and branches | >= 90 % | 100 % at both levels | - | both sign-offs |
+| Scan shift, four-state reset | pass | pass, 12,891 of 12,891 top flops on the chains | pass | own checks |
+
+![Routed top of release 1.1](runs/age_top_eco_routed.png)
+
+Views (`make views-eco`) and the DRC seeds (`make drc-seeds-eco`) were not run on the repaired
+layouts; their last runs, on the layouts before the repair, are those of a5ca088
+(runs/release-1-1.rst).
 
 Open items of release 1.1:
 
-- The crossing run forwards 951 beats per 1,000 cycles, not 1000, where its next rank merges the
-  due credits of one slot and step into one packet while its lane is busy. It misses the target
-  after three attempts: larger injection shares and merge tables at release 1.0, the two-slot token
-  of release 1.1, and runs of the injection share and initial credit on scratch copies of 1.1
-  (runs/crossing-attempts.rst). A
-  slot stalls at the head-of-line check when all 12 of its credits, as many as five open steps may
-  hold in the next rank's 128-beat buffer, are out on a round trip of about 59 cycles. One token
-  in four cycles gives 979 in the sign-off bench and is not shipped: it still misses the target, and
-  the message model's injection property would have to be proved again. Full rate came only with
-  windows that the buffer does not allow, such as 16 credits a slot (*Ameland-AGE plan*, section Rate with crossing
-  credits).
-- The sign-off command's frozen check cannot compare the 1.1 top with release 1.0's: their DEFs are
-  equal byte for byte, which it refuses, and it cannot read release 1.0's database (a newer schema).
-  `make eco-top-targets` (`check_unchanged`) compares the DEFs and the database's checksum instead.
-- The partition's setup margin fell from +27.1 ps to +7.0 ps, at sign-off, on the path from
-  `rx_ctl_valid` into the control lane's output register, and flat setup from +53.4 ps to +25.7 ps.
-  Of the partition's 20.1 ps, 7.7 ps went to two more stages in the lane register's 60-load enable,
-  which the patch rebuilt, and 12.4 ps to the ECO's area recovery, which sized cells down to a 2 ps
-  margin at its own extraction. The flat path lost its margin to area recovery alone
-  (runs/release-1-1.rst, section Setup margin of the partition). A later ECO should keep every path
-  it sizes at the released layout's slack. The margin is positive at every corner and mode.
+- The crossing run forwards 948 beats per 1,000 cycles (951 before the landing repair), not 1000,
+  where its next rank merges the due credits of one slot and step into one packet while its lane
+  is busy. It misses the target after three attempts: larger injection shares and merge tables at
+  release 1.0, the two-slot token of release 1.1, and runs of the injection share and initial
+  credit on scratch copies of 1.1 (runs/crossing-attempts.rst). A slot stalls at the head-of-line
+  check when all 12 of its credits, as many as five open steps may hold in the next rank's
+  128-beat buffer, are out on a round trip of about 59 cycles (*Ameland-AGE plan*, section Rate
+  with crossing credits).
+- The fresh top breaks the 320 ps slew limit at 8 pins at SS (worst 342.1 ps) and 2 at TT, all in
+  func and shift. The two worst are wires of about 116 um from buffers in g23 across ch2, where no
+  row takes a repeater, to the corner's logic under ch2; the timing ECO had already put a strong
+  buffer at each driver. Routing those wires on M7, or pulling their loads to the corner's north
+  edge, was not tried (`signoff/pending`).
+- Flat hold at FF is +0.8 ps (`scan_in[6]` into lane 3's spare register), against +4.4 ps before
+  the repair.
+- The partition's setup margin is +7.0 ps, on the path from `rx_ctl_valid` into the control lane's
+  output register, as before the repair (runs/release-1-1.rst, section Setup margin of the
+  partition).
 
 ## Release 1.2
 
@@ -155,63 +161,86 @@ closed slots oldest first through a 64-entry queue, and loads the skid buffers' 
 whenever it is free, which takes `rx_ctl_valid` off the lane register's enable. The derivative's RTL
 is frozen at commit b0df752, the last change to its RTL (then in `derivative/rtl.patch`, since
 joined with the bench's patch into `derivative/s64.patch`); an RTL change after it needs a reason
-from a report, a review or a failing test. The outlines that go with it are the partition's die of
+from a report, a review or a failing test. The landing repair is such a change: bench runs that fail
+before it and pass after it. The outlines that go with it are the partition's die of
 129.384 x 123.390 um (15,965 um2) and the top's L, a 432.432 x 404.544 um box (174,938 um2) less a
 294.912 x 252.864 um notch, which leaves 100,365 um2.
 
-Release 1.2 is commit 220dd7a, and it is not signed off: the crossing run's target of 1000 per
-mille is not met. A fresh clone of 220dd7a ran `make signoff-s64 SIGNOFF_ARGS=--release`
-(runs/release-1-2.rst, 05:16 to 06:49 UTC on 23 December): both levels fail only items on the
-pending list, the crossing goal and, at the top, the levels item, which fails only on that goal of
-the partition. Every own check and flat timing passed. The figures below are that run's, except
-the credit check's, the views' and the DRC seeds'; the record run of 6d2daee before it gave the
-same figures. `make views-s64` built the 1.2 views at sign-off's extraction and compared them with
-the routed layouts, and `make drc-seeds-s64` found no violation on the windows of seeds 2 and 3
-(both on the build of the record run, whose DEFs equal the release run's). A fresh clone of
-220dd7a then ran `make signoff-eco SIGNOFF_ARGS=--release`: release 1.0's rebuilt top has its
-database checksum, and release 1.1's verdicts and figures equal those of its release run
-(runs/release-1-2.rst, section Releases 1.0 and 1.1 after the derivative).
+Release 1.2 carries the landing repair and is not signed off: the crossing run's target of 1000
+per mille and one port budget of flat timing are not met. A fresh clone of c6dac48 ran `make signoff-s64 SIGNOFF_ARGS=--record`
+(runs/landing-repair.rst, 20:50 to 22:12 UTC on 23 December): both levels are SIGNOFF OPEN on
+items of the pending list only, the crossing goal and, at the top, the levels item, which fails
+only on that goal of the partition. The locked outline goals pass (15,965 and 174,938 um2). Every
+own check passed, and flat timing passed in three of its four sessions: in func at SS the output
+budget of ch1's scan_out[3] is missed by 8.7 ps (pending). The figures below are that run's unless the row names another.
+A release run, which would compare the figures with this record, was not run. Before the repair
+release 1.2 was commit 220dd7a (runs/release-1-2.rst).
 
-Closed for release 1.2: every target in the table below except the crossing run. Open: the
-crossing run (pending, so release 1.2 is not signed off) and the items listed after the table.
+Closed for release 1.2: every target in the table below except the crossing run and one port
+budget in flat timing. Open: those two (pending, so release 1.2 is not signed off) and the items
+listed after the table.
 
 ![Routed top of release 1.2](runs/age_top_s64_routed.png)
 
 | Target | Limit | Release 1.2 | Run |
 |---|---|---|---|
-| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs, 220dd7a release run |
-| Crossing run | >= 1000 per mille | 952 (not met, pending; release 1.1: 951) | bench run crossing, both sign-offs, 220dd7a release run |
-| Receive to forward, first beat | <= 8 cycles | 3 | bench run workload, both sign-offs, 220dd7a release run |
-| Partition setup, SS, func and shift | >= 0 | +21.3 ps | partition sign-off, 220dd7a release run |
-| Partition hold, SS and FF | >= 0 | +28.4 ps (SS), +11.0 ps (FF) | partition sign-off, 220dd7a release run |
-| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 205.1 ps, 27.5 ps | own targets, 220dd7a release run |
-| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 3.71 %, 5.86 % | own targets, 220dd7a release run |
-| Partition utilization, routed | 52 +- 1 % | 52.12 % | own targets, 220dd7a release run |
-| Partition plain channels | <= 12 um | 11.998 um | own targets, 220dd7a release run |
-| Partition static IR drop (estimate) | <= 0.8 % | 0.752 % VDD, 0.745 % VSS | partition sign-off, 220dd7a release run |
-| Credit check at placement (design review D2) | >= +101.1 ps | +132.6 ps, +77.2 ps after the ECO stage | make age_channel_s64_credit, layout of 469bb56 |
-| Top setup, hold at SS and FF | >= 0 | +48.4 ps, +14.0 ps, +8.1 ps | top sign-off, 220dd7a release run |
-| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 342.3 ps, 14.8 / 15.4 ps | own targets, 220dd7a release run |
-| Top hold buffers, SLVT share | <= 8 %, <= 35 % | 0.51 %, 7.67 % | own targets, 220dd7a release run |
-| Top plain channels | <= 12 um | 8.112 um | own targets, 220dd7a release run |
-| Top static IR drop (estimate) | <= 1.7 % | 1.641 % VDD, 1.417 % VSS | top sign-off, 220dd7a release run |
-| Flat setup SS, hold SS and FF | >= 0 | +39.1 ps, +16.3 ps, +8.6 ps | flat timing, 220dd7a release run |
-| Partition port budgets in context | margin >= 0 | 8.1 ps least (u_ch3/rx_hdr[25]) | flat timing, 220dd7a release run |
-| Scan shift, four-state reset | pass | pass | own checks, 220dd7a release run |
-| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 100 / 95.0 %, 93.3 / 95.0 % | both sign-offs, 220dd7a release run |
-| Coverage, lines | >= 90 % | 100 % partition, 99.63 % top | both sign-offs, 220dd7a release run |
-| Views against the routed layouts | within 2 ps | 0.74 ps at most, 33 views | make views-s64, build of the 6d2daee record run |
-| DRC, seeds 2 and 3 | 0 | 0 at both levels | make drc-seeds-s64, build of the 6d2daee record run |
+| Landed, forwarded and received rate | >= 1000 per mille | 1000 | bench run workload, both sign-offs |
+| Landing behind AXI4 dependencies, lone channel on a port | 1000 per mille | 1000, 1000 (250, 668 before the repair) | bench runs landing_order, landing_map |
+| Crossing run | >= 1000 per mille | 948 (not met, pending; 952 before the repair) | bench run crossing, both sign-offs |
+| Receive to forward, first beat | <= 8 cycles | 3 | bench run workload, both sign-offs |
+| Partition outline | <= 15,965 um2 | 15,965 um2 (129.384 x 123.390 um) | partition sign-off |
+| Partition setup SS, func and shift | >= 0 | +21.3 ps (shift +2,886 ps) | partition sign-off |
+| Partition hold, SS and FF, func and shift | >= 0 | +28.4 ps (SS), +11.0 ps (FF) | partition sign-off |
+| Partition insertion delay, skew | <= 600 ps, <= 100 ps | 205.1 ps, 27.5 ps | own targets |
+| Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 3.71 %, 5.86 % | own targets |
+| Partition utilization, routed | 52 +- 1 % | 52.12 % | partition sign-off |
+| Partition static IR drop (estimate) | <= 0.8 % | 0.752 % VDD, 0.745 % VSS | partition sign-off |
+| Top outline | <= 174,938 um2 | 174,938 um2 bounding box | top sign-off |
+| Top setup SS | >= 0 | 0.0 ps at a scan lockup latch, which borrows; +128.8 ps at TT | top sign-off |
+| Top hold, SS and FF | >= 0 | +37.6 ps (SS), +9.5 ps (FF) | top sign-off |
+| Top slew | Liberty's 320 ps | no pin over, worst 295.3 ps | top sign-off |
+| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 343.9 ps, 11.8 / 12.4 ps | own targets |
+| Top hold buffers, SLVT share, plain channels | <= 8 %, <= 35 %, <= 12 um | 0.51 %, 0.50 %, 8.112 um | own targets |
+| Top static IR drop (estimate) | <= 1.7 % | 1.637 % VDD, 1.415 % VSS | top sign-off |
+| Power, partition and top (estimates) | - | 70.07 mW, 341.21 mW | both sign-offs |
+| Flat setup SS, hold SS and FF | >= 0 | 0.0 ps at the same lockup latch, +28.4 ps, +9.5 ps | flat timing |
+| Partition port budgets in context | margin >= 0 | -8.7 ps at u_ch1/scan_out[3] (func_SS, not met, pending); 8.1 ps before the repair | flat timing |
+| Scan shift, four-state reset | pass | pass, 12,891 top flops and 8,981 a partition on the chains | own checks |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 27 of 30 / 19 of 20 | both sign-offs |
+| Coverage, lines and branches | >= 90 % | 100 % at both levels | both sign-offs |
+| Views against the routed layouts | within 2 ps | not run on the repaired layouts (0.74 ps before it) | make views-s64, 6d2daee |
+| DRC, seeds 2 and 3 | 0 | not run on the repaired layouts (0 before it) | make drc-seeds-s64, 6d2daee |
 
 Open items of release 1.2:
 
-- The crossing run gives 952 per mille, as release 1.1's 951, with the same next rank, which merges
-  the due credits of one slot and step into one packet while its lane is busy. More slots widen
-  neither the next rank's window nor the injection share, so release 1.1's three attempts and cause
-  hold (`signoff/pending`).
+- The crossing run gives 948 per mille, as release 1.1, with the same next rank, which merges the
+  due credits of one slot and step into one packet while its lane is busy. More slots widen
+  neither the next rank's window nor the injection share, so release 1.1's three attempts and
+  cause hold (`signoff/pending`).
+- Flat timing misses the output budget of ch1's scan_out[3] by 8.7 ps in func at SS: the scan
+  path from ch1, at the east end of the south arm, to the lockup latch before ch2 in the west arm
+  runs about 350 um. Repeaters on that hop were not tried (`signoff/pending`, `flat_timing_s64`).
+- The top's worst setup path at SS is a scan lockup latch between ch1's and ch2's chains, which
+  borrows time and reads 0.0 ps; the worst path into a flop was not read from this run.
 - The top's ECO stage reads the typical corner only where `ECO_TYPICAL_CORNER` is set, which the
-  derivative sets and release 1.0 does not. Whether release 1.0's ECO stays byte for byte with it
-  set was not tried, so the setting was not made the general rule.
+  derivative and release 1.1's top set and release 1.0 does not, and it buffers the scan enable's
+  port only where `SCAN_ENABLE_BUFFER` is set, which only release 1.2 sets. Whether release 1.0's
+  layouts stay byte for byte with either set was not tried.
+
+Open items of both releases:
+
+- A mutant of the new context-table arbiter survives at the top (bit 0 of a rotated candidate
+  index stuck at 1, `rtl/age_context.sv`), beside the two memory read enables of release 1.0; it
+  needs a bench run that makes a lone channel on a copy read at every pair, which was not written.
+  The top's control draw leaves one survivor, now the AW queue's reset of port 0 (release 1.0's
+  was lane 2's `lnd_ready` without its reset).
+- The bench's traffic engine opens a slot only when another stops sending, so when the five slots
+  it sends from end within an open's settle time, rx idles: seen in the four-state simulator as 999
+  per mille in the workload run at seed 1 with the repaired sources (rx_ready high throughout),
+  while the sign-off bench gives 1000. A change that opens slots earlier was tried on a scratch
+  copy (1000 in both simulators, crossing figures up by 20 to 26 per mille, since the old engine
+  also starved the crossing run) and is not in the bench, because it changes every recorded
+  crossing figure.
 
 ## Test and build
 
@@ -255,13 +284,14 @@ Release 1.1, outside CI:
 
     make signoff-eco SIGNOFF_ARGS=--release
 
-From a clean checkout it rebuilds release 1.0's layouts, applies the patches in `eco/` to a copy of
-the sources (`make eco-src`, into `build/eco/src/`), synthesizes the patched partition, runs the ECO
-stage on release 1.0's routed partition (`make age_channel_eco_gds`, into
-`build/pnr/age_channel_eco/`), writes the changed partition's views and the 1.1 top and flat GDS,
-signs off both 1.1 configurations, runs the own checks on the 1.1 layouts and flat timing on both
-levels' sign-off extractions, and ends with a summary in `build/signoff-run-eco/summary.txt`. The
-fresh-clone runs took 48 to 63 minutes (runs/release-1-1.rst). `make views-eco` then builds the 1.1
+From a clean checkout it rebuilds release 1.0's partition, applies the patches in `eco/` to a copy
+of the sources (`make eco-src`, into `build/eco/src/`), synthesizes the patched partition and top,
+runs the ECO stage on release 1.0's routed partition (`make age_channel_eco_gds`, into
+`build/pnr/age_channel_eco/`), writes the changed partition's views, lays out the 1.1 top around
+them to GDS and the flat GDS (`make eco-top-gds`, into `build/pnr/age_top_eco/`), signs off both
+1.1 configurations, runs the own checks on the 1.1 layouts and flat timing on both levels'
+sign-off extractions, and ends with a summary in `build/signoff-run-eco/summary.txt`. The
+fresh-clone run of ca3f04c took 74 minutes beside another release's run (runs/landing-repair.rst). `make views-eco` then builds the 1.1
 views into `build/views_eco/`, and `make drc-seeds-eco` runs sign-off's DRC of both 1.1 layouts on
 the windows of seeds 2 and 3.
 
