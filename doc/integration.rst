@@ -508,8 +508,9 @@ one ring token in five cycles and a token carries about two credits, which bound
 738 on average (*Ameland-AGE plan*, section Rate with crossing credits, and *Ameland-AGE
 interface*, section Sideband ring).
 Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 948
-beats per 1,000 cycles at releases 1.1 and 1.2 with the landing repair (951 and 952 before it), with a next rank that merges the due credits of one
-slot and step into one control packet while its lane is busy. That is still under the
+beats per 1,000 cycles at releases 1.1 and 1.2 with the landing repair (951 and 952 before it),
+with a next rank that merges the due credits of one slot and step into one control packet while its
+lane is busy. That is still under the
 specification's one beat a cycle, and neither release is signed off on that target. Credits
 returned on their own channel's lane never use the ring, and the workload run keeps 1,000 beats
 per 1,000 cycles on every channel and stream in both releases.

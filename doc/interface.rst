@@ -222,8 +222,9 @@ each channel with an initial credit of 12, steps of 16 to 32 chunks) the tokens 
 with one slot each, carried about two credits, and the channels forwarded 721 to 768 beats per
 1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
 a cycle on every channel. Release 1.1's tokens carry about 2.7 credits, and the run forwards 948
-beats per 1,000 cycles at releases 1.1 and 1.2 with the landing repair (951 and 952 before it), where the next rank merges the due credits of one slot
-and step into one control packet while its lane is busy. That target is still open (*Ameland-AGE
+beats per 1,000 cycles at releases 1.1 and 1.2 with the landing repair (951 and 952 before it),
+where the next rank merges the due credits of one slot and step into one control packet while its
+lane is busy. That target is still open (*Ameland-AGE
 plan*, section Rate with crossing credits). To avoid the ring, return a channel's credits on its own
 port's control lane.
 
