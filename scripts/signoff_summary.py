@@ -109,7 +109,11 @@ for name in ("check_floorplan", "check_clock_tree", "check_hold_buffers", "check
 # Releases 1.1 and 1.2 check every target of their own top, and release 1.2 the routed partition's floorplan
 top_checks = [f"{top_dir}/check_hold_buffers.log", f"{top_dir}/check_slvt.log", f"{top_dir}/check_channels.log",
               f"{top_dir}/reports/htree_slow.rpt", f"{top_dir}/reports/htree_fast.rpt"]
-required = top_checks if eco else [f"{channel_dir}/check_floorplan_routed.log"] + top_checks if s64 else []
+required = []
+if eco:
+    required = top_checks
+if s64:
+    required = [f"{channel_dir}/check_floorplan_routed.log"] + top_checks
 for path in required:
     if not any(log.startswith(path) for log in own_logs):
         failed.append(f"missing {path}")
