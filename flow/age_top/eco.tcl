@@ -196,6 +196,95 @@ detailed_route -output_drc $reports/6_eco_drc.rpt \
 set_thread_count $::env(NUM_CORES)
 check_antennas -report_file $reports/6_eco_antenna.rpt
 
+# Ends of the longest straight run of a net's routed wire
+proc longest_run {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set longest {}
+    set most 0
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last]} {
+                lassign $point x y
+                lassign $last x0 y0
+                set length [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$length > $most} {
+                    set most $length
+                    set longest [list $last $point]
+                }
+            }
+            set last $point
+        }
+    }
+    return $longest
+}
+
+# Move the buffer that drives each net still near the slew limit to the near end of the net's longest
+# run where that run crosses a partition, if the settings ask. Over a partition only M7 crosses, and
+# the router takes a net over by a free column, so a wire from the gap between ch2 and ch3 to the corner's logic under ch2 can first run
+# 50 um along the gap to its column (sign-off read 332.5 ps at SS at the end of one such net of 218 um
+# for a 117 um span, against the 320 ps limit). At the column's near end the buffer drives the column
+# and what follows, and its own input takes the run along the gap. This stage's extraction read that
+# net under 290 ps, so nets are taken from ECO_SLEW_MOVE_SCAN ps below the limit.
+if {[info exists ::env(ECO_SLEW_MOVES)]} {
+    extract_wires
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    set_max_transition [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_MOVE_SCAN)}] [current_design]
+    with_output_to_variable violations {report_check_types -max_slew -violators}
+    set_max_transition 1e6 [current_design]
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    puts "eco: slews over [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_MOVE_SCAN)}] ps after the route$violations"
+    set moves {}
+    foreach line [split $violations \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || ![llength [get_pins -quiet $name]]} continue
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set run [longest_run $net]
+        if {![llength $run]} continue
+        lassign [lindex $run 0] x0 y0
+        lassign [lindex $run 1] x1 y1
+        set middle [outside_partitions [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        if {$middle eq [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} continue
+        lassign [$driver getAvgXY] found x y
+        set near [lindex [lsort -integer -index 0 [lmap end $run {
+            list [expr {abs([lindex $end 0] - $x) + abs([lindex $end 1] - $y)}] {*}$end
+        }]] 0]
+        dict set moves [[$driver getInst] getName] [outside_partitions [lindex $near 1] [lindex $near 2]]
+    }
+    global_route -start_incremental
+    dict for {name place} $moves {
+        set inst [[ord::get_db_block] findInst $name]
+        lassign $place x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL" && ![[$term getNet] isSpecial]} {
+                odb::dbWire_destroy [[$term getNet] getWire]
+            }
+        }
+        puts [format "eco: %s moved to the near end of its net's longest run (%.1f, %.1f)" $name \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    match_corner
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/6_eco_moves_congestion.rpt
+    set_thread_count $::env(ROUTE_CORES)
+    detailed_route -output_drc $reports/6_eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set_thread_count $::env(NUM_CORES)
+    check_antennas -report_file $reports/6_eco_antenna.rpt
+}
+
 # Save before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_eco.odb
 write_def $::env(RESULTS_DIR)/6_eco.def
