@@ -178,6 +178,20 @@ foreach name [lsort -unique $nets] {
     puts "eco: $name buffered at its driver [[$driver getInst] getName]"
 }
 
+# Time the lockup latches without borrowing, where the settings ask. Flat timing counts a partition's
+# output budget on scan_out against the lockup latch's opening edge, so a hop that reaches its latch
+# late meets the top's own check by borrowing and still misses the budget (8.7 ps on the 430 um hop from
+# ch1 to ch2 at the 64-slot top). Setup repair then speeds such hops up to ECO_SETUP_MARGIN ps ahead of
+# the opening edge; the constraint holds in this stage only.
+if {[info exists ::env(ECO_LOCKUP_NO_BORROW)]} {
+    set latches [get_cells -quiet -filter "ref_name == $::env(LOCKUP_CELL)" *]
+    if {![llength $latches]} {
+        error "eco: no lockup latch $::env(LOCKUP_CELL) to time without borrowing"
+    }
+    set_max_time_borrow 0 $latches
+    puts "eco: [llength $latches] lockup latches timed without borrowing"
+}
+
 # Repair setup and hold ends that miss, once the taps stand where they will stay, since a tap that moves
 # later moves hold at the partitions' pins with it
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

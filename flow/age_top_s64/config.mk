@@ -59,3 +59,11 @@ age_top_s64.ECO_TYPICAL_CORNER = 1
 # The scan enable drives a scan flop of the reset synchronizer from its port, which sign-off's check of
 # port buffers fails now that the shift constraints time scan_en as a switching input
 age_top_s64.SCAN_ENABLE_BUFFER = 1
+
+# The scan hop from ch1, at the east end of the south arm, to the lockup latch before ch2 runs about
+# 430 um through five repeaters. It met the top's own check by borrowing at the latch, and flat timing
+# read it 8.7 ps over ch1's output budget on scan_out (770 ps) at SS, because the budget lets ch1's
+# output come 10 ps later than it does. The ECO times the lockup latches without borrowing and repairs
+# setup to 35 ps, which left 20.0 ps of budget margin on the flow's extraction (20 ps left 5.5 ps).
+age_top_s64.ECO_LOCKUP_NO_BORROW = 1
+age_top_s64.ECO_SETUP_MARGIN = 35
