@@ -608,7 +608,7 @@
      end
 --- a/tb/age_tb_tests.svh
 +++ b/tb/age_tb_tests.svh
-@@ -992,6 +992,173 @@
+@@ -992,6 +992,206 @@
      drain(3000);
    endtask
  
@@ -727,12 +727,24 @@
 +    rotation_running--;
 +  endtask
 +
-+  // Two-beat chunks of six steps in turn under three port maps, one port slowed in the last
++  // Rate a map gives a channel: full rate with at most two channels on its port, else the share
++  function automatic int port_share(logic [3:0] map, int c);
++    int sharing;
++    sharing = 0;
++    for (int other = 0; other < 4; other++)
++      if (map[other] == map[c]) sharing++;
++    return sharing <= 2 ? 1000 : 2000 / sharing;
++  endfunction
++
++  // Two-beat chunks of six steps in turn under every port map, one port slowed in the third
 +  task automatic test_landing_map();
 +    int rate[4];
 +    int lowest;
++    int margin;
++    int bound;
 +    longint asked;
-+    cycle_limit = 12000;
++    logic [3:0] map;
++    cycle_limit = 34000;
 +    setup_contexts();
 +    b_latency_min = 4;
 +    b_latency_max = 4;
@@ -771,18 +783,39 @@
 +    measure_landing(1000, rate);
 +    expect_landed(rate, 4'b0110, 1000, "on the ready lnd0", lowest);
 +    $display("landing_map: lowest %0d per mille where the rule asks for full rate or the port share", lowest);
++    aw_stall_percent[1] = 0;
++    w_stall_percent[1] = 0;
++
++    // Visit the other thirteen maps, so that each port serves every set of channels once
++    // An arbiter fault of one table copy can show only while a given set of channels shares its port.
++    $display("the other thirteen maps under traffic, both ports ready");
++    margin = 1000;
++    for (int value = 0; value < 16; value++) begin
++      map = 4'(value);
++      if (map == 4'b1110 || map == 4'b0001 || map == 4'b1001) continue;
++      $display("map %b under traffic", map);
++      remap_under_traffic(value % 4, map, 300);
++      cycles(200);
++      measure_landing(1000, rate);
++      for (int c = 0; c < 4; c++) begin
++        bound = port_share(map, c);
++        if (rate[c] - bound < margin) margin = rate[c] - bound;
++        if (rate[c] < bound)
++          fail($sformatf("ch%0d landed %0d per mille under map %b, below %0d", c, rate[c], map,
++                         bound));
++      end
++    end
++    $display("landing_map: least margin %0d per mille over the bound in the other 13 maps", margin);
 +
 +    rotation_stop = 1;
 +    while (rotation_running != 0) @(posedge clk);
-+    aw_stall_percent[1] = 0;
-+    w_stall_percent[1] = 0;
 +    drain(3000);
 +  endtask
 +
    // Credit ledger of the runs below: granted at the open, returned on a control lane, applied as
    // chunks forwarded
    int ledger_granted;
-@@ -1362,6 +1529,8 @@
+@@ -1362,6 +1562,8 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
