@@ -182,7 +182,7 @@ check. The layout cases are covered by the whole sign-off runs of both levels an
      - serious
      - Copy k serves the channels on port k, so the channels of a copy share a port, whose arbiter
        spaces out their pairs.
-     - backlog, seed 9 with landing_map, seed 13 (maps 1110, 0001 and 1001)
+     - backlog, seed 9 with landing_map, seed 13 (maps 1110, 0001 and 1001, then the other 13)
    * - L5
      - The shift constraints held ``scan_en`` at 1, and the timer passes no clock through a clock
        gate whose test enable is constant, so every register behind a gate had no setup or hold
