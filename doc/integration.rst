@@ -95,19 +95,21 @@ integration:
 - Views. ``make signoff-eco`` builds release 1.1, and ``make views-eco`` then writes its views into
   ``build/views_eco/`` in the same form as ``make views`` (section Views). The partition's GDS,
   netlist, Liberty and SPEF are new, and so are the top's and the flat GDS, netlist and SPEF.
-  In the fresh run of commit a5ca088 (record *Release 1.1: credit tokens with two slots as an
-  ECO*, section Views), before the landing repair, the views' extractions equal sign-off's net by
-  net at all three corners, and each of the twelve Liberty views (two levels, func and shift, three
-  corners) times its ports within 0.8 ps of the routed layout. The views of the repaired top and
-  the shift views made with the repaired shift constraints were not built again.
+  On the layouts of the record run of 0cfd3b1 (record *Slew at release 1.1's top, the scan hop
+  of release 1.2's, and the arbiter's mutant*), the views' extractions equal sign-off's net by net
+  at all three corners (within 0.1 %), and each of the twelve Liberty views (two levels, func and
+  shift, three corners) times its ports within 2 ps of the routed layout, the largest difference
+  1.84 ps (setup at ``lnd1_awready``, top, shift, slow). The shift views are made from the shift
+  constraints that time the gated registers.
 - Scan. Each partition's chains hold 853 flops, one of them 852 (847 or 848 at release 1.0), and
   the top's own 1,611 or 1,612 (12,891 in all, with the landing ports' write queues), so a chain of
   the macro holds up to 5,024 flops and a full load takes 5,024 shift cycles, 25.1 us at 200 MHz
   (4,703 at release 1.0).
-  On the 1.1 layouts before the landing repair ``make scan-enable`` (in ``make views-eco``) gave the same window as release
-  1.0 to within 2.5 ps: ``scan_en`` reaches its first pin after 5.3 ps and its last after
-  1,885.4 ps at SS, and may change from 0.363 ns to 3.273 ns after a rising edge at the clk pin
-  (``build/views_eco_work/scan_enable.rpt``).
+  On the same layouts ``make scan-enable`` (in ``make views-eco``) gives: ``scan_en`` reaches its
+  first pin after 81.4 ps and its last after 1,889.5 ps at SS, and may change from 0.280 ns to
+  3.262 ns after a rising edge at the clk pin (``build/views_eco_work/scan_enable.rpt``). The
+  earliest time is set by hold at ``u_completion.record[15]`` and lies 83 ps before release 1.0's
+  0.363 ns. Why it moved was not traced.
 - Rate. With every credit returned on another port's control lane, forwarding with two-beat chunks
   reaches 948 beats per 1,000 cycles (bench run crossing over 8,192 cycles; 951 before the landing
   repair), where release 1.0
@@ -179,6 +181,12 @@ port, the largest difference 0.74 ps, and the views' extractions equal sign-off'
 the partitions' clock pins 149.8 to 164.6 ps and 93.0 to 108.4 ps after it. ``scan_en`` may change
 from 345.5 ps to 3,509.8 ps after a rising edge at ``clk`` (slow corner), against 0.363 ns to
 3.273 ns on release 1.1.
+
+On the layouts of the record run of 0cfd3b1, with the landing repair, ``make views-s64`` fails: the
+top's Liberty views at the fast corner give ``cq_ready`` a setup 3.33 ps below the routed top's,
+against the 2 ps that the check allows, while the partition's six views and the top's other four
+agree within 2 ps. Use the figures above with that caveat. The extraction comparison and the
+scan-enable window were not run on these layouts.
 
 Outline and placement
 ---------------------

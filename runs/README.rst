@@ -149,6 +149,22 @@ c6dac48  age_top_s64  make signoff-s64,    0.0     -       +9.5   -         0   
                       borrows)
 c6dac48  both         s64 flat timing,     0.0     -       +9.5   -         -      -               landing-repair.rst
                       budget -8.7 ps
+58e27dc  age_top      make signoff-eco,    +35.9   -       +10.8  -         0      7,923 (42.83%)  layout-repairs.rst
+         (1.1)        record, M7 offset
+                      and slew moves
+0cfd3b1  age_channel  make signoff-eco,    +6.99   -       +9.89  -         0      4,382 (52.92%)  layout-repairs.rst
+         (1.1)        record
+0cfd3b1  age_top      make signoff-eco,    +35.9   -       +10.8  -         0      7,923 (42.83%)  layout-repairs.rst
+         (1.1)        record
+0cfd3b1  both         1.1 flat timing,     +25.7   -       +1.8   -         -      -               layout-repairs.rst
+                      sign-off extraction
+0cfd3b1  age_channel  make signoff-s64,    +21.3   -       +11.0  -         0      5,964 (52.12%)  layout-repairs.rst
+         (1.2)        record
+0cfd3b1  age_top_s64  make signoff-s64,    +34.1   -       +9.5   -         0      7,828 (42.28%)  layout-repairs.rst
+                      record, latches
+                      without borrowing
+0cfd3b1  both         s64 flat timing,     +29.4   -       +9.5   -         -      -               layout-repairs.rst
+                      budget +11.8 ps
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

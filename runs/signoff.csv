@@ -72,32 +72,32 @@ age_top_eco,bench_crossing_rate_permille,948
 age_top_eco,bench_fwd_latency_cycles,3
 age_top_eco,bench_rate_permille,1000
 age_top_eco,bench_recovered_rate_permille,1000
-age_top_eco,cell_area_um2,7900.58
+age_top_eco,cell_area_um2,7922.86
 age_top_eco,core_area_um2,141107
 age_top_eco,die_area_um2,142030
 age_top_eco,excepted_endpoints,0
 age_top_eco,exceptions,2
-age_top_eco,hold_slack_ns,0.010014
+age_top_eco,hold_slack_ns,0.010767
 age_top_eco,period_ns,0.941
-age_top_eco,power_mw,332.679
-age_top_eco,setup_slack_ns,0.05232
+age_top_eco,power_mw,332.964
+age_top_eco,setup_slack_ns,0.035867
 age_top_eco,synth_cells,38540
 age_top_eco,timed_endpoints,60114
-age_top_eco,wire_length_um,716217
+age_top_eco,wire_length_um,707527
 age_top_s64,bench_config_rate_permille,1000
 age_top_s64,bench_crossing_rate_permille,948
 age_top_s64,bench_fwd_latency_cycles,3
 age_top_s64,bench_rate_permille,1000
 age_top_s64,bench_recovered_rate_permille,1000
-age_top_s64,cell_area_um2,7828.31
+age_top_s64,cell_area_um2,7827.9
 age_top_s64,core_area_um2,173999
 age_top_s64,die_area_um2,174938
 age_top_s64,excepted_endpoints,0
 age_top_s64,exceptions,2
 age_top_s64,hold_slack_ns,0.009501
 age_top_s64,period_ns,0.941
-age_top_s64,power_mw,341.206
-age_top_s64,setup_slack_ns,0
+age_top_s64,power_mw,341.209
+age_top_s64,setup_slack_ns,0.034114
 age_top_s64,synth_cells,38540
 age_top_s64,timed_endpoints,60114
-age_top_s64,wire_length_um,698801
+age_top_s64,wire_length_um,699172

@@ -97,9 +97,10 @@ Every figure is from `make signoff` run 2 of commit 6bbfc81 unless the row names
 
 ## Release 1.1
 
-Figures of the fresh-clone `make signoff-eco SIGNOFF_ARGS=--record` run of commit ca3f04c
-(runs/release-1-1.rst, section Landing repair) unless the row names another run. The column
-before the repair is the release run of f98989d.
+Figures of the fresh-clone `make signoff-eco SIGNOFF_ARGS=--record` run of commit 0cfd3b1
+(runs/layout-repairs.rst) unless the row names another run. The column before the repair is the
+release run of f98989d. Both levels are SIGNOFF OPEN on items of the pending list only: the
+crossing goal and, at the top, the levels item, which fails only on that goal of the partition.
 
 | Figure | Limit | Release 1.1 | Before the repair | Run |
 |---|---|---|---|---|
@@ -112,22 +113,23 @@ before the repair is the release run of f98989d.
 | Partition hold buffers, SLVT share | <= 8 %, <= 35 % | 2.91 %, 6.43 % | the same | own targets |
 | Partition insertion delay, skew | <= 600 ps, <= 100 ps | 195.9 ps, 26.5 ps | the same | own targets |
 | Top: cells, registers at synthesis | - | 38,540, 12,891 | 31,093, 10,481 | top sign-off |
-| Top setup SS, hold SS and FF | >= 0 | +52.3 ps, +30.8 ps, +10.0 ps | +55.4 ps, +9.1 ps (FF) | top sign-off |
-| Top slew | Liberty's 320 ps | 8 pins over at SS, worst 342.1 ps (not met, pending) | no pin over | top sign-off |
-| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 344.9 ps, 11.0 / 10.7 ps | 320.5 ps, 10.6 / 11.5 ps | own targets |
-| Top hold buffers, SLVT share, plain channels | <= 8 %, <= 35 %, <= 12 um | 0.44 %, 3.09 %, 8.160 um | 0.63 %, 1.52 %, 8.160 um | own targets |
-| Flat timing: setup SS, hold FF, least port budget margin | >= 0 | +25.7 ps, +0.8 ps, 6.7 ps | +25.7 ps, +4.4 ps, 4.6 ps | flat timing |
-| Power, partition and top (estimates) | - | 67.77 mW, 332.68 mW | 67.75 mW, 327.4 mW | both sign-offs |
-| Static IR drop, partition and top (estimates) | <= 0.8 %, <= 1.7 % | 0.752 %, 1.634 % | 0.75 %, 1.63 % | both sign-offs |
-| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 27 of 30 / 19 of 20 | 28 of 30 at the top | both sign-offs |
+| Top setup SS, hold SS and FF | >= 0 | +35.9 ps, +31.3 ps, +10.8 ps | +55.4 ps, +9.1 ps (FF) | top sign-off |
+| Top slew | Liberty's 320 ps | no pin over, worst 305.9 ps at SS | no pin over | top sign-off |
+| Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 340.9 ps, 14.9 / 14.8 ps | 320.5 ps, 10.6 / 11.5 ps | own targets |
+| Top hold buffers, SLVT share, plain channels | <= 8 %, <= 35 %, <= 12 um | 0.43 %, 4.74 %, 8.160 um | 0.63 %, 1.52 %, 8.160 um | own targets |
+| Flat timing: setup SS, hold FF, least port budget margin | >= 0 | +25.7 ps, +1.8 ps, 3.5 ps (u_ch0/scan_out[1], func_FF) | +25.7 ps, +4.4 ps, 4.6 ps | flat timing |
+| Power, partition and top (estimates) | - | 67.78 mW, 332.96 mW | 67.75 mW, 327.4 mW | both sign-offs |
+| Static IR drop, partition and top (estimates) | <= 0.8 %, <= 1.7 % | 0.752 %, 1.635 % | 0.75 %, 1.63 % | both sign-offs |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 28 of 30 / 19 of 20 | 28 of 30 at the top | both sign-offs |
 | Coverage, lines and branches | >= 90 % | 100 % at both levels | - | both sign-offs |
 | Scan shift, four-state reset | pass | pass, 12,891 of 12,891 top flops on the chains | pass | own checks |
 
 ![Routed top of release 1.1](runs/age_top_eco_routed.png)
 
-Views (`make views-eco`) and the DRC seeds (`make drc-seeds-eco`) were not run on the repaired
-layouts; their last runs, on the layouts before the repair, are those of a5ca088
-(runs/release-1-1.rst).
+The DRC seeds (`make drc-seeds-eco`) were not run on the repaired layouts; their last run, on the
+layouts before the repair, is that of a5ca088 (runs/release-1-1.rst). `make views-eco` on the
+record run's build passed: the views' extractions equal sign-off's within 0.1 %, and every Liberty
+view, shift views included, times its ports within 2 ps of the routed layout (largest 1.84 ps).
 
 Open items of release 1.1:
 
@@ -139,13 +141,9 @@ Open items of release 1.1:
   check when all 12 of its credits, as many as five open steps may hold in the next rank's
   128-beat buffer, are out on a round trip of about 59 cycles (*Ameland-AGE plan*, section Rate
   with crossing credits).
-- The fresh top breaks the 320 ps slew limit at 8 pins at SS (worst 342.1 ps) and 2 at TT, all in
-  func and shift. The two worst are wires of about 116 um from buffers in g23 across ch2, where no
-  row takes a repeater, to the corner's logic under ch2; the timing ECO had already put a strong
-  buffer at each driver. Routing those wires on M7, or pulling their loads to the corner's north
-  edge, was not tried (`signoff/pending`).
-- Flat hold at FF is +0.8 ps (`scan_in[6]` into lane 3's spare register), against +4.4 ps before
-  the repair.
+- Flat hold at FF is +1.8 ps (`rst_n` into the reset synchronizer's first stage), and the least
+  port budget margin 3.5 ps (ch0's `scan_out[1]` at FF), against +4.4 ps and 4.6 ps before the
+  repair.
 - The partition's setup margin is +7.0 ps, on the path from `rx_ctl_valid` into the control lane's
   output register, as before the repair (runs/release-1-1.rst, section Setup margin of the
   partition).
@@ -166,19 +164,18 @@ before it and pass after it. The outlines that go with it are the partition's di
 129.384 x 123.390 um (15,965 um2) and the top's L, a 432.432 x 404.544 um box (174,938 um2) less a
 294.912 x 252.864 um notch, which leaves 100,365 um2.
 
-Release 1.2 carries the landing repair and is not signed off: the crossing run's target of 1000
-per mille and one port budget of flat timing are not met. A fresh clone of c6dac48 ran `make signoff-s64 SIGNOFF_ARGS=--record`
-(runs/landing-repair.rst, 20:50 to 22:12 UTC on 23 December): both levels are SIGNOFF OPEN on
-items of the pending list only, the crossing goal and, at the top, the levels item, which fails
-only on that goal of the partition. The locked outline goals pass (15,965 and 174,938 um2). Every
-own check passed, and flat timing passed in three of its four sessions: in func at SS the output
-budget of ch1's scan_out[3] is missed by 8.7 ps (pending). The figures below are that run's unless the row names another.
-A release run, which would compare the figures with this record, was not run. Before the repair
-release 1.2 was commit 220dd7a (runs/release-1-2.rst).
+Release 1.2 carries the landing repair and is not signed off, because the crossing run's target of
+1000 per mille is not met. A fresh clone of 0cfd3b1 ran `make signoff-s64 SIGNOFF_ARGS=--record`
+(runs/layout-repairs.rst, 01:25 to 02:42 UTC on 24 December): both levels are SIGNOFF OPEN on items
+of the pending list only, the crossing goal and, at the top, the levels item, which fails only on
+that goal of the partition. The locked outline goals pass (15,965 and 174,938 um2), and every own
+check and all four sessions of flat timing pass. The figures below are that run's unless the row
+names another. A release run, which would compare the figures with this record, was not run.
+Before the repair release 1.2 was commit 220dd7a (runs/release-1-2.rst).
 
-Closed for release 1.2: every target in the table below except the crossing run and one port
-budget in flat timing. Open: those two (pending, so release 1.2 is not signed off) and the items
-listed after the table.
+Closed for release 1.2: every target in the table below except the crossing run and the views'
+agreement with the routed top. Open: those two (the crossing run pending, so release 1.2 is not
+signed off) and the items listed after the table.
 
 ![Routed top of release 1.2](runs/age_top_s64_routed.png)
 
@@ -196,19 +193,19 @@ listed after the table.
 | Partition utilization, routed | 52 +- 1 % | 52.12 % | partition sign-off |
 | Partition static IR drop (estimate) | <= 0.8 % | 0.752 % VDD, 0.745 % VSS | partition sign-off |
 | Top outline | <= 174,938 um2 | 174,938 um2 bounding box | top sign-off |
-| Top setup SS | >= 0 | 0.0 ps at a scan lockup latch, which borrows; +128.8 ps at TT | top sign-off |
+| Top setup SS | >= 0 | +34.1 ps, at a scan lockup latch before ch2; +141.3 ps at TT | top sign-off |
 | Top hold, SS and FF | >= 0 | +37.6 ps (SS), +9.5 ps (FF) | top sign-off |
-| Top slew | Liberty's 320 ps | no pin over, worst 295.3 ps | top sign-off |
+| Top slew | Liberty's 320 ps | no pin over, worst 299.8 ps at the scan enable's port buffer | top sign-off |
 | Top insertion delay, tap spread SS / FF | <= 600 ps, <= 20 ps | 343.9 ps, 11.8 / 12.4 ps | own targets |
-| Top hold buffers, SLVT share, plain channels | <= 8 %, <= 35 %, <= 12 um | 0.51 %, 0.50 %, 8.112 um | own targets |
+| Top hold buffers, SLVT share, plain channels | <= 8 %, <= 35 %, <= 12 um | 0.51 %, 0.52 %, 8.112 um | own targets |
 | Top static IR drop (estimate) | <= 1.7 % | 1.637 % VDD, 1.415 % VSS | top sign-off |
 | Power, partition and top (estimates) | - | 70.07 mW, 341.21 mW | both sign-offs |
-| Flat setup SS, hold SS and FF | >= 0 | 0.0 ps at the same lockup latch, +28.4 ps, +9.5 ps | flat timing |
-| Partition port budgets in context | margin >= 0 | -8.7 ps at u_ch1/scan_out[3] (func_SS, not met, pending); 8.1 ps before the repair | flat timing |
+| Flat setup SS, hold SS and FF | >= 0 | +29.4 ps at the same lockup latch, +28.4 ps, +9.5 ps | flat timing |
+| Partition port budgets in context | margin >= 0 | 11.8 ps least (u_ch0/lnd_data[30], func_FF), 13.4 ps on ch1's scan_out at SS; 8.1 ps before the repair | flat timing |
 | Scan shift, four-state reset | pass | pass, 12,891 top flops and 8,981 a partition on the chains | own checks |
-| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 27 of 30 / 19 of 20 | both sign-offs |
+| Mutants, partition and top, all / control | >= 85 % / >= 70 % | 30 of 30 / 19 of 20, 28 of 30 / 19 of 20 | both sign-offs |
 | Coverage, lines and branches | >= 90 % | 100 % at both levels | both sign-offs |
-| Views against the routed layouts | within 2 ps | not run on the repaired layouts (0.74 ps before it) | make views-s64, 6d2daee |
+| Views against the routed layouts | within 2 ps | 10 of 12 Liberty views pass; the top's fast views in func and shift miss at cq_ready setup, 3.33 ps (not met; 0.74 ps largest before the repair) | make views-s64 on the record run's build |
 | DRC, seeds 2 and 3 | 0 | not run on the repaired layouts (0 before it) | make drc-seeds-s64, 6d2daee |
 
 Open items of release 1.2:
@@ -217,23 +214,29 @@ Open items of release 1.2:
   due credits of one slot and step into one packet while its lane is busy. More slots widen
   neither the next rank's window nor the injection share, so release 1.1's three attempts and
   cause hold (`signoff/pending`).
-- Flat timing misses the output budget of ch1's scan_out[3] by 8.7 ps in func at SS: the scan
-  path from ch1, at the east end of the south arm, to the lockup latch before ch2 in the west arm
-  runs about 350 um. Repeaters on that hop were not tried (`signoff/pending`, `flat_timing_s64`).
-- The top's worst setup path at SS is a scan lockup latch between ch1's and ch2's chains, which
-  borrows time and reads 0.0 ps; the worst path into a flop was not read from this run.
+- `make views-s64` on the record run's build fails. The top's Liberty views at the fast corner, in
+  func and shift, give `cq_ready` a setup of -4.08 ps where the routed top gives -0.75 ps, 3.33 ps
+  apart against the 2 ps the check allows. At the slow and typical corners the same port is the
+  largest difference, 1.82 to 1.89 ps. The partition's six views and the top's other four pass.
+  Because make stopped there, the extraction comparison and the scan-enable window
+  (`views-spef`, `scan-enable`) did not run for release 1.2. The cause was not traced.
+- The scan hop from ch1 to the lockup latches before ch2 runs about 430 um. It meets ch1's output
+  budget only because the top's ECO times those latches without borrowing and repairs setup to
+  35 ps (`ECO_LOCKUP_NO_BORROW`, `ECO_SETUP_MARGIN` in `flow/age_top_s64/config.mk`), with 13.4 ps
+  of margin left.
 - The top's ECO stage reads the typical corner only where `ECO_TYPICAL_CORNER` is set, which the
   derivative and release 1.1's top set and release 1.0 does not, and it buffers the scan enable's
-  port only where `SCAN_ENABLE_BUFFER` is set, which only release 1.2 sets. Whether release 1.0's
-  layouts stay byte for byte with either set was not tried.
+  port only where `SCAN_ENABLE_BUFFER` is set, which only release 1.2 sets. The same holds for
+  `ECO_LOCKUP_NO_BORROW` (release 1.2) and `ECO_SLEW_MOVES` (release 1.1). Release 1.0's top was
+  not laid out again after these guarded changes to its stage script, so that its layout stays
+  byte for byte rests on reading the guards, not on a run.
 
 Open items of both releases:
 
-- A mutant of the new context-table arbiter survives at the top (bit 0 of a rotated candidate
-  index stuck at 1, `rtl/age_context.sv`), beside the two memory read enables of release 1.0; it
-  needs a bench run that makes a lone channel on a copy read at every pair, which was not written.
-  The top's control draw leaves one survivor, now the AW queue's reset of port 0 (release 1.0's
-  was lane 2's `lnd_ready` without its reset).
+- Both tops' general draws leave the two memory read enables of release 1.0 alive, and the control
+  draw leaves port 0's AW queue reset (`rtl/age_lane.sv`, lane 2's `lnd_ready`). The context-table
+  arbiter's mutant that survived the record runs of ca3f04c and c6dac48 is now caught by
+  landing_map, which visits all 16 port maps (runs/layout-repairs.rst).
 - The bench's traffic engine opens a slot only when another stops sending, so when the five slots
   it sends from end within an open's settle time, rx idles: seen in the four-state simulator as 999
   per mille in the workload run at seed 1 with the repaired sources (rx_ready high throughout),
@@ -292,9 +295,9 @@ runs the ECO stage on release 1.0's routed partition (`make age_channel_eco_gds`
 them to GDS and the flat GDS (`make eco-top-gds`, into `build/pnr/age_top_eco/`), signs off both
 1.1 configurations, runs the own checks on the 1.1 layouts and flat timing on both levels'
 sign-off extractions, and ends with a summary in `build/signoff-run-eco/summary.txt`. The
-fresh-clone run of ca3f04c took 74 minutes beside another release's run (runs/landing-repair.rst). `make views-eco` then builds the 1.1
-views into `build/views_eco/`, and `make drc-seeds-eco` runs sign-off's DRC of both 1.1 layouts on
-the windows of seeds 2 and 3.
+fresh-clone run of 0cfd3b1 took 62 minutes beside another release's run (runs/layout-repairs.rst).
+`make views-eco` then builds the 1.1 views into `build/views_eco/`, and `make drc-seeds-eco` runs
+sign-off's DRC of both 1.1 layouts on the windows of seeds 2 and 3.
 
 Release 1.2, outside CI:
 
@@ -303,8 +306,8 @@ Release 1.2, outside CI:
 From a clean checkout it builds both 64-slot levels to GDS and the flat GDS (`build/s64/`), signs
 off `signoff/age_channel_s64.toml` while the own checks run beside it, then
 `signoff/age_top_s64.toml`, then flat timing on both sign-off extractions, and ends with a summary
-in `build/signoff-run-s64/summary.txt` (73 to 93 minutes in runs/release-1-2.rst). `make
-views-s64` and `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run
+in `build/signoff-run-s64/summary.txt` (73 to 93 minutes in runs/release-1-2.rst, 77 in
+runs/layout-repairs.rst). `make views-s64` and `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run
 sign-off's DRC on the windows of seeds 2 and 3.
 
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
