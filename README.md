@@ -265,8 +265,8 @@ clean checkout of de3556f passed in 10 minutes on the otherwise idle machine. Wi
 checks, a clean checkout of bc6a44b passed in 20.6 minutes on the nearly idle machine, of which the
 derivative top's mutants take about six; all of it runs on every landing. A clean checkout of
 6d2daee, with the derivative's two patches joined into one, passed in 24.1 minutes while a sign-off
-run used six to eight of the cores beside it. With the landing repair, a clean checkout of d03722f passed in
-25.5 minutes on the otherwise idle machine.
+run used six to eight of the cores beside it. With the landing repair and the layout repairs, a clean checkout of
+0f73d85 passed in 22 minutes on the otherwise idle machine.
 
 The sign-off of every level, outside CI:
 
