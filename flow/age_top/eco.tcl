@@ -67,6 +67,16 @@ proc arm_arrival {arm} {
     }
     return $latest
 }
+
+# Drop the routed wires of an instance's nets, so that the router lays them again
+proc unroute {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL" && ![[$term getNet] isSpecial]} {
+            odb::dbWire_destroy [[$term getNet] getWire]
+        }
+    }
+}
+
 set slope [dict create south $::env(TAP_SLOPE) west $::env(TAP_SLOPE) top $::env(TAP_SLOPE)]
 for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
     extract_wires
@@ -96,11 +106,7 @@ for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
         lassign [$inst getLocation] x y
         set step [expr {round($length * [$block getDbUnitsPerMicron])}]
         $inst setLocation [expr {max($x + $dx * $step, 1000)}] [expr {max($y + $dy * $step, 1000)}]
-        foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL" && ![[$term getNet] isSpecial]} {
-                odb::dbWire_destroy [[$term getNet] getWire]
-            }
-        }
+        unroute $inst
         dict set moved $arm $length
         puts [format "eco: %s arm detour %.1f um longer" $arm $length]
     }
@@ -121,12 +127,22 @@ for {set round 0} {$round <= $::env(TAP_ROUNDS)} {incr round} {
 # against 318.7 ps at ch0's pin once), so look with the enable free. Sign-off's extraction and the new
 # wires of the repaired nets move a slew by a few ps (320.6 ps against 320 at an inverter once, where
 # this stage read less), so look against a limit ECO_SLEW_SCAN ps below Liberty's.
+proc limit_violators {scan checks} {
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    set_max_transition [expr {$::env(SLEW_LIMIT) - $scan}] [current_design]
+    with_output_to_variable violations {report_check_types {*}$checks -violators}
+    set_max_transition 1e6 [current_design]
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    set pins {}
+    foreach line [split $violations \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
 global_route -start_incremental
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-set_max_transition [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_SCAN)}] [current_design]
-with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
-set_max_transition 1e6 [current_design]
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+set violators [limit_violators $::env(ECO_SLEW_SCAN) {-max_slew -max_capacitance}]
 
 # Buffer the scan enable's port where the settings ask. The shift constraints time scan_en as a
 # switching input, and sign-off wants a buffer between every such port and its logic, while earlier
@@ -145,12 +161,7 @@ if {[info exists ::env(SCAN_ENABLE_BUFFER)]} {
         puts "eco: [[$term getInst] getName] moved to the $::env(SCAN_ENABLE) port"
     }
 }
-set nets {}
-foreach line [split $violations \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]]} {
-        lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
-    }
-}
+set nets [lmap name $violators {get_full_name [get_nets -of_objects [get_pins $name]]}]
 
 # Step a place out of any partition that holds it, across its nearest edge
 proc outside_partitions {x y} {
@@ -198,17 +209,20 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
     puts "eco: hold repair stopped: $message"
 }
-match_corner
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-
-# Route the changed nets in detail
-set_thread_count $::env(ROUTE_CORES)
-detailed_route -output_drc $reports/6_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set_thread_count $::env(NUM_CORES)
-check_antennas -report_file $reports/6_eco_antenna.rpt
+# Legalize the changed cells and route their nets in detail
+proc route_changes {congestion} {
+    global reports
+    match_corner
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/$congestion
+    set_thread_count $::env(ROUTE_CORES)
+    detailed_route -output_drc $reports/6_eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set_thread_count $::env(NUM_CORES)
+    check_antennas -report_file $reports/6_eco_antenna.rpt
+}
+route_changes 6_eco_congestion.rpt
 
 # Ends of the longest straight run of a net's routed wire
 proc longest_run {net} {
@@ -243,22 +257,18 @@ proc longest_run {net} {
 
 # Move the buffer that drives each net still near the slew limit to the near end of the net's longest
 # run where that run crosses a partition, if the settings ask. Over a partition only M7 crosses, and
-# the router takes a net over by a free column, so a wire from the gap between ch2 and ch3 to the corner's logic under ch2 can first run
-# 50 um along the gap to its column (sign-off read 332.5 ps at SS at the end of one such net of 218 um
-# for a 117 um span, against the 320 ps limit). At the column's near end the buffer drives the column
-# and what follows, and its own input takes the run along the gap. This stage's extraction read that
-# net under 290 ps, so nets are taken from ECO_SLEW_MOVE_SCAN ps below the limit.
+# the router takes a net over by a free column, so a wire from the gap between ch2 and ch3 to the
+# corner's logic under ch2 can first run 50 um along the gap to its column (sign-off read 332.5 ps at
+# SS at the end of one such net of 218 um for a 117 um span, against the 320 ps limit). At the
+# column's near end the buffer drives the column and what follows, and its own input takes the run
+# along the gap. This stage's extraction read that net under 290 ps, so nets are taken from
+# ECO_SLEW_MOVE_SCAN ps below the limit.
 if {[info exists ::env(ECO_SLEW_MOVES)]} {
     extract_wires
-    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-    set_max_transition [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_MOVE_SCAN)}] [current_design]
-    with_output_to_variable violations {report_check_types -max_slew -violators}
-    set_max_transition 1e6 [current_design]
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-    puts "eco: slews over [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_MOVE_SCAN)}] ps after the route$violations"
+    set violators [limit_violators $::env(ECO_SLEW_MOVE_SCAN) -max_slew]
+    puts "eco: slews over [expr {$::env(SLEW_LIMIT) - $::env(ECO_SLEW_MOVE_SCAN)}] ps after the route: $violators"
     set moves {}
-    foreach line [split $violations \n] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || ![llength [get_pins -quiet $name]]} continue
+    foreach name $violators {
         set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
@@ -266,8 +276,8 @@ if {[info exists ::env(ECO_SLEW_MOVES)]} {
         if {![llength $run]} continue
         lassign [lindex $run 0] x0 y0
         lassign [lindex $run 1] x1 y1
-        set middle [outside_partitions [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-        if {$middle eq [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} continue
+        set middle [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        if {[outside_partitions {*}$middle] eq $middle} continue
         lassign [$driver getAvgXY] found x y
         set near [lindex [lsort -integer -index 0 [lmap end $run {
             list [expr {abs([lindex $end 0] - $x) + abs([lindex $end 1] - $y)}] {*}$end
@@ -280,23 +290,11 @@ if {[info exists ::env(ECO_SLEW_MOVES)]} {
         lassign $place x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL" && ![[$term getNet] isSpecial]} {
-                odb::dbWire_destroy [[$term getNet] getWire]
-            }
-        }
+        unroute $inst
         puts [format "eco: %s moved to the near end of its net's longest run (%.1f, %.1f)" $name \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
-    match_corner
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $reports/6_eco_moves_congestion.rpt
-    set_thread_count $::env(ROUTE_CORES)
-    detailed_route -output_drc $reports/6_eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-    set_thread_count $::env(NUM_CORES)
-    check_antennas -report_file $reports/6_eco_antenna.rpt
+    route_changes 6_eco_moves_congestion.rpt
 }
 
 # Save before extraction, which drops the router's patches
