@@ -59,8 +59,15 @@ s64-flat-timing:
 .PHONY: views-s64
 S64_VIEWS_GOALS ?= views views-spef scan-enable
 S64_VIEWS_SIGNOFF_DIR ?= build/signoff
+# On the routed top, the worst setup path from cq_ready at FF runs through the arc from CON to SN of a
+# full adder in u_completion's buffer count. The view writer leaves that arc out, so both fast
+# views read the port's setup 3.33 ps better than the layout: with every full adder's arc from CON to
+# SN disabled, the routed top gives the view's -4.08 ps. At SS and TT the same port differs by
+# 1.89 and 1.82 ps, within the tolerance.
+S64_VIEWS_KNOWN = VIEWS_PORT_KNOWN_age_top_func_fast=cq_ready:setup \
+  VIEWS_PORT_KNOWN_age_top_shift_fast=cq_ready:setup
 views-s64:
-	$(MAKE) $(S64_VIEWS_GOALS) VIEWS_CHANNEL_DIR=$(S64_PNR_DIR) VIEWS_TOP_DIR=$(S64_TOP_DIR) \
+	$(MAKE) $(S64_VIEWS_GOALS) $(S64_VIEWS_KNOWN) VIEWS_CHANNEL_DIR=$(S64_PNR_DIR) VIEWS_TOP_DIR=$(S64_TOP_DIR) \
 	  VIEWS_CHANNEL_ABSTRACT=$(S64_VIEWS_WORK)/age_channel VIEWS_FLAT_GDS=$(S64_FLAT_DIR)/age_flat.gds \
 	  VIEWS_DIR=$(S64_VIEWS_DIR) VIEWS_WORK=$(S64_VIEWS_WORK) \
 	  VIEWS_SIGNOFF_age_channel=$(S64_VIEWS_SIGNOFF_DIR)/age_channel_s64 VIEWS_SIGNOFF_age_top=$(S64_VIEWS_SIGNOFF_DIR)/age_top_s64

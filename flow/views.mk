@@ -72,9 +72,9 @@ VIEWS_PORTS_age_channel = rx_data[0] rx_hdr[31] rx_ctl_valid tx_ready lnd_ready 
 VIEWS_PORT_TOLERANCE = 2
 
 # Figures that a view is known to miss go in VIEWS_PORT_KNOWN_LEVEL_MODE_CORNER as port:figure. The view
-# writer leaves out paths through an arc between two outputs of one cell; on the layout of 3169251 the
-# worst setup path from cq_ready ran through the arc from CON to SN of a full adder, and the view read it
-# 6.5 ps better. None is known on the release layouts.
+# writer leaves out paths through an arc between two outputs of one cell, such as a full adder's arc
+# from CON to SN, so a view reads such a path better than the layout does. Release 1.2 lists its known
+# figures in flow/s64_targets.mk; releases 1.0 and 1.1 have none.
 
 # Comparisons of every level, mode and corner
 VIEWS_COMPARED = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
