@@ -21,6 +21,12 @@ $(TOP_DIR)/%: export CHANNEL_LEF = $(TOP_ABSTRACT)/age_channel.lef
 $(TOP_DIR)/%: export CHANNEL_LIB = $(TOP_ABSTRACT)/age_channel_slow.lib
 $(foreach setting,$(filter age_top.%,$(.VARIABLES)),\
   $(eval $(TOP_DIR)/%: export $(setting:age_top.%=%) = $$($(setting))))
+# Release 1.0's top alone buffers the scan enable's port in its ECO stage. Its scan_en port drives the
+# reset synchronizer's first scan flop beside a buffer, and sign-off's check of port buffers fails on
+# it since the shift constraints time scan_en as a switching input. The setting stands here, not in
+# config.mk, because release 1.1's top takes the settings of config.mk and needs no such buffer, and
+# release 1.2's sets its own.
+$(TOP_DIR)/%: export SCAN_ENABLE_BUFFER = 1
 
 # Run one stage; the log keeps what the tool printed
 define run_top_stage
