@@ -222,11 +222,10 @@ each channel with an initial credit of 12, steps of 16 to 32 chunks) the tokens 
 with one slot each, carried about two credits, and the channels forwarded 721 to 768 beats per
 1,000 cycles. A token that pairs two slots carries more, and the crossing run must forward one beat
 a cycle on every channel. Release 1.1's tokens carry about 2.7 credits, and the run forwards 948
-beats per 1,000 cycles at releases 1.1 and 1.2 with the landing repair (951 and 952 before it),
-where the next rank merges the due credits of one slot and step into one control packet while its
-lane is busy. That target is still open (*Ameland-AGE
-plan*, section Rate with crossing credits). To avoid the ring, return a channel's credits on its own
-port's control lane.
+beats per 1,000 cycles at releases 1.1 and 1.2, where the next rank merges the due credits of one
+slot and step into one control packet while its lane is busy. That target is still open
+(*Ameland-AGE plan*, section Rate with crossing credits). To avoid the ring, return a channel's
+credits on its own port's control lane.
 
 The initial credit also bounds the rate. A slot can have at most W chunks between the head-of-line
 check and the return of their credits, so with S steps open, chunks of L beats and a credit round
@@ -236,28 +235,15 @@ channel forwards at most::
    R <= S W L / T  beats a cycle,   with  S W L <= 128
 
 because the next rank's staging buffer of 128 beats must hold every chunk that the credits allow.
-In the crossing run T is 58.5 cycles: 32.7 for the next rank's return (8 to 30 cycles in the
-bench) and the control lane's queue, and 25.8 inside the engine. The bound assumes that the chunks
+In the crossing runs of record *Crossing run: injection share and initial credit*, T is 58.5
+cycles: 32.7 for the next rank's return (8 to 30 cycles in the bench) and the control lane's queue,
+and 25.8 inside the engine. The bound assumes that the chunks
 spread evenly over the open steps. A step stalls when more than W of its chunks leave within one
-round trip, so the measured rate stays well below the bound (2.05 beats a cycle for the first row
-below). The bench's crossing runs on release 1.1 (one token in five cycles, every credit crossing
-ports, seed 5, 8,192 cycles) gave:
-
-=====  ==  =====  ========  ==========  =========
-S      W   L      S W L     T (cycles)  Per mille
-=====  ==  =====  ========  ==========  =========
-5      12  2      120       58.5        951
-4      16  2      128       53.9        981
-5      6   4      120       38.0        989
-5      16  2      160       60.5        995
-5      12  4      240       38.1        1000
-=====  ==  =====  ========  ==========  =========
-
-The last two rows pass the 128 beats and show only the trend. The first row is the sign-off
-bench's figure and the others come from scratch runs in the four-state simulator (record *Crossing
-run: injection share and initial credit*). No arrangement within the buffer reached one beat a
-cycle with every credit crossing ports, so return credits on the channel's own lane where the rate
-matters.
+round trip, so the measured rate stays well below the bound (2.05 beats a cycle for the crossing
+run's S = 5, W = 12, L = 2). That record gives the rates that other settings of S, W and L reached
+in the bench. No setting within the buffer
+reached one beat a cycle with every credit crossing ports, so return credits on the channel's own
+lane where the rate matters.
 
 The top removes a token with a destination above 4.
 
@@ -359,7 +345,9 @@ leave through queues of their own in the order of the writes, and a write's W en
 cycle before its AW. While the slave takes every W as it comes, each W is therefore offered at least
 one cycle before its AW. A slave that holds W back can see the AW of a later write before its W.
 The slave may wait for ``AWVALID`` before it asserts ``WREADY``, or for ``WVALID`` before
-``AWREADY``, and still take one write a cycle on each port.
+``AWREADY``, and still take one write a cycle on each port, as long as it takes each W no later
+than the cycle after its AW handshake, and each AW no later than the cycle after its W handshake.
+A slave that waits longer takes fewer than one write a cycle.
 
 The response latency of a write is counted from its AW handshake to ``BVALID`` (``BVALID`` in cycle
 t + n for an AW handshake in cycle t). Landing keeps one beat a cycle on every channel, with each
