@@ -165,6 +165,26 @@ c6dac48  both         s64 flat timing,     0.0     -       +9.5   -         -   
                       without borrowing
 0cfd3b1  both         s64 flat timing,     +29.4   -       +9.5   -         -      -               layout-repairs.rst
                       budget +11.8 ps
+dbf0456  age_channel  1.0 make signoff     +27.1   -       +12.3  -         0      6,306           make-signoff.rst
+                      run 4, release
+dbf0456  age_top      1.0 make signoff     +61.0   -       +9.1   -         0      58,758          make-signoff.rst
+                      run 4, port_buffers
+                      fails at scan_en
+7b4b051  age_channel  1.0 make signoff     +27.1   -       +12.3  -         0      6,306           make-signoff.rst
+                      run 5, release
+7b4b051  age_top      1.0 make signoff     +60.8   -       +8.8   -         0      58,758          make-signoff.rst
+                      run 5, port buffer
+7b4b051  both         1.0 flat timing      +53.4   -       +4.2   -         -      -               make-signoff.rst
+dbf0456  age_channel  make signoff-s64,    +21.3   -       +11.0  -         0      5,964 (52.12%)  release-runs.rst
+         (1.2)        release
+dbf0456  age_top_s64  make signoff-s64,    +34.1   -       +9.5   -         0      7,828 (42.28%)  release-runs.rst
+                      release
+dbf0456  both         s64 flat timing      +29.4   -       +9.5   -         -      -               release-runs.rst
+7b4b051  age_channel  make signoff-eco,    +6.99   -       +9.89  -         0      4,382 (52.92%)  release-runs.rst
+         (1.1)        release
+7b4b051  age_top      make signoff-eco,    +35.9   -       +10.8  -         0      7,923 (42.83%)  release-runs.rst
+         (1.1)        release
+7b4b051  both         1.1 flat timing      +25.7   -       +1.8   -         -      -               release-runs.rst
 =======  ===========  ===================  ======  ======  =====  ========  =====  ==============  ===========================
 
 The layouts built on the way to 3169251, from budgets that were not committed, are not rows: a

@@ -183,5 +183,7 @@ edge at the clk pin at SS.
 
 The same port is the largest difference at the slow and typical corners (1.82 to 1.89 ps), and the
 partition's six views and the top's other four pass. The views' extraction comparison and the
-scan-enable window did not run, because make stopped at the failed views. The cause was not traced.
+scan-enable window did not run, because make stopped at the failed views. The cause was traced
+afterwards to a full adder's arc that the view writer leaves out (record *Release runs after the
+layout repairs*).
 The DRC seeds were not run on either release's new layouts.

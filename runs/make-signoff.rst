@@ -135,3 +135,80 @@ fresh run of commit a5ca088 rebuilt (record *Release 1.1: credit tokens with two
 The run rewrote the two committed layout pictures (``runs/age_channel_routed.png``,
 ``runs/age_top_routed.png``) with files that differ in bytes from the committed ones; they were not
 compared further and are not committed again.
+
+Run 4, commit dbf0456
+---------------------
+
+A fresh clone of commit dbf0456 ran ``make signoff SIGNOFF_ARGS=--release`` on 24 December from
+05:08:28 to 06:21:00 UTC, beside release 1.2's release run. It is the first run of release 1.0
+with the shift constraints that hold the scan flops' enables at 1 instead of ``scan_en``, and the
+first since the top's ECO stage gained the guarded steps of releases 1.1 and 1.2. The build held
+release 1.0's partition from release 1.1's record run and no top, so the top was laid out from
+synthesis.
+
+=======================  ====  =======  ====================================================
+Step                     Exit  Minutes  Result
+=======================  ====  =======  ====================================================
+layout_age_channel       0     0.2      partition unchanged, targets, views
+layout_age_top           0     3.1      top from synthesis to GDS, flat GDS, picture
+signoff_age_channel      0     14.5     SIGNOFF PASS, 34 checks
+scan_check               0     0.5      every chain of both levels
+reset_check              0     0.3      pass
+top_targets              0     3.5      hold buffers, SLVT, taps, channels: pass
+signoff_age_top          1     46.8     SIGNOFF FAIL, 30 passed, electrical failed
+flat_timing              0     8.0      pass at all four sessions
+=======================  ====  =======  ====================================================
+
+Both final DEFs equal release run 2's byte for byte (SHA-256 beginning 6b0710dd8e6044ae for the
+partition and d79772e4a61e2985 for the top, as in record *Repeatable builds*), so the guarded
+steps leave release 1.0's layout as it was. The partition's figures are run 2's (setup +27.13 ps,
+hold +12.35 ps at FF), and so are the top's (setup +60.99 ps, hold +9.11 ps at FF, drop 1.63 %).
+Flat timing in shift now times the gated registers: its least setup slack at SS is +1,946.2 ps,
+from ``scan_en`` to a clock gate's test enable in ch1, and its hold is the functional mode's
+(+21.2 ps at SS, +4.5 ps at FF).
+
+The top failed one item::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+
+The ``scan_en`` port drives a slew buffer and, beside it, the scan enable of the reset
+synchronizer's first flop (``u_reset.first_stage_n``). Under the earlier shift constraints
+``scan_en`` was a constant in both modes, which the check passes. Commit 7b4b051 lets release
+1.0's top take the ECO stage's existing step that buffers the scan enable's port and stands the
+buffer at the port (``SCAN_ENABLE_BUFFER``, which release 1.2 already set).
+
+Run 5, commit 7b4b051
+---------------------
+
+A fresh clone of commit 7b4b051, whose build was run 4's, ran ``make signoff SIGNOFF_ARGS=--release``
+on 24 December from 06:24:52 to 08:05:24 UTC. The top's layout ran again from its floorplan,
+because the file that carries the new setting is an input of every top stage, and its ECO stage
+inserted one buffer (``input9996``, BUFx3) on ``scan_en`` and stood it at the port. The top's
+sign-off was killed by the kernel for memory after 5 minutes (exit 137), while release 1.1's top
+sign-off and release 1.2's flat timing and views ran beside it; it and flat timing were run again
+on the same build with the run script's commands, flat timing with two sessions at a time instead
+of four, and the summary was written from the run's folder as the script writes it.
+
+=======================  ====  =======  ====================================================
+Step                     Exit  Minutes  Result
+=======================  ====  =======  ====================================================
+layout_age_channel       0     0.2      partition unchanged
+layout_age_top           0     3.6      top from floorplan to GDS, one buffer at scan_en
+signoff_age_channel      0     15.3     SIGNOFF PASS, 34 checks
+scan_check               0     0.6      every chain of both levels
+reset_check              0     0.2      pass
+top_targets              0     3.4      hold buffers, SLVT, taps, channels: pass
+signoff_age_top          0     40.0     again after the kill: SIGNOFF PASS, 34 checks
+flat_timing              0     10.5     pass at all four sessions
+=======================  ====  =======  ====================================================
+
+The summary ends with ``SIGNOFF RUN PASS: both levels SIGNOFF PASS and every own check passed``.
+The partition's layout and figures are run 2's. The top's final DEF is new (SHA-256 beginning
+f7edd89abb028424), and its figures moved little: setup +60.76 ps (+60.99 ps in run 2), hold
++8.83 ps at FF (+9.11 ps), skew 38.0 ps, drop 1.63 %, 327.39 mW, mutants 28 of 30 and 19 of 20
+control, tap spread 10.6 / 11.5 ps, hold buffers 0.63 %, SLVT 1.52 %. Flat timing gives setup
++53.4 ps at SS, hold +4.2 ps at FF (``cq_ready`` into ``u_completion.fill[1]``), shift setup
++1,676.6 ps at SS from ``scan_en`` to a clock gate's test enable in ch1, and a least port budget
+margin of 4.4 ps at ``u_ch0/lnd_data[105]`` (func_FF). The faults check caught all planted faults
+of both levels, the release's own included, and the record check passed.
