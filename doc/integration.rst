@@ -8,8 +8,8 @@ memories in the inner corner. These notes give what you need to place and connec
 Ports, formats and rules are given in *Ameland-AGE interface*, and the floorplan, clock and power
 plans in *Ameland-AGE plan*.
 
-Both levels give SIGNOFF PASS in the release run of ``make signoff`` (run 2, commit 6bbfc81, record
-*Sign-off of every level from a clean checkout*), which built them from a clean checkout. Flat
+Both levels give SIGNOFF PASS in the release run of ``make signoff`` (run 5, commit 7b4b051, record
+*Sign-off of every level from a clean checkout*), which built them from a fresh clone. Flat
 timing across both levels passes in both modes at SS and FF in the same run, and every partition
 port budget is met. Every figure below is from that run unless another is named. Figures that rest
 on the memories' typical-only views are estimates, as section Estimates and known limits says.
@@ -17,11 +17,11 @@ on the memories' typical-only views are estimates, as section Estimates and know
 =============  =========  ============  ========  ====================================
 Level          Instances  Placed cells  Memories  Run
 =============  =========  ============  ========  ====================================
-age_channel    4          29,916 each   9 each    partition sign-off, run 2
-age_top        1          40,134        3         top sign-off, run 2
+age_channel    4          29,916 each   9 each    partition sign-off, run 5
+age_top        1          40,135        3         top sign-off, run 5
 =============  =========  ============  ========  ====================================
 
-The placed cells include buffers but not fill or tap cells. The macro holds 159,798 of them and 39
+The placed cells include buffers but not fill or tap cells. The macro holds 159,799 of them and 39
 memories.
 
 Views
@@ -89,8 +89,10 @@ power grid stay as these notes give them, while its cells and wires are new. Wha
 integration:
 
 - Landing. A slave may wait for ``AWVALID`` before it asserts ``WREADY``, or for ``WVALID`` before
-  ``AWREADY``, and each port still takes one write a cycle. Each W is offered no later than its AW
-  while the slave takes W as it comes.
+  ``AWREADY``, and each port still takes one write a cycle, as long as the slave takes each W no
+  later than the cycle after its AW handshake, and each AW no later than the cycle after its W
+  handshake. A slave that waits longer takes fewer than one write a cycle. Each W is offered no
+  later than its AW while the slave takes W as it comes.
 
 - Views. ``make signoff-eco`` builds release 1.1, and ``make views-eco`` then writes its views into
   ``build/views_eco/`` in the same form as ``make views`` (section Views). The partition's GDS,
@@ -108,20 +110,19 @@ integration:
   On the same layouts ``make scan-enable`` (in ``make views-eco``) gives: ``scan_en`` reaches its
   first pin after 81.4 ps and its last after 1,889.5 ps at SS, and may change from 0.280 ns to
   3.262 ns after a rising edge at the clk pin (``build/views_eco_work/scan_enable.rpt``). The
-  earliest time is set by hold at ``u_completion.record[15]`` and lies 83 ps before release 1.0's
-  0.363 ns. Why it moved was not traced.
+  earliest time is set by hold at ``u_completion.record[15]``.
 - Rate. With every credit returned on another port's control lane, forwarding with two-beat chunks
-  reaches 948 beats per 1,000 cycles (bench run crossing over 8,192 cycles; 951 before the landing
-  repair), where release 1.0
+  reaches 948 beats per 1,000 cycles (bench run crossing over 8,192 cycles), where release 1.0
   reaches 721. The figure holds with the run's next rank, which merges the due credits of one slot
   and step into one control packet while its lane is busy. The specification's one beat a cycle is
   still not met in that case, and release 1.1 is not signed off on it (section Estimates and known
   limits).
 
-In the fresh-clone runs of ``make signoff-eco`` of commits ebba865, a5ca088 and f98989d (record *Release 1.1:
-credit tokens with two slots as an ECO*), the partition's setup slack is +7.0 ps and its hold slack +9.9 ps at FF,
-the top's +55.4 ps and +9.1 ps, flat timing's least port budget margin 4.6 ps at
-``u_ch0/lnd_data[167]``, and power 67.75 mW a partition and 327.4 mW the top (estimates).
+In the fresh-clone record run of ``make signoff-eco`` of commit 0cfd3b1 (record *Slew at release
+1.1's top, the scan hop of release 1.2's, and the arbiter's mutant*), the partition's setup slack
+is +7.0 ps and its hold slack +9.9 ps at FF, the top's +35.9 ps and +10.8 ps, flat timing's hold
+slack +1.8 ps at FF and its least port budget margin 3.5 ps at ``u_ch0/scan_out[1]``, and power
+67.78 mW a partition and 332.96 mW the top (estimates).
 
 Derivative with 64 step slots
 -----------------------------
@@ -171,22 +172,20 @@ their own configurations (``signoff/age_channel_s64.toml``, ``signoff/age_top_s6
 The layouts are recorded in *64-slot partition, floorplan to GDS* and *Top with the 64-slot
 partitions, floorplan to flat GDS*, and the README gives the release's sign-off figures.
 
-On release 1.2's layouts (commit 220dd7a, whose release run built the same DEFs byte for byte as
-the build that the views came from), ``make views-s64`` wrote 33 views: GDS of both levels and the
-flat GDS, LEF, Liberty of both levels in func and shift at the slow, typical and fast corners, SPEF,
-netlists and resolved SDC by mode. Every Liberty figure is within 2 ps of the routed layout at its
-port, the largest difference 0.74 ps, and the views' extractions equal sign-off's net by net
-(record *Release 1.2: sign-off of the 64-slot derivative*). The clock reaches the top's registers
-326.7 to 342.3 ps after the ``clk`` pin at the slow corner and 196.4 to 214.5 ps at the fast, and
-the partitions' clock pins 149.8 to 164.6 ps and 93.0 to 108.4 ps after it. ``scan_en`` may change
-from 345.5 ps to 3,509.8 ps after a rising edge at ``clk`` (slow corner), against 0.363 ns to
-3.273 ns on release 1.1.
-
-On the layouts of the record run of 0cfd3b1, with the landing repair, ``make views-s64`` fails: the
-top's Liberty views at the fast corner give ``cq_ready`` a setup 3.33 ps below the routed top's,
-against the 2 ps that the check allows, while the partition's six views and the top's other four
-agree within 2 ps. Use the figures above with that caveat. The extraction comparison and the
-scan-enable window were not run on these layouts.
+On the layouts of release 1.2's release run of dbf0456 (record *Release runs after the layout
+repairs*), ``make views-s64`` wrote 33 views: GDS of both levels and the flat GDS, LEF, Liberty of
+both levels in func and shift at the slow, typical and fast corners, SPEF, netlists and resolved
+SDC by mode. The views' extractions equal sign-off's net by net within 0.1 % at all three corners.
+Every Liberty figure is within 2 ps of the routed layout at its port but one: the top's fast views,
+func and shift, read the setup of ``cq_ready`` as -4.08 ps where the routed top needs -0.75 ps.
+The worst path from that port runs through a full adder's arc from ``CON`` to ``SN``, which the view
+writer leaves out, so the view reads it 3.33 ps better than the layout. At the slow and typical
+corners the same port is the largest difference, 1.89 and 1.82 ps. Where your own timing of
+``cq_ready`` at the fast corner must hold to the last ps, take 3.33 ps off the view's setup slack
+there. ``scan_en`` may change from 148.0 ps to 2,994.8 ps after a rising edge at ``clk`` (slow
+corner): its first pin, the reset synchronizer's scan enable, sets the earliest time by hold, and a
+scan enable in ch1's sideband the latest by setup. The registers' clocks, the partitions' included,
+arrive 276.5 to 365.1 ps after ``clk`` at the slow corner and 171.8 to 232.4 ps at the fast.
 
 Outline and placement
 ---------------------
@@ -256,29 +255,29 @@ scan_in, scan_out                  420             470              0         BU
 =================================  ==============  ===============  ========  =================  =========
 
 These budgets hold in the functional mode. In the shift mode (``constraints/age_top_shift.sdc``)
-every port has 1,000 ps each way, a fifth of the 5 ns period, and a minimum of 0. ``scan_en`` has no
-delay in either mode, because each mode holds it constant (section Scan gives its timing). The top's
-sign-off run meets all of them, with a least setup slack of +61.0 ps (rx1_hdr[28] into ch1) and a
-least hold slack of +9.1 ps at FF, inside the top's crossbar.
+every port has 1,000 ps each way, a fifth of the 5 ns period, and a minimum of 0, ``scan_en`` too;
+the functional mode holds ``scan_en`` at 0 (section Scan gives its timing). The top's sign-off run
+meets all of them, with a least setup slack of +60.8 ps (rx1_hdr[28] into ch1) and a least hold
+slack of +8.8 ps at FF, inside the top's crossbar.
 
 Inside the macro each partition is timed against budgets at its own pins, which split the period
 between the partition and the top's port buffers and wires. They stand in
 ``constraints/age_channel.sdc``, and the partition's sign-off holds it to them. Flat timing's budget
 check then measures, in every partition copy, how much of each budget the top leaves unused. The
 table gives the least margin of each group over the four copies, at SS for the maximum and at FF
-for the minimum (``make flat-timing`` in run 2):
+for the minimum (``make flat-timing`` in run 5):
 
 ==================================================  ===  ========  ======================  ========  ======================
 Partition ports                                     Dir  Max (ps)  Least margin (ps)       Min (ps)  Least margin (ps)
 ==================================================  ===  ========  ======================  ========  ======================
-rx_valid, rx_hdr                                    in   535       16.6, ch0 rx_hdr        -20       19.3, ch2 rx_hdr
-rx_data, rx_ctl_valid, rx_ctl_data, tx_ready        in   560       29.5, ch1 rx_data       -20       19.7, ch2 rx_data
-rx_ready, rx_ctl_ready, tx_valid, tx_data, tx_hdr   out  600       12.2, ch1 tx_hdr        0         26.0, ch1 tx_data
+rx_valid, rx_hdr                                    in   535       16.9, ch0 rx_hdr        -20       19.0, ch2 rx_hdr
+rx_data, rx_ctl_valid, rx_ctl_data, tx_ready        in   560       29.8, ch1 rx_data       -20       19.5, ch2 rx_data
+rx_ready, rx_ctl_ready, tx_valid, tx_data, tx_hdr   out  600       11.9, ch1 tx_hdr        0         26.3, ch1 tx_data
 lnd_ready                                           in   400       29.4, ch3               0         59.2, ch2
-lnd_done, lnd_error, sb_in, rst_n                   in   580       59.2, ch2 sb_in         0         56.9, ch2 lnd_done
-lnd_valid, lnd_data, lnd_tag, lnd_bad, sb_out       out  700       141.2, ch1 sb_out       -25       4.3, ch0 lnd_data
-scan_in                                             in   640       14.9, ch1               0         495.7, ch2
-scan_out                                            out  770       120.7, ch1              -10       23.6, ch0
+lnd_done, lnd_error, sb_in, rst_n                   in   580       59.8, ch2 sb_in         0         56.9, ch2 lnd_done
+lnd_valid, lnd_data, lnd_tag, lnd_bad, sb_out       out  700       141.8, ch1 sb_out       -25       4.4, ch0 lnd_data
+scan_in                                             in   640       14.8, ch1               0         495.8, ch2
+scan_out                                            out  770       120.1, ch1              -10       23.4, ch0
 ==================================================  ===  ========  ======================  ========  ======================
 
 In the shift mode every partition port has 1,000 ps each way and a minimum of 0
@@ -311,9 +310,10 @@ ECO stage slides the detour buffer of every early arm, for up to three rounds, u
 
 ``make age_top_taps`` checks the result on the routed top (``scripts/htree_report.tcl``). It
 extracts the wires at SS and at FF, reports the arrival at every tap and at the top's registers, and
-fails when the spread across taps passes 20 ps or the insertion delay 600 ps. On the release layout
-(``make signoff`` run 2, commit 6bbfc81) it reported, and the record *Clock tap arrival of the
-signed-off top* gives the slews too:
+fails when the spread across taps passes 20 ps or the insertion delay 600 ps. On the layout of
+``make signoff`` run 5 (commit 7b4b051) it reported the figures below; the record *Clock tap
+arrival of the signed-off top* gives the slews of release run 2, whose taps differ by 0.1 ps at
+most:
 
 ==================================  ==============  ==============
 Tap                                 SS (ps)         FF (ps)
@@ -322,9 +322,9 @@ ch0                                 149.9           94.2
 ch1                                 148.4           93.0
 ch2                                 149.5           96.4
 ch3                                 148.9           96.0
-top                                 159.0           104.4
+top                                 159.1           104.5
 Spread across taps (limit 20)       10.6            11.5
-Top registers (limit 600)           330.7 to 351.3  200.6 to 218.8
+Top registers (limit 600)           330.7 to 351.4  200.6 to 218.8
 ==================================  ==============  ==============
 
 Below its clock pin each partition's own tree adds an insertion delay of 195.4 ps with 26.3 ps of
@@ -391,8 +391,8 @@ your package and bump network comes on top of these figures.
 ===========  ========  ===============  ===============  ================================
 Level        Share     VDD              VSS              Run
 ===========  ========  ===============  ===============  ================================
-Partition    0.8 %     0.75 %           0.74 %           partition sign-off, run 2
-Top          1.7 %     1.63 %, u_ch1    1.60 %, u_ch3    top sign-off, run 2
+Partition    0.8 %     0.75 %           0.74 %           partition sign-off, run 5
+Top          1.7 %     1.63 %, u_ch1    1.60 %, u_ch3    top sign-off, run 5
 Sum          2.5 %     2.38 %           2.34 %
 ===========  ========  ===============  ===============  ================================
 
@@ -477,9 +477,10 @@ Chains          Top flops  Flops in each partition  Total
 7               1,311      848                      4,703
 ==============  =========  =======================  ======
 
-The chain lengths are those of the routed layouts of run 2, as ``make scan-check`` traced them. A
-full load takes 4,703 shift cycles, 23.5 us at 200 MHz. Flat timing in the shift mode passes with a
-least setup slack of +2,139.4 ps at SS and a least hold slack of +7.1 ps at FF.
+The chain lengths are those of the routed layouts of run 5, as ``make scan-check`` traced them. A
+full load takes 4,703 shift cycles, 23.5 us at 200 MHz. Flat timing in the shift mode, with the
+gated registers timed, passes with a least setup slack of +1,676.6 ps at SS (``scan_en`` to a clock
+gate's test enable in ch1) and a least hold slack of +4.2 ps at FF.
 
 The functional constraints hold ``scan_en`` at 0. A shift-mode SDC must not hold it at 1, nor put a
 constant on the clock gates' test enables, because the static timer then passes no clock through
@@ -492,12 +493,12 @@ The scan flops' enables are thus constant in both modes, so neither sign-off nor
 a change of ``scan_en`` at them. ``make scan-enable`` times it flat across both levels in the shift
 mode, on the final netlists with the wires as sign-off extracts them, with the scan flops' enables
 released and ``scan_en`` launched at a rising edge of the clk pin, and writes
-``build/views_work/scan_enable.rpt``. On the release layouts it reaches its first pin after 5.3 ps
-and its last after 1,883 ps at SS (3.0 and 969 ps at FF). The registers'
-clocks arrive 264 to 364 ps after the clk pin (165 to 233 ps at FF). The latest hold requirement
-(the first stage of the top's reset pipeline) and the earliest setup requirement (a clock gate in
-ch1) both fall at SS. With the clock at 200 MHz you must therefore change ``scan_en`` between
-0.37 ns and 3.27 ns after a rising edge at the clk pin.
+``build/views_work/scan_enable.rpt``. On the layouts of run 5, where a buffer at the port drives
+``scan_en``, it reaches its first pin after 191.0 ps and its last after 2,152.9 ps at SS (121.5 and
+1,131.0 ps at FF). The registers' clocks arrive 264.2 to 363.5 ps after the clk pin (165.3 to
+233.2 ps at FF). The latest hold requirement (the scan enable of the top's first reset stage) and
+the earliest setup requirement (a clock gate in ch1) both fall at SS. With the clock at 200 MHz you
+must therefore change ``scan_en`` between 0.162 ns and 3.005 ns after a rising edge at the clk pin.
 Its tree is longer than one functional period, so ``scan_en`` must never change while the clock runs
 at 1.0625 GHz.
 
@@ -511,21 +512,20 @@ layout, and the GDS holds each of the 39 as an empty cell that only its LEF desc
 When every credit crosses ports, the ring's tokens bound the forwarding rate. In the bench's
 crossing run (two-beat chunks offered at full rate on all four channels, every credit returned on
 another port's control lane) forwarding settles at 721 beats per 1,000 cycles, the lowest rate of
-any channel's streams over a window of 2,048 cycles (both sign-offs of run 2). Each node injects
+any channel's streams over a window of 2,048 cycles (both sign-offs of run 5). Each node injects
 one ring token in five cycles and a token carries about two credits, which bounds the rate at about
 738 on average (*Ameland-AGE plan*, section Rate with crossing credits, and *Ameland-AGE
 interface*, section Sideband ring).
 Release 1.1's tokens carry the credits of two slots, and the same run over 8,192 cycles forwards 948
-beats per 1,000 cycles at releases 1.1 and 1.2 with the landing repair (951 and 952 before it),
-with a next rank that merges the due credits of one slot and step into one control packet while its
-lane is busy. That is still under the
+beats per 1,000 cycles at releases 1.1 and 1.2, with a next rank that merges the due credits of one
+slot and step into one control packet while its lane is busy. That is still under the
 specification's one beat a cycle, and neither release is signed off on that target. Credits
 returned on their own channel's lane never use the ring, and the workload run keeps 1,000 beats
 per 1,000 cycles on every channel and stream in both releases.
 
 A channel has 32 step slots and holds at most 32 ring steps at once. Three margins are thin in run
-2: the top's drop (1.63 % against 1.7 %), flat hold at FF, which the flat timer reads as +4.5 ps
-from ``cq_ready`` where the top's sign-off reads +9.1 ps as its least hold, and the partition's
-least port budget margin, 4.3 ps at ``lnd_data`` of ch0 against its -25 ps minimum at FF.
+5: the top's drop (1.63 % against 1.7 %), flat hold at FF, which the flat timer reads as +4.2 ps
+from ``cq_ready`` where the top's sign-off reads +8.8 ps as its least hold, and the partition's
+least port budget margin, 4.4 ps at ``lnd_data`` of ch0 at FF.
 *Ameland-AGE plan*, section Margins, says why each is what it is. Flat timing was not run at the
 typical corner nor for setup at FF, and it models no crosstalk.
