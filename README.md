@@ -265,7 +265,7 @@ checks, a clean checkout of bc6a44b passed in 20.6 minutes on the nearly idle ma
 derivative top's mutants take about six; all of it runs on every landing. A clean checkout of
 6d2daee, with the derivative's two patches joined into one, passed in 24.1 minutes while a sign-off
 run used six to eight of the cores beside it. With the landing repair and the layout repairs, a clean checkout of
-0f73d85 passed in 22 minutes on the otherwise idle machine.
+0f73d85 passed in 22 minutes on the otherwise idle machine, and one of 3fec607 in 21 minutes.
 
 The sign-off of every level, outside CI:
 
