@@ -526,6 +526,6 @@ per 1,000 cycles on every channel and stream in both releases.
 A channel has 32 step slots and holds at most 32 ring steps at once. Three margins are thin in run
 5: the top's drop (1.63 % against 1.7 %), flat hold at FF, which the flat timer reads as +4.2 ps
 from ``cq_ready`` where the top's sign-off reads +8.8 ps as its least hold, and the partition's
-least port budget margin, 4.4 ps at ``lnd_data`` of ch0 at FF.
+least port budget margin, 4.4 ps at ``lnd_data`` of ch0 against its -25 ps minimum at FF.
 *Ameland-AGE plan*, section Margins, says why each is what it is. Flat timing was not run at the
 typical corner nor for setup at FF, and it models no crosstalk.

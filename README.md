@@ -14,12 +14,12 @@ Release 1.0 is commit 5081313, which records its release run (run 2 in runs/make
 fresh clone of 6bbfc81 with SIGNOFF PASS at both levels). Since then its shift constraints time the
 registers behind clock gates, which made sign-off require a buffer at the top's `scan_en` port, and
 its top's ECO stage now inserts one there (commit 7b4b051). The partition and the top up to its
-clock tree are as released (same DEFs); the top's ECO stage and the stages after it differ.
-`make signoff SIGNOFF_ARGS=--release` from a fresh clone of 7b4b051 gave SIGNOFF PASS at both
-levels, with the release's planted faults caught and every own check passing (run 5 in
-runs/make-signoff.rst, 24 December). Two clean builds of one commit give identical netlists, DEFs
-and extractions at both levels (runs/repeatable-builds.rst). Paths into the memories, power and IR drop rest on the memories' typical-only views and are
-estimates. The RTL of release 1.0 is frozen at commit 98b5b5c.
+clock tree are as released (same DEFs); the top's ECO stage and the stages after it differ. `make
+signoff SIGNOFF_ARGS=--release` from a fresh clone of 7b4b051 gave SIGNOFF PASS at both levels, with
+the release's planted faults caught and every own check passing (run 5 in runs/make-signoff.rst, 24
+December). Two clean builds of one commit give identical netlists, DEFs and extractions at both
+levels (runs/repeatable-builds.rst). Paths into the memories, power and IR drop rest on the
+memories' typical-only views and are estimates. The RTL of release 1.0 is frozen at commit 98b5b5c.
 
 Release 1.1 lets a credit token carry the credits of two slots, so that forwarding with every credit
 crossing ports rises from 721 to about 950 beats per 1,000 cycles. Its partition is a functional ECO
@@ -37,7 +37,6 @@ commit f98989d before the repair, with release 1.0's top layout unchanged;
 `scripts/check_unchanged.sh`, which compared the two, runs in `make eco-top-targets` at commit
 aabdaa4. Release 1.1 is not signed off: the crossing run's target of 1000 per mille is not met. The
 section Release 1.1 below gives its figures.
-
 
 Release 1.2 is a derivative with 64 step slots laid out afresh at both levels (`make signoff-s64`,
 configurations `signoff/age_channel_s64.toml` and `signoff/age_top_s64.toml`), with the landing
@@ -146,7 +145,6 @@ Open items of release 1.1:
   (runs/crossing-attempts.rst). A slot stalls at the head-of-line check when all 12 of its credits,
   as many as five open steps may hold in the next rank's 128-beat buffer, are out on a round trip of
   about 59 cycles (*Ameland-AGE plan*, section Rate with crossing credits).
-
 - Flat hold at FF is +1.8 ps (`rst_n` into the reset synchronizer's first stage), and the least
   port budget margin 3.5 ps (ch0's `scan_out[1]` at FF).
 - The partition's setup margin is +7.0 ps, on the path from `rx_ctl_valid` into the control lane's
@@ -219,8 +217,8 @@ Open items and known limits of release 1.2:
   due credits of one slot and step into one packet while its lane is busy. More slots widen
   neither the next rank's window nor the injection share, so release 1.1's three attempts and
   cause hold (`signoff/pending`).
-- The top's Liberty views at the fast corner, in func and shift, read the setup of `cq_ready`
-  3.33 ps better than the routed top (-4.08 against -0.75 ps). The worst path from that port runs through
+- The top's Liberty views at the fast corner, in func and shift, read the setup of `cq_ready` 3.33
+  ps better than the routed top (-4.08 against -0.75 ps). The worst path from that port runs through
   a full adder's arc from `CON` to `SN`, which the view writer leaves out: with those arcs disabled
   the routed top gives the view's figure. `make views-s64` lists the two figures as known
   (`S64_VIEWS_KNOWN` in `flow/s64_targets.mk`) and fails if they come within 2 ps, and the
@@ -306,8 +304,9 @@ From a clean checkout it builds both 64-slot levels to GDS and the flat GDS (`bu
 off `signoff/age_channel_s64.toml` while the own checks run beside it, then
 `signoff/age_top_s64.toml`, then flat timing on both sign-off extractions, and ends with a summary
 in `build/signoff-run-s64/summary.txt` (73 to 93 minutes in runs/release-1-2.rst, 77 in
-runs/layout-repairs.rst, 107 beside release 1.0's run in runs/release-runs.rst). `make views-s64` and `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run
-sign-off's DRC on the windows of seeds 2 and 3.
+runs/layout-repairs.rst, 107 beside release 1.0's run in runs/release-runs.rst). `make views-s64`
+and `make drc-seeds-s64` then build the 1.2 views into `build/views_s64/` and run sign-off's DRC on
+the windows of seeds 2 and 3.
 
 Other targets: `make synth`, `make age_channel_gds` (the partition to GDS), `make age_top_place`,
 `make model` (the protocol models, outside CI), `make sim-bench` (the bench in the four-state
