@@ -212,3 +212,7 @@ control, tap spread 10.6 / 11.5 ps, hold buffers 0.63 %, SLVT 1.52 %. Flat timin
 +1,676.6 ps at SS from ``scan_en`` to a clock gate's test enable in ch1, and a least port budget
 margin of 4.4 ps at ``u_ch0/lnd_data[105]`` (func_FF). The faults check caught all planted faults
 of both levels, the release's own included, and the record check passed.
+
+The run drew the top's routed picture again from the new layout (``make age_top_routed_picture``);
+it is committed as ``runs/age_top_routed.png``, which the README shows. At its scale the one buffer
+at the ``scan_en`` port is not visible.
